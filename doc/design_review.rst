@@ -1,0 +1,105 @@
+=============
+Design review
+=============
+
+The plan was read against the requirements before design work started, by readers who had no part in it, each working concrete cases through it. Every fault they could show is listed below with its fix and the test or run that covers it. A second reading of the plan added the cases R1 to R5. Later changes to the architecture get the same treatment and are added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O1
+     - Predicted-map banks hold leftover words at the first prediction (after power-up, a BIST run or a core reset in mid-pass), so the first start's residuals carry an offset. Gate-level simulation from all ones shows it where RTL passes.
+     - Serious
+     - After every core reset release and every BIST run the sequencer writes zero to all eight banks through port B and holds ``start_ready`` low until it has finished.
+     - Bench runs ``resets`` (core reset at post 2,000 of walk 0, then a full start) and ``bist`` (a frame after BIST); gate-level runs from all ones
+   * - O2
+     - The ring node cannot answer inside the frame that it forwards one cycle later, because the acknowledge returns two ring cycles after the request.
+     - Moderate
+     - Accesses are split. A read frame starts the read, and a fetch frame returns the data and status.
+     - Bench run ``ring`` (back-to-back frames at the minimum gap, reads and their fetches)
+   * - O3
+     - Read data crossing from ``clk`` to ``ring_clk`` is not held, so a counter read while it steps can return a mixed value.
+     - Moderate
+     - The read value is copied into a ``clk``-side hold register when the acknowledge rises and held until the request falls.
+     - Bench run ``ring`` (cycle counter read during an iteration, checked monotonic); sign-off crossings check
+   * - L1
+     - Scan shift forces every clock gate on and writes the macro arrays with whatever the chains hold.
+     - Serious
+     - ``scan_en`` holds every macro's ``MEN`` and ``BIST_MEN`` low. The clear of O1 runs after the reset that ends a test.
+     - Scan shift simulation (no macro enable rises during shift); memory unit test
+   * - L2
+     - A ring reset during a register access clears the operands while the core still writes them, and a reset in mid-frame makes the node take a data byte as a header.
+     - Serious
+     - Address and data hold registers are loaded only while the handshake is idle and are not reset. Command bits act only on a 0-to-1 change. After a ring reset the node waits for the acknowledge to fall and for an idle cycle.
+     - Bench run ``resets`` and ring unit test (ring reset in each ring cycle of a write and a read, and in mid-frame, every register checked after)
+   * - L3
+     - A core reset in mid-record makes the rest of the record land as the start of the next one.
+     - Serious
+     - After a core reset each store discards beats up to and including the next last beat. Records with an early, late or missing last beat are dropped and flagged. Result beats carry their number.
+     - Bench run ``resets`` (core reset at tile beat 500, map beat 100, result beat 2, with a start in the skid buffer, each followed by an access in the first cycle after release)
+   * - L4
+     - BIST can start into live traffic, and the buffers stay marked full after March, so the next start walks the March background.
+     - Serious
+     - A BIST start is accepted only with the sequencer idle, every link quiet and the pipelines drained. At the end the buffers are marked empty and the banks cleared.
+     - Bench run ``bist`` (start during the workload is rejected and the result is unchanged; a frame after BIST waits for a new tile and map)
+   * - L5
+     - A 2P bank is read and written at one word on one edge when four posts in a row fall in one bin.
+     - Moderate
+     - The bank unit does not issue the port A read when it meets the port B write address and uses the forwarded sum. No March element reads and writes one word on one edge.
+     - Bank unit test (updates 0 to 5 cycles apart, with an assertion that the ports never meet on one address); bench run ``hazards``
+   * - B1
+     - The cell estimate left out most of the arithmetic, so the planned core would sit at 56 to 60% utilization.
+     - Serious
+     - Estimates corrected to about 40,000 cells. The outline is recomputed from the first synthesis at 53%, and ``LANES`` is chosen from 1, 2 and 4 after it.
+     - First synthesis, with counts by unit and the ``LANES`` decision in runs/
+   * - B2
+     - A fixed goal of 9,500 cycles per iteration ruled out one lane.
+     - Moderate
+     - The goal is iteration cycles over 1,300 + 16,400/``LANES``, at most 1. The bench reads ``LANES`` from the identification register.
+     - Sign-off goals on the workload run
+   * - B3
+     - A symmetric H-tree lands on macros, and a clock gate cannot drive eight flops within the clock slew limit.
+     - Moderate
+     - The tree is planned from the sink map, with a core-band tree and one branch up the east strip, no buffer over a macro, and a leaf buffer behind any gate with more than about five flops.
+     - Clock tree run, with insertion, skew and clock slew at every sink
+   * - B4
+     - A centered clock gap in row S leaves too little room for the ring node, register file and BIST east of it.
+     - Moderate
+     - ``clk`` enters at the gap's actual position, and those units get about 0.19 mm2 reaching into the east end of the core band.
+     - Floorplan check (regions and pin sides) and the placement density map
+   * - B5
+     - Macro hold times were understated, so the hold buffering on macro inputs was too small.
+     - Moderate
+     - Hold is quoted per pin group at realistic slew, macro clocks are aimed 0.3 ns early, and delay cells are budgeted in the tile channel and along the bank rows.
+     - Timing at slow and fast after the clock tree, with the macro input hold paths and the delay cell count
+   * - R1
+     - A core reset with tile 7 complete and map 7 half received makes the tile store discard tile 8 while the map store keeps map 8, so every later frame pairs a map with the next frame's tile, with no flag.
+     - Serious
+     - Tiles and maps carry a 3-bit frame number (``tile_frame``, ``map_frame``) and so does the start record. A start runs only on a matching tile and map, older buffers are released, and a start whose frame is gone gets a ``FRAME_LOST`` result.
+     - Bench run ``frames``; sequencer unit test
+   * - R2
+     - At zero speed every post falls in one Doppler column, and a bin collects about 512 posts, which overflows 16 bits with no rule.
+     - Moderate
+     - Weight width and scale are specified, every bank sum saturates at 65,535, and saturation is reported in the result status and ``STATUS``.
+     - Bench run ``hazards`` (hover case); bank unit test
+   * - R3
+     - BIST cannot reach its start condition with idle links, and a start that lowers the readies itself can cut a tile in half and leave BIST data in it.
+     - Serious
+     - ``CTRL.QUIESCE`` lowers each link ready at a record boundary. A BIST start is accepted only when every link is quiet and the pipelines have drained.
+     - Bench run ``bist``; store unit test (quiesce at and between record boundaries)
+   * - R4
+     - An asynchronous reset assertion changes link outputs at the neighbours' sampling edge, so the filter can take a half-cleared pose.
+     - Moderate
+     - Both resets are sampled by a synchronizer. The port valids and readies fall through their D inputs first, and the domain's asynchronous resets follow two cycles later from a register.
+     - Bench run ``resets``; sign-off recovery and removal timing
+   * - R5
+     - After a ring reset the node forwards the rest of a frame, and the next node takes a data byte as a header.
+     - Serious
+     - After a ring reset ``ring_out_valid`` stays low until ``ring_in_valid`` has been low for one cycle.
+     - Ring unit test with a second node downstream; bench run ``resets``
