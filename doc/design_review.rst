@@ -51,7 +51,7 @@ The plan was read against the requirements before design work started, by reader
    * - L5
      - A 2P bank is read and written at one word on one edge when four posts in a row fall in one bin.
      - Moderate
-     - The bank unit does not issue the port A read when it meets the port B write address and uses the forwarded sum. No March element reads and writes one word on one edge.
+     - The bank unit does not issue the port A read when it meets the port B write address and uses the forwarded sum. With the two-cycle read of the wrapper this happens for updates to one word exactly three cycles apart, while back-to-back updates take the sum from the port B register. No March element reads and writes one word on one edge.
      - Bank unit test (updates 0 to 5 cycles apart, with an assertion that the ports never meet on one address); bench run ``hazards``
    * - B1
      - The cell estimate left out most of the arithmetic, so the planned core would sit at 56 to 60% utilization.

@@ -69,7 +69,7 @@ All quantities are two's complement integers with an implied scale. The formats 
      - 1/4096 of a step vector
      - +-8 steps
 
-The post at row i and column j of the tile (i, j = 0 to 63) lies at east ``TILE_X0 + j * SPACING``, north ``TILE_Y0 + i * SPACING`` and height ``8 * h`` in position units, where h is its elevation. Row 0 is the southern row, and column 0 the western column.
+The post at row i and column j of the tile (i, j = 0 to 63) lies at east ``TILE_X0 + j * SPACING``, north ``TILE_Y0 + i * SPACING`` and height ``32 * h`` in position units, where h is its elevation. Row 0 is the southern row, and column 0 the western column.
 
 Memories
 ========
@@ -140,7 +140,7 @@ A start record names its frame (3 bits). The sequencer compares it with the fram
      - Buffer is newer
      - The start's frame is lost. The start is taken and answered at once with a result whose status has ``FRAME_LOST`` set, with the start pose and all sums zero
 
-With no full buffer the sequencer waits. A start runs only when its tile and its map both match. The buffers stay in use for the following starts of the same frame, and are released after the result of the start that carries the last-start flag has been loaded into the result port, or when a start of a newer frame releases them as older.
+Older full buffers are released first (a tile and a map can go in the same cycle), and the comparison repeats one cycle later. A start is lost if either full buffer is newer, even when the other is missing, and it runs when both match. Otherwise it waits and is not taken. No start is taken while BIST runs. The pose and velocity are loaded when a start is taken, a lost one too, and the pose again at each ``solve_done``. The buffers stay in use for the following starts of the same frame, and are released after the result of the start that carries the last-start flag has been loaded into the result port, or when a start of a newer frame releases them as older.
 
 Iteration
 ---------
@@ -148,9 +148,9 @@ Iteration
 Each of the four iterations runs these steps:
 
 1. ``geo_start`` pulses for one cycle. The geometry walks the tile ``4/LANES`` times back to back, and ``geo_busy`` stays high until its last post has left.
-2. The sequencer waits 22 cycles for the lanes (at most 20 cycles from post to update) and the crossbar (2 cycles), and then until no bank update unit is busy.
+2. ``sweep_start`` follows 23 cycles after ``geo_busy`` falls, which covers the lanes (at most 20 cycles from post to update) and the crossbar (2 cycles), or one cycle after no bank update unit is busy, whichever is later.
 3. ``sweep_start`` pulses. ``sweep_done`` pulses when the sums are final.
-4. ``solve_start`` pulses. ``solve_done`` pulses when the new pose is valid, and the sequencer takes it.
+4. ``solve_start`` pulses one cycle after ``sweep_done``. ``solve_done`` pulses when the new pose is valid, and the sequencer takes it. The next ``geo_start`` follows the ``solve_done`` cycle.
 
 The iteration's cycle count runs from the ``geo_start`` cycle to the ``solve_done`` cycle inclusive and is reported in ``ITER_LAST`` and ``ITER_MAX``. The budget is:
 
@@ -200,7 +200,7 @@ The result status collects, over the four iterations, a singular normal matrix (
 Clearing the banks
 ------------------
 
-The SRAM contents after power-up, a core reset in mid-pass, a BIST run or scan shift are arbitrary. After every core reset release and at the end of every BIST run the sequencer writes zero to all 512 words of the eight banks through port B, all banks together (512 cycles), and holds ``start_ready`` low until it has finished.
+The SRAM contents after power-up, a core reset in mid-pass, a BIST run or scan shift are arbitrary. After every core reset release and at the end of every BIST run the sequencer writes zero to all 512 words of the eight banks through port B, all banks together. ``clr_en`` is high for exactly 512 cycles, with addresses 0 to 511 in order, starting one cycle after the reset release or after ``bist_done``. ``st_enable``, and so ``start_ready``, is low from reset, while BIST runs and until the clear ends.
 
 .. include:: units/ring.rst
 

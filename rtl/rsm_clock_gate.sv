@@ -1,0 +1,15 @@
+module rsm_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (en),
+    .SCE  (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,18 @@
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable;
+
+  // transparent while CLK is low
+  /* verilator lint_off LATCH */
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable = GATE | SCE;
+  /* verilator lint_on LATCH */
+
+  assign GCLK = CLK & enable;
+
+endmodule
