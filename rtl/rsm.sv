@@ -39,7 +39,7 @@ module rsm #(
 );
 
   localparam int WALKS = 4 / LANES;
-  localparam int POST_BITS = 112;
+  localparam int POST_BITS = 95;
 
   // scan chains are stitched by the flow
   assign scan_out = 8'h00;

@@ -221,7 +221,7 @@ The figures below compare the model with floating point on the example scene and
      - 167 of 4,096 posts (4.1%)
      - 417 of 3,295 posts (12.7%)
 
-The range error grows with range, because the offset keeps 16 bits of its largest component (one count of 1/32 m below 1,024 m, eight counts near 8,192 m). The Doppler error is set by the 2^-10 look vector and grows with the sum of the velocity magnitudes, about 2^-11 of it at most. Every index that differs from floor(64 cos) differs by one step.
+The range error grows with range, because the offset keeps 16 bits of its largest component. It is exact while that component is below 1,024 m and is truncated to 2, 4 and 8 counts of 1/32 m in the three octaves above. The Doppler error comes from the 2^-10 look vector and the 1/16 m/s velocity, so it grows with the speed. Every index that differs from floor(64 cos) differs by one step.
 
 Example scene
 -------------

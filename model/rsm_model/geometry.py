@@ -92,15 +92,14 @@ def post(h, h_east, h_north, row, col, cfg, pose, vel):
     # surface normal, pointing down into the ground
     gx = saturate(h_east - h, 14)
     gy = saturate(h_north - h, 14)
-    normal, _ = normalize([32 * gx, 32 * gy, -cfg.spacing], 7)
+    normal, _ = normalize([32 * gx, 32 * gy, -cfg.spacing], 8)
     normal_square = normal[0] * normal[0] + normal[1] * normal[1] + normal[2] * normal[2]
-    normal_high = 1 if normal_square >> 14 else 0
-    normal_seed = SEED[seed_index(normal_square >> (2 * normal_high), 12)] if normal_square else 0
+    normal_high = 1 if normal_square >> 16 else 0
+    normal_seed = SEED[seed_index(normal_square >> (2 * normal_high), 14)] if normal_square else 0
 
     # incidence index, about floor(64 cos)
-    coarse = [(v + 4) >> 3 for v in u]
-    facing = coarse[0] * normal[0] + coarse[1] * normal[1] + coarse[2] * normal[2]
-    index = min(63, ((facing >> 4) * normal_seed) >> (13 + normal_high)) if facing > 0 else 0
+    facing = u[0] * normal[0] + u[1] * normal[1] + u[2] * normal[2]
+    index = min(63, ((facing >> 7) * normal_seed) >> (14 + normal_high)) if facing > 0 else 0
     if q == 0 or normal_square == 0 or facing <= 0 or outside:
         weight = 0
     else:

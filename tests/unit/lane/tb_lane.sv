@@ -104,12 +104,12 @@ module tb_lane #(
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
-    for (int cycle = 1; cycle < 23; cycle++) begin
+    for (int cycle = 1; cycle < 18; cycle++) begin
       compare(-1);
       @(negedge clk);
     end
 
-    // the stream starts 24 cycles after start, as from the geometry
+    // the stream starts 19 cycles after start, as from the geometry
     for (int cycle = 0; cycle < length + LATENCY + 4; cycle++) begin
       if (cycle < length) begin
         post_valid = stimulus[cycle][95];
