@@ -261,6 +261,18 @@ Accesses are split, so the node never waits for the core inside a frame:
 
 A write or read that arrives while the previous access is still in the handshake is not executed, and returns ``BUSY``. Any access while the core is in reset returns ``ERROR`` and starts nothing. A byte is taken as a header only after an idle cycle. After a ring reset the node takes a header only after an idle cycle, and it keeps ``ring_out_valid`` low until ``ring_in_valid`` has been low for one cycle, so a frame cut by the reset is not passed on in part.
 
+Ring access details
+-------------------
+
+- An access starts when its status byte (byte 6) arrives, so a frame cut before its status byte starts nothing. ``ACCEPTED`` means started, not completed.
+- Exactly one status bit is set, decided in this order: ``ERROR`` (core in reset), ``BUSY``, ``ACCEPTED``.
+- Accesses to one node complete in the order they were accepted, so a read after a write returns the written value.
+- The stored read result is cleared when a new read is accepted and by either reset. A fetch decides at byte 2 whether it has data and discards the result at byte 6. A fetch during a core reset returns ``ERROR`` with zero data.
+- A byte that follows a valid byte is never a header. Bytes after byte 6 are forwarded without being read, and header bits 1 to 0 are forwarded as received.
+- At the functional clocks two accesses to one node at the minimum gap are never ``BUSY``, and a fetch at the minimum gap after its read returns ``DATA``. At other clock ratios the master repeats a frame answered ``BUSY``, or a fetch answered ``ERROR`` while its read is still running.
+- Narrow fields read back with zeros above them, signed fields too. ``STATUS`` and ``BIST_STATUS`` are sampled in the ``clk`` cycle in which the access executes.
+- A status event in the same cycle as a write-1-to-clear keeps its bit set. ``CMD`` bits stay 1 until written 0, and a core reset clears them.
+
 Registers
 =========
 
@@ -328,22 +340,22 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``RANGE_MIN``
      - RW
      - 0
-     - 19:0 near edge of range bin 0
+     - 19:0 near edge of range bin 0, unsigned, 1/32 m
    * - 0x0C
      - ``RANGE_SCALE``
      - RW
      - 0
-     - 15:0 range bins per unit range
+     - 15:12 shift ER, 10:0 mantissa fraction (bit 11 ignored). With the mantissa MR = 2,048 + bits 10:0, a range bin is 2^(ER+12)/MR m wide (55 m is 0x514F)
    * - 0x0D
      - ``DOPPLER_MIN``
      - RW
      - 0
-     - 17:0 lower edge of Doppler bin 0, signed
+     - 17:0 lower edge of Doppler bin 0, signed, 1/64 m/s
    * - 0x0E
      - ``DOPPLER_SCALE``
      - RW
      - 0
-     - 15:0 Doppler bins per unit Doppler
+     - 15:12 shift ED, 10:0 mantissa fraction (bit 11 ignored). With MD = 2,048 + bits 10:0, a Doppler bin is 2^(ED+9)/MD m/s wide (1.9 m/s is 0x306C)
    * - 0x10, 0x11
      - ``STEP1_XY``, ``STEP1_Z``
      - RW
@@ -373,12 +385,12 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``BS_TABLE``
      - RW
      - 0
-     - A write sets backscatter entry 13:8 to the weight 7:0. A read returns the last value written here
+     - A write sets backscatter entry 13:8 to the weight 7:0. A read returns bits 13:0 of the last value written here. Entry i weights posts whose incidence cosine is about i/64
    * - 0x20
      - ``BIST_CTRL``
      - RW
      - 0
-     - 1:0 background: 0 solid, 1 checkerboard, 2 both
+     - 1:0 background: 0 solid, 1 checkerboard, 2 and 3 both
    * - 0x21
      - ``BIST_STATUS``
      - RO
@@ -388,9 +400,9 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``BIST_LOG``
      - RO
      - 0
-     - Entry n at 0x30 + 2n and 0x31 + 2n, given below
+     - Entry n at 0x30 + 2n and 0x31 + 2n, given below. Entries at or above the count read as zero
 
-The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. The exact meaning of ``RANGE_MIN``, ``RANGE_SCALE``, ``DOPPLER_MIN``, ``DOPPLER_SCALE``, ``DET_FLOOR`` and the table index is given in the specification's lane, geometry and solver sections.
+The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
 
 Fail log entry
 --------------
@@ -449,6 +461,10 @@ Where requests meet
      - No side effect. The next fetch returns ``ERROR`` or the completed value
    * - BIST start while the sequencer is busy, a link ready is high or a record is in flight
      - Rejected: ``BIST_REJECT`` is set and nothing starts. ``QUIESCE`` lowers the readies at record boundaries so that a start can be accepted
+   * - BIST start while BIST runs
+     - Rejected, and the run carries on
+   * - ``LOG_CLEAR`` while BIST runs
+     - The log is emptied, and later fails are logged from entry 0 again
    * - BIST end
      - Both tile and both map buffers are marked empty, the banks are cleared, and ``QUIESCE`` stays as written
    * - ``BIST_EN`` changes

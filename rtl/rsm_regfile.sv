@@ -205,7 +205,20 @@ module rsm_regfile #(
   logic [7:0] sticky;
   logic [7:0] sticky_clear;
 
-  assign events = {seq_singular, seq_sat, seq_frame_lost, map_rec_err, tile_rec_err, bist_reject, bist_fail, bist_done};
+  logic       bist_fail_q;
+  logic       bist_fail_rise;
+
+  // bist_fail is a level held until the next start, so only its rise sets the sticky bit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail_q <= 1'b0;
+    end else begin
+      bist_fail_q <= bist_fail;
+    end
+  end
+
+  assign bist_fail_rise = bist_fail & ~bist_fail_q;
+  assign events = {seq_singular, seq_sat, seq_frame_lost, map_rec_err, tile_rec_err, bist_reject, bist_fail_rise, bist_done};
   assign sticky_clear = write_status ? access_wdata[10:3] : 8'h00;
 
   // an event in the cycle of a clearing write keeps its bit set

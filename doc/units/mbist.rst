@@ -10,6 +10,8 @@ Start and end
 
 ``bist_busy`` rises in the cycle after the accepted start, which is cycle 0 of the run. The stores and the sequencer issue no macro access while ``bist_busy`` is high. ``bist_done`` pulses for one cycle in the first cycle after ``bist_busy`` has fallen. By then the log holds every fail of the run. The stores then mark both tile buffers and both map buffers empty, and the sequencer clears the eight banks through port B before it raises ``start_ready`` again, because the March test leaves its background in every word.
 
+A core reset stops a run at once and empties the log. ``BIST_EN`` then falls with the reset, whatever the macros are doing, so their contents are arbitrary afterwards. The stores and the sequencer treat them so after every core reset. A start in the first cycle after the reset is accepted like any other.
+
 ``bist_fail`` rises in the cycle after the first fail reaches the log and stays high until the next accepted start or a core reset. The background field of ``BIST_CTRL`` is sampled at the accepted start, so a later write affects only the next run.
 
 March test
@@ -108,7 +110,7 @@ The gap lets the last read of a pass reach the comparator before the selection m
      - 225,375
      - 1.92 ms
 
-The bank clear after the run adds 512 cycles before the next start can run.
+The bank clear that follows adds 512 cycles before ``start_ready`` rises.
 
 BIST bus
 --------
@@ -169,7 +171,7 @@ The cycle stamp counts from 0 in cycle 0 of the run and is taken when ``log_wr``
    * - ``log_rd_data``
      - Word ``log_rd_index[0]`` of entry ``log_rd_index[3:1]``, combinational. Entries at or above ``log_count`` read as zero
 
-The log is emptied (``log_count`` and ``log_overflow`` zero) when a run is accepted and by ``LOG_CLEAR``. A ``LOG_CLEAR`` during a run empties the log, and the fails after it are logged from entry 0 with their stamps from the same run. A core reset empties the log.
+The log is emptied (``log_count`` and ``log_overflow`` zero) when a run is accepted and by ``LOG_CLEAR``. A ``LOG_CLEAR`` during a run empties the log, and the fails after it are logged from entry 0 with their stamps from the same run.
 
 Simulation models
 -----------------

@@ -674,6 +674,21 @@ module tb_mbist;
     wait (bist_done);
     cycles(5);
 
+    // core reset in the middle of a run, and a start in the first cycle after it
+    plan_passes(2'd0);
+    pulse_start(2'd0);
+    cycles(20000);
+    rst_n = 1'b0;
+    cycles(32);
+    ok = !bist_busy && !mb_en && mb_sel == 0 && !mb_read && !mb_write && log_count == 0 && !bist_fail && pin_access == 0;
+    rst_n = 1'b1;
+    previous = reject_pulses;
+    run_bist(2'd0, length, finished);
+    $display("run after reset: %0d busy cycles", length);
+    check(ok && finished && length == run_length(2'd0) && !bist_fail && reject_pulses == previous && schedule_errors == 0,
+          "core reset stops a run, and a start right after it passes");
+    cycles(5);
+
     // a collision at the pins must be seen by the monitor
     previous = collisions;
     bank_a_men[3] = 1'b1;
