@@ -15,7 +15,7 @@ class Config:
     det_floor: int = 1
     step_limit: int = 0x1000
     bs_table: list = field(default_factory=lambda: [0] * 64)
-    lanes: int = 2
+    lanes: int = 1
 
 
 @dataclass

@@ -1,0 +1,249 @@
+Physical design
+===============
+
+The block is one flat level in a rectangular core of 1.4:1. Fourteen SRAM macros stand in four rows along the north and south edges, and the logic fills the band between them. Synthesis runs in OpenROAD-flow-scripts (``flow/config.mk``). Floorplan, power grid, scan, placement and the later stages are the project's own OpenROAD scripts in ``flow/scripts``, and each saves a database under ``build/flow``.
+
+Outline
+-------
+
+The core area is the cell area of the first synthesis plus the macro area, divided by the starting utilization of 53%. Cell area excludes the synthesis buffers, which the floorplan removes, and counts each tie cell once for every pin that it will drive. The width is the square root of 1.4 times the area, rounded to the 0.48 um site, and the height is the width over 1.4, rounded to the 3.78 um row. A margin of 10.08 um in x and 11.34 um in y lies between core and die for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value (``LANES`` = 1)
+   * - Logic cells, without buffers and ties
+     - 74,262
+   * - Cell area, ties included
+     - 1.149 mm²
+   * - Macro area (4 x 150,102, 2 x 79,720, 8 x 88,482 um²)
+     - 1.468 mm²
+   * - Core area at 53%
+     - 4.939 mm²
+   * - Core
+     - 2,628.96 x 1,878.66 um
+   * - Die
+     - 2,649.12 x 1,901.34 um
+   * - Core band between rows N and S
+     - 926.4 um
+
+``scripts/count_cells.tcl`` prints the cell count by unit from the synthesized netlist, and the synthesis step writes it to ``build/flow/cell_count.txt``. Only the lanes change with ``LANES``, so the same table gives the count for 1, 2 and 4 lanes. At the first synthesis of the full RTL it gave about 80,700, 90,000 and 108,500 logic cells for 1, 2 and 4 lanes, and ``LANES`` = 1 is the setting nearest the planned size.
+
+Macro rows
+----------
+
+The macros are found by master and by their generate index (``g_tile[i]``, ``g_meas[i]``, ``g_bank[i]``) and placed in rows from the north and south edges inward. A macro in R0 has its pins on its south edge, and in MX on its north edge, so rows A and B face each other across the tile channel, and rows N and S face the core band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Height (um)
+     - Orientation
+     - West to east, with the channel after each macro (um)
+   * - A, at the north edge
+     - 191.34
+     - R0
+     - M0 40, T0 40, T1
+   * - Tile channel
+     - 100
+     -
+     -
+   * - B
+     - 191.34
+     - MX
+     - M1 60, T2 40, T3
+   * - Gap
+     - 30
+     -
+     -
+   * - N
+     - 219.77
+     - R0
+     - P4 60, P5 40, P6 40, P7
+   * - Core band
+     - the rest
+     -
+     -
+   * - S, at the south edge
+     - 219.77
+     - MX
+     - P0 40, P1 100, P2 40, P3
+
+The 60 um channels after M1 and P4 line up to form the feed-through that carries tile and measured map read data down to the core band. P4 is set in so that it ends where M1 ends. Row A ends 560 um short of the east edge, which leaves the north-east corner to the tile port, and row S ends 840 um short, which leaves the south-east corner to the ring node, the register file and the BIST controller. The 100 um gap in row S, left of the die middle, takes ``clk`` and ``rst_n``. Macro origins are rounded up to the 0.48 um pitch, so no channel is narrower than planned.
+
+Every macro has a 10 um halo, a hard placement blockage that belongs to the instance, and rows are cut back by the same distance. Row pieces narrower than 110 um, which remain only in the channels between macros of a row and in the clock gap of row S, are removed, because no TopMetal1 strap pair is sure to cross them and cells there would crowd the channel. Soft blockages cover every channel between macros and the gap between rows B and N, so that the global placer keeps out of the channel mouths, while repair and clock buffers may still be placed there.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the north and south edges, at least two tracks apart. They are placed within these regions, and the placement is repeated once the cells have a place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Region
+   * - ``map_*``
+     - West
+     - The west end of the tile channel, 10 um clear of rows A and B
+   * - ``tile_*``
+     - North
+     - East of row A, from 10 um past T1 to 10 um short of the corner
+   * - ``start_*``, ``pose_*``
+     - East
+     - Beside the core band, 10 um clear of rows N and S
+   * - ``ring_*``, ``scan_*``, ``test_mode``
+     - South
+     - East of row S, from 10 um past P3
+   * - ``clk``, ``rst_n``
+     - South
+     - The gap in row S between P1 and P2
+
+Power grid
+----------
+
+The grid has Metal1 rails along the rows, Metal5 straps east-west and TopMetal1 straps north-south. TopMetal2 is not used. The straps are sized from the electromigration limit, which is 70% of half the DC current limits of the technology LEF, at the peak-workload current of 0.15 A on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - Design limit
+   * - Metal1
+     - 1 mA/um
+     - 0.35 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 0.7 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 5.25 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.14 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.49 mA a cut
+
+Each net has five trunks, TopMetal1 straps 20 um wide that run from the north edge to the south edge under the five chip straps of that net. The block supply pins are the trunk ends, 20 x 1.64 um at each edge, so each net has ten feed points of about 15 mA. A trunk needs 15 / 5.25 = 2.9 um for its current. It is made 20 um wide for static drop, because a trunk fed at both ends with 30 mA spread along 1,900 um of 0.021 ohm a square drops I R / 8, which is 8 mV at 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Size and pitch
+     - Current and limit
+   * - TopMetal1 trunks
+     - 20 um, five pairs, the middle pair of each group of five
+     - 15 mA at a feed point, limit 105 mA
+   * - TopMetal1 straps
+     - 6 um, VDD and VSS pairs at a 25th of the core width (105.12 um)
+     - at most 6 mA, limit 31 mA
+   * - Metal5 straps, core
+     - 0.8 um, VDD and VSS pairs every 26.46 um, midway between two rails
+     - below 0.2 mA, limit 0.56 mA
+   * - Metal5 straps, over the macros
+     - 2 um, VDD and VSS alternating every 12.6 um
+     - limit 1.4 mA each, 15 to 17 straps a macro
+   * - Metal1 rails
+     - 0.44 um
+     - below 20 uA between straps, limit 0.154 mA
+   * - Via stacks, Metal1 to TopMetal1
+     - at every rail and strap crossing
+     - below 40 uA, limit 0.14 mA a cut
+
+The rail current follows from 0.15 A over about 870,000 um of rows. A rail serves two rows, so it collects 0.35 uA for each micrometre, over half the strap pitch on either side of a stack. A Metal5 strap closer than about 1 um to a rail blocks the via stacks of that rail along the whole row, so the core straps are kept narrow and centred between two rails, with VDD and VSS 3 rows apart and each pair 7 rows from the next. The SRAM supply pins VDD!, VDDARRAY! and VSS! run north-south on Metal4 over the whole macro. A macro grid crosses them with Metal5 straps and joins these to TopMetal1. The power stage fails on a supply pin without a net, on a net whose trunk ends are not exactly ten pins at the edges, and on a grid that ``check_power_grid`` does not find connected. Static drop is judged by sign-off against the locked limit of 1.6% at peak-workload power.
+
+Clocking
+--------
+
+``clk`` enters through the gap in row S. A placed trunk carries it north to the middle of the core band, where a balanced tree serves the band and the clock pins of rows N and S. One balanced branch runs up the east strip beside rows N and B into the tile channel for T0 to T3, M0 and M1, because the macro rows leave no room for a symmetric H-tree. No clock buffer is placed over a macro. Clock gates and leaf buffers drive at most eight sinks, and a gate with more than five flops drives them through a leaf buffer. Clock nets above the leaf buffers are routed at double width and spacing. The targets are an insertion delay of at most 3.0 ns at the slow corner to every flop and macro clock pin and a skew of at most 0.6 ns, with the macro clock pins 0.3 ns ahead of the register mean. ``ring_clk`` has a small tree in the south-east corner. The clock tree stage sources the constraints again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival.
+
+Constraints
+-----------
+
+``constraints/rsm.sdc`` serves every mode. The variable ``MODE`` selects it, and sign-off passes it for each mode. The flow reads the file with ``MODE`` = ``flow``, which times the functional clocks with ``scan_en`` and ``test_mode`` free, so that repair sees capture and shift paths together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Case analysis
+   * - ``func``
+     - 8.51 ns
+     - 50 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+   * - ``mbist``
+     - 8.51 ns
+     - 50 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``flow``
+     - 8.51 ns
+     - 50 ns
+     - none
+
+The BIST drives the macro BIST pins from registers, so ``mbist`` differs from ``func`` only in the paths that are exercised, and both are timed in full. Port delays follow the interface specification and count from ``at_mean_arrival``. The timing exceptions are listed below, each with its reason in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``set_max_delay 8.51 -ignore_clock_latency`` from ``rst_n`` and from ``ring_rst_n``, with ``set_false_path -hold``
+     - The resets are asynchronous inputs, sampled by the reset synchronizers and, with ``test_mode`` high, driving the reset pins directly
+   * - ``set_max_delay 8.51 -ignore_clock_latency`` between ``clk`` and ``ring_clk`` both ways, with ``set_false_path -hold``
+     - The clocks are asynchronous, and every crossing ends on a two-stage synchronizer or reads an operand that the handshake holds stable
+
+Scan
+----
+
+Every flop is replaced by its scan flop in the power stage, before the grid is built, because ``scan_replace`` crashes on this kit once the grid exists, and every scan enable is joined to ``scan_en`` there. The chains are stitched after global placement. The ``clk`` flops are sorted by x into seven stripes of equal count, chains 0 to 6, and the ``ring_clk`` flops form chain 7. Each chain runs north on the west half of its stripe and back south on the east half, so it starts and ends near the south edge. A chain never ends on the first stage of a synchronizer, and the tie cell that drives ``scan_out`` in the RTL is removed.
+
+Flow
+----
+
+``make flow-ci`` runs the stages through scan stitching and then ``scripts/check_floorplan.tcl``. A stage runs again only when the sha256 of its inputs changes, and the stamp of the stage before is one of its inputs. ``make place`` continues through detailed placement, ``make place-report`` writes the timing reports of every mode to ``build/flow/reports``, and ``make picture`` writes ``build/flow/layout.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Database
+     - Time on 8 threads
+   * - ``synth``
+     - ORFS with ``flow/config.mk``
+     - ``synth/results/ihp-sg13g2/rsm/base/1_2_yosys.v``
+     - 6 to 8 min
+   * - ``floorplan``
+     - ``floorplan.tcl``, ``pins.tcl``
+     - ``floorplan.odb``
+     - 10 s
+   * - ``pdn``
+     - ``pdn.tcl``
+     - ``pdn.odb``
+     - 15 s
+   * - ``place_global``
+     - ``place_global.tcl``
+     - ``place_global.odb``
+     - 2 to 3 min
+   * - ``scan``
+     - ``scan.tcl``
+     - ``scan.odb``
+     - 10 s
+   * - ``place``
+     - ``place.tcl``
+     - ``place.odb``
+     - 3 min
+
+Every stage fails when a constraint matches nothing. The scan stage also fails when ``check_setup`` reports an unconstrained endpoint, an unclocked register or a loop. ``check_floorplan.tcl`` holds the databases to the floorplan targets and fails on any miss: utilization at the first floorplan of 53 +-2%, a core ratio of 1.4 +-0.05, the macro rows with their orientation, order, edges and channels, macros inside the core, on the grid and apart, a halo on every macro and soft blockages over the channels, every signal pin on its edge, signal routing on Metal2 to Metal5, the supply grid on TopMetal1 at most with ten trunk-end pins per net, every flop a scan flop, and eight closed chains on one clock each that hold every scan flop and end on no synchronizer first stage.
