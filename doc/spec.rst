@@ -245,7 +245,7 @@ Resets
    * - ``ring_rst_n`` alone
      - Ring node frame state and its side of the handshake
      - Every ``clk`` register. A write that the reset cuts short may or may not take effect, and a read has no side effect
-     - 4 ``ring_clk`` cycles and 8 ``clk`` cycles, so 200 ns
+     - 4 ``ring_clk`` cycles and 10 ``clk`` cycles, so 200 ns
 
 ``clk`` must run while ``rst_n`` is low, and ``ring_clk`` while ``ring_rst_n`` is low. The length covers the two synchronizer stages of the own clock, the two hold cycles, the two stages of the other clock that carry the reset state across, and the return of the handshake to idle.
 

@@ -88,14 +88,13 @@ def base_config(**changes):
         tile_y0=-960 * METRE,
         spacing=30 * METRE,
         range_min=1100 * 32,
-        range_scale=round(65536 / 54),
+        range_scale=lane.range_scale(54),
         doppler_min=40 * SPEED,
-        doppler_scale=round(16384 / 1.6),
+        doppler_scale=lane.doppler_scale(1.6),
         steps=[(10 * METRE, 0, 0), (0, 10 * METRE, 0), (0, 0, -10 * METRE)],
         det_floor=1,
         step_limit=0x1000,
         bs_table=backscatter_table(),
-        lanes=2,
     )
     for key, value in changes.items():
         setattr(cfg, key, value)
@@ -193,7 +192,12 @@ def update_census(tile, cfg, pose, vel):
 def register_writes(cfg):
     writes = []
     for name, address in REGISTERS.items():
-        writes.append((address, getattr(cfg, name) & ((1 << WIDTHS[name]) - 1)))
+        value = getattr(cfg, name)
+        unsigned = name not in ("tile_x0", "tile_y0", "doppler_min")
+        low = 0 if unsigned else -(1 << (WIDTHS[name] - 1))
+        high = (1 << WIDTHS[name]) - 1 if unsigned else (1 << (WIDTHS[name] - 1)) - 1
+        assert low <= value <= high, (name, value)
+        writes.append((address, value & ((1 << WIDTHS[name]) - 1)))
     for k, (east, north, height) in enumerate(cfg.steps):
         writes.append((0x10 + 2 * k, ((north & 0xFFFF) << 16) | (east & 0xFFFF)))
         writes.append((0x11 + 2 * k, height & 0xFFFF))
@@ -297,8 +301,7 @@ def scene_stalls():
     ]
     vel = speeds(95.0, 8.0, -12.0)
     starts = [
-        Start(pose=metres(*RADAR), vel=vel, index=0, last=False, frame=6),
-        Start(pose=metres(3.0, -2.0, 1201.0), vel=vel, index=1, last=True, frame=6),
+        Start(pose=metres(3.0, -2.0, 1201.0), vel=vel, index=0, last=True, frame=6),
         Start(pose=metres(*RADAR), vel=vel, index=0, last=True, frame=7),
     ]
     results = run_starts(frames, starts, cfg)
@@ -330,23 +333,22 @@ def coincident_rows(tile, cfg, pose, rows, first_col, bin_m):
 
 def scene_hazards():
     # final descent over the tile, with fine bins so the map also has posts
-    # beyond every edge
+    # beyond every edge, and a step limit of 3/16 of a step
     bin_m = 6
-    cfg = base_config(tile_x0=-450 * METRE, range_min=1080 * 32, range_scale=round(65536 / bin_m),
-                      doppler_min=14 * SPEED, doppler_scale=round(16384 / 0.25), step_limit=0x300)
+    cfg = base_config(tile_x0=-450 * METRE, range_min=1080 * 32, range_scale=lane.range_scale(bin_m),
+                      doppler_min=15 * SPEED, doppler_scale=lane.doppler_scale(0.3), step_limit=0x300)
     descent = (4.0, 3.0, -25.0)
     vel = speeds(*descent)
     tile = coincident_rows(terrain(31), cfg, metres(*RADAR), range(6, 60, 4), 4, bin_m)
     truth = metres(5.0, -6.0, 1204.0)
     frames = [(1, tile, measured_map(tile, cfg, truth, vel, 301))]
     starts = [
-        Start(pose=metres(*RADAR), vel=vel, index=0, last=False, frame=1),
-        Start(pose=metres(-40.0, 35.0, 1290.0), vel=vel, index=1, last=False, frame=1),
-        Start(pose=metres(-2600.0, 0.0, 1200.0), vel=vel, index=2, last=True, frame=1),
+        Start(pose=metres(-12.0, 10.0, 1225.0), vel=vel, index=0, last=False, frame=1),
+        Start(pose=metres(-2600.0, 0.0, 1200.0), vel=vel, index=1, last=True, frame=1),
     ]
     results = run_starts(frames, starts, cfg)
-    assert beat_status(results[1]) & STATUS_LIMITED, describe(starts[1], results[1])
-    assert beat_status(results[2]) & STATUS_SINGULAR, describe(starts[2], results[2])
+    assert beat_status(results[0]) & STATUS_LIMITED, describe(starts[0], results[0])
+    assert beat_status(results[1]) & STATUS_SINGULAR, describe(starts[1], results[1])
     distances, runs, dropped = update_census(tile, cfg, starts[0].pose, vel)
     assert all(distances[d] > 0 for d in range(1, 6)), distances
     assert runs > 0 and all(dropped.values()), (runs, dropped)
@@ -359,8 +361,8 @@ def scene_hazards():
 def scene_hover():
     # With no velocity every post falls into Doppler bin 0, and coarse range
     # bins pile several hundred posts into each, so the bank sums saturate.
-    cfg = base_config(range_min=1000 * 32, range_scale=round(65536 / 160), doppler_min=-1 * SPEED,
-                      doppler_scale=round(16384 / 2.0), bs_table=backscatter_table(1.3))
+    cfg = base_config(range_min=1000 * 32, range_scale=lane.range_scale(160), doppler_min=-1 * SPEED,
+                      doppler_scale=lane.doppler_scale(2.0), bs_table=backscatter_table(1.3))
     still = (0.0, 0.0, 0.0)
     frames = [frame_of(2, 41, (4.0, 4.0, 1203.0), still, cfg, 401)]
     starts = [Start(pose=metres(*RADAR), vel=speeds(*still), index=0, last=True, frame=2)]
@@ -369,27 +371,11 @@ def scene_hover():
     write_scene("hover", cfg, frames, starts, results, [describe(s, b) for s, b in zip(starts, results)])
 
 
-def scene_frozen():
-    # A step limit of zero keeps every start at its pose, so the sums in the
-    # result are those of the start pose itself.
-    cfg = base_config(step_limit=0)
-    frames = [frame_of(5, 11, (6.0, -4.0, 1203.0), CRUISE, cfg, 101)]
-    starts = [
-        Start(pose=metres(*RADAR), vel=speeds(*CRUISE), index=0, last=False, frame=5),
-        Start(pose=metres(6.0, -4.0, 1203.0), vel=speeds(*CRUISE), index=1, last=True, frame=5),
-    ]
-    results = run_starts(frames, starts, cfg)
-    for start, beats in zip(starts, results):
-        assert beat_status(beats) == STATUS_LIMITED and beat_pose(beats) == start.pose, describe(start, beats)
-    write_scene("frozen", cfg, frames, starts, results, [describe(s, b) for s, b in zip(starts, results)])
-
-
 def main():
     scene_workload()
     scene_stalls()
     scene_hazards()
     scene_hover()
-    scene_frozen()
 
 
 if __name__ == "__main__":

@@ -27,7 +27,7 @@ module rsm_geometry #(
 );
 
   localparam int POSTS = 4096 * WALKS;
-  localparam int LAST = 13;
+  localparam int LAST = 21;
 
   // walk control
   logic        accept;
@@ -75,8 +75,14 @@ module rsm_geometry #(
     .gclk    (gclk)
   );
 
+  // the post counter is a register of its own to keep the word selects off the tick decode
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [14:0] post;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge gclk) begin
     rd_addr <= (tick_next[1:0] == 2'd0) ? tick_next[11:2] : tick_next[11:2] + 10'd16;
+    post <= tick_next - 15'd5;
   end
 
   // tile words
@@ -84,20 +90,33 @@ module rsm_geometry #(
   logic [63:0] word_post;
   logic [63:0] word_north;
 
-  always_ff @(posedge gclk) begin
-    if (tick[1:0] == 2'd3) begin
-      word_ahead <= rd_data;
-    end
-    if (tick[1:0] == 2'd0) begin
-      word_post <= word_ahead;
-      word_north <= rd_data;
-    end
+  logic ahead_clk;
+  logic post_clk;
+
+  rsm_clock_gate u_ahead_gate (
+    .clk     (clk),
+    .en      ((busy || start) && (tick[1:0] == 2'd3)),
+    .test_en (scan_en),
+    .gclk    (ahead_clk)
+  );
+
+  rsm_clock_gate u_post_gate (
+    .clk     (clk),
+    .en      ((busy || start) && (tick[1:0] == 2'd0)),
+    .test_en (scan_en),
+    .gclk    (post_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
+    word_ahead <= rd_data;
+  end
+
+  always_ff @(posedge post_clk) begin
+    word_post <= word_ahead;
+    word_north <= rd_data;
   end
 
   // post select
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [14:0] post;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  slot;
   logic [5:0]  col;
   logic [5:0]  row;
@@ -105,7 +124,6 @@ module rsm_geometry #(
   logic [15:0] h_east_sel;
   logic [15:0] h_north_sel;
 
-  assign post = tick - 15'd5;
   assign slot = post[1:0];
   assign col = post[5:0];
   assign row = post[11:6];
@@ -122,7 +140,7 @@ module rsm_geometry #(
     h_north_sel = (row == 6'd63) ? h_sel : word_north[16*slot +: 16];
   end
 
-  logic [1:0]  walk [1:12];
+  logic [1:0]  walk [1:LAST-1];
   logic [15:0] h1;
   logic [15:0] h1_east;
   logic [15:0] h1_north;
@@ -136,7 +154,7 @@ module rsm_geometry #(
     h1_north <= h_north_sel;
     first_col1 <= (col == 6'd0);
     first_row1 <= (row == 6'd0);
-    for (int n = 2; n <= 12; n++) begin
+    for (int n = 2; n < LAST; n++) begin
       walk[n] <= walk[n-1];
     end
   end
@@ -175,48 +193,58 @@ module rsm_geometry #(
     gy2 <= sat14(rise_north);
   end
 
-  // leading one of the largest one's complement magnitude
-  function automatic logic [4:0] top_bit(input logic signed [18:0] a, input logic signed [18:0] b, input logic signed [18:0] c);
-    logic [17:0] magnitude;
-    magnitude = a[17:0] ^ {18{a[18]}};
-    magnitude = magnitude | (b[17:0] ^ {18{b[18]}});
-    magnitude = magnitude | (c[17:0] ^ {18{c[18]}});
-    for (int n = 0; n < 18; n++) begin
-      if (magnitude[n]) begin
-        top_bit = 5'(n + 1);
-      end
-    end
-    if (magnitude == 18'd0) begin
-      top_bit = 5'd0;
-    end
+  // magnitude and bit length
+  function automatic logic [17:0] magnitude(input logic signed [18:0] a, input logic signed [18:0] b, input logic signed [18:0] c);
+    return (a[17:0] ^ {18{a[18]}}) | (b[17:0] ^ {18{b[18]}}) | (c[17:0] ^ {18{c[18]}});
   endfunction
 
-  // offset from the radar, and the normal scaled to 9 bits
+  // the length is an or of one-hot terms, so the encoder stays shallow
+  function automatic logic [4:0] bit_length(input logic [17:0] value);
+    logic [17:0] first;
+    logic [4:0]  length;
+    for (int n = 0; n < 18; n++) begin
+      first[n] = value[n] && ((value >> (n + 1)) == 18'd0);
+    end
+    length = 5'd0;
+    for (int b = 0; b < 5; b++) begin
+      for (int n = 0; n < 18; n++) begin
+        if ((((n + 1) >> b) & 1) == 1) begin
+          length[b] = length[b] | first[n];
+        end
+      end
+    end
+    return length;
+  endfunction
+
+  // offset from the radar and normal exponent
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [26:0] offset_x;
   logic signed [26:0] offset_y;
   logic signed [26:0] offset_z;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [18:0] normal_x;
-  logic signed [18:0] normal_y;
+  logic signed [23:0] offset_x3;
+  logic signed [23:0] offset_y3;
+  logic signed [23:0] offset_z3;
   logic signed [18:0] normal_z;
-  logic [4:0]         normal_top;
-  logic signed [18:0] dx3;
-  logic signed [18:0] dy3;
-  logic signed [18:0] dz3;
-  logic signed [8:0]  mx [3:12];
-  logic signed [8:0]  my [3:12];
-  logic signed [8:0]  mz [3:12];
-  logic               dead [3:12];
+  logic [4:0]         normal_top3;
+  logic signed [13:0] gx3;
+  logic signed [13:0] gy3;
 
   assign offset_x = 27'(east2) - 27'($signed(pose[23:0]));
   assign offset_y = 27'(north2) - 27'($signed(pose[47:24]));
   assign offset_z = $signed({6'd0, up2}) - 27'($signed(pose[71:48]));
-  assign normal_x = 19'({gx2, 5'd0});
-  assign normal_y = 19'({gy2, 5'd0});
   assign normal_z = -$signed({3'd0, cfg_spacing});
-  assign normal_top = top_bit(normal_x, normal_y, normal_z);
 
+  always_ff @(posedge gclk) begin
+    offset_x3 <= offset_x[26:3];
+    offset_y3 <= offset_y[26:3];
+    offset_z3 <= offset_z[26:3];
+    normal_top3 <= bit_length(magnitude(19'({gx2, 5'd0}), 19'({gy2, 5'd0}), normal_z));
+    gx3 <= gx2;
+    gy3 <= gy2;
+  end
+
+  // saturated offset, and the normal scaled to 9 bits
   function automatic logic signed [18:0] sat19(input logic signed [23:0] value);
     if (value > 24'sd262143) begin
       return 19'sd262143;
@@ -239,59 +267,59 @@ module rsm_geometry #(
     return 9'(wide >>> (lead - 5'd8));
   endfunction
 
+  logic signed [18:0] dx4;
+  logic signed [18:0] dy4;
+  logic signed [18:0] dz4;
+  logic [17:0]        magnitude4;
+  logic signed [8:0]  mx [4:17];
+  logic signed [8:0]  my [4:17];
+  logic signed [8:0]  mz [4:17];
+  logic               dead [4:19];
+
   always_ff @(posedge gclk) begin
-    dx3 <= sat19(offset_x[26:3]);
-    dy3 <= sat19(offset_y[26:3]);
-    dz3 <= sat19(offset_z[26:3]);
-    dead[3] <= outside19(offset_x[26:3]) || outside19(offset_y[26:3]) || outside19(offset_z[26:3]);
-    mx[3] <= scale9(normal_x, normal_top);
-    my[3] <= scale9(normal_y, normal_top);
-    mz[3] <= scale9(normal_z, normal_top);
-    for (int n = 4; n <= 12; n++) begin
+    dx4 <= sat19(offset_x3);
+    dy4 <= sat19(offset_y3);
+    dz4 <= sat19(offset_z3);
+    magnitude4 <= magnitude(sat19(offset_x3), sat19(offset_y3), sat19(offset_z3));
+    dead[4] <= outside19(offset_x3) || outside19(offset_y3) || outside19(offset_z3);
+    mx[4] <= scale9(19'({gx3, 5'd0}), normal_top3);
+    my[4] <= scale9(19'({gy3, 5'd0}), normal_top3);
+    mz[4] <= scale9(normal_z, normal_top3);
+    for (int n = 5; n <= 17; n++) begin
       mx[n] <= mx[n-1];
       my[n] <= my[n-1];
       mz[n] <= mz[n-1];
     end
   end
 
-  // squares by folded partial products, about half a multiplier each
-  function automatic logic [31:0] square15(input logic signed [15:0] value);
-    logic [14:0] magnitude;
-    logic [31:0] sum;
-    magnitude = value[14:0] ^ {15{value[15]}};
-    sum = value[15] ? 32'({magnitude, 1'b1}) : 32'd0;
-    for (int n = 0; n < 15; n++) begin
-      if (magnitude[n]) begin
-        sum = sum + (((32'(magnitude) >> (n + 1)) << (2 * n + 2)) | (32'd1 << (2 * n)));
-      end
-    end
-    return sum;
-  endfunction
+  // offset exponent and normal squares
+  logic signed [18:0] dx5;
+  logic signed [18:0] dy5;
+  logic signed [18:0] dz5;
+  logic [4:0]         top [5:14];
+  logic               zero [5:15];
+  logic [17:0]        normal_square_x5;
+  logic [17:0]        normal_square_y5;
+  logic [17:0]        normal_square_z5;
 
-  function automatic logic [17:0] square8(input logic signed [8:0] value);
-    logic [7:0]  magnitude;
-    logic [17:0] sum;
-    magnitude = value[7:0] ^ {8{value[8]}};
-    sum = value[8] ? 18'({magnitude, 1'b1}) : 18'd0;
-    for (int n = 0; n < 8; n++) begin
-      if (magnitude[n]) begin
-        sum = sum + (((18'(magnitude) >> (n + 1)) << (2 * n + 2)) | (18'd1 << (2 * n)));
-      end
+  always_ff @(posedge gclk) begin
+    dx5 <= dx4;
+    dy5 <= dy4;
+    dz5 <= dz4;
+    top[5] <= bit_length(magnitude4);
+    zero[5] <= (dx4 == 19'sd0) && (dy4 == 19'sd0) && (dz4 == 19'sd0);
+    normal_square_x5 <= 18'(mx[4] * mx[4]);
+    normal_square_y5 <= 18'(my[4] * my[4]);
+    normal_square_z5 <= 18'(mz[4] * mz[4]);
+    for (int n = 6; n <= 14; n++) begin
+      top[n] <= top[n-1];
     end
-    return sum;
-  endfunction
+    for (int n = 6; n <= 15; n++) begin
+      zero[n] <= zero[n-1];
+    end
+  end
 
   // offset normalized to 16 bits
-  logic [4:0]         offset_top;
-  logic signed [15:0] nx4;
-  logic signed [15:0] ny4;
-  logic signed [15:0] nz4;
-  logic [4:0]         top [4:10];
-  logic               zero [4:11];
-  logic [17:0]        normal_square4;
-
-  assign offset_top = top_bit(dx3, dy3, dz3);
-
   function automatic logic signed [15:0] scale16(input logic signed [18:0] value, input logic [4:0] lead);
     logic signed [33:0] wide;
     wide = 34'(value);
@@ -301,33 +329,40 @@ module rsm_geometry #(
     return 16'(wide >>> (lead - 5'd15));
   endfunction
 
+  logic signed [15:0] nx6;
+  logic signed [15:0] ny6;
+  logic signed [15:0] nz6;
+  logic [17:0]        normal_square6;
+
   always_ff @(posedge gclk) begin
-    nx4 <= scale16(dx3, offset_top);
-    ny4 <= scale16(dy3, offset_top);
-    nz4 <= scale16(dz3, offset_top);
-    top[4] <= offset_top;
-    zero[4] <= (dx3 == 19'sd0) && (dy3 == 19'sd0) && (dz3 == 19'sd0);
-    dead[4] <= dead[3];
-    normal_square4 <= square8(mx[3]) + square8(my[3]) + square8(mz[3]);
-    for (int n = 5; n <= 10; n++) begin
-      top[n] <= top[n-1];
-    end
+    nx6 <= scale16(dx5, top[5]);
+    ny6 <= scale16(dy5, top[5]);
+    nz6 <= scale16(dz5, top[5]);
+    normal_square6 <= normal_square_x5 + normal_square_y5 + normal_square_z5;
   end
 
-  // range square and normal seed
+  // offset squares by halves and normal seed
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0]        q5;
   logic [15:0]        normal_mantissa;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [12:0] nx [5:10];
-  logic signed [12:0] ny [5:10];
-  logic signed [12:0] nz [5:10];
   logic [5:0]         normal_index;
   logic [9:0]         normal_seed;
-  logic [9:0]         normal_yn [5:12];
-  logic               normal_high [5:12];
+  logic [15:0]        upper_x7;
+  logic [15:0]        upper_y7;
+  logic [15:0]        upper_z7;
+  logic signed [16:0] cross_x7;
+  logic signed [16:0] cross_y7;
+  logic signed [16:0] cross_z7;
+  logic [15:0]        lower_x7;
+  logic [15:0]        lower_y7;
+  logic [15:0]        lower_z7;
+  logic signed [12:0] nx [7:14];
+  logic signed [12:0] ny [7:14];
+  logic signed [12:0] nz [7:14];
+  logic [9:0]         normal_yn [7:19];
+  logic               normal_high [7:19];
 
-  assign normal_mantissa = (normal_square4[17:16] != 2'd0) ? normal_square4[17:2] : normal_square4[15:0];
+  assign normal_mantissa = (normal_square6[17:16] != 2'd0) ? normal_square6[17:2] : normal_square6[15:0];
   assign normal_index = normal_mantissa[15] ? {1'b1, normal_mantissa[14:10]} : {1'b0, normal_mantissa[13:9]};
 
   rsm_rsqrt u_normal_seed (
@@ -336,37 +371,49 @@ module rsm_geometry #(
   );
 
   always_ff @(posedge gclk) begin
-    q5 <= square15(nx4) + square15(ny4) + square15(nz4);
-    nx[5] <= nx4[15:3];
-    ny[5] <= ny4[15:3];
-    nz[5] <= nz4[15:3];
-    zero[5] <= zero[4];
-    dead[5] <= dead[4] || (normal_square4 == 18'd0);
-    normal_yn[5] <= normal_seed;
-    normal_high[5] <= (normal_square4[17:16] != 2'd0);
-    for (int n = 6; n <= 10; n++) begin
+    upper_x7 <= 16'($signed(nx6[15:8]) * $signed(nx6[15:8]));
+    upper_y7 <= 16'($signed(ny6[15:8]) * $signed(ny6[15:8]));
+    upper_z7 <= 16'($signed(nz6[15:8]) * $signed(nz6[15:8]));
+    cross_x7 <= $signed(nx6[15:8]) * $signed({1'b0, nx6[7:0]});
+    cross_y7 <= $signed(ny6[15:8]) * $signed({1'b0, ny6[7:0]});
+    cross_z7 <= $signed(nz6[15:8]) * $signed({1'b0, nz6[7:0]});
+    lower_x7 <= nx6[7:0] * nx6[7:0];
+    lower_y7 <= ny6[7:0] * ny6[7:0];
+    lower_z7 <= nz6[7:0] * nz6[7:0];
+    nx[7] <= nx6[15:3];
+    ny[7] <= ny6[15:3];
+    nz[7] <= nz6[15:3];
+    normal_yn[7] <= normal_seed;
+    normal_high[7] <= (normal_square6[17:16] != 2'd0);
+    for (int n = 8; n <= 14; n++) begin
       nx[n] <= nx[n-1];
       ny[n] <= ny[n-1];
       nz[n] <= nz[n-1];
     end
-    for (int n = 6; n <= 11; n++) begin
-      zero[n] <= zero[n-1];
-    end
-    for (int n = 6; n <= 12; n++) begin
+    for (int n = 8; n <= 19; n++) begin
       normal_yn[n] <= normal_yn[n-1];
       normal_high[n] <= normal_high[n-1];
     end
+  end
+
+  // range square
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] q8;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge gclk) begin
+    q8 <= {upper_x7, lower_x7} + {upper_y7, lower_y7} + {upper_z7, lower_z7} + 32'({{6{cross_x7[16]}}, cross_x7, 9'd0}) + 32'({{6{cross_y7[16]}}, cross_y7, 9'd0}) + 32'({{6{cross_z7[16]}}, cross_z7, 9'd0});
   end
 
   // range mantissa and seed
   logic [17:0] range_mantissa;
   logic [5:0]  range_index;
   logic [9:0]  range_seed;
-  logic [17:0] c6;
-  logic [9:0]  seed [6:10];
-  logic        high [6:10];
+  logic [17:0] c9;
+  logic [9:0]  seed [9:13];
+  logic        high [9:14];
 
-  assign range_mantissa = (q5[31:30] != 2'd0) ? q5[31:14] : q5[29:12];
+  assign range_mantissa = (q8[31:30] != 2'd0) ? q8[31:14] : q8[29:12];
   assign range_index = range_mantissa[17] ? {1'b1, range_mantissa[16:12]} : {1'b0, range_mantissa[15:11]};
 
   rsm_rsqrt u_range_seed (
@@ -375,11 +422,13 @@ module rsm_geometry #(
   );
 
   always_ff @(posedge gclk) begin
-    c6 <= range_mantissa;
-    seed[6] <= range_seed;
-    high[6] <= (q5[31:30] != 2'd0);
-    for (int n = 7; n <= 10; n++) begin
+    c9 <= range_mantissa;
+    seed[9] <= range_seed;
+    high[9] <= (q8[31:30] != 2'd0);
+    for (int n = 10; n <= 13; n++) begin
       seed[n] <= seed[n-1];
+    end
+    for (int n = 10; n <= 14; n++) begin
       high[n] <= high[n-1];
     end
   end
@@ -388,89 +437,123 @@ module rsm_geometry #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [27:0]        root_product;
   logic [29:0]        check_product;
-  logic signed [24:0] root_correction;
-  logic signed [15:0] seed_correction;
-  logic signed [13:0] delta8;
+  logic signed [13:0] delta11;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [19:0]        root0 [7:10];
+  logic [19:0]        root0 [10:13];
   logic signed [12:0] half;
   logic signed [7:0]  coarse;
   logic [15:0]        coarse_square;
-  logic signed [12:0] correction9;
+  logic signed [12:0] correction12;
 
-  assign root_product = c6 * seed[6];
-  assign check_product = root0[7] * seed[7];
-  assign half = delta8[13:1];
-  assign coarse = delta8[13:6];
+  assign root_product = c9 * seed[9];
+  assign check_product = root0[10] * seed[10];
+  assign half = delta11[13:1];
+  assign coarse = delta11[13:6];
   assign coarse_square = 16'(coarse * coarse);
 
   always_ff @(posedge gclk) begin
-    root0[7] <= root_product[27:8];
-    delta8 <= 14'(check_product[29:10] - 20'h40000);
-    correction9 <= -half + $signed({8'd0, 5'((18'(coarse_square) * 18'd3) >> 9)});
-    for (int n = 8; n <= 10; n++) begin
+    root0[10] <= root_product[27:8];
+    delta11 <= 14'(check_product[29:10] - 20'h40000);
+    correction12 <= -half + $signed({8'd0, 5'((18'(coarse_square) * 18'd3) >> 9)});
+    for (int n = 11; n <= 13; n++) begin
       root0[n] <= root0[n-1];
     end
   end
 
-  logic [19:0] root10;
-  logic [12:0] y10;
-
-  assign root_correction = $signed({1'b0, root0[9][19:8]}) * correction9;
-  assign seed_correction = $signed({1'b0, seed[9][9:3]}) * $signed(correction9[12:5]);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [24:0] root_correction13;
+  logic signed [15:0] seed_correction13;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge gclk) begin
-    root10 <= root0[9] + 20'(root_correction >>> 10);
-    y10 <= 13'((19'({seed[9], 8'd0}) + 19'(seed_correction >>> 2)) >> 5);
+    root_correction13 <= $signed({1'b0, root0[12][19:8]}) * correction12;
+    seed_correction13 <= $signed({1'b0, seed[12][9:3]}) * $signed(correction12[12:5]);
   end
 
-  // range, look vector and inverse range
+  logic [19:0] root14;
+  logic [12:0] y14;
+
+  always_ff @(posedge gclk) begin
+    root14 <= root0[13] + 20'(root_correction13 >>> 10);
+    y14 <= 13'((19'({seed[13], 8'd0}) + 19'(seed_correction13 >>> 2)) >> 5);
+  end
+
+  // look products
+  logic signed [26:0] look_x15;
+  logic signed [26:0] look_y15;
+  logic signed [26:0] look_z15;
+  logic               high15;
+  logic [5:0]         exponent15;
+  logic [19:0]        root15;
+  logic [12:0]        y15;
+
+  always_ff @(posedge gclk) begin
+    look_x15 <= $signed({1'b0, y14}) * nx[14];
+    look_y15 <= $signed({1'b0, y14}) * ny[14];
+    look_z15 <= $signed({1'b0, y14}) * nz[14];
+    high15 <= high[14];
+    exponent15 <= 6'(top[14]) + 6'(high[14]);
+    root15 <= root14;
+    y15 <= y14;
+  end
+
+  // range, inverse range and look vector
   /* verilator lint_off UNUSEDSIGNAL */
   logic [19:0]        range_shifted;
+  logic [12:0]        inverse_shifted;
   logic signed [26:0] look_x;
   logic signed [26:0] look_y;
   logic signed [26:0] look_z;
-  logic [12:0]        inverse_shifted;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [5:0]         exponent;
-  logic [18:0]        range [11:12];
-  logic signed [11:0] ux [11:12];
-  logic signed [11:0] uy [11:12];
-  logic signed [11:0] uz [11:12];
-  logic [11:0]        inverse [11:12];
+  logic [18:0]        range [16:20];
+  logic [11:0]        inverse [16:20];
+  logic signed [11:0] ux [16:20];
+  logic signed [11:0] uy [16:20];
+  logic signed [11:0] uz [16:20];
+  logic signed [11:0] facing_ux16;
+  logic signed [11:0] facing_uy16;
+  logic signed [11:0] facing_uz16;
 
-  assign exponent = 6'(top[10]) + 6'(high[10]);
-  assign range_shifted = root10 >> (6'd19 - exponent);
-  assign inverse_shifted = y10 >> (exponent - 6'd13);
-  assign look_x = (nx[10] * $signed({1'b0, y10}) + (27'sd1 <<< (13 + 32'(high[10])))) >>> (14 + 32'(high[10]));
-  assign look_y = (ny[10] * $signed({1'b0, y10}) + (27'sd1 <<< (13 + 32'(high[10])))) >>> (14 + 32'(high[10]));
-  assign look_z = (nz[10] * $signed({1'b0, y10}) + (27'sd1 <<< (13 + 32'(high[10])))) >>> (14 + 32'(high[10]));
+  assign range_shifted = root15 >> (6'd19 - exponent15);
+  assign inverse_shifted = y15 >> (exponent15 - 6'd13);
+  assign look_x = (look_x15 + (27'sd1 <<< (13 + 32'(high15)))) >>> (14 + 32'(high15));
+  assign look_y = (look_y15 + (27'sd1 <<< (13 + 32'(high15)))) >>> (14 + 32'(high15));
+  assign look_z = (look_z15 + (27'sd1 <<< (13 + 32'(high15)))) >>> (14 + 32'(high15));
 
   always_ff @(posedge gclk) begin
-    if (zero[10]) begin
-      range[11] <= 19'd0;
-      ux[11] <= 12'sd0;
-      uy[11] <= 12'sd0;
-      uz[11] <= 12'sd0;
-      inverse[11] <= 12'hFFF;
+    if (zero[15]) begin
+      range[16] <= 19'd0;
+      inverse[16] <= 12'hFFF;
+      ux[16] <= 12'sd0;
+      uy[16] <= 12'sd0;
+      uz[16] <= 12'sd0;
     end else begin
-      range[11] <= range_shifted[19] ? 19'h7FFFF : range_shifted[18:0];
-      ux[11] <= look_x[11:0];
-      uy[11] <= look_y[11:0];
-      uz[11] <= look_z[11:0];
-      inverse[11] <= ((exponent < 6'd13) || (inverse_shifted[12])) ? 12'hFFF : inverse_shifted[11:0];
+      range[16] <= range_shifted[19] ? 19'h7FFFF : range_shifted[18:0];
+      inverse[16] <= ((exponent15 < 6'd13) || (inverse_shifted[12])) ? 12'hFFF : inverse_shifted[11:0];
+      ux[16] <= look_x[11:0];
+      uy[16] <= look_y[11:0];
+      uz[16] <= look_z[11:0];
     end
-    range[12] <= range[11];
-    ux[12] <= ux[11];
-    uy[12] <= uy[11];
-    uz[12] <= uz[11];
-    inverse[12] <= inverse[11];
-    for (int n = 6; n <= 12; n++) begin
-      if (n != 11) begin
-        dead[n] <= dead[n-1];
-      end
+    // a post at the radar is dead, so the facing operands skip the zero mux and get flops of their own
+    facing_ux16 <= look_x[11:0];
+    facing_uy16 <= look_y[11:0];
+    facing_uz16 <= look_z[11:0];
+    for (int n = 17; n <= 20; n++) begin
+      range[n] <= range[n-1];
+      inverse[n] <= inverse[n-1];
+      ux[n] <= ux[n-1];
+      uy[n] <= uy[n-1];
+      uz[n] <= uz[n-1];
     end
-    dead[11] <= dead[10] || zero[10];
+  end
+
+  // posts that get no weight
+  always_ff @(posedge gclk) begin
+    for (int n = 5; n <= 19; n++) begin
+      dead[n] <= dead[n-1];
+    end
+    dead[7] <= dead[6] || (normal_square6 == 18'd0);
+    dead[16] <= dead[15] || zero[15];
   end
 
   // velocity rounded to 1/16 m/s
@@ -493,32 +576,63 @@ module rsm_geometry #(
     speed_z <= quarter(vel[47:32]);
   end
 
+  // doppler and facing products
+  logic signed [25:0] speed_x17;
+  logic signed [25:0] speed_y17;
+  logic signed [25:0] speed_z17;
+  logic signed [20:0] facing_x17;
+  logic signed [20:0] facing_y17;
+  logic signed [20:0] facing_z17;
+
+  always_ff @(posedge gclk) begin
+    speed_x17 <= speed_x * ux[16];
+    speed_y17 <= speed_y * uy[16];
+    speed_z17 <= speed_z * uz[16];
+    facing_x17 <= facing_ux16 * mx[16];
+    facing_y17 <= facing_uy16 * my[16];
+    facing_z17 <= facing_uz16 * mz[16];
+  end
+
   // doppler and facing sums
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [27:0] speed_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [17:0] doppler12;
-  logic signed [22:0] facing12;
+  logic signed [17:0] doppler [18:20];
+  logic signed [22:0] facing18;
 
-  assign speed_sum = 28'(speed_x * ux[11]) + 28'(speed_y * uy[11]) + 28'(speed_z * uz[11]) + 28'sd128;
+  assign speed_sum = 28'(speed_x17) + 28'(speed_y17) + 28'(speed_z17) + 28'sd128;
 
   always_ff @(posedge gclk) begin
-    doppler12 <= speed_sum[25:8];
-    facing12 <= 23'(ux[11] * mx[11]) + 23'(uy[11] * my[11]) + 23'(uz[11] * mz[11]);
+    doppler[18] <= speed_sum[25:8];
+    doppler[19] <= doppler[18];
+    doppler[20] <= doppler[19];
+    facing18 <= 23'(facing_x17) + 23'(facing_y17) + 23'(facing_z17);
   end
 
-  // incidence index
+  // incidence cosine
+  logic [21:0] cosine19;
+  logic        lit19;
+
+  always_ff @(posedge gclk) begin
+    cosine19 <= facing18[18:7] * normal_yn[18];
+    lit19 <= !dead[18] && (facing18 > 23'sd0);
+  end
+
+  // incidence index, decoded so that each select drives one entry
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0] cosine_product;
   logic [21:0] cosine;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]  index;
-  logic        lit;
+  logic [63:0] select20;
 
-  assign cosine_product = facing12[18:7] * normal_yn[12];
-  assign cosine = cosine_product >> (14 + 32'(normal_high[12]));
+  assign cosine = cosine19 >> (14 + 32'(normal_high[19]));
   assign index = (cosine > 22'd63) ? 6'd63 : cosine[5:0];
-  assign lit = !dead[12] && (facing12 > 23'sd0);
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < 64; e++) begin
+      select20[e] <= lit19 && (index == 6'(e));
+    end
+  end
 
   // backscatter table
   logic [511:0] table_bits;
@@ -542,8 +656,17 @@ module rsm_geometry #(
   end
 
   // post bus
+  logic [7:0] weight;
+
+  always_comb begin
+    weight = 8'd0;
+    for (int e = 0; e < 64; e++) begin
+      weight = weight | (table_bits[8*e +: 8] & {8{select20[e]}});
+    end
+  end
+
   always_ff @(posedge gclk) begin
-    post_data <= {inverse[12], uz[12], uy[12], ux[12], doppler12, range[12], lit ? table_bits[8*index +: 8] : 8'd0, walk[12]};
+    post_data <= {inverse[20], uz[20], uy[20], ux[20], doppler[20], range[20], weight, walk[LAST-1]};
   end
 
 endmodule

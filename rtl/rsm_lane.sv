@@ -26,27 +26,30 @@ module rsm_lane #(
 );
 
   localparam int WALKS = 4 / LANES;
-  localparam int LAST = 9;
+  localparam int LAST = 11;
   localparam int WALK_BITS = (WALKS > 1) ? $clog2(WALKS) : 1;
 
-  // velocity term sequence
-  logic       vs_active;
-  logic [1:0] vs_walk;
+  // fill sequence and post valids
+  logic            fill_active;
+  logic [1:0]      fill_walk;
+  logic [5:1]      filling;
   logic [LAST-1:1] valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vs_active <= 1'b0;
-      vs_walk <= 2'd0;
+      fill_active <= 1'b0;
+      fill_walk <= 2'd0;
+      filling <= '0;
       valid <= '0;
     end else begin
       if (start) begin
-        vs_active <= 1'b1;
-        vs_walk <= 2'd0;
-      end else if (vs_active) begin
-        vs_active <= (32'(vs_walk) != WALKS - 1);
-        vs_walk <= vs_walk + 2'd1;
+        fill_active <= 1'b1;
+        fill_walk <= 2'd0;
+      end else if (fill_active) begin
+        fill_active <= (32'(fill_walk) != WALKS - 1);
+        fill_walk <= fill_walk + 2'd1;
       end
+      filling <= {filling[4:1], fill_active};
       valid <= {valid[LAST-2:1], post_valid};
     end
   end
@@ -56,7 +59,7 @@ module rsm_lane #(
 
   rsm_clock_gate u_gate (
     .clk     (clk),
-    .en      (start || vs_active || post_valid || (|valid)),
+    .en      (start || fill_active || (|filling) || post_valid || (|valid)),
     .test_en (scan_en),
     .gclk    (gclk)
   );
@@ -80,219 +83,289 @@ module rsm_lane #(
   assign post_uz = post_data[82:71];
   assign post_inverse = post_data[94:83];
 
-  // step of the hypothesis, scaled to 10 bits
-  logic [1:0]         walk_in;
-  logic [1:0]         hypothesis;
-  logic [47:0]        step;
-  logic [14:0]        step_magnitude;
-  logic [2:0]         step_shift;
+  // step of each served hypothesis, formed once per run
+  logic [1:0]  fill_hypothesis;
+  logic [47:0] fill_step1;
+  logic [47:0] fill_step2;
+  logic [14:0] fill_magnitude;
+  logic [2:0]  fill_shift;
+  logic [2:0]  fill_shift2;
+  logic [1:0]  fill_walk1;
+  logic [1:0]  fill_walk2;
+  logic [1:0]  fill_walk3;
 
-  assign walk_in = vs_active ? vs_walk : post_walk;
-  assign hypothesis = 2'(INDEX + LANES * 32'(walk_in));
-  assign step = (hypothesis == 2'd0) ? 48'd0 : cfg_step[48*(32'(hypothesis)-1) +: 48];
-  assign step_magnitude = (step[14:0] ^ {15{step[15]}}) | (step[30:16] ^ {15{step[31]}}) | (step[46:32] ^ {15{step[47]}});
+  assign fill_hypothesis = 2'(INDEX + LANES * 32'(fill_walk));
+  assign fill_magnitude = (fill_step1[14:0] ^ {15{fill_step1[15]}}) | (fill_step1[30:16] ^ {15{fill_step1[31]}}) | (fill_step1[46:32] ^ {15{fill_step1[47]}});
 
   always_comb begin
-    step_shift = 3'd0;
+    fill_shift = 3'd0;
     for (int n = 9; n < 15; n++) begin
-      if (step_magnitude[n]) begin
-        step_shift = 3'(n - 8);
+      if (fill_magnitude[n]) begin
+        fill_shift = 3'(n - 8);
       end
     end
   end
 
-  // operands of the projection
+  always_ff @(posedge gclk) begin
+    fill_step1 <= (fill_hypothesis == 2'd0) ? 48'd0 : cfg_step[48*(32'(fill_hypothesis)-1) +: 48];
+    fill_walk1 <= fill_walk;
+    fill_step2 <= fill_step1;
+    fill_shift2 <= fill_shift;
+    fill_walk2 <= fill_walk1;
+    fill_walk3 <= fill_walk2;
+  end
+
+  // step mantissas and velocity terms by walk
+  logic signed [25:0] projection3_next;
+  logic [1:0]         walk [1:3];
+  logic [29:0]        table_mantissa [WALKS];
+  logic [2:0]         table_shift [WALKS];
+  logic signed [25:0] vs_term [WALKS];
+
+  for (genvar n = 0; n < WALKS; n++) begin : g_walk
+    logic table_clk;
+    logic term_clk;
+
+    rsm_clock_gate u_table_gate (
+      .clk     (clk),
+      .en      (filling[2] && (fill_walk2 == 2'(n))),
+      .test_en (scan_en),
+      .gclk    (table_clk)
+    );
+
+    rsm_clock_gate u_term_gate (
+      .clk     (clk),
+      .en      (filling[5] && (walk[2] == 2'(n))),
+      .test_en (scan_en),
+      .gclk    (term_clk)
+    );
+
+    logic [29:0]        mantissa;
+    logic [2:0]         shift_value;
+    logic signed [25:0] term;
+
+    always_ff @(posedge table_clk) begin
+      mantissa <= {10'($signed(fill_step2[47:32]) >>> fill_shift2), 10'($signed(fill_step2[31:16]) >>> fill_shift2), 10'($signed(fill_step2[15:0]) >>> fill_shift2)};
+      shift_value <= fill_shift2;
+    end
+
+    always_ff @(posedge term_clk) begin
+      term <= projection3_next;
+    end
+
+    assign table_mantissa[n] = mantissa;
+    assign table_shift[n] = shift_value;
+    assign vs_term[n] = term;
+  end
+
+  // operands of the projection, the velocity during the fill
+  logic [1:0]         walk_select;
   logic signed [11:0] operand_x1;
   logic signed [11:0] operand_y1;
   logic signed [11:0] operand_z1;
   logic signed [9:0]  step_x1;
   logic signed [9:0]  step_y1;
   logic signed [9:0]  step_z1;
-  logic [2:0]         shift [1:5];
-  logic               vs_tag1;
-  logic [1:0]         walk [1:LAST-1];
+  logic [2:0]         shift [1:6];
   logic [1:0]         hyp [1:LAST-1];
-  logic [7:0]         weight [1:6];
-  logic [18:0]        range [1:2];
-  logic signed [17:0] doppler [1:5];
-  logic [11:0]        inverse [1:4];
+  logic [7:0]         weight [1:8];
+  logic [18:0]        range [1:3];
+  logic signed [17:0] doppler [1:6];
+  logic [11:0]        inverse [1:5];
+
+  assign walk_select = filling[3] ? fill_walk3 : post_walk;
 
   always_ff @(posedge gclk) begin
-    operand_x1 <= vs_active ? $signed(vel[15:4]) : post_ux;
-    operand_y1 <= vs_active ? $signed(vel[31:20]) : post_uy;
-    operand_z1 <= vs_active ? $signed(vel[47:36]) : post_uz;
-    step_x1 <= 10'($signed(step[15:0]) >>> step_shift);
-    step_y1 <= 10'($signed(step[31:16]) >>> step_shift);
-    step_z1 <= 10'($signed(step[47:32]) >>> step_shift);
-    shift[1] <= step_shift;
-    vs_tag1 <= vs_active;
-    walk[1] <= walk_in;
-    hyp[1] <= hypothesis;
+    operand_x1 <= filling[3] ? $signed(vel[15:4]) : post_ux;
+    operand_y1 <= filling[3] ? $signed(vel[31:20]) : post_uy;
+    operand_z1 <= filling[3] ? $signed(vel[47:36]) : post_uz;
+    step_x1 <= table_mantissa[walk_select[WALK_BITS-1:0]][9:0];
+    step_y1 <= table_mantissa[walk_select[WALK_BITS-1:0]][19:10];
+    step_z1 <= table_mantissa[walk_select[WALK_BITS-1:0]][29:20];
+    shift[1] <= table_shift[walk_select[WALK_BITS-1:0]];
+    walk[1] <= walk_select;
+    hyp[1] <= 2'(INDEX + LANES * 32'(post_walk));
     weight[1] <= post_weight;
     range[1] <= post_range;
     doppler[1] <= post_doppler;
     inverse[1] <= post_inverse;
-    for (int n = 2; n < LAST; n++) begin
+    for (int n = 2; n <= 3; n++) begin
       walk[n] <= walk[n-1];
+      range[n] <= range[n-1];
+    end
+    for (int n = 2; n < LAST; n++) begin
       hyp[n] <= hyp[n-1];
     end
-    for (int n = 2; n <= 5; n++) begin
+    for (int n = 2; n <= 6; n++) begin
       shift[n] <= shift[n-1];
       doppler[n] <= doppler[n-1];
     end
-    for (int n = 2; n <= 6; n++) begin
+    for (int n = 2; n <= 8; n++) begin
       weight[n] <= weight[n-1];
     end
-    for (int n = 2; n <= 4; n++) begin
+    for (int n = 2; n <= 5; n++) begin
       inverse[n] <= inverse[n-1];
     end
-    range[2] <= range[1];
   end
 
-  // projection on the step, and velocity terms during the fill
-  logic signed [25:0] projection;
-  logic signed [25:0] projection2;
-  logic signed [25:0] vs_term [WALKS];
+  // projection on the step
+  logic signed [21:0] product_x2;
+  logic signed [21:0] product_y2;
+  logic signed [21:0] product_z2;
+  logic signed [25:0] projection3;
 
-  assign projection = 26'(operand_x1 * step_x1) + 26'(operand_y1 * step_y1) + 26'(operand_z1 * step_z1);
+  assign projection3_next = 26'(product_x2) + 26'(product_y2) + 26'(product_z2);
 
   always_ff @(posedge gclk) begin
-    if (vs_tag1) begin
-      vs_term[walk[1][WALK_BITS-1:0]] <= projection;
-    end
-    projection2 <= projection;
+    product_x2 <= operand_x1 * step_x1;
+    product_y2 <= operand_y1 * step_y1;
+    product_z2 <= operand_z1 * step_z1;
+    projection3 <= projection3_next;
   end
 
-  // moved range and doppler numerator product
-  logic signed [25:0] moved;
-  logic signed [25:0] offset;
-  logic signed [23:0] offset3;
-  logic signed [23:0] doppler_shift3;
-
-  assign moved = projection2 >>> (4'd10 - 4'(shift[2]));
-  assign offset = $signed({3'd0, range[2], 3'd0}) - $signed({3'd0, cfg_range_min, 3'd0}) - moved;
+  // moved range, doppler numerator product and velocity term
+  logic signed [25:0] base4;
+  logic signed [25:0] moved4;
+  logic signed [23:0] doppler_shift4;
+  logic signed [25:0] vs_select4;
 
   always_ff @(posedge gclk) begin
-    if (offset > 26'sd8388607) begin
-      offset3 <= 24'sd8388607;
-    end else if (offset < -26'sd8388608) begin
-      offset3 <= -24'sd8388608;
-    end else begin
-      offset3 <= offset[23:0];
-    end
-    doppler_shift3 <= $signed(doppler[2][17:6]) * $signed(projection2[21:10]);
+    base4 <= $signed({3'd0, range[3], 3'd0}) - $signed({3'd0, cfg_range_min, 3'd0});
+    moved4 <= projection3 >>> (4'd10 - 4'(shift[3]));
+    doppler_shift4 <= $signed(doppler[3][17:6]) * $signed(projection3[21:10]);
+    vs_select4 <= vs_term[walk[3][WALK_BITS-1:0]];
   end
 
-  // range offset in bin units and doppler numerator
+  // range offset and doppler numerator
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [23:0] offset_shifted;
+  logic signed [25:0] offset;
   logic signed [28:0] numerator;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [18:0] numerator_shifted;
-  logic signed [14:0] reduced4;
-  logic signed [11:0] numerator4;
+  logic signed [23:0] offset5;
+  logic signed [11:0] numerator5;
 
-  assign offset_shifted = offset3 >>> cfg_range_scale[15:12];
-  assign numerator = (29'(doppler_shift3) <<< 2) - 29'(vs_term[walk[3][WALK_BITS-1:0]]);
+  assign offset = base4 - moved4;
+  assign numerator = (29'(doppler_shift4) <<< 2) - 29'(vs_select4);
   assign numerator_shifted = numerator[28:10];
 
   always_ff @(posedge gclk) begin
-    if (offset_shifted > 24'sd16383) begin
-      reduced4 <= 15'sd16383;
-    end else if (offset_shifted < -24'sd16384) begin
-      reduced4 <= -15'sd16384;
+    if (offset > 26'sd8388607) begin
+      offset5 <= 24'sd8388607;
+    end else if (offset < -26'sd8388608) begin
+      offset5 <= -24'sd8388608;
     end else begin
-      reduced4 <= offset_shifted[14:0];
+      offset5 <= offset[23:0];
     end
     if (numerator_shifted > 19'sd2047) begin
-      numerator4 <= 12'sd2047;
+      numerator5 <= 12'sd2047;
     end else if (numerator_shifted < -19'sd2048) begin
-      numerator4 <= -12'sd2048;
+      numerator5 <= -12'sd2048;
     end else begin
-      numerator4 <= numerator_shifted[11:0];
+      numerator5 <= numerator_shifted[11:0];
     end
   end
 
-  // range position and doppler correction products
+  // range offset in bin units and doppler correction product
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] position5;
+  logic signed [23:0] offset_shifted;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [24:0] correction5;
+  logic signed [14:0] reduced6;
+  logic signed [24:0] correction6;
+
+  assign offset_shifted = offset5 >>> cfg_range_scale[15:12];
 
   always_ff @(posedge gclk) begin
-    position5 <= reduced4 * $signed({2'b01, cfg_range_scale[10:0]});
-    correction5 <= numerator4 * $signed({1'b0, inverse[4]});
+    if (offset_shifted > 24'sd16383) begin
+      reduced6 <= 15'sd16383;
+    end else if (offset_shifted < -24'sd16384) begin
+      reduced6 <= -15'sd16384;
+    end else begin
+      reduced6 <= offset_shifted[14:0];
+    end
+    correction6 <= numerator5 * $signed({1'b0, inverse[5]});
   end
 
-  // range split and moved doppler
-  logic signed [7:0]  bin;
-  logic [7:0]         fraction;
+  // range position and moved doppler
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]        high_product;
+  logic signed [27:0] position7;
   logic signed [24:0] correction;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [19:0] moved6;
-  logic [4:0]         bin6;
-  logic               low_ok6;
-  logic               high_ok6;
-  logic [7:0]         high6;
+  logic signed [19:0] moved7;
 
-  assign bin = position5[27:20];
-  assign fraction = position5[19:12];
-  assign correction = correction5 >>> (4'd14 - 4'(shift[5]));
-  assign high_product = weight[5] * fraction;
+  assign correction = correction6 >>> (4'd14 - 4'(shift[6]));
 
   always_ff @(posedge gclk) begin
-    moved6 <= 20'(doppler[5]) + 20'(correction) - 20'($signed(cfg_doppler_min));
-    bin6 <= bin[4:0];
-    low_ok6 <= (bin >= 8'sd0) && (bin <= 8'sd31);
-    high_ok6 <= (bin >= -8'sd1) && (bin <= 8'sd30);
-    high6 <= high_product[15:8];
+    position7 <= reduced6 * $signed({2'b01, cfg_range_scale[10:0]});
+    moved7 <= 20'(doppler[6]) + 20'(correction) - 20'($signed(cfg_doppler_min));
   end
 
-  // doppler offset in bin units
+  // range split and doppler offset in bin units
+  logic signed [7:0] bin;
+  logic [7:0]        fraction;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [19:0] coarse;
+  logic [15:0]       high_product;
+  logic [19:0]       coarse;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [8:0]  coarse7;
-  logic        doppler_ok7;
-  logic [4:0]  bin7;
-  logic        low_ok7;
-  logic        high_ok7;
-  logic [7:0]  low7;
-  logic [7:0]  high7;
+  logic [4:0]        bin8;
+  logic              low_ok8;
+  logic              high_ok8;
+  logic [7:0]        high8;
+  logic [8:0]        coarse8;
+  logic              doppler_ok8;
 
-  assign coarse = moved6[19:0] >> cfg_doppler_scale[15:12];
+  assign bin = position7[27:20];
+  assign fraction = position7[19:12];
+  assign high_product = weight[7] * fraction;
+  assign coarse = moved7[19:0] >> cfg_doppler_scale[15:12];
 
   always_ff @(posedge gclk) begin
-    coarse7 <= coarse[8:0];
-    doppler_ok7 <= !moved6[19] && (coarse[19:9] == 11'd0);
-    bin7 <= bin6;
-    low_ok7 <= low_ok6 && (weight[6] != high6);
-    high_ok7 <= high_ok6 && (high6 != 8'd0);
-    low7 <= weight[6] - high6;
-    high7 <= high6;
+    bin8 <= bin[4:0];
+    low_ok8 <= (bin >= 8'sd0) && (bin <= 8'sd31);
+    high_ok8 <= (bin >= -8'sd1) && (bin <= 8'sd30);
+    high8 <= high_product[15:8];
+    coarse8 <= coarse[8:0];
+    doppler_ok8 <= !moved7[19] && (coarse[19:9] == 11'd0);
+  end
+
+  // low share
+  logic [8:0] coarse9;
+  logic       doppler_ok9;
+  logic [4:0] bin9;
+  logic       low_ok9;
+  logic       high_ok9;
+  logic [7:0] low9;
+  logic [7:0] high9;
+
+  always_ff @(posedge gclk) begin
+    coarse9 <= coarse8;
+    doppler_ok9 <= doppler_ok8;
+    bin9 <= bin8;
+    low_ok9 <= low_ok8 && (weight[8] != high8);
+    high_ok9 <= high_ok8 && (high8 != 8'd0);
+    low9 <= weight[8] - high8;
+    high9 <= high8;
   end
 
   // doppler bin
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [20:0] doppler_position8;
+  logic [20:0] doppler_position10;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        doppler_ok8;
-  logic [4:0]  bin8;
-  logic        low_ok8;
-  logic        high_ok8;
-  logic [7:0]  low8;
-  logic [7:0]  high8;
+  logic        doppler_ok10;
+  logic [4:0]  bin10;
+  logic        low_ok10;
+  logic        high_ok10;
+  logic [7:0]  low10;
+  logic [7:0]  high10;
 
   always_ff @(posedge gclk) begin
-    doppler_position8 <= coarse7 * {1'b1, cfg_doppler_scale[10:0]};
-    doppler_ok8 <= doppler_ok7;
-    bin8 <= bin7;
-    low_ok8 <= low_ok7;
-    high_ok8 <= high_ok7;
-    low8 <= low7;
-    high8 <= high7;
+    doppler_position10 <= coarse9 * {1'b1, cfg_doppler_scale[10:0]};
+    doppler_ok10 <= doppler_ok9;
+    bin10 <= bin9;
+    low_ok10 <= low_ok9;
+    high_ok10 <= high_ok9;
+    low10 <= low9;
+    high10 <= high9;
   end
 
   // bank updates
@@ -300,30 +373,30 @@ module rsm_lane #(
   logic [3:0] word_low;
   logic [3:0] word_high;
 
-  assign in_map = doppler_ok8 && (doppler_position8[20] == 1'b0);
-  assign word_low = bin8[4:1];
-  assign word_high = bin8[4:1] + {3'd0, bin8[0]};
+  assign in_map = doppler_ok10 && (doppler_position10[20] == 1'b0);
+  assign word_low = bin10[4:1];
+  assign word_high = bin10[4:1] + {3'd0, bin10[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_valid <= 2'b00;
     end else if (!valid[LAST-1] || !in_map) begin
       upd_valid <= 2'b00;
-    end else if (bin8[0]) begin
-      upd_valid <= {low_ok8, high_ok8};
+    end else if (bin10[0]) begin
+      upd_valid <= {low_ok10, high_ok10};
     end else begin
-      upd_valid <= {high_ok8, low_ok8};
+      upd_valid <= {high_ok10, low_ok10};
     end
   end
 
   always_ff @(posedge gclk) begin
     upd_hyp <= hyp[LAST-1];
-    if (bin8[0]) begin
-      upd_addr <= {doppler_position8[19:15], word_low, doppler_position8[19:15], word_high};
-      upd_inc <= {low8, high8};
+    if (bin10[0]) begin
+      upd_addr <= {doppler_position10[19:15], word_low, doppler_position10[19:15], word_high};
+      upd_inc <= {low10, high10};
     end else begin
-      upd_addr <= {doppler_position8[19:15], word_low, doppler_position8[19:15], word_low};
-      upd_inc <= {high8, low8};
+      upd_addr <= {doppler_position10[19:15], word_low, doppler_position10[19:15], word_low};
+      upd_inc <= {high10, low10};
     end
   end
 

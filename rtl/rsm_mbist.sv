@@ -270,23 +270,16 @@ module rsm_mbist (
   assign mb_din    = {32{din_odd, din_even}};
   assign mb_expect = {32{expect_odd, expect_even}};
 
-  // fail vector of the selected macro
-  logic [63:0] fail_vector;
-
-  always_comb begin
-    fail_vector = 64'd0;
-    for (int i = 0; i < 4; i++) begin
-      fail_vector = fail_vector | mb_fail_tile[64*i +: 64];
-    end
-    for (int i = 0; i < 2; i++) begin
-      fail_vector[31:0] = fail_vector[31:0] | mb_fail_meas[32*i +: 32];
-    end
-    for (int i = 0; i < 8; i++) begin
-      fail_vector[15:0] = fail_vector[15:0] | mb_fail_bank[16*i +: 16];
-    end
-  end
-
-  logic fail_clk;
+  // fail vectors, registered per macro group before they are combined, because the
+  // wrapper comparators and the long return wires leave no room for the OR in the same cycle
+  logic        fail_clk;
+  logic        fail_valid;
+  logic [63:0] tile_fail;
+  logic [31:0] meas_fail;
+  logic [15:0] bank_fail;
+  logic [3:0]  fail_macro;
+  logic        fail_port;
+  logic [8:0]  fail_addr;
 
   rsm_clock_gate u_fail_gate (
     .clk     (clk),
@@ -296,19 +289,44 @@ module rsm_mbist (
   );
 
   always_ff @(posedge fail_clk) begin
+    tile_fail  <= mb_fail_tile[63:0] | mb_fail_tile[127:64] | mb_fail_tile[191:128] | mb_fail_tile[255:192];
+    meas_fail  <= mb_fail_meas[31:0] | mb_fail_meas[63:32];
+    bank_fail  <= mb_fail_bank[15:0] | mb_fail_bank[31:16] | mb_fail_bank[47:32] | mb_fail_bank[63:48]
+                | mb_fail_bank[79:64] | mb_fail_bank[95:80] | mb_fail_bank[111:96] | mb_fail_bank[127:112];
+    fail_macro <= sel_macro;
+    fail_port  <= mb_port;
+    fail_addr  <= cmp_addr;
+  end
+
+  // combined vector to the log
+  logic [63:0] fail_vector;
+  logic        log_clk;
+
+  assign fail_vector = tile_fail | {32'd0, meas_fail} | {48'd0, bank_fail};
+
+  rsm_clock_gate u_log_gate (
+    .clk     (clk),
+    .en      (fail_valid),
+    .test_en (scan_en),
+    .gclk    (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
     log_fail  <= fail_vector;
-    log_macro <= sel_macro;
-    log_port  <= mb_port;
-    log_addr  <= cmp_addr;
+    log_macro <= fail_macro;
+    log_port  <= fail_port;
+    log_addr  <= fail_addr;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      log_wr    <= 1'b0;
-      bist_fail <= 1'b0;
+      fail_valid <= 1'b0;
+      log_wr     <= 1'b0;
+      bist_fail  <= 1'b0;
     end else begin
-      log_wr    <= mb_cmp & |fail_vector;
-      bist_fail <= ~accept & (bist_fail | log_wr);
+      fail_valid <= mb_cmp;
+      log_wr     <= fail_valid & |fail_vector;
+      bist_fail  <= ~accept & (bist_fail | log_wr);
     end
   end
 

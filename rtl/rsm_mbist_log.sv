@@ -66,6 +66,8 @@ module rsm_mbist_log (
   logic [7:0] group_three;
   logic [2:0] group_first [8];
   logic [2:0] group_second [8];
+  logic [2:0] first_group;
+  logic [2:0] next_group;
 
   for (genvar g = 0; g < 8; g++) begin : g_group
     assign group_bits[g]   = log_fail[8*g +: 8];
@@ -77,6 +79,9 @@ module rsm_mbist_log (
     assign group_first[g]  = lowest_bit(group_bits[g]);
     assign group_second[g] = lowest_bit(group_rest[g]);
   end
+
+  assign first_group = lowest_bit(group_any);
+  assign next_group  = lowest_bit(group_any & (group_any - 8'd1));
 
   // first stage
   logic        stage_valid;
@@ -90,6 +95,8 @@ module rsm_mbist_log (
   logic [7:0]  stage_three;
   logic [2:0]  stage_first [8];
   logic [2:0]  stage_second [8];
+  logic [2:0]  stage_first_group;
+  logic [2:0]  stage_next_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,22 +123,17 @@ module rsm_mbist_log (
     stage_three  <= group_three;
     stage_first  <= group_first;
     stage_second <= group_second;
+    stage_first_group <= first_group;
+    stage_next_group  <= next_group;
   end
 
   // combine the groups
-  logic [7:0] later_groups;
-  logic [2:0] first_group;
-  logic [2:0] next_group;
   logic [1:0] group_count [8];
   logic [1:0] pair_count [4];
   logic [1:0] half_count [2];
   logic [1:0] bit_count;
   logic [5:0] first_bit;
   logic [5:0] second_bit;
-
-  assign later_groups = stage_any & (stage_any - 8'd1);
-  assign first_group  = lowest_bit(stage_any);
-  assign next_group   = lowest_bit(later_groups);
 
   for (genvar g = 0; g < 8; g++) begin : g_count
     assign group_count[g] = stage_three[g] ? 2'd3 : {stage_two[g], stage_any[g] & ~stage_two[g]};
@@ -145,8 +147,9 @@ module rsm_mbist_log (
   assign half_count[1] = add_saturated(pair_count[2], pair_count[3]);
   assign bit_count     = add_saturated(half_count[0], half_count[1]);
 
-  assign first_bit  = {first_group, stage_first[first_group]};
-  assign second_bit = stage_two[first_group] ? {first_group, stage_second[first_group]} : {next_group, stage_first[next_group]};
+  assign first_bit  = {stage_first_group, stage_first[stage_first_group]};
+  assign second_bit = stage_two[stage_first_group] ? {stage_first_group, stage_second[stage_first_group]}
+                                                   : {stage_next_group, stage_first[stage_next_group]};
 
   // entries
   logic [52:0] entry_value;

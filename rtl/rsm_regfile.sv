@@ -91,17 +91,22 @@ module rsm_regfile #(
 
   logic take;
   logic pending;
+  logic perform;
   logic ack_q;
 
-  assign take = req_sync & ~pending & ~ack_q;
+  assign take = req_sync & ~pending & ~perform & ~ack_q;
 
+  // the access is performed one cycle after the operand capture, which leaves the
+  // round trip through the fail log read port a cycle of its own
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      perform <= 1'b0;
       ack_q   <= 1'b0;
     end else begin
       pending <= take;
-      if (pending) begin
+      perform <= pending;
+      if (perform) begin
         ack_q <= 1'b1;
       end else if (!req_sync) begin
         ack_q <= 1'b0;
@@ -135,8 +140,8 @@ module rsm_regfile #(
   logic write_strobe;
   logic read_strobe;
 
-  assign write_strobe = pending & access_write;
-  assign read_strobe  = pending & ~access_write;
+  assign write_strobe = perform & access_write;
+  assign read_strobe  = perform & ~access_write;
 
   logic write_ctrl;
   logic write_cmd;
@@ -506,7 +511,21 @@ module rsm_regfile #(
   assign bs_wr_data = bs_value[7:0];
 
   // read path
+  logic        log_clk;
+  logic [31:0] log_word;
+
   assign log_rd_index = access_addr[3:0];
+
+  rsm_clock_gate u_log_gate (
+    .clk     (clk),
+    .en      (pending & ~access_write),
+    .test_en (scan_en),
+    .gclk    (log_clk)
+  );
+
+  always_ff @(posedge log_clk) begin
+    log_word <= log_rd_data;
+  end
 
   logic [31:0] read_value;
 
@@ -540,7 +559,7 @@ module rsm_regfile #(
       ADDR_BIST_STATUS:   read_value = {25'd0, bist_fail, bist_busy, log_overflow, log_count};
       default: begin
         if (access_addr[7:4] == PAGE_BIST_LOG) begin
-          read_value = log_rd_data;
+          read_value = log_word;
         end
       end
     endcase

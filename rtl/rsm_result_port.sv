@@ -31,19 +31,17 @@ module rsm_result_port (
   logic         advance;
   logic [1:0]   beat;
   logic [1:0]   next_beat;
+  logic [2:0]   upcoming;
   logic         record_gclk;
   logic         data_gclk;
 
-  logic [47:0]  a11_q;
-  logic [47:0]  a12_q;
-  logic [47:0]  a13_q;
-  logic [47:0]  a22_q;
-  logic [47:0]  a23_q;
-  logic [47:0]  a33_q;
-  logic [47:0]  e_q;
-  logic [47:0]  lane0;
-  logic [47:0]  lane1;
-  logic [47:0]  lane2;
+  logic [41:0]  a11_q;
+  logic [41:0]  a12_q;
+  logic [41:0]  a13_q;
+  logic [41:0]  a22_q;
+  logic [41:0]  a23_q;
+  logic [41:0]  a33_q;
+  logic [41:0]  e_q;
   logic [127:0] first_word;
   logic [127:0] next_word;
 
@@ -55,23 +53,30 @@ module rsm_result_port (
   assign busy_next = capture | (busy & ~done);
   assign next_beat = beat + 2'd1;
 
+  // upcoming is the one-hot sum group of the next beat (1, 2 or 3), kept in a
+  // register so that the beat count does not steer the wide output multiplexer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy       <= 1'b0;
       pose_valid <= 1'b0;
       pose_last  <= 1'b0;
       beat       <= 2'd0;
+      upcoming   <= 3'b001;
     end else begin
       busy       <= busy_next;
       pose_valid <= hold_n & busy_next;
       if (accept) begin
         beat      <= next_beat;
         pose_last <= next_beat == 2'd3;
+        upcoming  <= {upcoming[1:0], upcoming[2]};
+      end
+      if (capture) begin
+        upcoming <= 3'b001;
       end
     end
   end
 
-  // sums, kept at 48 bits until they are sent
+  // sums, saturated as they are captured
   logic frame_lost;
 
   rsm_clock_gate u_record_gate (
@@ -85,13 +90,13 @@ module rsm_result_port (
   assign frame_lost = rec_status[3];
 
   always_ff @(posedge record_gclk) begin
-    a11_q <= frame_lost ? 48'd0 : rec_a[47:0];
-    a12_q <= frame_lost ? 48'd0 : rec_a[95:48];
-    a13_q <= frame_lost ? 48'd0 : rec_a[143:96];
-    a22_q <= frame_lost ? 48'd0 : rec_a[191:144];
-    a23_q <= frame_lost ? 48'd0 : rec_a[239:192];
-    a33_q <= frame_lost ? 48'd0 : rec_a[287:240];
-    e_q   <= frame_lost ? 48'd0 : rec_e;
+    a11_q <= frame_lost ? 42'd0 : saturate(rec_a[47:0]);
+    a12_q <= frame_lost ? 42'd0 : saturate(rec_a[95:48]);
+    a13_q <= frame_lost ? 42'd0 : saturate(rec_a[143:96]);
+    a22_q <= frame_lost ? 42'd0 : saturate(rec_a[191:144]);
+    a23_q <= frame_lost ? 42'd0 : saturate(rec_a[239:192]);
+    a33_q <= frame_lost ? 42'd0 : saturate(rec_a[287:240]);
+    e_q   <= frame_lost ? 42'd0 : saturate(rec_e);
   end
 
   // beats
@@ -100,29 +105,11 @@ module rsm_result_port (
   assign first_word = {30'd0, rec_pose[71:48], rec_pose[47:24], rec_pose[23:0], 12'd0, rec_status[3:0], rec_status[4],
                        rec_frame, rec_index, 2'd0};
 
-  always_comb begin
-    case (next_beat)
-      2'd1: begin
-        lane0 = a11_q;
-        lane1 = a12_q;
-        lane2 = a13_q;
-      end
-      2'd2: begin
-        lane0 = a22_q;
-        lane1 = a23_q;
-        lane2 = a33_q;
-      end
-      default: begin
-        lane0 = e_q;
-        lane1 = 48'd0;
-        lane2 = 48'd0;
-      end
-    endcase
-  end
+  assign next_word = ({a13_q, a12_q, a11_q, 2'd1} & {128{upcoming[0]}})
+                   | ({a33_q, a23_q, a22_q, 2'd2} & {128{upcoming[1]}})
+                   | ({84'd0, e_q, 2'd3} & {128{upcoming[2]}});
 
-  assign next_word = {saturate(lane2), saturate(lane1), saturate(lane0), next_beat};
-
-  // output register
+  // output register, loaded with beat 0 when idle and with the next beat when busy
   rsm_clock_gate u_data_gate (
     .clk     (clk),
     .en      (capture | advance),
@@ -134,7 +121,7 @@ module rsm_result_port (
     if (!rst_n) begin
       pose_data <= 128'd0;
     end else begin
-      pose_data <= capture ? first_word : next_word;
+      pose_data <= busy ? next_word : first_word;
     end
   end
 

@@ -74,6 +74,7 @@ module rsm_sequencer #(
   logic [1:0]  iteration;
   logic [4:0]  drain;
   logic [15:0] cycle_count;
+  logic        solving;
 
   logic [3:0]  start_index;
   logic [2:0]  start_frame;
@@ -96,7 +97,22 @@ module rsm_sequencer #(
   logic        run_start;
   logic        decide;
 
-  assign frame = st_data[127:125];
+  // the frame of the offered start is registered before it is compared, because
+  // st_data comes straight from the start port's entry multiplexer
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      frame <= '0;
+    end else if (st_take) begin
+      held <= 1'b0;
+    end else if (st_valid && !held) begin
+      held <= 1'b1;
+      frame <= st_data[127:125];
+    end
+  end
+
   assign tile_difference = frame - tile_avail_frame;
   assign meas_difference = frame - meas_avail_frame;
   assign tile_older = tile_avail && tile_difference != 3'd0 && tile_difference <= 3'd4;
@@ -104,7 +120,7 @@ module rsm_sequencer #(
   assign meas_older = meas_avail && meas_difference != 3'd0 && meas_difference <= 3'd4;
   assign meas_newer = meas_avail && meas_difference > 3'd4;
 
-  assign decide = state == IDLE && st_valid && !bist_busy && !bist_done;
+  assign decide = state == IDLE && held && !bist_busy && !bist_done;
   assign release_older = decide && (tile_older || meas_older);
   assign answer_lost = decide && !release_older && (tile_newer || meas_newer);
   assign run_start = decide && !release_older && !answer_lost && tile_avail && meas_avail;
@@ -115,13 +131,13 @@ module rsm_sequencer #(
 
   rsm_clock_gate u_pose_gate (
     .clk     (clk),
-    .en      (run_start || answer_lost || (state == SOLVE && solve_done)),
+    .en      (run_start || answer_lost || (solving && solve_done)),
     .test_en (scan_en),
     .gclk    (pose_gclk)
   );
 
   always_ff @(posedge pose_gclk) begin
-    seq_pose <= state == SOLVE ? solve_pose : st_data[71:0];
+    seq_pose <= solving ? solve_pose : st_data[71:0];
   end
 
   rsm_clock_gate u_record_gate (
@@ -153,6 +169,7 @@ module rsm_sequencer #(
       iteration <= '0;
       drain <= '0;
       cycle_count <= '0;
+      solving <= 1'b0;
       clr_en <= 1'b0;
       clr_addr <= '0;
       st_take <= 1'b0;
@@ -259,12 +276,14 @@ module rsm_sequencer #(
         SWEEP: begin
           if (sweep_done) begin
             solve_start <= 1'b1;
+            solving <= 1'b1;
             state <= SOLVE;
           end
         end
 
         SOLVE: begin
           if (solve_done) begin
+            solving <= 1'b0;
             iter_done <= 1'b1;
             iter_cycles <= cycle_count == 16'hFFFF ? cycle_count : cycle_count + 16'd1;
             seq_singular <= solve_singular;
@@ -294,6 +313,7 @@ module rsm_sequencer #(
 
       if (bist_done) begin
         state <= CLEAR;
+        solving <= 1'b0;
         clr_en <= 1'b0;
         clr_addr <= '0;
       end

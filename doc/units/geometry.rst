@@ -61,7 +61,7 @@ Ports
 Timing
 ------
 
-Let ``start`` be high in cycle s. The pipeline reads tile word q (q = 0 to 1,024 x ``WALKS`` - 1, taken modulo 1,024) in cycle s + 1 + 4q and its north neighbour q + 16 in cycle s + 2 + 4q. The north read is left out in the top row (q modulo 1,024 at least 1,008), and the other two cycles of every four carry no read. Post p of the run (p = 0 to 4,096 x ``WALKS`` - 1) is on the post bus in cycle s + 19 + p, so every walk follows the previous one with no gap. ``busy`` is high from cycle s + 1 to cycle s + 18 + 4,096 x ``WALKS`` inclusive, which is the cycle of the last post.
+Let ``start`` be high in cycle s. The pipeline reads tile word q (q = 0 to 1,024 x ``WALKS`` - 1, taken modulo 1,024) in cycle s + 1 + 4q and its north neighbour q + 16 in cycle s + 2 + 4q. The north read is left out in the top row (q modulo 1,024 at least 1,008), and the other two cycles of every four carry no read. Post p of the run (p = 0 to 4,096 x ``WALKS`` - 1) is on the post bus in cycle s + 27 + p, so every walk follows the previous one with no gap. ``busy`` is high from cycle s + 1 to cycle s + 26 + 4,096 x ``WALKS`` inclusive, which is the cycle of the last post.
 
 Offset from the radar
 ---------------------

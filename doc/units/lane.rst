@@ -56,7 +56,7 @@ Ports
      - 2
      - Hypothesis k. The updates go to banks 2k and 2k + 1
 
-The updates of a post valid in cycle t leave in cycle t + 9. The inputs other than the post bus must be stable from ``start`` until the last update of the run has left.
+The updates of a post valid in cycle t leave in cycle t + 11. The first post of a run must not arrive before cycle s + 8, where s is the cycle of ``start``. The inputs other than the post bus must be stable from ``start`` until the last update of the run has left.
 
 Step and velocity terms
 -----------------------
@@ -69,13 +69,13 @@ Hypothesis 0 has the step S0 = 0. The step of hypothesis k is scaled so that its
    sh = max(0, b - 9)                                  0 to 6
    M  = S >> sh                                        10 bits signed, each component
 
-Steps up to 2 m are kept exactly, and a step of 20 m to 6.25 cm (0.3%). In the ``WALKS`` cycles after ``start`` the lane forms, for each hypothesis k that it serves, the velocity term
+Steps up to 2 m are kept exactly, and a step of 20 m to 6.25 cm (0.3%). After ``start`` the lane scales the step of each hypothesis k that it serves, one walk a cycle, and keeps the mantissas and the shift for the whole run. It then forms the velocity term
 
 .. code-block:: text
 
    VS_k = (vx >> 4) * Mx + (vy >> 4) * My + (vz >> 4) * Mz     1/4 m/s x 2^sh / 256 m
 
-with the same three multipliers that later take the look vector. It is ready two cycles later, well inside the geometry's 19 cycles of fill.
+with the same three multipliers that later take the look vector. The term of walk n is ready in cycle s + 7 + n, well inside the geometry's 27 cycles of fill.
 
 Re-binning
 ----------

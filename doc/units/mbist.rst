@@ -148,16 +148,16 @@ The controller drives these signals from registers to all 14 wrappers. Only the 
      - 64, 32 or 16 per wrapper
      - (captured word XOR ``mb_expect``) AND (``mb_cmp`` AND ``mb_sel``)
 
-A BIST read issued in cycle t is in the wrapper's output register in cycle t + 2, where it is compared. The controller ORs the 14 fail vectors, registers the result and asserts ``log_wr`` in cycle t + 3 when any bit failed, with the macro, the read port (0 for port A, 1 for port B), the word address and the 64-bit fail vector. ``scan_en`` holds ``MEN`` and ``BIST_MEN`` of every macro low in the wrappers, so neither the BIST nor scan shift writes an array while ``scan_en`` is high.
+A BIST read issued in cycle t is in the wrapper's output register in cycle t + 2, where it is compared. The controller ORs the fail vectors of each macro group (tile, measured map, bank) and registers the three results at the end of cycle t + 2, because the comparator and the return wires from the macros leave no time for the full OR in that cycle. It combines them in cycle t + 3 and asserts ``log_wr`` in cycle t + 4 when any bit failed, with the macro, the read port (0 for port A, 1 for port B), the word address and the 64-bit fail vector. ``scan_en`` holds ``MEN`` and ``BIST_MEN`` of every macro low in the wrappers, so neither the BIST nor scan shift writes an array while ``scan_en`` is high.
 
 Fail log
 --------
 
 The log keeps the first eight fails of a run in arrival order, in the entry layout of the interface specification (``BIST_LOG``). A fail is one failing read of one word, whatever the number of failing bits. Its fail vector is compacted to the positions of the lowest and the second lowest failing bit, the number of failing bits resolved (0 to 2) and a flag for more than two failing bits. With more than two failing bits the two lowest positions are still given and the flag is set. This follows the compaction of the MAYA report (*MAYA – Neue Methoden für den Massiv-Paralleltest im Hochvolumen, Yield-Learning und beste Testqualität*, section A-1.1), which resolves at most two failing bits to keep the on-chip store small and only flags fails with more bits. The second position is zero when only one bit failed.
 
-The compaction takes two cycles. The first stage finds the lowest two set bits and a saturated count in each of the eight 8-bit groups of the fail vector, and the second combines the groups and writes the entry. An entry and its ``log_count`` can be read from the second cycle after ``log_wr``.
+The compaction takes two cycles. The first stage finds the lowest two set bits and a saturated count in each of the eight 8-bit groups of the fail vector, together with the lowest and second lowest failing group, and the second combines the groups and writes the entry. An entry and its ``log_count`` can be read from the second cycle after ``log_wr``.
 
-The cycle stamp counts from 0 in cycle 0 of the run and is taken when ``log_wr`` is high, three cycles after the failing read was issued. A fail of the read with index j in pass k therefore carries the stamp 7 + 5,122 k + j, from which the element, the background and the port follow.
+The cycle stamp counts from 0 in cycle 0 of the run and is taken when ``log_wr`` is high, four cycles after the failing read was issued. A fail of the read with index j in pass k therefore carries the stamp 8 + 5,122 k + j, from which the element, the background and the port follow.
 
 .. list-table::
    :header-rows: 1

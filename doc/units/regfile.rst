@@ -6,14 +6,14 @@ The register file (``rsm_regfile``) holds the registers of the interface specifi
 Access
 ------
 
-``req`` is synchronized by two stages (``u_req_sync``). On the first cycle in which the synchronized request is high while the register file is neither busy nor acknowledging, the operands ``req_write``, ``req_addr`` and ``req_wdata`` are captured into ``clk`` registers. In the next cycle the access is performed and ``ack`` rises. A write updates its register on that edge, and a read copies the addressed value into the read hold register on that edge. ``ack`` falls in the cycle after the synchronized request is seen low. The read hold register drives ``rdata``. It is loaded only by a read, so it is stable from the rise of ``ack`` until the next read, which cannot start before ``req`` has fallen. It has no reset, so a core reset cannot change it while the node is copying it.
+``req`` is synchronized by two stages (``u_req_sync``). On the first cycle in which the synchronized request is high while the register file is neither busy nor acknowledging, the operands ``req_write``, ``req_addr`` and ``req_wdata`` are captured into ``clk`` registers. The access is performed two cycles later and ``ack`` rises. The cycle in between is given to the fail log read port, whose word is copied into a register of its own at the end of that cycle, because the path from the captured address through the log and the read multiplexer does not fit in one cycle. A write updates its register on that edge, and a read copies the addressed value into the read hold register on that edge. ``ack`` falls in the cycle after the synchronized request is seen low. The read hold register drives ``rdata``. It is loaded only by a read, so it is stable from the rise of ``ack`` until the next read, which cannot start before ``req`` has fallen. It has no reset, so a core reset cannot change it while the node is copying it.
 
-An access therefore takes four ``clk`` edges from the rise of ``req`` to the rise of ``ack``, and three edges from the fall of ``req`` to the fall of ``ack``. Nothing in the register file reports an error, and ``rerr`` is tied low.
+An access therefore takes five ``clk`` edges from the rise of ``req`` to the rise of ``ack``, and three edges from the fall of ``req`` to the fall of ``ack``. Nothing in the register file reports an error, and ``rerr`` is tied low.
 
 Registers
 ---------
 
-Reads return the value in the cycle in which the access is performed. Fields narrower than 32 bits read with zeros above them, and signed fields are not sign-extended. Writes to read-only and unlisted addresses are ignored.
+Reads return the value in the cycle in which the access is performed, except ``BIST_LOG``, which returns the log word of the cycle before. Fields narrower than 32 bits read with zeros above them, and signed fields are not sign-extended. Writes to read-only and unlisted addresses are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ Reads return the value in the cycle in which the access is performed. Fields nar
    * - ``BIST_STATUS``
      - ``log_count``, ``log_overflow``, ``bist_busy`` and ``bist_fail`` in bits 3 to 0, 4, 5 and 6
    * - ``BIST_LOG``
-     - Address bits 3 to 0 (entry times two plus word) drive ``log_rd_index`` from the captured address, and ``log_rd_data`` is copied into the read hold register
+     - Address bits 3 to 0 (entry times two plus word) drive ``log_rd_index`` from the captured address. ``log_rd_data`` is registered one cycle before the access and then copied into the read hold register
 
 The configuration outputs change on the edge that performs the write, and the units that use them see the new value in the next cycle. Every configuration register of eight bits or more, ``ITER_LAST``, ``ITER_MAX``, the captured operands and the read hold register sit behind clock gates (``rsm_clock_gate``) enabled by their own write or load condition, with ``scan_en`` on the test enable. ``CTRL``, ``CMD``, ``BIST_CTRL``, the sticky bits and ``CYCLES`` are ordinary registers.
 

@@ -94,4 +94,4 @@ Resets
 
 A write that is cut short by either reset may or may not take effect. It is never applied with other operands, and a repeated write to a command register does not start its action twice. A read that is cut short has no side effect, and the next fetch returns ``ERROR``.
 
-The reset lengths given in the clocks and resets section are derived as follows for the ring. Four ``ring_clk`` cycles keep the node reset for at least two cycles after the three synchronizer and hold edges. The request falls when the node reset asserts, up to five ``ring_clk`` edges after the pin. The register file then needs at most four ``clk`` edges to lower ``ack``, including an acknowledge of a request that it caught just before the request fell. The node samples ``ack`` again about three edges after the pin rises, so the window is the reset length less two ``ring_clk`` cycles. The larger of four ``ring_clk`` cycles and eight ``clk`` cycles gives at least four ``clk`` cycles in that window at any clock ratio. For a core reset the node must withdraw its request before the register file leaves reset. That takes up to three ``clk`` cycles and three ``ring_clk`` cycles from the pin, which four ``ring_clk`` cycles cover whenever ``ring_clk`` is the slower clock.
+The reset lengths given in the clocks and resets section are derived as follows for the ring. Four ``ring_clk`` cycles keep the node reset for at least two cycles after the three synchronizer and hold edges. The request falls when the node reset asserts, up to five ``ring_clk`` edges after the pin. The register file then needs at most five ``clk`` edges to lower ``ack``, including an acknowledge of a request that it caught just before the request fell. The node samples ``ack`` again about three edges after the pin rises, so the window is the reset length less two ``ring_clk`` cycles. The larger of four ``ring_clk`` cycles and ten ``clk`` cycles gives at least five ``clk`` cycles in that window at any clock ratio. For a core reset the node must withdraw its request before the register file leaves reset. That takes up to three ``clk`` cycles and three ``ring_clk`` cycles from the pin, which four ``ring_clk`` cycles cover whenever ``ring_clk`` is the slower clock.

@@ -102,7 +102,7 @@ A start record is a single beat of 128 bits. ``start_ready`` is high in cycle t 
 Result port
 -----------
 
-A ``load`` pulse while ``busy`` is low writes beat 0 into the output register and captures the seven sums into a register group behind its own clock gate. The port sends the result as four beats. ``busy`` and ``pose_valid`` rise in the cycle after ``load``, and beat 0 is presented. Each beat accepted (``pose_valid`` and ``pose_ready`` high) advances to the next, and ``pose_last`` is high with beat 3. ``busy`` and ``pose_valid`` fall in the cycle after beat 3 is accepted, so a result takes at least five cycles from one ``load`` to the next. ``pose_valid`` and ``pose_data`` come from registers and do not depend on ``pose_ready`` in the same cycle. ``load`` while ``busy`` is high is ignored.
+A ``load`` pulse while ``busy`` is low writes beat 0 into the output register and captures the seven sums, saturated to 42 bits, into a register group behind its own clock gate. The port sends the result as four beats. ``busy`` and ``pose_valid`` rise in the cycle after ``load``, and beat 0 is presented. Each beat accepted (``pose_valid`` and ``pose_ready`` high) advances to the next, and ``pose_last`` is high with beat 3. ``busy`` and ``pose_valid`` fall in the cycle after beat 3 is accepted, so a result takes at least five cycles from one ``load`` to the next. ``pose_valid`` and ``pose_data`` come from registers and do not depend on ``pose_ready`` in the same cycle. ``load`` while ``busy`` is high is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ A ``load`` pulse while ``busy`` is low writes beat 0 into the output register an
      - 43:2
      - E from ``rec_e``
 
-Bits 1:0 of every beat carry the beat number, and all other bits are zero. The sequencer places the last-start flag in ``rec_status`` bit 4 because the result status field carries only bits 3:0. Bits 15:5 of ``rec_status`` are not sent. Each sum is kept at 48 bits and saturated to 42 bits as its beat is loaded into the output register. A value above 2^41 - 1 is sent as 2^41 - 1, and one below -2^41 as -2^41.
+Bits 1:0 of every beat carry the beat number, and all other bits are zero. The sequencer places the last-start flag in ``rec_status`` bit 4 because the result status field carries only bits 3:0. Bits 15:5 of ``rec_status`` are not sent. Each sum is saturated to 42 bits when it is captured. A value above 2^41 - 1 is sent as 2^41 - 1, and one below -2^41 as -2^41.
 
 ``hold_n`` low in cycle t makes ``pose_valid`` low from cycle t + 1 with the beat held. The reset that follows clears ``busy`` and the beat count, so the filter sees a record cut short as a beat number that restarts at 0.
 

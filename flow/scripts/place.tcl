@@ -8,6 +8,11 @@ repair_design
 
 # legal placement
 detailed_placement
+
+# setup repair on placement wires
+# Hold repair waits for the clock tree.
+repair_timing -setup -repair_tns 100 -max_utilization 70
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -3,7 +3,7 @@ module tb_geometry #(
 );
 
   localparam int POSTS = 4096 * WALKS;
-  localparam int LATENCY = 19;
+  localparam int LATENCY = 27;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;

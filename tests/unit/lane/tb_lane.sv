@@ -3,7 +3,7 @@ module tb_lane #(
   parameter int INDEX = 0
 );
 
-  localparam int LATENCY = 9;
+  localparam int LATENCY = 11;
   localparam int DEPTH = 20000;
 
   logic         clk = 1'b0;
@@ -104,12 +104,12 @@ module tb_lane #(
     start = 1'b1;
     @(negedge clk);
     start = 1'b0;
-    for (int cycle = 1; cycle < 18; cycle++) begin
+    for (int cycle = 1; cycle < 26; cycle++) begin
       compare(-1);
       @(negedge clk);
     end
 
-    // the stream starts 19 cycles after start, as from the geometry
+    // the stream starts 27 cycles after start, as from the geometry
     for (int cycle = 0; cycle < length + LATENCY + 4; cycle++) begin
       if (cycle < length) begin
         post_valid = stimulus[cycle][95];

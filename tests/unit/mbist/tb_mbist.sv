@@ -4,7 +4,7 @@ module tb_mbist;
 
   localparam int PASS_CYCLES = 5122;
   localparam int FIRST_OP    = 4;
-  localparam int STAMP_DELAY = 3;
+  localparam int STAMP_DELAY = 4;
   localparam int EXIT_CYCLES = 7;
 
   localparam logic [63:0]  FIRST_TILE   = 64'h0123_4567_89AB_CDEF;

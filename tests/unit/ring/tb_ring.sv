@@ -605,7 +605,7 @@ module tb_ring;
       bs_write_expect[p] = 0;
     end
     #1;
-    ring_reset_ps = larger(4 * ring_period, 8 * clk_period_a);
+    ring_reset_ps = larger(4 * ring_period, 10 * clk_period_a);
     core_reset_ps = larger(32 * clk_period_a, 4 * ring_period);
     $display("ring_clk %0d ps, clk A %0d ps, clk B %0d ps, ring reset %0d ps, core reset %0d ps",
              ring_period, clk_period_a, clk_period_b, ring_reset_ps, core_reset_ps);
