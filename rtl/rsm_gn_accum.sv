@@ -28,6 +28,14 @@ module rsm_gn_accum (
   // in 43 bits and sign-extended to the 48-bit outputs
   localparam int SUM_BITS = 43;
 
+  // Keep the low part of a sum within 17 bits. The zero bin after the last bin has carry-save
+  // words that are zero only below bit 17, and above it they would leave a carry behind.
+  localparam int LOW_BITS = 17;
+  localparam int HIGH_BITS = SUM_BITS - LOW_BITS;
+
+  // minus the sum of 2^(17 + 2k) over the nine Booth rows, modulo 2^43
+  localparam logic [SUM_BITS-1:0] BOOTH_OFFSET = 43'h7FD_5556_0000;
+
   logic               fetch_active;
   logic [9:0]         fetch_index;
   logic               fetch_next_active;
@@ -42,24 +50,33 @@ module rsm_gn_accum (
   logic               arrive_last;
   logic               capture_valid;
   logic               capture_last;
-  logic               diff_valid;
-  logic               diff_last;
-  logic               product_valid;
-  logic               product_last;
+  logic               operand_valid;
+  logic               operand_last;
+  logic               partial_valid;
+  logic               partial_last;
+  logic               flush;
   logic               pipe_busy;
 
   logic [15:0]        meas_odd;
   logic [15:0]        capture_meas;
   logic [15:0]        capture_map [4];
-  logic signed [16:0] term [4];
-  logic signed [33:0] product [PRODUCTS];
-  logic signed [SUM_BITS-1:0] sum [PRODUCTS];
+  logic [15:0]        minuend [4];
+  logic [SUM_BITS-1:0] sum [PRODUCTS];
+
+  function automatic logic [SUM_BITS-1:0] carries(
+    input logic [SUM_BITS-1:0] a,
+    input logic [SUM_BITS-1:0] b,
+    input logic [SUM_BITS-1:0] c
+  );
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
 
   // clock gates
   logic gclk_pipe;
   logic gclk_sum;
 
-  assign pipe_busy = fetch_active | (|sw_rd) | wait_valid | arrive_valid | capture_valid | diff_valid;
+  assign pipe_busy = fetch_active | (|sw_rd) | wait_valid | arrive_valid | capture_valid | operand_valid
+                   | partial_valid;
 
   rsm_clock_gate u_gate_pipe (
     .clk     (clk),
@@ -70,7 +87,7 @@ module rsm_gn_accum (
 
   rsm_clock_gate u_gate_sum (
     .clk     (clk),
-    .en      (start | product_valid),
+    .en      (partial_valid | flush),
     .test_en (scan_en),
     .gclk    (gclk_sum)
   );
@@ -110,16 +127,18 @@ module rsm_gn_accum (
       wait_valid <= 1'b0;
       arrive_valid <= 1'b0;
       capture_valid <= 1'b0;
-      diff_valid <= 1'b0;
-      product_valid <= 1'b0;
+      operand_valid <= 1'b0;
+      partial_valid <= 1'b0;
+      flush <= 1'b0;
       done <= 1'b0;
     end else begin
       wait_valid <= |sw_rd;
       arrive_valid <= wait_valid;
       capture_valid <= arrive_valid;
-      diff_valid <= capture_valid;
-      product_valid <= diff_valid;
-      done <= product_valid & product_last;
+      operand_valid <= capture_valid;
+      partial_valid <= operand_valid;
+      flush <= partial_valid & partial_last;
+      done <= flush;
     end
   end
 
@@ -129,58 +148,215 @@ module rsm_gn_accum (
     arrive_odd <= wait_odd;
     arrive_last <= wait_last;
     capture_last <= arrive_last;
-    diff_last <= capture_last;
-    product_last <= diff_last;
+    operand_last <= capture_last;
+    partial_last <= operand_last;
   end
 
-  // capture, the odd bin's measured value comes from the word read for the even bin
+  // Capture, the odd bin's measured value comes from the word read for the even bin. Every
+  // value is zero after the last bin, so that the pipeline then carries a bin with zero
+  // products that takes the last low carry into the high sums.
   always_ff @(posedge gclk_pipe) begin
     meas_odd <= meas_rd_data[31:16];
-    capture_meas <= arrive_odd ? meas_odd : meas_rd_data[15:0];
+    if (!arrive_valid) begin
+      capture_meas <= '0;
+    end else if (arrive_odd) begin
+      capture_meas <= meas_odd;
+    end else begin
+      capture_meas <= meas_rd_data[15:0];
+    end
     for (int k = 0; k < 4; k++) begin
-      capture_map[k] <= arrive_odd ? sw_data[32*k + 16 +: 16] : sw_data[32*k +: 16];
-    end
-  end
-
-  // residual and differences
-  always_ff @(posedge gclk_pipe) begin
-    term[0] <= $signed({1'b0, capture_meas}) - $signed({1'b0, capture_map[0]});
-    for (int k = 1; k < 4; k++) begin
-      term[k] <= $signed({1'b0, capture_map[k]}) - $signed({1'b0, capture_map[0]});
-    end
-  end
-
-  // products
-  always_ff @(posedge gclk_pipe) begin
-    for (int n = 0; n < PRODUCTS; n++) begin
-      product[n] <= term[LEFT[n]] * term[RIGHT[n]];
-    end
-  end
-
-  // sums
-  always_ff @(posedge gclk_sum) begin
-    for (int n = 0; n < PRODUCTS; n++) begin
-      if (start) begin
-        sum[n] <= '0;
+      if (!arrive_valid) begin
+        capture_map[k] <= '0;
+      end else if (arrive_odd) begin
+        capture_map[k] <= sw_data[32*k + 16 +: 16];
       end else begin
-        sum[n] <= sum[n] + SUM_BITS'(product[n]);
+        capture_map[k] <= sw_data[32*k +: 16];
       end
     end
   end
 
+  assign minuend[0] = capture_meas;
+  assign minuend[1] = capture_map[1];
+  assign minuend[2] = capture_map[2];
+  assign minuend[3] = capture_map[3];
+
+  // products in carry-save form
+  for (genvar n = 0; n < PRODUCTS; n++) begin : g_product
+    logic [SUM_BITS-1:0] partial_sum;
+    logic [SUM_BITS-1:0] partial_carry;
+    logic                load;
+    logic [LOW_BITS-1:0] sum_low;
+    logic [1:0]          low_carry;
+    logic [HIGH_BITS-1:0] sum_high;
+
+    if (LEFT[n] == RIGHT[n]) begin : g_square
+      logic [15:0]         magnitude;
+      logic [3:0]          digit [4];
+      logic [SUM_BITS-1:0] row [4];
+      logic [SUM_BITS-1:0] level_sum;
+      logic [SUM_BITS-1:0] level_carry;
+
+      // magnitude of the difference, which fits 16 bits
+      always_ff @(posedge gclk_pipe) begin
+        if (minuend[LEFT[n]] >= capture_map[0]) begin
+          magnitude <= minuend[LEFT[n]] - capture_map[0];
+        end else begin
+          magnitude <= capture_map[0] - minuend[LEFT[n]];
+        end
+      end
+
+      for (genvar i = 0; i < 4; i++) begin : g_digit
+        assign digit[i] = magnitude[4*i +: 4];
+      end
+
+      // The digit squares lie side by side in one row. The doubled products of two digits
+      // go in three rows at bits 5, 9 and 13, where they do not overlap.
+      always_comb begin
+        row[0] = '0;
+        for (int i = 0; i < 4; i++) begin
+          row[0][8*i +: 8] = 8'(digit[i]) * 8'(digit[i]);
+        end
+        row[1] = SUM_BITS'({8'(digit[2]) * 8'(digit[3]), 8'(digit[0]) * 8'(digit[3]),
+                            8'(digit[0]) * 8'(digit[1])}) << 5;
+        row[2] = SUM_BITS'({8'(digit[1]) * 8'(digit[3]), 8'(digit[0]) * 8'(digit[2])}) << 9;
+        row[3] = SUM_BITS'(8'(digit[1]) * 8'(digit[2])) << 13;
+      end
+
+      // four rows to two
+      assign level_sum = row[0] ^ row[1] ^ row[2];
+      assign level_carry = carries(row[0], row[1], row[2]);
+
+      always_ff @(posedge gclk_pipe) begin
+        partial_sum <= level_sum ^ level_carry ^ row[3];
+        partial_carry <= carries(level_sum, level_carry, row[3]);
+      end
+    end else begin : g_multiply
+      logic                gclk_operand;
+      logic signed [16:0]  left;
+      logic signed [16:0]  right;
+      logic [18:0]         recode;
+      logic [SUM_BITS-1:0] row [11];
+      logic [SUM_BITS-1:0] level1 [8];
+      logic [SUM_BITS-1:0] level2 [6];
+      logic [SUM_BITS-1:0] level3 [4];
+      logic [SUM_BITS-1:0] level4 [3];
+
+      // Every cross product keeps its own copy of both differences behind its own clock gate.
+      // On a shared clock synthesis merges the copies, and the operand fan-out comes back.
+      rsm_clock_gate u_gate_operand (
+        .clk     (clk),
+        .en      (capture_valid | operand_valid),
+        .test_en (scan_en),
+        .gclk    (gclk_operand)
+      );
+
+      always_ff @(posedge gclk_operand) begin
+        left <= $signed({1'b0, minuend[LEFT[n]]}) - $signed({1'b0, capture_map[0]});
+        right <= $signed({1'b0, minuend[RIGHT[n]]}) - $signed({1'b0, capture_map[0]});
+      end
+
+      // Radix-4 Booth rows of left recoded from right, with the negation ones in row 9. Each
+      // row keeps its 18 bits with the sign bit inverted, and row 10 holds the constant that
+      // turns the inverted sign bits back into sign extensions.
+      assign recode = {right[16], right, 1'b0};
+
+      always_comb begin
+        row[9] = '0;
+        row[10] = BOOTH_OFFSET;
+        for (int k = 0; k < 9; k++) begin
+          logic [2:0]  triple;
+          logic [17:0] multiple;
+
+          triple = recode[2*k +: 3];
+          if (triple == 3'b011 || triple == 3'b100) begin
+            multiple = {left, 1'b0};
+          end else if (triple[1] != triple[0]) begin
+            multiple = 18'(left);
+          end else begin
+            multiple = '0;
+          end
+          if (triple[2]) begin
+            multiple = ~multiple;
+          end
+          row[k] = SUM_BITS'({~multiple[17], multiple[16:0]}) << (2*k);
+          row[9][2*k] = triple[2];
+        end
+      end
+
+      // eleven rows to two in five levels
+      always_comb begin
+        for (int i = 0; i < 3; i++) begin
+          level1[2*i] = row[3*i] ^ row[3*i + 1] ^ row[3*i + 2];
+          level1[2*i + 1] = carries(row[3*i], row[3*i + 1], row[3*i + 2]);
+        end
+        level1[6] = row[9];
+        level1[7] = row[10];
+
+        for (int i = 0; i < 2; i++) begin
+          level2[2*i] = level1[3*i] ^ level1[3*i + 1] ^ level1[3*i + 2];
+          level2[2*i + 1] = carries(level1[3*i], level1[3*i + 1], level1[3*i + 2]);
+        end
+        level2[4] = level1[6];
+        level2[5] = level1[7];
+
+        for (int i = 0; i < 2; i++) begin
+          level3[2*i] = level2[3*i] ^ level2[3*i + 1] ^ level2[3*i + 2];
+          level3[2*i + 1] = carries(level2[3*i], level2[3*i + 1], level2[3*i + 2]);
+        end
+
+        level4[0] = level3[0] ^ level3[1] ^ level3[2];
+        level4[1] = carries(level3[0], level3[1], level3[2]);
+        level4[2] = level3[3];
+      end
+
+      always_ff @(posedge gclk_pipe) begin
+        partial_sum <= level4[0] ^ level4[1] ^ level4[2];
+        partial_carry <= carries(level4[0], level4[1], level4[2]);
+      end
+    end
+
+    // The first bin of a sweep is loaded instead of added. The flag is kept per product and
+    // written as gates, so that synthesis cannot merge the copies into one flop for every sum bit.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        load <= 1'b0;
+      end else begin
+        load <= start | (load & ~partial_valid);
+      end
+    end
+
+    // The carry out of the low bits is added to the high bits one bin later, and the zero bin
+    // after the last one adds the final carry.
+    always_ff @(posedge gclk_sum) begin
+      if (load) begin
+        {low_carry, sum_low} <= (LOW_BITS + 2)'(partial_sum[LOW_BITS-1:0])
+                              + (LOW_BITS + 2)'(partial_carry[LOW_BITS-1:0]);
+        sum_high <= partial_sum[SUM_BITS-1:LOW_BITS] + partial_carry[SUM_BITS-1:LOW_BITS];
+      end else begin
+        {low_carry, sum_low} <= (LOW_BITS + 2)'(sum_low)
+                              + (LOW_BITS + 2)'(partial_sum[LOW_BITS-1:0])
+                              + (LOW_BITS + 2)'(partial_carry[LOW_BITS-1:0]);
+        sum_high <= sum_high + partial_sum[SUM_BITS-1:LOW_BITS]
+                  + partial_carry[SUM_BITS-1:LOW_BITS] + HIGH_BITS'(low_carry);
+      end
+    end
+
+    assign sum[n] = {sum_high, sum_low};
+  end
+
   for (genvar n = 0; n < 6; n++) begin : g_acc_a
-    assign acc_a[48*n +: 48] = 48'(sum[n]);
+    assign acc_a[48*n +: 48] = 48'($signed(sum[n]));
   end
 
   for (genvar n = 0; n < 3; n++) begin : g_acc_g
-    assign acc_g[48*n +: 48] = 48'(sum[6 + n]);
+    assign acc_g[48*n +: 48] = 48'($signed(sum[6 + n]));
   end
 
-  assign acc_e = 48'(sum[9]);
+  assign acc_e = 48'($signed(sum[9]));
 
   /* verilator lint_off SYNCASYNCNET */
   a_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    !(start && (pipe_busy || product_valid)));
+    !(start && (pipe_busy || flush)));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "model"))
 
 from rsm_model import accum, banks  # noqa: E402
 
-SWEEP_CYCLES = 1031
+SWEEP_CYCLES = 1032
 HOLD = 40
 
 
