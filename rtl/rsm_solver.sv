@@ -95,9 +95,13 @@ module rsm_solver (
 
   phase_t      phase;
   logic [5:0]  count;
-  logic [4:0]  item;
-  logic        pass;
   logic [1:0]  k;
+  phase_t      phase_next;
+  logic [5:0]  count_next;
+  logic [1:0]  k_next;
+  logic [4:0]  item;
+  logic [4:0]  pose_item;
+  logic        pass;
 
   // scaled sums a11 a12 a13 a22 a23 a33 g1 g2 g3
   logic signed [15:0] norm [9];
@@ -107,6 +111,7 @@ module rsm_solver (
   logic [4:0]  half [4];
   logic [5:0]  top;
   logic [3:0]  sum_tag;
+  logic [3:0]  probe_tag;
   logic [3:0]  lead_tag;
   logic [6:0]  lead;
   logic [5:0]  lead_length;
@@ -118,6 +123,14 @@ module rsm_solver (
   logic signed [16:0] numerator;
 
   // multiplier pipeline
+  logic               next_valid;
+  logic               next_first;
+  logic               next_last;
+  logic               next_negate;
+  logic               next_upper;
+  logic [1:0]         next_init;
+  dest_t              next_dest;
+
   logic               issue_valid;
   logic               issue_first;
   logic               issue_last;
@@ -125,6 +138,8 @@ module rsm_solver (
   logic               issue_upper;
   logic [1:0]         issue_init;
   dest_t              issue_dest;
+  logic [12:0]        issue_a_select;
+  logic [27:0]        issue_b_select;
   logic signed [16:0] issue_a;
   logic signed [16:0] issue_b;
 
@@ -143,7 +158,26 @@ module rsm_solver (
   logic [1:0]         pp_shift;
   logic [1:0]         pp_init;
   dest_t              pp_dest;
-  logic signed [26:0] pp;
+  logic signed [19:0] pp_low;
+  logic signed [17:0] pp_high;
+
+  logic               term_valid;
+  logic               term_first;
+  logic               term_last;
+  logic [1:0]         term_init;
+  dest_t              term_dest;
+  logic signed [49:0] term;
+
+  logic               high_valid;
+  logic               high_first;
+  logic               high_last;
+  logic [1:0]         high_init;
+  dest_t              high_dest;
+  logic [24:0]        term_high;
+  logic [24:0]        acc_low;
+  logic               acc_carry;
+  logic [24:0]        acc_high;
+  logic [24:0]        acc_low_late;
 
   logic               wb_valid;
   dest_t              wb_dest;
@@ -184,6 +218,7 @@ module rsm_solver (
   // sum selection for scaling
   logic signed [47:0] sums [9];
   logic [3:0]         sum_index;
+  logic signed [47:0] sum_pick;
   logic signed [49:0] sum_held;
   logic               scanning;
   logic               sum_clk;
@@ -196,17 +231,42 @@ module rsm_solver (
     assign sums[6 + i] = acc_g[48*i +: 48];
   end
 
-  assign scanning = phase == HALF || phase == TOP || phase == SCALE;
+  // registered phase flag, because it steers the 50-bit probe multiplexer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scanning <= 1'b0;
+    end else begin
+      scanning <= phase_next == HALF || phase_next == TOP || phase_next == SCALE;
+    end
+  end
 
   always_comb begin
-    if (phase == HALF) begin
-      case (count[1:0])
+    if (phase_next == HALF) begin
+      case (count_next[1:0])
         2'd1:    sum_index = 4'd3;
         2'd2:    sum_index = 4'd5;
         default: sum_index = 4'd0;
       endcase
     end else begin
-      sum_index = count > 6'd8 ? 4'd8 : count[3:0];
+      sum_index = count_next > 6'd8 ? 4'd8 : count_next[3:0];
+    end
+  end
+
+  // one-hot sum select, decoded a cycle ahead like the operand selects
+  logic [8:0] sum_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_select <= '0;
+    end else begin
+      sum_select <= 9'd1 << sum_index;
+    end
+  end
+
+  always_comb begin
+    sum_pick = '0;
+    for (int i = 0; i < 9; i++) begin
+      sum_pick = sum_pick | (sums[i] & {48{sum_select[i]}});
     end
   end
 
@@ -218,17 +278,28 @@ module rsm_solver (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_held <= 50'(sums[sum_index]);
+    sum_held <= 50'(sum_pick);
   end
 
   // leading one and window, shared by every phase
   logic signed [49:0] probe;
-  logic [6:0]         probe_lead;
+  logic [49:0]        magnitude;
   logic [16:0]        shifted;
 
   assign probe = scanning ? sum_held : acc;
-  assign probe_lead = leading_one(probe[49] ? ~probe : probe);
+  assign magnitude = probe[49] ? ~probe : probe;
   assign shifted = window(probe, amount);
+
+  // the magnitude is registered ahead of the leading-one search, because the probe
+  // sign drives all 50 inverters and the search does not fit behind them
+  logic [49:0] magnitude_held;
+  logic [6:0]  probe_lead;
+
+  always_ff @(posedge clk) begin
+    magnitude_held <= magnitude;
+  end
+
+  assign probe_lead = leading_one(magnitude_held);
 
   // offsets and spread
   logic [4:0]         largest;
@@ -279,45 +350,62 @@ module rsm_solver (
     assign b_sources[19 + i] = 17'($signed(cfg_step[16*i +: 16]));
   end
 
-  assign issue_a = a_sources[a_pick > 4'd12 ? 4'd12 : a_pick];
-  assign issue_b = b_sources[b_pick > 5'd27 ? 5'd27 : b_pick];
+  always_comb begin
+    issue_a = '0;
+    for (int i = 0; i < 13; i++) begin
+      issue_a = issue_a | (a_sources[i] & {17{issue_a_select[i]}});
+    end
+  end
+
+  always_comb begin
+    issue_b = '0;
+    for (int i = 0; i < 28; i++) begin
+      issue_b = issue_b | (b_sources[i] & {17{issue_b_select[i]}});
+    end
+  end
 
   // issue table, every product in two passes over the low 9 and high 8 bits of b
-  assign item = count[5:1];
+  // The table is decoded from the next count and registered with one-hot operand
+  // selects, so the step counter does not reach the wide operand multiplexers.
+  assign item = count_next[5:1];
   assign pass = count[0];
+
+  // pose products start two counts late, because the third step is written back
+  // only in the fifth cycle of the pose phase
+  assign pose_item = item - 5'd1;
 
   always_comb begin
     logic [2:0] row;
     logic [1:0] column;
     logic [5:0] pair;
-    issue_valid = 1'b0;
-    issue_first = 1'b0;
-    issue_last = 1'b0;
-    issue_negate = 1'b0;
-    issue_upper = 1'b0;
-    issue_init = INIT_ZERO;
-    issue_dest = TO_NONE;
+    next_valid = 1'b0;
+    next_first = 1'b0;
+    next_last = 1'b0;
+    next_negate = 1'b0;
+    next_upper = 1'b0;
+    next_init = INIT_ZERO;
+    next_dest = TO_NONE;
     a_pick = '0;
     b_pick = '0;
     row = '0;
     column = '0;
     pair = '0;
-    case (phase)
+    case (phase_next)
       PRODUCT: begin
         if (item < 5'd12) begin
-          issue_valid = 1'b1;
-          issue_first = !item[0] && !pass;
-          issue_last = item[0] && pass;
-          issue_negate = item[0];
-          issue_dest = dest_t'(4'(TO_C11) + 4'(item[4:1]));
+          next_valid = 1'b1;
+          next_first = !item[0] && !count_next[0];
+          next_last = item[0] && count_next[0];
+          next_negate = item[0];
+          next_dest = dest_t'(4'(TO_C11) + 4'(item[4:1]));
           pair = cofactor_pair(item[3:0]);
           a_pick = 4'(pair[5:3]);
           b_pick = 5'(pair[2:0]);
         end else if (item < 5'd18) begin
           column = 2'((item - 5'd12) >> 1);
-          issue_valid = 1'b1;
-          issue_first = (item == 5'd12) && !pass;
-          issue_upper = item[0];
+          next_valid = 1'b1;
+          next_first = (item == 5'd12) && !count_next[0];
+          next_upper = item[0];
           a_pick = 4'(column);
           b_pick = (item[0] ? 5'd12 : 5'd6) + 5'(column);
         end
@@ -325,37 +413,61 @@ module rsm_solver (
       NUMERATOR: begin
         if (item < 5'd6) begin
           column = item[2:1];
-          row = adjugate(k, column);
-          issue_valid = 1'b1;
-          issue_first = (item == 5'd0) && !pass;
-          issue_upper = item[0];
+          row = adjugate(k_next, column);
+          next_valid = 1'b1;
+          next_first = (item == 5'd0) && !count_next[0];
+          next_upper = item[0];
           a_pick = 4'd6 + 4'(column);
           b_pick = (item[0] ? 5'd12 : 5'd6) + 5'(row);
-        end else if (item == 5'd8) begin
-          issue_valid = 1'b1;
-          issue_first = !pass;
-          issue_last = pass;
-          issue_init = INIT_ROUND;
-          issue_dest = dest_t'(4'(TO_D1) + 4'(k));
+        end else if (item == 5'd10) begin
+          next_valid = 1'b1;
+          next_first = !count_next[0];
+          next_last = count_next[0];
+          next_init = INIT_ROUND;
+          next_dest = dest_t'(4'(TO_D1) + 4'(k_next));
           a_pick = 4'd9;
           b_pick = 5'd18;
         end
       end
       POSE: begin
-        if (item < 5'd9) begin
-          column = item > 5'd5 ? 2'd2 : (item > 5'd2 ? 2'd1 : 2'd0);
-          row = 3'(item - 5'd3 * 5'(column));
-          issue_valid = 1'b1;
-          issue_first = (row == 3'd0) && !pass;
-          issue_last = (row == 3'd2) && pass;
-          issue_init = INIT_POSE;
-          issue_dest = dest_t'(4'(TO_EAST) + 4'(column));
+        if (count_next >= 6'd2 && pose_item < 5'd9) begin
+          column = pose_item > 5'd5 ? 2'd2 : (pose_item > 5'd2 ? 2'd1 : 2'd0);
+          row = 3'(pose_item - 5'd3 * 5'(column));
+          next_valid = 1'b1;
+          next_first = (row == 3'd0) && !count_next[0];
+          next_last = (row == 3'd2) && count_next[0];
+          next_init = INIT_POSE;
+          next_dest = dest_t'(4'(TO_EAST) + 4'(column));
           a_pick = 4'd10 + 4'(row);
           b_pick = 5'd19 + 5'(row) * 5'd3 + 5'(column);
         end
       end
       default: ;
     endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_first <= 1'b0;
+      issue_last <= 1'b0;
+      issue_negate <= 1'b0;
+      issue_upper <= 1'b0;
+      issue_init <= INIT_ZERO;
+      issue_dest <= TO_NONE;
+      issue_a_select <= '0;
+      issue_b_select <= '0;
+    end else begin
+      issue_valid <= next_valid;
+      issue_first <= next_first;
+      issue_last <= next_last;
+      issue_negate <= next_negate;
+      issue_upper <= next_upper;
+      issue_init <= next_init;
+      issue_dest <= next_dest;
+      issue_a_select <= next_valid ? 13'd1 << (a_pick > 4'd12 ? 4'd12 : a_pick) : 13'd0;
+      issue_b_select <= next_valid ? 28'd1 << (b_pick > 5'd27 ? 5'd27 : b_pick) : 28'd0;
+    end
   end
 
   // multiplier stage 0, operands
@@ -378,7 +490,7 @@ module rsm_solver (
     op_dest <= issue_dest;
   end
 
-  // multiplier stage 1, product
+  // multiplier stage 1, products of the low 9 and high 8 bits of a
   logic pp_clk;
 
   rsm_clock_gate u_pp_gate (
@@ -389,7 +501,8 @@ module rsm_solver (
   );
 
   always_ff @(posedge pp_clk) begin
-    pp <= op_a * op_b;
+    pp_low <= $signed({1'b0, op_a[8:0]}) * op_b;
+    pp_high <= $signed(op_a[16:9]) * op_b;
     pp_first <= op_first;
     pp_last <= op_last;
     pp_shift <= op_shift;
@@ -397,63 +510,114 @@ module rsm_solver (
     pp_dest <= op_dest;
   end
 
-  // multiplier stage 2, accumulate
-  logic               acc_clk;
-  logic signed [49:0] base;
-  logic signed [49:0] term;
-  logic [23:0]        pose_axis;
+  // multiplier stage 2, shifted product
+  logic               term_clk;
+  logic signed [26:0] product;
 
-  always_comb begin
-    case (pp_dest)
-      TO_NORTH:  pose_axis = pose_in[47:24];
-      TO_HEIGHT: pose_axis = pose_in[71:48];
-      default:   pose_axis = pose_in[23:0];
-    endcase
-  end
+  assign product = 27'(pp_low) + (27'(pp_high) <<< 9);
 
-  always_comb begin
-    if (!pp_first) begin
-      base = acc;
-    end else if (pp_init == INIT_POSE) begin
-      base = 50'($signed({pose_axis, 12'h800}));
-    end else if (pp_init == INIT_ROUND) begin
-      base = 50'sd32768;
-    end else begin
-      base = '0;
-    end
-  end
-
-  always_comb begin
-    case (pp_shift)
-      2'd1:    term = 50'(pp) <<< 9;
-      2'd2:    term = 50'(pp) <<< 16;
-      2'd3:    term = 50'(pp) <<< 25;
-      default: term = 50'(pp);
-    endcase
-  end
-
-  rsm_clock_gate u_acc_gate (
+  rsm_clock_gate u_term_gate (
     .clk     (clk),
     .en      (pp_valid),
     .test_en (scan_en),
-    .gclk    (acc_clk)
+    .gclk    (term_clk)
   );
 
-  always_ff @(posedge acc_clk) begin
-    acc <= base + term;
+  always_ff @(posedge term_clk) begin
+    case (pp_shift)
+      2'd1:    term <= 50'(product) <<< 9;
+      2'd2:    term <= 50'(product) <<< 16;
+      2'd3:    term <= 50'(product) <<< 25;
+      default: term <= 50'(product);
+    endcase
+    term_first <= pp_first;
+    term_last <= pp_last;
+    term_init <= pp_init;
+    term_dest <= pp_dest;
   end
+
+  // accumulator start values
+  function automatic logic [49:0] initial_value(input logic [1:0] init, input dest_t dest,
+                                                input logic [71:0] pose);
+    logic [23:0] axis;
+    case (dest)
+      TO_NORTH:  axis = pose[47:24];
+      TO_HEIGHT: axis = pose[71:48];
+      default:   axis = pose[23:0];
+    endcase
+    case (init)
+      INIT_POSE:  return 50'($signed({axis, 12'h800}));
+      INIT_ROUND: return 50'd32768;
+      default:    return '0;
+    endcase
+  endfunction
+
+  // multiplier stage 3, low half of the accumulate
+  // the high half adds its part of the term and the carry one cycle later, and
+  // acc_low_late keeps the low half in step with it
+  logic        low_clk;
+  logic [24:0] low_start;
+  logic [24:0] low_base;
+  logic [25:0] low_sum;
+
+  assign low_start = 25'(initial_value(term_init, term_dest, pose_in));
+  assign low_base = term_first ? low_start : acc_low;
+  assign low_sum = {1'b0, low_base} + {1'b0, term[24:0]};
+
+  rsm_clock_gate u_low_gate (
+    .clk     (clk),
+    .en      (term_valid),
+    .test_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    acc_low <= low_sum[24:0];
+    acc_carry <= low_sum[25];
+    term_high <= term[49:25];
+    high_first <= term_first;
+    high_last <= term_last;
+    high_init <= term_init;
+    high_dest <= term_dest;
+  end
+
+  // multiplier stage 4, high half
+  logic        high_clk;
+  logic [24:0] high_start;
+  logic [24:0] high_base;
+
+  assign high_start = 25'(initial_value(high_init, high_dest, pose_in) >> 25);
+  assign high_base = high_first ? high_start : acc_high;
+
+  rsm_clock_gate u_high_gate (
+    .clk     (clk),
+    .en      (high_valid),
+    .test_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    acc_high <= high_base + term_high + 25'(acc_carry);
+    acc_low_late <= acc_low;
+  end
+
+  assign acc = {acc_high, acc_low_late};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
       pp_valid <= 1'b0;
+      term_valid <= 1'b0;
+      high_valid <= 1'b0;
       wb_valid <= 1'b0;
       wb_dest <= TO_NONE;
     end else begin
       op_valid <= issue_valid;
       pp_valid <= op_valid;
-      wb_valid <= pp_valid && pp_last;
-      wb_dest <= pp_dest;
+      term_valid <= pp_valid;
+      high_valid <= term_valid;
+      wb_valid <= high_valid && high_last;
+      wb_dest <= high_dest;
     end
   end
 
@@ -601,7 +765,7 @@ module rsm_solver (
 
   rsm_clock_gate u_numerator_gate (
     .clk     (clk),
-    .en      (phase == NUMERATOR && count == 6'd15),
+    .en      (phase == NUMERATOR && count == 6'd18),
     .test_en (scan_en),
     .gclk    (numerator_clk)
   );
@@ -617,6 +781,81 @@ module rsm_solver (
   end
 
   // sequence
+  always_comb begin
+    phase_next = phase;
+    count_next = count + 6'd1;
+    k_next = k;
+    case (phase)
+      IDLE: begin
+        count_next = '0;
+        if (start) begin
+          phase_next = HALF;
+          k_next = '0;
+        end
+      end
+
+      HALF: begin
+        if (count == 6'd5) begin
+          phase_next = TOP;
+          count_next = '0;
+        end
+      end
+
+      TOP: begin
+        if (count == 6'd11) begin
+          phase_next = SCALE;
+          count_next = '0;
+        end
+      end
+
+      SCALE: begin
+        if (count == 6'd9) begin
+          phase_next = PRODUCT;
+          count_next = '0;
+        end
+      end
+
+      PRODUCT: begin
+        if (count == 6'd40) begin
+          phase_next = MANTISSA;
+          count_next = '0;
+        end
+      end
+
+      MANTISSA: begin
+        if (count == 6'd2) begin
+          count_next = '0;
+          phase_next = singular ? POSE : DIVIDE;
+        end
+      end
+
+      DIVIDE: begin
+        if (count == 6'd15) begin
+          phase_next = NUMERATOR;
+          count_next = '0;
+        end
+      end
+
+      NUMERATOR: begin
+        if (count == 6'd21) begin
+          count_next = '0;
+          k_next = k + 2'd1;
+          if (k == 2'd2) begin
+            phase_next = POSE;
+          end
+        end
+      end
+
+      POSE: begin
+        if (count == 6'd24) begin
+          phase_next = IDLE;
+        end
+      end
+
+      default: phase_next = IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -630,16 +869,20 @@ module rsm_solver (
       end
       top <= '0;
       sum_tag <= '0;
+      probe_tag <= '0;
       lead_tag <= '0;
       lead <= '0;
       amount <= '0;
       exponent <= '0;
     end else begin
+      phase <= phase_next;
+      count <= count_next;
+      k <= k_next;
       done <= 1'b0;
       lead <= probe_lead;
       sum_tag <= count[3:0];
-      lead_tag <= sum_tag;
-      count <= count + 6'd1;
+      probe_tag <= sum_tag;
+      lead_tag <= probe_tag;
 
       if (wb_valid && (wb_dest == TO_D1 || wb_dest == TO_D2 || wb_dest == TO_D3) && step_over) begin
         limited <= 1'b1;
@@ -647,10 +890,7 @@ module rsm_solver (
 
       case (phase)
         IDLE: begin
-          count <= '0;
           if (start) begin
-            phase <= HALF;
-            k <= '0;
             singular <= 1'b0;
             limited <= 1'b0;
             half[3] <= '0;
@@ -659,63 +899,34 @@ module rsm_solver (
         end
 
         HALF: begin
-          if (count >= 6'd2) begin
+          if (count >= 6'd3) begin
             half[lead_tag[1:0]] <= lead_length[5:1];
             if (lead_length[5:1] > half[3]) begin
               half[3] <= lead_length[5:1];
             end
           end
-          if (count == 6'd4) begin
-            phase <= TOP;
-            count <= '0;
-          end
         end
 
         TOP: begin
-          if (count >= 6'd2 && $signed(8'(lead_length)) - offset > $signed(8'(top))) begin
+          if (count >= 6'd3 && $signed(8'(lead_length)) - offset > $signed(8'(top))) begin
             top <= 6'($signed(8'(lead_length)) - offset);
-          end
-          if (count == 6'd10) begin
-            phase <= SCALE;
-            count <= '0;
           end
         end
 
         SCALE: begin
           amount <= offset + 8'(top) - 8'sd15;
-          if (count == 6'd9) begin
-            phase <= PRODUCT;
-            count <= '0;
-          end
         end
 
         PRODUCT: begin
-          if (count == 6'd38) begin
+          if (count == 6'd40) begin
             singular <= acc[49] || acc == '0 || (acc[49:32] == '0 && acc[31:0] < cfg_det_floor);
-            phase <= MANTISSA;
-            count <= '0;
           end
         end
 
         MANTISSA: begin
-          if (count == 6'd0) begin
+          if (count == 6'd1) begin
             exponent <= lead[5:0];
             amount <= 8'(lead[5:0]) - 8'sd15;
-          end
-          if (count == 6'd1) begin
-            count <= '0;
-            if (singular) begin
-              phase <= POSE;
-            end else begin
-              phase <= DIVIDE;
-            end
-          end
-        end
-
-        DIVIDE: begin
-          if (count == 6'd15) begin
-            phase <= NUMERATOR;
-            count <= '0;
           end
         end
 
@@ -723,23 +934,15 @@ module rsm_solver (
           if (count == 6'd0) begin
             amount <= 8'(exponent) - 8'(spread) - 8'sd12;
           end
-          if (count == 6'd17) begin
-            count <= '0;
-            k <= k + 2'd1;
-            if (k == 2'd2) begin
-              phase <= POSE;
-            end
-          end
         end
 
         POSE: begin
-          if (count == 6'd20) begin
-            phase <= IDLE;
+          if (count == 6'd24) begin
             done <= 1'b1;
           end
         end
 
-        default: phase <= IDLE;
+        default: ;
       endcase
     end
   end

@@ -1,7 +1,7 @@
 Solver
 ======
 
-The solver (``rsm_solver``) takes the normal equations of an iteration, solves A delta = g for the three hypothesis weights and moves the pose by the weighted step vectors. It has one signed 17 x 10 bit multiplier in a three-stage pipeline (operands, product, accumulate) with a 50-bit accumulator, and one restoring divider that forms a single reciprocal. A 17 x 17 bit product takes two passes, over the low 9 and the high 8 bits of the second operand. Every product, sum and rounding below is exact integer arithmetic, and the reference model (``rsm_model.solver``) follows it bit for bit.
+The solver (``rsm_solver``) takes the normal equations of an iteration, solves A delta = g for the three hypothesis weights and moves the pose by the weighted step vectors. It has one signed 17 x 10 bit multiplier with a 50-bit accumulator, and one restoring divider that forms a single reciprocal. The multiplier pipeline has five stages: the operands, two partial products over the low 9 and the high 8 bits of the first operand, the shifted product, and the low and high halves of the accumulate. The two halves are 25 bits wide and the carry between them is registered, so a sum is complete five cycles after its last product is issued. A 17 x 17 bit product takes two passes, over the low 9 and the high 8 bits of the second operand. Every product, sum and rounding below is exact integer arithmetic, and the reference model (``rsm_model.solver``) follows it bit for bit.
 
 Inputs and outputs
 ------------------
@@ -116,7 +116,7 @@ where S_k is the axis component of step vector k and sat24 saturates to 24 bits 
 Timing
 ------
 
-The solve runs the steps below in order. The cycle count does not depend on the data, except that a singular system skips the reciprocal and the steps. The counts include the ``start`` and ``done`` cycles and stay within the 210 cycles that the iteration budget gives to the solve and the pose update.
+The solve runs the steps below in order. The cycle count does not depend on the data, except that a singular system skips the reciprocal and the steps. The leading one of a sum or a result is known two cycles after the value, because the magnitude is registered ahead of the search. The pose products start two cycles into their step, after the third step has been written back. The counts include the ``start`` and ``done`` cycles and stay within the 210 cycles that the iteration budget gives to the solve and the pose update.
 
 .. list-table::
    :header-rows: 1
@@ -126,22 +126,22 @@ The solve runs the steps below in order. The cycle count does not depend on the 
    * - ``start``
      - 1
    * - Half exponents (3 sums)
-     - 5
+     - 6
    * - Largest scaled length (9 sums)
-     - 11
+     - 12
    * - Scaling (9 sums)
      - 10
    * - Cofactors and determinant (18 products)
-     - 39
+     - 41
    * - Singular check and mantissa
-     - 2
+     - 3
    * - Reciprocal
      - 16
    * - Three steps (7 products each)
-     - 54
+     - 66
    * - Pose update (9 products)
-     - 21
+     - 25
    * - ``done``
      - 1
    * - Total
-     - 160 (90 when singular)
+     - 181 (99 when singular)
