@@ -186,23 +186,6 @@ foreach channel $channels {
   $blockage setSoft
 }
 
-# control corner
-# The ring node, the register file, the BIST controller and its log sit in the corner east
-# of row S, beside the ring and test pins, reaching 100 um into the core band above it.
-set row_s_east [expr {double([[dict get $macros P3] getBBox] xMax) / $dbu + $halo}]
-set control_top [expr {$row_s_y + $bank_height + 100.0}]
-set control [odb::dbRegion_create $block control]
-odb::dbBox_create $control [expr {int($row_s_east * $dbu)}] [expr {int($core_lly * $dbu)}] \
-  [expr {int($core_urx * $dbu)}] [expr {int($control_top * $dbu)}]
-$control setRegionType INCLUSIVE
-set control_group [odb::dbGroup_create $control control]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_(ring_node|regfile|mbist|mbist_log|core_reset|ring_reset)[./]} [$inst getName]]} {
-    $control_group addInst $inst
-  }
-}
-puts "control corner: [llength [$control_group getInsts]] cells"
-
 # pins
 source $::env(RSM_ROOT)/flow/scripts/pins.tcl
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
