@@ -80,3 +80,36 @@ The RTL was changed unit by unit, each checked with a unit-level synthesis and t
      - +3.08
 
 The unit-level figures have no wires and no buffering, so they are a guide only. The placed result after these changes is recorded in the runs table.
+
+The second placement (commit ``385fb9d``, ``LANES`` = 1, Booth mapping on) added setup repair on placement wires after detailed placement. Repair started from -3.68 ns (a fail-log entry register) and ended with one failing endpoint. ``make place-report`` then gave:
+
+::
+
+   func setup (slow and fast corners): wns max -0.296, tns max -0.4
+   func hold (slow and fast corners): wns min -0.289
+   mbist setup (slow and fast corners): wns max -0.296, tns max -0.4
+   shift setup (slow and fast corners): wns max 0.000, tns max 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First placement
+     - Second placement
+   * - Setup WNS, slow, func (ns)
+     - -10.761
+     - -0.296
+   * - Setup TNS (ns)
+     - -1,880.6
+     - -0.4
+   * - Hold WNS, fast, ideal clocks (ns)
+     - -0.341
+     - -0.289
+   * - Placed cells
+     - 92,359
+     - 95,730
+   * - Utilization
+     - 57%
+     - 58%
+
+The worst path left is in the geometry (``delta11`` to ``correction12``, -0.30 ns), within 5% of the period (0.43 ns). Hold is repaired after the clock tree, which is not built yet, and the misses there are the macro input pins of finding B5. The ring node, the register file and the BIST controller were not held to the south-east corner in either run.

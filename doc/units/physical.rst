@@ -71,7 +71,7 @@ The macros are found by master and by their generate index (``g_tile[i]``, ``g_m
      - MX
      - P0 40, P1 100, P2 40, P3
 
-The 60 um channels after M1 and P4 line up to form the feed-through that carries tile and measured map read data down to the core band. P4 is set in so that it ends where M1 ends. Row A ends 560 um short of the east edge, which leaves the north-east corner to the tile port, and row S ends 840 um short, which leaves the south-east corner to the ring node, the register file and the BIST controller. The 100 um gap in row S, left of the die middle, takes ``clk`` and ``rst_n``. Macro origins are rounded up to the 0.48 um pitch, so no channel is narrower than planned.
+The 60 um channels after M1 and P4 line up to form the feed-through that carries tile and measured map read data down to the core band. P4 is set in so that it ends where M1 ends. Row A ends 560 um short of the east edge, which leaves the north-east corner to the tile port, and row S ends 840 um short, which leaves the south-east corner to the ring node, the register file and the BIST controller. The placer is not yet held to that corner. An inclusive region for those units made global placement diverge (GPL-0305), so it was taken out, and in the placements so far the units land in the middle of the core band. The 100 um gap in row S, left of the die middle, takes ``clk`` and ``rst_n``. Macro origins are rounded up to the 0.48 um pitch, so no channel is narrower than planned.
 
 Every macro has a 10 um halo, a hard placement blockage that belongs to the instance, and rows are cut back by the same distance. Row pieces narrower than 110 um, which remain only in the channels between macros of a row and in the clock gap of row S, are removed, because no TopMetal1 strap pair is sure to cross them and cells there would crowd the channel. Soft blockages cover every channel between macros and the gap between rows B and N, so that the global placer keeps out of the channel mouths, while repair and clock buffers may still be placed there.
 
