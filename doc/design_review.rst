@@ -97,7 +97,7 @@ The plan was read against the requirements before design work started, by reader
      - An asynchronous reset assertion changes link outputs at the neighbours' sampling edge, so the filter can take a half-cleared pose.
      - Moderate
      - Both resets are sampled by a synchronizer. The port valids and readies fall through their D inputs first, and the domain's asynchronous resets follow two cycles later from a register.
-     - Bench run ``resets``; sign-off recovery and removal timing
+     - Bench runs ``resets``, with a monitor that fails on any port output that changes between clock edges; sign-off recovery and removal timing
    * - R5
      - After a ring reset the node forwards the rest of a frame, and the next node takes a data byte as a header.
      - Serious

@@ -188,6 +188,21 @@ module rsm_tb;
     end
   endtask
 
+  // port outputs move only at their own clock edge, also when a reset falls between edges
+  realtime clk_edge_ns = 0;
+  realtime ring_edge_ns = 0;
+
+  always @(posedge clk) clk_edge_ns = $realtime;
+  always @(posedge ring_clk) ring_edge_ns = $realtime;
+
+  always @(map_ready or tile_ready or start_ready or pose_valid or pose_last or pose_data)
+    if ($realtime != clk_edge_ns)
+      fail($sformatf("a clk port output changed %0.3f ns after the clock edge", $realtime - clk_edge_ns));
+
+  always @(ring_out_valid or ring_out_data)
+    if ($realtime != ring_edge_ns)
+      fail($sformatf("a ring port output changed %0.3f ns after the ring clock edge", $realtime - ring_edge_ns));
+
   // ring monitor
   logic [55:0] ring_returned [$];
   logic [55:0] ring_current = '0;
