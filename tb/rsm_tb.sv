@@ -848,13 +848,13 @@ module rsm_tb;
     wait_results(results_seen + 1, start_limit());
   endtask
 
-  task automatic reset_at_result_beat();
+  task automatic reset_at_result_beat(input int hold_beat);
     int seen_before;
     send_frame_data(0, 3'(scene_frame_id[0]));
     seen_before = results_seen;
     expect_scene_result(0);
     send_start(scene_start[0]);
-    while (result_beat < 2 && results_seen == seen_before)
+    while (result_beat < hold_beat && results_seen == seen_before)
       @(posedge clk);
     pose_hold = 1'b1;
     repeat ($urandom_range(1, 6)) @(posedge clk);
@@ -961,7 +961,9 @@ module rsm_tb;
     // each reset alone and both together in the middle of link traffic
     reset_in_records();
     if (!$test$plusargs("short"))
-      reset_at_result_beat();
+      reset_at_result_beat(2);
+    else
+      reset_at_result_beat(3);
     reset_in_prediction();
 
     fork
@@ -1508,6 +1510,32 @@ module rsm_tb;
     reg_read(REG_STATUS, status);
     check(!status[ST_BIST_BUSY] && !status[ST_BIST_DONE], $sformatf("STATUS %h after a repeated BIST start", status));
     reg_write(REG_CMD, 32'h0);
+
+    // QUIESCE written in the middle of a stalling tile keeps tile_ready up to
+    // the last beat, and a BIST start meanwhile is rejected
+    reg_write(REG_CTRL, 32'h0);
+    tile_idle_pct = 30;
+    tile_beats_sent = 0;
+    fork
+      send_tile(1, 3'(scene_frame_id[1]), 1024, 1023);
+      begin
+        wait_tile_beats(300);
+        reg_write(REG_CTRL, 32'h1);
+        reg_write(REG_CMD, 32'h1);
+        reg_read(REG_STATUS, status);
+        check(status[ST_BIST_REJECT] && !status[ST_BIST_BUSY], $sformatf("STATUS %h after a BIST start in mid-record", status));
+        reg_write(REG_CMD, 32'h0);
+        reg_write(REG_STATUS, 32'h1 << ST_BIST_REJECT);
+        while (tile_beats_sent < 1024) begin
+          @(posedge clk);
+          if (tile_beats_sent < 1024)
+            check(tile_ready, "tile_ready fell inside a record under QUIESCE");
+        end
+      end
+    join
+    tile_idle_pct = 0;
+    repeat (8) @(posedge clk);
+    check(!tile_ready, "tile_ready high after a record under QUIESCE");
 
     // frame b was dropped by the BIST, so its start waits for a new copy
     reg_write(REG_CTRL, 32'h0);

@@ -21,13 +21,13 @@ The design is **not signed off**. It has been taken through detailed placement w
 | Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 74,922 | synthesis, `385fb9d` |
 | Placed cells | | 95,730 (tie cells and repair buffers included) | second placement, `385fb9d` |
 | Outline and utilization | 1.4:1 at 53% to start | 2,628.96 x 1,878.66 um core (1.399:1), 53.0% at the floorplan, 58% placed | floorplan, `385fb9d` |
-| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | every flop replaced, chains of 1,301 to 1,302 flops and one of 144 | scan stage, `ade98f8` |
+| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | all 11,876 flops in chains, seven of 1,676 flops on `clk` and one of 144 on `ring_clk` | scan stage, `385fb9d` |
 | Insertion delay and skew | at most 3.0 ns and 0.6 ns | open (no clock tree yet) | |
 | Static IR drop at 1.25 x peak power | 1.6% at peak power | open | |
 | Electromigration | 70% of half the LEF DC limits | grid sized by hand in `doc/units/physical.rst`, not yet measured | |
 | Clock trunks at double width and spacing | every clock net above the leaf buffers | open | |
 | Memory BIST on the final netlist | pass and injected faults | RTL only: bench runs `bist` and `bist_faults` pass | bench, `385fb9d` |
-| Mutants | 26 of 30, 14 of 20 control | passed, with 7 survivors listed by `signoff` | `signoff --only mutants`, `a29655d` |
+| Mutants | 26 of 30, 14 of 20 control | passed, with 4 survivors (sequencer drain count, a fail-log encoder stage, a bank unit valid without reset, the core reset hold term) | `signoff --only mutants`, commit after `08950c7` |
 
 Open, besides the stages still to run:
 
@@ -35,6 +35,7 @@ Open, besides the stages still to run:
 - The ring node, the register file and the BIST controller are not held to the south-east corner, which the floorplan plans for them. An inclusive placement region made global placement diverge.
 - On the workload scene the model's Gauss-Newton steps drift sideways (a 5 m along-track offset ends near (5.6, 14.3) m after four iterations). The RTL matches the model bit for bit, so the cause lies in the scene's conditioning or the first-order maps, and it is not yet understood.
 - Coverage, gate-level simulation, the scan shift simulation and the four-state Icarus run have not been run.
+- Four mutants survive (listed in the table). Each needs a better test: an exact iteration cycle count, a two-bit fail whose second bit lies in the other half of the word, a core reset with a bank update in flight, and a reset shorter than the hold stage.
 
 ## Layout of the repository
 
