@@ -117,6 +117,54 @@ foreach port {clk ring_clk} {
   }
 }
 puts "fanout split buffers added: $split_count"
+
+# leaf placement
+# Some leaf buffers end far from their flops: one fed four u_mbist fail registers 1 mm away
+# across the core band, and their clock pins saw 471 ps of slew at the typical corner
+# (signoff-first.rst). A buffer that drives only clock pins is put at the centre of them
+# when it lies more than 50 um off, and legalised.
+set moved 0
+set worst_offset 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach port {clk ring_clk} {
+  foreach net [clock_nets $port] {
+    set driver NULL
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {![is_clock_sink $iterm]} {
+          set leaf 0
+        }
+        lappend loads $iterm
+      }
+    }
+    if {!$leaf || $driver eq "NULL" || [llength $loads] == 0} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [$inst getLocation] inst_x inst_y
+    set box [$inst getBBox]
+    set offset [expr {(abs($centre_x - ([$box xMin] + [$box xMax]) / 2.0) + abs($centre_y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
+    set worst_offset [expr {max($worst_offset, $offset)}]
+    if {$offset <= 50.0} continue
+    $inst setLocation [expr {int($centre_x - [$box getDX] / 2)}] [expr {int($centre_y - [$box getDY] / 2)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts [format "leaf placement: %d buffers moved to their flops, largest offset %.0f um" $moved $worst_offset]
+detailed_placement
 detailed_placement
 
 # skew balance
@@ -163,7 +211,9 @@ foreach port {clk ring_clk} {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     if {$group eq "root" || $earliest >= $window_start} continue
     set count [expr {int(ceil(($window_start - $earliest) / 0.1))}]
-    set headroom [expr {int(floor(($latest - [tcl::mathfunc::max {*}$arrivals]) / 0.1))}]
+    # One buffer of the headroom is kept back: with all of it, u_mbist's fail gate took three
+    # and its registers became the latest of the tree once routed (signoff-first.rst).
+    set headroom [expr {int(floor(($latest - [tcl::mathfunc::max {*}$arrivals]) / 0.1)) - 1}]
     set count [expr {min($count, $headroom)}]
     if {$count <= 0} continue
     for {set index 0} {$index < $count} {incr index} {
@@ -224,6 +274,35 @@ proc arrival {iterm} {
   return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
 }
 
+# A gate moved up the tree can leave the skew buffers that fed it with no load; they and
+# their nets are removed, or the parasitics and the trunk check find dangling clock nets.
+proc remove_unloaded_chain {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return
+    }
+    set upstream [[$inst findITerm A] getNet]
+    puts "macro clock advance: removed unloaded [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
 set registers {}
 dict for {group arrivals} [clock_groups clk] {
   if {![string match *u_macro_gate* $group]} {
@@ -262,8 +341,10 @@ foreach inst [$block getInsts] {
     }
   }
   if {$chosen eq "NULL"} continue
+  set old_net [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $chosen
+  remove_unloaded_chain $old_net
   puts [format "macro clock advance: %s from %.3f ns, moved to %s" [$inst getName] $macro_arrival [$chosen getName]]
 }
 estimate_parasitics -placement

@@ -29,23 +29,109 @@ set hold_slack [sta::worst_slack_cmd min]
 with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -violators }
 set electrical [regexp -all {VIOLATED} $electrical_report]
 if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
+  set block [ord::get_db_block]
+  # each cell's place and master before the round, and its nets
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+  }
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -repair_tns 100 -max_utilization 75
-  repair_timing -hold -hold_margin 0.02 -max_utilization 78
+  repair_timing -hold -hold_margin 0.03 -max_utilization 78
+
+  # Only new and resized cells move ('signoff help closing', ECOs): the others are locked
+  # while the placer legalises, and placed again after it.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net whose pins changed or moved are taken off, so that the router
+  # connects them again; the other nets keep their routes.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] location master nets
+      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+        set now {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend now [$net getName]
+          }
+        }
+        if {$now eq $nets} {
+          dict unset before $name
+          continue
+        }
+        foreach net_name $nets {
+          dict set touched $net_name 1
+        }
+      }
+      dict unset before $name
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  # cells that the repair removed
+  dict for {name entry} $before {
+    foreach net_name [lindex $entry 2] {
+      dict set touched $net_name 1
+    }
+  }
+  set destroyed 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: [dict size $touched] nets touched, $destroyed routed nets to route again"
   global_route -end_incremental
   detailed_route \
     -output_drc $reports/eco_drt_violations.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter 20 \
     -verbose 1
+  # Rerouted long nets can break the antenna rule again: diodes and one more route.
+  if {[check_antennas -report_file $reports/eco_antenna_first.rpt] > 0} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    global_connect
+    detailed_route \
+      -output_drc $reports/eco_drt_violations.rpt \
+      -droute_end_iter 20 \
+      -verbose 1
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   extract $spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
 } else {
   puts "eco: no setup, hold, slew or capacitance miss on the routed wires, no repair round"
 }
