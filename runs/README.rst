@@ -79,3 +79,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - 840 router violations
      - 61.2%, fillers aside
+   * - Third route (``route-second.rst``): narrow trunk via stacks, denser Metal5 straps, leaf placement; sign-off in one run (``signoff-second.rst``)
+     - ``0162dfc``
+     - Detailed route, 14 iterations in 55 min; ECO stage stopped (DRT-1010)
+     - -1.339 (sign-off, slow, extracted)
+     - 59.9 over 134 endpoints
+     - -0.064 (sign-off, fast)
+     - 0
+     - 3 router violations, 2 Metal5 shorts in sign-off
+     - 61.2%, fillers aside

@@ -62,3 +62,43 @@ Try 3's final usage::
    Metal4          840318        101572           12.09%             0 /  0 /  0
    Metal5         1088451        150357           13.81%             0 /  0 /  0
    TopMetal1         161910           412            0.25%             0 /  0 /  0
+
+Detailed route
+==============
+
+``drt.tcl`` unchanged (fillers first, 14 iterations at most, 14 threads). The violation count after each iteration, as the router printed it::
+
+   39735  12122  11139  834  171  83  79  79  26  26  21  20  20  3  3
+
+The router took 55 min 9 s (stage 3,698 s), against 2 h 9 min in ``drt-first.rst``, and ended at 3 violations, none of them at a trunk::
+
+   violation type: Metal Spacing  inst:g_tile\[3\].u_sram/u_macro net:clknet_3_5_0_u_mbist\/fail_clk  (1991.80, 1639.92) on Metal4
+   violation type: Short  net:u_mbist/_0043_ net:net14320  (1868.68, 1635.38) on Metal5
+   violation type: Short  net:u_tile_store/_0037_ net:net22146  (1852.72, 1639.16) on Metal5
+
+All three lie in the tile channel, where the global route was fullest. The routed database has 6,122,282 um of signal wire and 672,320 vias. The ECO stage (``eco.tcl``) runs next on it.
+
+ECO stage
+=========
+
+``make final`` on that database, twice. The extraction read setup -0.692 ns, hold -0.045 ns and TNS -6.4 ns. In the repair round ``repair_design`` inserted 46 buffers on 97 nets (28 slew, 13 fanout and 56 capacitance misses), ``repair_timing`` reached +0.020 ns of setup and, with 30 hold buffers, +0.030 ns of hold, all in its own timing. Only new and resized cells moved (86 cells, 53 um at most), and 901 routed nets lost their wires. The detailed router then stopped on reading the database::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2635.2, 830.34) end=(2708.16, 830.76), layer Metal3 on net pose_data[78]
+
+In ``route.odb`` that net's wire has a jog at x = 2,635.2 um (830.34 to 830.76 um) on Metal3; after the repair the jog is gone and one segment runs diagonally. The second try fingerprinted every wire (opcode count and point count) before the repair and destroyed each wire that changed: it found none (``eco: 0 nets with a changed wire but the same pins``) and stopped on the same segment. The change to that wire therefore happens after the fingerprint, or does not change those counts; it is not traced, and no ``final.odb`` exists. Sign-off ran on ``route.odb`` (``signoff-second.rst``).
+
+Clock tree on the extracted wires
+=================================
+
+``make check-clock-tree CHECK_DB=build/flow/route.odb CHECK_SPEF=build/flow/views/rsm_slow.spef``::
+
+   clock clk: 11732 flop and 44 macro clock pins
+     insertion: min 2.500 ns, max 3.121 ns (limit 3.00)
+     skew: 0.621 ns (limit 0.60)
+   clock ring_clk: 144 flop and 0 macro clock pins
+     insertion: min 1.194 ns, max 1.307 ns (limit 3.00)
+     skew: 0.113 ns (limit 0.60)
+
+against 2.55 to 3.49 ns and 0.94 ns on the global-route estimate of the run before. The latest pins are still ``u_mbist`` fail registers in the tile channel (3.121 ns), then ``u_regfile``'s ``cfg_tile_x0`` (3.060 ns). A probe of ``post_cts.odb`` showed why some leaves stay late: the leaf of 8 ``u_geometry/select20`` flops at x = 281 um hangs on a branch whose last buffers sit at x = 1,760 to 1,873 um, so the leaf placement moved a 1,600 um wire from the leaf's output to its input (a repair buffer, ``wire20753``, sits half way). The tree builder's clustering, not the leaf, is the cause; it is the next thing to look at.
+
+The check at first stopped on 617 clock nets without parasitics. They are the outputs of the tree builder's dummy loads (``clkload*``), which drive nothing and so have no wire. The check now skips a clock net with no load pin.

@@ -71,6 +71,10 @@ if {$spef ne ""} {
     }
     set driver [get_pins -quiet $name]
     if {[llength $driver] == 1 && [llength [get_property $driver clocks]] > 0} {
+      # The tree builder's dummy loads (clkload*) drive nets with no load and no wire, so
+      # they have nothing to annotate and no sink behind them.
+      set driven [get_nets -quiet -of_objects $driver]
+      if {[llength $driven] == 0 || [llength [get_pins -quiet -of_objects $driven -filter "direction == input"]] == 0} continue
       lappend missing $name
     }
   }

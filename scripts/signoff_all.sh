@@ -17,8 +17,18 @@ run() {
   fi
 }
 
-run build make final views
+# Sign-off needs only the final database and its GDS; the other hand-off views are built
+# beside it, and the own checks after both.
+run build make final gds
+echo "== views (beside sign-off, log in build/signoff/views.log)"
+make views > build/signoff/views.log 2>&1 &
+views_pid=$!
 run signoff signoff run signoff/rsm.toml -j "$jobs" --out build/signoff/rsm
+if wait "$views_pid"; then
+  verdicts+=("views: built, see build/signoff/views.log")
+else
+  verdicts+=("views: FAILED, see build/signoff/views.log")
+fi
 run checks make -k checks
 run floorplan make check-outline
 run scan-shift make scan-shift

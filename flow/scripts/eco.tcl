@@ -42,6 +42,17 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     }
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
   }
+  # Each routed net's wire is fingerprinted as well. The resizer can insert a buffer on a
+  # routed net and take it out again, which leaves the net's pins as they were but its wire
+  # cut short, with a non-orthogonal segment that stops the router (DRT-1010 on
+  # pose_data[78] in route-second.rst).
+  set wires_before [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires_before [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
   remove_fillers
   global_route -start_incremental
   repair_design
@@ -102,6 +113,19 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
       dict set touched $net_name 1
     }
   }
+  set changed_wires 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [list [$wire length] [$wire count]]} {
+      if {![dict exists $touched $name]} {
+        incr changed_wires
+      }
+      dict set touched $name 1
+    }
+  }
+  puts "eco: $changed_wires nets with a changed wire but the same pins"
   set destroyed 0
   foreach net_name [dict keys $touched] {
     set net [$block findNet $net_name]
