@@ -56,4 +56,4 @@ The project's own checks on the same database:
    xcheck: PASS rtl and netlist
    check_floorplan: 0 failed (core 2688 x 1920 um, ratio 1.400; 61.2% of the core in route.odb, fillers aside)
 
-Electromigration went from 1.112 to 0.751 of the limit on the Metal1 rails, against 0.68 expected from the share of Metal5 (``route-second.rst``). ``checks-selftest`` was not run again after the change to the clock-tree check in this session.
+Electromigration went from 1.112 to 0.751 of the limit on the Metal1 rails, against 0.68 expected from the share of Metal5 (``route-second.rst``). ``make checks-selftest CHECKS_SELFTEST_DB=build/flow/route.odb`` after the change to the clock-tree check: ``checks selftest: PASS 10 of 10 cases as expected``, among them ``clock_delayed`` (``clock tree: FAIL clk insertion 5.322 ns over 3.00``).

@@ -136,10 +136,38 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
   puts "eco: [dict size $touched] nets touched, $destroyed routed nets to route again"
   global_route -end_incremental
-  detailed_route \
-    -output_drc $reports/eco_drt_violations.rpt \
-    -droute_end_iter 20 \
-    -verbose 1
+  # The router reads back some of its own wires as non-orthogonal (DRT-1010 on 56 nets, among
+  # them pose_data[78], whose wire in route.odb has a 0.42 um Metal3 jog and which the repair
+  # leaves untouched, route-second.rst). Those nets lose their wires and the route starts
+  # again, five times at most.
+  for {set attempt 0} {1} {incr attempt} {
+    set route_output ""
+    if {![catch {
+      tee -variable route_output {
+        detailed_route \
+          -output_drc $reports/eco_drt_violations.rpt \
+          -droute_end_iter 20 \
+          -verbose 1
+      }
+    } message]} {
+      break
+    }
+    set names {}
+    foreach {match net_name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $route_output] {
+      lappend names $net_name
+    }
+    if {$attempt >= 5 || [llength $names] == 0} {
+      error $message
+    }
+    foreach net_name [lsort -unique $names] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: cannot take the wire off $net_name after: $message"
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of [llength [lsort -unique $names]] nets taken off after DRT-1010, routing again"
+  }
   # Rerouted long nets can break the antenna rule again: diodes and one more route.
   if {[check_antennas -report_file $reports/eco_antenna_first.rpt] > 0} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20

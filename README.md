@@ -8,7 +8,7 @@ Routed design of the third detailed route (`runs/route-second.rst`, flow scripts
 
 ## Status
 
-The design is **not signed off**. The full design has been taken through clock tree, global and detailed routing to a streamed GDS, and the routed database went through one whole `signoff run` in all three modes at every corner (`runs/signoff-second.rst`). Detailed routing ended at 3 violations, after the trunk via stacks of the grid were cut to the width of the strap stacks (832 supply shorts before). The ECO stage (`flow/scripts/eco.tcl`) repairs timing and slew in its own timing, then stops in detailed routing on a non-orthogonal wire (DRT-1010), so there is no `final.odb` yet and sign-off judged `route.odb`. Every check that failed is in `signoff/pending`. The DRC part of that run was still going (one deck of the extra rules) at this commit; its other marker files were empty. The figures come from the runs named in each row, with the flow scripts of commit `0162dfc`; `runs/` has the records.
+The design is **not signed off**. The full design has been taken through clock tree, global and detailed routing to a streamed GDS, and the routed database went through one whole `signoff run` in all three modes at every corner (`runs/signoff-second.rst`). Detailed routing ended at 3 violations, after the trunk via stacks of the grid were cut to the width of the strap stacks (832 supply shorts before). The ECO stage (`flow/scripts/eco.tcl`) repairs timing and slew in its own timing, then stops in detailed routing when the router reads 56 of its own wires as non-orthogonal (DRT-1010), so there is no `final.odb` yet and sign-off judged `route.odb`. Every check that failed is in `signoff/pending`. The DRC part of that run was still going (one deck of the extra rules) at this commit; its other marker files were empty. The figures come from the runs named in each row, with the flow scripts of commit `0162dfc`; `runs/` has the records.
 
 The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -43,7 +43,7 @@ The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes
 
 Open:
 
-- The ECO stage stops in detailed routing with DRT-1010 on a Metal3 wire of `pose_data[78]` that lost its jog during the repair; its pins and wire fingerprint were unchanged, so the stage's wire destruction did not catch it. No `final.odb` exists, and setup (-1.34 ns), hold (-0.064 ns), slew, capacitance and the 60 antenna nets stand unrepaired on `route.odb`.
+- The ECO stage stops in detailed routing with DRT-1010: the router reads 56 of its own routed wires as non-orthogonal, `pose_data[78]` among them, whose wire the repair leaves untouched. The stage now takes those wires off and routes again; that was not yet seen to complete at this commit. No `final.odb` exists, and setup (-1.34 ns), hold (-0.064 ns), slew, capacitance and the 60 antenna nets stand unrepaired on `route.odb`.
 - Two Metal5 shorts in the tile channel remain from detailed routing; the ECO's route would rework them.
 - The clock tree misses by a little on the extracted wires (3.121 ns and 0.621 ns against 3.0 and 0.6). Some leaves are clustered far from the branch that feeds them (`runs/route-second.rst`), and 10 fail-register clock pins in the tile channel see 408 ps of slew at typical.
 - 103 clock-trunk segments are narrower than double width where the global router dropped the rule.
