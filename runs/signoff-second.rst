@@ -6,7 +6,7 @@ The routed database of ``route-second.rst`` (``build/flow/route.odb``, 3 router 
 
    signoff run signoff/rsm.toml -D stage=route -j 11 --out build/signoff/rsm
 
-It started at 10:40 with the flow scripts of commit ``0162dfc``. The hand-off views of the same database (``make views`` with the same overrides) were built beside it, and the SPEF stage no longer stops. Results as the run printed them, up to the time of this record:
+It started at 10:40 with the flow scripts of commit ``0162dfc``. The hand-off views of the same database (``make views`` with the same overrides) were built beside it, and the SPEF stage no longer stops. It ended after 8,836 s with ``SIGNOFF FAIL rsm (not signed off): 21 passed; failed: drc; open: rtl, routing, antenna, lvs, slack, clocks, electrical, record``. Results as the run printed them:
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +42,8 @@ It started at 10:40 with the flow scripts of commit ``0162dfc``. The hand-off vi
      - open, 5 of 6
      - ``155 of 12161 registers' next states differ from the RTL``; the netlist names the accumulator's ``capture_map`` (four words of 16 bits) as two words of 32 bits, so names pair the wrong registers
    * - drc
-     - still running at this record
-     - the marker files written so far (``front``, ``back``, ``wells``, ``extra1`` to ``extra5``) hold no marker, read by counting their items; ``extra0`` had run for 1.5 h. The check's own verdict is not in yet
+     - 3 of 4 items passed
+     - no marker in the main or the extra rules (density not checked); the one failed item was ``pending/*: nothing fails under the pending row rsm:drc:*: remove the row``, and the row is removed. The extra rules' ``extra0`` deck alone ran about 2 h
 
 The project's own checks on the same database:
 

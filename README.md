@@ -8,7 +8,7 @@ Routed design of the third detailed route (`runs/route-second.rst`, flow scripts
 
 ## Status
 
-The design is **not signed off**. The full design has been taken through clock tree, global and detailed routing to a streamed GDS, and the routed database went through one whole `signoff run` in all three modes at every corner (`runs/signoff-second.rst`). Detailed routing ended at 3 violations, after the trunk via stacks of the grid were cut to the width of the strap stacks (832 supply shorts before). The ECO stage (`flow/scripts/eco.tcl`) repairs timing and slew in its own timing, then stops in detailed routing when the router reads 56 of its own wires as non-orthogonal (DRT-1010), so there is no `final.odb` yet and sign-off judged `route.odb`. Every check that failed is in `signoff/pending`. The DRC part of that run was still going (one deck of the extra rules) at this commit; its other marker files were empty. The figures come from the runs named in each row, with the flow scripts of commit `0162dfc`; `runs/` has the records.
+The design is **not signed off**. The full design has been taken through clock tree, global and detailed routing to a streamed GDS, and the routed database went through one whole `signoff run` in all three modes at every corner (`runs/signoff-second.rst`). Detailed routing ended at 3 violations, after the trunk via stacks of the grid were cut to the width of the strap stacks (832 supply shorts before). The ECO stage (`flow/scripts/eco.tcl`) repairs timing and slew in its own timing, then stops in detailed routing when the router reads 56 of its own wires as non-orthogonal (DRT-1010), so there is no `final.odb` yet and sign-off judged `route.odb`. Every check that failed is in `signoff/pending`. The run ended `SIGNOFF FAIL` with 21 checks passed, DRC among them (its only failed item was the stale pending row for DRC, now removed), and rtl, routing, antenna, lvs, slack, clocks, electrical and record open. The figures come from the runs named in each row, with the flow scripts of commit `0162dfc`; `runs/` has the records.
 
 The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -39,7 +39,7 @@ The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes
 | Frame of 16 starts | at most 10 ms | 9.61 ms (70,600 cycles a start) | bench `workload`, `f07b5f4` |
 | Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 74,922 | synthesis, `385fb9d` |
 | Outline and utilization | 1.4:1 at 53% to start | core 2,688 x 1,920 um (1.400:1), 53.0% at the floorplan, 61.2% routed (fillers aside) | `scripts/check_floorplan.tcl` on `route.odb` |
-| DRC and LVS | clean | LVS: the 2 signal shorts, nothing else; DRC: not judged at this commit (one deck still running, the others without a marker) | sign-off, same run |
+| DRC and LVS | clean | DRC: no marker in the kit's main and extra rules (density not checked); LVS: the 2 signal shorts, nothing else | sign-off, same run (2 h 27 min on 11 cores) |
 
 Open:
 
