@@ -85,7 +85,7 @@ ECO stage
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2635.2, 830.34) end=(2708.16, 830.76), layer Metal3 on net pose_data[78]
 
-In ``route.odb`` that net's wire has a jog at x = 2,635.2 um (830.34 to 830.76 um) on Metal3; after the repair the jog is gone and one segment runs diagonally. The second try fingerprinted every wire (opcode count and point count) before the repair and destroyed each wire that changed: it found none (``eco: 0 nets with a changed wire but the same pins``) and stopped on the same segment. A probe script then ran the repair round's commands one by one on ``route.odb`` with ``eco.spef`` and printed the opcode and point counts of that wire after each: ``53 23`` from start to ``global_route -end_incremental``, so the repair does not touch it. A third try, which took the wire of the named net off and routed again, showed that the router reads 56 nets this way, on Metal2 and Metal3 (``net4175``, ``net4121``, ``tile_ready``, ``pose_data[78]`` and others): the error lies in reading back wires that the router itself wrote, not in the repair. ``eco.tcl`` now takes the wires of every net that DRT-1010 names off and routes again, up to five times; that fourth try was still running at this record, and no ``final.odb`` exists. Sign-off ran on ``route.odb`` (``signoff-second.rst``).
+In ``route.odb`` that net's wire has a jog at x = 2,635.2 um (830.34 to 830.76 um) on Metal3; after the repair the jog is gone and one segment runs diagonally. The second try fingerprinted every wire (opcode count and point count) before the repair and destroyed each wire that changed: it found none (``eco: 0 nets with a changed wire but the same pins``) and stopped on the same segment. A probe script then ran the repair round's commands one by one on ``route.odb`` with ``eco.spef`` and printed the opcode and point counts of that wire after each: ``53 23`` from start to ``global_route -end_incremental``, so the repair does not touch it. A third try, which took the wire of the named net off and routed again, showed that the router reads 56 nets this way, on Metal2 and Metal3 (``net4175``, ``net4121``, ``tile_ready``, ``pose_data[78]`` and others): the error lies in reading back wires that the router itself wrote, not in the repair. ``eco.tcl`` now takes the wires of every net that DRT-1010 names off and routes again, up to five times; in that fourth try the router read the database once the 55 named wires were off (``eco: wires of 55 nets taken off after DRT-1010, routing again``) and was still routing at this record, and no ``final.odb`` exists. Sign-off ran on ``route.odb`` (``signoff-second.rst``).
 
 Clock tree on the extracted wires
 =================================
