@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_ARGS adds options to the sign-off run, such as --record to renew runs/signoff.csv.
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 verdicts=()
 
 run() {
@@ -23,7 +25,7 @@ run build make final gds
 echo "== views (beside sign-off, log in build/signoff/views.log)"
 make views > build/signoff/views.log 2>&1 &
 views_pid=$!
-run signoff signoff run signoff/rsm.toml -j "$jobs" --out build/signoff/rsm
+run signoff signoff run signoff/rsm.toml -j "$jobs" --out build/signoff/rsm "${signoff_args[@]}"
 if wait "$views_pid"; then
   verdicts+=("views: built, see build/signoff/views.log")
 else
