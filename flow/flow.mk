@@ -86,7 +86,7 @@ drt: grt
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/drt.tcl)
 
 final: drt
-	$(call flow_stage,final,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(OPEN_INPUTS),\
+	$(call flow_stage,final,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco.tcl)
 
 eco: final

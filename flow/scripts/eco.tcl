@@ -5,12 +5,17 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set reports $::env(FLOW_BUILD)/reports
 set spef $::env(FLOW_BUILD)/eco.spef
 
+# Each corner's parasitics as the hand-off views take them (flow/scripts/spef.tcl): the
+# platform's nominal rules, scaled to the maximum interconnect for slow and the minimum for
+# fast.
 proc extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  foreach {corner factors} {slow {1.17 1.10 1.15} fast {0.83 0.90 0.85}} {
+    lassign $factors res cc gndc
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    adjust_rc -res_factor $res -cc_factor $cc -gndc_factor $gndc
+    write_spef $spef.$corner
+    read_spef -corner $corner $spef.$corner
   }
 }
 
@@ -22,8 +27,8 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
 # repair round
-# The fillers come out so that new and resized cells can be placed, and only the nets whose
-# pins changed are routed again.
+# The fillers come out so that new and resized cells can be placed. The nets whose pins or
+# wires changed go through the incremental global route; then every wire is laid again.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -violators }
@@ -42,10 +47,8 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     }
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
   }
-  # Each routed net's wire is fingerprinted as well. The resizer can insert a buffer on a
-  # routed net and take it out again, which leaves the net's pins as they were but its wire
-  # cut short, with a non-orthogonal segment that stops the router (DRT-1010 on
-  # pose_data[78] in route-second.rst).
+  # Each routed net's wire is fingerprinted as well, so that a net whose wire the repair
+  # changed without changing its pins is routed again too.
   set wires_before [dict create]
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -55,17 +58,21 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
   remove_fillers
   global_route -start_incremental
+  # clock tree first, on the extracted arrivals (flow/scripts/eco_clock.tcl)
+  source $::env(RSM_ROOT)/flow/scripts/eco_clock.tcl
+  eco_clock_trim $block 2.97 0.2
+  eco_clock_leaves $block 0.2
   repair_design
   repair_timing -setup -repair_tns 100 -max_utilization 75
   repair_timing -hold -hold_margin 0.03 -max_utilization 78
 
-  # Only new and resized cells move ('signoff help closing', ECOs): the others are locked
-  # while the placer legalises, and placed again after it.
+  # Only new, moved and resized cells move ('signoff help closing', ECOs): the others are
+  # locked while the placer legalises, and placed again after it.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
+        [lindex [dict get $before $name] 0] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -136,49 +143,28 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
   puts "eco: [dict size $touched] nets touched, $destroyed routed nets to route again"
   global_route -end_incremental
-  # The router reads back some of its own wires as non-orthogonal (DRT-1010 on 56 nets, among
-  # them pose_data[78], whose wire in route.odb has a 0.42 um Metal3 jog and which the repair
-  # leaves untouched, route-second.rst). Those nets lose their wires and the route starts
-  # again, five times at most.
-  for {set attempt 0} {1} {incr attempt} {
-    set route_output ""
-    if {![catch {
-      tee -variable route_output {
-        detailed_route \
-          -output_drc $reports/eco_drt_violations.rpt \
-          -droute_end_iter 20 \
-          -verbose 1
-      }
-    } message]} {
-      break
-    }
-    set names {}
-    foreach {match net_name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $route_output] {
-      lappend names $net_name
-    }
-    if {$attempt >= 5 || [llength $names] == 0} {
-      error $message
-    }
-    foreach net_name [lsort -unique $names] {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "eco: cannot take the wire off $net_name after: $message"
-      }
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: wires of [llength [lsort -unique $names]] nets taken off after DRT-1010, routing again"
+  # The router cannot read its own wires back. On route.odb, with the touched nets' wires
+  # off, it first joined the two far ends of a truncated end and a turn into one
+  # non-orthogonal segment (DRT-1010 on 77 nets); with the wires of those 2,188 nets off as
+  # well, its first pass reported 887,710 violations (shorts and minimum areas on every
+  # layer) and its next two passes did not bring them down (runs/eco-first.rst). So every
+  # signal and clock wire comes off, and the router lays them all again from their guides,
+  # as the first route did (flow/scripts/drt.tcl).
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
-  # Rerouted long nets can break the antenna rule again: diodes and one more route.
-  if {[check_antennas -report_file $reports/eco_antenna_first.rpt] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-    global_connect
-    detailed_route \
-      -output_drc $reports/eco_drt_violations.rpt \
-      -droute_end_iter 20 \
-      -verbose 1
-  }
+  puts "eco: wires of all $unrouted routed nets taken off"
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  check_placement -verbose
+  detailed_route \
+    -output_drc $reports/eco_drt_violations.rpt \
+    -droute_end_iter 14 \
+    -drc_report_iter_step 2 \
+    -verbose 1
   extract $spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
