@@ -14,7 +14,7 @@ OPEN_INPUTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/open.tcl constraints/rs
 # sha256 of those inputs, and the stamp of the stage before is one of them.
 # $(1) stage, $(2) inputs, $(3) command
 define flow_stage
-	@mkdir -p $(FLOW_BUILD)
+	@mkdir -p $(FLOW_BUILD)/reports
 	@stamp=$$(cat $(2) | sha256sum | cut -c1-64); \
 	if [ -f $(FLOW_BUILD)/$(1).stamp ] && [ "$$(cat $(FLOW_BUILD)/$(1).stamp)" = "$$stamp" ]; then \
 	  echo "$(1): inputs unchanged"; \

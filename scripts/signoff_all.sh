@@ -16,12 +16,22 @@ run() {
     verdicts+=("$name: $(tail -n 1 "build/signoff/$name.log")")
   else
     verdicts+=("$name: FAILED, see build/signoff/$name.log")
+    return 1
   fi
+}
+
+report() {
+  echo "== verdicts"
+  printf '%s\n' "${verdicts[@]}"
 }
 
 # Sign-off needs only the final database and its GDS; the other hand-off views are built
 # beside it, and the own checks after both.
-run build make final gds
+# Without a final database and its GDS there is nothing to judge: the run stops there.
+if ! run build make final gds; then
+  report
+  exit 1
+fi
 echo "== views (beside sign-off, log in build/signoff/views.log)"
 make views > build/signoff/views.log 2>&1 &
 views_pid=$!
@@ -36,5 +46,4 @@ run floorplan make check-outline
 run scan-shift make scan-shift
 run xcheck make xcheck
 
-echo "== verdicts"
-printf '%s\n' "${verdicts[@]}"
+report
