@@ -4,6 +4,7 @@ source $::env(RSM_ROOT)/flow/scripts/open.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set reports $::env(FLOW_BUILD)/reports
 set spef $::env(FLOW_BUILD)/eco.spef
+file delete -force $::env(FLOW_BUILD)/final.odb
 
 # Each corner's parasitics as the hand-off views take them (flow/scripts/spef.tcl): the
 # platform's nominal rules, scaled to the maximum interconnect for slow and the minimum for
@@ -62,8 +63,14 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   source $::env(RSM_ROOT)/flow/scripts/eco_clock.tcl
   eco_clock_trim $block 2.97 0.2
   eco_clock_leaves $block 0.2
+  # The resizer times the nets that it makes with wire-load models here (EST-0027), so it
+  # took sg13g2_buf_1 for fan-out trees that then drove 0.2 to 0.43 pF once routed, at 1.4
+  # to 2.7 ns of slew (runs/eco-first.rst). The two smallest buffers are barred from the
+  # electrical and setup repair; hold repair may use them again.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_design
   repair_timing -setup -repair_tns 100 -max_utilization 75
+  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   repair_timing -hold -hold_margin 0.03 -max_utilization 78
 
   # Only new, moved and resized cells move ('signoff help closing', ECOs): the others are
@@ -165,6 +172,11 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     -droute_end_iter 14 \
     -drc_report_iter_step 2 \
     -verbose 1
+  # The database is written before the last extraction: extraction orders the wires again
+  # and drops the router's minimum-area patches (147,254 in route.odb, none in a final.odb
+  # written after it, and 16,383 Metal2 minimum-area misses in sign-off's routing check,
+  # runs/eco-first.rst).
+  write_db $::env(FLOW_BUILD)/final.odb
   extract $spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -172,8 +184,11 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
 } else {
   puts "eco: no setup, hold, slew or capacitance miss on the routed wires, no repair round"
+  # the routed database as written, since this session's extraction reordered its wires
+  file copy -force $::env(FLOW_BUILD)/route.odb $::env(FLOW_BUILD)/final.odb
 }
 check_placement -verbose
 check_antennas -report_file $reports/eco_antenna.rpt
-
-write_db $::env(FLOW_BUILD)/final.odb
+if {![file exists $::env(FLOW_BUILD)/final.odb]} {
+  error "eco: final.odb was not written"
+}
