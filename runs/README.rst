@@ -88,3 +88,21 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - 3 router violations, 2 Metal5 shorts in sign-off
      - 61.2%, fillers aside
+   * - ECO, sixth try (``eco-first.rst``): clock trim and leaf fixes, repair, full detailed route
+     - ``31fd92b`` with ``d46ed0f``
+     - ``final.odb``, router 0 violations; written after extraction, so without the router's patches
+     - -0.364 (sign-off, slow, extracted)
+     - 2.3 over 19 endpoints
+     - -0.031 (sign-off, fast)
+     - 0
+     - 19,320 minimum-area misses in sign-off's routing check (patches lost); LVS clean
+     - not measured
+   * - ECO, seventh try (``eco-first.rst``): patches kept, smallest buffers barred from repair; sign-off without drc
+     - ``9fc5a96``
+     - ``final.odb``, router 0 violations in 38 min
+     - -1.789 (sign-off, slow, extracted); recovery in ``shift`` -1.839
+     - 10.3 over 26 endpoints
+     - -0.002 (sign-off, fast)
+     - 0
+     - routing check and LVS clean; DRC not run
+     - outline check passed

@@ -94,7 +94,12 @@ The detailed route repeated the cached run's pass counts exactly (39,735, 12,122
    [ERROR ODB-0269] Unable to open /work/rsm-clean/build/flow/reports/drt_violations.rpt-2.rpt to write markers
    drt: FAILED
 
-since no stage before it had made the reports folder. ``make signoff`` then went on to the views and to ``signoff run`` on a missing database (SIGNOFF FAIL, 6 passed) and wrote a ``runs/signoff.csv`` of 7 figures in the clone, which was deleted. Fixes (``d46ed0f``): the stage macro makes ``build/flow/reports``, and ``make signoff`` stops with its verdicts when the build fails. The clean run was started again in the same clone from the detailed route, at ``nice 19`` beside the ECO run below.
+since no stage before it had made the reports folder. ``make signoff`` then went on to the views and to ``signoff run`` on a missing database (SIGNOFF FAIL, 6 passed) and wrote a ``runs/signoff.csv`` of 7 figures in the clone, which was deleted. Fixes (``d46ed0f``): the stage macro makes ``build/flow/reports``, and ``make signoff`` stops with its verdicts when the build fails. The clean run was started again in the same clone from the detailed route, at ``nice 19`` beside the ECO run below. Its detailed route took 5,934 s (sharing the cores) and passed through the same violation counts as the cached run, pass by pass::
+
+   clean clone: 39735 12122 11139 834 171 83 79 79 26 26 21 20 20 3 3
+   cached:      39735 12122 11139 834 171 83 79 79 26 26 21 20 20 3 3
+
+and its ``route.odb`` has the same md5 sum as the cached one: every stage from synthesis to the detailed route rebuilds from a clean checkout to the same database. The clean run was stopped in its ECO stage once the patch loss below was found, since that stage ran the ``eco.tcl`` of ``d46ed0f``.
 
 Sixth try: full detailed route in the ECO (``31fd92b`` with ``d46ed0f``)
 ========================================================================
@@ -162,3 +167,41 @@ Seventh try
 ===========
 
 ``eco.tcl`` now writes ``final.odb`` before its last extraction (and copies ``route.odb`` when no repair is needed), and bars ``sg13g2_buf_1`` and ``sg13g2_buf_2`` from its electrical and setup repair, so that fan-out trees built on wire-load estimates are not made of the weakest buffers.
+
+``make final`` at 14 threads, 2,969 s, commit ``9fc5a96``. The clock changes were the same as in the sixth try. ``repair_design`` inserted 71 buffers in 175 nets, ``repair_timing -setup`` upsized 46 cells and swapped pins on 14 (to +0.002 in its own timing), and hold repair inserted 52 buffers; 1,442 nets were touched and all 99,974 routed wires came off. The detailed route took 38 min 32 s::
+
+   violations after each pass: 39894 11991 10957 616 114 80 21 21 2 2 1 0
+
+``final.odb`` holds 147,202 patches (probe as above). Own timing after the route, flow mode: setup -2.786 ns, hold +0.017 ns, 73 antenna nets.
+
+Sign-off of the seventh try
+===========================
+
+``signoff run signoff/rsm.toml -j 13 --record --only`` with every check but ``coverage`` and ``mutants`` (the RTL and bench are unchanged since they last passed, in the run of the sixth try's database the same day) and ``drc`` (two hours, left for the next session), with the hand-off views built beside it. 23 minutes::
+
+   SIGNOFF FAIL rsm (not signed off): 21 passed; failed: slack; open: rtl, antenna, clocks, electrical; not applicable: record; not run: coverage, mutants, frozen, drc, rebuilt, levels, faults
+
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  gatesim      18 of 18 items passed
+   FAIL  slack        55 of 60 items passed
+           fail recovery/shift/slow_1p08V_125C: -1.839 ns, rst_n to u_geometry/valid[3]$_DFF_PN0_/RESET_B; 173 of 1203 endpoints miss, by 93.83 ns in all
+           fail setup/func/slow_1p08V_125C: -1.7893 ns, u_gn_accum/sw_addr[2]$_DFF_P_/Q to g_bank[3].u_update/add_from_write$_DFF_P_/D; 26 of 25476 endpoints miss, by 10.31 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.001587 ns, g_bank[6].u_update/b_addr[4]$_DFF_P_/Q to g_bank[6].u_sram/u_macro/B_ADDR[4]; 1 of 25396 endpoints miss
+   OPEN  electrical   12 of 28 items passed (85 slew and 97 capacitance misses at slow)
+   OPEN  clocks       21 of 24 items passed (279.84 ps at 4 of 11,876 pins at typical)
+   OPEN  antenna      73 nets
+   power_mw=92.551, ir_drop_pct=0.4035 (4.842 mV)
+
+The project's checks on ``final.odb`` and its views (``make checks check-outline scan-shift xcheck``)::
+
+   clock clk: insertion min 2.487 ns, max 3.004 ns (limit 3.00); skew 0.516 ns (limit 0.60)
+   clock ring_clk: insertion min 1.187 ns, max 1.310 ns; skew 0.123 ns
+   clock tree: FAIL clk insertion 3.004 ns over 3.00 at u_geometry/select20[55]$_DFF_P_/CLK
+   em: PASS worst segment 0.752 (VSS Metal1), via 0.292 (VDD TopVia1)
+   clock trunks: FAIL 3 trunks without clock_double, 167 trunk segments under double width
+   check_floorplan: 0 failed
+   scan-shift: PASS 8 chains (44 macro enables watched over 1932 shifts, 0 found not low)
+   xcheck: PASS rtl and netlist (6 control outputs known for 1200 cycles after reset)
+
+Against ``route.odb``: the router's violations (3) and the two LVS shorts are gone, the clock skew now meets its target (0.621 to 0.516 ns) and insertion misses by 4 ps instead of 121, clock-pin slew misses at 4 pins instead of 10, setup misses at 26 endpoints instead of 134 but by more at the worst (-1.789 against -1.339 ns), hold by 0.002 ns at one endpoint, and recovery in ``shift`` is a new miss of 1.839 ns. The ECO's repair works in a timing whose changed nets have only wire-load estimates, and the full reroute that follows moves every wire, so what it repairs does not hold. The cures for the next session: the fan-out trees of the die-wide control and reset nets rebuilt before routing (at global route, with its parasitics), the ECO back to an incremental route now that the wire reordering is known (untested), and a repair round after the reroute.
