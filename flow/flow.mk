@@ -8,7 +8,7 @@ FLOW_SCRIPTS := flow/scripts
 OPENROAD_RUN := env RSM_ROOT=$(CURDIR) FLOW_BUILD=$(FLOW_BUILD) THREADS=$(FLOW_THREADS) MODE=flow \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
   SYNTH_NETLIST=$(SYNTH_NETLIST) openroad -exit -no_init -threads $(FLOW_THREADS)
-OPEN_INPUTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/open.tcl constraints/rsm.sdc
+OPEN_INPUTS := $(FLOW_SCRIPTS)/views.tcl $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/wire_rc.tcl constraints/rsm.sdc
 
 # A stage runs again only when the content of its inputs changes. Its stamp holds the
 # sha256 of those inputs, and the stamp of the stage before is one of them.
@@ -85,11 +85,13 @@ drt: grt
 	$(call flow_stage,drt,$(FLOW_BUILD)/grt.stamp $(FLOW_SCRIPTS)/drt.tcl $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/drt.tcl)
 
-final: drt
-	$(call flow_stage,final,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(OPEN_INPUTS),\
+eco: drt
+	$(call flow_stage,eco,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco.tcl)
 
-eco: final
+final: eco
+	$(call flow_stage,final,$(FLOW_BUILD)/eco.stamp $(FLOW_SCRIPTS)/eco_antenna.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
+	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco_antenna.tcl)
 
 picture: place
 	$(call flow_stage,picture,$(FLOW_BUILD)/place.stamp $(FLOW_SCRIPTS)/picture.tcl $(FLOW_SCRIPTS)/picture.py,\

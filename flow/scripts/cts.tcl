@@ -15,7 +15,7 @@ proc is_clock_sink {iterm} {
 
 # clock wires
 # Trunks and branches run on Metal4 and Metal5, leaves mostly on Metal2 and Metal3.
-set_wire_rc -clock -layer Metal4
+rsm_clock_wire_rc Metal4
 estimate_parasitics -placement
 
 # tree

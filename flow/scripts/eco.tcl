@@ -4,21 +4,9 @@ source $::env(RSM_ROOT)/flow/scripts/open.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set reports $::env(FLOW_BUILD)/reports
 set spef $::env(FLOW_BUILD)/eco.spef
-file delete -force $::env(FLOW_BUILD)/final.odb
+file delete -force $::env(FLOW_BUILD)/final.odb $::env(FLOW_BUILD)/eco_route.odb
 
-# Each corner's parasitics as the hand-off views take them (flow/scripts/spef.tcl): the
-# platform's nominal rules, scaled to the maximum interconnect for slow and the minimum for
-# fast.
-proc extract {spef} {
-  foreach {corner factors} {slow {1.17 1.10 1.15} fast {0.83 0.90 0.85}} {
-    lassign $factors res cc gndc
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    adjust_rc -res_factor $res -cc_factor $cc -gndc_factor $gndc
-    write_spef $spef.$corner
-    read_spef -corner $corner $spef.$corner
-  }
-}
+source $::env(RSM_ROOT)/flow/scripts/eco_extract.tcl
 
 # timing on the routed wires
 extract $spef
@@ -172,23 +160,17 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     -droute_end_iter 14 \
     -drc_report_iter_step 2 \
     -verbose 1
-  # The database is written before the last extraction: extraction orders the wires again
-  # and drops the router's minimum-area patches (147,254 in route.odb, none in a final.odb
-  # written after it, and 16,383 Metal2 minimum-area misses in sign-off's routing check,
-  # runs/eco-first.rst).
-  write_db $::env(FLOW_BUILD)/final.odb
-  extract $spef
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
+  # The database is written before any extraction in this session: extraction orders the
+  # wires again and drops the router's minimum-area patches (147,254 in route.odb, none in a
+  # final.odb written after it, and 16,383 Metal2 minimum-area misses in sign-off's routing
+  # check, runs/eco-first.rst). The antenna round (eco_antenna.tcl) reads it in a session
+  # of its own.
+  write_db $::env(FLOW_BUILD)/eco_route.odb
 } else {
   puts "eco: no setup, hold, slew or capacitance miss on the routed wires, no repair round"
   # the routed database as written, since this session's extraction reordered its wires
-  file copy -force $::env(FLOW_BUILD)/route.odb $::env(FLOW_BUILD)/final.odb
+  file copy -force $::env(FLOW_BUILD)/route.odb $::env(FLOW_BUILD)/eco_route.odb
 }
-check_placement -verbose
-check_antennas -report_file $reports/eco_antenna.rpt
-if {![file exists $::env(FLOW_BUILD)/final.odb]} {
-  error "eco: final.odb was not written"
+if {![file exists $::env(FLOW_BUILD)/eco_route.odb]} {
+  error "eco: eco_route.odb was not written"
 }

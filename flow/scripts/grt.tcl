@@ -60,7 +60,10 @@ puts "grt: double-width rule taken off after GRT-0183: [llength $ndr_removed] ne
 # macro rows, so slew, setup and hold are repaired again before the antennas.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# the same barred buffer and margins as in placement (place.tcl)
+set_dont_use sg13g2_buf_1
+repair_design -slew_margin 40 -cap_margin 20
+unset_dont_use sg13g2_buf_1
 repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 0.05 -max_utilization 78
 detailed_placement

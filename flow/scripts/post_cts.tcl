@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 set ::env(STAGE_INPUT) cts
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_wire_rc -clock -layer Metal4
+rsm_clock_wire_rc Metal4
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
