@@ -30,12 +30,13 @@ set ndr_removed {}
 for {set attempt 0} {1} {incr attempt} {
   set route_output ""
   if {![catch {
-    tee -variable route_output {
-      global_route \
-        -congestion_iterations 20 \
-        -congestion_report_file $::env(FLOW_BUILD)/reports/grt_congestion.rpt \
-        -verbose
-    }
+    # tee takes its command as words, without substitution, so the report path is put in
+    # first: the router kept '$::env(FLOW_BUILD)' literally and stopped on ODB-0269 when the
+    # incremental route after repair wrote its markers there.
+    tee -variable route_output [list global_route \
+      -congestion_iterations 20 \
+      -congestion_report_file $::env(FLOW_BUILD)/reports/grt_congestion.rpt \
+      -verbose]
   } message]} {
     break
   }
