@@ -71,7 +71,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/grt_incremental_congestion.rpt
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Diodes only: with jumpers allowed, the repair put 247 jumpers on 187 nets, and the
+# incremental route after its diodes stopped on GRT-0232 (congestion too high).
+repair_antennas sg13g2_antennanp -diode_only -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose
 
