@@ -2,6 +2,9 @@ FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_THREADS := 8
 # the detailed router runs alone, so it takes more threads
 ROUTE_THREADS := 14
+# The global route of route-fourth.rst ran at 7 threads beside another; runs repeat
+# exactly only at the same thread count, so the stage keeps it.
+GRT_THREADS := 7
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/results/ihp-sg13g2/rsm/base/1_2_yosys.v
 FLOW_SCRIPTS := flow/scripts
@@ -79,7 +82,7 @@ post_cts: cts
 
 grt: post_cts
 	$(call flow_stage,grt,$(FLOW_BUILD)/post_cts.stamp $(FLOW_SCRIPTS)/grt.tcl $(OPEN_INPUTS),\
-	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/grt.tcl)
+	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(GRT_THREADS)) $(FLOW_SCRIPTS)/grt.tcl)
 
 drt: grt
 	$(call flow_stage,drt,$(FLOW_BUILD)/grt.stamp $(FLOW_SCRIPTS)/drt.tcl $(OPEN_INPUTS),\

@@ -72,8 +72,11 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports
 
 # antennas
 # Diodes only: with jumpers allowed, the repair put 247 jumpers on 187 nets, and the
-# incremental route after its diodes stopped on GRT-0232 (congestion too high).
-repair_antennas sg13g2_antennanp -diode_only -iterations 5 -ratio_margin 20
+# incremental route after its diodes stopped on GRT-0232 (congestion too high). With diodes
+# only, its reroute stopped on GRT-0183 (heap underflow) on a tile's capture clock net.
+# With -allow_congestion it ended at 0 antenna nets in four rounds (442, 15 and 1 diodes),
+# and the detailed router takes what overflow is left (runs/route-fourth.rst).
+repair_antennas sg13g2_antennanp -diode_only -allow_congestion -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose
 
