@@ -16,7 +16,17 @@ set timed 0
 
 set antenna_nets [check_antennas -report_file $reports/eco_antenna_before.rpt]
 puts "eco_antenna: $antenna_nets nets over the antenna ratio on the ECO's wires"
-if {$antenna_nets > 0} {
+# The round is off. In route-fourth.rst it added 67 diodes on 45 nets and the router ended
+# with no violation and 8 antenna nets, but it had laid the wires of the clock ports' nets
+# (clk, ring_clk) again so that extraction could not order them ('ODB-0395 cannot order
+# clk', 'RCX-0114 Net clk does not start from an iterm or a bterm'), and the SPEF written
+# then had an empty *CONN for clk, which OpenSTA refused (STA-1670). The ECO's database
+# extracts without those warnings. RSM_ECO_ANTENNA=1 runs the round for a probe.
+set antenna_round [expr {[info exists ::env(RSM_ECO_ANTENNA)] && $::env(RSM_ECO_ANTENNA) eq "1"}]
+if {!$antenna_round && $antenna_nets > 0} {
+  puts "eco_antenna: round off, $antenna_nets antenna nets stay (listed in signoff/pending)"
+}
+if {$antenna_round && $antenna_nets > 0} {
   remove_fillers
   set inserted [repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
