@@ -53,12 +53,16 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   eco_clock_leaves $block 0.2
   # The resizer times the nets that it makes with wire-load models here (EST-0027), so it
   # took sg13g2_buf_1 for fan-out trees that then drove 0.2 to 0.43 pF once routed, at 1.4
-  # to 2.7 ns of slew (runs/eco-first.rst). The two smallest buffers are barred from the
-  # electrical and setup repair; hold repair may use them again.
-  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # to 2.7 ns of slew (runs/eco-first.rst). With sg13g2_buf_2 barred as well, it took the
+  # delay cells as the weakest buffers left: eight sg13g2_dlygate4sd cells, 1 to 2 ns each,
+  # on the scan enable and reset trees, and setup fell to -4.195 ns (runs/route-fourth.rst).
+  # So the smallest buffer and the delay cells are barred from the electrical and setup
+  # repair, as in placement; hold repair may use them again.
+  set eco_barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set_dont_use $eco_barred
   repair_design
   repair_timing -setup -repair_tns 100 -max_utilization 75
-  unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  unset_dont_use $eco_barred
   repair_timing -hold -hold_margin 0.03 -max_utilization 78
 
   # Only new, moved and resized cells move ('signoff help closing', ECOs): the others are
