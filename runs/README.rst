@@ -106,3 +106,30 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - routing check and LVS clean; DRC not run
      - outline check passed
+   * - Fourth route (``route-fourth.rst``): wires estimated at each corner, margins in electrical repair; rebuilt from an empty build folder
+     - ``cff7ebf`` to ``23bd9e2``
+     - Detailed route, 7 passes in 25 min
+     - +0.114 (ECO's extraction of ``route.odb``, slow scaling)
+     - 0.0
+     - -0.074 (same)
+     - 0
+     - 0 router violations
+     - 62.4%, fillers aside
+   * - ECO, eighth try (``route-fourth.rst``): delay cells taken as fan-out buffers; antenna round
+     - ``23bd9e2``
+     - ``final.odb`` not kept: the antenna round broke the clock ports' extraction, and without it setup was -4.195 (own timing)
+     - -4.195 (own timing, flow mode)
+     - -12,763
+     - 0.015 (own timing)
+     - 0
+     - 1 router violation after the ECO route, 0 after the antenna round
+     - not measured
+   * - ECO, ninth try (``route-fourth.rst``): ``make signoff`` from the new checkout; sign-off without drc, coverage and mutants
+     - ``0c8ff5c``
+     - ``final.odb``, router 0 violations
+     - +0.060 (sign-off, slow, every mode); recovery met
+     - 0.0
+     - -0.002 (sign-off, fast, 1 endpoint)
+     - 0
+     - routing check and LVS clean; DRC in a run of its own (``route-fourth.rst``)
+     - 62.4%; outline check passed with the deeper clock trace
