@@ -90,7 +90,7 @@ but extraction of its database then warned::
    [WARNING RCX-0114] Net 1618 clk does not start from an iterm or a bterm.
    [ERROR STA-1670] /work/main/build/flow/eco.spef.slow line 497134, syntax error
 
-The router of that session had laid the two clock ports' nets again (``clk`` from 170 to 191 um, ``ring_clk`` from 1,097 to 799 um of wire) in a form whose extraction has an empty ``*CONN`` section, which OpenSTA refuses. A probe extracted ``eco_route.odb`` in a session of its own without either warning. The round is therefore off (``RSM_ECO_ANTENNA=1`` runs it for a probe), and ``final.odb`` is the ECO's database. Why a router in a new session rewrites the port nets so was not traced; it is the second sign, after the DRT-1010 read-back of ``eco-first.rst``, that a detailed route on a routed database read from disk is not safe here.
+The router of that session had laid the two clock ports' nets again (``clk`` from 170 to 191 um, ``ring_clk`` from 1,097 to 799 um of wire) in a form whose extraction has an empty ``*CONN`` section, which OpenSTA refuses. A probe extracted ``eco_route.odb`` in a session of its own without either warning. The round is therefore off (``RSM_ECO_ANTENNA=1`` runs it for a probe), and ``final.odb`` is the ECO's database. A probe that decoded the ``clk`` wire found that the round's version begins with a Metal2 path of a single point before its first real segment, where the ECO's version begins with a Metal4 segment; why a router in a new session writes the port nets so was not traced further; it is the second sign, after the DRT-1010 read-back of ``eco-first.rst``, that a detailed route on a routed database read from disk is not safe here.
 
 With the antenna round off, the final stage timed the ECO's database::
 
