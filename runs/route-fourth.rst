@@ -184,7 +184,7 @@ Open after this run
 ===================
 
 - one hold endpoint at -0.002 ns and 9 capacitance pins (hold buffers) after the ECO's full reroute, with no repair after it;
-- port buffers (166 ports): a ``buffer_ports`` step (inputs and outputs, clock and scan ports aside) before placement;
+- port buffers (166 ports): a ``buffer_ports`` step before the electrical repair of placement. A probe of ``place.tcl`` with ``buffer_ports -inputs -outputs`` ahead of ``repair_design``, on this session's ``scan.odb`` in a scratch folder, inserted 289 input and 150 output buffers (``sg13g2_buf_1``), and its setup repair still ended at +0.019 ns (147 endpoints, 10 cells upsized). Whether the later setup repairs take those buffers out again (their move list starts with ``UnbufferMove``) was not tried;
 - 44 antenna nets, with the ECO's antenna round off;
 - clock insertion 3.014 ns (14 ps over), 2 clock pins at 361 ps of slew at typical, 3 trunk nets and 192 segments without the double-width rule;
 - ``rtl`` register naming (``capture_map``);
