@@ -130,7 +130,7 @@ The flow mode leaves ``scan_en`` free at the functional period, and its worst pa
 ``make signoff`` from the new checkout
 ======================================
 
-This session's checkout was laid anew and its build folder started empty. ``SIGNOFF_JOBS=12 SIGNOFF_ARGS="--record --only <every check but drc, coverage and mutants>" make signoff`` at commit ``0c8ff5c`` ran the detailed route, ECO and final stages (every earlier stage had been built in the same folder this session by ``make``'s stage targets from commits ``cff7ebf`` to ``23bd9e2``, whose stage inputs are the same, global route as told above; the first ``make signoff`` of this session had also run the detailed route and the eighth ECO try), streamed the GDS, ran sign-off with the views built beside it, then the own checks. Sign-off (``build/signoff/rsm``, 15 min)::
+This session's checkout was laid anew and its build folder started empty. ``SIGNOFF_JOBS=12 SIGNOFF_ARGS="--record --only <every check but drc, coverage and mutants>" make signoff`` at commit ``0c8ff5c`` ran the ECO and final stages (the detailed route had been built by this session's first ``make signoff``, which went on to the eighth ECO try and stopped in its final stage; the stages before by ``make``'s stage targets from commits ``cff7ebf`` to ``23bd9e2``, whose stage inputs are the same, global route as told above), streamed the GDS, ran sign-off with the views built beside it, then the own checks. Sign-off (``build/signoff/rsm``, 15 min)::
 
    SIGNOFF FAIL rsm (not signed off): 21 passed; failed: slack; open: rtl, antenna, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record; not run: coverage, mutants, drc
 
