@@ -131,5 +131,5 @@ Each run that decided something has a record here. The table lists every run of 
      - 0.0
      - -0.002 (sign-off, fast, 1 endpoint)
      - 0
-     - routing check and LVS clean; DRC in a run of its own (``route-fourth.rst``)
+     - routing check and LVS clean; DRC clean in a run of its own on the same GDS
      - 62.4%; outline check passed with the deeper clock trace

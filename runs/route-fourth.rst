@@ -180,6 +180,18 @@ The clock tree check also printed 638 lines ``[WARNING STA-0101] object 'NULL' n
 
 Its ``clock_root`` walked back from each clock pin through at most 20 cells. Here ``clk`` reaches some registers through more: in the probe above, the launch clock passes 17 cells from the port to its register (``delaybuf_*`` cells of the tree builder's balancing among them), and gates with up to four ``skew_*`` buffers ahead of them add more. The seventh try's tree, built on nominal wire estimates, had fewer. With the limit at 64, ``make check-outline`` on the same ``final.odb`` reports ``0 failed`` (run by hand after ``make signoff``, at the commit that raised it). The project's failure was in its check, not in the chains; the scan-shift simulation had passed through all eight chains in the same run.
 
+DRC of the same GDS
+===================
+
+``signoff run signoff/rsm.toml -j 3 --only drc --out build/signoff/drc``, started once ``make signoff`` had streamed the GDS, beside the rest of that run::
+
+   PASS  drc          3 of 3 items passed, 3742 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL rsm (not signed off): 1 passed
+
+The main and extra rule decks found no marker on the GDS of ``final.odb``.
+
 Open after this run
 ===================
 
@@ -188,4 +200,4 @@ Open after this run
 - 44 antenna nets, with the ECO's antenna round off;
 - clock insertion 3.014 ns (14 ps over), 2 clock pins at 361 ps of slew at typical, 3 trunk nets and 192 segments without the double-width rule;
 - ``rtl`` register naming (``capture_map``);
-- drc on this GDS (below), and a whole ``make signoff`` with drc, coverage and mutants.
+- a whole ``make signoff`` with drc, coverage and mutants in one sign-off run.

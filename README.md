@@ -8,7 +8,7 @@ Routed design after the ECO stage (`runs/route-fourth.rst`, ninth ECO try, flow 
 
 ## Status
 
-The design is **not signed off**. Every stage was built this session from a checkout laid anew with an empty build folder (`runs/route-fourth.rst`): synthesis to global route by the stage targets of `make` (the global route's database from a run of the same script beside `make`, at the stage's thread count), then `make signoff` (twice: the first stopped after the eighth ECO try) ran the detailed route, the ECO, the GDS, sign-off and the project's scripts to their verdicts (flow scripts of commit `0c8ff5c`). Sign-off ran there with every check but `drc`, `coverage` and `mutants` (`SIGNOFF_ARGS` with `--only`): `SIGNOFF FAIL`, 21 passed. **Setup and recovery are met in every mode and corner** (worst setup +0.060 ns at slow in `func` and `mbist`); `slack` fails on one hold endpoint at fast (-0.002 ns) and on the two pending rows for setup and recovery that no longer fail (removed since). Routing, LVS, IR, power, gatesim, equiv, crossings and the rest pass; rtl, antenna, clocks and electrical stay open. DRC runs as its own `signoff run --only drc` on the same GDS; its result is in `runs/route-fourth.rst` if it finished before this commit, and otherwise it is not yet known. Every miss is in `signoff/pending`.
+The design is **not signed off**. Every stage was built this session from a checkout laid anew with an empty build folder (`runs/route-fourth.rst`): synthesis to global route by the stage targets of `make` (the global route's database from a run of the same script beside `make`, at the stage's thread count), then `make signoff` (twice: the first stopped after the eighth ECO try) ran the detailed route, the ECO, the GDS, sign-off and the project's scripts to their verdicts (flow scripts of commit `0c8ff5c`). Sign-off ran there with every check but `drc`, `coverage` and `mutants` (`SIGNOFF_ARGS` with `--only`): `SIGNOFF FAIL`, 21 passed. **Setup and recovery are met in every mode and corner** (worst setup +0.060 ns at slow in `func` and `mbist`); `slack` fails on one hold endpoint at fast (-0.002 ns) and on the two pending rows for setup and recovery that no longer fail (removed since). Routing, LVS, IR, power, gatesim, equiv, crossings and the rest pass; rtl, antenna, clocks and electrical stay open. DRC ran as its own `signoff run --only drc` on the same GDS beside it and **passed** (main and extra rules, 3 of 3 items, 62 min; density not checked, the kit's SRAMs are black boxes). Every miss is in `signoff/pending`.
 
 The change that closed setup: placement, tree and global-route repair now estimate wires at each corner as the views extract them (1.17 R and 1.15 C at slow), where they used nominal values for every corner, and electrical repair keeps margins and bars the smallest buffer. The routed database then read +0.114 ns of setup in the ECO's own extraction, against -1.367 ns for the third route (`runs/route-fourth.rst`).
 
@@ -42,7 +42,7 @@ The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes
 | Frame of 16 starts | at most 10 ms | 9.61 ms (70,600 cycles a start) | same |
 | Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 74,922 (84,393 cells with buffers and ties; 103,273 placed in `final.odb`) | sign-off, same run |
 | Outline and utilization | 1.4:1 at 53% to start | core 2,688 x 1,920 um (1.400:1), 53.0% at the floorplan, 62.4% in `final.odb` (fillers aside); `make check-outline` passes with the clock trace of `scripts/check_floorplan.tcl` deepened (see below) | `scripts/check_floorplan.tcl`, same database |
-| DRC and LVS | clean | LVS clean on `final.odb`; DRC: see `runs/route-fourth.rst` | sign-off, same run |
+| DRC and LVS | clean | LVS clean on `final.odb`; DRC clean on its GDS in the main and extra rules (density not checked) | sign-off, same run, and `signoff run --only drc` on the same GDS |
 
 Open:
 
@@ -51,7 +51,7 @@ Open:
 - 44 antenna nets: the ECO lays every wire again, and its antenna round, in a session of its own, rewrote the clock ports' nets so that extraction failed (`runs/route-fourth.rst`); the round is off.
 - The clock tree misses insertion by 14 ps (3.014 ns); 2 clock pins see up to 361 ps of slew at typical; 3 trunk nets lost the double-width rule and 192 segments are narrower.
 - `rtl` fails on register naming in the accumulator (`capture_map`) and on `u_solver`'s `op_a`; not traced further.
-- A whole `signoff run` with `drc` from `make signoff` has not been run; `coverage` and `mutants` were not rerun on this database (RTL and bench unchanged).
+- A whole `signoff run` in one run from `make signoff` has not been run: sign-off of this `final.odb` is the run without drc, coverage and mutants, and a drc run on the same GDS.
 - `make check-outline` failed in that `make signoff` run: its clock trace stopped after 20 cells and counted 745 flops of chains 0 to 3 as on another clock. The trace now goes 64 deep and the check passes on the same database; it was run by hand after `make signoff`.
 - The ring node, the register file and the BIST controller are not held to the south-east corner. An inclusive placement region made global placement diverge.
 - On the workload scene the model's Gauss-Newton steps drift sideways (a 5 m along-track offset ends near (5.6, 14.3) m after four iterations). The RTL matches the model bit for bit, so the cause lies in the scene's conditioning or the first-order maps.
