@@ -192,6 +192,20 @@ DRC of the same GDS
 
 The main and extra rule decks found no marker on the GDS of ``final.odb``.
 
+Coverage and mutants
+====================
+
+``signoff run signoff/rsm.toml -j 12 --only coverage,mutants --out build/signoff/cov`` at ``2b39a54`` (RTL and bench as at the RTL freeze)::
+
+   PASS  coverage     9 of 9 items passed, 54 s
+   PASS  mutants      2 of 2 items passed, 265 s
+           note: survivor 7 (all): rtl/rsm_sequencer.sv:261: bit 3 of the value after 'if (!geo_start && !geo_busy) begin' inverted, in the logic of u_sequencer.drain
+           note: survivor 26 (all): rtl/rsm_mbist_log.sv:116: u_mbist_log.stage_second[5] stuck at 1
+           note: survivor 90 (control): rtl/rsm_bank_update.sv:99: g_bank[5].u_update.access_valid is never reset
+           note: survivor 110 (control): rtl/rsm_reset_sync.sv:26: u_core_reset.hold_q stuck at 0 in 'stage2 | hold_q'
+
+So every check of ``signoff run`` has run on this ``final.odb``, its GDS and the frozen RTL, in three runs rather than one.
+
 Open after this run
 ===================
 

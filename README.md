@@ -36,8 +36,8 @@ The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes
 | Netlist against RTL | pass | 155 of 12,161 registers differ in next state, where the netlist names the accumulator's `capture_map` words differently from the RTL | same run |
 | Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | 11,876 flops, seven chains of 1,676 and one of 144; the shift simulation passes through all eight chains with none of the 44 macro enable pins raised | `make scan-shift`, netlist of `final.odb`, same run |
 | Four-state run | no unknown control output after reset | passes on the RTL and on the final netlist (6 control outputs known for 1,200 cycles after reset) | `make xcheck`, same run |
-| Coverage | 90% of lines and branches | 99.89% of lines and 99.86% of branches; the coverage check passed on `route.odb`'s run and on the sixth ECO try's, with the RTL unchanged since; not run on this `final.odb` | sign-off, `signoff-second.rst` and `eco-first.rst` |
-| Mutants | 26 of 30, 14 of 20 control | passed, 4 survivors (same runs as coverage) | same runs |
+| Coverage | 90% of lines and branches | coverage check passed (9 of 9 items); 99.89% of lines and 99.86% of branches when last counted (`signoff-second.rst`), RTL unchanged since | `signoff run --only coverage,mutants` at `2b39a54`, `route-fourth.rst` |
+| Mutants | 26 of 30, 14 of 20 control | passed, 4 survivors | same run |
 | Iteration cycles (`LANES` = 1) | at most 17,700 | 17,648 (ratio 0.997) | bench `workload`, sign-off of this run |
 | Frame of 16 starts | at most 10 ms | 9.61 ms (70,600 cycles a start) | same |
 | Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 74,922 (84,393 cells with buffers and ties; 103,273 placed in `final.odb`) | sign-off, same run |
@@ -51,7 +51,7 @@ Open:
 - 44 antenna nets: the ECO lays every wire again, and its antenna round, in a session of its own, rewrote the clock ports' nets so that extraction failed (`runs/route-fourth.rst`); the round is off.
 - The clock tree misses insertion by 14 ps (3.014 ns); 2 clock pins see up to 361 ps of slew at typical; 3 trunk nets lost the double-width rule and 192 segments are narrower.
 - `rtl` fails on register naming in the accumulator (`capture_map`) and on `u_solver`'s `op_a`; not traced further.
-- A whole `signoff run` in one run from `make signoff` has not been run: sign-off of this `final.odb` is the run without drc, coverage and mutants, and a drc run on the same GDS.
+- A whole `signoff run` in one run from `make signoff` has not been run: every check has run on this `final.odb`, its GDS and this RTL, but in three runs (all but drc, coverage and mutants; drc; coverage and mutants).
 - `make check-outline` failed in that `make signoff` run: its clock trace stopped after 20 cells and counted 745 flops of chains 0 to 3 as on another clock. The trace now goes 64 deep and the check passes on the same database; it was run by hand after `make signoff`.
 - The ring node, the register file and the BIST controller are not held to the south-east corner. An inclusive placement region made global placement diverge.
 - On the workload scene the model's Gauss-Newton steps drift sideways (a 5 m along-track offset ends near (5.6, 14.3) m after four iterations). The RTL matches the model bit for bit, so the cause lies in the scene's conditioning or the first-order maps.
