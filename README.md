@@ -8,7 +8,7 @@ Routed design after the ECO stage (`runs/route-fourth.rst`, ninth ECO try, flow 
 
 ## Status
 
-The design is **not signed off**. Every stage was built this session from a checkout laid anew with an empty build folder (`runs/route-fourth.rst`): synthesis to global route by the stage targets of `make` (the global route's database from a run of the same script beside `make`, at the stage's thread count), then `make signoff` (twice: the first stopped after the eighth ECO try) ran the detailed route, the ECO, the GDS, sign-off and the project's scripts to their verdicts (flow scripts of commit `0c8ff5c`). Sign-off ran there with every check but `drc`, `coverage` and `mutants` (`SIGNOFF_ARGS` with `--only`): `SIGNOFF FAIL`, 21 passed. **Setup and recovery are met in every mode and corner** (worst setup +0.060 ns at slow in `func` and `mbist`); `slack` fails on one hold endpoint at fast (-0.002 ns) and on the two pending rows for setup and recovery that no longer fail (removed since). Routing, LVS, IR, power, gatesim, equiv, crossings and the rest pass; rtl, antenna, clocks and electrical stay open. DRC ran as its own `signoff run --only drc` on the same GDS beside it and **passed** (main and extra rules, 3 of 3 items, 62 min; density not checked, the kit's SRAMs are black boxes). Every miss is in `signoff/pending`.
+The design is **not signed off**. Every stage was built this session from a checkout laid anew with an empty build folder (`runs/route-fourth.rst`): synthesis to global route by the stage targets of `make` (the global route's database from a run of the same script beside `make`, at the stage's thread count), then `make signoff` (twice: the first stopped after the eighth ECO try) ran the detailed route, the ECO, the GDS, sign-off and the project's scripts to their verdicts (flow scripts of commit `0c8ff5c`). Sign-off ran there with every check but `drc`, `coverage` and `mutants` (`SIGNOFF_ARGS` with `--only`): `SIGNOFF FAIL`, 21 passed. **Setup and recovery are met in every mode and corner** (worst setup +0.060 ns at slow in `func` and `mbist`); `slack` fails on one hold endpoint at fast (-0.002 ns) and on the two pending rows for setup and recovery that no longer fail (removed since). Routing, LVS, IR, power, gatesim, equiv, crossings and the rest pass; rtl, antenna, clocks and electrical stay open. DRC ran as its own `signoff run --only drc` on the same GDS beside it and **passed** (main and extra rules, 3 of 3 items, 62 min; density not checked, the kit's SRAMs are black boxes), and `coverage` and `mutants` passed in a third run on the frozen RTL. Every miss is in `signoff/pending`.
 
 The change that closed setup: placement, tree and global-route repair now estimate wires at each corner as the views extract them (1.17 R and 1.15 C at slow), where they used nominal values for every corner, and electrical repair keeps margins and bars the smallest buffer. The routed database then read +0.114 ns of setup in the ECO's own extraction, against -1.367 ns for the third route (`runs/route-fourth.rst`).
 
