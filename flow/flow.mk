@@ -89,7 +89,7 @@ drt: grt
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/drt.tcl)
 
 eco: drt
-	$(call flow_stage,eco,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
+	$(call flow_stage,eco,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/eco_ports.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco.tcl)
 
 final: eco

@@ -51,6 +51,12 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   source $::env(RSM_ROOT)/flow/scripts/eco_clock.tcl
   eco_clock_trim $block 2.97 0.2
   eco_clock_leaves $block 0.2
+  # a buffer between each port and its logic (flow/scripts/eco_ports.tcl);
+  # RSM_ECO_PORT_BUFFERS=0 leaves them out for a probe
+  if {![info exists ::env(RSM_ECO_PORT_BUFFERS)] || $::env(RSM_ECO_PORT_BUFFERS) ne "0"} {
+    source $::env(RSM_ROOT)/flow/scripts/eco_ports.tcl
+    eco_buffer_ports $block sg13g2_buf_2 sg13g2_buf_4
+  }
   # The resizer times the nets that it makes with wire-load models here (EST-0027), so it
   # took sg13g2_buf_1 for fan-out trees that then drove 0.2 to 0.43 pF once routed, at 1.4
   # to 2.7 ns of slew (runs/eco-first.rst). With sg13g2_buf_2 barred as well, it took the
@@ -63,7 +69,18 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   repair_design
   repair_timing -setup -repair_tns 100 -max_utilization 75
   unset_dont_use $eco_barred
-  repair_timing -hold -hold_margin 0.03 -max_utilization 78
+  # Hold is repaired on these wires before the full reroute below, and nothing repairs it
+  # after that reroute: with a margin of 0.03 ns one endpoint missed by 0.002 ns at fast in
+  # sign-off (ninth try, runs/route-fourth.rst), so the margin is 0.05 ns.
+  repair_timing -hold -hold_margin 0.05 -max_utilization 78
+  # The hold buffers' nets are estimated here and grew in the reroute: in the ninth try
+  # nine of them drove over 300 fF at slow in sign-off (hold23465/X 389.8 fF). A second
+  # electrical repair with margins (the smallest buffer and the delay cells barred again)
+  # leaves room for that growth, and a last hold pass mends what its resizing took.
+  set_dont_use $eco_barred
+  repair_design -slew_margin 20 -cap_margin 25
+  unset_dont_use $eco_barred
+  repair_timing -hold -hold_margin 0.05 -max_utilization 78
 
   # Only new, moved and resized cells move ('signoff help closing', ECOs): the others are
   # locked while the placer legalises, and placed again after it.
@@ -167,9 +184,63 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # The database is written before any extraction in this session: extraction orders the
   # wires again and drops the router's minimum-area patches (147,254 in route.odb, none in a
   # final.odb written after it, and 16,383 Metal2 minimum-area misses in sign-off's routing
-  # check, runs/eco-first.rst). The antenna round (eco_antenna.tcl) reads it in a session
-  # of its own.
+  # check, runs/eco-first.rst).
   write_db $::env(FLOW_BUILD)/eco_route.odb
+
+  # Antenna round in this session, as the stock flow does after its detailed route. The
+  # full reroute leaves the global route's diodes off the new wires (44 antenna nets in
+  # the ninth try). The same round in a session of its own, reading eco_route.odb, rewrote
+  # the clock ports' nets so that they could not be extracted ('ODB-0395 cannot order
+  # clk', an empty *CONN for clk in the SPEF, which OpenSTA refused; runs/route-fourth.rst).
+  # In the tenth try the round put diodes on ring_clk, an antenna net itself, so its wire
+  # changes by right. The round's database is therefore written beside the first, then
+  # extracted here, after both writes; it replaces eco_route.odb only if the router ended
+  # with no violation and every net of the SPEF has its pins in *CONN.
+  # RSM_ECO_ANTENNA_ROUND=0 leaves it out for a probe.
+  set antenna_nets [check_antennas -report_file $reports/eco_antenna_before.rpt]
+  puts "eco: $antenna_nets antenna nets after the reroute"
+  if {$antenna_nets > 0 && (![info exists ::env(RSM_ECO_ANTENNA_ROUND)] || $::env(RSM_ECO_ANTENNA_ROUND) ne "0")} {
+    remove_fillers
+    set inserted [repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10]
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    set drc_report $reports/eco_antenna_drt_violations.rpt
+    file delete -force $drc_report
+    detailed_route \
+      -output_drc $drc_report \
+      -droute_end_iter 14 \
+      -drc_report_iter_step 2 \
+      -verbose 1
+    # A missing report counts as a failed round.
+    set violations "no report"
+    if {[file exists $drc_report]} {
+      set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
+    }
+    set antenna_after [check_antennas -report_file $reports/eco_antenna.rpt]
+    puts "eco: antenna round: $violations router violations, $antenna_after antenna nets"
+    set candidate $::env(FLOW_BUILD)/eco_antenna.odb
+    file delete -force $candidate
+    if {$violations eq "0"} {
+      write_db $candidate
+      # every net in the SPEF must list its pins, as OpenSTA needs them
+      extract $::env(FLOW_BUILD)/eco_antenna.spef
+      set empty {}
+      foreach corner {slow fast} {
+        foreach net [spef_nets_without_pins $::env(FLOW_BUILD)/eco_antenna.spef.$corner] {
+          lappend empty "$corner:$net"
+        }
+      }
+      if {[llength $empty] == 0} {
+        file copy -force $candidate $::env(FLOW_BUILD)/eco_route.odb
+        puts "eco: antenna round kept, its SPEF lists the pins of every net"
+      } else {
+        puts "eco: WARNING antenna round not kept: [llength $empty] SPEF nets without pins ([lrange $empty 0 9]); eco_route.odb is the database before it"
+      }
+    } else {
+      puts "eco: WARNING antenna round not kept ($violations router violations); eco_route.odb is the database before it"
+    }
+  }
 } else {
   puts "eco: no setup, hold, slew or capacitance miss on the routed wires, no repair round"
   # the routed database as written, since this session's extraction reordered its wires

@@ -10,8 +10,8 @@
 #   buffer that the long-wire repair put on a tree net (wire*) between a tree buffer and
 #   a leaf buffer that the leaf placement had moved to its registers.
 # eco_clock_leaves moves such leaf buffers onto their registers, or buffers a register hung
-# far off on a tree net; eco_clock_trim takes
-# those buffers out ahead of late registers. Both print what they change.
+# far off on a tree net; eco_clock_trim takes the balancing buffers out ahead of late
+# registers. The long-wire buffers stay (see eco_clock_trim). Both print what they change.
 
 # Instances that drive a net: the sinks of a clock net that are register or macro clock
 # pins, and the tree builder's dummy loads.
@@ -158,8 +158,8 @@ proc eco_arrival {iterm} {
 }
 
 # Registers of clk that arrive later than target at the slow corner get earlier: the
-# buffers that the tree's balancing and the long-wire repair put on their way (skew_*,
-# delaybuf_*, wire*) come out, nearest the register first, as long as no register behind
+# buffers that the tree's balancing put on their way (skew_*, delaybuf_*) come out,
+# nearest the register first, as long as no register behind
 # such a buffer then arrives earlier than the earliest register of the tree does now.
 # Registers whose clock slew is over slew_limit are left out: eco_clock_leaves moves their
 # leaf buffer.
@@ -191,8 +191,11 @@ proc eco_clock_trim {block target slew_limit} {
     foreach cell $chain {
       set cell_name [$cell getName]
       if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
-      if {![string match *skew_* $cell_name] && ![string match *delaybuf_* $cell_name] &&
-          ![string match wire* $cell_name]} continue
+      # The long-wire repair's buffers (wire*) stay. In the ninth try, taking out
+      # wire21823 left clkbuf_6_49__f_u_geometry/gclk driving 0.359 pF of wire, so that
+      # the leaf behind it arrived at 3.014 ns and u_geometry/lit19, hung on that net,
+      # saw 0.476 ns of clock slew at slow (361 ps at typical), both misses in sign-off.
+      if {![string match *skew_* $cell_name] && ![string match *delaybuf_* $cell_name]} continue
       dict lappend behind $cell_name $name
     }
   }

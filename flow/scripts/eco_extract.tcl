@@ -11,3 +11,38 @@ proc extract {spef} {
     read_spef -corner $corner $spef.$corner
   }
 }
+
+# The nets of a SPEF file whose *CONN section lists no pin (*P or *I). OpenSTA refuses
+# such a net (STA-1670), as with the clock port's net after the antenna round of
+# runs/route-fourth.rst. A file with no *D_NET is an error.
+proc spef_nets_without_pins {path} {
+  set in [open $path]
+  set empty {}
+  set nets 0
+  set state none
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+      if {$state eq "conn" && $pins == 0} {
+        lappend empty $net
+      }
+      set net $name
+      set state dnet
+      incr nets
+    } elseif {$state eq "dnet" && [string match {\*CONN*} $line]} {
+      set state conn
+      set pins 0
+    } elseif {$state eq "conn" && [regexp {^\*[PI]\s} $line]} {
+      incr pins
+    } elseif {$state eq "conn" && [regexp {^\*(CAP|RES|END)} $line]} {
+      if {$pins == 0} {
+        lappend empty $net
+      }
+      set state none
+    }
+  }
+  close $in
+  if {$nets == 0} {
+    error "spef_nets_without_pins: no *D_NET in $path"
+  }
+  return $empty
+}
