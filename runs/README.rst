@@ -133,3 +133,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - routing check and LVS clean; DRC clean in a run of its own on the same GDS
      - 62.4%; outline check passed with the deeper clock trace
+   * - ECO, tenth try (``eco-tenth.rst``): port buffers, hold margin 0.05 ns, long-wire clock buffers kept, antenna round in the ECO's session; whole ``make signoff``
+     - ``ee3e1de``
+     - ``final.odb``, router 0 violations, 0 antenna nets; sign-off with every check: SIGNOFF FAIL, 24 passed
+     - +0.054 (sign-off, slow, every mode); recovery met
+     - 0.0
+     - -0.0006 (sign-off, fast, 1 endpoint)
+     - 0
+     - routing, LVS and DRC clean in the same sign-off run
+     - 62.5%; outline check passed

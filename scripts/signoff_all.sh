@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Every stage from the checkout, sign-off and the project's own checks, with one verdict each.
+# Each verdict is the last line of its log, so make runs without its directory lines.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff
@@ -28,12 +29,12 @@ report() {
 # Sign-off needs only the final database and its GDS; the other hand-off views are built
 # beside it, and the own checks after both.
 # Without a final database and its GDS there is nothing to judge: the run stops there.
-if ! run build make final gds; then
+if ! run build make --no-print-directory final gds; then
   report
   exit 1
 fi
 echo "== views (beside sign-off, log in build/signoff/views.log)"
-make views > build/signoff/views.log 2>&1 &
+make --no-print-directory views > build/signoff/views.log 2>&1 &
 views_pid=$!
 run signoff signoff run signoff/rsm.toml -j "$jobs" --out build/signoff/rsm "${signoff_args[@]}"
 if wait "$views_pid"; then
@@ -41,9 +42,9 @@ if wait "$views_pid"; then
 else
   verdicts+=("views: FAILED, see build/signoff/views.log")
 fi
-run checks make -k checks
-run floorplan make check-outline
-run scan-shift make scan-shift
-run xcheck make xcheck
+run checks make --no-print-directory -k checks
+run floorplan make --no-print-directory check-outline
+run scan-shift make --no-print-directory scan-shift
+run xcheck make --no-print-directory xcheck
 
 report
