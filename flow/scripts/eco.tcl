@@ -66,7 +66,24 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # repair, as in placement; hold repair may use them again.
   set eco_barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use $eco_barred
+  # The hold delay cells are held from the electrical repairs (do-not-touch): in the tenth
+  # try one of those repairs resized hold23549, a global-route sg13g2_dlygate4sd3_1, to
+  # sg13g2_buf_2, and its path then missed hold by 0.0006 ns in sign-off
+  # (runs/eco-tenth.rst). Barring the delay cells as targets did not stop a delay cell
+  # from being the one resized. The setup repair may still resize them.
+  proc eco_hold_delay_cells {block flag} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch $flag
+        incr count
+      }
+    }
+    puts "eco: $count delay cells do_not_touch $flag"
+  }
+  eco_hold_delay_cells $block 1
   repair_design
+  eco_hold_delay_cells $block 0
   repair_timing -setup -repair_tns 100 -max_utilization 75
   unset_dont_use $eco_barred
   # Hold is repaired on these wires before the full reroute below, and nothing repairs it
@@ -78,7 +95,9 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # electrical repair with margins (the smallest buffer and the delay cells barred again)
   # leaves room for that growth, and a last hold pass mends what its resizing took.
   set_dont_use $eco_barred
+  eco_hold_delay_cells $block 1
   repair_design -slew_margin 20 -cap_margin 25
+  eco_hold_delay_cells $block 0
   unset_dont_use $eco_barred
   repair_timing -hold -hold_margin 0.05 -max_utilization 78
 
