@@ -142,3 +142,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - routing, LVS and DRC clean in the same sign-off run
      - 62.5%; outline check passed
+   * - ECO, eleventh try (``eco-tenth.rst``): hold delay cells held from the electrical repairs; whole ``make signoff`` on a probe's ECO database
+     - ``a6402cd``
+     - ``final.odb``, router 0 violations, 0 antenna nets; sign-off with every check: SIGNOFF FAIL, 25 passed (slack only for its stale hold row)
+     - +0.045 (sign-off, slow, every mode); recovery met
+     - 0.0
+     - +0.006 (sign-off, fast)
+     - 0
+     - routing and LVS clean; DRC clean in the same sign-off run
+     - 62.5%; outline check passed

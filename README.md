@@ -4,35 +4,39 @@
 
 ![routed layout](doc/img/routed.png)
 
-Routed design after the ECO stage (`runs/eco-tenth.rst`, tenth ECO try, flow scripts of commit `ee3e1de`; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The Metal5 and TopMetal1 supply straps cover most of the view.
+Routed design after the ECO stage (`runs/eco-tenth.rst`, eleventh ECO try, flow scripts of commit `a6402cd`; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The Metal5 and TopMetal1 supply straps cover most of the view.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran whole at commit `ee3e1de` (`runs/eco-tenth.rst`): every stage from the checkout (synthesis to detailed route found unchanged from the last session's rebuild from an empty build folder, with the same stage inputs; the ECO and final stages ran again), the GDS, one `signoff run signoff/rsm.toml` with every check (drc, coverage and mutants included, no `--only`), the hand-off views beside it, and the project's own checks. Sign-off: `SIGNOFF FAIL`, **24 passed**; failed: antenna, only because its pending row no longer has a miss under it (no antenna net is left; the row is removed since); open: slack, electrical, clocks, rtl. **Setup and recovery are met in every mode and corner** (worst setup +0.054 ns at slow in `func` and `mbist`). **DRC** (main and extra rules), **LVS**, routing, IR, power, gatesim with the BIST runs, coverage, mutants, equivalence, crossings, port buffers and the rest pass. Every miss is in `signoff/pending`. A second `make signoff` was started from a fresh clone of `ee3e1de` with an empty build folder; `runs/eco-tenth.rst` says how far it came.
+The design is **not signed off**. This session ran `make signoff` whole (one `signoff run signoff/rsm.toml` with every check, drc, coverage and mutants included, no `--only`; the hand-off views beside it; then the project's own checks) three times (`runs/eco-tenth.rst`):
 
-What the tenth ECO try changed (`runs/eco-tenth.rst`): a buffer between each port and its logic (173 ports), a hold margin of 0.05 ns with a margin electrical repair after the hold repair, the long-wire clock buffers kept out of the clock trim, and an antenna round in the ECO's own session, kept only when its database extracts with every net's pins. Against the ninth try: antenna nets 44 to 0, unbuffered ports 166 to 0, clock-pin slew 361 to 174 ps, capacitance misses 9 to 6, hold -0.0020 to -0.0006 ns.
+- at `ee3e1de` (tenth ECO try) on this checkout's build folder: `SIGNOFF FAIL`, 24 passed;
+- at `ee3e1de` again from a fresh clone with an **empty build folder**, every stage rebuilt: the same figures and the same misses, line for line (23 passed; `lock` not applicable in the scratch folder);
+- at `a6402cd` (eleventh ECO try, whose ECO database came from a probe of the committed script, one comment line apart, with its stamp written by hand; see the record): `SIGNOFF FAIL`, **25 passed**; failed: slack, only because its pending row for hold no longer has a miss under it (the row is removed since); open: electrical, clocks, rtl.
+
+The figures below come from the run at `a6402cd` unless a row names another. **Setup, hold and recovery are met in every mode and corner** (worst setup +0.045 ns at slow in `func` and `mbist`, worst hold +0.006 ns at fast). **DRC** (main and extra rules), **LVS**, routing, antenna, IR, power, gatesim with the BIST runs, coverage, mutants, equivalence, crossings, port buffers and the rest pass. Every miss is in `signoff/pending`.
+
+What the tenth and eleventh ECO tries changed (`runs/eco-tenth.rst`): a buffer between each port and its logic (173 ports), a hold margin of 0.05 ns with a margin electrical repair after the hold repair, the hold delay cells held from the electrical repairs, the long-wire clock buffers kept out of the clock trim, and an antenna round in the ECO's own session, kept only when its database extracts with every net's pins. Against the ninth try: antenna nets 44 to 0, unbuffered ports 166 to 0, hold -0.0020 to +0.0058 ns, capacitance misses 9 to 3, clock-pin slew 361 to 180 ps.
 
 The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes need a reason from a report, a review finding or a failing test.
-
-All figures below come from that `make signoff` run at `ee3e1de` (sign-off's `report.json` and the own checks' logs), unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock period | 8.51 ns | 8.51 ns in `func` and `mbist`, 40 ns in `shift` | constraints, `d746a95` |
-| Setup, `func` and `mbist` | 0 at every corner | +0.054 ns at slow, +2.532 at typical, +3.257 at fast | `make signoff`, `eco-tenth.rst`, `ee3e1de` |
-| Hold, `func` and `mbist` | 0 at every corner | -0.0006 ns at fast (1 endpoint, a register into an SRAM data input), +0.110 at slow, +0.050 at typical | same run |
-| Setup and hold, `shift` | 0 | setup +0.328 ns at slow; hold +0.009 ns at fast; recovery and removal met | same run |
-| Slew and capacitance | Liberty and SDC limits | no slew miss; 6 pins over capacitance at slow, 1 at typical (MBIST nets, worst 349 fF against 300) | same run |
+| Setup, `func` and `mbist` | 0 at every corner | +0.045 ns at slow, +2.526 at typical, +3.256 at fast | `make signoff`, `eco-tenth.rst`, `a6402cd` |
+| Hold, `func` and `mbist` | 0 at every corner | +0.006 ns at fast, +0.126 at slow, +0.067 at typical | same run |
+| Setup and hold, `shift` | 0 | setup +0.446 ns at slow; hold +0.006 ns at fast; recovery and removal met | same run |
+| Slew and capacitance | Liberty and SDC limits | no slew miss; 3 pins over capacitance at slow (worst `u_mbist/_0450_/X` 321.9 fF against 300) | same run |
 | Port buffers | a buffer or pad at each switching port | passed (173 port buffers from the ECO) | same run |
-| Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` 2.444 to 3.082 ns, skew 0.638 ns (both over, MBIST fail-clock leaves); `ring_clk` within both (extracted SPEF) | `make check-clock-tree` on `final.odb` with `rsm_slow.spef`, same run |
-| Macro clock pins | 0.3 ns ahead of the register mean | +0.021 to +0.165 ns of the mean (2.821 ns); the advance is capped by the skew target | same check |
-| Clock trunks at double width and spacing | every clock net above the leaf buffers | 4 trunk nets without the rule, 250 segments narrower | `make check-clock-ndr`, same run |
+| Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` 2.439 to 3.085 ns, skew 0.646 ns (both over; latest `u_geometry/lit19` and `select20` registers); `ring_clk` 1.215 to 1.338 ns, skew 0.123 ns (extracted SPEF) | `make check-clock-tree` on `final.odb` with `rsm_slow.spef`, same run |
+| Macro clock pins | 0.3 ns ahead of the register mean | +0.016 to +0.150 ns of the mean (2.811 ns); the advance is capped by the skew target | same check |
+| Clock trunks at double width and spacing | every clock net above the leaf buffers | 4 trunk nets without the rule, 242 segments narrower | `make check-clock-ndr`, same run |
 | Routing | no router violation | 0 router violations, routing check passed | ECO stage and sign-off, same run |
-| Clock-pin slew at typical | at most 150 ps | 174.4 ps at 2 of 11,876 pins | sign-off, same run |
+| Clock-pin slew at typical | at most 150 ps | 180.2 ps at 2 of 11,876 pins (an MBIST fail-clock leaf) | sign-off, same run |
 | Antennas | none | 0 nets | sign-off, same run |
-| Power at peak workload | | 97.58 mW (clock 39.2 mW, macros 16.4 mW), power check passed | sign-off, same run |
+| Power at peak workload | | 97.57 mW (clock 39.2 mW, macros 16.4 mW), power check passed | sign-off, same run |
 | Static IR drop at 1.25 x peak power | 2% per rail at 1.25 x, 1.6% at peak power | 0.43% (5.12 mV) at peak power, so 0.53% at 1.25 x by scaling; the IR check passed | sign-off, same run |
-| Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 0.870 of that limit (VSS Metal1); worst via 0.302 (VDD TopVia1) | `make check-em` on that run's current files |
+| Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 0.873 of that limit (VSS Metal1); worst via 0.302 (VDD TopVia1) | `make check-em` on that run's current files |
 | Gate simulation, BIST on the netlist | every run, from three random starts and all ones | 18 of 18 passed on the synthesized and the final netlist, including `bist` and `bist_faults` with the eight-entry fail log | sign-off, same run |
 | Equivalence, structure, crossings | pass | pass | same run |
 | Netlist against RTL | pass | 155 of 12,161 registers differ in next state, where the netlist names the accumulator's `capture_map` words differently from the RTL | same run |
@@ -42,21 +46,21 @@ All figures below come from that `make signoff` run at `ee3e1de` (sign-off's `re
 | Mutants | 26 of 30, 14 of 20 control | 93.3% and 90.0% killed, mutants check passed, 4 survivors | same run |
 | Iteration cycles (`LANES` = 1) | at most 17,700 | 17,648 (ratio 0.997) | bench `workload`, same run |
 | Frame of 16 starts | at most 10 ms | 9.61 ms (70,600 cycles a start) | same |
-| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 74,922 (84,393 cells with buffers and ties; 103,654 placed in `final.odb`) | sign-off, same run |
+| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 74,922 (84,393 cells with buffers and ties; 103,657 placed in `final.odb`) | sign-off, same run |
 | Outline and utilization | 1.4:1 at 53% to start | core 2,688 x 1,920 um (1.400:1), 53.0% at the floorplan, 62.5% in `final.odb` (fillers aside); `make check-outline` passes | `scripts/check_floorplan.tcl`, same run |
-| DRC and LVS | clean | both clean on `final.odb` and its GDS (DRC main and extra rules; density not checked) | sign-off, same run |
+| DRC and LVS | clean | both clean on `final.odb` and its GDS (DRC main and extra rules, 4,036 s; density not checked) | sign-off, same run |
 
 Open:
 
-- Hold misses by 0.0006 ns at one endpoint at fast: the path runs through a global-route hold delay cell that one of the ECO's electrical repairs resized to a buffer; the ECO times the nets it changes with wire-load estimates, and no repair follows its full reroute.
-- 6 pins exceed the capacitance limit at slow (MBIST nets that grew in the reroute past the repair's 25% margin).
-- The clock tree misses insertion (3.082 ns) and skew (0.638 ns) on the MBIST fail-clock leaves, which the ECO's leaf step moved 609 um; 2 clock pins of another such leaf see 174 ps of slew at typical; 4 trunk nets lack the double-width rule and 250 segments are narrower. The macro clock pins are not 0.3 ns ahead.
+- 3 pins exceed the capacitance limit at slow (MBIST and SRAM-capture nets that grew in the ECO's full reroute past its repair's 25% margin); the ECO times the nets it changes with wire-load estimates, and no repair follows its reroute.
+- The clock tree: insertion reaches 3.085 ns and skew 0.646 ns on the geometry unit's leaves (`u_geometry/lit19`, where the ECO's leaf step added a buffer, and `select20`), against 3.0 and 0.6; 2 clock pins of an MBIST fail-clock leaf see 180 ps of slew at typical; the ECO's leaf step moves a leaf buffer onto its registers (609 um for one MBIST leaf), which puts the long wire upstream, and does not split a leaf whose registers lie apart. 4 trunk nets lack the double-width rule and 242 segments are narrower (global route took the rule off 8 clock nets to relieve congestion, GRT-0273). The macro clock pins are not 0.3 ns ahead.
 - `rtl` fails on register naming in the accumulator (`capture_map`) and on `u_solver`'s `op_a`; not traced further.
 - The ring node, the register file and the BIST controller are not held to the south-east corner. An inclusive placement region made global placement diverge.
 - On the workload scene the model's Gauss-Newton steps drift sideways (a 5 m along-track offset ends near (5.6, 14.3) m after four iterations). The RTL matches the model bit for bit, so the cause lies in the scene's conditioning or the first-order maps.
 - Four mutants survive: the sequencer drain count, a fail-log encoder stage, a bank unit valid without reset and the core reset hold term.
 - The block is 2.3 times the customer's cell estimate (`runs/synth-first.rst`).
-- The flow-mode timing of the final stage reads -1.69 ns on `scan_en` into the clock gates' SCE pins; sign-off's modes hold `scan_en` by case analysis in `func` and `mbist` and time it at 40 ns in `shift`, where it is met.
+- The flow-mode timing of the final stage reads -1.73 ns on `scan_en` into the clock gates' SCE pins; sign-off's modes hold `scan_en` by case analysis in `func` and `mbist` and time it at 40 ns in `shift`, where it is met.
+- The eleventh try's ECO database was made by a probe of the committed script (one comment line differs) and stamped by hand; that `make` reproduces it from `a6402cd` was not run (the stage has repeated exactly at a fixed thread count in every comparison so far).
 
 ## Layout of the repository
 
