@@ -86,3 +86,7 @@ max = 1.0
 figure = "frame_ms"
 value = "16 * bench_max_start_cycles * period_ns / 1000000"
 max = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5270000
