@@ -36,7 +36,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn place_global scan place place-report picture check-floorplan flow-ci cts post_cts grt drt eco final
+.PHONY: synth floorplan pdn place_global scan place place-report picture check-floorplan flow-ci cts post_cts grt drt eco eco2 final
 
 synth:
 	$(call flow_stage,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk scripts/count_cells.tcl,\
@@ -63,7 +63,7 @@ scan: place_global
 	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/scan.tcl)
 
 place: scan
-	$(call flow_stage,place,$(FLOW_BUILD)/scan.stamp $(FLOW_SCRIPTS)/place.tcl $(OPEN_INPUTS),\
+	$(call flow_stage,place,$(FLOW_BUILD)/scan.stamp $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/port_buffers.tcl $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN) $(FLOW_SCRIPTS)/place.tcl)
 
 place-report: place
@@ -89,11 +89,16 @@ drt: grt
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/drt.tcl)
 
 eco: drt
-	$(call flow_stage,eco,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl $(FLOW_SCRIPTS)/eco_ports.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
-	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco.tcl)
+	$(call flow_stage,eco,$(FLOW_BUILD)/drt.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
+	  ECO_INPUT=route ECO_OUTPUT=eco_route ECO_STAGE=eco $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco.tcl)
 
-final: eco
-	$(call flow_stage,final,$(FLOW_BUILD)/eco.stamp $(FLOW_SCRIPTS)/eco_antenna.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
+# a second round on the first round's rerouted wires; it copies its input when they are clean
+eco2: eco
+	$(call flow_stage,eco2,$(FLOW_BUILD)/eco.stamp $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
+	  ECO_INPUT=eco_route ECO_OUTPUT=eco2_route ECO_STAGE=eco2 $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco.tcl)
+
+final: eco2
+	$(call flow_stage,final,$(FLOW_BUILD)/eco2.stamp $(FLOW_SCRIPTS)/eco_antenna.tcl $(FLOW_SCRIPTS)/eco_extract.tcl $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(FLOW_SCRIPTS)/eco_antenna.tcl)
 
 picture: place

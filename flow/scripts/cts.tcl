@@ -13,6 +13,120 @@ proc is_clock_sink {iterm} {
   return [expr {[$mterm getName] in {CLK GATE_N}}]
 }
 
+proc half_perimeter {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+
+proc split_by_location {iterms limit} {
+  if {[llength $iterms] <= 1 || [half_perimeter $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set low [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [split_by_location $low $limit] [split_by_location $high $limit]]
+}
+
+# groups of pins between which no pin lies for 150 um in y, so that no group spans a
+# macro row (each is at least 191 um high)
+proc split_by_rows {iterms} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $iterm $y]
+  }
+  set groups {}
+  set group {}
+  set last {}
+  foreach point [lsort -integer -index 1 $points] {
+    lassign $point iterm y
+    if {$last ne "" && $y - $last > 150000} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+    set last $y
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
+}
+
+# gate cloning
+# A clock gate whose flops spread over more than 900 um (half-perimeter) gets one clone
+# for each group of its flops within 900 um and on one side of a macro row, placed at the
+# group's centre, with the same clock and enables. Groups that spanned a row sent their
+# clock nets across the macros, where no clock layer runs north-south. The geometry unit's gate drove 2,691 flops from the tile channel's
+# east end to the lane in the west, and its single subtree set the depth to which the
+# tree builder padded every other branch.
+set clone_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 64 || [half_perimeter $sinks] <= 900.0} continue
+  set groups {}
+  foreach part [split_by_rows $sinks] {
+    lappend groups {*}[split_by_location $part 900.0]
+  }
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$index"]
+    foreach pin {GATE SCE CLK} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone_$index"]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [centre_of $group] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr clone_count
+  }
+  lassign [centre_of [lindex $groups 0]] x y
+  $inst setLocation $x $y
+  puts [format "gate cloning: %s, %d flops in %d groups" [$inst getName] [llength $sinks] [llength $groups]]
+}
+puts "gate clones added: $clone_count"
+detailed_placement
+
 # clock wires
 # Trunks and branches run on Metal4 and Metal5, leaves mostly on Metal2 and Metal3.
 rsm_clock_wire_rc Metal4
@@ -118,42 +232,88 @@ foreach port {clk ring_clk} {
 }
 puts "fanout split buffers added: $split_count"
 
-# leaf placement
-# Some leaf buffers end far from their flops: one fed four u_mbist fail registers 1 mm away
-# across the core band, and their clock pins saw 471 ps of slew at the typical corner
-# (signoff-first.rst). A buffer that drives only clock pins is put at the centre of them
-# when it lies more than 50 um off, and legalised.
-set moved 0
-set worst_offset 0.0
+# leaf split
+# A leaf whose registers lie far apart gets one buffer for each group of registers within
+# 250 um (half-perimeter), each at its group's centre and fed from the leaf's own input.
+# One leaf of u_mbist's fail clock drove two pairs of registers 500 um apart and its
+# clock pins saw 180 ps of slew once routed (runs/eco-tenth.rst).
+proc leaf_driver_loads {net} {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      if {![is_clock_sink $iterm]} {
+        return {}
+      }
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} {
+    return {}
+  }
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [list $driver $loads]
+}
+
 set dbu [$block getDbUnitsPerMicron]
+set split_leaves 0
+set added_leaves 0
 foreach port {clk ring_clk} {
   foreach net [clock_nets $port] {
-    set driver NULL
-    set loads {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        if {![is_clock_sink $iterm]} {
-          set leaf 0
-        }
-        lappend loads $iterm
+    set leaf [leaf_driver_loads $net]
+    if {[llength $leaf] == 0} continue
+    lassign $leaf driver loads
+    set groups [split_by_location $loads 250.0]
+    if {[llength $groups] <= 1} continue
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    set parent_loads 0
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr parent_loads
       }
     }
-    if {!$leaf || $driver eq "NULL" || [llength $loads] == 0} continue
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] ok x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    if {$parent_loads + [llength $groups] - 1 > 8} {
+      puts "leaf split: [$inst getName] left whole, its parent net drives $parent_loads pins"
+      continue
     }
-    set centre_x [expr {$sum_x / [llength $loads]}]
-    set centre_y [expr {$sum_y / [llength $loads]}]
-    lassign [$inst getLocation] inst_x inst_y
+    foreach group [lrange $groups 1 end] {
+      set name "leaf_split_$added_leaves"
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set group_net [odb::dbNet_create $block "${name}_net"]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm X] connect $group_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      lassign [centre_of $group] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added_leaves
+    }
+    incr split_leaves
+  }
+}
+puts "leaf split: $split_leaves leaves split, $added_leaves buffers added"
+
+# leaf placement
+# A buffer that drives only clock pins is put at the centre of them when it lies more
+# than 50 um off, and legalised.
+set moved 0
+set worst_offset 0.0
+foreach port {clk ring_clk} {
+  foreach net [clock_nets $port] {
+    set leaf [leaf_driver_loads $net]
+    if {[llength $leaf] == 0} continue
+    lassign $leaf driver loads
+    set inst [$driver getInst]
+    lassign [centre_of $loads] centre_x centre_y
     set box [$inst getBBox]
     set offset [expr {(abs($centre_x - ([$box xMin] + [$box xMax]) / 2.0) + abs($centre_y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
     set worst_offset [expr {max($worst_offset, $offset)}]
@@ -165,12 +325,208 @@ foreach port {clk ring_clk} {
 }
 puts [format "leaf placement: %d buffers moved to their flops, largest offset %.0f um" $moved $worst_offset]
 detailed_placement
-detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# late branches
+# The tree's aim at the slow corner is a latest arrival of 2.8 ns and a skew of 0.45 ns,
+# which leaves routing 0.2 ns below the 3.0 ns insertion limit and 0.15 ns below the
+# 0.6 ns skew limit. Where every sink below a tree cell (a buffer or a clock gate) arrives
+# later than 2.35 ns and some later than 2.8 ns, that cell's input is moved up the tree,
+# within its own gated domain, to the first net with fewer than eight loads that brings
+# its latest sink to 2.8 ns or less, as long as its earliest stays above 2.35 ns and the
+# new driver lies within 700 um. Long-wire branches of the tree builder in the geometry
+# unit's tree otherwise arrive at 3.5 ns.
+set tree_late 2.8
+set tree_early 2.35
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+}
+
+proc tree_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm CLK]
+  }
+  if {[string match sg13g2_buf_* $master]} {
+    return [$inst findITerm A]
+  }
+  return NULL
+}
+
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm GCLK]
+  }
+  return [$inst findITerm X]
+}
+
+# earliest and latest sink arrival below a tree cell
+proc subtree_window {inst} {
+  global window_cache
+  set name [$inst getName]
+  if {[info exists window_cache($name)]} {
+    return $window_cache($name)
+  }
+  set low 1e9
+  set high -1e9
+  set output [tree_output $inst]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  # the tree builder's dummy loads drive nothing
+  if {$net eq "NULL"} {
+    set window_cache($name) [list $low $high]
+    return [list $low $high]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_clock_sink $iterm]} {
+      set value [arrival $iterm]
+      set low [expr {min($low, $value)}]
+      set high [expr {max($high, $value)}]
+    } elseif {[tree_input $load] ne "NULL" && [[tree_input $load] getName] eq [$iterm getName]} {
+      lassign [subtree_window $load] below_low below_high
+      set low [expr {min($low, $below_low)}]
+      set high [expr {max($high, $below_high)}]
+    }
+  }
+  set window_cache($name) [list $low $high]
+  return [list $low $high]
+}
+
+proc input_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc remove_unloaded_chain {net} {
+  while {$net ne "NULL"} {
+    if {[input_loads $net] > 0 || [llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return
+    }
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc advance_late_branches {block late early} {
+  global window_cache
+  array unset window_cache
+  set dbu [$block getDbUnitsPerMicron]
+  # the topmost cells whose sinks are all late
+  set cells {}
+  foreach net [clock_nets clk] {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[tree_input $inst] eq "NULL"} continue
+    lassign [subtree_window $inst] low high
+    if {$high <= $late || $low < $early} continue
+    set parent_net [[tree_input $inst] getNet]
+    set parent [driver_iterm $parent_net]
+    if {$parent ne "NULL" && [tree_input [$parent getInst]] ne "NULL"} {
+      lassign [subtree_window [$parent getInst]] parent_low parent_high
+      if {$parent_high > $late && $parent_low >= $early} continue
+    }
+    lappend cells $inst
+  }
+  set moved 0
+  foreach inst $cells {
+    set name [$inst getName]
+    lassign [subtree_window $inst] low high
+    set pin [tree_input $inst]
+    set pin_arrival [arrival $pin]
+    set box [$inst getBBox]
+    set chosen NULL
+    set net [$pin getNet]
+    while {1} {
+      set driver [driver_iterm $net]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      # a gate's clock input belongs to the domain above it
+      if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+      set net [[$driver_inst findITerm A] getNet]
+      set upstream [driver_iterm $net]
+      if {$upstream eq "NULL"} break
+      set shift [expr {$pin_arrival - [arrival [$driver_inst findITerm A]]}]
+      if {$low - $shift < $early} break
+      set other [$upstream getInst]
+      set other_box [$other getBBox]
+      set distance [expr {(abs([$other_box xMin] - [$box xMin]) + abs([$other_box yMin] - [$box yMin])) / double($dbu)}]
+      if {[input_loads $net] < 8 && $distance <= 700.0} {
+        set chosen $net
+        if {$high - $shift <= $late} break
+      }
+    }
+    # A padding buffer of the tree builder with no earlier net in reach comes out, if its
+    # input net has room for its loads.
+    if {$chosen eq "NULL" && [string match *delaybuf* [$inst getName]]} {
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      if {[input_loads $input_net] - 1 + [input_loads $output_net] <= 8} {
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        puts [format "late branches: %s (%.3f to %.3f ns) taken out" $name $low $high]
+        incr moved
+        continue
+      }
+    }
+    if {$chosen eq "NULL"} {
+      puts [format "late branches: %s (%.3f to %.3f ns) has no earlier net in reach" [$inst getName] $low $high]
+      continue
+    }
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect $chosen
+    remove_unloaded_chain $old_net
+    puts [format "late branches: %s (%.3f to %.3f ns) moved to %s" [$inst getName] $low $high [$chosen getName]]
+    incr moved
+  }
+  return $moved
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  if {[advance_late_branches $block $tree_late $tree_early] == 0} break
+  estimate_parasitics -placement
+}
 
 # skew balance
-# The tree builder pads the short branches only roughly, and the large gated groups come
-# out early. A gate whose earliest sink lies more than 0.5 ns before the latest sink of its
-# clock gets buffers ahead of its clock pin, about 0.1 ns each at the slow corner.
+# A gate whose earliest sink lies more than 0.45 ns before the aim of 2.8 ns (or before the
+# latest sink of its clock, if that is earlier) gets buffers ahead of its clock pin, about
+# 0.1 ns each at the slow corner, as far as its own latest sink allows.
 proc clock_groups {port} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -197,8 +553,6 @@ proc clock_groups {port} {
   return $groups
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set delay_count 0
 foreach port {clk ring_clk} {
   set groups [clock_groups $port]
@@ -206,13 +560,11 @@ foreach port {clk ring_clk} {
   dict for {group arrivals} $groups {
     set latest [tcl::mathfunc::max $latest {*}$arrivals]
   }
-  set window_start [expr {$latest - 0.5}]
+  set window_start [expr {min($latest, $tree_late) - 0.45}]
   dict for {group arrivals} $groups {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     if {$group eq "root" || $earliest >= $window_start} continue
     set count [expr {int(ceil(($window_start - $earliest) / 0.1))}]
-    # One buffer of the headroom is kept back: with all of it, u_mbist's fail gate took three
-    # and its registers became the latest of the tree once routed (signoff-first.rst).
     set headroom [expr {int(floor(($latest - [tcl::mathfunc::max {*}$arrivals]) / 0.1)) - 1}]
     set count [expr {min($count, $headroom)}]
     if {$count <= 0} continue
@@ -235,119 +587,6 @@ foreach port {clk ring_clk} {
   puts [format "%s sinks %d, arrival %.3f to %.3f ns at the slow corner" $port [llength $all] \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
 }
-
-proc clock_groups_of {gate} {
-  set arrivals {}
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } elseif {[is_clock_sink $iterm]} {
-        lappend arrivals [get_property [get_pins [$iterm getName /]] arrival_max_rise]
-      }
-    }
-  }
-  return [dict create arrivals $arrivals]
-}
-
-# macro clock advance
-# Each macro hangs on the gate of its wrapper. The gate's clock pin is moved up the tree to
-# the stage whose arrival puts the macro pins 0.3 ns ahead of the register mean, which gives
-# the read path margin and saves hold buffers on the macro inputs. The pins stay within
-# 0.55 ns of the latest register, so the skew target still holds, and a stage that already
-# drives eight pins is passed over.
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
-}
-
-# A gate moved up the tree can leave the skew buffers that fed it with no load; they and
-# their nets are removed, or the parasitics and the trunk check find dangling clock nets.
-proc remove_unloaded_chain {net} {
-  while {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
-      }
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return
-    }
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} {
-      odb::dbNet_destroy $net
-      return
-    }
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return
-    }
-    set upstream [[$inst findITerm A] getNet]
-    puts "macro clock advance: removed unloaded [$inst getName]"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
-
-set registers {}
-dict for {group arrivals} [clock_groups clk] {
-  if {![string match *u_macro_gate* $group]} {
-    lappend registers {*}$arrivals
-  }
-}
-set register_sum 0.0
-foreach value $registers {
-  set register_sum [expr {$register_sum + $value}]
-}
-set register_mean [expr {$register_sum / [llength $registers]}]
-set register_latest [tcl::mathfunc::max {*}$registers]
-set macro_floor [expr {$register_latest - 0.55}]
-set macro_target [expr {max($register_mean - 0.3, $macro_floor)}]
-puts [format "macro clock target %.3f ns, register mean %.3f ns" $macro_target $register_mean]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || ![string match *u_macro_gate* [$inst getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  set macro_arrival [tcl::mathfunc::max {*}[dict get [clock_groups_of $inst] arrivals]]
-  set advance [expr {$macro_arrival - $macro_target}]
-  if {$advance < 0.05} continue
-  set gate_arrival [arrival $clock_pin]
-  set chosen NULL
-  set net [$clock_pin getNet]
-  while {1} {
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    set upstream [driver_iterm $net]
-    if {$upstream eq "NULL"} break
-    set predicted [expr {$macro_arrival - $gate_arrival + [arrival $upstream]}]
-    if {$predicted < $macro_floor} break
-    if {[llength [$net getITerms]] - 1 < 8} {
-      set chosen $net
-      if {$predicted <= $macro_target} break
-    }
-  }
-  if {$chosen eq "NULL"} continue
-  set old_net [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect $chosen
-  remove_unloaded_chain $old_net
-  puts [format "macro clock advance: %s from %.3f ns, moved to %s" [$inst getName] $macro_arrival [$chosen getName]]
-}
-estimate_parasitics -placement
 
 # double width and spacing above the leaves
 # Every clock net that drives no flop or macro clock pin directly carries the trunk current.

@@ -1,10 +1,12 @@
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) route
+set ::env(STAGE_INPUT) $::env(ECO_INPUT)
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set reports $::env(FLOW_BUILD)/reports
-set spef $::env(FLOW_BUILD)/eco.spef
-file delete -force $::env(FLOW_BUILD)/final.odb $::env(FLOW_BUILD)/eco_route.odb
+set stage $::env(ECO_STAGE)
+set output $::env(FLOW_BUILD)/$::env(ECO_OUTPUT).odb
+set spef $::env(FLOW_BUILD)/$stage.spef
+file delete -force $output
 
 source $::env(RSM_ROOT)/flow/scripts/eco_extract.tcl
 
@@ -13,7 +15,7 @@ extract $spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical_before.rpt
 
 # repair round
 # The fillers come out so that new and resized cells can be placed. The nets whose pins or
@@ -47,16 +49,6 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  # clock tree first, on the extracted arrivals (flow/scripts/eco_clock.tcl)
-  source $::env(RSM_ROOT)/flow/scripts/eco_clock.tcl
-  eco_clock_trim $block 2.97 0.2
-  eco_clock_leaves $block 0.2
-  # a buffer between each port and its logic (flow/scripts/eco_ports.tcl);
-  # RSM_ECO_PORT_BUFFERS=0 leaves them out for a probe
-  if {![info exists ::env(RSM_ECO_PORT_BUFFERS)] || $::env(RSM_ECO_PORT_BUFFERS) ne "0"} {
-    source $::env(RSM_ROOT)/flow/scripts/eco_ports.tcl
-    eco_buffer_ports $block sg13g2_buf_2 sg13g2_buf_4
-  }
   # The resizer times the nets that it makes with wire-load models here (EST-0027), so it
   # took sg13g2_buf_1 for fan-out trees that then drove 0.2 to 0.43 pF once routed, at 1.4
   # to 2.7 ns of slew (runs/eco-first.rst). With sg13g2_buf_2 barred as well, it took the
@@ -196,7 +188,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   global_connect
   check_placement -verbose
   detailed_route \
-    -output_drc $reports/eco_drt_violations.rpt \
+    -output_drc $reports/${stage}_drt_violations.rpt \
     -droute_end_iter 14 \
     -drc_report_iter_step 2 \
     -verbose 1
@@ -204,7 +196,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # wires again and drops the router's minimum-area patches (147,254 in route.odb, none in a
   # final.odb written after it, and 16,383 Metal2 minimum-area misses in sign-off's routing
   # check, runs/eco-first.rst).
-  write_db $::env(FLOW_BUILD)/eco_route.odb
+  write_db $output
 
   # Antenna round in this session, as the stock flow does after its detailed route. The
   # full reroute leaves the global route's diodes off the new wires (44 antenna nets in
@@ -216,7 +208,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # extracted here, after both writes; it replaces eco_route.odb only if the router ended
   # with no violation and every net of the SPEF has its pins in *CONN.
   # RSM_ECO_ANTENNA_ROUND=0 leaves it out for a probe.
-  set antenna_nets [check_antennas -report_file $reports/eco_antenna_before.rpt]
+  set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_before.rpt]
   puts "eco: $antenna_nets antenna nets after the reroute"
   if {$antenna_nets > 0 && (![info exists ::env(RSM_ECO_ANTENNA_ROUND)] || $::env(RSM_ECO_ANTENNA_ROUND) ne "0")} {
     remove_fillers
@@ -224,7 +216,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-    set drc_report $reports/eco_antenna_drt_violations.rpt
+    set drc_report $reports/${stage}_antenna_drt_violations.rpt
     file delete -force $drc_report
     detailed_route \
       -output_drc $drc_report \
@@ -236,22 +228,22 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     if {[file exists $drc_report]} {
       set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
     }
-    set antenna_after [check_antennas -report_file $reports/eco_antenna.rpt]
+    set antenna_after [check_antennas -report_file $reports/${stage}_antenna.rpt]
     puts "eco: antenna round: $violations router violations, $antenna_after antenna nets"
-    set candidate $::env(FLOW_BUILD)/eco_antenna.odb
+    set candidate $::env(FLOW_BUILD)/${stage}_antenna.odb
     file delete -force $candidate
     if {$violations eq "0"} {
       write_db $candidate
       # every net in the SPEF must list its pins, as OpenSTA needs them
-      extract $::env(FLOW_BUILD)/eco_antenna.spef
+      extract $::env(FLOW_BUILD)/${stage}_antenna.spef
       set empty {}
       foreach corner {slow fast} {
-        foreach net [spef_nets_without_pins $::env(FLOW_BUILD)/eco_antenna.spef.$corner] {
+        foreach net [spef_nets_without_pins $::env(FLOW_BUILD)/${stage}_antenna.spef.$corner] {
           lappend empty "$corner:$net"
         }
       }
       if {[llength $empty] == 0} {
-        file copy -force $candidate $::env(FLOW_BUILD)/eco_route.odb
+        file copy -force $candidate $output
         puts "eco: antenna round kept, its SPEF lists the pins of every net"
       } else {
         puts "eco: WARNING antenna round not kept: [llength $empty] SPEF nets without pins ([lrange $empty 0 9]); eco_route.odb is the database before it"
@@ -262,9 +254,9 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
 } else {
   puts "eco: no setup, hold, slew or capacitance miss on the routed wires, no repair round"
-  # the routed database as written, since this session's extraction reordered its wires
-  file copy -force $::env(FLOW_BUILD)/route.odb $::env(FLOW_BUILD)/eco_route.odb
+  # the input database as written, since this session's extraction reordered its wires
+  file copy -force $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $output
 }
-if {![file exists $::env(FLOW_BUILD)/eco_route.odb]} {
-  error "eco: eco_route.odb was not written"
+if {![file exists $output]} {
+  error "eco: $output was not written"
 }

@@ -6,7 +6,7 @@
 # and go back before the router runs. This session reads the ECO's database and extracts
 # only after writing final.odb (extraction drops the router's patches).
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) eco_route
+set ::env(STAGE_INPUT) eco2_route
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
 set reports $::env(FLOW_BUILD)/reports
@@ -53,10 +53,10 @@ if {$antenna_round && $antenna_nets > 0} {
   } else {
     # The ECO's database without the diodes stays the final one, and the misses are listed.
     puts "eco_antenna: WARNING the round left $violations router violations; final.odb is the ECO's database"
-    file copy -force $::env(FLOW_BUILD)/eco_route.odb $final
+    file copy -force $::env(FLOW_BUILD)/eco2_route.odb $final
   }
 } else {
-  file copy -force $::env(FLOW_BUILD)/eco_route.odb $final
+  file copy -force $::env(FLOW_BUILD)/eco2_route.odb $final
   set timed 1
 }
 if {![file exists $final]} {

@@ -20,8 +20,9 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # outline
-# The core holds cells and macros at 53% and is 1.4 times as wide as it is high.
-# Tie cells count once for every pin that they will drive after the fanout repair.
+# The outline is that of the frozen design, so that every netlist is placed in the same
+# core. The utilization it gives is reported; tie cells count once for every pin that
+# they will drive after the fanout repair.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -43,11 +44,11 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / 0.53}]
-set core_width [expr {round(sqrt(1.4 * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / 1.4 / $row_height) * $row_height}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_width 2688.0
+set core_height [expr {508 * $row_height}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
@@ -111,7 +112,9 @@ proc macro_size {inst} {
 set tile_height [lindex [macro_size [dict get $macros T0]] 1]
 set bank_height [lindex [macro_size [dict get $macros P0]] 1]
 set row_a_y [expr {$core_ury - $tile_height}]
-set row_b_y [expr {$row_a_y - 100.0 - $tile_height}]
+# The tile channel is 140 um high. At 100 and 112 um its gcells overflowed on Metal3 and
+# Metal5, and global routing took the double-width rule off the clock nets there.
+set row_b_y [expr {$row_a_y - 140.0 - $tile_height}]
 set row_n_y [expr {$row_b_y - 30.0 - $bank_height}]
 set row_s_y $core_lly
 set band_height [expr {$row_n_y - $row_s_y - $bank_height}]

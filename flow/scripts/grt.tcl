@@ -21,40 +21,39 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.3
 
-# After 20 rounds the router takes the double width off the few clock nets in the way, which
-# the trunk check then lists. With 100 rounds it spent 25 minutes before doing so.
-# On a clock net with its double-width rule the maze router can stop with a heap underflow
-# (GRT-0183, on u_mbist's fail clock in route-second.rst). The rule then comes off that net,
-# which the trunk check lists, and the route starts again, three times at most.
-set ndr_removed {}
-for {set attempt 0} {1} {incr attempt} {
-  set route_output ""
-  if {![catch {
-    # tee takes its command as words, without substitution, so the report path is put in
-    # first: the router kept '$::env(FLOW_BUILD)' literally and stopped on ODB-0269 when the
-    # incremental route after repair wrote its markers there.
-    tee -variable route_output [list global_route \
-      -congestion_iterations 20 \
-      -congestion_report_file $::env(FLOW_BUILD)/reports/grt_congestion.rpt \
-      -verbose]
-  } message]} {
-    break
+# The tile channel between rows A and B carries the tile read data, the BIST fail vectors
+# and the capture registers, and its gcells overflowed on Metal3 and Metal5 by a track or
+# two at the stock adjustments. It holds few standard cells, so pin access there needs
+# little of the horizontal layers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# row A (tiles 0 and 1) lies north of the channel, row B (tiles 2 and 3) south of it
+set north {}
+set south {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^g_tile\\?\[(\d)\\?\]} [$inst getName] -> index]} continue
+  if {$index in {0 1}} {
+    lappend north [[$inst getBBox] yMin]
+  } else {
+    lappend south [[$inst getBBox] yMax]
   }
-  if {$attempt >= 3 || ![regexp {Net (\S+): heap underflow} $route_output -> net_name]} {
-    error $message
-  }
-  set net [[ord::get_db_block] findNet [string map {\\ {}} $net_name]]
-  if {$net eq "NULL"} {
-    set net [[ord::get_db_block] findNet $net_name]
-  }
-  if {$net eq "NULL"} {
-    error "grt: cannot find $net_name after: $message"
-  }
-  $net setNonDefaultRule NULL
-  lappend ndr_removed $net_name
-  puts "grt: double-width rule taken off $net_name after GRT-0183, routing again"
 }
-puts "grt: double-width rule taken off after GRT-0183: [llength $ndr_removed] nets $ndr_removed"
+set channel_low [tcl::mathfunc::max {*}$south]
+set channel_high [tcl::mathfunc::min {*}$north]
+set core [$block getCoreArea]
+set channel [list [expr {double([$core xMin]) / $dbu}] [expr {double($channel_low) / $dbu}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double($channel_high) / $dbu}]]
+puts "grt: tile channel $channel"
+set_global_routing_region_adjustment $channel -layer Metal3 -adjustment 0.1
+set_global_routing_region_adjustment $channel -layer Metal5 -adjustment 0.05
+
+# After 20 rounds the router takes the double-width rule off clock nets in the way
+# (GRT-0273), and a trunk without it is a miss, so the stage fails on any such net.
+tee -variable route_output [list global_route \
+  -congestion_iterations 20 \
+  -congestion_report_file $::env(FLOW_BUILD)/reports/grt_congestion.rpt \
+  -verbose]
+set dropped [regexp -all -inline {Disabled NDR[^\n]*net: (\S+)} $route_output]
 
 # repair on global routes
 # The routed wires are longer than the placement estimate, mostly where nets go round the
@@ -68,7 +67,9 @@ unset_dont_use sg13g2_buf_1
 repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 0.05 -max_utilization 78
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports/grt_incremental_congestion.rpt
+tee -variable route_output [list global_route -end_incremental \
+  -congestion_report_file $::env(FLOW_BUILD)/reports/grt_incremental_congestion.rpt]
+lappend dropped {*}[regexp -all -inline {Disabled NDR[^\n]*net: (\S+)} $route_output]
 
 # antennas
 # Diodes only: with jumpers allowed, the repair put 247 jumpers on 187 nets, and the
@@ -76,7 +77,9 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_BUILD)/reports
 # only, its reroute stopped on GRT-0183 (heap underflow) on a tile's capture clock net.
 # With -allow_congestion it ended at 0 antenna nets in four rounds (442, 15 and 1 diodes),
 # and the detailed router takes what overflow is left (runs/route-fourth.rst).
-repair_antennas sg13g2_antennanp -diode_only -allow_congestion -iterations 5 -ratio_margin 20
+tee -variable route_output [list repair_antennas sg13g2_antennanp -diode_only -allow_congestion \
+  -iterations 5 -ratio_margin 20]
+lappend dropped {*}[regexp -all -inline {Disabled NDR[^\n]*net: (\S+)} $route_output]
 global_connect
 check_placement -verbose
 
@@ -88,3 +91,8 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(FLOW_BUILD)/grt.odb
+
+set dropped_nets [lsort -unique [lmap {match net} $dropped {set net}]]
+if {[llength $dropped_nets] > 0} {
+  error "grt: the double-width rule was taken off [llength $dropped_nets] clock nets: $dropped_nets"
+}

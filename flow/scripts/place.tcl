@@ -2,6 +2,11 @@ set ::env(STAGE_INPUT) scan
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 set_routing_layers -signal Metal2-Metal5
 
+# port buffers
+source $::env(RSM_ROOT)/flow/scripts/port_buffers.tcl
+buffer_ports [ord::get_db_block] sg13g2_buf_2 sg13g2_buf_4
+detailed_placement
+
 # electrical repair
 # The fan-out trees that repair_design built here from sg13g2_buf_1 on the die-wide control
 # and reset nets (the BIST read enable, rst_n) carried 0.2 to 0.43 pF at 1.4 to 2.7 ns of
