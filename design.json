@@ -65,6 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards",
+      "+test=converge",
       "+test=stalls +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +ring_ns=56.3 +short +verilator+rand+reset+2 +verilator+seed+7",

@@ -2,7 +2,7 @@
 Parksville-RSM interface specification
 =====================================
 
-``rsm`` has four valid/ready links, a byte-wide configuration ring, the scan ports and the core clock and reset. The parameter ``LANES`` (1, 2 or 4) sets the number of splat lanes and is reported in the ``ID`` register.
+``rsm`` has four valid/ready links, a byte-wide configuration ring, the scan ports and the core clock and reset. The parameter ``LANES`` (1 or 2) sets the number of splat lanes and is reported in the ``ID`` register.
 
 Ports
 =====
@@ -350,7 +350,7 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``DOPPLER_MIN``
      - RW
      - 0
-     - 17:0 lower edge of Doppler bin 0, signed, 1/64 m/s
+     - 17:0 Doppler at which a post falls wholly into Doppler bin 0, signed, 1/64 m/s
    * - 0x0E
      - ``DOPPLER_SCALE``
      - RW

@@ -10,7 +10,7 @@ Processing
 A radar frame carries one tile of 64 x 64 elevation posts, one measured map of 32 x 32 range-Doppler bins and up to 16 starting poses. For each start the sequencer runs four iterations, and each iteration has three phases.
 
 Prediction
-   The geometry pipeline walks the 4,096 posts of the tile in raster order, one post per cycle, and sends the center geometry of each post (range, Doppler term, look vector, inverse range and backscatter weight) to the splat lanes. Each lane re-bins the post to first order for one hypothesis and issues two bin updates, one to an even and one to an odd range bin. Hypothesis 0 is the center pose. Hypotheses 1 to 3 move the radar by the step vectors of the along-track, cross-track and altitude perturbations (registers ``STEP1`` to ``STEP3``). With ``LANES`` lanes the tile is walked ``4/LANES`` times per iteration, back to back, and in walk n lane j serves hypothesis j + ``LANES`` x n.
+   The geometry pipeline walks the 4,096 posts of the tile in raster order, one post per cycle, and sends the center geometry of each post (range, Doppler term, look vector, inverse range and backscatter weight) to the splat lanes. Each lane re-bins the post to first order for one hypothesis and shares its weight linearly over the two range bins and the two Doppler bins around it, in four bin updates to four different banks. Hypothesis 0 is the center pose. Hypotheses 1 to 3 move the radar by the step vectors of the along-track, cross-track and altitude perturbations (registers ``STEP1`` to ``STEP3``). With ``LANES`` lanes (1 or 2) the tile is walked ``4/LANES`` times per iteration, back to back, and in walk n lane j serves hypothesis ``4/LANES`` x j + n.
 
 Accumulation
    The accumulator sweeps the 1,024 bins once, one bin per cycle, and forms the normal equations of the Gauss-Newton step from the measured map and the four predicted maps. Each bin is written to zero right after it is read, so the banks are clear for the next prediction.
@@ -71,6 +71,25 @@ All quantities are two's complement integers with an implied scale. The formats 
 
 The post at row i and column j of the tile (i, j = 0 to 63) lies at east ``TILE_X0 + j * SPACING``, north ``TILE_Y0 + i * SPACING`` and height ``32 * h`` in position units, where h is its elevation. Row 0 is the southern row, and column 0 the western column.
 
+Pose refinement
+===============
+
+Each post is shared bilinearly over the four range and Doppler bins around its position, so the predicted map is continuous in the pose and linear between bin centres. The differences J_k = p_k - p0 are then the change of the map over one step vector, and A delta = g is the Gauss-Newton step of the least-squares fit of the predicted map to the measured map. Every step is taken from the one-sided differences at +S_k, so they must describe moves in both directions, which the linear split makes possible.
+
+Pull-in range
+-------------
+
+The linear model holds while no lit post moves by more than about half a bin, because the split bends at every bin centre. For a pose offset x a post moves by u.x in range, at most |x|, and by (D (u.x) - v.x)/R in Doppler, at most 2 |v| |x| / R_min, where R_min is the shortest range of a lit post. One iteration moves the pose by at most L |S_k| along step vector k, with L = ``STEP_LIMIT``/4,096. Two of the four iterations are left to settle, so an offset along each axis of at most
+
+   rho = min(W/2, V R_min / (4 |v|), 2 L |S_k|)
+
+is pulled in, with W and V the range and Doppler bin widths. The step vectors must themselves lie within the same half bin. On the scene ``converge`` (W = 72 m, V = 2.5 m/s, R_min = 1,100 m, |v| = 100.5 m/s, L = 1 and 10 m steps) the three terms are 36 m, 6.8 m and 20 m, so rho = 6.8 m. The bound is conservative, and on that scene four iterations bring every single-axis offset up to 30 m below 0.5 m, with the step limit setting the pace.
+
+Scenes
+------
+
+The method needs a tile that lies on one side of the ground track, with relief along and across track. Posts mirrored about the ground track have the same range and Doppler, so a cross-track move shifts their weights in opposite directions and hardly changes the map. Over a tile that straddles the track the cross-track difference J_2 is the smallest of the three (norms 712 against 1,431 and 3,603 on the first workload frame, and 257 against 1,744 and 2,227 with the ``converge`` tile moved onto the track). From 5 m offsets on the workload scene the cross-track error stays at up to 1.1 m after four iterations, while the other axes reach 0.4 m. The condition number of A (29.5 on that frame) does not show this, because the small column is hardly correlated with the others. The workload scene has such a tile, and is kept for throughput and power. Convergence is tested on the scene ``converge``, whose tile lies 100 m to 1,990 m north of the track.
+
 Memories
 ========
 
@@ -98,7 +117,7 @@ Tile buffer A is T0 and T1, buffer B is T2 and T3. Tile word w (w = 0 to 1,023) 
 
 Measured map buffer M0 or M1 holds one map. Bin (r, d), range bin r and Doppler bin d (0 to 31 each), is at word 16d + r/2, in bits 15 to 0 for even r and 31 to 16 for odd r.
 
-Predicted map k (hypothesis k) uses bank P2k for even range bins and P2k+1 for odd ones, and bin (r, d) is at word 16d + r/2 of its bank. A bank reads on port A and writes on port B.
+Bin (r, d) of predicted map k (hypothesis k) is at word 16d + r/2 of bank P(2m + (r mod 2)), where m = (k + (d mod 2)) mod 4, so the odd Doppler rows of a map share the bank pair of the next map. A bank reads on port A and writes on port B.
 
 Every macro sits behind a wrapper (``rsm_sram_tile``, ``rsm_sram_meas``, ``rsm_sram_bank``) that captures the macro output in a register with no logic in front of it, because the clock-to-output time is 6.4 ns of the 8.51 ns period at the slow corner. A read requested in cycle t (enable and address driven by a register that changed at the start of cycle t) is sampled by the macro at the end of cycle t and appears at the wrapper output in cycle t + 2. The store read ports add one select register, so tile and measured map read data appear in cycle t + 3. The wrappers tie the bit masks and ``*_DLY`` high, hold ``MEN`` and ``BIST_MEN`` low while ``scan_en`` is high, and clock every clock pin of the macro from one clock gate of its own.
 

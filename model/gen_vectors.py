@@ -77,6 +77,21 @@ def terrain(seed, base_m=200.0, relief_m=60.0):
     return posts
 
 
+def relief_terrain(base_m=200.0, relief_m=30.0):
+    """Ridges across and along track and one hill, so that every axis moves the map."""
+    posts = []
+    for row in range(64):
+        for col in range(64):
+            x = 30.0 * col
+            y = 30.0 * row
+            height = base_m
+            height += relief_m * math.sin(2.0 * math.pi * x / 700.0)
+            height += relief_m * math.sin(2.0 * math.pi * y / 900.0 + 1.0)
+            height += relief_m * math.exp(-((x - 1200.0) ** 2 + (y - 700.0) ** 2) / (2 * 200.0 ** 2))
+            posts.append(max(0, int(round(height * ELEVATION))))
+    return posts
+
+
 def backscatter_table(gain=1.0):
     """Weight against floor(64 cos) of the incidence angle, brighter toward normal incidence."""
     return [min(255, int(round(gain * (12 + 230 * (index / 63.0) ** 1.6)))) for index in range(64)]
@@ -162,12 +177,13 @@ def update_census(tile, cfg, pose, vel):
         run_bin = None
         run = 0
         for p, post in enumerate(geometry.posts(tile, cfg, pose, vel)):
-            position, d = lane.bins(post, k, cfg, vel)
+            position, doppler = lane.bins(post, k, cfg, vel)
             r = position >> 8
-            if post.weight:
-                if d is None:
+            d = None if doppler is None else doppler >> 8
+            if post.weight and d is not None:
+                if d < 0:
                     dropped["doppler below"] += 1
-                elif d > 31:
+                elif d + 1 > 31:
                     dropped["doppler above"] += 1
                 elif r < 0:
                     dropped["range below"] += 1
@@ -382,7 +398,7 @@ def scene_hazards():
 def scene_hover():
     # With no velocity every post falls into Doppler bin 0, and coarse range
     # bins pile several hundred posts into each, so the bank sums saturate.
-    cfg = base_config(range_min=1000 * 32, range_scale=lane.range_scale(160), doppler_min=-1 * SPEED,
+    cfg = base_config(range_min=1000 * 32, range_scale=lane.range_scale(160), doppler_min=0,
                       doppler_scale=lane.doppler_scale(2.0), bs_table=backscatter_table(1.3))
     still = (0.0, 0.0, 0.0)
     frames = [frame_of(2, 41, (4.0, 4.0, 1203.0), still, cfg, 401)]
@@ -411,12 +427,58 @@ def scene_glare():
     write_scene("glare", cfg, frames, [start], [beats], notes)
 
 
+# Pose refinement over relief along and across track, with the measured map
+# taken at a known truth. The unit test in tests/unit/pose uses the same scene.
+# The tile lies north of the ground track, because posts mirrored about the
+# track share range and Doppler and would leave the cross-track axis unseen.
+CONVERGE_TRUTH = (0.0, 0.0, 1200.0)
+
+
+def converge_config():
+    return base_config(tile_y0=100 * METRE, range_min=1060 * 32, range_scale=lane.range_scale(72),
+                       doppler_min=20 * SPEED, doppler_scale=lane.doppler_scale(2.5))
+
+
+def converge_scene():
+    cfg = converge_config()
+    tile = relief_terrain()
+    vel = speeds(*CRUISE)
+    truth = metres(*CONVERGE_TRUTH)
+    meas = measured_map(tile, cfg, truth, vel, 501)
+    return cfg, tile, vel, truth, meas
+
+
+def scene_converge():
+    cfg, tile, vel, truth, meas = converge_scene()
+    offsets = [(6.0, -4.0, 3.0), (-4.0, 5.0, -6.0)]
+    starts = []
+    for index, offset in enumerate(offsets):
+        pose = tuple(t + round(o * METRE) for t, o in zip(truth, offset))
+        starts.append(Start(pose=pose, vel=vel, index=index, last=index == len(offsets) - 1, frame=1))
+    frames = [(1, tile, meas)]
+    results = run_starts(frames, starts, cfg)
+
+    notes = []
+    for start, beats in zip(starts, results):
+        trace = []
+        frame.run_start(tile, meas, start, cfg, trace)
+        poses = [record["pose"] for record in trace] + [beat_pose(beats)]
+        errors = [math.dist(pose, truth) / METRE for pose in poses]
+        assert beat_status(beats) == 0, describe(start, beats)
+        assert errors[-1] < errors[0] / 4, errors
+        notes.append(f"start {start.index}: error by iteration " + " ".join(f"{e:.2f}" for e in errors) + " m")
+    write_scene("converge", cfg, frames, starts, results, notes)
+    write_hex(os.path.join(CASES, "converge", "truth.hex"),
+              [(truth[2] & 0xFFFFFF) << 48 | (truth[1] & 0xFFFFFF) << 24 | (truth[0] & 0xFFFFFF)], 18)
+
+
 def main():
     scene_workload()
     scene_stalls()
     scene_hazards()
     scene_hover()
     scene_glare()
+    scene_converge()
 
 
 if __name__ == "__main__":

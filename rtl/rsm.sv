@@ -39,6 +39,11 @@ module rsm #(
 );
 
   localparam int WALKS = 4 / LANES;
+
+  // a lane writes four banks, so the eight banks serve at most two lanes
+  if (LANES != 1 && LANES != 2) begin : g_lanes_check
+    $error("LANES must be 1 or 2");
+  end
   localparam int POST_BITS = 95;
 
   // scan chains are stitched by the flow
@@ -506,9 +511,9 @@ module rsm #(
   );
 
   // splat lanes
-  logic [2*LANES-1:0]  lane_upd_valid;
-  logic [18*LANES-1:0] lane_upd_addr;
-  logic [16*LANES-1:0] lane_upd_inc;
+  logic [4*LANES-1:0]  lane_upd_valid;
+  logic [36*LANES-1:0] lane_upd_addr;
+  logic [32*LANES-1:0] lane_upd_inc;
   logic [2*LANES-1:0]  lane_upd_hyp;
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
@@ -528,9 +533,9 @@ module rsm #(
       .cfg_doppler_scale (cfg_doppler_scale),
       .post_valid        (post_valid),
       .post_data         (post_data),
-      .upd_valid         (lane_upd_valid[2*j +: 2]),
-      .upd_addr          (lane_upd_addr[18*j +: 18]),
-      .upd_inc           (lane_upd_inc[16*j +: 16]),
+      .upd_valid         (lane_upd_valid[4*j +: 4]),
+      .upd_addr          (lane_upd_addr[36*j +: 36]),
+      .upd_inc           (lane_upd_inc[32*j +: 32]),
       .upd_hyp           (lane_upd_hyp[2*j +: 2])
     );
   end

@@ -44,9 +44,11 @@ module rsm_gn_accum (
 
   logic               wait_valid;
   logic               wait_odd;
+  logic               wait_row_odd;
   logic               wait_last;
   logic               arrive_valid;
   logic               arrive_odd;
+  logic               arrive_row_odd;
   logic               arrive_last;
   logic               capture_valid;
   logic               capture_last;
@@ -144,8 +146,10 @@ module rsm_gn_accum (
 
   always_ff @(posedge gclk_pipe) begin
     wait_odd <= sw_rd[1];
+    wait_row_odd <= sw_addr[4];
     wait_last <= request_last;
     arrive_odd <= wait_odd;
+    arrive_row_odd <= wait_row_odd;
     arrive_last <= wait_last;
     capture_last <= arrive_last;
     operand_last <= capture_last;
@@ -154,7 +158,8 @@ module rsm_gn_accum (
 
   // Capture, the odd bin's measured value comes from the word read for the even bin. Every
   // value is zero after the last bin, so that the pipeline then carries a bin with zero
-  // products that takes the last low carry into the high sums.
+  // products that takes the last low carry into the high sums. In odd Doppler rows map k is
+  // read from the bank pair of map k + 1.
   always_ff @(posedge gclk_pipe) begin
     meas_odd <= meas_rd_data[31:16];
     if (!arrive_valid) begin
@@ -167,10 +172,10 @@ module rsm_gn_accum (
     for (int k = 0; k < 4; k++) begin
       if (!arrive_valid) begin
         capture_map[k] <= '0;
-      end else if (arrive_odd) begin
-        capture_map[k] <= sw_data[32*k + 16 +: 16];
+      end else if (arrive_row_odd) begin
+        capture_map[k] <= sw_data[32*((k + 1) % 4) + 16*arrive_odd +: 16];
       end else begin
-        capture_map[k] <= sw_data[32*k +: 16];
+        capture_map[k] <= sw_data[32*k + 16*arrive_odd +: 16];
       end
     end
   end

@@ -19,14 +19,14 @@ module rsm_lane #(
   input  logic         post_valid,
   input  logic [94:0]  post_data,
 
-  output logic [1:0]   upd_valid,
-  output logic [17:0]  upd_addr,
-  output logic [15:0]  upd_inc,
+  output logic [3:0]   upd_valid,
+  output logic [35:0]  upd_addr,
+  output logic [31:0]  upd_inc,
   output logic [1:0]   upd_hyp
 );
 
   localparam int WALKS = 4 / LANES;
-  localparam int LAST = 11;
+  localparam int LAST = 12;
   localparam int WALK_BITS = (WALKS > 1) ? $clog2(WALKS) : 1;
 
   // fill sequence and post valids
@@ -94,7 +94,7 @@ module rsm_lane #(
   logic [1:0]  fill_walk2;
   logic [1:0]  fill_walk3;
 
-  assign fill_hypothesis = 2'(INDEX + LANES * 32'(fill_walk));
+  assign fill_hypothesis = 2'(WALKS * INDEX + 32'(fill_walk));
   assign fill_magnitude = (fill_step1[14:0] ^ {15{fill_step1[15]}}) | (fill_step1[30:16] ^ {15{fill_step1[31]}}) | (fill_step1[46:32] ^ {15{fill_step1[47]}});
 
   always_comb begin
@@ -184,7 +184,7 @@ module rsm_lane #(
     step_z1 <= table_mantissa[walk_select[WALK_BITS-1:0]][29:20];
     shift[1] <= table_shift[walk_select[WALK_BITS-1:0]];
     walk[1] <= walk_select;
-    hyp[1] <= 2'(INDEX + LANES * 32'(post_walk));
+    hyp[1] <= 2'(WALKS * INDEX + 32'(post_walk));
     weight[1] <= post_weight;
     range[1] <= post_range;
     doppler[1] <= post_doppler;
@@ -301,66 +301,64 @@ module rsm_lane #(
   end
 
   // range split and doppler offset in bin units
-  logic signed [7:0] bin;
-  logic [7:0]        fraction;
+  logic signed [7:0]  bin;
+  logic [7:0]         fraction;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]       high_product;
-  logic [19:0]       coarse;
+  logic [15:0]        high_product;
+  logic signed [22:0] fine;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [4:0]        bin8;
-  logic              low_ok8;
-  logic              high_ok8;
-  logic [7:0]        high8;
-  logic [8:0]        coarse8;
-  logic              doppler_ok8;
+  logic [4:0]         bin8;
+  logic               low_ok8;
+  logic               high_ok8;
+  logic [7:0]         high8;
+  logic signed [12:0] fine8;
+  logic               fine_ok8;
 
   assign bin = position7[27:20];
   assign fraction = position7[19:12];
   assign high_product = weight[7] * fraction;
-  assign coarse = moved7[19:0] >> cfg_doppler_scale[15:12];
+  assign fine = $signed({moved7, 3'd0}) >>> cfg_doppler_scale[15:12];
 
   always_ff @(posedge gclk) begin
     bin8 <= bin[4:0];
     low_ok8 <= (bin >= 8'sd0) && (bin <= 8'sd31);
     high_ok8 <= (bin >= -8'sd1) && (bin <= 8'sd30);
     high8 <= high_product[15:8];
-    coarse8 <= coarse[8:0];
-    doppler_ok8 <= !moved7[19] && (coarse[19:9] == 11'd0);
+    fine8 <= fine[12:0];
+    fine_ok8 <= (fine <= 23'sd4095) && (fine >= -23'sd4096);
   end
 
   // low share
-  logic [8:0] coarse9;
-  logic       doppler_ok9;
-  logic [4:0] bin9;
-  logic       low_ok9;
-  logic       high_ok9;
-  logic [7:0] low9;
-  logic [7:0] high9;
+  logic signed [12:0] fine9;
+  logic               fine_ok9;
+  logic [4:0]         bin9;
+  logic               low_ok9;
+  logic               high_ok9;
+  logic [7:0]         low9;
+  logic [7:0]         high9;
 
   always_ff @(posedge gclk) begin
-    coarse9 <= coarse8;
-    doppler_ok9 <= doppler_ok8;
+    fine9 <= fine8;
+    fine_ok9 <= fine_ok8;
     bin9 <= bin8;
-    low_ok9 <= low_ok8 && (weight[8] != high8);
-    high_ok9 <= high_ok8 && (high8 != 8'd0);
+    low_ok9 <= low_ok8;
+    high_ok9 <= high_ok8;
     low9 <= weight[8] - high8;
     high9 <= high8;
   end
 
-  // doppler bin
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [20:0] doppler_position10;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        doppler_ok10;
-  logic [4:0]  bin10;
-  logic        low_ok10;
-  logic        high_ok10;
-  logic [7:0]  low10;
-  logic [7:0]  high10;
+  // doppler position
+  logic signed [25:0] doppler_position10;
+  logic               fine_ok10;
+  logic [4:0]         bin10;
+  logic               low_ok10;
+  logic               high_ok10;
+  logic [7:0]         low10;
+  logic [7:0]         high10;
 
   always_ff @(posedge gclk) begin
-    doppler_position10 <= coarse9 * {1'b1, cfg_doppler_scale[10:0]};
-    doppler_ok10 <= doppler_ok9;
+    doppler_position10 <= fine9 * $signed({2'b01, cfg_doppler_scale[10:0]});
+    fine_ok10 <= fine_ok9;
     bin10 <= bin9;
     low_ok10 <= low_ok9;
     high_ok10 <= high_ok9;
@@ -368,35 +366,92 @@ module rsm_lane #(
     high10 <= high9;
   end
 
-  // bank updates
-  logic       in_map;
+  // doppler split
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]       low_product;
+  logic [15:0]       high_upper_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]        doppler_fraction;
+  logic signed [6:0] dbin11;
+  logic              fine_ok11;
+  logic [4:0]        bin11;
+  logic              low_ok11;
+  logic              high_ok11;
+  logic [7:0]        low11;
+  logic [7:0]        high11;
+  logic [7:0]        low_upper11;
+  logic [7:0]        high_upper11;
+
+  assign doppler_fraction = doppler_position10[17:10];
+  assign low_product = low10 * doppler_fraction;
+  assign high_upper_product = high10 * doppler_fraction;
+
+  always_ff @(posedge gclk) begin
+    dbin11 <= doppler_position10[24:18];
+    fine_ok11 <= fine_ok10;
+    bin11 <= bin10;
+    low_ok11 <= low_ok10;
+    high_ok11 <= high_ok10;
+    low11 <= low10;
+    high11 <= high10;
+    low_upper11 <= low_product[15:8];
+    high_upper11 <= high_upper_product[15:8];
+  end
+
+  // bank updates, slot 2 pd + pr takes the share whose doppler bin has parity pd and range bin parity pr
+  logic       dlow_ok;
+  logic       dhigh_ok;
+  logic [4:0] row_low;
+  logic [4:0] row_high;
   logic [3:0] word_low;
   logic [3:0] word_high;
+  logic [7:0] share [4];
+  logic [3:0] share_ok;
+  logic [8:0] share_addr [4];
+  logic [1:0] pick [4];
 
-  assign in_map = doppler_ok10 && (doppler_position10[20] == 1'b0);
-  assign word_low = bin10[4:1];
-  assign word_high = bin10[4:1] + {3'd0, bin10[0]};
+  assign dlow_ok = fine_ok11 && (dbin11 >= 7'sd0) && (dbin11 <= 7'sd31);
+  assign dhigh_ok = fine_ok11 && (dbin11 >= -7'sd1) && (dbin11 <= 7'sd30);
+  assign row_low = dbin11[4:0];
+  assign row_high = dbin11[4:0] + 5'd1;
+  assign word_low = bin11[4:1];
+  assign word_high = bin11[4:1] + {3'd0, bin11[0]};
+
+  // share n: range bin r + n[0], doppler bin d + n[1]
+  assign share[0] = low11 - low_upper11;
+  assign share[1] = high11 - high_upper11;
+  assign share[2] = low_upper11;
+  assign share[3] = high_upper11;
+  assign share_ok[0] = low_ok11 && dlow_ok && (share[0] != 8'd0);
+  assign share_ok[1] = high_ok11 && dlow_ok && (share[1] != 8'd0);
+  assign share_ok[2] = low_ok11 && dhigh_ok && (share[2] != 8'd0);
+  assign share_ok[3] = high_ok11 && dhigh_ok && (share[3] != 8'd0);
+  assign share_addr[0] = {row_low, word_low};
+  assign share_addr[1] = {row_low, word_high};
+  assign share_addr[2] = {row_high, word_low};
+  assign share_addr[3] = {row_high, word_high};
+
+  for (genvar n = 0; n < 4; n++) begin : g_slot
+    assign pick[n] = 2'(n) ^ {dbin11[0], bin11[0]};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upd_valid <= 2'b00;
-    end else if (!valid[LAST-1] || !in_map) begin
-      upd_valid <= 2'b00;
-    end else if (bin10[0]) begin
-      upd_valid <= {low_ok10, high_ok10};
+      upd_valid <= 4'b0000;
+    end else if (!valid[LAST-1]) begin
+      upd_valid <= 4'b0000;
     end else begin
-      upd_valid <= {high_ok10, low_ok10};
+      for (int n = 0; n < 4; n++) begin
+        upd_valid[n] <= share_ok[pick[n]];
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
     upd_hyp <= hyp[LAST-1];
-    if (bin10[0]) begin
-      upd_addr <= {doppler_position10[19:15], word_low, doppler_position10[19:15], word_high};
-      upd_inc <= {low10, high10};
-    end else begin
-      upd_addr <= {doppler_position10[19:15], word_low, doppler_position10[19:15], word_low};
-      upd_inc <= {high10, low10};
+    for (int n = 0; n < 4; n++) begin
+      upd_addr[9*n +: 9] <= share_addr[pick[n]];
+      upd_inc[8*n +: 8] <= share[pick[n]];
     end
   end
 

@@ -5,9 +5,9 @@ module rsm_update_xbar #(
   input  logic                rst_n,
   input  logic                scan_en,
 
-  input  logic [2*LANES-1:0]  lane_upd_valid,
-  input  logic [18*LANES-1:0] lane_upd_addr,
-  input  logic [16*LANES-1:0] lane_upd_inc,
+  input  logic [4*LANES-1:0]  lane_upd_valid,
+  input  logic [36*LANES-1:0] lane_upd_addr,
+  input  logic [32*LANES-1:0] lane_upd_inc,
   input  logic [2*LANES-1:0]  lane_upd_hyp,
 
   output logic [7:0]          bank_upd_valid,
@@ -15,12 +15,12 @@ module rsm_update_xbar #(
   output logic [63:0]         bank_upd_inc
 );
 
-  logic [2*LANES-1:0]  in_valid;
-  logic [18*LANES-1:0] in_addr;
-  logic [16*LANES-1:0] in_inc;
+  logic [4*LANES-1:0]  in_valid;
+  logic [36*LANES-1:0] in_addr;
+  logic [32*LANES-1:0] in_inc;
   logic [2*LANES-1:0]  in_hyp;
 
-  logic [LANES-1:0]    match [8];
+  logic [2*LANES-1:0]  match [8];
   logic [7:0]          route_valid;
   logic [71:0]         route_addr;
   logic [63:0]         route_inc;
@@ -50,16 +50,18 @@ module rsm_update_xbar #(
     in_hyp <= lane_upd_hyp;
   end
 
-  // routing, bank 2k + p takes parity p of the lane serving hypothesis k
+  // routing, bank 2m + pr takes slot 2 pd + pr of the lane serving hypothesis m - pd
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       route_addr[9*b +: 9] = '0;
       route_inc[8*b +: 8] = '0;
       for (int j = 0; j < LANES; j++) begin
-        match[b][j] = in_valid[2*j + b%2] && (in_hyp[2*j +: 2] == 2'(b/2));
-        if (match[b][j]) begin
-          route_addr[9*b +: 9] = route_addr[9*b +: 9] | in_addr[18*j + 9*(b%2) +: 9];
-          route_inc[8*b +: 8] = route_inc[8*b +: 8] | in_inc[16*j + 8*(b%2) +: 8];
+        for (int pd = 0; pd < 2; pd++) begin
+          match[b][2*j + pd] = in_valid[4*j + 2*pd + b%2] && (in_hyp[2*j +: 2] + 2'(pd) == 2'(b/2));
+          if (match[b][2*j + pd]) begin
+            route_addr[9*b +: 9] = route_addr[9*b +: 9] | in_addr[36*j + 9*(2*pd + b%2) +: 9];
+            route_inc[8*b +: 8] = route_inc[8*b +: 8] | in_inc[32*j + 8*(2*pd + b%2) +: 8];
+          end
         end
       end
       route_valid[b] = |match[b];
@@ -81,7 +83,7 @@ module rsm_update_xbar #(
   end
 
   /* verilator lint_off SYNCASYNCNET */
-  // lanes of one walk serve different hypotheses
+  // lanes of one walk use different bank pairs
   for (genvar b = 0; b < 8; b++) begin : g_check
     a_one_lane: assert property (@(posedge clk) disable iff (!rst_n) (match[b] & (match[b] - 1'b1)) == '0);
   end

@@ -456,6 +456,7 @@ module rsm_tb;
   int           results_seen = 0;
   realtime      result_last_ns = 0;
   logic [127:0] result_current [0:3];
+  logic [127:0] result_heads [$];
   int           result_beat = 0;
 
   task automatic expect_scene_result(input int index);
@@ -518,6 +519,7 @@ module rsm_tb;
       if (result_beat == 4) begin
         result_beat = 0;
         results_seen++;
+        result_heads.push_back(result_current[0]);
         result_last_ns = $realtime + clk_ns / 2.0;
         if (expect_beats.size() < 4) begin
           fail($sformatf("unexpected result record, beat 0 %h", result_current[0]));
@@ -762,6 +764,44 @@ module rsm_tb;
     load_scene("glare");
     apply_config();
     run_scene();
+  endtask
+
+  // squared distance of two poses, each 24 bits a component in 1/256 m
+  function automatic longint pose_distance2(input logic [71:0] a, input logic [71:0] b);
+    longint total;
+    total = 0;
+    for (int axis = 0; axis < 3; axis++) begin
+      longint delta;
+      delta = longint'($signed(a[24*axis +: 24])) - longint'($signed(b[24*axis +: 24]));
+      total += delta * delta;
+    end
+    return total;
+  endfunction
+
+  // results match the model bit for bit, and every start ends nearer the scene's truth than it began
+  task automatic test_converge();
+    logic [71:0] truth [0:0];
+    int first;
+    watchdog_ns = 4000000.0;
+    load_scene("converge");
+    truth[0] = 'x;
+    $readmemh("tests/cases/converge/truth.hex", truth);
+    if ($isunknown(truth[0]))
+      fail("scene converge has no usable truth.hex");
+    bring_up();
+    first = result_heads.size();
+    run_scene();
+    check(result_heads.size() == first + scene_starts,
+          $sformatf("%0d results for %0d starts", result_heads.size() - first, scene_starts));
+    for (int i = 0; i < scene_starts && first + i < result_heads.size(); i++) begin
+      longint start_error;
+      longint end_error;
+      start_error = pose_distance2(scene_start[i][71:0], truth[0]);
+      end_error = pose_distance2(result_heads[first + i][97:26], truth[0]);
+      $display("start %0d pose error %0.2f m, after four iterations %0.2f m", i,
+               $sqrt(real'(start_error)) / 256.0, $sqrt(real'(end_error)) / 256.0);
+      check(end_error < start_error, $sformatf("start %0d moved away from the truth", i));
+    end
   endtask
 
   task automatic test_stalls();
@@ -1674,6 +1714,7 @@ module rsm_tb;
       "workload":    test_workload();
       "hazards":     test_hazards();
       "stalls":      test_stalls();
+      "converge":    test_converge();
       "resets":      test_resets();
       "ring":        test_ring();
       "bist":        test_bist();

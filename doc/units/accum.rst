@@ -74,7 +74,7 @@ Each sum is kept as 17 low bits and 26 high bits. In every cycle the low part ad
      - Logic in front
    * - Capture
      - Measured value and four predicted values of the bin
-     - Parity select, or zero after the last bin
+     - Range parity and bank pair select, or zero after the last bin
    * - Difference
      - Six pairs of differences, four magnitudes
      - 17-bit subtraction, or two subtractions and a select
@@ -102,7 +102,7 @@ With ``start`` high in cycle s:
    * - s + 2 + i
      - ``sw_addr`` = i >> 1 with ``sw_rd`` = 0x55 for even r (P0, P2, P4, P6) and 0xAA for odd r (P1, P3, P5, P7), i = 0 to 1,023
    * - s + 4 + i
-     - Bank words and measured word arrive. The bin's values are selected by parity and registered. The odd bin's measured value is kept from the cycle before
+     - Bank words and measured word arrive. The bin's values are selected by range parity, taken from bank pair (k + (d mod 2)) mod 4 for map k, and registered. The odd bin's measured value is kept from the cycle before
    * - s + 5 + i
      - The differences and magnitudes are registered
    * - s + 6 + i
@@ -116,7 +116,7 @@ With ``start`` high in cycle s:
 
 The sweep takes 1,032 cycles from ``start`` to ``done``, which is the 1,024 bins and 8 cycles of latency (budget 14). The bank units write each word to zero in the cycle after its read, so the banks are clear when ``done`` rises.
 
-The bank read data come from the wrapper output registers at the banks and cross the core band, so they go into registers with only the parity select in front.
+The bank read data come from the wrapper output registers at the banks and cross the core band, so they go into registers with only the select in front. The select takes map k from one of four bank words, by range parity and Doppler row parity (bit 4 of ``sw_addr``).
 
 Clock gating
 ------------

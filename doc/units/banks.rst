@@ -3,7 +3,7 @@ Predicted map banks
 
 Each of the eight banks P0 to P7 has its own bank update unit (``rsm_bank_update``), placed at the bank's pins. The unit adds the lane increments into its bank with a read-modify-write that completes one update every cycle, serves the accumulator's sweep reads and writes zero behind them, and carries the bank clear. The lanes reach the eight units through the request crossbar (``rsm_update_xbar``). The read-modify-write loop stays inside one unit, and only registered requests cross the core band.
 
-Map k (hypothesis k) uses bank P2k for even range bins and P2k+1 for odd ones, and bin (r, d) is at word 16d + r/2. A bank sum is 16 bits unsigned and saturates at 65,535.
+Bin (r, d) of map k (hypothesis k) is at word 16d + r/2 of bank P(2m + (r mod 2)), with the bank pair m = (k + (d mod 2)) mod 4. Even Doppler rows of map k are in pair k and odd rows in pair k + 1, so every pair holds the even rows of one map and the odd rows of the one before, at different words. A lane's four bins of a post then go to four different banks, and the sweep still reads one word of every bank of one range parity. A bank sum is 16 bits unsigned and saturates at 65,535.
 
 Request crossbar
 ----------------
@@ -15,14 +15,14 @@ Request crossbar
      - Width
      - Function
    * - ``lane_upd_valid``
-     - 2 per lane
-     - Lane j in bits 2j + 1 to 2j. Bit 2j is the even bin, bit 2j + 1 the odd bin
+     - 4 per lane
+     - Lane j in bits 4j + 3 to 4j, one bit per update slot
    * - ``lane_upd_addr``
-     - 18 per lane
-     - Bank words, even bin in bits 8 to 0, odd bin in bits 17 to 9 of the lane's field
+     - 36 per lane
+     - Bank word of slot s in bits 9s + 8 to 9s of the lane's field
    * - ``lane_upd_inc``
-     - 16 per lane
-     - Increments, even bin in bits 7 to 0, odd bin in bits 15 to 8 of the lane's field
+     - 32 per lane
+     - Increment of slot s in bits 8s + 7 to 8s of the lane's field
    * - ``lane_upd_hyp``
      - 2 per lane
      - Hypothesis k that the lane serves
@@ -36,7 +36,7 @@ Request crossbar
      - 64
      - Increment of bank b in bits 8b + 7 to 8b
 
-The even request of a lane that serves hypothesis k goes to bank 2k and the odd request to bank 2k + 1. A request that the lanes present in cycle x is taken into the input registers at the end of x, routed, and presented to the bank unit in cycle x + 2. In one walk every lane serves a different hypothesis, so two lanes never address one bank in the same cycle. The crossbar asserts this and does not arbitrate. A bank with no request in a cycle gets ``bank_upd_valid`` low and its address and increment zero.
+Slot s = 2 pd + pr of a lane that serves hypothesis k goes to bank 2 ((k + pd) mod 4) + pr. A request that the lanes present in cycle x is taken into the input registers at the end of x, routed, and presented to the bank unit in cycle x + 2. A lane uses the bank pairs k and k + 1. With two lanes the hypotheses of a walk are k and k + 2 (lane j serves ``WALKS`` x j + n in walk n), so the lanes never address one bank in the same cycle. Four lanes would need 16 banks, and ``LANES`` is 1 or 2. The crossbar asserts this and does not arbitrate. A bank with no request in a cycle gets ``bank_upd_valid`` low and its address and increment zero.
 
 Bank update unit
 ----------------

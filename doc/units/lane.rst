@@ -1,7 +1,7 @@
 Splat lane
 ==========
 
-Each splat lane ``rsm_lane`` takes every post from the post bus, moves it to first order from the center pose to the pose of one hypothesis, and issues at most two bin updates, one to the even and one to the odd bank of that hypothesis's map. Lane j (parameter ``INDEX``) serves hypothesis k = j + ``LANES`` x n in walk n. Arithmetic follows the rules of the geometry section, and the reference model is ``rsm_model.lane``.
+Each splat lane ``rsm_lane`` takes every post from the post bus, moves it to first order from the center pose to the pose of one hypothesis, and shares its weight linearly over the four bins around its range and Doppler position. Each of the four bin updates goes to a bank of its own. Lane j (parameter ``INDEX``) serves hypothesis k = ``WALKS`` x j + n in walk n. Arithmetic follows the rules of the geometry section, and the reference model is ``rsm_model.lane``.
 
 The step vector is scaled to 10-bit mantissas with a common shift, and the range and Doppler scales are given as a 12-bit mantissa and a shift. Every product in the lane is then 15 bits by 12 or smaller, and the three products of the look vector with the step also form the velocity term during the fill.
 
@@ -41,22 +41,22 @@ Ports
      - Post bus
    * - ``upd_valid``
      - out
-     - 2
-     - Bit 0 even bank update, bit 1 odd bank update
+     - 4
+     - Bit s for update slot s
    * - ``upd_addr``
      - out
-     - 18
-     - Word address, even bank 8:0, odd bank 17:9
+     - 36
+     - Word address of slot s in bits 9s + 8 to 9s
    * - ``upd_inc``
      - out
-     - 16
-     - Increment, even bank 7:0, odd bank 15:8
+     - 32
+     - Increment of slot s in bits 8s + 7 to 8s
    * - ``upd_hyp``
      - out
      - 2
-     - Hypothesis k. The updates go to banks 2k and 2k + 1
+     - Hypothesis k
 
-The updates of a post valid in cycle t leave in cycle t + 11. The first post of a run must not arrive before cycle s + 8, where s is the cycle of ``start``. The inputs other than the post bus must be stable from ``start`` until the last update of the run has left.
+Slot s = 2 pd + pr carries the bin whose Doppler bin has parity pd and whose range bin has parity pr. The updates of a post valid in cycle t leave in cycle t + 12. The first post of a run must not arrive before cycle s + 8, where s is the cycle of ``start``. The inputs other than the post bus must be stable from ``start`` until the last update of the run has left.
 
 Step and velocity terms
 -----------------------
@@ -93,11 +93,24 @@ For a post with weight w, range R, Doppler term D, look vector u and inverse ran
    N  = sat((4 * (D >> 6) * (A >> 10) - VS_k) >> 10, 12)         2^sh m²/s
    T  = (N * G) >> (14 - sh)                                     1/64 m/s
    DK = D + T - DOPPLER_MIN
-   d  = ((DK >> ED) * MD) >> 15
+   F  = (8 * DK) >> ED                                           13 bits signed
+   Q  = (F * MD) >> 10                                           1/256 bin
+   d  = Q >> 8
+   g  = Q mod 256
 
-ER and MR are the shift and mantissa of ``RANGE_SCALE``, and ED and MD those of ``DOPPLER_SCALE`` (given below). A >> (10 - sh) is the range change u.S in 1/256 m, and T the first-order Doppler change (D (u.S) - v.S) / R. The Doppler numerator is formed from D to 1 m/s and u.S to 2^sh/256 m and kept to 12 bits, because the correction is a small part of a bin. Range bin r receives ``lo = w - hi`` and bin r + 1 receives ``hi = (w * f) >> 8``, so the total weight is kept. The post is binned for the Doppler bin d.
+ER and MR are the shift and mantissa of ``RANGE_SCALE``, and ED and MD those of ``DOPPLER_SCALE`` (given below). A >> (10 - sh) is the range change u.S in 1/256 m, and T the first-order Doppler change (D (u.S) - v.S) / R. The Doppler numerator is formed from D to 1 m/s and u.S to 2^sh/256 m and kept to 12 bits, because the correction is a small part of a bin. The weight is split over range first and then over Doppler, and every share is rounded so that the four shares add up to w:
 
-Each update is dropped on its own when its bin lies outside the map (range bin below 0 or above 31) or its increment is 0. Both are dropped when DK < 0, when DK >> ED is 512 or more, or when d > 31. Bin (r, d) is word 16 d + (r >> 1) of bank 2k + (r mod 2). The even and odd bins of one post are always adjacent, so each bank receives at most one update a cycle.
+.. code-block:: text
+
+   hi  = (w * f) >> 8             lo  = w - hi
+   hi1 = (hi * g) >> 8            hi0 = hi - hi1
+   lo1 = (lo * g) >> 8            lo0 = lo - lo1
+
+Bin (r, d) receives lo0, (r + 1, d) hi0, (r, d + 1) lo1 and (r + 1, d + 1) hi1. Each update is dropped on its own when its bin lies outside the map (range or Doppler bin below 0 or above 31) or its increment is 0. All four are dropped when F does not fit 13 bits signed, which puts the post at least 32 bins from Doppler bin 0, beyond the map.
+
+Bin (r, d) of map k is word 16 d + (r >> 1) of bank 2 ((k + (d mod 2)) mod 4) + (r mod 2), as given in the bank section. The four bins of a post differ in the parity of r or of d, so they always fall into four different banks.
+
+The split in Doppler is what keeps the predicted map continuous in the pose. With a whole post in one Doppler bin, a post near a bin edge moves its full weight when the pose moves by a fraction of a metre, the finite differences of the hypotheses are dominated by these jumps, and the Gauss-Newton step no longer points toward the truth.
 
 Range and Doppler registers
 ---------------------------
@@ -117,11 +130,11 @@ Range and Doppler registers
      - V = 2^(ED + 9) / MD m/s
      - 0.125 m/s to 8,192 m/s
 
-A post at range ``RANGE_MIN`` + b x W falls wholly into range bin b, and a post between two such ranges is shared linearly between the two bins. Doppler bin b covers ``DOPPLER_MIN`` + b x V up to the next bin. The software picks the largest shift whose mantissa stays below 4,096, and the model gives the codes (``rsm_model.lane.range_scale`` and ``doppler_scale``). For example 55 m range bins are 0x514F and 1.9 m/s Doppler bins 0x306C.
+A post at range ``RANGE_MIN`` + b x W falls wholly into range bin b, and a post between two such ranges is shared linearly between the two bins. Doppler bins work the same way, with a post at ``DOPPLER_MIN`` + b x V wholly in Doppler bin b. The software picks the largest shift whose mantissa stays below 4,096, and the model gives the codes (``rsm_model.lane.range_scale`` and ``doppler_scale``). For example 55 m range bins are 0x514F and 1.9 m/s Doppler bins 0x306C.
 
-The range offset keeps 15 bits after the shift, which resolves 1/512 to 1/256 of a bin over the 32 bins, and it saturates outside them. The Doppler position keeps 9 bits after the shift, which resolves 1/16 to 1/8 of a bin.
+The range offset keeps 15 bits after the shift, which resolves 1/512 to 1/256 of a bin over the 32 bins, and it saturates outside them. The Doppler offset F keeps three bits more than the shift ED gives, 12 bits over the map, which resolves 1/128 to 1/64 of a bin. For bins narrower than 1 m/s (ED below 3) the resolution is that of DK, 1/64 m/s.
 
 Accuracy
 --------
 
-On the example scene of the geometry section, with 10 m steps, the range position of every lit post is within 2.1/256 of a bin of the floating-point first-order value, and within 2.2/256 of a bin of the exactly moved post. The Doppler bin differs from the floating-point first-order bin on 122 to 140 of the 4,096 posts, depending on the hypothesis, and almost all of these come from the error of the center Doppler term.
+On the example scene of the geometry section, with 10 m steps, the range position of every lit post is within 2.1/256 of a bin of the floating-point first-order value, and within 2.2/256 of a bin of the exactly moved post. The Doppler position is within 12.9/256 of a bin of the floating-point first-order value and within 12.8/256 of a bin of the exactly moved post (``tests/unit/geometry/accuracy.py``). Almost all of this is the error of the center Doppler term.

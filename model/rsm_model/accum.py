@@ -1,3 +1,4 @@
+from .banks import bin_location
 from .config import saturate
 
 BINS = 1024
@@ -7,8 +8,10 @@ SUM_BITS = 48
 def bin_values(meas, banks, index):
     r = index & 31
     d = index >> 5
-    word = 16 * d + (r >> 1)
-    predicted = [banks[2 * k + (r & 1)][word] for k in range(4)]
+    predicted = []
+    for k in range(4):
+        bank, word = bin_location(k, r, d)
+        predicted.append(banks[bank][word])
     return meas[index], predicted
 
 

@@ -7,18 +7,23 @@ def empty():
     return [[0] * WORDS for _ in range(BANKS)]
 
 
+def bank_pair(hyp, d):
+    """Odd Doppler rows of map k sit in the bank pair of map k + 1, so a post's four bins use four banks."""
+    return (hyp + (d & 1)) & 3
+
+
 def bin_location(hyp, r, d):
-    return 2 * hyp + (r & 1), 16 * d + (r >> 1)
+    return 2 * bank_pair(hyp, d) + (r & 1), 16 * d + (r >> 1)
 
 
 def route(valid, addr, inc, hyp):
-    """Bank updates of one lane request, in crossbar order (even bin first)."""
+    """Bank updates of one lane request, in crossbar order (slot 2 pd + pr)."""
     updates = []
-    for parity in (0, 1):
-        if (valid >> parity) & 1:
-            word = (addr >> (9 * parity)) & 0x1FF
-            increment = (inc >> (8 * parity)) & 0xFF
-            updates.append((2 * hyp + parity, word, increment))
+    for slot in range(4):
+        if (valid >> slot) & 1:
+            word = (addr >> (9 * slot)) & 0x1FF
+            increment = (inc >> (8 * slot)) & 0xFF
+            updates.append((2 * ((hyp + (slot >> 1)) & 3) + (slot & 1), word, increment))
     return updates
 
 

@@ -1,3 +1,4 @@
+from .banks import bin_location
 from .config import saturate
 
 
@@ -43,7 +44,7 @@ def doppler_scale(metres_per_second):
 
 
 def bins(post, k, cfg, vel):
-    """Range position (1/256 bin) and Doppler bin of one post for hypothesis k, or None."""
+    """Range and Doppler positions (1/256 bin) of one post for hypothesis k, Doppler None beyond the map."""
     step_m, shift = step_mantissa(cfg, k)
 
     # range shift along the look vector, 1/256 m
@@ -52,30 +53,30 @@ def bins(post, k, cfg, vel):
     offset = saturate(8 * (post.range - cfg.range_min) - moved, 24)
     position = (saturate(offset >> (cfg.range_scale >> 12), 15) * mantissa(cfg.range_scale)) >> 12
 
-    # first-order doppler
+    # first-order doppler, three more bits kept for the split
     product = (post.doppler >> 6) * (projection >> 10)
     numerator = saturate((4 * product - velocity_step(cfg, vel, k)) >> 10, 12)
     correction = (numerator * post.inverse) >> (14 - shift)
     doppler = post.doppler + correction - cfg.doppler_min
-    if doppler < 0:
+    fine = (8 * doppler) >> (cfg.doppler_scale >> 12)
+    if saturate(fine, 13) != fine:
         return position, None
-    coarse = doppler >> (cfg.doppler_scale >> 12)
-    if coarse >> 9:
-        return position, 32
-    return position, (coarse * mantissa(cfg.doppler_scale)) >> 15
+    return position, (fine * mantissa(cfg.doppler_scale)) >> 10
 
 
 def updates(post, k, cfg, vel):
-    position, d = bins(post, k, cfg, vel)
-    if d is None or d > 31:
+    position, doppler = bins(post, k, cfg, vel)
+    if doppler is None:
         return []
     r = position >> 8
-    f = position & 255
-    high = (post.weight * f) >> 8
+    d = doppler >> 8
+    high = (post.weight * (position & 255)) >> 8
     low = post.weight - high
 
     result = []
-    for rbin, inc in ((r, low), (r + 1, high)):
-        if 0 <= rbin <= 31 and inc:
-            result.append((2 * k + (rbin & 1), 16 * d + (rbin >> 1), inc))
+    for rbin, share in ((r, low), (r + 1, high)):
+        upper = (share * (doppler & 255)) >> 8
+        for dbin, inc in ((d, share - upper), (d + 1, upper)):
+            if 0 <= rbin <= 31 and 0 <= dbin <= 31 and inc:
+                result.append(bin_location(k, rbin, dbin) + (inc,))
     return result

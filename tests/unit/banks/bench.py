@@ -17,7 +17,7 @@ class Case:
         self.cycles = []
 
     def cycle(self, requests=()):
-        # requests: (lane, parity, hyp, word, increment)
+        # requests: (lane, slot, hyp, word, increment), slot 2 pd + pr
         self.cycles.append(list(requests))
 
     def idle(self, count):
@@ -28,10 +28,10 @@ class Case:
         yield f"C {self.name}"
         for requests in self.cycles:
             valid = addr = inc = hyp = 0
-            for lane, parity, hypothesis, word, increment in requests:
-                valid |= 1 << (2 * lane + parity)
-                addr |= word << (18 * lane + 9 * parity)
-                inc |= increment << (16 * lane + 8 * parity)
+            for lane, slot, hypothesis, word, increment in requests:
+                valid |= 1 << (4 * lane + slot)
+                addr |= word << (36 * lane + 9 * slot)
+                inc |= increment << (32 * lane + 8 * slot)
                 hyp |= hypothesis << (2 * lane)
             yield f"U {valid:x} {addr:x} {inc:x} {hyp:x}"
         yield "E"
@@ -39,22 +39,22 @@ class Case:
     def updates(self):
         result = []
         for requests in self.cycles:
-            for lane, parity, hypothesis, word, increment in sorted(requests):
-                result.append((2 * hypothesis + parity, word, increment))
+            for lane, slot, hypothesis, word, increment in sorted(requests):
+                result.append((2 * ((hypothesis + (slot >> 1)) & 3) + (slot & 1), word, increment))
         return result
 
 
 def walk_hyps(lanes, walk):
-    return [lane + lanes * walk for lane in range(lanes)]
+    return [(4 // lanes) * lane + walk for lane in range(lanes)]
 
 
 def one_word(name, lanes, gap, count=12):
     case = Case(name, lanes)
     for walk in range(4 // lanes):
         for n in range(count):
-            case.cycle((lane, parity, hyp, 37 + hyp, 1 + 17 * n + 5 * parity)
+            case.cycle((lane, slot, hyp, 37 + hyp, 1 + 17 * n + 5 * slot)
                        for lane, hyp in enumerate(walk_hyps(lanes, walk))
-                       for parity in (0, 1))
+                       for slot in range(4))
             case.idle(gap)
     return case
 
@@ -66,8 +66,8 @@ def posts_in_bin(name, lanes):
     for walk in range(4 // lanes):
         hyps = walk_hyps(lanes, walk)
         for n, word in enumerate(sequence):
-            case.cycle((lane, parity, hyp, word + parity, 200 + n)
-                       for lane, hyp in enumerate(hyps) for parity in (0, 1))
+            case.cycle((lane, slot, hyp, word + slot, 200 + n)
+                       for lane, hyp in enumerate(hyps) for slot in range(4))
         case.idle(2)
     return case
 
@@ -77,8 +77,8 @@ def long_run(name, lanes, count, increment):
     for walk in range(4 // lanes):
         hyps = walk_hyps(lanes, walk)
         for _ in range(count):
-            case.cycle((lane, parity, hyp, 511 - hyp, increment)
-                       for lane, hyp in enumerate(hyps) for parity in (0, 1))
+            case.cycle((lane, slot, hyp, 511 - hyp, increment)
+                       for lane, hyp in enumerate(hyps) for slot in range(4))
     return case
 
 
@@ -87,8 +87,8 @@ def every_word(name, lanes):
     for walk in range(4 // lanes):
         hyps = walk_hyps(lanes, walk)
         for word in range(512):
-            case.cycle((lane, parity, hyp, word, (word * 7 + hyp * 3 + parity) & 0xFF)
-                       for lane, hyp in enumerate(hyps) for parity in (0, 1))
+            case.cycle((lane, slot, hyp, word, (word * 7 + hyp * 3 + slot) & 0xFF)
+                       for lane, hyp in enumerate(hyps) for slot in range(4))
     return case
 
 
@@ -102,10 +102,10 @@ def random_mix(name, lanes, seed, words, cycles, busy):
         requests = []
         if rng.random() < busy:
             for lane, hyp in enumerate(walk_hyps(lanes, walk)):
-                for parity in (0, 1):
+                for slot in range(4):
                     if rng.random() < 0.8:
                         increment = rng.choice([0, 1, 255, rng.randrange(256)])
-                        requests.append((lane, parity, hyp, rng.choice(words), increment))
+                        requests.append((lane, slot, hyp, rng.choice(words), increment))
         case.cycle(requests)
     return case
 

@@ -8,7 +8,7 @@ out=$root/build/unit/banks
 total_passed=0
 total_failed=0
 
-for lanes in 1 2 4; do
+for lanes in 1 2; do
   work=$out/lanes$lanes
   mkdir -p "$work"
 

@@ -7,9 +7,9 @@ module tb_banks #(
 
   always #5 clk = ~clk;
 
-  logic [2*LANES-1:0]  lane_upd_valid = '0;
-  logic [18*LANES-1:0] lane_upd_addr = '0;
-  logic [16*LANES-1:0] lane_upd_inc = '0;
+  logic [4*LANES-1:0]  lane_upd_valid = '0;
+  logic [36*LANES-1:0] lane_upd_addr = '0;
+  logic [32*LANES-1:0] lane_upd_inc = '0;
   logic [2*LANES-1:0]  lane_upd_hyp = '0;
 
   logic [7:0]   bank_upd_valid;
@@ -128,8 +128,8 @@ module tb_banks #(
   string op;
   string name;
   logic [63:0] valid_field;
-  logic [127:0] addr_field;
-  logic [127:0] inc_field;
+  logic [255:0] addr_field;
+  logic [255:0] inc_field;
   logic [63:0] hyp_field;
   int wait_cycles;
 
@@ -172,9 +172,9 @@ module tb_banks #(
       end else if (op == "U") begin
         void'($fscanf(stim, "%h %h %h %h", valid_field, addr_field, inc_field, hyp_field));
         @(negedge clk);
-        lane_upd_valid = valid_field[2*LANES-1:0];
-        lane_upd_addr = addr_field[18*LANES-1:0];
-        lane_upd_inc = inc_field[16*LANES-1:0];
+        lane_upd_valid = valid_field[4*LANES-1:0];
+        lane_upd_addr = addr_field[36*LANES-1:0];
+        lane_upd_inc = inc_field[32*LANES-1:0];
         lane_upd_hyp = hyp_field[2*LANES-1:0];
       end else if (op == "E") begin
         @(negedge clk);

@@ -57,7 +57,7 @@ def lane_figures(name, tile, cfg, pose, vel, records, width, speed):
     for k in range(1, 4):
         step = [c / 256 for c in cfg.steps[k - 1]]
         worst_first = worst_exact = 0.0
-        doppler_first = doppler_exact = counted = 0
+        doppler_first = doppler_exact = 0.0
         for n, record in enumerate(records):
             if not record.weight:
                 continue
@@ -66,20 +66,20 @@ def lane_figures(name, tile, cfg, pose, vel, records, width, speed):
             first = r - sum(a * b for a, b in zip(u, step))
             speed_step = sum(v / 64 * s for v, s in zip(vel, step))
             first_doppler = doppler + (doppler * (r - first) - speed_step) / r
-            position, d = lane.bins(record, k, cfg, vel)
+            position, doppler_position = lane.bins(record, k, cfg, vel)
             base = cfg.range_min / 32
             got = position / 256
             worst_first = max(worst_first, abs(got - (first - base) / width))
             worst_exact = max(worst_exact, abs(got - (moved - base) / width))
-            target_first = math.floor((first_doppler - cfg.doppler_min / 64) / speed)
-            target_exact = math.floor((moved_doppler - cfg.doppler_min / 64) / speed)
-            if 0 <= target_first <= 31:
-                counted += 1
-                doppler_first += d != target_first
-                doppler_exact += d != target_exact
+            if doppler_position is None:
+                continue
+            got = doppler_position / 256
+            base = cfg.doppler_min / 64
+            doppler_first = max(doppler_first, abs(got - (first_doppler - base) / speed))
+            doppler_exact = max(doppler_exact, abs(got - (moved_doppler - base) / speed))
         print(f"{name} hypothesis {k}: range position error {worst_first * 256:.1f}/256 bin against first order, "
-              f"{worst_exact * 256:.1f}/256 against the moved post, Doppler bin differs on {doppler_first} "
-              f"(first order) and {doppler_exact} (moved post) of {counted}")
+              f"{worst_exact * 256:.1f}/256 against the moved post, Doppler position error "
+              f"{doppler_first * 256:.1f}/256 bin against first order, {doppler_exact * 256:.1f}/256 against the moved post")
 
 
 def main():

@@ -9,7 +9,7 @@ from rsm_model import geometry, lane  # noqa: E402
 from rsm_model.config import Config  # noqa: E402
 import gen as geometry_gen  # noqa: E402
 
-LANE_SETS = [(1, 0), (2, 0), (2, 1), (4, 3)]
+LANE_SETS = [(1, 0), (2, 0), (2, 1)]
 
 
 def cover(cfg, records, rng):
@@ -77,7 +77,7 @@ def write_case(folder, cfg, vel, walks_posts, lanes, index, rng):
     expected = []
     count = 0
     for walk, records in enumerate(walks_posts):
-        k = index + lanes * walk
+        k = (4 // lanes) * index + walk
         for record in records:
             if rng.random() < 0.05:
                 stimulus.append(0)
@@ -85,17 +85,19 @@ def write_case(folder, cfg, vel, walks_posts, lanes, index, rng):
             stimulus.append(1 << geometry.POST_BITS | geometry.pack(record, walk))
             valid, addr, inc = 0, 0, 0
             for bank, word, increment in lane.updates(record, k, cfg, vel):
-                side = bank & 1
-                assert bank >> 1 == k
-                valid |= 1 << side
-                addr |= word << (9 * side)
-                inc |= increment << (8 * side)
+                doppler_parity = ((bank >> 1) - k) & 3
+                assert doppler_parity < 2
+                slot = 2 * doppler_parity + (bank & 1)
+                assert not valid >> slot & 1
+                valid |= 1 << slot
+                addr |= word << (9 * slot)
+                inc |= increment << (8 * slot)
                 count += 1
-            expected.append(valid << 36 | addr << 18 | inc << 2 | k)
+            expected.append(valid << 70 | addr << 34 | inc << 2 | k)
     with open(folder / "stimulus.hex", "w") as out:
         out.writelines(f"{value:024x}\n" for value in stimulus)
     with open(folder / "expect.hex", "w") as out:
-        out.writelines(f"{value:010x}\n" for value in expected)
+        out.writelines(f"{value:019x}\n" for value in expected)
     with open(folder / "length.hex", "w") as out:
         out.write(f"{len(stimulus):08x}\n")
     return count

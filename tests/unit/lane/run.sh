@@ -10,7 +10,7 @@ python3 "$root/tests/unit/lane/gen.py" "$build/cases" > "$build/gen.log" || { ec
 
 passed=0
 failed=0
-for set in "1 0" "2 0" "2 1" "4 3"; do
+for set in "1 0" "2 0" "2 1"; do
   read -r lanes index <<< "$set"
   obj=$build/obj_l${lanes}_i$index
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH --top-module tb_lane -GLANES=$lanes -GINDEX=$index \

@@ -3,7 +3,7 @@ module tb_lane #(
   parameter int INDEX = 0
 );
 
-  localparam int LATENCY = 11;
+  localparam int LATENCY = 12;
   localparam int DEPTH = 20000;
 
   logic         clk = 1'b0;
@@ -17,9 +17,9 @@ module tb_lane #(
   logic [15:0]  cfg_doppler_scale;
   logic         post_valid = 1'b0;
   logic [94:0]  post_data = '0;
-  logic [1:0]   upd_valid;
-  logic [17:0]  upd_addr;
-  logic [15:0]  upd_inc;
+  logic [3:0]   upd_valid;
+  logic [35:0]  upd_addr;
+  logic [31:0]  upd_inc;
   logic [1:0]   upd_hyp;
 
   rsm_lane #(
@@ -48,7 +48,7 @@ module tb_lane #(
 
   logic [143:0] config_lines [6];
   logic [95:0]  stimulus [DEPTH];
-  logic [37:0]  expected [DEPTH];
+  logic [73:0]  expected [DEPTH];
   logic [31:0]  length_line [1];
   string        folder;
   int           length;
@@ -65,16 +65,16 @@ module tb_lane #(
   endtask
 
   task automatic compare(input int line);
-    logic [37:0] want;
-    want = (line >= 0 && line < length) ? expected[line] : 38'd0;
-    check(upd_valid == want[37:36], $sformatf("line %0d valid %b want %b", line, upd_valid, want[37:36]));
-    if (upd_valid[0]) begin
-      updates++;
-      check(upd_addr[8:0] == want[26:18] && upd_inc[7:0] == want[9:2], $sformatf("line %0d even %h/%h want %h/%h", line, upd_addr[8:0], upd_inc[7:0], want[26:18], want[9:2]));
-    end
-    if (upd_valid[1]) begin
-      updates++;
-      check(upd_addr[17:9] == want[35:27] && upd_inc[15:8] == want[17:10], $sformatf("line %0d odd %h/%h want %h/%h", line, upd_addr[17:9], upd_inc[15:8], want[35:27], want[17:10]));
+    logic [73:0] want;
+    want = (line >= 0 && line < length) ? expected[line] : 74'd0;
+    check(upd_valid == want[73:70], $sformatf("line %0d valid %b want %b", line, upd_valid, want[73:70]));
+    for (int n = 0; n < 4; n++) begin
+      if (upd_valid[n]) begin
+        updates++;
+        check(upd_addr[9*n +: 9] == want[34 + 9*n +: 9] && upd_inc[8*n +: 8] == want[2 + 8*n +: 8],
+              $sformatf("line %0d slot %0d %h/%h want %h/%h", line, n, upd_addr[9*n +: 9], upd_inc[8*n +: 8],
+                        want[34 + 9*n +: 9], want[2 + 8*n +: 8]));
+      end
     end
     if (|upd_valid) begin
       check(upd_hyp == want[1:0], $sformatf("line %0d hypothesis %0d want %0d", line, upd_hyp, want[1:0]));
