@@ -151,3 +151,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - routing and LVS clean; DRC clean in the same sign-off run
      - 62.5%; outline check passed
+   * - Pose refinement (``pose-refinement.rst``): post split over two Doppler bins, odd Doppler rows in the next bank pair; RTL, model and bench only
+     - ``8241836``
+     - Not run through the flow. ``signoff run --only design,bench`` and coverage pass, iteration 17,648 cycles as before
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
