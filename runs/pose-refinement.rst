@@ -156,7 +156,7 @@ With ``truth.hex`` altered to the pose of start 0, the same run failed:
    start 1 pose error 16.19 m, after four iterations 8.01 m
    BENCH FAIL
 
-``make unit`` passes in every unit. ``signoff run --only coverage`` passes at 99.89% of lines and 99.86% of branches.
+``make unit`` passes in every unit. ``signoff run --only coverage`` passes at 99.89% of lines and 99.86% of branches, and ``signoff run --only mutants`` passes (2 of 2 items) with 4 survivors within the bars, in the sequencer, the BIST log, a bank unit and the core reset synchronizer, none in the changed modules.
 
 Not rerun
 ---------
