@@ -59,7 +59,8 @@ module rsm_gn_accum (
 
   logic [15:0]        meas_odd;
   logic [15:0]        capture_meas;
-  logic [15:0]        capture_map [4];
+  // packed, since synthesis folds an unpacked array into 32-bit words under other names
+  logic [3:0][15:0]   capture_map;
   logic [15:0]        minuend [4];
   logic [SUM_BITS-1:0] sum [PRODUCTS];
 
@@ -309,10 +310,17 @@ module rsm_gn_accum (
         level4[2] = level3[3];
       end
 
+      // Above bit 33 the sum word is all ones for every pair of operands, so only the low
+      // bits are registered. Synthesis ties the constant bits off, and registers that hold
+      // a one from every clock on would have no partner in the netlist.
+      logic [33:0] product_sum;
+
       always_ff @(posedge gclk_pipe) begin
-        partial_sum <= level4[0] ^ level4[1] ^ level4[2];
+        product_sum <= 34'(level4[0] ^ level4[1] ^ level4[2]);
         partial_carry <= carries(level4[0], level4[1], level4[2]);
       end
+
+      assign partial_sum = {{(SUM_BITS - 34){1'b1}}, product_sum};
     end
 
     // The first bin of a sweep is loaded instead of added. The flag is kept per product and

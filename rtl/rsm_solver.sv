@@ -136,10 +136,17 @@ module rsm_solver (
   logic               issue_last;
   logic               issue_negate;
   logic               issue_upper;
-  logic [1:0]         issue_init;
   dest_t              issue_dest;
-  logic [12:0]        issue_a_select;
-  logic [27:0]        issue_b_select;
+
+  // Start value and operand selects are one vector. Synthesis merges the round product's
+  // start bit and its two select bits into one flop, which pairs with the RTL only as
+  // bits of the same register.
+  struct packed {
+    logic [1:0]  init;
+    logic [12:0] a_select;
+    logic [27:0] b_select;
+  } issue_pick;
+
   logic signed [16:0] issue_a;
   logic signed [16:0] issue_b;
 
@@ -353,14 +360,14 @@ module rsm_solver (
   always_comb begin
     issue_a = '0;
     for (int i = 0; i < 13; i++) begin
-      issue_a = issue_a | (a_sources[i] & {17{issue_a_select[i]}});
+      issue_a = issue_a | (a_sources[i] & {17{issue_pick.a_select[i]}});
     end
   end
 
   always_comb begin
     issue_b = '0;
     for (int i = 0; i < 28; i++) begin
-      issue_b = issue_b | (b_sources[i] & {17{issue_b_select[i]}});
+      issue_b = issue_b | (b_sources[i] & {17{issue_pick.b_select[i]}});
     end
   end
 
@@ -453,20 +460,18 @@ module rsm_solver (
       issue_last <= 1'b0;
       issue_negate <= 1'b0;
       issue_upper <= 1'b0;
-      issue_init <= INIT_ZERO;
       issue_dest <= TO_NONE;
-      issue_a_select <= '0;
-      issue_b_select <= '0;
+      issue_pick <= '0;
     end else begin
       issue_valid <= next_valid;
       issue_first <= next_first;
       issue_last <= next_last;
       issue_negate <= next_negate;
       issue_upper <= next_upper;
-      issue_init <= next_init;
       issue_dest <= next_dest;
-      issue_a_select <= next_valid ? 13'd1 << (a_pick > 4'd12 ? 4'd12 : a_pick) : 13'd0;
-      issue_b_select <= next_valid ? 28'd1 << (b_pick > 5'd27 ? 5'd27 : b_pick) : 28'd0;
+      issue_pick.init <= next_init;
+      issue_pick.a_select <= next_valid ? 13'd1 << (a_pick > 4'd12 ? 4'd12 : a_pick) : 13'd0;
+      issue_pick.b_select <= next_valid ? 28'd1 << (b_pick > 5'd27 ? 5'd27 : b_pick) : 28'd0;
     end
   end
 
@@ -486,7 +491,7 @@ module rsm_solver (
     op_first <= issue_first;
     op_last <= issue_last;
     op_shift <= {issue_upper, pass};
-    op_init <= issue_init;
+    op_init <= issue_pick.init;
     op_dest <= issue_dest;
   end
 
