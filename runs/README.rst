@@ -151,3 +151,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - routing and LVS clean; DRC clean in the same sign-off run
      - 62.5%; outline check passed
+   * - RTL naming for the netlist comparison (``rtl-naming.rst``): packed ``capture_map`` and ``issue_pick``, constant sum bits not registered
+     - ``8acb261``
+     - Synthesis and floorplan; ``rtl`` check passes (it failed with 155 registers before)
+     - not timed
+     -
+     -
+     - not routed
+     - not routed
+     - 75,165 logic cells (74,922 before), 11,876 flops

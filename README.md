@@ -18,7 +18,7 @@ The figures below come from the run at `a6402cd` unless a row names another. **S
 
 What the tenth and eleventh ECO tries changed (`runs/eco-tenth.rst`): a buffer between each port and its logic (173 ports), a hold margin of 0.05 ns with a margin electrical repair after the hold repair, the hold delay cells held from the electrical repairs, the long-wire clock buffers kept out of the clock trim, and an antenna round in the ECO's own session, kept only when its database extracts with every net's pins. Against the ninth try: antenna nets 44 to 0, unbuffered ports 166 to 0, hold -0.0020 to +0.0058 ns, capacitance misses 9 to 3, clock-pin slew 361 to 180 ps.
 
-The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes need a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes need a reason from a report, a review finding or a failing test. One has been made since, at `8acb261`, for the `rtl` check's report (`runs/rtl-naming.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -39,7 +39,7 @@ The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes
 | Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 0.873 of that limit (VSS Metal1); worst via 0.302 (VDD TopVia1) | `make check-em` on that run's current files |
 | Gate simulation, BIST on the netlist | every run, from three random starts and all ones | 18 of 18 passed on the synthesized and the final netlist, including `bist` and `bist_faults` with the eight-entry fail log | sign-off, same run |
 | Equivalence, structure, crossings | pass | pass | same run |
-| Netlist against RTL | pass | 155 of 12,161 registers differ in next state, where the netlist names the accumulator's `capture_map` words differently from the RTL | same run |
+| Netlist against RTL | pass | 155 of 12,161 registers differ in next state on `final.odb` of that run; on the RTL of `runs/rtl-naming.rst` the check passes (11,593 of 12,148 registers proved, 555 resting on random runs with no difference) | that run; `signoff run --only rtl -D stage=floorplan` at `8acb261` |
 | Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | 11,876 flops, seven chains of 1,676 and one of 144; the shift simulation passes through all eight chains with none of the 44 macro enable pins raised | `make scan-shift`, netlist of `final.odb`, same run |
 | Four-state run | no unknown control output after reset | passes on the RTL and on the final netlist (6 control outputs known for 1,200 cycles after reset) | `make xcheck`, same run |
 | Coverage | 90% of lines and branches | 99.89% of lines, 99.86% of branches; coverage check passed | sign-off, same run |
@@ -54,7 +54,7 @@ Open:
 
 - 3 pins exceed the capacitance limit at slow (MBIST and SRAM-capture nets that grew in the ECO's full reroute past its repair's 25% margin); the ECO times the nets it changes with wire-load estimates, and no repair follows its reroute.
 - The clock tree: insertion reaches 3.085 ns and skew 0.646 ns on the geometry unit's leaves (`u_geometry/lit19`, where the ECO's leaf step added a buffer, and `select20`), against 3.0 and 0.6; 2 clock pins of an MBIST fail-clock leaf see 180 ps of slew at typical; the ECO's leaf step moves a leaf buffer onto its registers (609 um for one MBIST leaf), which puts the long wire upstream, and does not split a leaf whose registers lie apart. 4 trunk nets lack the double-width rule and 242 segments are narrower (global route took the rule off 8 clock nets to relieve congestion, GRT-0273). The macro clock pins are not 0.3 ns ahead.
-- `rtl` fails on register naming in the accumulator (`capture_map`) and on `u_solver`'s `op_a`; not traced further.
+- The layout predates the RTL change of `runs/rtl-naming.rst` (register naming for the `rtl` check, no change of function), so `final.odb` still fails `rtl`. The flow has run only to the floorplan on the new RTL.
 - The ring node, the register file and the BIST controller are not held to the south-east corner. An inclusive placement region made global placement diverge.
 - On the workload scene the model's Gauss-Newton steps drift sideways (a 5 m along-track offset ends near (5.6, 14.3) m after four iterations). The RTL matches the model bit for bit, so the cause lies in the scene's conditioning or the first-order maps.
 - Four mutants survive: the sequencer drain count, a fail-log encoder stage, a bank unit valid without reset and the core reset hold term.
