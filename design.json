@@ -70,7 +70,7 @@
       "+test=resets +seed=2 +ring_ns=56.3 +short +verilator+rand+reset+2 +verilator+seed+7",
       "+test=ring",
       "+test=bist",
-      "+test=bist_faults +sram_fault0=0:0:5:62:0 +sram_fault1=0:0:100:16:0 +sram_fault2=0:0:100:40:0 +sram_fault3=1:0:200:40:0 +sram_fault4=1:0:200:41:0 +sram_fault5=1:0:300:45:1 +sram_fault6=1:0:300:46:1 +sram_fault7=1:0:300:47:1 +sram_fault8=8:1:300:15:1",
+      "+test=bist_faults +sram_fault0=0:0:5:62:0 +sram_fault1=0:0:100:16:0 +sram_fault2=0:0:100:40:0 +sram_fault3=1:0:200:40:0 +sram_fault4=1:0:200:41:0 +sram_fault5=1:0:300:45:1 +sram_fault6=1:0:300:46:1 +sram_fault7=1:0:300:47:1 +sram_fault8=8:1:300:15:1 +sram_fault9=2:0:60:48:0 +sram_fault10=2:0:60:49:0",
       "+test=frames +ring_ns=43.7"
     ]
   },

@@ -190,7 +190,7 @@ The iteration's cycle count runs from the ``geo_start`` cycle to the ``solve_don
      - 17,688 (17,700)
      - 5,400 (5,400)
 
-The limit is 1,300 + 16,400/``LANES`` cycles. A frame of 16 starts at two lanes takes at most 16 x 4 x 9,500 cycles plus the four result beats of each start, 5.2 ms of the 10 ms allowed.
+No step waits on an input, so the count is fixed: an iteration takes exactly 1,264 + 4,096 x 4/``LANES`` cycles (17,648 with one lane, 9,456 with two), and 82 fewer when the solve is singular. The limit is 1,300 + 16,400/``LANES`` cycles. A frame of 16 starts at two lanes takes at most 16 x 4 x 9,500 cycles plus the four result beats of each start, 5.2 ms of the 10 ms allowed.
 
 Status
 ------
@@ -246,6 +246,8 @@ Resets
      - Ring node frame state and its side of the handshake
      - Every ``clk`` register. A write that the reset cuts short may or may not take effect, and a read has no side effect
      - 4 ``ring_clk`` cycles and 10 ``clk`` cycles, so 200 ns
+
+A release that the synchronizer samples at one edge only is still a release. The domain then leaves reset for three cycles with ``hold_n`` high in the first, so after a core reset ``tile_ready`` and ``map_ready`` are high for exactly one cycle and ``start_ready`` stays low, and the new reset lowers the readies before it resets the registers.
 
 ``clk`` must run while ``rst_n`` is low, and ``ring_clk`` while ``ring_rst_n`` is low. The length covers the two synchronizer stages of the own clock, the two hold cycles, the two stages of the other clock that carry the reset state across, and the return of the handshake to idle.
 

@@ -151,3 +151,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0
      - routing and LVS clean; DRC clean in the same sign-off run
      - 62.5%; outline check passed
+   * - Surviving mutants answered (``mutants-survivors.rst``): ``signoff run --only design,bench,mutants``
+     - this record's commit
+     - RTL bench and mutants, no flow stage
+     -
+     -
+     -
+     -
+     -
+     - mutants 30 of 30 and 20 of 20 control caught, no survivor

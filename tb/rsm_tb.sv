@@ -713,6 +713,7 @@ module rsm_tb;
     realtime peak_to_ns;
     realtime pass_end_ns;
     int start_cycles;
+    int iteration_cycles;
     logic [31:0] iter_max;
     logic [31:0] iter_last;
     logic [31:0] status;
@@ -741,6 +742,11 @@ module rsm_tb;
     check(iter_last[15:0] != 0 && iter_last[15:0] <= iter_max[15:0],
           $sformatf("ITER_LAST %0d against ITER_MAX %0d", iter_last[15:0], iter_max[15:0]));
     check(iter_max[31:16] == 0 && iter_last[31:16] == 0, "iteration counters have high bits set");
+
+    // no step of an iteration waits on an input, so every iteration has the same length
+    iteration_cycles = 1264 + 4096 * (4 / lanes);
+    check(iter_last[15:0] == iteration_cycles && iter_max[15:0] == iteration_cycles,
+          $sformatf("ITER_LAST %0d and ITER_MAX %0d, expected %0d", iter_last[15:0], iter_max[15:0], iteration_cycles));
     check(status[ST_SEQ_IDLE], "sequencer not idle after the workload");
     check(status[10:3] == 0, $sformatf("STATUS %h after the workload", status));
 
@@ -895,6 +901,72 @@ module rsm_tb;
     reload_after_reset(0, 0);
   endtask
 
+  // a release that the synchronizer samples at one clk edge is still a release,
+  // so the link readies rise for exactly one cycle before the new reset lowers them
+  task automatic reset_released_one_cycle();
+    int tile_cycles;
+    int map_cycles;
+    int start_cycles;
+    core_resetting = 1'b1;
+    rst_n = 1'b0;
+    #(core_reset_ns());
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    tile_cycles = 0;
+    map_cycles = 0;
+    start_cycles = 0;
+    repeat (int'(core_reset_ns() / clk_ns) + 1) begin
+      @(negedge clk);
+      tile_cycles += int'(tile_ready);
+      map_cycles += int'(map_ready);
+      start_cycles += int'(start_ready);
+    end
+    rst_n = 1'b1;
+    expect_beats.delete();
+    @(posedge clk);
+    core_resetting = 1'b0;
+    check(tile_cycles == 1 && map_cycles == 1 && start_cycles == 0,
+          $sformatf("a one-cycle release raised tile_ready for %0d, map_ready for %0d and start_ready for %0d cycles",
+                    tile_cycles, map_cycles, start_cycles));
+    wait_idle();
+    apply_config();
+  endtask
+
+  // test_mode core reset between two clk edges while lane updates to bank P5
+  // are in flight, then the same start again, which must find every bank clear.
+  // In the hover scene hypothesis 2 updates P5 at posts 1,934 to 2,419 of its
+  // walk without a gap, and word 0 of P5 holds a sum from post 576 on.
+  task automatic bypass_reset_in_prediction();
+    int walk;
+    load_scene("hover");
+    apply_config();
+    send_frame_data(0, 3'(scene_frame_id[0]));
+    send_start(scene_start[0]);
+    walk = 2 / lanes;
+    while ($realtime < start_taken_ns + (4096.0 * walk + 2170.0 + 40.0) * clk_ns)
+      @(posedge clk);
+    @(negedge clk);
+    #(clk_ns / 8.0);
+    core_resetting = 1'b1;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    #(clk_ns / 8.0);
+    rst_n = 1'b1;
+    #(clk_ns / 8.0);
+    test_mode = 1'b0;
+    expect_beats.delete();
+    core_resetting = 1'b0;
+    wait_idle();
+    apply_config();
+    flush_links();
+    send_frame_data(0, 3'(scene_frame_id[0]));
+    expect_scene_result(0);
+    send_start(scene_start[0]);
+    wait_results(results_seen + 1, start_limit());
+  endtask
+
   // a reset that lands anywhere in a register transfer, from the middle of
   // the frame to the return of the handshake. A cut write may or may not take
   // effect, and a neighbouring register must keep its value.
@@ -969,6 +1041,7 @@ module rsm_tb;
     else
       reset_at_result_beat(3);
     reset_in_prediction();
+    reset_released_one_cycle();
 
     fork
       send_tile(1, 3'(scene_frame_id[1]), 1024, 1023);
@@ -1022,6 +1095,9 @@ module rsm_tb;
       end
     join
     wait_results(results_seen + 1, start_limit());
+
+    if (!$test$plusargs("short"))
+      bypass_reset_in_prediction();
   endtask
 
   // frame matching and record errors
@@ -1440,8 +1516,8 @@ module rsm_tb;
   // fail log with the stuck-at bits of the bist_faults run. T0 word 5 bit 62
   // stuck at 0 fails alone, T0 word 100 bits 16 and 40 and T1 word 200 bits
   // 40 and 41 stuck at 0 fail as pairs, T1 word 300 bits 45 to 47 stuck at 1
-  // fail as more than two, and its last read and P2 word 300 on port B
-  // overflow the log.
+  // fail as more than two, and its last read, T2 word 60 bits 48 and 49 stuck
+  // at 0 and P2 word 300 on port B overflow the log.
   typedef struct {
     int k;
     int j;
@@ -1477,7 +1553,7 @@ module rsm_tb;
     logic [31:0] word1;
     string fault;
     watchdog_ns = 6000000.0;
-    if (!$value$plusargs("sram_fault8=%s", fault))
+    if (!$value$plusargs("sram_fault8=%s", fault) || !$value$plusargs("sram_fault10=%s", fault))
       fail("bist_faults needs the fault plusargs of its run");
 
     // march c- read indices: m1 512 + 2a, m2 1536 + 2a, m3 2560 + 2(511 - a), m4 3584 + 2(511 - a), m5 4608 + a
@@ -1553,6 +1629,47 @@ module rsm_tb;
     reg_write(REG_CMD, 32'h0);
     reg_write(REG_STATUS, 32'h1 << ST_BIST_DONE | 32'h1 << ST_BIST_FAIL);
     reg_expect(REG_STATUS, 32'h7f8, 32'h0);
+
+    // LOG_CLEAR in the gap between the last T1 fail (cycle 10,038) and the
+    // first T2 fail (cycle 11,908), so the log starts again with the T2 pair,
+    // which lies inside one group, and the P2 fails of port B. A core reset
+    // stops the run after pass 11.
+    begin
+      log_entry_t cleared [0:4];
+      realtime started_ns;
+      cleared[0] = log_entry(2, 1536 + 2 * 60, 2, 0, 60, 48, 49, 2, 0);
+      cleared[1] = log_entry(2, 3584 + 2 * (511 - 60), 2, 0, 60, 48, 49, 2, 0);
+      cleared[2] = log_entry(11, 512 + 2 * 300, 8, 1, 300, 15, 0, 1, 0);
+      cleared[3] = log_entry(11, 2560 + 2 * (511 - 300), 8, 1, 300, 15, 0, 1, 0);
+      cleared[4] = log_entry(11, 4608 + 300, 8, 1, 300, 15, 0, 1, 0);
+      quiesce();
+      reg_write(REG_CMD, 32'h1);
+      started_ns = $realtime;
+      while ($realtime < started_ns + 10900.0 * clk_ns)
+        @(posedge clk);
+      reg_write(REG_CMD, 32'h3);
+      word0 = '0;
+      for (int i = 0; i < 400 && word0[3:0] < 4'd5; i++) begin
+        repeat (200) @(posedge clk);
+        reg_read(REG_BIST_STATUS, word0);
+      end
+      check(word0 == 32'h65, $sformatf("BIST_STATUS %h after LOG_CLEAR in a run", word0));
+      for (int n = 0; n < 5; n++) begin
+        reg_read(8'(REG_BIST_LOG + 2 * n), word0);
+        reg_read(8'(REG_BIST_LOG + 2 * n + 1), word1);
+        check(word0 == {3'b000, 1'(cleared[n].port), 4'(cleared[n].macro), 24'(8 + 5122 * cleared[n].k + cleared[n].j)},
+              $sformatf("log entry %0d word 0 is %h after LOG_CLEAR in a run", n, word0));
+        check(word1 == {8'h00, 1'(cleared[n].more), 2'(cleared[n].resolved), 6'(cleared[n].second),
+                        6'(cleared[n].first), 9'(cleared[n].addr)},
+              $sformatf("log entry %0d word 1 is %h after LOG_CLEAR in a run", n, word1));
+      end
+      reg_expect(8'(REG_BIST_LOG + 10), 32'hffffffff, 32'h0);
+      reg_read(REG_STATUS, status);
+      check(!status[ST_BIST_REJECT], $sformatf("STATUS %h after LOG_CLEAR in a run", status));
+      core_reset(core_reset_ns());
+      wait_idle();
+      reg_expect(REG_BIST_STATUS, 32'hffffffff, 32'h0);
+    end
   endtask
 
   // memory BIST

@@ -43,8 +43,8 @@ The RTL is frozen at commit `c0d75df` (`runs/rtl-freeze.rst`). Later RTL changes
 | Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | 11,876 flops, seven chains of 1,676 and one of 144; the shift simulation passes through all eight chains with none of the 44 macro enable pins raised | `make scan-shift`, netlist of `final.odb`, same run |
 | Four-state run | no unknown control output after reset | passes on the RTL and on the final netlist (6 control outputs known for 1,200 cycles after reset) | `make xcheck`, same run |
 | Coverage | 90% of lines and branches | 99.89% of lines, 99.86% of branches; coverage check passed | sign-off, same run |
-| Mutants | 26 of 30, 14 of 20 control | 93.3% and 90.0% killed, mutants check passed, 4 survivors | same run |
-| Iteration cycles (`LANES` = 1) | at most 17,700 | 17,648 (ratio 0.997) | bench `workload`, same run |
+| Mutants | 26 of 30, 14 of 20 control | 100% and 100% killed, no survivor, mutants check passed | `signoff run --only design,bench,mutants` after the bench gained the tests of `runs/mutants-survivors.rst` |
+| Iteration cycles (`LANES` = 1) | at most 17,700 | 17,648 (ratio 0.997) | bench `workload`, run at `a6402cd` |
 | Frame of 16 starts | at most 10 ms | 9.61 ms (70,600 cycles a start) | same |
 | Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 74,922 (84,393 cells with buffers and ties; 103,657 placed in `final.odb`) | sign-off, same run |
 | Outline and utilization | 1.4:1 at 53% to start | core 2,688 x 1,920 um (1.400:1), 53.0% at the floorplan, 62.5% in `final.odb` (fillers aside); `make check-outline` passes | `scripts/check_floorplan.tcl`, same run |
@@ -57,7 +57,6 @@ Open:
 - `rtl` fails on register naming in the accumulator (`capture_map`) and on `u_solver`'s `op_a`; not traced further.
 - The ring node, the register file and the BIST controller are not held to the south-east corner. An inclusive placement region made global placement diverge.
 - On the workload scene the model's Gauss-Newton steps drift sideways (a 5 m along-track offset ends near (5.6, 14.3) m after four iterations). The RTL matches the model bit for bit, so the cause lies in the scene's conditioning or the first-order maps.
-- Four mutants survive: the sequencer drain count, a fail-log encoder stage, a bank unit valid without reset and the core reset hold term.
 - The block is 2.3 times the customer's cell estimate (`runs/synth-first.rst`).
 - The flow-mode timing of the final stage reads -1.73 ns on `scan_en` into the clock gates' SCE pins; sign-off's modes hold `scan_en` by case analysis in `func` and `mbist` and time it at 40 ns in `shift`, where it is met.
 - The eleventh try's ECO database was made by a probe of the committed script (one comment line differs) and stamped by hand; that `make` reproduces it from `a6402cd` was not run (the stage has repeated exactly at a fixed thread count in every comparison so far).
