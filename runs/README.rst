@@ -169,3 +169,12 @@ Each run that decided something has a record here. The table lists every run of 
      - not routed
      - not routed
      - 75,165 logic cells (74,922 before), 11,876 flops
+   * - Surviving mutants answered (``mutants-survivors.rst``): ``signoff run --only design,bench,mutants``
+     - this record's commit
+     - RTL bench and mutants, no flow stage
+     -
+     -
+     -
+     -
+     -
+     - mutants 30 of 30 and 20 of 20 control caught, no survivor
