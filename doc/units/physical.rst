@@ -47,7 +47,7 @@ The macros are found by master and by their generate index (``g_tile[i]``, ``g_m
      - R0
      - M0 40, T0 40, T1
    * - Tile channel
-     - 100
+     - 140
      -
      -
    * - B
@@ -161,11 +161,18 @@ The rail current follows from 0.15 A over about 870,000 um of rows. A rail serve
 Clocking
 --------
 
-``clk`` enters through the gap in row S. The targets are an insertion delay of at most 3.0 ns at the slow corner to every flop and macro clock pin, a skew of at most 0.6 ns, and the macro clock pins 0.3 ns ahead of the register mean. Clock gates and leaf buffers drive at most eight sinks, because the kit's fanout limit of 8 holds on clock pins too, and no clock buffer is placed over a macro.
+``clk`` enters through the gap in row S. The targets are an insertion delay of at most 3.0 ns at the slow corner to every flop and macro clock pin and a skew of at most 0.6 ns. The tree stage aims at a latest arrival of 2.8 ns and a skew of 0.45 ns on its own placement estimate, which leaves 0.2 ns and 0.15 ns for routing. Clock gates and leaf buffers drive at most eight sinks, because the kit's fanout limit of 8 holds on clock pins too, and no clock buffer is placed over a macro.
 
-The tree is built in ``cts.tcl`` by OpenROAD's tree builder from the ``clk`` pin, with ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` in the tree, clusters of at most eight sinks within 100 um, and a buffer at least every 400 um. With a buffer every 100 um the deepest branch had 26 stages and 4.9 ns of insertion. The builder makes the trunk from the pin to the sink centroid and its branches itself, so the planned shape (one trunk to the middle of the core band and one branch up the east strip) is not enforced by the script. Every gate gets its own subtree, so a gate with more than five flops always drives them through leaf buffers.
+A clock gate whose flops spread over more than 900 um (half-perimeter) is cloned before the tree is built. Its flops are first parted wherever 150 um of y pass with no flop, so that no group spans a macro row, and then bisected until each group lies within 900 um. Each group gets a clone of the gate with the same clock and enable inputs, at the group's centre. The geometry unit's gate (2,691 flops from the tile channel's east end to the lane in the west) becomes 25 gates, the lane's 17 and the accumulator pipeline's 10. Before cloning, the geometry subtree was the deepest of the tree, and the tree builder padded every other branch to its depth.
 
-The builder balances the gated subtrees against the ungated registers only roughly. The large gated groups (the accumulator pipeline with 793 flops, the lane with 905) come out up to 0.7 ns earlier than the small register-file and solver groups. ``cts.tcl`` therefore measures each gate's earliest sink at the slow corner after the tree is built, and a gate whose earliest sink lies more than 0.5 ns before the latest sink of its clock gets ``sg13g2_buf_8`` stages ahead of its clock pin, one for each 0.1 ns. On the first tree this added 19 buffers ahead of 14 gates and brought the placement estimate from 2.38 to 3.11 ns down to 2.60 to 3.11 ns. The macro clock advance is not built yet (see the runs records).
+The tree is then built in ``cts.tcl`` by OpenROAD's tree builder from the ``clk`` pin, with ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` in the tree, clusters of at most eight sinks within 100 um, and a buffer at least every 400 um. Four corrections follow, each on the slow-corner estimate:
+
+* a leaf whose flops spread over more than 250 um is split into groups within 250 um, each on its own buffer at the group's centre,
+* every leaf buffer more than 50 um from the centre of its flops is moved there,
+* where every sink below a tree cell arrives after 2.35 ns and some after 2.8 ns, the cell's input moves up the tree, inside its own gated domain, to the first net with fewer than eight loads that brings its latest sink to 2.8 ns or less (a padding buffer of the builder with no such net comes out), and
+* a gate whose earliest sink lies more than 0.45 ns before 2.8 ns (or before the latest sink, if earlier) gets ``sg13g2_buf_8`` stages ahead of its clock pin, one for each 0.1 ns.
+
+The macro clock pins are balanced with the flops. Their read paths are timed by sign-off with the arrival they have.
 
 Every clock net above the leaves, that is every net of the tree that drives no flop or macro clock pin directly, gets the non-default rule ``clock_double`` with twice the width and spacing on Metal2 to Metal5. ``ring_clk`` has its own small tree. The repair stage ``post_cts.tcl`` sources the constraints again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and then repairs setup and hold.
 

@@ -48,7 +48,8 @@ set_global_routing_region_adjustment $channel -layer Metal3 -adjustment 0.1
 set_global_routing_region_adjustment $channel -layer Metal5 -adjustment 0.05
 
 # After 20 rounds the router takes the double-width rule off clock nets in the way
-# (GRT-0273), and a trunk without it is a miss, so the stage fails on any such net.
+# (GRT-0273). A trunk without it is a miss: the nets are listed in grt_ndr_dropped.txt,
+# and the trunk check fails on them.
 tee -variable route_output [list global_route \
   -congestion_iterations 20 \
   -congestion_report_file $::env(FLOW_BUILD)/reports/grt_congestion.rpt \
@@ -93,6 +94,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $::env(FLOW_BUILD)/grt.odb
 
 set dropped_nets [lsort -unique [lmap {match net} $dropped {set net}]]
-if {[llength $dropped_nets] > 0} {
-  error "grt: the double-width rule was taken off [llength $dropped_nets] clock nets: $dropped_nets"
-}
+set dropped_file [open $::env(FLOW_BUILD)/reports/grt_ndr_dropped.txt w]
+puts $dropped_file [join $dropped_nets \n]
+close $dropped_file
+puts "grt: WARNING the double-width rule was taken off [llength $dropped_nets] clock nets: $dropped_nets"
