@@ -103,3 +103,38 @@ The plan was read against the requirements before design work started, by reader
      - Serious
      - After a ring reset ``ring_out_valid`` stays low until ``ring_in_valid`` has been low for one cycle.
      - Ring unit test with a second node downstream; bench run ``resets``
+   * - P1
+     - Four iterations moved a start 5 m east of the truth to (5.4, 14.4) m on the workload scene. Each post went whole into one Doppler bin, so the predicted map was a step function of the pose and the one-sided differences gave unrelated steps.
+     - Serious
+     - The lane shares each post over two Doppler bins as well as two range bins, four updates a post, and the odd Doppler rows of map k go to the bank pair of map k + 1, so the four updates reach four banks. The specification gives the pull-in range and asks for a tile on one side of the ground track.
+     - Model test ``tests/unit/pose``; bench run ``converge`` (bit for bit, and the final error against the scene's truth); ``runs/pose-refinement.rst``
+   * - F1
+     - The ECO stage added port buffers, trimmed and moved clock buffers and laid every wire again, so its misses came from work of earlier stages.
+     - Moderate
+     - Port buffers go in at placement, the tree meets its aim in its own stage, and the ECO only repairs, reroutes and antenna-repairs; a second round runs on the first round's wires when they still miss.
+     - ``runs/closure-first.rst``; the ECO stages' logs
+   * - F2
+     - Global routing took the double-width rule off clock nets to relieve congestion.
+     - Moderate
+     - Tile channel from 100 to 140 um with lighter horizontal adjustments over it. The rule still comes off 19 nets, which the stage lists and the trunk check fails on.
+     - ``runs/closure-first.rst``; ``make check-clock-ndr``
+   * - F3
+     - The tree had no margin before routing (2.46 to 3.16 ns on its estimate), and one leaf drove MBIST registers 500 um apart.
+     - Serious
+     - Spread clock gates are cloned by location, leaves are split at 250 um, late branches move up the tree, and balancing aims at 2.8 ns and 0.45 ns: 2.346 to 2.796 ns on the estimate.
+     - ``runs/closure-first.rst``; ``make check-clock-tree`` on the extracted final database
+   * - F4
+     - The macro clock advance of 0.3 ns was a means to read-path margin, not a requirement.
+     - Minor
+     - The advance is removed and the macro pins are balanced with the flops; sign-off times the macro read paths at their actual arrival.
+     - Sign-off ``slack`` on the rebuilt layout
+   * - F5
+     - A figure rested on an ECO database from a probe with a hand-written stamp.
+     - Moderate
+     - Every database is rebuilt by ``make`` from committed files.
+     - ``make signoff`` from a fresh clone
+   * - F6
+     - The west half of the core band is sparse while the east strip and the middle are crowded.
+     - Minor
+     - Open. The tree's long branches came from the geometry gate's spread, which gate cloning addresses; placement guidance by data flow has not been tried.
+     - Congestion map and placed picture of the rebuilt layout

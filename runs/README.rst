@@ -178,3 +178,12 @@ Each run that decided something has a record here. The table lists every run of 
      -
      -
      - mutants 30 of 30 and 20 of 20 control caught, no survivor
+   * - Closure, first pass (``closure-first.rst``): merged RTL, frozen outline, port buffers at placement, gate cloning, ECO in two rounds
+     - ``3b39874``
+     - ``make signoff`` whole: SIGNOFF FAIL, 25 passed
+     - -0.188
+     - -0.2
+     - +0.024
+     - 0 (19 clock nets lost the double-width rule)
+     - 0
+     - 1,774,866 um2 of cells, 62.8%, 105,356 placed cells

@@ -82,6 +82,62 @@ The global router takes the double-width rule off a clock net when overflow rema
    * - Tile channel 112 um, clone groups parted at rows
      - first route ended with overflow 10 (Metal3 2, Metal5 8) in the tile channel at x = 1,310 to 1,375 um, GRT-0116
    * - Tile channel 140 um, Metal3 and Metal5 adjustments of 0.1 and 0.05 over the channel (``3b39874``)
-     - rule still taken off clock nets (``delaynet_22_clk``, tile and BIST clone nets, ``clknet_4_13__leaf_clk`` and more)
+     - rule taken off 19 clock nets (tile capture and BIST clone nets, ``delaynet_22_clk``, ``clknet_4_13__leaf_clk`` and more); the first route took 43 minutes against 12 before
 
-The stage now lists the nets that lose the rule in ``reports/grt_ndr_dropped.txt`` and goes on; the trunk check fails on them. The cause is not settled: the last run's drops are no longer confined to the tile channel, and the congestion report of a failed first route is the only map of where overflow stood. Not tried yet: routing the clock nets in a global route of their own before the signals, and running trunks on Metal5 over the macro rows.
+The stage now lists the nets that lose the rule in ``reports/grt_ndr_dropped.txt`` and goes on; the trunk check fails on them. The cause is not settled: with gate cloning there are more clock nets under the rule (1,120 against 972), the drops are no longer confined to the tile channel, and the congestion report of a failed first route is the only map of where overflow stood. Not tried yet: routing the clock nets in a global route of their own before the signals, and running trunks on Metal5 over the macro rows.
+
+Whole run at 3b39874
+====================
+
+``make signoff`` (``SIGNOFF_JOBS=13``, ``--record``) rebuilt every stage from synthesis in this checkout's build folder and ran sign-off and the own checks. Global route ended with setup -0.564 ns and hold -0.070 ns on its estimates. The detailed route ended with 0 violations. Both ECO rounds ran::
+
+   eco:  worst slack max -1.366   worst slack min -0.041   (route.odb, extracted)
+   eco:  1313 nets touched, 1118 routed nets to route again; wires of all 103591 routed nets taken off
+   eco:  antenna round: 0 router violations, 3 antenna nets; kept
+   eco2: worst slack max -0.840   worst slack min -0.141   (first round's wires, extracted)
+   eco2: 244 nets touched; wires of all 104695 routed nets taken off
+   eco2: antenna round: 0 router violations, 0 antenna nets; kept
+
+Sign-off: ``SIGNOFF FAIL rsm (not signed off): 25 passed; failed: rtl, slack; open: clocks, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eleventh ECO try (``a6402cd``)
+     - ``3b39874``
+   * - Setup at slow, ``func``
+     - +0.045 ns
+     - -0.188 ns (1 endpoint, ``u_regfile/access_addr[3]`` to ``rdata[8]``)
+   * - Hold at fast
+     - +0.006 ns
+     - +0.024 ns
+   * - ``clk`` insertion at slow (extracted)
+     - 2.439 to 3.085 ns
+     - 2.189 to 2.792 ns
+   * - ``clk`` skew
+     - 0.646 ns
+     - 0.603 ns
+   * - Clock-pin slew at typical
+     - 180.2 ps at 2 pins
+     - 233.1 ps at 5 pins (``g_tile[2].u_sram/capture``)
+   * - Slew and capacitance misses at slow
+     - 0 and 3
+     - 2 and 3 (tile capture nets)
+   * - Trunk segments under double width
+     - 242
+     - 107
+   * - ``rtl`` registers that differ
+     - 155
+     - 2 (``u_update_xbar.in_addr[22]``, ``[31]``)
+   * - Power at peak workload
+     - 97.6 mW
+     - 107.7 mW
+   * - EM, worst segment
+     - 0.873
+     - 1.098 (VSS Metal1)
+   * - Placed cells, utilization
+     - 103,657, 62.5%
+     - 105,356, 62.8%
+
+The tree changes took the insertion under its limit, and the skew ends 3 ps over: routing moved the earliest sinks (crossbar registers, 2.189 ns) down by 0.16 ns from the estimate and the latest (tile 1 capture registers) little. The misses that remain sit in the tile channel (capture nets and their clock) and in the ECO, which still reroutes every wire twice on wire-load estimates. Not run: a fresh-clone ``make signoff`` at this commit, and the cause of the two ``rtl`` registers.

@@ -1,6 +1,5 @@
 set insertion_limit 3.0
 set skew_limit 0.6
-set macro_advance 0.3
 set macro_count 14
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 
@@ -195,7 +194,7 @@ dict for {clock list} $arrivals {
   # macro pins against the register mean
   if {$flops == 0 || $macro_pins == 0} continue
   set register_mean [expr {$register_sum / $flops}]
-  puts [format "  register mean arrival: %.3f ns; macro clock pins relative to it (planned -%.2f):" $register_mean $macro_advance]
+  puts [format "  register mean arrival: %.3f ns; macro clock pins relative to it:" $register_mean]
   set rows [dict create]
   foreach item $list {
     lassign $item arrival name kind

@@ -30,7 +30,7 @@ The check loads one corner only, the slow one (1.08 V, 125 C), with the cell Lib
 
 Sinks are the clock pins of every register that the timer finds, clock gates excluded, and ``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and ``B_BIST_CLK`` of every ``RM_IHPSG13`` macro, taken from the database because the SRAM models carry no register group. The check expects exactly 14 macros. The insertion delay of a sink is the late arrival of the rising clock edge at the pin, measured from the clock port, as the timer gives it with the 5% derate of the constraints. Skew is the latest minus the earliest of these arrivals over the sinks of one clock. The check fails on an insertion delay over 3.0 ns, a skew over 0.6 ns, a sink that does not see exactly one of the two clocks, or no sinks at all.
 
-For ``clk`` the report also gives the mean arrival over the flop clock pins and every macro clock pin relative to it. The plan aims the macro clock pins 0.3 ns ahead of that mean, so -0.3 ns is the target in this table. It is reported only and never fails the check.
+For ``clk`` the report also gives the mean arrival over the flop clock pins and every macro clock pin relative to it. The macro pins are balanced with the flops, so this is reported only and never fails the check.
 
 Supply current density
 ----------------------
