@@ -182,7 +182,7 @@ Each run that decided something has a record here. The table lists every run of 
      - ``3b39874``
      - ``make signoff`` whole: SIGNOFF FAIL, 25 passed
      - -0.188
-     - -0.2
+     - -0.188
      - +0.024
      - 0 (19 clock nets lost the double-width rule)
      - 0
