@@ -26,7 +26,7 @@ include tests/gate/gate.mk
 ci:
 	bash .ci/run
 
-# every stage, sign-off and the own checks; takes hours, so it is not part of CI
+# Every stage, sign-off and the project checks run here. This takes hours and is not part of CI.
 signoff:
 	bash scripts/signoff_all.sh
 

@@ -2,8 +2,8 @@ FLOW_BUILD := $(CURDIR)/build/flow
 FLOW_THREADS := 8
 # the detailed router runs alone, so it takes more threads
 ROUTE_THREADS := 14
-# The global route of route-fourth.rst ran at 7 threads beside another; runs repeat
-# exactly only at the same thread count, so the stage keeps it.
+# Global routing stays at 7 threads, because its result repeats exactly only at the same
+# thread count.
 GRT_THREADS := 7
 SYNTH_DIR := $(FLOW_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/results/ihp-sg13g2/rsm/base/1_2_yosys.v

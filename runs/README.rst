@@ -187,3 +187,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0 (19 clock nets lost the double-width rule)
      - 0
      - 1,774,866 um2 of cells, 62.8%, 105,356 placed cells
+   * - Flow history (``flow-history.rst``): tries recounted in the flow scripts' comments, moved out of the code
+     - this record's commit
+     - No flow stage, comments only
+     -
+     -
+     -
+     -
+     -
+     -

@@ -53,9 +53,8 @@ proc find_macro {block array index} {
 }
 
 # the clock port that reaches a clock pin through clock gates and buffers
-# Up to 64 cells deep: with the tree builder's delay and skew buffers, the ninth ECO try's
-# clk reached some registers through more than 20 (runs/route-fourth.rst), and a limit of
-# 20 counted 745 flops of chains 0 to 3 as on another clock.
+# The trace goes up to 64 cells deep, because the tree builder's delay and skew buffers put
+# more than 20 cells ahead of some registers.
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]

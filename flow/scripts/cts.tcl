@@ -82,11 +82,8 @@ proc centre_of {iterms} {
 
 # gate cloning
 # A clock gate whose flops spread over more than 900 um (half-perimeter) gets one clone
-# for each group of its flops within 900 um and on one side of a macro row, placed at the
-# group's centre, with the same clock and enables. Groups that spanned a row sent their
-# clock nets across the macros, where no clock layer runs north-south. The geometry unit's gate drove 2,691 flops from the tile channel's
-# east end to the lane in the west, and its single subtree set the depth to which the
-# tree builder padded every other branch.
+# for each group of its flops within 900 um, placed at the group's centre. No group spans
+# a macro row, because no clock layer runs north-south over the macros.
 set clone_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
@@ -234,9 +231,7 @@ puts "fanout split buffers added: $split_count"
 
 # leaf split
 # A leaf whose registers lie far apart gets one buffer for each group of registers within
-# 250 um (half-perimeter), each at its group's centre and fed from the leaf's own input.
-# One leaf of u_mbist's fail clock drove two pairs of registers 500 um apart and its
-# clock pins saw 180 ps of slew once routed (runs/eco-tenth.rst).
+# 250 um (half-perimeter), each at its group's centre and fed from the leaf's input.
 proc leaf_driver_loads {net} {
   set driver NULL
   set loads {}
@@ -335,8 +330,7 @@ estimate_parasitics -placement
 # later than 2.35 ns and some later than 2.8 ns, that cell's input is moved up the tree,
 # within its own gated domain, to the first net with fewer than eight loads that brings
 # its latest sink to 2.8 ns or less, as long as its earliest stays above 2.35 ns and the
-# new driver lies within 700 um. Long-wire branches of the tree builder in the geometry
-# unit's tree otherwise arrive at 3.5 ns.
+# new driver lies within 700 um. This catches the tree builder's long-wire branches.
 set tree_late 2.8
 set tree_early 2.35
 

@@ -18,15 +18,13 @@ report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical_before.rpt
 
 # repair round
-# The fillers come out so that new and resized cells can be placed. The nets whose pins or
-# wires changed go through the incremental global route; then every wire is laid again.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -violators }
 set electrical [regexp -all {VIOLATED} $electrical_report]
 if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   set block [ord::get_db_block]
-  # each cell's place and master before the round, and its nets
+  # cells before the repair
   set before [dict create]
   foreach inst [$block getInsts] {
     set nets {}
@@ -38,8 +36,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     }
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
   }
-  # Each routed net's wire is fingerprinted as well, so that a net whose wire the repair
-  # changed without changing its pins is routed again too.
+  # wire fingerprints
   set wires_before [dict create]
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -49,20 +46,13 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  # The resizer times the nets that it makes with wire-load models here (EST-0027), so it
-  # took sg13g2_buf_1 for fan-out trees that then drove 0.2 to 0.43 pF once routed, at 1.4
-  # to 2.7 ns of slew (runs/eco-first.rst). With sg13g2_buf_2 barred as well, it took the
-  # delay cells as the weakest buffers left: eight sg13g2_dlygate4sd cells, 1 to 2 ns each,
-  # on the scan enable and reset trees, and setup fell to -4.195 ns (runs/route-fourth.rst).
-  # So the smallest buffer and the delay cells are barred from the electrical and setup
-  # repair, as in placement; hold repair may use them again.
+  # The smallest buffer and the delay cells are barred from electrical and setup repair,
+  # because the resizer times its new nets with wire-load models here (EST-0027) and picks
+  # cells too weak for the routed loads. Hold repair may use them again.
   set eco_barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   set_dont_use $eco_barred
-  # The hold delay cells are held from the electrical repairs (do-not-touch): in the tenth
-  # try one of those repairs resized hold23549, a global-route sg13g2_dlygate4sd3_1, to
-  # sg13g2_buf_2, and its path then missed hold by 0.0006 ns in sign-off
-  # (runs/eco-tenth.rst). Barring the delay cells as targets did not stop a delay cell
-  # from being the one resized. The setup repair may still resize them.
+  # Delay cells are set do-not-touch around electrical repair, because barring them as
+  # targets does not stop the repair from resizing an existing one. Setup repair still may.
   proc eco_hold_delay_cells {block flag} {
     set count 0
     foreach inst [$block getInsts] {
@@ -78,14 +68,10 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   eco_hold_delay_cells $block 0
   repair_timing -setup -repair_tns 100 -max_utilization 75
   unset_dont_use $eco_barred
-  # Hold is repaired on these wires before the full reroute below, and nothing repairs it
-  # after that reroute: with a margin of 0.03 ns one endpoint missed by 0.002 ns at fast in
-  # sign-off (ninth try, runs/route-fourth.rst), so the margin is 0.05 ns.
+  # Hold gets a 0.05 ns margin, because nothing repairs it after the full reroute below.
   repair_timing -hold -hold_margin 0.05 -max_utilization 78
-  # The hold buffers' nets are estimated here and grew in the reroute: in the ninth try
-  # nine of them drove over 300 fF at slow in sign-off (hold23465/X 389.8 fF). A second
-  # electrical repair with margins (the smallest buffer and the delay cells barred again)
-  # leaves room for that growth, and a last hold pass mends what its resizing took.
+  # A second electrical repair with margins leaves room for the hold buffers' nets to grow
+  # in the reroute. The last hold pass mends what its resizing took.
   set_dont_use $eco_barred
   eco_hold_delay_cells $block 1
   repair_design -slew_margin 20 -cap_margin 25
@@ -93,8 +79,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   unset_dont_use $eco_barred
   repair_timing -hold -hold_margin 0.05 -max_utilization 78
 
-  # Only new, moved and resized cells move ('signoff help closing', ECOs): the others are
-  # locked while the placer legalises, and placed again after it.
+  # legalise changed cells only
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -109,8 +94,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     $inst setPlacementStatus PLACED
   }
 
-  # The wires of every net whose pins changed or moved are taken off, so that the router
-  # connects them again; the other nets keep their routes.
+  # nets touched by the repair
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -170,13 +154,8 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
   puts "eco: [dict size $touched] nets touched, $destroyed routed nets to route again"
   global_route -end_incremental
-  # The router cannot read its own wires back. On route.odb, with the touched nets' wires
-  # off, it first joined the two far ends of a truncated end and a turn into one
-  # non-orthogonal segment (DRT-1010 on 77 nets); with the wires of those 2,188 nets off as
-  # well, its first pass reported 887,710 violations (shorts and minimum areas on every
-  # layer) and its next two passes did not bring them down (runs/eco-first.rst). So every
-  # signal and clock wire comes off, and the router lays them all again from their guides,
-  # as the first route did (flow/scripts/drt.tcl).
+  # Every signal and clock wire is taken off and laid again from the guides, because the
+  # router cannot continue from its own wires after a partial rip-up.
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -192,22 +171,15 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     -droute_end_iter 14 \
     -drc_report_iter_step 2 \
     -verbose 1
-  # The database is written before any extraction in this session: extraction orders the
-  # wires again and drops the router's minimum-area patches (147,254 in route.odb, none in a
-  # final.odb written after it, and 16,383 Metal2 minimum-area misses in sign-off's routing
-  # check, runs/eco-first.rst).
+  # The database is written before any extraction, because extraction reorders the wires
+  # and drops the router's minimum-area patches.
   write_db $output
 
-  # Antenna round in this session, as the stock flow does after its detailed route. The
-  # full reroute leaves the global route's diodes off the new wires (44 antenna nets in
-  # the ninth try). The same round in a session of its own, reading eco_route.odb, rewrote
-  # the clock ports' nets so that they could not be extracted ('ODB-0395 cannot order
-  # clk', an empty *CONN for clk in the SPEF, which OpenSTA refused; runs/route-fourth.rst).
-  # In the tenth try the round put diodes on ring_clk, an antenna net itself, so its wire
-  # changes by right. The round's database is therefore written beside the first, then
-  # extracted here, after both writes; it replaces eco_route.odb only if the router ended
-  # with no violation and every net of the SPEF has its pins in *CONN.
-  # RSM_ECO_ANTENNA_ROUND=0 leaves it out for a probe.
+  # antenna round
+  # The round runs in this session, because in a session of its own it rewrote the clock
+  # ports' nets so that they could not be extracted. Its database replaces the first only
+  # if the router ends clean and every SPEF net lists its pins. RSM_ECO_ANTENNA_ROUND=0
+  # skips it for a probe.
   set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_before.rpt]
   puts "eco: $antenna_nets antenna nets after the reroute"
   if {$antenna_nets > 0 && (![info exists ::env(RSM_ECO_ANTENNA_ROUND)] || $::env(RSM_ECO_ANTENNA_ROUND) ne "0")} {
@@ -234,7 +206,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     file delete -force $candidate
     if {$violations eq "0"} {
       write_db $candidate
-      # every net in the SPEF must list its pins, as OpenSTA needs them
+      # SPEF pin check
       extract $::env(FLOW_BUILD)/${stage}_antenna.spef
       set empty {}
       foreach corner {slow fast} {
@@ -254,7 +226,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
 } else {
   puts "eco: no setup, hold, slew or capacitance miss on the routed wires, no repair round"
-  # the input database as written, since this session's extraction reordered its wires
+  # The input database is copied, because this session's extraction reordered its wires.
   file copy -force $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $output
 }
 if {![file exists $output]} {

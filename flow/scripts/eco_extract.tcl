@@ -1,6 +1,4 @@
-# Each corner's parasitics as the hand-off views take them (flow/scripts/spef.tcl): the
-# platform's nominal rules, scaled to the maximum interconnect for slow and the minimum for
-# fast.
+# corner extraction as in spef.tcl
 proc extract {spef} {
   foreach {corner factors} {slow {1.17 1.10 1.15} fast {0.83 0.90 0.85}} {
     lassign $factors res cc gndc
@@ -12,9 +10,8 @@ proc extract {spef} {
   }
 }
 
-# The nets of a SPEF file whose *CONN section lists no pin (*P or *I). OpenSTA refuses
-# such a net (STA-1670), as with the clock port's net after the antenna round of
-# runs/route-fourth.rst. A file with no *D_NET is an error.
+# SPEF nets without pins
+# OpenSTA refuses a net whose *CONN section lists no pin (STA-1670).
 proc spef_nets_without_pins {path} {
   set in [open $path]
   set empty {}

@@ -112,8 +112,8 @@ proc macro_size {inst} {
 set tile_height [lindex [macro_size [dict get $macros T0]] 1]
 set bank_height [lindex [macro_size [dict get $macros P0]] 1]
 set row_a_y [expr {$core_ury - $tile_height}]
-# The tile channel is 140 um high. At 100 and 112 um its gcells overflowed on Metal3 and
-# Metal5, and global routing took the double-width rule off the clock nets there.
+# The tile channel is 140 um high, because a lower one overflowed on Metal3 and Metal5 and
+# global routing took the double-width rule off the clock nets there.
 set row_b_y [expr {$row_a_y - 140.0 - $tile_height}]
 set row_n_y [expr {$row_b_y - 30.0 - $bank_height}]
 set row_s_y $core_lly

@@ -5,8 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # scan flops
-# Every flop takes its scan twin here, because scan_replace crashes once the grid exists.
-# The scan enable is joined now and the chains are stitched after global placement.
+# Flops are replaced by scan flops here, because scan_replace crashes once the grid exists.
 scan_replace
 set scan_enable [$block findNet scan_en]
 set flops 0
@@ -51,13 +50,10 @@ set group_start [expr {($core_width - 25 * $strap_pitch) / 2.0 + $strap_pitch / 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# Metal5 straps lie midway between two Metal1 rails (rails are 3.78 um apart), and stay
-# more than 1 um from the rails, because a strap within about 1 um of a rail blocks that
-# rail's via stacks to TopMetal1 along the whole row. The supply enters only at the trunk
-# ends, so the current of the narrow straps reaches the trunks sideways through Metal5 and
-# the Metal1 rails in parallel. With 0.8 um straps every seven rows the rails carried about
-# 60% of it and the rail segments beside the trunks reached 1.11 of the electromigration
-# limit (run of drt-first.rst); 1.2 um straps every four rows carry about two thirds of it.
+# Metal5 straps lie midway between two Metal1 rails, because a strap within about 1 um of
+# a rail blocks that rail's via stacks to TopMetal1 along the whole row. The rails share
+# the sideways current to the trunks, so the straps are 1.2 um wide every four rows to
+# keep the rails beside the trunks inside the electromigration limit.
 add_pdn_stripe -grid core -layer Metal5 -width 1.2 -pitch 15.12 -spacing 6.36 -offset 16.41
 for {set group 0} {$group < 5} {incr group} {
   foreach {first count} {0 2 3 2} {
@@ -69,10 +65,8 @@ for {set group 0} {$group < 5} {incr group} {
     -spacing [expr {$strap_pitch / 2.0 - $trunk_width}] -number_of_straps 1 -extend_to_boundary \
     -offset [expr {$group_start + (5 * $group + 2) * $strap_pitch - ($trunk_width - $strap_width) / 2.0}]
 }
-# Under a 20 um trunk the via stacks from every rail filled Metal2 to Metal5 across the
-# whole trunk width, and the detailed router left 832 shorts to the supply on the cells
-# between them (drt-first.rst). Fourteen columns make them as wide as those under the 6 um
-# straps, which routed clean.
+# Rail via stacks are limited to 14 columns, as wide as under a 6 um strap, because full
+# stacks under a 20 um trunk left the cells between them no room to route.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 14
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

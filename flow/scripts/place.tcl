@@ -8,12 +8,8 @@ buffer_ports [ord::get_db_block] sg13g2_buf_2 sg13g2_buf_4
 detailed_placement
 
 # electrical repair
-# The fan-out trees that repair_design built here from sg13g2_buf_1 on the die-wide control
-# and reset nets (the BIST read enable, rst_n) carried 0.2 to 0.43 pF at 1.4 to 2.7 ns of
-# slew after routing, and set the setup and recovery misses of the seventh ECO try
-# (eco-first.rst). The smallest buffer is barred from this repair, and slew and capacitance
-# are repaired with margins of 40% and 20% below the Liberty limits (2.507 ns at slow), so
-# that routing detours leave these nets inside the limits.
+# The smallest buffer is barred and slew and capacitance keep 40% and 20% margins, so that
+# routing detours on the die-wide control and reset nets stay inside the Liberty limits.
 estimate_parasitics -placement
 set_dont_use sg13g2_buf_1
 repair_design -slew_margin 40 -cap_margin 20

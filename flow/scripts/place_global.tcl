@@ -2,9 +2,8 @@ set ::env(STAGE_INPUT) pdn
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 set_routing_layers -signal Metal2-Metal5
 
-# Timing-driven placement is off, since the scan inputs are not stitched yet. The standard
-# cells fill 49% of the rows, and a target density just above that spreads them over the
-# whole band. At 0.6 they packed into clusters that global routing could not clear.
+# Timing-driven placement is off, because the scan inputs are not stitched yet. The target
+# density sits just above the 49% cell fill, to spread the cells over the whole band.
 global_placement -skip_io -density 0.52
 
 # pins, placed again now that their cells have a place

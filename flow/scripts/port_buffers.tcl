@@ -1,14 +1,12 @@
-# Puts one buffer between each port and its logic, at the port, inside the core. Delay
-# cells and antenna diodes count as buffers, and a port that reaches only buffers is
-# left alone. The port keeps its net and the logic moves to a new net behind the buffer,
-# so that port names stay in the netlist, the SDC and the LEF. Clock, supply and inout
-# ports are skipped: each clock port meets the tree's first buffer.
+# what counts as a buffer
 proc port_is_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
                 $master eq "sg13g2_antennanp"}]
 }
 
+# The port keeps its net and the logic moves behind the buffer, so that port names stay
+# in the netlist, the SDC and the LEF.
 proc buffer_ports {block input_cell output_cell} {
   set db [ord::get_db]
   set core [$block getCoreArea]
@@ -17,6 +15,7 @@ proc buffer_ports {block input_cell output_cell} {
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    # each clock port meets the tree's first buffer
     if {[$bterm getName] in {clk ring_clk}} continue
     set io [$bterm getIoType]
     if {$io ni {INPUT OUTPUT}} continue

@@ -1,12 +1,6 @@
-# Wire estimates at each corner
-# The platform's setRC.tcl holds nominal values for every corner. The hand-off views and
-# sign-off extract the slow corner with 1.17 times the nominal resistance and 1.10 to 1.15
-# times its capacitance, and the fast corner with 0.83 and 0.85 to 0.90 (spef.tcl). With
-# nominal estimates, the third route read +0.002 ns of setup at global route, -0.692 ns
-# once extracted at nominal and -1.367 ns with the slow scaling (eco-first.rst), so half of
-# that gap was the corner. Placement, tree and global-route repair therefore estimate the
-# slow corner at 1.17 and 1.15, and the fast corner at 0.83 and 0.85 (the larger spread of
-# capacitance at each end).
+# corner scaling of estimates
+# The platform's setRC.tcl is nominal for every corner, so the estimates are scaled as the
+# extraction is (spef.tcl). Capacitance takes the wider of its two spreads at each corner.
 set rsm_rc_scale {slow {1.17 1.15} fast {0.83 0.85}}
 
 proc rsm_scaled_rc {command words} {
