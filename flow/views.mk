@@ -22,7 +22,7 @@ define views_input
 	@test -f $(FINAL_STAMP) || { echo "views: $(FINAL_STAMP) is missing"; exit 1; }
 endef
 
-.PHONY: views gds views-lef views-netlist views-spef views-lib views-sdc picture-routed
+.PHONY: views gds views-lef views-netlist views-spef views-lib views-sdc views-read pin-map picture-routed
 
 views: gds views-lef views-netlist views-lib views-sdc
 
@@ -73,6 +73,40 @@ views-sdc: views-spef-slow views-spef-fast
 	$(call flow_stage,views/sdc,$(VIEWS_DIR)/spef_slow.stamp $(VIEWS_DIR)/spef_fast.stamp $(FLOW_SCRIPTS)/sdc_out.tcl $(FLOW_SCRIPTS)/views.tcl constraints/rsm.sdc,\
 	  for mode in $(VIEWS_MODES); do \
 	    env VIEW_MODE=$$mode $(VIEWS_RUN) $(FLOW_SCRIPTS)/sdc_out.tcl || exit 1; done)
+
+# readers
+# Each view is read once by the tool that chip integration uses, and the logs keep what it
+# found. The target stops only on a missing view or an error of a reader. VIEWS_LOG_DIR
+# lets it read a views folder that belongs to another build.
+VIEWS_LOG_DIR ?= $(VIEWS_DIR)
+VIEWS_READ_FILES := rsm.lef rsm.gds rsm_slow.lib rsm_fast.lib rsm.v rsm_slow.spef rsm_fast.spef rsm_func.sdc
+VIEWS_READ_ENV := env PLATFORM_DIR=$(VIEWS_PLATFORM) SRAM_DIR=$(VIEWS_SRAM) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_READ_DIR=$(VIEWS_LOG_DIR)
+
+define views_read
+	@echo "$(1): log in $(VIEWS_LOG_DIR)/$(1).log"
+	@( $(2) ) > $(VIEWS_LOG_DIR)/$(1).log 2>&1 || { tail -n 20 $(VIEWS_LOG_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }
+	@if grep -E '^Error|\[ERROR|\[WARNING (STA|ODB)-[0-9]+\].* not found' $(VIEWS_LOG_DIR)/$(1).log; then \
+	  echo "$(1): FAILED"; exit 1; fi
+	@grep -E '^[a-z]+: ' $(VIEWS_LOG_DIR)/$(1).log
+endef
+
+views-read:
+	@mkdir -p $(VIEWS_LOG_DIR)
+	@for view in $(VIEWS_READ_FILES); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views-read: $(VIEWS_DIR)/$$view is missing"; exit 1; }; done
+	$(call views_read,read_lef,$(VIEWS_READ_ENV) openroad -exit -no_init -threads 2 $(FLOW_SCRIPTS)/read_lef.tcl)
+	$(call views_read,read_gds,klayout -zz -rd gds=$(VIEWS_DIR)/rsm.gds -rd lyp=$(VIEWS_PLATFORM)/sg13g2.lyp \
+	  -r $(FLOW_SCRIPTS)/read_gds.py)
+	$(call views_read,read_lib_slow,$(VIEWS_READ_ENV) VIEW_CORNER=slow sta -no_init -exit $(FLOW_SCRIPTS)/read_lib.tcl)
+	$(call views_read,read_lib_fast,$(VIEWS_READ_ENV) VIEW_CORNER=fast sta -no_init -exit $(FLOW_SCRIPTS)/read_lib.tcl)
+	$(call views_read,read_spef_slow,$(VIEWS_READ_ENV) VIEW_CORNER=slow sta -no_init -exit -threads 2 $(FLOW_SCRIPTS)/read_spef.tcl)
+	$(call views_read,read_spef_fast,$(VIEWS_READ_ENV) VIEW_CORNER=fast sta -no_init -exit -threads 2 $(FLOW_SCRIPTS)/read_spef.tcl)
+
+# pin map of the integration notes, from the abstract
+pin-map:
+	test -s $(VIEWS_DIR)/rsm.lef
+	python3 scripts/pin_map.py $(VIEWS_DIR)/rsm.lef > doc/units/pin_map.rst
 
 # routed layout picture for the README, from the streamed GDS
 picture-routed: gds
