@@ -106,20 +106,7 @@ Signal pins are 0.2 um wide and 0.72 um deep, on Metal3 on the west and east edg
      - south
      - Metal2
 
-The supply pins lie on TopMetal1 where the ends of the grid's trunks meet the north and south edges. Each is 20 um wide and 1.64 um deep, and the chip joins it from TopMetal2. Pins of one net are 537.6 um apart. TopMetal2 is free over the whole block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Pins
-     - Left edges of the pins, on both the north and the south edge (um)
-   * - ``VDD``
-     - 10
-     - 232.24, 769.84, 1307.44, 1845.04, 2382.64
-   * - ``VSS``
-     - 10
-     - 286.00, 823.60, 1361.20, 1898.80, 2436.40
+The supply pins lie on TopMetal1 where the ends of the grid's trunks meet the north and south edges, five of each net on each edge. Each is 20 um wide and 1.64 um deep, and the chip joins it from TopMetal2. Pins of one net are 537.6 um apart. TopMetal2 is free over the whole block. The integration notes give the position of every pin, in a table that ``make pin-map`` generates from ``rsm.lef``.
 
 The abstract carries no antenna figures for its pins, so the chip's antenna check cannot see the gates behind an input pin or the diffusion behind an output. A diode (``sg13g2_antennanp``) is placed beside each input pin of the block, and beside each gate that an output drives, before the chip is routed.
 
@@ -159,5 +146,9 @@ Rebuilding
      - ``views/sdc``
      - ``sdc_out.tcl``
      - Each SDC is read back, and no name may match nothing
+   * - ``views-read``
+     - none, logs in ``VIEWS_LOG_DIR``
+     - ``read_lef.tcl``, ``read_gds.py``, ``read_lib.tcl``, ``read_spef.tcl``
+     - Each view is read by its integration tool. Stops on a missing view, an error of a reader or a name that matches nothing
 
 The layout is streamed by ORFS's ``util/def2stream.py``, with the KLayout technology generated from the platform's ``sg13g2.lyt`` by ``util/generate_klayout_tech.py``. KLayout resolves the technology's LEF paths from the folder of the DEF and drops the routing vias, with a warning only, when they point elsewhere, so the DEF and the technology are written to the same folder.
