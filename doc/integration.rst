@@ -15,7 +15,7 @@ Signal pins are 0.2 um wide and 0.72 um deep, on Metal3 on the west and east edg
 
 .. include:: units/pin_map.rst
 
-The abstract carries no antenna figures for its pins, so the chip's antenna check cannot see the gates behind them. The chip places a diode (``sg13g2_antennanp``) beside each input pin of the block and beside each gate that a block output drives before it is routed.
+The abstract carries no antenna figures for its pins, so the chip's antenna check cannot see the gates behind them. The chip places a diode (``sg13g2_antennanp``) beside each input pin of the block and beside each gate that a block output drives, before the chip is routed.
 
 Power
 =====
@@ -37,7 +37,9 @@ Each supply net has five TopMetal1 trunks, 20 um wide, running from the north ed
 
 The analysis takes the ten tap ends of each net as ideal supplies and the peak-workload power of 107.7 mW (the bench's ``workload`` run, a prediction pass with the next tile and map streaming in). The requirements allow 2% per rail at 1.25 times peak-workload power for the chip as a whole, and the drops of the chip grid and of the block add at the taps. The block's own limit is 1.6% at peak-workload power.
 
-**Open:** the block's drop at 1.25 times peak-workload power has not been measured on this database yet, so the share of the 2% budget left to the chip grid is not given here.
+.. note::
+
+   The block's drop at 1.25 times peak-workload power has not been measured on this database yet, so the share of the 2% budget that is left to the chip grid is not given here.
 
 Clocks
 ======
@@ -66,7 +68,7 @@ Clocks
 
 The netlist figures are latencies from the clock port to every flop and macro clock pin, with the ``sg13g2_buf_4`` driver of the block constraints and the 5% OCV derate (early for the minimum, late for the maximum). Without the derate ``clk`` spans 2.084 to 2.659 ns at slow. The Liberty models give the same spread from the clock pin without the driver and without OCV (``min_clock_tree_path`` and ``max_clock_tree_path``), which is 0.253 ns less at slow and 0.081 ns less at fast. The insertion target of at most 3.0 ns holds, and the ``clk`` skew of 0.603 ns measured by ``make check-clock-tree`` on the late arrivals misses the 0.6 ns target.
 
-The port budgets count from one reference register near the mean ``clk`` arrival (``u_mbist_log/g_entry[3].value[4]$_DFF_P_`` in the views, 2.401 ns after the clock port at slow with the driver and OCV). The DSP, tile store and navigation filter registers must be clocked at that point, so the chip tree delivers ``clk`` to the block pin ahead of them by about the block's insertion delay. The two clocks are asynchronous and the block carries every crossing between them itself, so the chip needs no relation between ``clk`` and ``ring_clk``.
+The port budgets count from one reference register near the mean ``clk`` arrival (``u_mbist_log/g_entry[3].value[4]$_DFF_P_`` in the views, 2.401 ns after the clock port at slow with the driver and OCV). The registers of the radar DSP, the map store and the navigation filter that face the block must be clocked at that point, so the chip tree delivers ``clk`` to the block pin ahead of them by about the block's insertion delay. The two clocks are asynchronous and the block carries every crossing between them itself, so the chip needs no relation between ``clk`` and ``ring_clk``.
 
 Port timing
 ===========
@@ -197,7 +199,7 @@ Views
      - Found
    * - ``rsm.lef``
      - OpenROAD, with the technology, cell and SRAM LEFs and a top that places one ``rsm``
-     - Class BLOCK, 2,708.16 x 1,942.92 um, 443 pins. Map pins west, tile pins north, start and pose pins east, ring, scan, ``test_mode``, ``clk`` and ``rst_n`` south. Supply pins only at five ``VDD`` and five ``VSS`` TopMetal1 tap ends on each of the north and south edges. Obstructions over the outline on Metal1 to TopMetal1, none on TopMetal2. Links without a Liberty cell (warning ORD-2011) and places.
+     - Class BLOCK, 2,708.16 x 1,942.92 um, 443 pins. Map pins west, tile pins north, start and pose pins east, ring, scan, ``test_mode``, ``clk`` and ``rst_n`` south. Supply pins only at five ``VDD`` and five ``VSS`` TopMetal1 tap ends on each of the north and south edges. Obstructions over the outline on Metal1 to TopMetal1, none on TopMetal2. The top links, with warning ORD-2011 for the missing Liberty cell, and the instance places and joins ``VDD`` and ``VSS``.
    * - ``rsm.gds``
      - KLayout
      - One top cell ``rsm``, 371 cells, bounding box (0, 0) to (2,708.16, 1,942.92) um. Shapes on Metal1 to TopMetal1 and their vias, none on TopMetal2.
@@ -223,10 +225,10 @@ Open items
 
 The design is not signed off at ``3b39874``. Every miss stands with its figure and cause in ``signoff/pending``. Those that reach the chip are:
 
-- setup of -0.188 ns at slow at one register-file endpoint inside the block, which touches no port arc;
-- a ``clk`` skew of 0.603 ns against 0.6 ns;
-- on the tile capture nets, slew over the limit at two pins, capacitance at three and a clock-pin slew of 233 ps against 150 ps at five;
-- 107 clock trunk segments under double width;
-- two registers of the update crossbar whose next state differs from the RTL in the sign-off register check, not traced yet;
-- current density on the ``VSS`` Metal1 rails at 1.098 of the derated limit;
-- the IR drop at 1.25 times peak-workload power, not yet measured.
+- Setup of -0.188 ns at slow at one register-file endpoint inside the block, on no port path.
+- A ``clk`` skew of 0.603 ns against 0.6 ns.
+- Slew over the limit at two pins and capacitance at three on the tile capture nets, and a clock-pin slew of 233 ps against 150 ps at five pins.
+- 107 clock trunk segments under double width.
+- Two registers of the update crossbar whose next state differs from the RTL in the sign-off register check, not traced yet.
+- Current density on the ``VSS`` Metal1 rails at 1.098 of the derated limit.
+- The IR drop at 1.25 times peak-workload power, not yet measured.

@@ -76,8 +76,8 @@ views-sdc: views-spef-slow views-spef-fast
 
 # readers
 # Each view is read once by the tool that chip integration uses, and the logs keep what it
-# found. The target stops only on a missing view or an error of a reader. VIEWS_LOG_DIR
-# lets it read a views folder that belongs to another build.
+# found. The target stops on a missing view, an error of a reader or a name that matches
+# nothing. VIEWS_LOG_DIR lets it read a views folder that belongs to another build.
 VIEWS_LOG_DIR ?= $(VIEWS_DIR)
 VIEWS_READ_FILES := rsm.lef rsm.gds rsm_slow.lib rsm_fast.lib rsm.v rsm_slow.spef rsm_fast.spef rsm_func.sdc
 VIEWS_READ_ENV := env PLATFORM_DIR=$(VIEWS_PLATFORM) SRAM_DIR=$(VIEWS_SRAM) VIEWS_DIR=$(VIEWS_DIR) \
