@@ -189,7 +189,7 @@ The SRAM contents are arbitrary after a run, and the stores and the sequencer tr
 Views
 =====
 
-``make views`` writes every view from the final routed database into ``build/flow/views``. ``FINAL_DB`` selects another database. None of the views is kept in the repository.
+``make views`` writes every view from the final routed database into ``build/flow/views``. Another database is given with its stage, as in ``make views FINAL_DB=build/flow/route.odb FINAL_STAMP=build/flow/drt.stamp FINAL_TARGET=drt``. None of the views is kept in the repository.
 
 .. list-table:: Views of final.odb at 3b39874 and what their readers found (make views-read)
    :header-rows: 1
@@ -208,13 +208,13 @@ Views
      - Cell ``rsm`` with 443 pins, setup and hold arcs on every link and scan input, clock-to-output arcs on every output, clock tree paths as in `Clocks`_. Every fast clock-to-output below the slow ones of its port group.
    * - ``rsm.v``, ``rsm_slow.spef``, ``rsm_fast.spef``, ``rsm_func.sdc``
      - OpenSTA
-     - Links with the cell and SRAM models. Every driver annotated except the outputs of 801 clock tree dummy loads (``clkload*``), which drive no net. Setup -0.196 ns at slow (``u_regfile/access_addr[3]`` to ``u_regfile/rdata[8]``, TNS -0.207 ns), hold +0.027 ns at fast (``tile_data[56]``).
+     - Links with the cell and SRAM models. Every driver annotated except the outputs of 801 clock tree dummy loads (``clkload*``), which drive no net. Setup -0.196 ns at slow (``u_regfile/access_addr[3]`` to ``u_regfile/rdata[8]``, TNS -0.207 ns), hold +0.027 ns at fast (``tile_data[56]``). Sign-off on the database gave -0.188 and +0.024 ns.
    * - ``rsm_pg.v``
      - not read here
      - The LVS netlist, with supply pins and every physical cell
    * - ``rsm_shift.sdc``, ``rsm_mbist.sdc``
      - not read here
-     - ``rsm_mbist.sdc`` is the same as ``rsm_func.sdc``
+     - ``rsm_mbist.sdc`` is identical to ``rsm_func.sdc``, as the hand-off section states
 
 ``make views-read`` reads the views in ``VIEWS_DIR`` and writes one log per reader into ``VIEWS_LOG_DIR`` (``VIEWS_DIR`` by default), so that views of another build can be read without writing into them. It stops on a missing view, on an error of a reader and on a name that matches nothing. ``make pin-map`` writes the pin table of these notes (``doc/units/pin_map.rst``) from ``rsm.lef``.
 
