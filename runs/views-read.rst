@@ -1,0 +1,58 @@
+===================================
+Hand-off views read by their tools
+===================================
+
+The views that ``make views`` wrote from ``final.odb`` of ``make signoff`` at ``3b39874`` were read once each with ``make views-read``, with the logs written outside that build (``VIEWS_LOG_DIR``). The whole target took about one minute. Every reader finished without an error, and no name in ``rsm_func.sdc`` matched nothing. The integration notes give what each reader found, and the tables there are taken from these logs.
+
+Abstract and layout
+===================
+
+OpenROAD read the technology, cell and SRAM LEFs with ``rsm.lef``, linked a top with one ``rsm`` and placed it::
+
+   lef: master rsm, class BLOCK, size 2708.16 x 1942.92 um, 443 pins
+   lef: SIGNAL west Metal3 map     70 shapes, ports map_data map_frame map_last map_ready map_valid
+   lef: SIGNAL north Metal2 tile   70 shapes, ports tile_data tile_frame tile_last tile_ready tile_valid
+   lef: POWER north TopMetal1 VDD    5 shapes, ports VDD
+   lef: POWER south TopMetal1 VDD    5 shapes, ports VDD
+   lef: obstruction TopMetal1 {0.0 0.0 2708.16 1942.92}
+   lef: obstruction TopMetal2 none
+
+The die outline, the edge of every signal pin, the ten tap ends of each supply net and the obstruction layers are as the specification requires, so ``abstract.tcl`` was left as it is. The tap positions of the specification's hand-off section were 0.24 um east of those in the abstract (232.24 against 232.00 um for the first ``VDD`` pin), left from an earlier outline. That section now points to the generated pin map of the integration notes instead of repeating the positions.
+
+KLayout found one top cell ``rsm`` whose box is the die, and no shape on TopMetal2 (134/0)::
+
+   gds: top rsm, bbox (0,0;2708.16,1942.92) um
+   gds: TopMetal2 134/0, 0 shapes in the top cell
+
+Timing models
+=============
+
+``liberty.tcl`` sources ``corner.tcl``, which defines one corner and reads only that corner's cell and SRAM models before the model is written, so each model comes from a session of its own and the script was left as it is. OpenSTA read each model in a session of its own. In every port group the largest fast clock-to-output lies below the smallest slow one::
+
+   lib: slow clk pose_valid     Reg Clk to Q     2.721 (pose_valid) to   2.780 (pose_valid)
+   lib: fast clk pose_valid     Reg Clk to Q     1.152 (pose_valid) to   1.176 (pose_valid)
+
+OpenSTA also read ``rsm.v`` with each SPEF and ``rsm_func.sdc``. The model's clock tree paths and the netlist's ``clk`` latencies without the OCV derate differ by the same amount at both ends of the spread, which is the delay of the ``sg13g2_buf_4`` driver that the block constraints put on ``clk``. ``liberty.tcl`` leaves the driver out because the chip times its own. With the driver of ``clk`` taken out of a copy of ``rsm_func.sdc``, the netlist gave 1.831 to 2.406 ns at slow without the derate, the model's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` latency (ns)
+     - Slow
+     - Fast
+   * - Netlist and SPEF, without the OCV derate
+     - 2.084 to 2.659
+     - 0.856 to 1.128
+   * - Liberty model (``min_clock_tree_path`` to ``max_clock_tree_path``)
+     - 1.831 to 2.406
+     - 0.775 to 1.047
+   * - Difference
+     - 0.253
+     - 0.081
+
+The netlist reader found setup at -0.196 ns (TNS -0.207 ns) at slow and hold at +0.027 ns at fast, against -0.188 and +0.024 ns in sign-off on the database. The 802 unannotated drivers that it reports are all outputs of ``clkload*`` cells, the tree's dummy loads, which drive no net.
+
+Not read and not checked
+========================
+
+``rsm_pg.v``, ``rsm_shift.sdc`` and ``rsm_mbist.sdc`` were not read. Pin access of the abstract by the detailed router of a chip was not tried. The target was seen to stop once on a LEF cut short (ODB-0292) and once on a fast model cut short (a Liberty syntax error), and on a missing view.
