@@ -16,7 +16,7 @@ module rsm_update_xbar #(
 );
 
   logic [4*LANES-1:0]  in_valid;
-  logic [36*LANES-1:0] in_addr;
+  logic [32*LANES-1:0] in_addr;
   logic [32*LANES-1:0] in_inc;
   logic [2*LANES-1:0]  in_hyp;
 
@@ -44,8 +44,12 @@ module rsm_update_xbar #(
     end
   end
 
+  // a slot's address bit 4 is its Doppler row parity, which equals the slot's pd, so it is
+  // rebuilt at the bank and not registered here
   always_ff @(posedge gclk) begin
-    in_addr <= lane_upd_addr;
+    for (int s = 0; s < 4*LANES; s++) begin
+      in_addr[8*s +: 8] <= {lane_upd_addr[9*s + 5 +: 4], lane_upd_addr[9*s +: 4]};
+    end
     in_inc <= lane_upd_inc;
     in_hyp <= lane_upd_hyp;
   end
@@ -59,7 +63,8 @@ module rsm_update_xbar #(
         for (int pd = 0; pd < 2; pd++) begin
           match[b][2*j + pd] = in_valid[4*j + 2*pd + b%2] && (in_hyp[2*j +: 2] + 2'(pd) == 2'(b/2));
           if (match[b][2*j + pd]) begin
-            route_addr[9*b +: 9] = route_addr[9*b +: 9] | in_addr[36*j + 9*(2*pd + b%2) +: 9];
+            route_addr[9*b +: 9] = route_addr[9*b +: 9] |
+              {in_addr[32*j + 8*(2*pd + b%2) + 4 +: 4], 1'(pd), in_addr[32*j + 8*(2*pd + b%2) +: 4]};
             route_inc[8*b +: 8] = route_inc[8*b +: 8] | in_inc[32*j + 8*(2*pd + b%2) +: 8];
           end
         end
@@ -86,6 +91,11 @@ module rsm_update_xbar #(
   // lanes of one walk use different bank pairs
   for (genvar b = 0; b < 8; b++) begin : g_check
     a_one_lane: assert property (@(posedge clk) disable iff (!rst_n) (match[b] & (match[b] - 1'b1)) == '0);
+  end
+  // slots 2 and 3 of a lane carry the odd Doppler rows
+  for (genvar s = 0; s < 4*LANES; s++) begin : g_parity
+    a_row_parity: assert property (@(posedge clk) disable iff (!rst_n)
+      lane_upd_valid[s] |-> lane_upd_addr[9*s + 4] == 1'((s % 4) / 2));
   end
   /* verilator lint_on SYNCASYNCNET */
 
