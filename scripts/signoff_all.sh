@@ -42,6 +42,7 @@ if wait "$views_pid"; then
 else
   verdicts+=("views: FAILED, see build/signoff/views.log")
 fi
+run views-read make --no-print-directory views-read
 run checks make --no-print-directory -k checks
 run floorplan make --no-print-directory check-outline
 run scan-shift make --no-print-directory scan-shift

@@ -324,9 +324,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # late branches
-# The tree's aim at the slow corner is a latest arrival of 2.8 ns and a skew of 0.45 ns,
-# which leaves routing 0.2 ns below the 3.0 ns insertion limit and 0.15 ns below the
-# 0.6 ns skew limit. Where every sink below a tree cell (a buffer or a clock gate) arrives
+# The tree's aim at the slow corner is a latest arrival of 2.8 ns and a skew of 0.4 ns,
+# which leaves routing 0.2 ns below the 3.0 ns insertion limit and 0.2 ns below the
+# 0.6 ns skew limit (routing took the earliest sinks 0.16 ns earlier). Where every sink below a tree cell (a buffer or a clock gate) arrives
 # later than 2.35 ns and some later than 2.8 ns, that cell's input is moved up the tree,
 # within its own gated domain, to the first net with fewer than eight loads that brings
 # its latest sink to 2.8 ns or less, as long as its earliest stays above 2.35 ns and the
@@ -518,9 +518,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # skew balance
-# A gate whose earliest sink lies more than 0.45 ns before the aim of 2.8 ns (or before the
+# A gate whose earliest sink lies more than 0.4 ns before the aim of 2.8 ns (or before the
 # latest sink of its clock, if that is earlier) gets buffers ahead of its clock pin, about
 # 0.1 ns each at the slow corner, as far as its own latest sink allows.
+set tree_window 0.4
 proc clock_groups {port} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -554,7 +555,7 @@ foreach port {clk ring_clk} {
   dict for {group arrivals} $groups {
     set latest [tcl::mathfunc::max $latest {*}$arrivals]
   }
-  set window_start [expr {min($latest, $tree_late) - 0.45}]
+  set window_start [expr {min($latest, $tree_late) - $tree_window}]
   dict for {group arrivals} $groups {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     if {$group eq "root" || $earliest >= $window_start} continue
@@ -587,6 +588,7 @@ foreach port {clk ring_clk} {
 create_ndr -name clock_double -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
 set ndr [$block findNonDefaultRule clock_double]
 set trunk_count 0
+set trunk_names {}
 set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
@@ -612,10 +614,14 @@ while {[llength $pending] > 0} {
   }
   if {!$leaf} {
     $net setNonDefaultRule $ndr
+    lappend trunk_names [$net getName]
     incr trunk_count
   }
 }
 puts "clock nets at double width and spacing: $trunk_count"
+set trunk_file [open $::env(FLOW_BUILD)/reports/clock_ndr_nets.txt w]
+puts $trunk_file [join $trunk_names \n]
+close $trunk_file
 
 global_connect
 write_db $::env(FLOW_BUILD)/cts.odb

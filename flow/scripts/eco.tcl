@@ -64,9 +64,11 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     puts "eco: $count delay cells do_not_touch $flag"
   }
   eco_hold_delay_cells $block 1
-  repair_design
+  repair_design -max_wire_length 1250
   eco_hold_delay_cells $block 0
-  repair_timing -setup -repair_tns 100 -max_utilization 75
+  # Setup keeps a 0.25 ns margin, because the full reroute below moves weakly driven paths by
+  # about 0.2 ns.
+  repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_utilization 75
   unset_dont_use $eco_barred
   # Hold gets a 0.05 ns margin, because nothing repairs it after the full reroute below.
   repair_timing -hold -hold_margin 0.05 -max_utilization 78
@@ -74,7 +76,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # in the reroute. The last hold pass mends what its resizing took.
   set_dont_use $eco_barred
   eco_hold_delay_cells $block 1
-  repair_design -slew_margin 20 -cap_margin 25
+  repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 1250
   eco_hold_delay_cells $block 0
   unset_dont_use $eco_barred
   repair_timing -hold -hold_margin 0.05 -max_utilization 78
@@ -154,6 +156,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   }
   puts "eco: [dict size $touched] nets touched, $destroyed routed nets to route again"
   global_route -end_incremental
+  restore_clock_ndr
   # Every signal and clock wire is taken off and laid again from the guides, because the
   # router cannot continue from its own wires after a partial rip-up.
   set unrouted 0
@@ -185,6 +188,7 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   if {$antenna_nets > 0 && (![info exists ::env(RSM_ECO_ANTENNA_ROUND)] || $::env(RSM_ECO_ANTENNA_ROUND) ne "0")} {
     remove_fillers
     set inserted [repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10]
+    restore_clock_ndr
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose

@@ -18,6 +18,7 @@ if {!$antenna_round && $antenna_nets > 0} {
 if {$antenna_round && $antenna_nets > 0} {
   remove_fillers
   set inserted [repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10]
+  restore_clock_ndr
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose

@@ -41,7 +41,8 @@ set_global_routing_region_adjustment $channel -layer Metal3 -adjustment 0.1
 set_global_routing_region_adjustment $channel -layer Metal5 -adjustment 0.05
 
 # After 20 rounds the router drops the double-width rule from clock nets in its way
-# (GRT-0273). Those nets are listed in grt_ndr_dropped.txt and fail the trunk check.
+# (GRT-0273). Those nets are listed in grt_ndr_dropped.txt, and the rule is put back on
+# them before the database is written.
 tee -variable route_output [list global_route \
   -congestion_iterations 20 \
   -congestion_report_file $::env(FLOW_BUILD)/reports/grt_congestion.rpt \
@@ -53,7 +54,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 # same barred buffer and margins as placement
 set_dont_use sg13g2_buf_1
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 1250
 unset_dont_use sg13g2_buf_1
 repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 0.05 -max_utilization 78
@@ -79,10 +80,11 @@ report_worst_slack -min -digits 3
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+restore_clock_ndr
 write_db $::env(FLOW_BUILD)/grt.odb
 
 set dropped_nets [lsort -unique [lmap {match net} $dropped {set net}]]
 set dropped_file [open $::env(FLOW_BUILD)/reports/grt_ndr_dropped.txt w]
 puts $dropped_file [join $dropped_nets \n]
 close $dropped_file
-puts "grt: WARNING the double-width rule was taken off [llength $dropped_nets] clock nets: $dropped_nets"
+puts "grt: WARNING the router took the double-width rule off [llength $dropped_nets] clock nets: $dropped_nets"

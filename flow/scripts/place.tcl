@@ -10,9 +10,12 @@ detailed_placement
 # electrical repair
 # The smallest buffer is barred and slew and capacitance keep 40% and 20% margins, so that
 # routing detours on the die-wide control and reset nets stay inside the Liberty limits.
+# Nets longer than 1.25 mm, the repeater spacing that the resizer reports (RSZ-0065), are
+# buffered too, because routed tile read data nets exceeded the capacitance limit that their
+# estimate met.
 estimate_parasitics -placement
 set_dont_use sg13g2_buf_1
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 1250
 unset_dont_use sg13g2_buf_1
 
 # legal placement
