@@ -18,7 +18,10 @@ class Case:
 
     def cycle(self, requests=()):
         # requests: (lane, slot, hyp, word, increment), slot 2 pd + pr
-        self.cycles.append(list(requests))
+        # A lane's slot carries its Doppler row parity pd in word bit 4, and the crossbar
+        # rebuilds that bit from the slot, so the bench sets it the same way.
+        self.cycles.append([(lane, slot, hyp, (word & ~0x10) | ((slot >> 1) << 4), increment)
+                            for lane, slot, hyp, word, increment in requests])
 
     def idle(self, count):
         for _ in range(count):
