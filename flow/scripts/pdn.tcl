@@ -65,6 +65,25 @@ for {set group 0} {$group < 5} {incr group} {
     -spacing [expr {$strap_pitch / 2.0 - $trunk_width}] -number_of_straps 1 -extend_to_boundary \
     -offset [expr {$group_start + (5 * $group + 2) * $strap_pitch - ($trunk_width - $strap_width) / 2.0}]
 }
+# east tie of the tile rows
+# The VSS grids of rows A and B met the core straps east of them only through the tile
+# channel, whose rails then carried the north-east current to the trunk at 1.1 of the
+# electromigration limit. One more VSS strap, 12 um inside the east edge of row B, crosses
+# the east tile's VSS Metal5 and ties it, the channel and the east strip of row A together.
+# The grid generator drops it when it lies closer to the VDD strap just west of it.
+set tile_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^g_tile\\?\[[23]\\?\]} [$inst getName]]} {
+    set tile_east [expr {max($tile_east, [[$inst getBBox] xMax])}]
+  }
+}
+if {$tile_east == 0} {
+  error "pdn: no tile macro of row B"
+}
+set tie_left [expr {double($tile_east) / $dbu - 12.0}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -nets VSS -number_of_straps 1 \
+  -pitch $strap_pitch -offset [expr {$tie_left + $strap_width / 2.0 - double([$core xMin]) / $dbu}]
+
 # Rail via stacks are limited to 14 columns, as wide as under a 6 um strap, because full
 # stacks under a 20 um trunk left the cells between them no room to route.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 14
