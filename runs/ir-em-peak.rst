@@ -63,3 +63,185 @@ Proposal
 Add one VSS TopMetal1 strap of 6 um over the east end of T3, between the VDD strap at 2073.84 to 2079.84 um and T3's east edge at 2096.26 um (for example 2086.08 to 2092.08 um), over the full core height like the other straps. ``pdn.tcl`` would place it by query from T3's bounding box with ``add_pdn_stripe -nets VSS -number_of_straps 1``, so that T3's macro grid extends its VSS Metal5 to it, the core Metal5 of row A starts at it, and the channel rails get a VSS stack column 59 um from the hotspot. The change gives VSS the tie that VDD has at 2073.84 um, and the current from the east can leave the channel into T3's eight VSS Metal5 straps (2 um) instead of running along it to x = 2020 um.
 
 The expected ratio at the hotspot is about 0.5 of the limit, worked out by hand from the current file. T3's eight VSS Metal5 straps conduct about as well as the channel's nine Metal5 straps and 17 rails together (16 um against 10.8 um of Metal5 and 7.5 um of Metal1), so the channel keeps about half of the 105 uA from the east. The rail's own cells between 2030 and 2090 um (about 50 uA) divide between the stacks at 2020 and 2090 um. That leaves about 52 + 25 = 77 uA against 154 uA, and 0.65 if the analyzer's stiffer rails keep two thirds of the current from the east in the channel. This is an estimate, not a run. The IR run and ``make check-em`` of the next full ``make signoff`` must confirm it. The strap takes about three TopMetal1 tracks over T3 and rows A and B, where signals cross the macro rows on TopMetal1, and adds a via stack column in the channel and in row A.
+
+Report
+======
+
+``make report-ir-em`` (``scripts/report_ir_em.py``) reads sign-off's IR outputs, the workload run's log and ``report.json`` of the level, and writes ``build/reports/ir_em_peak.txt``. It refuses a database whose hash is not the one sign-off judged, a window in the power check other than the run's ``FIGURE`` lines, a current file with fewer rows than the solver's resistors, and any line it cannot parse. The current density part calls the functions of ``scripts/check_em.py``, so the figures are those of ``make check-em``.
+
+Static IR drop
+--------------
+
+Sign-off solves the grid at the typical corner, 1.2 V, with each instance drawing its peak-workload power over 1.2 V and ideal sources at the ten tap ends of the net. The network is linear in those currents, so the drop at 1.25 times the power is exactly 1.25 times sign-off's drop, and no second solve is needed. The limit is 2% of 1.2 V at 1.25 times, which is the 1.6% that ``rsm.limits.toml`` gives sign-off at peak power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - At peak power
+     - At 1.25 times
+     - Limit at 1.25 times
+     - Worst pin
+   * - VDD
+     - 5.726 mV, 0.477%
+     - 7.157 mV, 0.596%
+     - 24.0 mV, 2%
+     - (2683.20, 1126.44), east end of the core band, ``u_geometry/facing_y17[12]`` (``sg13g2_sdfrbpq_1``)
+   * - VSS
+     - 4.886 mV, 0.407%
+     - 6.107 mV, 0.509%
+     - 24.0 mV, 2%
+     - (2611.20, 1009.26), east end of the core band, ``clkbuf_3_6__f_u_geometry/gclk_clone_24`` (``sg13g2_buf_16``)
+
+The worst spots of both nets lie in the east part of the core band and of row N, x = 2350 to 2700 um, among the geometry unit's registers and its clone clock buffers. East of the last trunks (VDD at 2382.40 to 2402.40 um, VSS at 2436.16 to 2456.16 um) two 6 um straps of each net feed the 240 to 300 um up to the east edge, and the worst pin of each net lies there. Excerpt for VDD::
+
+   net VDD: worst static drop 5.726 mV (0.477%) at peak power, 7.157 mV (0.596%) at 1.25 times, limit 24.0 mV (2%) at 1.25 times: met
+         x um     y um      mV  x1.25 mV  region                       worst cell there
+      2683.20  1126.44   5.726     7.157  core band                    u_geometry/facing_y17[12]$_DFF_P_ (sg13g2_sdfrbpq_1, 5.726 mV)
+      2568.96  1307.88   4.858     6.073  row N, east of the macros    clkbuf_leaf_20_u_geometry/gclk_clone_25 (sg13g2_buf_16, 4.858 mV)
+      2356.32  1028.16   4.828     6.035  core band                    u_geometry/hold23151 (sg13g2_dlygate4sd3_1, 4.828 mV)
+
+Current density
+---------------
+
+The limits are 70% of half the technology LEF's DC values: 0.350 mA/um on Metal1, 0.700 mA/um on Metal2 to Metal5, 5.250 mA/um on TopMetal1, 0.140 mA a cut on Via1 to Via4 and 0.490 mA a cut on TopVia1. Worst element of each layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VDD ratio
+     - VDD place
+     - VSS ratio
+     - VSS place
+   * - Metal1
+     - 0.763
+     - (1320.88, 294.84), core band above P2
+     - 1.098
+     - (2030.46, 1621.62), tile channel
+   * - Metal2
+     - 0.216
+     - (1318.22, 272.16), core band
+     - 0.070
+     - (2021.64, 1682.10), tile channel
+   * - Metal3
+     - 0.022
+     - (1318.22, 272.16), core band
+     - 0.012
+     - (2021.64, 1682.10), tile channel
+   * - Metal4
+     - 0.251
+     - (1315.13, 86.57), over P2
+     - 0.412
+     - (838.62, 118.82), over P1
+   * - Metal5
+     - 0.322
+     - (1302.95, 28.58), over P2
+     - 0.547
+     - (1903.10, 1728.75), tile channel
+   * - TopMetal1
+     - 0.124
+     - south tap end at 2392.40
+     - 0.116
+     - south tap end at 2448.89
+   * - Via1 to Via3
+     - 0.083
+     - (1854.80, 257.04), core band
+     - 0.091
+     - (1370.96, 268.38), core band
+   * - Via4
+     - 0.085
+     - (776.61, 1858.46), over T0
+     - 0.109
+     - (838.62, 117.14), over P1
+   * - TopVia1
+     - 0.288
+     - (2075.21, 1757.66), over T1
+     - 0.131
+     - (2023.08, 1745.06), over T1
+
+Current per tap
+---------------
+
+The current file does not list the solver's feed connection, so the current of a tap is that of the trunk segments that leave the tap end. Each net adds up to the 89.75 mA that 107.7 mW draws at 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk (x, um)
+     - VDD north (mA)
+     - VDD south (mA)
+     - Trunk (x, um)
+     - VSS north (mA)
+     - VSS south (mA)
+   * - 232.00 to 252.00
+     - 4.696
+     - 7.824
+     - 285.76 to 305.76
+     - 5.332
+     - 8.459
+   * - 769.60 to 789.60
+     - 7.861
+     - 8.290
+     - 823.36 to 843.36
+     - 8.381
+     - 8.964
+   * - 1307.20 to 1327.20
+     - 7.443
+     - 9.624
+     - 1360.96 to 1380.96
+     - 8.025
+     - 6.420
+   * - 1844.80 to 1864.80
+     - 8.390
+     - 10.480
+     - 1898.56 to 1918.56
+     - 8.541
+     - 11.310
+   * - 2382.40 to 2402.40
+     - 12.160
+     - 12.980
+     - 2436.16 to 2456.16
+     - 12.100
+     - 12.230
+   * - Sum
+     - 40.550
+     - 49.198
+     - Sum
+     - 42.379
+     - 47.383
+
+The eastern trunks carry the most, 13.5 to 14.5% of the net at each end. The largest tap current, 12.98 mA, is 0.124 of the trunk's limit.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``aa4c858`` (``eco-tenth.rst``)
+     - ``3b39874``
+     - Proposed VSS strap (estimate, not run)
+   * - Peak-workload power
+     - 97.6 mW
+     - 107.7 mW
+     - 107.7 mW
+   * - Static drop VDD, at peak power
+     - 5.119 mV, 0.427%
+     - 5.726 mV, 0.477%
+     - no more than at ``3b39874``
+   * - EM worst segment
+     - 0.870 (VSS Metal1)
+     - 1.098 (VSS Metal1, tile channel)
+     - about 0.5 to 0.65 at the hotspot
+
+The power grew by 10% with the four bank updates a post of the pose refinement change. The record of ``aa4c858`` does not say where its worst segment lay, so the rise from 0.870 is not traced further.
+
+Not checked
+===========
+
+- The proposal was not built or analysed. Its ratio is a hand estimate from the current file.
+- The drop at 1.25 times is scaled, not solved, and only at the typical corner that sign-off uses. The share of the chip's drop budget that the block may take is for the integration notes.
+- The worst spots come from the instance pin voltages. Grid nodes without a pin are not in the file, and the worst pin agrees with the solver's worst node to 0.1%.
+- The analyzer's ties between the shapes of a cell's supply pin make its rails stiffer than the drawn metal. The Metal1 figures are read as the check reads them, without a correction.

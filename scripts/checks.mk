@@ -20,7 +20,7 @@ define run_check
 	if [ $$status -ne 0 ] || ! echo "$$result" | grep -q ': PASS'; then exit 1; fi
 endef
 
-.PHONY: checks check-clock-tree check-em check-clock-ndr checks-selftest
+.PHONY: checks check-clock-tree check-em check-clock-ndr checks-selftest report-ir-em
 
 checks: check-clock-tree check-em check-clock-ndr
 
@@ -37,4 +37,9 @@ check-clock-ndr:
 
 checks-selftest:
 	env CHECK_DB=$(CHECKS_SELFTEST_DB) CHECKS_BUILD=$(CHECKS_BUILD)/selftest CHECK_LEF=$(CHECK_LEF) \
-	  THREADS=$(CHECKS_THREADS) RSM_ROOT=$(CURDIR) bash tests/cases/checks/selftest.sh
+	  SIGNOFF_OUT=$(SIGNOFF_OUT) THREADS=$(CHECKS_THREADS) RSM_ROOT=$(CURDIR) bash tests/cases/checks/selftest.sh
+
+# IR drop, current density and tap currents of sign-off's peak-workload run, into build/reports
+report-ir-em:
+	openroad -python -exit scripts/report_ir_em.py --signoff $(SIGNOFF_OUT) --config $(SIGNOFF_CONFIG) \
+	  --db $(CHECK_DB) --lef $(CHECK_LEF) --out $(CURDIR)/build/reports/ir_em_peak.txt

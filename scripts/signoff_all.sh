@@ -43,6 +43,7 @@ else
   verdicts+=("views: FAILED, see build/signoff/views.log")
 fi
 run checks make --no-print-directory -k checks
+run ir-em-report make --no-print-directory report-ir-em
 run floorplan make --no-print-directory check-outline
 run scan-shift make --no-print-directory scan-shift
 run xcheck make --no-print-directory xcheck
