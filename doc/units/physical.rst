@@ -6,27 +6,23 @@ The block is one flat level in a rectangular core of 1.4:1. Fourteen SRAM macros
 Outline
 -------
 
-The core area is the cell area of the first synthesis plus the macro area, divided by the starting utilization of 53%. Cell area excludes the synthesis buffers, which the floorplan removes, and counts each tie cell once for every pin that it will drive. The width is the square root of 1.4 times the area, rounded to the 0.48 um site, and the height is the width over 1.4, rounded to the 3.78 um row. A margin of 10.08 um in x and 11.34 um in y lies between core and die for the pins.
+The outline was derived once, from the design at the RTL freeze (``c0d75df``), and is fixed since then. The core area was the cell area plus the macro area, divided by a starting utilization of 53%. Cell area excludes the synthesis buffers, which the floorplan removes, and counts each tie cell once for every pin that it will drive. The width is the square root of 1.4 times the area, rounded to the 0.48 um site, and the height is the width over 1.4, rounded to the 3.78 um row. A margin of 10.08 um in x and 11.34 um in y lies between core and die for the pins. Every later netlist is placed in this outline, and the floorplan stage reports the utilization that it gives (``outline:`` in ``floorplan.log``).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value (``LANES`` = 1)
-   * - Logic cells, without buffers and ties
-     - 74,262
-   * - Cell area, ties included
-     - 1.149 mm²
+   * - Core
+     - 2,688.00 x 1,920.24 um (508 rows), 5.162 mm²
+   * - Die
+     - 2,708.16 x 1,942.92 um, 5,261,738 um² (goal at most 5,270,000 um²)
    * - Macro area (4 x 150,102, 2 x 79,720, 8 x 88,482 um²)
      - 1.468 mm²
-   * - Core area at 53%
-     - 4.939 mm²
-   * - Core
-     - 2,628.96 x 1,878.66 um
-   * - Die
-     - 2,649.12 x 1,901.34 um
+   * - Cell area that 53% of the core leaves beside the macros
+     - 1.268 mm²
    * - Core band between rows N and S
-     - 926.4 um
+     - 928 um
 
 ``scripts/count_cells.tcl`` prints the cell count by unit from the synthesized netlist, and the synthesis step writes it to ``build/flow/cell_count.txt``. Only the lanes change with ``LANES``, so the same table gives the count for 1, 2 and 4 lanes. At the first synthesis of the full RTL it gave about 80,700, 90,000 and 108,500 logic cells for 1, 2 and 4 lanes, and ``LANES`` = 1 is the setting nearest the planned size.
 
@@ -141,11 +137,11 @@ Each net has five trunks, TopMetal1 straps 20 um wide that run from the north ed
      - 20 um, five pairs, the middle pair of each group of five
      - 15 mA at a feed point, limit 105 mA
    * - TopMetal1 straps
-     - 6 um, VDD and VSS pairs at a 25th of the core width (105.12 um)
+     - 6 um, VDD and VSS pairs at a 25th of the core width (107.52 um), and one VSS tie at the east end of the tile rows
      - at most 6 mA, limit 31 mA
    * - Metal5 straps, core
-     - 0.8 um, VDD and VSS pairs every 26.46 um, midway between two rails
-     - below 0.2 mA, limit 0.56 mA
+     - 1.2 um, VDD and VSS pairs every 15.12 um (four rows)
+     - limit 0.84 mA
    * - Metal5 straps, over the macros
      - 2 um, VDD and VSS alternating every 12.6 um
      - limit 1.4 mA each, 15 to 17 straps a macro
@@ -156,12 +152,14 @@ Each net has five trunks, TopMetal1 straps 20 um wide that run from the north ed
      - at every rail and strap crossing
      - below 40 uA, limit 0.14 mA a cut
 
-The rail current follows from 0.15 A over about 870,000 um of rows. A rail serves two rows, so it collects 0.35 uA for each micrometre, over half the strap pitch on either side of a stack. A Metal5 strap closer than about 1 um to a rail blocks the via stacks of that rail along the whole row, so the core straps are kept narrow and centred between two rails, with VDD and VSS 3 rows apart and each pair 7 rows from the next. The SRAM supply pins VDD!, VDDARRAY! and VSS! run north-south on Metal4 over the whole macro. A macro grid crosses them with Metal5 straps and joins these to TopMetal1. The power stage fails on a supply pin without a net, on a net whose trunk ends are not exactly ten pins at the edges, and on a grid that ``check_power_grid`` does not find connected. Static drop is judged by sign-off against the locked limit of 1.6% at peak-workload power.
+The rail current follows from 0.15 A over about 870,000 um of rows. A rail serves two rows, so it collects 0.35 uA for each micrometre, over half the strap pitch on either side of a stack. The supply enters only at the trunk ends, so the current of the 6 um straps reaches the trunks sideways, on the Metal5 straps and the Metal1 rails in parallel. The Metal5 straps are 1.2 um wide every four rows, so that they carry about two thirds of it. A Metal5 strap closer than about 1 um to a rail blocks the via stacks of that rail along the whole row, which limits their width.
+
+The macro grids of tile rows A and B end at the macros' last supply pins, and the core straps east of the rows start at the first strap east of them. The 6 um strap pairs alone left VSS with no tie there, and the tile channel's rails carried the current of the north-east corner to the trunk (1.098 of the limit on one Metal1 rail at the channel's east end, ``runs/ir-em-peak.rst``). One more VSS strap of 6 um lies 12 um inside the east edge of row B. It crosses the east tile's VSS Metal5 and the channel and reaches row A's east strip. The SRAM supply pins VDD!, VDDARRAY! and VSS! run north-south on Metal4 over the whole macro. A macro grid crosses them with Metal5 straps and joins these to TopMetal1. The power stage fails on a supply pin without a net, on a net whose trunk ends are not exactly ten pins at the edges, and on a grid that ``check_power_grid`` does not find connected. Static drop is judged by sign-off against the locked limit of 1.6% at peak-workload power.
 
 Clocking
 --------
 
-``clk`` enters through the gap in row S. The targets are an insertion delay of at most 3.0 ns at the slow corner to every flop and macro clock pin and a skew of at most 0.6 ns. The tree stage aims at a latest arrival of 2.8 ns and a skew of 0.45 ns on its own placement estimate, which leaves 0.2 ns and 0.15 ns for routing. Clock gates and leaf buffers drive at most eight sinks, because the kit's fanout limit of 8 holds on clock pins too, and no clock buffer is placed over a macro.
+``clk`` enters through the gap in row S. The targets are an insertion delay of at most 3.0 ns at the slow corner to every flop and macro clock pin and a skew of at most 0.6 ns. The tree stage aims at a latest arrival of 2.8 ns and a skew of 0.4 ns on its own placement estimate, which leaves 0.2 ns for routing in each. Routing at ``3b39874`` took the earliest sinks 0.16 ns earlier than their estimate and left the latest where they were. Clock gates and leaf buffers drive at most eight sinks, because the kit's fanout limit of 8 holds on clock pins too, and no clock buffer is placed over a macro.
 
 A clock gate whose flops spread over more than 900 um (half-perimeter) is cloned before the tree is built. Its flops are first parted wherever 150 um of y pass with no flop, so that no group spans a macro row, and then bisected until each group lies within 900 um. Each group gets a clone of the gate with the same clock and enable inputs, at the group's centre. The geometry unit's gate (2,691 flops from the tile channel's east end to the lane in the west) becomes 25 gates, the lane's 17 and the accumulator pipeline's 10. Before cloning, the geometry subtree was the deepest of the tree, and the tree builder padded every other branch to its depth.
 
@@ -170,18 +168,20 @@ The tree is then built in ``cts.tcl`` by OpenROAD's tree builder from the ``clk`
 * a leaf whose flops spread over more than 250 um is split into groups within 250 um, each on its own buffer at the group's centre,
 * every leaf buffer more than 50 um from the centre of its flops is moved there,
 * where every sink below a tree cell arrives after 2.35 ns and some after 2.8 ns, the cell's input moves up the tree, inside its own gated domain, to the first net with fewer than eight loads that brings its latest sink to 2.8 ns or less (a padding buffer of the builder with no such net comes out), and
-* a gate whose earliest sink lies more than 0.45 ns before 2.8 ns (or before the latest sink, if earlier) gets ``sg13g2_buf_8`` stages ahead of its clock pin, one for each 0.1 ns.
+* a gate whose earliest sink lies more than 0.4 ns before 2.8 ns (or before the latest sink, if earlier) gets ``sg13g2_buf_8`` stages ahead of its clock pin, one for each 0.1 ns, as far as its own latest sink allows.
 
 The macro clock pins are balanced with the flops. Their read paths are timed by sign-off with the arrival they have.
 
-Every clock net above the leaves, that is every net of the tree that drives no flop or macro clock pin directly, gets the non-default rule ``clock_double`` with twice the width and spacing on Metal2 to Metal5. ``ring_clk`` has its own small tree. The repair stage ``post_cts.tcl`` sources the constraints again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and then repairs setup and hold.
+Every clock net above the leaves, that is every net of the tree that drives no flop or macro clock pin directly, gets the non-default rule ``clock_double`` with twice the width and spacing on Metal2 to Metal5. The tree stage lists these nets. Global routing takes the rule off nets in congested gcells (GRT-0273), so every later stage that routes puts it back on the listed nets before detailed routing. ``ring_clk`` has its own small tree. The repair stage ``post_cts.tcl`` sources the constraints again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and then repairs setup and hold.
 
 Routing
 -------
 
 Signals route on Metal2 to TopMetal1 and clocks on Metal2 to Metal5. The macros block Metal1 to Metal4, and rows N and B leave only a 60 um channel at x = 427 to 487 um, two 40 um channels and the east strip for the wires between the tile channel and the core band. About 230 nets (BIST fail vectors, measured-map read data, scan connections and clock leaves) have pins on both sides of row B, and most of them lie far from a channel. With signals held to Metal5 the global router kept them on the straight path across the macros, where Metal2 and Metal4 have no capacity, and did not converge. TopMetal1 runs north-south between the supply straps and gives each of them a straight path over the macros.
 
-Global routing (``grt.tcl``) keeps 50% of Metal2 and 35% of Metal3 free for pin access, and 10% of Metal4 and Metal5 and 30% of TopMetal1 for the supply straps. It must end without overflow. The stage then repairs slew, setup and hold on the global routes with incremental routing, and repairs antennas with ``sg13g2_antennanp`` diodes. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``, no decap) go in before detailed routing (``drt.tcl``). The ECO stage (``eco.tcl``) extracts the routed database with the platform's OpenRCX rules, and when setup or hold is missed it removes the fillers, repairs with incremental global routing, routes the changed nets again and puts the fillers back. It writes ``final.odb``.
+Global routing (``grt.tcl``) keeps 50% of Metal2 and 35% of Metal3 free for pin access, and 10% of Metal4 and Metal5 and 30% of TopMetal1 for the supply straps. It must end without overflow. The stage then repairs slew, setup and hold on the global routes with incremental routing, and repairs antennas with ``sg13g2_antennanp`` diodes. Placement, global routing and the ECO buffer every net longer than 1.25 mm, the repeater spacing that the resizer reports, because tile read data nets of that length passed the capacitance limit on their estimate and missed it once routed. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``, no decap) go in before detailed routing (``drt.tcl``).
+
+The ECO stage (``eco.tcl``) extracts the routed database with the platform's OpenRCX rules. When setup, hold, slew or capacitance is missed, it removes the fillers, repairs on the extracted wires with incremental global routing, and routes every net again, because the router cannot read its own wires back (DRT-1010). Setup is repaired to a margin of 0.25 ns, since the reroute moved weakly driven paths by about 0.2 ns, and hold to 0.05 ns. A second round (``eco2``) runs on the first round's wires, and copies them when they are clean. The final stage repairs antennas that the reroute left and writes ``final.odb``.
 
 Constraints
 -----------
