@@ -1654,6 +1654,7 @@ module rsm_tb;
     for (int n = 0; n < 8; n++) begin
       reg_read(8'(REG_BIST_LOG + 2 * n), word0);
       reg_read(8'(REG_BIST_LOG + 2 * n + 1), word1);
+      $display("BIST_LOG %0d %h %h", n, word0, word1);
       check(word0 == {3'b000, 1'(expected[n].port), 4'(expected[n].macro), 24'(8 + 5122 * expected[n].k + expected[n].j)},
             $sformatf("log entry %0d word 0 is %h", n, word0));
       check(word1 == {8'h00, 1'(expected[n].more), 2'(expected[n].resolved), 6'(expected[n].second),
