@@ -69,6 +69,13 @@ Report
 
 ``make report-ir-em`` (``scripts/report_ir_em.py``) reads sign-off's IR outputs, the workload run's log and ``report.json`` of the level, and writes ``build/reports/ir_em_peak.txt``. It refuses a database whose hash is not the one sign-off judged, a window in the power check other than the run's ``FIGURE`` lines, a current file with fewer rows than the solver's resistors, and any line it cannot parse. The current density part calls the functions of ``scripts/check_em.py``, so the figures are those of ``make check-em``.
 
+``make checks-selftest`` holds three cases for it, built from sign-off's files of this run: the VSS current file cut after a whole line, the same file cut inside a line, and no VSS voltage file. Each failed as it should, and the other ten cases as before::
+
+   selftest report_rows_cut: as expected: ir em report: FAIL .../report_rows_cut/ir/VSS.current.csv: 299999 rows, the solver's log has 721331 resistors
+   selftest report_line_cut: as expected: ir em report: FAIL .../report_line_cut/ir/VSS.current.csv: the last line is cut off
+   selftest report_no_voltage: as expected: ir em report: FAIL cannot read .../report_no_voltage/ir/VSS.voltage.csv: [Errno 2] No such file or directory
+   checks selftest: PASS 13 of 13 cases as expected
+
 Static IR drop
 --------------
 

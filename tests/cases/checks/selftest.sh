@@ -91,6 +91,38 @@ expect em_unknown_layer "unknown layer Metal9" "${em_check[@]}" --ir "$cases/em_
 expect em_bad_line "line not parsed" "${em_check[@]}" --ir "$cases/em_bad_line"
 expect em_missing_vss "VSS.current.csv" "${em_check[@]}" --ir "$cases/em_missing_vss"
 
+# ir and em report: sign-off's files with one of them cut short or missing
+signoff_copy() {
+  local name=$1 source
+  source=$(cd "$SIGNOFF_OUT" && pwd) || return 1
+  rm -rf "${out:?}/$name"
+  mkdir -p "$out/$name/ir" "$out/$name/bench"
+  ln -s "$source/report.json" "$out/$name/report.json"
+  ln -s "$source"/bench/run.*.log "$out/$name/bench/"
+  ln -s "$source"/ir/* "$out/$name/ir/"
+}
+report=(openroad -python -exit "$RSM_ROOT/scripts/report_ir_em.py" --config "$RSM_ROOT/signoff/rsm.toml"
+  --db "$CHECK_DB" --lef "$CHECK_LEF")
+for variant in lines:report_rows_cut bytes:report_line_cut; do
+  name=${variant#*:}
+  if prepare $name signoff_copy $name; then
+    rm "$out/$name/ir/VSS.current.csv"
+    if [ ${variant%%:*} = lines ]; then
+      head -n 300000 "$SIGNOFF_OUT/ir/VSS.current.csv" > "$out/$name/ir/VSS.current.csv"
+      wanted="299999 rows, the solver's log has"
+    else
+      head -c 20000000 "$SIGNOFF_OUT/ir/VSS.current.csv" > "$out/$name/ir/VSS.current.csv"
+      wanted="the last line is cut off"
+    fi
+    expect $name "$wanted" "${report[@]}" --signoff "$out/$name" --out "$out/$name.txt"
+  fi
+done
+if prepare report_no_voltage signoff_copy report_no_voltage; then
+  rm "$out/report_no_voltage/ir/VSS.voltage.csv"
+  expect report_no_voltage "cannot read" "${report[@]}" --signoff "$out/report_no_voltage" \
+    --out "$out/report_no_voltage.txt"
+fi
+
 total=$((passed + failed))
 if [ $failed -eq 0 ]; then
   echo "checks selftest: PASS $passed of $total cases as expected"
