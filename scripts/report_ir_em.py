@@ -1,5 +1,4 @@
 import argparse
-import collections
 import hashlib
 import json
 import math
