@@ -6,10 +6,16 @@ SIGNOFF_CONFIG := signoff/rsm.toml
 
 all: place
 
-# unit tests, each directory brings its own run.sh
+# unit tests, each directory brings its own run.sh; they run side by side and their logs
+# are printed in order afterwards
+UNIT_JOBS ?= 4
 unit:
+	@mkdir -p build/unit && rm -f build/unit/*.status
+	@printf '%s\n' tests/unit/*/run.sh | xargs -P $(UNIT_JOBS) -I{} bash -c \
+	  'name=$$(basename $$(dirname {})); bash {} > build/unit/$$name.log 2>&1; echo $$? > build/unit/$$name.status'
 	@status=0; for test in tests/unit/*/run.sh; do \
-	  echo "== $$test"; bash $$test || status=1; \
+	  name=$$(basename $$(dirname $$test)); echo "== $$test"; cat build/unit/$$name.log; \
+	  [ "$$(cat build/unit/$$name.status 2>/dev/null)" = 0 ] || { echo "-- $$test FAILED"; status=1; }; \
 	done; exit $$status
 
 vectors:
