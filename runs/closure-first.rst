@@ -2,7 +2,7 @@
 Closure, first pass: outline, port buffers and tree
 =====================================================
 
-Session of 2026-12-24. The work of the closure issue started with the stages before routing, judged where each change acts: the tree on its own placement estimate after the tree stage, the clock rule and congestion at global route. The RTL changes of the same pass (register naming, pose refinement, mutant tests) have their own records (``rtl-naming.rst``, ``pose-refinement.rst``, ``mutants-survivors.rst``).
+Session of 2026-12-24. The closure work started with the stages before routing, judged where each change acts: the tree on its own placement estimate after the tree stage, the clock rule and congestion at global route. The RTL changes of the same pass (register naming, pose refinement, mutant tests) have their own records (``rtl-naming.rst``, ``pose-refinement.rst``, ``mutants-survivors.rst``).
 
 Outline
 =======

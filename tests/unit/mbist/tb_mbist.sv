@@ -493,7 +493,7 @@ module tb_mbist;
     end
   endfunction
 
-  // helpers
+  // bus tasks
   task automatic cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
