@@ -1,5 +1,5 @@
 set rule_name clock_double
-set rule_layers {Metal2 Metal3 Metal4 Metal5}
+set rule_layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set clock_ports {clk ring_clk}
 if {[info exists ::env(CLOCK_PORTS)]} {
   set clock_ports $::env(CLOCK_PORTS)

@@ -172,12 +172,12 @@ The tree is then built in ``cts.tcl`` by OpenROAD's tree builder from the ``clk`
 
 The macro clock pins are balanced with the flops. Their read paths are timed by sign-off with the arrival they have.
 
-Every clock net above the leaves, that is every net of the tree that drives no flop or macro clock pin directly, gets the non-default rule ``clock_double`` with twice the width and spacing on Metal2 to Metal5. The tree stage lists these nets. Global routing takes the rule off nets in congested gcells (GRT-0273), so every later stage that routes puts it back on the listed nets before detailed routing. ``ring_clk`` has its own small tree. The repair stage ``post_cts.tcl`` sources the constraints again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and then repairs setup and hold.
+Every clock net above the leaves, that is every net of the tree that drives no flop or macro clock pin directly, gets the non-default rule ``clock_double`` with twice the width and spacing on Metal2 to TopMetal1. The tree stage lists these nets. Global routing takes the rule off nets in congested gcells (GRT-0273), so every later stage that routes puts it back on the listed nets before detailed routing. ``ring_clk`` has its own small tree. The repair stage ``post_cts.tcl`` sources the constraints again with ``::clock_tree_built`` set, so that the port budgets count from the mean clock arrival, and then repairs setup and hold.
 
 Routing
 -------
 
-Signals route on Metal2 to TopMetal1 and clocks on Metal2 to Metal5. The macros block Metal1 to Metal4, and rows N and B leave only a 60 um channel at x = 427 to 487 um, two 40 um channels and the east strip for the wires between the tile channel and the core band. About 230 nets (BIST fail vectors, measured-map read data, scan connections and clock leaves) have pins on both sides of row B, and most of them lie far from a channel. With signals held to Metal5 the global router kept them on the straight path across the macros, where Metal2 and Metal4 have no capacity, and did not converge. TopMetal1 runs north-south between the supply straps and gives each of them a straight path over the macros.
+Signals and clocks route on Metal2 to TopMetal1. With clocks held to Metal5, a delay net of the tree between two buffers on either side of tile T2 had no vertical layer over the macro, overflowed its gcells by 198 tracks and stopped global routing (GRT-0116). The macros block Metal1 to Metal4, and rows N and B leave only a 60 um channel at x = 427 to 487 um, two 40 um channels and the east strip for the wires between the tile channel and the core band. About 230 nets (BIST fail vectors, measured-map read data, scan connections and clock leaves) have pins on both sides of row B, and most of them lie far from a channel. With signals held to Metal5 the global router kept them on the straight path across the macros, where Metal2 and Metal4 have no capacity, and did not converge. TopMetal1 runs north-south between the supply straps and gives each of them a straight path over the macros.
 
 Global routing (``grt.tcl``) keeps 50% of Metal2 and 35% of Metal3 free for pin access, and 10% of Metal4 and Metal5 and 30% of TopMetal1 for the supply straps. It must end without overflow. The stage then repairs slew, setup and hold on the global routes with incremental routing, and repairs antennas with ``sg13g2_antennanp`` diodes. Placement, global routing and the ECO buffer every net longer than 1.25 mm, the repeater spacing that the resizer reports, because tile read data nets of that length passed the capacitance limit on their estimate and missed it once routed. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``, no decap) go in before detailed routing (``drt.tcl``).
 

@@ -585,7 +585,7 @@ foreach port {clk ring_clk} {
 
 # double width and spacing above the leaves
 # Every clock net that drives no flop or macro clock pin directly carries the trunk current.
-create_ndr -name clock_double -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+create_ndr -name clock_double -width {Metal2:TopMetal1 *2} -spacing {Metal2:TopMetal1 *2}
 set ndr [$block findNonDefaultRule clock_double]
 set trunk_count 0
 set trunk_names {}

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 set ::env(STAGE_INPUT) grt
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # filler cells
 # They go in ahead of the router, so that it sees their rails.

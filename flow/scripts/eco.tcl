@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 set ::env(STAGE_INPUT) $::env(ECO_INPUT)
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set reports $::env(FLOW_BUILD)/reports
 set stage $::env(ECO_STAGE)
 set output $::env(FLOW_BUILD)/$::env(ECO_OUTPUT).odb

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 set ::env(STAGE_INPUT) eco2_route
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set reports $::env(FLOW_BUILD)/reports
 set final $::env(FLOW_BUILD)/final.odb
 file delete -force $final

@@ -2,9 +2,10 @@ set ::clock_tree_built 1
 set ::env(STAGE_INPUT) post_cts
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 
-# Signals may cross the macros on TopMetal1 between the straps, because rows N and B leave
-# only narrow channels between the tile channel and the core band.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-Metal5
+# Signals and clocks may cross the macros on TopMetal1 between the straps, because rows N
+# and B leave only narrow channels between the tile channel and the core band. Held to
+# Metal5, one clock net of the tree that crossed a tile macro overflowed its gcells by 198.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # routing resources
 # Metal2 and Metal3 are kept lightly used, because pin access on them sets the detailed
