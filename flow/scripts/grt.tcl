@@ -16,30 +16,9 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.3
 
-# tile channel
-# The channel between rows A and B keeps nearly all its Metal3 and Metal5 tracks, because
-# it carries the tile read data and BIST fail vectors but holds few standard cells.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-# row A (tiles 0 and 1) lies north of the channel, row B (tiles 2 and 3) south of it
-set north {}
-set south {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![regexp {^g_tile\\?\[(\d)\\?\]} [$inst getName] -> index]} continue
-  if {$index in {0 1}} {
-    lappend north [[$inst getBBox] yMin]
-  } else {
-    lappend south [[$inst getBBox] yMax]
-  }
-}
-set channel_low [tcl::mathfunc::max {*}$south]
-set channel_high [tcl::mathfunc::min {*}$north]
-set core [$block getCoreArea]
-set channel [list [expr {double([$core xMin]) / $dbu}] [expr {double($channel_low) / $dbu}] \
-  [expr {double([$core xMax]) / $dbu}] [expr {double($channel_high) / $dbu}]]
-puts "grt: tile channel $channel"
-set_global_routing_region_adjustment $channel -layer Metal3 -adjustment 0.1
-set_global_routing_region_adjustment $channel -layer Metal5 -adjustment 0.05
+# The tile channel takes no region adjustment. The router applies one on top of the layer's,
+# and in the gcells on the region's edge it takes away most of the tracks inside the region.
+# With 0.1 on Metal3 over the channel, one channel gcell kept an overflow of one track.
 
 # After 20 rounds the router drops the double-width rule from clock nets in its way
 # (GRT-0273). Those nets are listed in grt_ndr_dropped.txt, and the rule is put back on
