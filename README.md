@@ -2,7 +2,7 @@
 
 `rsm` is the Doppler-radar terrain scene matcher of a lander navigation processor. It predicts the range-Doppler map that the radar should see from a 64 x 64-post elevation tile, compares it with the measured 32 x 32 map, and refines the lander pose by four Gauss-Newton iterations for each of up to 16 starting poses per radar frame. It is one flat block in IHP SG13G2 at 117.5 MHz (8.51 ns) with 14 SRAM macros, full scan, clock gating and a March C- memory BIST with an on-chip fail log.
 
-![routed layout](doc/img/routed.png)
+<img src="doc/img/routed.png" alt="routed layout" width="560">
 
 Routed design of `make signoff` at commit `3b39874` (`runs/closure-first.rst`; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The Metal5 and TopMetal1 supply straps cover most of the view.
 
@@ -60,6 +60,8 @@ Open:
 |---|---|
 | `doc/spec.rst` | Specification: processing, number formats, memories, units, clocks, resets, modes, floorplan, power, hand-off views and own checks |
 | `doc/interface.rst` | Ports, link framing, records, configuration ring, registers, and the outcome wherever requests meet |
+| `doc/integration.rst` | Integration notes for the chip: outline and pin map, supply taps and IR budget, clock insertion, port budgets, reset, ring, scan, BIST and the views |
+| `doc/bist.rst` | Running the memory BIST over the ring, and a fail log read entry by entry |
 | `doc/design_review.rst` | Review cases, fixes and the test or run for each |
 | `rtl/` | SystemVerilog, one module per file (`rsm.sv` is the top) |
 | `model/` | Bit-exact reference model (`rsm_model`) and the vector generator |
@@ -86,8 +88,11 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make bench` | The top-level testbench through `signoff` |
 | `make synth floorplan pdn place_global scan place cts post_cts grt drt eco eco2 final` | Flow stages, each saving a database under `build/flow/` and run again only when the content of its inputs changes |
-| `make views` | GDS, abstract LEF, Liberty and SPEF at slow and fast, netlist and the SDC of each mode, in `build/flow/views/` |
-| `make signoff` | Every stage from the checkout and its GDS, then `signoff run` with the other hand-off views built beside it, and the own checks (`checks`, `check-outline`, `scan-shift`, `xcheck`), each with its verdict; it takes hours and is not part of CI |
+| `make views` | GDS, abstract LEF, Liberty and SPEF at slow and fast (each corner in its own session), netlist and the SDC of each mode, in `build/flow/views/` |
+| `make views-read` | Reads each view once with the tool that integration uses (LEF and GDS with OpenROAD and KLayout, Liberty, netlist and SPEF with OpenSTA) and keeps what it found in the views folder |
+| `make report-ir-em` | IR drop at peak-workload power and at 1.25 times it, current density per layer and via layer, and current per tap, from sign-off's IR run, in `build/reports/ir_em_peak.txt` |
+| `make pin-map` | Regenerates the pin map of the integration notes from the abstract |
+| `make signoff` | Every stage from the checkout and its GDS, then `signoff run` with the other hand-off views built beside it, the view readers, the own checks (`checks`, `check-outline`, `scan-shift`, `xcheck`) and the IR and EM report, each with its verdict; it takes hours and is not part of CI |
 | `make place-report picture picture-routed` | Timing of the placed design in every mode, and the placed and routed layout pictures |
 
 `build/` is a scratch folder and is never committed.
