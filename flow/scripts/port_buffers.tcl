@@ -5,6 +5,25 @@ proc port_is_buffer {inst} {
                 $master eq "sg13g2_antennanp"}]
 }
 
+# one output of a net that reaches several: a buffer from the net to the port on a new net
+proc port_split_output {block net bterm cell index} {
+  set db [ord::get_db]
+  set core [$block getCoreArea]
+  set margin 5000
+  set buffer [odb::dbInst_create $block [$db findMaster $cell] "port_buffer_$index"]
+  set outer [odb::dbNet_create $block "port_net_$index"]
+  $outer setSigType [$net getSigType]
+  $bterm disconnect
+  $bterm connect $outer
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $outer
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin] + $margin, min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - $margin))}]
+  set y [expr {max([$core yMin] + $margin, min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $margin))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # The port keeps its net and the logic moves behind the buffer, so that port names stay
 # in the netlist, the SDC and the LEF.
 proc buffer_ports {block input_cell output_cell} {
@@ -30,23 +49,24 @@ proc buffer_ports {block input_cell output_cell} {
     if {!$bare} continue
     set cell [expr {$io eq "INPUT" ? $input_cell : $output_cell}]
     # Scan chain 7 ends on a ring output register, whose net then reaches two outputs.
-    # Each output of such a net gets a buffer of its own, with the port on a new net.
+    # Each output of such a net gets a buffer of its own, with the port on a new net. The
+    # port that shares the net's name stays on it, because a port moved off a net of its own
+    # name leaves that name on the other port's net, and the written netlist then joins the
+    # two buffers' outputs.
+    if {$io eq "OUTPUT" && [llength [$net getBTerms]] > 1 && [$bterm getName] eq [$net getName]} {
+      foreach other [$net getBTerms] {
+        if {[$other getName] ne [$bterm getName]} {
+          port_split_output $block $net $other $output_cell $added
+          incr added
+        }
+      }
+      set iterms [$net getITerms]
+    }
     if {[llength [$net getBTerms]] > 1} {
       if {$io ne "OUTPUT"} {
         error "buffer_ports: input net [$net getName] joins [llength [$net getBTerms]] ports"
       }
-      set buffer [odb::dbInst_create $block [$db findMaster $cell] "port_buffer_$added"]
-      set outer [odb::dbNet_create $block "port_net_$added"]
-      $outer setSigType [$net getSigType]
-      $bterm disconnect
-      $bterm connect $outer
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $outer
-      set box [$bterm getBBox]
-      set x [expr {max([$core xMin] + $margin, min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - $margin))}]
-      set y [expr {max([$core yMin] + $margin, min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $margin))}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      port_split_output $block $net $bterm $cell $added
       incr added
       continue
     }
