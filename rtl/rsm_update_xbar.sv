@@ -95,7 +95,7 @@ module rsm_update_xbar #(
   // slots 2 and 3 of a lane carry the odd Doppler rows
   for (genvar s = 0; s < 4*LANES; s++) begin : g_parity
     a_row_parity: assert property (@(posedge clk) disable iff (!rst_n)
-      lane_upd_valid[s] |-> lane_upd_addr[9*s + 4] == 1'((s % 4) / 2));
+      !lane_upd_valid[s] || lane_upd_addr[9*s + 4] == ((s % 4) >= 2));
   end
   /* verilator lint_on SYNCASYNCNET */
 
