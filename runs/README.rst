@@ -196,3 +196,21 @@ Each run that decided something has a record here. The table lists every run of 
      -
      -
      -
+   * - Crossbar row parity (``rtl-xbar-parity.rst``): the constant row parity bit rebuilt from the slot
+     - ``dc6b8f6``
+     - Synthesis and floorplan, ``rtl`` check only
+     -
+     -
+     -
+     -
+     -
+     - ``rtl`` passes on the synthesized netlist
+   * - Closure, second pass (``closure-second.rst``): ECO setup margin, long-net buffering, clock rule put back, clocks on TopMetal1, VSS tie strap, no channel region adjustment
+     - ``bd6bb5d``
+     - ``make signoff`` whole from a fresh clone: SIGNOFF FAIL, 24 passed
+     - +0.226
+     - 0.000
+     - +0.019
+     - 0 (rule dropped on 1 net and put back)
+     - 0
+     - 1,778,923 um2 of cells, 62.9%, 105,211 placed cells

@@ -36,3 +36,8 @@ The runs from seeds 2 and 3 and from all ones printed the same eight entries. ``
      - eight entries, the same from every start
 
 The checkerboard run and the run with ``LOG_CLEAR`` in the middle, which the same test reads and compares too, print nothing. Only the final netlist's runs were read for the document. The synthesized netlist's runs passed as well.
+
+Release run
+===========
+
+``make signoff`` from a fresh clone at ``bd6bb5d`` passed ``gatesim`` 20 of 20 on its final netlist. The four ``bist_faults`` logs printed the same eight ``BIST_LOG`` lines as above, and ``scripts/decode_bist_log.py`` on them wrote a ``doc/bist_log.rst`` identical to the one from ``3b39874``.

@@ -4,55 +4,61 @@
 
 <img src="doc/img/routed.png" alt="routed layout" width="560">
 
-Routed design of `make signoff` at commit `3b39874` (`runs/closure-first.rst`; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The Metal5 and TopMetal1 supply straps cover most of the view.
+Routed design of the release run (`make signoff` from a fresh clone at `bd6bb5d`; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The supply straps cover most of the view.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran whole at `3b39874` (one `signoff run signoff/rsm.toml` with every check, drc, coverage and mutants included; the hand-off views beside it; then the own checks). Every stage was rebuilt from synthesis in this checkout's build folder, because the RTL had changed; a run from a fresh clone with an empty build folder was not made at this commit. The verdict was `SIGNOFF FAIL` with **25 checks passed**; failed: `slack` (one setup endpoint) and `rtl` (two registers); open: `clocks` and `electrical`. Hold, recovery, DRC, LVS, routing, antenna, IR, power, gatesim with the BIST runs, coverage, mutants (no survivor), equivalence, crossings and the outline goal pass. Every miss is in `signoff/pending`.
+The design is **not signed off**. `make signoff` ran whole from a fresh clone with an empty build folder at `bd6bb5d` (every stage from synthesis, two ECO rounds, one `signoff run signoff/rsm.toml` with every check, the hand-off views and their readers, the own checks and the IR and EM report; 3 h 48 min). The verdict was `SIGNOFF FAIL rsm (not signed off): 24 passed; failed: structure, antenna, slack, electrical; open: clocks`.
 
-Since the last full run (`a6402cd`, `runs/eco-tenth.rst`) three RTL changes were made, each for a report or a failing case: register naming for the `rtl` check (`runs/rtl-naming.rst`), pose refinement with each post shared over four bins (`runs/pose-refinement.rst`, design review case P1), and bench tests that kill the four surviving mutants (`runs/mutants-survivors.rst`, no RTL change). The flow now uses the frozen outline, buffers the ports at placement, clones spread clock gates and aims the tree at 2.8 ns and 0.45 ns on its own estimate, and leaves the ECO only repair and rerouting (`runs/closure-first.rst`).
+- Closed by this run: setup (+0.226 ns at slow) and hold (+0.019 ns at fast) in every mode, slew and capacitance, the `rtl` check, clock insertion and skew (2.121 to 2.526 ns, 0.405 ns), electromigration (0.977 of the limit), IR, DRC, LVS, routing, power, gate simulation with both BIST runs, coverage, mutants, equivalence, crossings, the outline goal and scan shift through all eight chains.
+- `slack` and `electrical` failed only because their pending rows had nothing left under them; sign-off demands that such a row be removed, and the rows were removed after the run.
+- Open: `structure` (the port buffer script left two buffers joined by name at `ring_out_data[0]`; fixed after the run, passes at placement, not yet routed), `antenna` (3 nets over the ratio of 200), `clocks` (203.42 ps clock-pin slew at 2 tile capture flops against 150 ps), the trunk check (93 short Metal2 pieces under double width) and the four-state RTL run, which did not compile in Icarus because of a new assertion (rewritten after the run, `make xcheck-rtl` passes).
 
-The figures below come from the run at `3b39874` unless a row names another.
+Every open item stands in `signoff/pending` with its figure and cause, and `runs/closure-second.rst` gives the run and the fixes before it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock period | 8.51 ns | 8.51 ns in `func` and `mbist`, 40 ns in `shift` | constraints, `d746a95` |
-| Setup, `func` and `mbist` | 0 at every corner | -0.188 ns at slow (1 of 25,796 endpoints, `u_regfile/access_addr[3]` to `rdata[8]`), +2.611 at typical, +3.256 at fast | `make signoff`, `3b39874` |
-| Hold, `func` and `mbist` | 0 at every corner | +0.024 ns at fast, +0.156 at slow, +0.076 at typical | same run |
-| Setup and hold, `shift` | 0 | setup +1.337 ns at slow; hold +0.024 ns at fast | same run |
-| Slew and capacitance | Liberty and SDC limits | 2 pins over slew (2.654 ns against 2.507) and 3 over capacitance (worst 672.9 fF against 600) at slow, all on tile capture nets | same run |
-| Port buffers | a buffer or pad at each switching port | passed (439 port buffers from placement) | same run |
-| Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` 2.189 to 2.792 ns, skew 0.603 ns (skew over by 3 ps); `ring_clk` 1.206 to 1.271 ns, skew 0.065 ns (extracted SPEF) | `make check-clock-tree` on `final.odb`, same run |
-| Clock trunks at double width and spacing | every clock net above the leaf buffers | 107 segments narrower (global route took the rule off 19 nets) | `make check-clock-ndr`, same run |
-| Clock-pin slew at typical | at most 150 ps | 233.1 ps at 5 of 12,001 pins (a tile capture clock) | sign-off, same run |
-| Routing and antennas | no violation | 0 router violations, routing check passed, 0 antenna nets | same run |
-| Power at peak workload | | 107.7 mW (clock 40.2 mW, macros 22.4 mW), power check passed | same run |
-| Static IR drop | 2% per rail at 1.25 x peak power, 1.6% at peak power | 0.48% (5.73 mV) at peak power; the IR check passed | same run |
-| Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 1.098 of that limit (VSS Metal1, over); worst via 0.288 (VDD TopVia1) | `make check-em`, same run |
-| Gate simulation, BIST on the netlist | every run, from three random starts and all ones | 20 of 20 passed on the synthesized and the final netlist, including `bist` and `bist_faults` | same run |
-| Equivalence, structure, crossings | pass | pass | same run |
-| Netlist against RTL | pass | 2 of 12,289 registers differ (`u_update_xbar.in_addr[22]`, `[31]`) | same run |
-| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | 12,001 flops, seven chains of 1,693 or 1,694 and one of 144; the shift simulation passes through all eight chains | `make scan-shift`, same run |
-| Four-state run | no unknown control output after reset | passes on the RTL and on the final netlist | `make xcheck`, same run |
+| Clock period | 8.51 ns | 8.51 ns in `func` and `mbist`, 40 ns in `shift` | constraints |
+| Setup, `func` and `mbist` | 0 at every corner | +0.226 ns at slow, +2.652 at typical, +3.199 at fast | `make signoff`, `bd6bb5d` |
+| Hold, `func` and `mbist` | 0 at every corner | +0.019 ns at fast, +0.167 at slow, +0.092 at typical | same run |
+| Setup and hold, `shift` | 0 | setup +1.304 ns at slow; hold +0.019 ns at fast | same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | same run |
+| Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` 2.121 to 2.526 ns, skew 0.405 ns; `ring_clk` 0.992 to 1.091 ns, skew 0.098 ns (extracted SPEF) | `make check-clock-tree`, same run |
+| Clock-pin slew at typical | at most 150 ps | 203.42 ps at 2 of 11,997 pins (`g_tile[0].u_sram/capture`) | sign-off, same run |
+| Clock trunks at double width and spacing | every clock net above the leaf buffers | 15,612 of 20,565 segments at double width; 93 short Metal2 pieces near pins are narrower | `make check-clock-ndr`, same run |
+| Routing and antennas | no violation | 0 router violations, routing check passed; 3 antenna nets (ratio up to 326.6 against 200) | same run |
+| Power at peak workload | | 108.4 mW (clock 41.0 mW, macros 22.4 mW), power check passed | same run |
+| Static IR drop | 2% per rail at 1.25 x peak power | 0.549% (VDD) and 0.479% (VSS) at 1.25 x; 0.439% at peak power | `make report-ir-em`, same run |
+| Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 0.977 of that limit (VSS Metal1), worst via 0.287 (VDD TopVia1) | `make check-em`, same run |
+| Gate simulation, BIST on the netlist | every run, from three random starts and all ones | 20 of 20 passed on the final netlist, including `bist` and `bist_faults` | same run |
+| Equivalence, crossings, netlist against RTL | pass | pass | same run |
+| Structure | no net with fighting drivers | `ring_out_data[0]` (port buffer naming, fixed after the run) | same run |
+| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | 11,997 flops, chains of 1,693 or 1,694 and one of 144; the shift simulation passes through all eight | `make scan-shift`, same run |
+| Four-state run | no unknown control output after reset | passes on the final netlist; the RTL run did not compile (assertion syntax), passes after the fix | `make xcheck`, same run, and `make xcheck-rtl` after it |
 | Coverage | 90% of lines and branches | 99.89% of lines, 99.86% of branches | same run |
 | Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 caught | same run |
-| Pose refinement | the error shrinks from every offset in the pull-in range | model test 30 of 30; bench run `converge` 7.8 to 0.22 m and 8.8 to 0.28 m | `make unit` and the bench, same commit |
+| Pose refinement | the error shrinks from every offset in the pull-in range | model test 30 of 30; bench run `converge` passes | `make unit` and the bench, same run |
 | Iteration cycles (`LANES` = 1) | at most 17,700 | 17,648 (ratio 0.997) | bench `workload`, same run |
-| Frame of 16 starts | at most 10 ms | 9.61 ms (70,600 cycles a start) | same |
-| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 76,897 (86,895 with buffers and ties; 105,356 placed) | same run |
-| Outline and utilization | the frozen outline, die at most 5,270,000 um2 | core 2,688 x 1,920.24 um, die 5,261,738 um2 (goal passed), 53.4% at the floorplan, 62.8% placed; `make check-outline` passes | same run |
+| Frame of 16 starts | at most 10 ms | 9.61 ms | same run |
+| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 76,830 (86,827 with buffers and ties; 105,211 placed) | same run |
+| Outline and utilization | the frozen outline, die at most 5,270,000 um2 | core 2,688 x 1,920.24 um, die 5,261,738 um2 (goal passed), 53.5% at the floorplan, 62.9% placed | same run |
 | DRC and LVS | clean | both clean on `final.odb` and its GDS | same run |
 
-Open:
+## Release 1.0
 
-- Setup misses by 0.188 ns at one register-file endpoint. Both ECO rounds were needed (route.odb at -1.366 ns, the first round's wires at -0.840), and each round times its repairs with wire-load estimates before laying every wire again.
-- Tile capture nets in the tile channel: 2 slew and 3 capacitance misses, and 233 ps of clock-pin slew at 5 capture registers.
-- The clock skew is 0.603 ns against 0.6, and global routing takes the double-width rule off 19 clock nets (107 narrow trunk segments). A taller tile channel did not stop it; the congestion behind it is not yet mapped.
-- VSS Metal1 current density is 1.098 of its limit after the pose refinement change raised peak power from 97.6 to 107.7 mW.
-- `rtl` finds 2 crossbar address registers that differ from the RTL; not traced yet.
-- The macro clock pins lie from -0.135 to +0.315 ns of the register mean (2.401 ns) and are no longer aimed ahead of it (design review F4); no macro read path misses setup.
-- Placement guidance by data flow (design review F6) and the hand-off work of the release issue are not done.
-- The block is 2.4 times the customer's cell estimate (`runs/synth-first.rst`).
+Release 1.0 is commit `bd6bb5d`, at which `make signoff` ran whole from a fresh clone with an empty build folder. Verdict: **SIGNOFF FAIL, 24 checks passed; not signed off.** The hand-off views (`make views`) come from that run's `final.odb`, the best routed database so far, and were read by OpenROAD, KLayout and OpenSTA (`make views-read`, `runs/views-read.rst`). Items in `signoff/pending` after the run:
+
+| Item | Figure | Cause |
+|---|---|---|
+| `rsm:structure:drivers` | 1 net, `ring_out_data[0]` | the port buffer script moved a port off the net of its own name; fixed after the run, not yet routed |
+| `rsm:antenna:nets` | 3 nets, ratio 201.9 to 326.6 against 200 | the second ECO round's diode round left them, and the final diode round is off |
+| `rsm:clocks:slew/*` | 203.42 ps at 2 of 11,997 clock pins | one tile capture leaf in the tile channel |
+| `clock_trunk_width` | 93 segments | short Metal2 pieces near pins, just outside the trunk check's pin-access allowance |
+| `eco` | two full reroutes | the router cannot read its own wires back (DRT-1010), so each ECO round lays every wire again |
+
+Commits after `bd6bb5d` change the port buffer script, one RTL assertion (its text only), the pending list and the documents; no run was made after them.
+
+CI (`make ci`) took 606 s in the last clean-clone run (unit 112 s, bench with coverage and mutants 234 s, flow to scan stitching 192 s, early sign-off 66 s).
 
 ## Layout of the repository
 
