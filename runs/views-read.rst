@@ -56,3 +56,62 @@ Not read and not checked
 ========================
 
 ``rsm_pg.v``, ``rsm_shift.sdc`` and ``rsm_mbist.sdc`` were not read. Pin access of the abstract by the detailed router of a chip was not tried. The target was seen to stop once on a LEF cut short (ODB-0292) and once on a fast model cut short (a Liberty syntax error), and on a missing view.
+
+Release run at bd6bb5d
+======================
+
+The views that ``make views`` wrote from ``final.odb`` of ``make signoff`` at ``bd6bb5d``, run from a fresh clone, were read with ``make views-read`` in about one minute, with the logs written outside that build. Every reader finished without an error, and no name in ``rsm_func.sdc`` matched nothing. The abstract is unchanged from ``3b39874`` in outline, pin edges, supply pins and obstructions. The GDS has 369 cells (371 at ``3b39874``), one top cell ``rsm`` on the die box and no shape on TopMetal2::
+
+   lef: master rsm, class BLOCK, size 2708.16 x 1942.92 um, 443 pins
+   lef: obstruction TopMetal2 none
+   gds: top rsm, bbox (0,0;2708.16,1942.92) um
+   gds: TopMetal2 134/0, 0 shapes in the top cell
+
+Each model was read in a session of its own, and in every port group the largest fast clock-to-output lies below the smallest slow one. The closest group is ``ring_out_data`` (0.853 against 1.561 ns).
+
+The netlist reader found setup positive at slow and hold positive at fast, but also two partially annotated drivers besides the tree's dummy loads. The target prints only the counts, so ``report_parasitic_annotation -report_unannotated`` was run on the same views in a separate OpenSTA session::
+
+   Found 863 unannotated drivers.
+   Found 2 partially unannotated drivers.
+    port_buffer_210/X
+     scan_out[7]
+    port_buffer_237/X
+     ring_out_data[0]
+     scan_out[7]
+
+The 863 are all ``clkload*`` outputs. The two port buffers both take the Q of ``u_ring_node/ring_out_data[0]$_DFF_PN0_``, the last flop of chain 7. ``rsm.def`` has them on two nets, ``port_net_210`` to the ``ring_out_data[0]`` pin and a net named ``ring_out_data[0]`` to the ``scan_out[7]`` pin. Because of that net name, ``rsm.v`` and ``rsm_pg.v`` contain ``assign ring_out_data[0] = port_net_210;`` and ``assign scan_out[7] = ring_out_data[0];``, which puts both ports and both buffer outputs on one net. This is the net on which the sign-off structure check of the same run fails (drivers that can fight). The value is the same at both pins, but the netlist views do not match the layout at these two ports. Nothing in the views or readers was changed for it here.
+
+The reference registers of the port budgets were taken from ``rsm_func.sdc`` (``-reference_pin``), and the arrival at the ``clk`` one from ``report_checks -from map_valid -format full_clock_expanded`` in that session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader figure
+     - 3b39874
+     - bd6bb5d (fresh clone)
+   * - Setup at slow, netlist and SPEF (ns)
+     - -0.196 (TNS -0.207)
+     - +0.201 (TNS 0)
+   * - Hold at fast (ns)
+     - +0.027
+     - +0.036
+   * - ``clk`` latency at slow without OCV, netlist (ns)
+     - 2.084 to 2.659
+     - 2.020 to 2.405
+   * - ``clk`` latency at slow, Liberty model (ns)
+     - 1.831 to 2.406
+     - 1.788 to 2.176
+   * - Model below netlist, slow and fast (ns)
+     - 0.253 and 0.081
+     - 0.229 to 0.232 and 0.073
+   * - ``clk`` reference register, arrival at slow with OCV
+     - ``u_mbist_log/g_entry[3].value[4]``, 2.401 ns
+     - ``u_sequencer/held``, 2.325 ns
+   * - Unannotated drivers
+     - 802, all ``clkload*``
+     - 863 ``clkload*`` and 2 port buffers partially
+   * - GDS cells
+     - 371
+     - 369
+
+``rsm_pg.v`` was searched for the two ``assign`` lines only, and ``rsm_shift.sdc`` was not read. ``rsm_mbist.sdc`` is byte-identical to ``rsm_func.sdc`` (``cmp``). The comparison of the model with a netlist read without the ``clk`` driver was not repeated for this run. ``make views-read`` does not look for a net with two drivers, so it passed with the joined ports.
