@@ -77,7 +77,7 @@ A register that the trim leaves over 2.97 ns is printed. The figures after the E
 First make signoff from a fresh clone
 =====================================
 
-``git clone`` of ``81924d0`` into a new folder, ``build`` linked to an empty folder under ``/var/cache``, then ``SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record make signoff``. Stage times::
+``git clone`` of ``81924d0`` into a new folder, ``build`` linked to an empty folder outside the checkout, then ``SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record make signoff``. Stage times::
 
    synth: done in 191 s
    floorplan: done in 8 s
