@@ -6,9 +6,13 @@ if {[info exists ::env(CLOCK_PORTS)]} {
 }
 
 # The router keeps the default width where it enters a cell pin. A short piece of wire
-# near one of the net's own pins is therefore taken as pin access and listed apart.
+# near one of the net's own pins is therefore taken as pin access and listed apart, and so
+# is a second short piece that continues it on the same layer (the router's jog off the
+# pin's via, seen at bd6bb5d as two pieces of 1.6 to 2.1 um), as long as the two together
+# stay within the pin-access run.
 set pin_reach 1.0
 set pin_access_length 3.0
+set pin_access_run 4.0
 
 proc fail {message} {
   puts "clock trunks: FAIL $message"
@@ -133,6 +137,7 @@ foreach port $clock_ports {
 # rule and wires on every trunk
 set reach [expr {round($pin_reach * $dbu)}]
 set access_limit [expr {round($pin_access_length * $dbu)}]
+set run_limit [expr {round($pin_access_run * $dbu)}]
 set without_rule {}
 set unrouted {}
 set narrow {}
@@ -160,6 +165,8 @@ foreach net $trunks {
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getBBox]
   }
+  # narrow pieces of this net: layer, box and length
+  set pieces {}
   set iterator [odb::dbWirePathItr]
   $iterator begin $wire
   while {[$iterator getNextPath $path]} {
@@ -176,26 +183,55 @@ foreach net $trunks {
         incr wide_length $length
         continue
       }
-      set near_pin 0
-      foreach box [expr {$length <= $access_limit ? $pins : {}}] {
-        set gap_x [expr {max([$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax], 0)}]
-        set gap_y [expr {max([$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax], 0)}]
-        if {max($gap_x, $gap_y) <= $reach} {
-          set near_pin 1
-          break
-        }
-      }
-      if {$near_pin} {
-        incr access_count
-        incr access_length $length
-        continue
-      }
-      lappend narrow [format "%s %s %.3f um wide, %.2f um long at (%.2f, %.2f)" [$net getName] $layer_name \
-        [expr {double($width) / $dbu}] [expr {double($length) / $dbu}] \
-        [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
+      lappend pieces [list $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $width $length]
     }
   }
   $iterator -delete
+  # first pieces: near a pin of the net
+  set kinds {}
+  foreach piece $pieces {
+    lassign $piece layer_name x0 y0 x1 y1 width length
+    set kind narrow
+    foreach box [expr {$length <= $access_limit ? $pins : {}}] {
+      set gap_x [expr {max([$box xMin] - $x1, $x0 - [$box xMax], 0)}]
+      set gap_y [expr {max([$box yMin] - $y1, $y0 - [$box yMax], 0)}]
+      if {max($gap_x, $gap_y) <= $reach} {
+        set kind access
+        break
+      }
+    }
+    lappend kinds $kind
+  }
+  # second pieces: touching a first piece on the same layer, within the run
+  set second {}
+  for {set i 0} {$i < [llength $pieces]} {incr i} {
+    if {[lindex $kinds $i] eq "access"} continue
+    lassign [lindex $pieces $i] layer_name x0 y0 x1 y1 width length
+    if {$length > $access_limit} continue
+    for {set j 0} {$j < [llength $pieces]} {incr j} {
+      if {[lindex $kinds $j] ne "access"} continue
+      lassign [lindex $pieces $j] other_layer a0 b0 a1 b1 other_width other_length
+      if {$other_layer ne $layer_name || $length + $other_length > $run_limit} continue
+      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        lappend second $i
+        break
+      }
+    }
+  }
+  foreach i $second {
+    lset kinds $i access
+  }
+  foreach piece $pieces kind $kinds {
+    lassign $piece layer_name x0 y0 x1 y1 width length
+    if {$kind eq "access"} {
+      incr access_count
+      incr access_length $length
+      continue
+    }
+    lappend narrow [format "%s %s %.3f um wide, %.2f um long at (%.2f, %.2f)" [$net getName] $layer_name \
+      [expr {double($width) / $dbu}] [expr {double($length) / $dbu}] \
+      [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+  }
 }
 
 set extra 0
@@ -207,7 +243,7 @@ foreach net [$block getNets] {
 }
 puts "  nets with $rule_name that are not trunks: $extra"
 puts "trunk segments on [join $rule_layers {, }]: $segments, of which $wide_count ([format %.1f [expr {double($wide_length) / $dbu}]] um) at double width"
-puts "  pin access at default width (up to $pin_access_length um long, within $pin_reach um of a pin of the net): $access_count segments, [format %.1f [expr {double($access_length) / $dbu}]] um"
+puts "  pin access at default width (up to $pin_access_length um long, within $pin_reach um of a pin of the net, or continuing such a piece on its layer within $pin_access_run um in all): $access_count segments, [format %.1f [expr {double($access_length) / $dbu}]] um"
 set failed {}
 if {[llength $without_rule] > 0} {
   puts "  without $rule_name: [lrange $without_rule 0 9]"

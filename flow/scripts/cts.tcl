@@ -229,6 +229,63 @@ foreach port {clk ring_clk} {
 }
 puts "fanout split buffers added: $split_count"
 
+# mixed nets
+# The tree builder hangs some flops straight on a branch net beside its buffers: one such
+# branch ran 700 um from the core band to two tile capture flops, whose clock pins then saw
+# 203 ps of slew at the typical corner (make signoff at bd6bb5d). The flops of such a net are
+# put behind a buffer of their own, one for each group within 250 um (half-perimeter), at the
+# group's centre, so that a net above a leaf buffer drives only tree cells and carries the
+# double-width rule. The tree builder's dummy loads (an inverter with no output net) are not
+# tree cells.
+proc tree_load {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [expr {[[$iterm getMTerm] getName] eq "CLK"}]
+  }
+  if {[string match sg13g2_buf_* $master]} {
+    return [expr {[[$inst findITerm X] getNet] ne "NULL"}]
+  }
+  return 0
+}
+set mixed_master [[ord::get_db] findMaster sg13g2_buf_8]
+set mixed_nets 0
+set mixed_buffers 0
+foreach port {clk ring_clk} {
+  foreach net [clock_nets $port] {
+    set tree 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_clock_sink $iterm]} {
+        lappend sinks $iterm
+      } elseif {[tree_load $iterm]} {
+        incr tree
+      }
+    }
+    if {$tree == 0 || [llength $sinks] == 0} continue
+    foreach group [split_by_location $sinks 250.0] {
+      set name "mixed_leaf_$mixed_buffers"
+      set buffer [odb::dbInst_create $block $mixed_master $name]
+      set group_net [odb::dbNet_create $block "${name}_net"]
+      $group_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $group_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      lassign [centre_of $group] x y
+      set box [$buffer getBBox]
+      $buffer setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+      $buffer setPlacementStatus PLACED
+      incr mixed_buffers
+    }
+    incr mixed_nets
+  }
+}
+puts "mixed nets: $mixed_nets branch nets with clock pins, $mixed_buffers leaf buffers added"
+
 # leaf split
 # A leaf whose registers lie far apart gets one buffer for each group of registers within
 # 250 um (half-perimeter), each at its group's centre and fed from the leaf's input.

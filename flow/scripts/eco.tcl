@@ -178,21 +178,25 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # and drops the router's minimum-area patches.
   write_db $output
 
-  # antenna round
-  # The round runs in this session, because in a session of its own it rewrote the clock
-  # ports' nets so that they could not be extracted. Its database replaces the first only
-  # if the router ends clean and every SPEF net lists its pins. RSM_ECO_ANTENNA_ROUND=0
-  # skips it for a probe.
+  # antenna rounds
+  # The rounds run in this session, because in a session of its own the router rewrote the
+  # clock ports' nets so that they could not be extracted. Each round's router may lengthen
+  # other wires past the ratio, so up to three rounds run while antenna nets remain. A round
+  # is kept only if its router ends clean; after the last kept round every SPEF net must
+  # list its pins. RSM_ECO_ANTENNA_ROUND=0 skips them for a probe.
   set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_before.rpt]
   puts "eco: $antenna_nets antenna nets after the reroute"
-  if {$antenna_nets > 0 && (![info exists ::env(RSM_ECO_ANTENNA_ROUND)] || $::env(RSM_ECO_ANTENNA_ROUND) ne "0")} {
+  set kept 0
+  set clean 1
+  for {set round 1} {$round <= 3 && $antenna_nets > 0 &&
+       (![info exists ::env(RSM_ECO_ANTENNA_ROUND)] || $::env(RSM_ECO_ANTENNA_ROUND) ne "0")} {incr round} {
     remove_fillers
-    set inserted [repair_antennas sg13g2_antennanp -diode_only -ratio_margin 10]
+    set inserted [repair_antennas sg13g2_antennanp -diode_only -ratio_margin [expr {$round == 1 ? 10 : 20}]]
     restore_clock_ndr
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-    set drc_report $reports/${stage}_antenna_drt_violations.rpt
+    set drc_report $reports/${stage}_antenna${round}_drt_violations.rpt
     file delete -force $drc_report
     detailed_route \
       -output_drc $drc_report \
@@ -204,29 +208,37 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     if {[file exists $drc_report]} {
       set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
     }
-    set antenna_after [check_antennas -report_file $reports/${stage}_antenna.rpt]
-    puts "eco: antenna round: $violations router violations, $antenna_after antenna nets"
-    set candidate $::env(FLOW_BUILD)/${stage}_antenna.odb
-    file delete -force $candidate
-    if {$violations eq "0"} {
-      write_db $candidate
-      # SPEF pin check
-      extract $::env(FLOW_BUILD)/${stage}_antenna.spef
-      set empty {}
-      foreach corner {slow fast} {
-        foreach net [spef_nets_without_pins $::env(FLOW_BUILD)/${stage}_antenna.spef.$corner] {
-          lappend empty "$corner:$net"
-        }
-      }
-      if {[llength $empty] == 0} {
-        file copy -force $candidate $output
-        puts "eco: antenna round kept, its SPEF lists the pins of every net"
-      } else {
-        puts "eco: WARNING antenna round not kept: [llength $empty] SPEF nets without pins ([lrange $empty 0 9]); eco_route.odb is the database before it"
-      }
-    } else {
-      puts "eco: WARNING antenna round not kept ($violations router violations); eco_route.odb is the database before it"
+    set antenna_after [check_antennas -report_file $reports/${stage}_antenna${round}.rpt]
+    puts "eco: antenna round $round: $violations router violations, $antenna_after antenna nets"
+    if {$violations ne "0"} {
+      puts "eco: WARNING antenna round $round not kept ($violations router violations)"
+      set clean 0
+      break
     }
+    set kept $round
+    write_db $::env(FLOW_BUILD)/${stage}_antenna$round.odb
+    set antenna_nets $antenna_after
+  }
+  if {$kept > 0 && $clean} {
+    # SPEF pin check of the last round, in this session
+    extract $::env(FLOW_BUILD)/${stage}_antenna.spef
+    set empty {}
+    foreach corner {slow fast} {
+      foreach net [spef_nets_without_pins $::env(FLOW_BUILD)/${stage}_antenna.spef.$corner] {
+        lappend empty "$corner:$net"
+      }
+    }
+    if {[llength $empty] == 0} {
+      file copy -force $::env(FLOW_BUILD)/${stage}_antenna$kept.odb $output
+      puts "eco: antenna round $kept kept, its SPEF lists the pins of every net"
+    } else {
+      puts "eco: WARNING antenna rounds not kept: [llength $empty] SPEF nets without pins ([lrange $empty 0 9]); $::env(ECO_OUTPUT).odb is the database before them"
+    }
+  } elseif {$kept > 0} {
+    # The session holds the rejected round, so the kept round's SPEF check is left to the
+    # final stage, which extracts its input and stops on a net without pins.
+    file copy -force $::env(FLOW_BUILD)/${stage}_antenna$kept.odb $output
+    puts "eco: antenna round $kept kept, its SPEF is checked in the final stage"
   }
 } else {
   puts "eco: no setup, hold, slew or capacitance miss on the routed wires, no repair round"

@@ -58,6 +58,13 @@ if {![file exists $final]} {
 if {$timed} {
   source $::env(RSM_ROOT)/flow/scripts/eco_extract.tcl
   extract $::env(FLOW_BUILD)/eco.spef
+  # OpenSTA and sign-off refuse a net whose *CONN section lists no pin (STA-1670).
+  foreach corner {slow fast} {
+    set empty [spef_nets_without_pins $::env(FLOW_BUILD)/eco.spef.$corner]
+    if {[llength $empty] > 0} {
+      error "eco_antenna: [llength $empty] SPEF nets without pins at $corner: [lrange $empty 0 9]"
+    }
+  }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3

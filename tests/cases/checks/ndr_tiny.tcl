@@ -15,7 +15,8 @@ global_placement -density 0.3
 detailed_placement
 
 set block [ord::get_db_block]
-create_ndr -name clock_double -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+# The rule spans the layers that the flow gives it, TopMetal1 included; routing stays low.
+create_ndr -name clock_double -width {Metal2:TopMetal1 *2} -spacing {Metal2:TopMetal1 *2}
 set ndr [$block findNonDefaultRule clock_double]
 set narrow ""
 if {[info exists ::env(NARROW_NET)]} {
