@@ -116,13 +116,13 @@ The plan was read against the requirements before design work started, by reader
    * - F2
      - Global routing took the double-width rule off clock nets to relieve congestion.
      - Moderate
-     - Tile channel from 100 to 140 um with lighter horizontal adjustments over it. The rule still comes off 19 nets, which the stage lists and the trunk check fails on.
-     - ``runs/closure-first.rst``; ``make check-clock-ndr``
+     - Tile channel from 100 to 140 um; clocks may route on TopMetal1 over the macros; the channel's region adjustment is gone, since the router applies it on top of the layer adjustment. Global route at ``bd6bb5d`` took the rule off 1 net, and every later routing stage puts it back on the trunks that the tree stage listed. The tree stage now also puts flops that hang on a branch net behind a leaf buffer, so that every net above a leaf buffer carries the rule.
+     - ``runs/closure-first.rst``, ``runs/closure-second.rst``, ``runs/closure-third.rst``; ``make check-clock-ndr``
    * - F3
      - The tree had no margin before routing (2.46 to 3.16 ns on its estimate), and one leaf drove MBIST registers 500 um apart.
      - Serious
-     - Spread clock gates are cloned by location, leaves are split at 250 um, late branches move up the tree, and balancing aims at 2.8 ns and 0.45 ns: 2.346 to 2.796 ns on the estimate.
-     - ``runs/closure-first.rst``; ``make check-clock-tree`` on the extracted final database
+     - Spread clock gates are cloned by location, leaves are split at 250 um, late branches move up the tree, flops on branch nets get a leaf buffer at their centre, and balancing aims at 2.8 ns and 0.4 ns: 2.376 to 2.764 ns on the estimate at ``33fcd50``.
+     - ``runs/closure-first.rst``, ``runs/closure-third.rst``; ``make check-clock-tree`` on the extracted final database
    * - F4
      - The macro clock advance of 0.3 ns was a means to read-path margin, not a requirement.
      - Minor
@@ -136,5 +136,5 @@ The plan was read against the requirements before design work started, by reader
    * - F6
      - The west half of the core band is sparse while the east strip and the middle are crowded.
      - Minor
-     - Open. The tree's long branches came from the geometry gate's spread, which gate cloning addresses; placement guidance by data flow has not been tried.
-     - Congestion map and placed picture of the rebuilt layout
+     - Not changed. The congestion report of global route at ``3b39874`` has all its entries in the tile channel between macro rows A and B, none in the core band, so guidance in the core band would not relieve them; the tree's long branches came from the geometry gate's spread, which gate cloning addresses. No placement guidance was written.
+     - Congestion report of global route, ``runs/closure-second.rst``

@@ -1,0 +1,59 @@
+===========================
+Closure, third pass
+===========================
+
+Session of 2026-12-24 (evening), after ``make signoff`` at ``bd6bb5d`` (``closure-second.rst``) left four misses: ``structure`` (``ring_out_data[0]``, fixed after that run in ``port_buffers.tcl``), 3 antenna nets, 203.42 ps of clock-pin slew at 2 tile capture pins, and 93 narrow trunk pieces in the project's trunk check. Each change below answers one of them. They were judged together by one ``make signoff`` from a fresh clone with an empty build folder at ``33fcd50``.
+
+Clock-pin slew: flops on a branch net
+=====================================
+
+A probe on the release run's ``final.odb`` walked the tree above ``g_tile[0].u_sram/capture``. Its clock pin hangs on ``clknet_5_11_0_clk_regs``, driven by ``clkbuf_5_11_0_clk_regs`` at (666.7, 1,009.3) um in the core band. The same net drives a leaf buffer (``clkbuf_leaf_18_clk_regs``), the tree builder's dummy load and the capture flops of tiles T0 and T2 at (859.2, 1,712.3) and (884.6, 1,617.8) um, 700 um to the north in the tile channel. The net carries no double-width rule, because it drives flops, and the two capture pins at its far end were the two over 150 ps::
+
+   g_tile\[0\].u_sram/capture$_DFF_PN0_ at 859200 1712340 clock net clknet_5_11_0_clk_regs ndr 0
+      clkload13 sg13g2_inv_16 A 666720 1020600
+      g_tile\[2\].u_sram/capture$_DFF_PN0_ sg13g2_sdfrbpq_1 CLK 884640 1617840
+      clkbuf_leaf_18_clk_regs sg13g2_buf_16 A 316800 1617840
+      clkbuf_5_11_0_clk_regs sg13g2_buf_16 X 666720 1009260
+
+A second probe counted such nets, which drive both tree cells and clock pins, on the release run's ``cts.odb``: 44, from tile capture flops on level-5 branches to single flops beside leaf buffers. The tree stage (``flow/scripts/cts.tcl``, step "mixed nets") now puts the clock pins of every such net behind a ``sg13g2_buf_8`` of their own, one for each group within 250 um, at the group's centre. A net above a leaf buffer then drives only tree cells and gets the double-width rule. The tree builder's dummy loads (an inverter with no output net) do not count as tree cells.
+
+The stage, run in the checkout's build on the placement with the port-buffer fix::
+
+   mixed nets: 90 branch nets with clock pins, 103 leaf buffers added
+   clk sinks 11897, arrival 2.376 to 2.764 ns at the slow corner       (2.288 to 2.714 at bd6bb5d)
+   ring_clk sinks 144, arrival 1.085 to 1.182 ns at the slow corner
+   clock nets at double width and spacing: 1220                        (1,123 at bd6bb5d)
+
+The stage counts 90 such nets at its point in the script, before the leaf split and the late-branch moves; the probe counted 44 on the finished tree of ``bd6bb5d``, and none on the new ``cts.odb``. The skew estimate fell from 0.426 to 0.388 ns, because the flops that hung high in the tree were the earliest. The next stage (``post_cts``) ended at -0.188 ns in the flow mode, on ``scan_en`` into the clock gates' ``SCE`` pins, which no sign-off mode times (``scan_en`` is held by case analysis in every mode); it had ended at +0.010 ns at ``bd6bb5d``.
+
+Antenna: repeated diode rounds
+==============================
+
+The second ECO round's diode round took 18 antenna nets to 3. The ECO now runs up to three rounds in its own session while antenna nets remain, the first with a ratio margin of 10 and the others with 20. A round is kept only if its router ends clean; after the last kept round the session extracts and checks that every SPEF net lists its pins, as before. When a later round fails, the last clean round is kept, and the final stage (``eco_antenna.tcl``) now stops on a SPEF net without pins in its own extraction instead of timing it.
+
+A probe ran the rounds on the release run's ``final.odb`` (read from disk, 8 threads)::
+
+   eco: 3 antenna nets after the reroute
+   eco: antenna round 1: 0 router violations, 4 antenna nets
+   eco: antenna round 2: 0 router violations, 1 antenna nets
+
+The round's router moves neighbouring wires, so round 1 mended the three nets and broke three others (``tile_din[11]`` at 246.83 on Metal3, ``tile_din[16]``, ``g_bank[0].u_update`` ``net16413``); round 2 mended those. One net stayed at exactly the same figure through both rounds: ``u_gn_accum/net12311``, Metal2 ratio 201.89 at the ``D`` pin of ``u_gn_accum/g_product[4].g_multiply.left[10]``. Its wire, decoded from the probe's database, runs 222 um of Metal2 from the flop's pin north to Metal3, and its four diodes (one from global route, one from each round) stand 4 to 38 um south of the flop, joined to the net through a Metal4 hop::
+
+   Metal2 848.06 448.04 848.26 460.0        (the run from the D pin, on to y = 670)
+   Metal4 846.62 417.38 846.82 444.88       (to the diodes at x = 845.76, y = 408 to 442)
+
+A diode joined above Metal2 does not protect the Metal2 run, so every further diode round leaves the ratio as it is. The probe was stopped during its third round.
+
+A second probe on the round-2 database took the four diodes out, took the net's wire off and ran the detailed router again, so that the net would be laid anew. The router read the routed database back from disk with 1,991 violations in its first pass, ended its passes near 1,990 and stopped with ``[ERROR DRT-0206] checkConnectivity error``, the same read-back fault that makes the ECO lay every wire again (``eco-first.rst``). Rerouting one net is therefore possible only inside the ECO's session, after its full reroute, and was not tried there. The pending row stays with this cause.
+
+Trunk check: the router's pin jog
+=================================
+
+A probe on the release run's ``final.odb`` decoded three of the 93 narrow pieces. Each is the second piece of the router's jog off a pin's ``Via1``: a 1.64 um piece that touches the via, then a 1.68 to 2.1 um piece at a right angle whose near edge lies 1.04 um from the pin's box, just beyond the check's reach of 1.0 um::
+
+   delaynet_180_clk, pin clkbuf_regs_0_clk/A box 1444.98 999.85 1446.16 1000.18
+      Via1_XY  1445.135 999.875
+      Metal2   1443.74 999.92 1445.38 1000.12      (touches the via: pin access)
+      Metal2   1443.74 998.24 1443.94 1000.12      (1.04 um from the pin box: counted narrow)
+
+The check (``scripts/check_clock_ndr.tcl``) now also takes as pin access a piece of at most 3.0 um that touches a pin-access piece on the same layer, as long as the two together are at most 4.0 um long. On the same database it counts 16 narrow pieces instead of 93: Metal2 pin jogs of 3.0 to 3.8 um and three short pieces (0.26, 0.72 and 1.68 um) away from the pins. These stay listed. ``make checks-selftest`` passes 13 of 13 cases, the narrow trunk among them. Two of its cases (``ndr_tiny_good`` and ``ndr_tiny_narrow``) had failed since the check began to require the rule on TopMetal1, because the small test design created it only up to Metal5; the test design now creates it up to TopMetal1.
