@@ -214,3 +214,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0 (rule dropped on 1 net and put back)
      - 0
      - 1,778,923 um2 of cells, 62.9%, 105,211 placed cells
+   * - Closure, third pass (``closure-third.rst``): flops on branch nets behind leaf buffers, repeated ECO antenna rounds, trunk pin jogs
+     - ``33fcd50``
+     - ``make signoff`` from a fresh clone: stopped in the second ECO round (RSZ-0074)
+     - +0.289 (first ECO round, flow mode)
+     -
+     - +0.050
+     - 0 (rule dropped on 1 net and put back)
+     - 0 after detailed routing
+     -

@@ -57,3 +57,34 @@ A probe on the release run's ``final.odb`` decoded three of the 93 narrow pieces
       Metal2   1443.74 998.24 1443.94 1000.12      (1.04 um from the pin box: counted narrow)
 
 The check (``scripts/check_clock_ndr.tcl``) now also takes as pin access a piece of at most 3.0 um that touches a pin-access piece on the same layer, as long as the two together are at most 4.0 um long. On the same database it counts 16 narrow pieces instead of 93: Metal2 pin jogs of 3.0 to 3.8 um and three short pieces (0.26, 0.72 and 1.68 um) away from the pins. These stay listed. ``make checks-selftest`` passes 13 of 13 cases, the narrow trunk among them. Two of its cases (``ndr_tiny_good`` and ``ndr_tiny_narrow``) had failed since the check began to require the rule on TopMetal1, because the small test design created it only up to Metal5; the test design now creates it up to TopMetal1.
+
+Run at 33fcd50, from a fresh clone
+==================================
+
+``make signoff`` (``SIGNOFF_JOBS=13``, ``--record``) from a fresh clone with an empty build folder at ``33fcd50``, started at 21:45. The stages::
+
+   cts:     mixed nets: 90 branch nets with clock pins, 103 leaf buffers added
+            clk sinks 11897, arrival 2.376 to 2.764 ns at the slow corner (estimate)
+   grt:     first route 00:01:23, overflow 0, rule dropped on 1 net (clknet_4_7__leaf_clk) and put back
+            286 diodes; after repair on global routes: setup -0.264 ns, hold -0.017 ns (flow mode)
+   drt:     0 violations, 1,761 s
+   eco:     route.odb extracted: setup -0.149 ns, hold -0.040 ns; repaired to +0.289 and +0.050, full reroute
+            29 antenna nets after the reroute
+            antenna round 1: 2 router violations after 14 passes, 3 antenna nets; round not kept
+   eco2:    eco_route.odb extracted: setup -0.106 ns (u_gn_accum/u_gate_pipe.u_cell_clone_7/SCE), hold +0.044 ns
+            repaired to +0.289 and +0.050 (10 hold buffers)
+            [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_geometry/_41347_/Y' and
+            net 'u_geometry/_09630_' at grid (2458800, 536400): found route to 1 pins, expected 2
+            eco2: FAILED
+
+The second round stopped in its electrical repair with margins, which runs after hold repair: hold repair had just buffered the net, and the resizer found its global route reaching only one of its two pins. The first round had passed the same step. Two changes followed at ``3edb13a``: that repair pass, a margin pass only, now logs such a failure and the round goes on, and the antenna rounds give the router 30 passes instead of 14, because a round works only around its new diodes and the first round had ended with 2 violations. Both change ``eco.tcl``, so the ``eco`` stage runs again.
+
+The run was continued in the same clone at ``280be7b`` (``3edb13a`` and this record) with ``make signoff``. The stages from synthesis to detailed routing found their inputs unchanged by content (their stamps are the sha256 of their inputs) and were kept; ``eco`` and every stage after it ran again. The result is therefore not that of one run whole from a fresh clone.
+
+In the continued run the ``eco`` stage repeated the first try's figures up to the reroute (29 antenna nets). Its antenna round, now with 30 passes, ended with 1 violation and was again not kept. The last report (``eco_antenna1_drt_violations.rpt``) has one Metal2 short between a clock net at double width and the ground rail::
+
+   violation type: Short
+     srcs: net:u_regfile/g_step\[0\].u_z_gate.gclk net:VSS
+     bbox = (1907.3950, 668.9150) - (1907.5950, 669.2050) on Layer Metal2
+
+The router's passes went 4, 2 (eleven times), then 1 (eight times). Extra passes do not clear it; the round's router has to lay that clock net again beside the diodes with the double-width rule restored, and finds no room at the rail.
