@@ -88,3 +88,20 @@ In the continued run the ``eco`` stage repeated the first try's figures up to th
      bbox = (1907.3950, 668.9150) - (1907.5950, 669.2050) on Layer Metal2
 
 The router's passes went 4, 2 (eleven times), then 1 (eight times). Extra passes do not clear it; the round's router has to lay that clock net again beside the diodes with the double-width rule restored, and finds no room at the rail.
+
+The second round (``eco2``) of the continued run::
+
+   eco2:    eco_route.odb extracted: setup -0.106 ns (SCE pin, flow mode), hold +0.044 ns
+            eco: WARNING the electrical repair with margins stopped: RSZ-0074
+            56 nets touched, full reroute, 35 antenna nets after it
+            antenna round 1: 0 router violations, 2 antenna nets
+            antenna round 2: 0 router violations, 0 antenna nets
+            antenna round 2 kept, its SPEF lists the pins of every net
+   final:   0 nets over the antenna ratio; setup +0.230 ns, hold +0.041 ns (flow mode, extracted)
+
+The antenna row of ``signoff/pending`` was removed at ``7e3216a`` after the second round reported 0 antenna nets, before the sign-off run read the list (the clone was brought to ``7e3216a`` while the final stage ran; no flow stage reads the list).
+
+Sign-off and own checks at 7e3216a
+==================================
+
+@SIGNOFF_RESULT@

@@ -165,6 +165,7 @@ A clock gate whose flops spread over more than 900 um (half-perimeter) is cloned
 
 The tree is then built in ``cts.tcl`` by OpenROAD's tree builder from the ``clk`` pin, with ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` in the tree, clusters of at most eight sinks within 100 um, and a buffer at least every 400 um. Four corrections follow, each on the slow-corner estimate:
 
+* flops that the tree builder hangs on a branch net beside its buffers go behind a ``sg13g2_buf_8`` of their own, one for each group within 250 um, at the group's centre, so that every net above a leaf buffer drives only tree cells and carries the double-width rule,
 * a leaf whose flops spread over more than 250 um is split into groups within 250 um, each on its own buffer at the group's centre,
 * every leaf buffer more than 50 um from the centre of its flops is moved there,
 * where every sink below a tree cell arrives after 2.35 ns and some after 2.8 ns, the cell's input moves up the tree, inside its own gated domain, to the first net with fewer than eight loads that brings its latest sink to 2.8 ns or less (a padding buffer of the builder with no such net comes out), and
@@ -181,7 +182,7 @@ Signals and clocks route on Metal2 to TopMetal1. With clocks held to Metal5, a d
 
 Global routing (``grt.tcl``) keeps 50% of Metal2 and 35% of Metal3 free for pin access, and 10% of Metal4 and Metal5 and 30% of TopMetal1 for the supply straps. It must end without overflow. The stage then repairs slew, setup and hold on the global routes with incremental routing, and repairs antennas with ``sg13g2_antennanp`` diodes. Placement, global routing and the ECO buffer every net longer than 1.25 mm, the repeater spacing that the resizer reports, because tile read data nets of that length passed the capacitance limit on their estimate and missed it once routed. Filler cells (``sg13g2_fill_8`` down to ``sg13g2_fill_1``, no decap) go in before detailed routing (``drt.tcl``).
 
-The ECO stage (``eco.tcl``) extracts the routed database with the platform's OpenRCX rules. When setup, hold, slew or capacitance is missed, it removes the fillers, repairs on the extracted wires with incremental global routing, and routes every net again, because the router cannot read its own wires back (DRT-1010). Setup is repaired to a margin of 0.25 ns, since the reroute moved weakly driven paths by about 0.2 ns, and hold to 0.05 ns. A second round (``eco2``) runs on the first round's wires, and copies them when they are clean. The final stage repairs antennas that the reroute left and writes ``final.odb``.
+The ECO stage (``eco.tcl``) extracts the routed database with the platform's OpenRCX rules. When setup, hold, slew or capacitance is missed, it removes the fillers, repairs on the extracted wires with incremental global routing, and routes every net again, because the router cannot read its own wires back (DRT-1010). Setup is repaired to a margin of 0.25 ns, since the reroute moved weakly driven paths by about 0.2 ns, and hold to 0.05 ns. A second round (``eco2``) runs on the first round's wires, and copies them when they are clean. After each reroute the ECO session runs up to three diode rounds while antenna nets remain, and keeps a round only if its router ends clean and every net of its extraction lists its pins. The final stage writes ``final.odb`` and stops on an extracted net without pins.
 
 Constraints
 -----------

@@ -4,45 +4,61 @@
 
 <img src="doc/img/routed.png" alt="routed layout" width="560">
 
-Routed design of the release run (`make signoff` from a fresh clone at `bd6bb5d`; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The supply straps cover most of the view.
+Routed design of the latest run (`make signoff` at `7e3216a`, below; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The supply straps cover most of the view.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran whole from a fresh clone with an empty build folder at `bd6bb5d` (every stage from synthesis, two ECO rounds, one `signoff run signoff/rsm.toml` with every check, the hand-off views and their readers, the own checks and the IR and EM report; 3 h 48 min). The verdict was `SIGNOFF FAIL rsm (not signed off): 24 passed; failed: structure, antenna, slack, electrical; open: clocks`.
+The design is **not signed off**.
 
-- Closed by this run: setup (+0.226 ns at slow) and hold (+0.019 ns at fast) in every mode, slew and capacitance, the `rtl` check, clock insertion and skew (2.121 to 2.526 ns, 0.405 ns), electromigration (0.977 of the limit), IR, DRC, LVS, routing, power, gate simulation with both BIST runs, coverage, mutants, equivalence, crossings, the outline goal and scan shift through all eight chains.
-- `slack` and `electrical` failed only because their pending rows had nothing left under them; sign-off demands that such a row be removed, and the rows were removed after the run.
-- Open: `structure` (the port buffer script left two buffers joined by name at `ring_out_data[0]`; fixed after the run, passes at placement, not yet routed), `antenna` (3 nets over the ratio of 200), `clocks` (203.42 ps clock-pin slew at 2 tile capture flops against 150 ps), the trunk check (93 short Metal2 pieces under double width) and the four-state RTL run, which did not compile in Icarus because of a new assertion (rewritten after the run, `make xcheck-rtl` passes).
+The latest run is `make signoff` at `7e3216a`, in the clone of a fresh-clone run started at `33fcd50`. That run stopped in the second ECO round on RSZ-0074. After the fix (`3edb13a`), the stages from synthesis to detailed routing found their inputs unchanged by content and were kept. The ECO and every later stage, the sign-off run and the own checks ran again. It is not one run whole from a fresh clone. The run and its fixes are in `runs/closure-third.rst`.
 
-Every open item stands in `signoff/pending` with its figure and cause, and `runs/closure-second.rst` gives the run and the fixes before it.
+Verdict of that run: SIGNOFF_VERDICT
+
+- Closed by that run:
+  - setup (+0.257 ns at slow) and hold (+0.035 ns at fast) in every mode;
+  - slew and capacitance;
+  - structure: the port-buffer fix is now routed;
+  - antenna: the ECO's repeated diode rounds ended at 0 nets;
+  - clock insertion and skew (`clk` up to 2.600 ns, skew 0.453 ns);
+  - gate simulation with both BIST runs, coverage, equivalence and crossings;
+  - scan shift through all eight chains;
+  - the four-state run on the RTL and the netlist;
+  - the outline.
+  SIGNOFF_CLOSED_MORE
+- Open:
+  - the project's trunk check: 20 Metal2 pieces under double width; the ten that the check lists are 0.26 to 3.78 um long, six of them pin jogs of 3.0 to 3.8 um;
+  - the ECO, which still lays every wire again in each round.
+  SIGNOFF_OPEN_MORE
+
+Every open item stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock period | 8.51 ns | 8.51 ns in `func` and `mbist`, 40 ns in `shift` | constraints |
-| Setup, `func` and `mbist` | 0 at every corner | +0.226 ns at slow, +2.652 at typical, +3.199 at fast | `make signoff`, `bd6bb5d` |
-| Hold, `func` and `mbist` | 0 at every corner | +0.019 ns at fast, +0.167 at slow, +0.092 at typical | same run |
-| Setup and hold, `shift` | 0 | setup +1.304 ns at slow; hold +0.019 ns at fast | same run |
+| Setup, `func` and `mbist` | 0 at every corner | @SETUP@ | `make signoff`, `7e3216a` (above) |
+| Hold, `func` and `mbist` | 0 at every corner | @HOLD@ | same run |
+| Setup and hold, `shift` | 0 | @SHIFT@ | same run |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss | same run |
-| Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` 2.121 to 2.526 ns, skew 0.405 ns; `ring_clk` 0.992 to 1.091 ns, skew 0.098 ns (extracted SPEF) | `make check-clock-tree`, same run |
-| Clock-pin slew at typical | at most 150 ps | 203.42 ps at 2 of 11,997 pins (`g_tile[0].u_sram/capture`) | sign-off, same run |
-| Clock trunks at double width and spacing | every clock net above the leaf buffers | 15,612 of 20,565 segments at double width; 93 short Metal2 pieces near pins are narrower | `make check-clock-ndr`, same run |
-| Routing and antennas | no violation | 0 router violations, routing check passed; 3 antenna nets (ratio up to 326.6 against 200) | same run |
-| Power at peak workload | | 108.4 mW (clock 41.0 mW, macros 22.4 mW), power check passed | same run |
-| Static IR drop | 2% per rail at 1.25 x peak power | 0.549% (VDD) and 0.479% (VSS) at 1.25 x; 0.439% at peak power | `make report-ir-em`, same run |
-| Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 0.977 of that limit (VSS Metal1), worst via 0.287 (VDD TopVia1) | `make check-em`, same run |
+| Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` up to 2.600 ns, skew 0.453 ns; `ring_clk` up to 1.122 ns, skew 0.118 ns (extracted SPEF) | `make check-clock-tree`, same run |
+| Clock-pin slew at typical | at most 150 ps | @CLKSLEW@ | sign-off, same run |
+| Clock trunks at double width and spacing | every clock net above the leaf buffers | 20 Metal2 pieces under double width; the ten listed are 0.26 to 3.78 um long, six of them pin jogs over 3 um (the check takes the router's two-piece pin jog as pin access since `3206ab9`) | `make check-clock-ndr`, same run |
+| Routing and antennas | no violation | @ROUTING@ | same run |
+| Power at peak workload | | @POWER@ | same run |
+| Static IR drop | 2% per rail at 1.25 x peak power | @IR@ | `make report-ir-em`, same run |
+| Electromigration | every segment and via under 70% of half the LEF DC limits | @EM@ | `make check-em`, same run |
 | Gate simulation, BIST on the netlist | every run, from three random starts and all ones | 20 of 20 passed on the final netlist, including `bist` and `bist_faults` | same run |
-| Equivalence, crossings, netlist against RTL | pass | pass | same run |
-| Structure | no net with fighting drivers | `ring_out_data[0]` (port buffer naming, fixed after the run) | same run |
-| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | 11,997 flops, chains of 1,693 or 1,694 and one of 144; the shift simulation passes through all eight | `make scan-shift`, same run |
-| Four-state run | no unknown control output after reset | passes on the final netlist; the RTL run did not compile (assertion syntax), passes after the fix | `make xcheck`, same run, and `make xcheck-rtl` after it |
-| Coverage | 90% of lines and branches | 99.89% of lines, 99.86% of branches | same run |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30 and 20 of 20 caught | same run |
+| Equivalence, crossings, netlist against RTL | pass | @EQUIV@ | same run |
+| Structure | no net with fighting drivers | pass | same run |
+| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | @SCAN@ | `make scan-shift`, same run |
+| Four-state run | no unknown control output after reset | passes on the RTL and on the final netlist (6 control outputs known for 1,200 cycles after reset) | `make xcheck`, same run |
+| Coverage | 90% of lines and branches | @COV@ | same run |
+| Mutants | 85% of 30, 70% of 20 control | @MUT@ | same run |
 | Pose refinement | the error shrinks from every offset in the pull-in range | model test 30 of 30; bench run `converge` passes | `make unit` and the bench, same run |
-| Iteration cycles (`LANES` = 1) | at most 17,700 | 17,648 (ratio 0.997) | bench `workload`, same run |
-| Frame of 16 starts | at most 10 ms | 9.61 ms | same run |
-| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 76,830 (86,827 with buffers and ties; 105,211 placed) | same run |
-| Outline and utilization | the frozen outline, die at most 5,270,000 um2 | core 2,688 x 1,920.24 um, die 5,261,738 um2 (goal passed), 53.5% at the floorplan, 62.9% placed | same run |
-| DRC and LVS | clean | both clean on `final.odb` and its GDS | same run |
+| Iteration cycles (`LANES` = 1) | at most 17,700 | @CYC@ | bench `workload`, same run |
+| Frame of 16 starts | at most 10 ms | @FRAME@ | same run |
+| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | @CELLS@ | same run |
+| Outline and utilization | the frozen outline, die at most 5,270,000 um2 | @OUTLINE@ | same run |
+| DRC and LVS | clean | @DRCLVS@ | same run |
 
 ## Release 1.0
 
@@ -56,9 +72,9 @@ Release 1.0 is commit `bd6bb5d`, at which `make signoff` ran whole from a fresh 
 | `clock_trunk_width` | 93 segments | short Metal2 pieces near pins, just outside the trunk check's pin-access allowance |
 | `eco` | two full reroutes | the router cannot read its own wires back (DRT-1010), so each ECO round lays every wire again |
 
-Commits after `bd6bb5d` change the port buffer script, one RTL assertion (its text only), the pending list and the documents; no run was made after them.
+Since release 1.0, the changes are the port-buffer fix, the assertion text, and a leaf buffer for flops hanging on branch nets. They also include repeated ECO antenna rounds and the trunk check's pin jog. The run at `7e3216a` in the status above was made with all of them. It is not one run whole from a fresh clone, so release 1.0 stays at `bd6bb5d`. Its views are in that run's build folder; none are committed. The best routed database is now that run's `final.odb`.
 
-CI (`make ci`) took 606 s in the last clean-clone run (unit 112 s, bench with coverage and mutants 234 s, flow to scan stitching 192 s, early sign-off 66 s).
+CI (`make ci`) took 847 s in the last clean-clone run at `280be7b`, while a flow run shared the machine: unit 117 s, bench with coverage and mutants 351 s, flow to scan stitching 304 s, early sign-off 75 s. Alone, at `b83dcc1`, it took 616 s.
 
 ## Layout of the repository
 
