@@ -104,4 +104,17 @@ The antenna row of ``signoff/pending`` was removed at ``7e3216a`` after the seco
 Sign-off and own checks at 7e3216a
 ==================================
 
-@SIGNOFF_RESULT@
+``make signoff`` at ``7e3216a`` (``SIGNOFF_JOBS=13``, ``--record``), ``eco`` and every stage after it run again, sign-off from 01:29, ``drc`` the longest at 4,222 s::
+
+   SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of its report: setup +0.257 ns (slow, ``func`` and ``mbist``), hold +0.035 ns (fast), ``shift`` setup +1.166 ns, power 109.3 mW, IR 0.442% at peak power, 105,279 placed cells at 62.9%, coverage 99.89% and 99.86%, mutants 100% and 100%. Sign-off ``clocks`` passed 24 of 24 items, so no clock pin is over 150 ps, and ``antenna`` passed.
+
+The own checks, run by hand in the clone beside sign-off on the same databases: ``check-clock-tree`` PASS (``clk`` insertion up to 2.600 ns, skew 0.453 ns; ``ring_clk`` 1.122 ns, 0.118 ns), ``check-em`` PASS (0.969, VSS Metal1; via 0.290), ``check-clock-ndr`` FAIL (20 narrow pieces), ``scan-shift`` PASS (8 chains), ``xcheck`` PASS (RTL and netlist), ``check-outline`` 0 failed. The script's own pass over them, after sign-off, and ``make report-ir-em`` were still running when this record was written, so the IR figure at 1.25 times peak power is not given here.
+
+Not done
+--------
+
+- No run whole from a fresh clone with an empty build folder has these fixes; the stages up to detailed routing came from the fresh clone at ``33fcd50`` and were kept by their content stamps.
+- The trunk check fails on 20 narrow pieces.
+- The ECO still lays every wire again in each round.

@@ -8,11 +8,9 @@ Routed design of the latest run (`make signoff` at `7e3216a`, below; `make pictu
 
 ## Status
 
-The design is **not signed off**.
+The latest run is `make signoff` at `7e3216a`, in the clone of a fresh-clone run started at `33fcd50`. That run stopped in the second ECO round on RSZ-0074. After the fix (`3edb13a`), the stages from synthesis to detailed routing found their inputs unchanged by content and were kept. The ECO, every later stage and the sign-off run ran again. The own checks were run by hand in the clone beside sign-off. It is not one run whole from a fresh clone. The run and its fixes are in `runs/closure-third.rst`.
 
-The latest run is `make signoff` at `7e3216a`, in the clone of a fresh-clone run started at `33fcd50`. That run stopped in the second ECO round on RSZ-0074. After the fix (`3edb13a`), the stages from synthesis to detailed routing found their inputs unchanged by content and were kept. The ECO and every later stage, the sign-off run and the own checks ran again. It is not one run whole from a fresh clone. The run and its fixes are in `runs/closure-third.rst`.
-
-Verdict of that run: SIGNOFF_VERDICT
+Verdict of that run: `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`. The project's trunk check failed in the same run (20 narrow pieces), and the run was not whole from a fresh clone, so the closure issue's aim is not met yet.
 
 - Closed by that run:
   - setup (+0.257 ns at slow) and hold (+0.035 ns at fast) in every mode;
@@ -24,41 +22,40 @@ Verdict of that run: SIGNOFF_VERDICT
   - scan shift through all eight chains;
   - the four-state run on the RTL and the netlist;
   - the outline.
-  SIGNOFF_CLOSED_MORE
+  - DRC, LVS, routing, power, IR (0.442% at peak power) and EM (0.969 of the limit).
 - Open:
   - the project's trunk check: 20 Metal2 pieces under double width; the ten that the check lists are 0.26 to 3.78 um long, six of them pin jogs of 3.0 to 3.8 um;
   - the ECO, which still lays every wire again in each round.
-  SIGNOFF_OPEN_MORE
 
 Every open item stands in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock period | 8.51 ns | 8.51 ns in `func` and `mbist`, 40 ns in `shift` | constraints |
-| Setup, `func` and `mbist` | 0 at every corner | @SETUP@ | `make signoff`, `7e3216a` (above) |
-| Hold, `func` and `mbist` | 0 at every corner | @HOLD@ | same run |
-| Setup and hold, `shift` | 0 | @SHIFT@ | same run |
+| Setup, `func` and `mbist` | 0 at every corner | +0.257 ns at slow, +2.781 at typical, +3.265 at fast | `make signoff`, `7e3216a` (above) |
+| Hold, `func` and `mbist` | 0 at every corner | +0.035 ns at fast, +0.162 at slow, +0.099 at typical | same run |
+| Setup and hold, `shift` | 0 | setup +1.166 ns at slow; hold +0.035 ns at fast | same run |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss | same run |
 | Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` up to 2.600 ns, skew 0.453 ns; `ring_clk` up to 1.122 ns, skew 0.118 ns (extracted SPEF) | `make check-clock-tree`, same run |
-| Clock-pin slew at typical | at most 150 ps | @CLKSLEW@ | sign-off, same run |
+| Clock-pin slew at typical | at most 150 ps | no pin over (sign-off `clocks` passed, 24 of 24 items) | sign-off, same run |
 | Clock trunks at double width and spacing | every clock net above the leaf buffers | 20 Metal2 pieces under double width; the ten listed are 0.26 to 3.78 um long, six of them pin jogs over 3 um (the check takes the router's two-piece pin jog as pin access since `3206ab9`) | `make check-clock-ndr`, same run |
-| Routing and antennas | no violation | @ROUTING@ | same run |
-| Power at peak workload | | @POWER@ | same run |
-| Static IR drop | 2% per rail at 1.25 x peak power | @IR@ | `make report-ir-em`, same run |
-| Electromigration | every segment and via under 70% of half the LEF DC limits | @EM@ | `make check-em`, same run |
+| Routing and antennas | no violation | 0 router violations, routing check passed; 0 antenna nets (antenna check passed) | same run |
+| Power at peak workload | | 109.3 mW (clock 42.0 mW, macros 22.4 mW), power check passed | same run |
+| Static IR drop | 2% per rail at 1.25 x peak power | 0.442% at peak power (sign-off `ir` passed); the 1.25 x figure of `make report-ir-em` was not read before this was written | `make report-ir-em`, same run |
+| Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 0.969 of that limit (VSS Metal1), worst via 0.290 (VDD TopVia1) | `make check-em`, same run |
 | Gate simulation, BIST on the netlist | every run, from three random starts and all ones | 20 of 20 passed on the final netlist, including `bist` and `bist_faults` | same run |
-| Equivalence, crossings, netlist against RTL | pass | @EQUIV@ | same run |
+| Equivalence, crossings, netlist against RTL | pass | pass | same run |
 | Structure | no net with fighting drivers | pass | same run |
-| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | @SCAN@ | `make scan-shift`, same run |
+| Scan | every flop, 8 chains (7 on `clk`, 1 on `ring_clk`) | 11,997 flops in 8 chains; the shift simulation passes through all eight | `make scan-shift`, same run |
 | Four-state run | no unknown control output after reset | passes on the RTL and on the final netlist (6 control outputs known for 1,200 cycles after reset) | `make xcheck`, same run |
-| Coverage | 90% of lines and branches | @COV@ | same run |
-| Mutants | 85% of 30, 70% of 20 control | @MUT@ | same run |
+| Coverage | 90% of lines and branches | 99.89% of lines, 99.86% of branches | same run |
+| Mutants | 85% of 30, 70% of 20 control | 100% and 100% caught | same run |
 | Pose refinement | the error shrinks from every offset in the pull-in range | model test 30 of 30; bench run `converge` passes | `make unit` and the bench, same run |
-| Iteration cycles (`LANES` = 1) | at most 17,700 | @CYC@ | bench `workload`, same run |
-| Frame of 16 starts | at most 10 ms | @FRAME@ | same run |
-| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | @CELLS@ | same run |
-| Outline and utilization | the frozen outline, die at most 5,270,000 um2 | @OUTLINE@ | same run |
-| DRC and LVS | clean | @DRCLVS@ | same run |
+| Iteration cycles (`LANES` = 1) | at most 17,700 | 17648 (ratio 0.997) | bench `workload`, same run |
+| Frame of 16 starts | at most 10 ms | 9.61 ms | same run |
+| Synthesized logic cells (buffers and ties aside) | planned 32,000 by the customer's estimate; sign-off allows 1.5 x 64,000 | 76,830 (86,827 with buffers and ties; 105,279 placed) | same run |
+| Outline and utilization | the frozen outline, die at most 5,270,000 um2 | core 2,688 x 1,920.24 um, die 5,261,738 um2, 62.9% placed | same run |
+| DRC and LVS | clean | both clean (sign-off `drc` 3 of 3, `lvs` 12 of 12) | same run |
 
 ## Release 1.0
 
