@@ -223,3 +223,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0 (rule dropped on 1 net and put back)
      - 0 after detailed routing
      -
+   * - Closure, third pass, continued (``closure-third.rst``): RSZ-0074 logged in the ECO's margin repair, antenna rounds with 30 router passes
+     - ``7e3216a``
+     - ``make signoff`` in the clone of the ``33fcd50`` run, ``eco`` on: SIGNOFF PASS, 29 passed
+     - +0.257
+     - 0.000
+     - +0.035
+     - 0 (rule dropped on 1 net and put back)
+     - 0
+     - 62.9%, 105,279 placed cells
