@@ -5,14 +5,16 @@ if {[info exists ::env(CLOCK_PORTS)]} {
   set clock_ports $::env(CLOCK_PORTS)
 }
 
-# The router keeps the default width where it enters a cell pin. A short piece of wire
-# near one of the net's own pins is therefore taken as pin access and listed apart, and so
-# is a second short piece that continues it on the same layer (the router's jog off the
-# pin's via, seen at bd6bb5d as two pieces of 1.6 to 2.1 um), as long as the two together
-# stay within the pin-access run.
-set pin_reach 1.0
-set pin_access_length 3.0
-set pin_access_run 4.0
+# Taper at pins. The detailed router narrows a net with a non-default rule to the default
+# width inside a taper box around each instance pin (OpenROAD detailed router, routeNet_prep
+# and splitPathSeg): the box of the pin's access points grown by three track pitches and
+# snapped outward to the routing grid, on the pin's layer and, for a Metal1 pin, on Metal2;
+# a wire that leaves the box stays narrow up to the next grid line. The box is taken here as
+# the pin's box grown by five Metal2 pitches (three, one for the snap, one for the last grid
+# step) and half the default width for the wire end. A narrow piece wholly inside it is
+# counted as taper and listed apart; any other narrow piece fails.
+set taper_pitches 5
+set taper_grid_layer Metal2
 
 proc fail {message} {
   puts "clock trunks: FAIL $message"
@@ -135,9 +137,9 @@ foreach port $clock_ports {
 }
 
 # rule and wires on every trunk
-set reach [expr {round($pin_reach * $dbu)}]
-set access_limit [expr {round($pin_access_length * $dbu)}]
-set run_limit [expr {round($pin_access_run * $dbu)}]
+set grid_layer [$tech findLayer $taper_grid_layer]
+set metal1 [$tech findLayer Metal1]
+set taper_reach [expr {$taper_pitches * [$grid_layer getPitch] + [$grid_layer getWidth] / 2}]
 set without_rule {}
 set unrouted {}
 set narrow {}
@@ -158,12 +160,23 @@ foreach net $trunks {
     lappend unrouted [$net getName]
     continue
   }
+  # taper boxes of the instance pins: box and the layers on which the router narrows
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [$iterm getBBox]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getBBox]
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL"} continue
+        lappend layers [$layer getName]
+        if {[$layer getName] eq [$metal1 getName]} {
+          lappend layers [$grid_layer getName]
+        }
+      }
+    }
+    set box [$iterm getBBox]
+    lappend pins [list [lsort -unique $layers] [expr {[$box xMin] - $taper_reach}] [expr {[$box yMin] - $taper_reach}] \
+      [expr {[$box xMax] + $taper_reach}] [expr {[$box yMax] + $taper_reach}]]
   }
   # narrow pieces of this net: layer, box and length
   set pieces {}
@@ -187,39 +200,19 @@ foreach net $trunks {
     }
   }
   $iterator -delete
-  # first pieces: near a pin of the net
+  # taper: a piece wholly inside a taper box of one of the net's instance pins, on its layers
   set kinds {}
   foreach piece $pieces {
     lassign $piece layer_name x0 y0 x1 y1 width length
     set kind narrow
-    foreach box [expr {$length <= $access_limit ? $pins : {}}] {
-      set gap_x [expr {max([$box xMin] - $x1, $x0 - [$box xMax], 0)}]
-      set gap_y [expr {max([$box yMin] - $y1, $y0 - [$box yMax], 0)}]
-      if {max($gap_x, $gap_y) <= $reach} {
+    foreach pin $pins {
+      lassign $pin layers a0 b0 a1 b1
+      if {$layer_name in $layers && $x0 >= $a0 && $y0 >= $b0 && $x1 <= $a1 && $y1 <= $b1} {
         set kind access
         break
       }
     }
     lappend kinds $kind
-  }
-  # second pieces: touching a first piece on the same layer, within the run
-  set second {}
-  for {set i 0} {$i < [llength $pieces]} {incr i} {
-    if {[lindex $kinds $i] eq "access"} continue
-    lassign [lindex $pieces $i] layer_name x0 y0 x1 y1 width length
-    if {$length > $access_limit} continue
-    for {set j 0} {$j < [llength $pieces]} {incr j} {
-      if {[lindex $kinds $j] ne "access"} continue
-      lassign [lindex $pieces $j] other_layer a0 b0 a1 b1 other_width other_length
-      if {$other_layer ne $layer_name || $length + $other_length > $run_limit} continue
-      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
-        lappend second $i
-        break
-      }
-    }
-  }
-  foreach i $second {
-    lset kinds $i access
   }
   foreach piece $pieces kind $kinds {
     lassign $piece layer_name x0 y0 x1 y1 width length
@@ -243,7 +236,7 @@ foreach net [$block getNets] {
 }
 puts "  nets with $rule_name that are not trunks: $extra"
 puts "trunk segments on [join $rule_layers {, }]: $segments, of which $wide_count ([format %.1f [expr {double($wide_length) / $dbu}]] um) at double width"
-puts "  pin access at default width (up to $pin_access_length um long, within $pin_reach um of a pin of the net, or continuing such a piece on its layer within $pin_access_run um in all): $access_count segments, [format %.1f [expr {double($access_length) / $dbu}]] um"
+puts "  taper at pins at default width (inside a pin's box grown by [format %.2f [expr {double($taper_reach) / $dbu}]] um, on its layer or Metal2 above Metal1): $access_count segments, [format %.1f [expr {double($access_length) / $dbu}]] um"
 set failed {}
 if {[llength $without_rule] > 0} {
   puts "  without $rule_name: [lrange $without_rule 0 9]"
@@ -262,4 +255,4 @@ if {[llength $narrow] > 0} {
 if {[llength $failed] > 0} {
   fail "[join $failed {, }]"
 }
-puts "clock trunks: PASS [llength $trunks] trunks with $rule_name, $wide_count segments at double width, $access_count pin access"
+puts "clock trunks: PASS [llength $trunks] trunks with $rule_name, $wide_count segments at double width, $access_count taper at pins"

@@ -72,7 +72,7 @@ Clock trunk width
 
 The check walks each tree from the ``clk`` and ``ring_clk`` ports through buffers, inverters and delay cells (one input and one output) and through clock gates from ``CLK`` to ``GCLK``. A net is a trunk when none of its loads is a flop, latch or macro clock pin, so it drives only buffers and clock gates. Both port nets must be trunks.
 
-The rule ``clock_double`` must exist with at least twice the default width and spacing of Metal2 to Metal5, and every trunk must carry it. Each routed wire segment of a trunk on Metal2 to Metal5 must be at least twice the layer's default width. The router keeps the default width where it enters a cell pin, so a segment at most 3 um long that comes within 1 um of one of the net's own pins is counted as pin access and listed apart. The check fails on a trunk without the rule, a trunk without wires (``not routed``), and any other segment under twice the default width. The report also counts the nets that carry the rule without being trunks.
+The rule ``clock_double`` must exist with at least twice the default width and spacing of Metal2 to Metal5, and every trunk must carry it. Each routed wire segment of a trunk on Metal2 to Metal5 must be at least twice the layer's default width. The detailed router narrows a net with a non-default rule to the default width inside a taper box around each instance pin (OpenROAD detailed router, ``routeNet_prep`` and ``splitPathSeg``): the box of the pin's access points grown by three track pitches and snapped outward to the routing grid, on the pin's layer and, for a Metal1 pin, on Metal2, and a wire that leaves the box stays narrow up to the next grid line. The check takes that box as the pin's box grown by five Metal2 pitches and half the default width (2.50 um), on the pin's layer and on Metal2 above a Metal1 pin. A narrow segment wholly inside the box of one of the net's own instance pins is counted as taper and listed apart. Until ``closure-fourth.rst`` the check used a rule of its own (a segment of at most 3 um within 1 um of a pin, or a second piece continuing it within 4 um); that rule did not follow the router and failed 20 taper pieces of 3.0 to 3.8 um at the outputs of ``sg13g2_buf_8`` and ``sg13g2_buf_16``. The check fails on a trunk without the rule, a trunk without wires (``not routed``), and any other segment under twice the default width. The report also counts the nets that carry the rule without being trunks.
 
 Running the checks
 ------------------
