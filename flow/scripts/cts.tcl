@@ -230,13 +230,12 @@ foreach port {clk ring_clk} {
 puts "fanout split buffers added: $split_count"
 
 # mixed nets
-# The tree builder hangs some flops straight on a branch net beside its buffers: one such
-# branch ran 700 um from the core band to two tile capture flops, whose clock pins then saw
-# 203 ps of slew at the typical corner (make signoff at bd6bb5d). The flops of such a net are
-# put behind a buffer of their own, one for each group within 250 um (half-perimeter), at the
-# group's centre, so that a net above a leaf buffer drives only tree cells and carries the
-# double-width rule. The tree builder's dummy loads (an inverter with no output net) are not
-# tree cells.
+# The tree builder hangs some flops straight on a branch net beside its buffers, which can
+# run hundreds of micrometres and break the clock-pin slew limit (runs/closure-third.rst).
+# The flops of such a net are put behind a buffer of their own, one for each group within
+# 250 um (half-perimeter), at the group's centre, so that a net above a leaf buffer drives
+# only tree cells and carries the double-width rule. The tree builder's dummy loads (an
+# inverter with no output net) are not tree cells.
 proc tree_load {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -382,12 +381,13 @@ estimate_parasitics -placement
 
 # late branches
 # The tree's aim at the slow corner is a latest arrival of 2.8 ns and a skew of 0.4 ns,
-# which leaves routing 0.2 ns below the 3.0 ns insertion limit and 0.2 ns below the
-# 0.6 ns skew limit (routing took the earliest sinks 0.16 ns earlier). Where every sink below a tree cell (a buffer or a clock gate) arrives
-# later than 2.35 ns and some later than 2.8 ns, that cell's input is moved up the tree,
-# within its own gated domain, to the first net with fewer than eight loads that brings
-# its latest sink to 2.8 ns or less, as long as its earliest stays above 2.35 ns and the
-# new driver lies within 700 um. This catches the tree builder's long-wire branches.
+# which leaves routing 0.2 ns below the 3.0 ns insertion limit and 0.2 ns below the 0.6 ns
+# skew limit (routing takes the earliest sinks about 0.16 ns earlier). Where every sink
+# below a tree cell (a buffer or a clock gate) arrives later than 2.35 ns and some later
+# than 2.8 ns, that cell's input is moved up the tree, within its own gated domain, to the
+# first net with fewer than eight loads that brings its latest sink to 2.8 ns or less, as
+# long as its earliest stays above 2.35 ns and the new driver lies within 700 um. This
+# catches the tree builder's long-wire branches.
 set tree_late 2.8
 set tree_early 2.35
 

@@ -76,9 +76,8 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
   # in the reroute. The last hold pass mends what its resizing took.
   set_dont_use $eco_barred
   eco_hold_delay_cells $block 1
-  # This pass stopped once on RSZ-0074 (a net that hold repair had just buffered had a
-  # global route to only one of its two pins), which ended the run at 33fcd50. The pass is a
-  # margin only, so such a failure is logged and the round goes on.
+  # The pass is a margin only, so a failure (RSZ-0074 on a net that hold repair has just
+  # buffered, runs/closure-third.rst) is logged and the round goes on.
   if {[catch {repair_design -slew_margin 20 -cap_margin 25 -max_wire_length 1250} message]} {
     puts "eco: WARNING the electrical repair with margins stopped: $message"
   }
@@ -203,8 +202,8 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0 || $electrical > 0} {
     check_placement -verbose
     set drc_report $reports/${stage}_antenna${round}_drt_violations.rpt
     file delete -force $drc_report
-    # A round's router works only around the new diodes, so its late passes are short; at
-    # 33fcd50 the first round ended its 14 passes with 2 violations and was not kept.
+    # A round's router works only around the new diodes, so its late passes are short and
+    # it gets 30 of them.
     detailed_route \
       -output_drc $drc_report \
       -droute_end_iter 30 \
