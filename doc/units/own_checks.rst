@@ -112,7 +112,7 @@ Logs go to ``build/checks``. ``check-em`` needs a sign-off run with the ``power`
 Bad inputs
 ----------
 
-``make checks-selftest`` runs every check on inputs that must make it fail, each with its own reason, and on two that must pass. The mutated databases are written under ``build/checks/selftest`` from ``CHECKS_SELFTEST_DB`` by the scripts in ``tests/cases/checks``. The small routed design is built there from ``ndr_tiny.v``, with trunks ``clk`` and ``clk_root`` above two leaf buffers and a clock gate.
+``make checks-selftest`` runs every check on inputs that must make it fail, each with its own reason, and on three that must pass. The mutated databases are written under ``build/checks/selftest`` from ``CHECKS_SELFTEST_DB`` by the scripts in ``tests/cases/checks``. The small routed design is built there from ``ndr_tiny.v``, with trunks ``clk`` and ``clk_root`` above two leaf buffers and a clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,9 @@ Bad inputs
    * - ``ndr_tiny_narrow``
      - The same, ``clk_root`` routed at default width and given the rule afterwards
      - Fail, trunk segments under double width
+   * - ``ndr_taper_inside``, ``ndr_taper_leaving``, ``ndr_taper_metal3``
+     - ``ndr_tiny_good`` with one default-width piece (DEF ``TAPER``) added to ``clk_root`` at the ``A`` pin of ``leaf0``: 1 um on Metal2, 8 um on Metal2, 1 um on Metal3 (``ndr_taper_piece.tcl``, ``def_to_db.tcl``)
+     - Pass (taper inside the pin's box), fail on one segment, fail on one segment
    * - ``em_under``, ``em_over``
      - One segment on a TopMetal1 strap of each net at 0.5 and 1.5 times its limit, and one TopVia1 array at 0.5 (``em_rows.py``)
      - Pass, and fail on TopMetal1 at 1.5

@@ -58,6 +58,7 @@ if prepare trunk_rule_dropped env CHECK_DB="$CHECK_DB" OUTPUT_DB="$out/trunk_rul
 fi
 
 # clock trunks on a small routed design, with and without one trunk routed narrow
+rm -f "$out"/ndr_tiny_*.odb "$out"/ndr_taper_*.odb
 for variant in good narrow; do
   narrow=()
   wanted=PASS
@@ -69,6 +70,24 @@ for variant in good narrow; do
       "${tcl[@]}" "$cases/ndr_tiny.tcl"; then
     expect ndr_tiny_$variant "$wanted" env CHECK_DB="$out/ndr_tiny_$variant.odb" CLOCK_PORTS=clk \
       "${tcl[@]}" "$RSM_ROOT/scripts/check_clock_ndr.tcl"
+  fi
+done
+
+# clock trunks: one default-width piece at a pin of the good design, inside the pin's
+# taper box on Metal2 (taper), leaving it on Metal2, and inside it on Metal3
+for variant in Metal2:1.0:inside:PASS Metal2:8.0:leaving:narrow Metal3:1.0:metal3:narrow; do
+  IFS=: read -r layer length name verdict <<< "$variant"
+  wanted=PASS
+  [ "$verdict" = narrow ] && wanted="1 trunk segments under double width"
+  if [ -f "$out/ndr_tiny_good.odb" ] && prepare ndr_taper_$name bash -c \
+      "env INPUT_DB=$out/ndr_tiny_good.odb OUTPUT_DEF=$out/ndr_taper_$name.def TAPER_LAYER=$layer \
+         TAPER_LENGTH=$length ${tcl[*]} $cases/ndr_taper_piece.tcl && \
+       env INPUT_DEF=$out/ndr_taper_$name.def OUTPUT_DB=$out/ndr_taper_$name.odb ${tcl[*]} $cases/def_to_db.tcl"; then
+    expect ndr_taper_$name "$wanted" env CHECK_DB="$out/ndr_taper_$name.odb" CLOCK_PORTS=clk \
+      "${tcl[@]}" "$RSM_ROOT/scripts/check_clock_ndr.tcl"
+  elif [ ! -f "$out/ndr_tiny_good.odb" ]; then
+    failed=$((failed + 1))
+    echo "selftest ndr_taper_$name: no ndr_tiny_good.odb to start from"
   fi
 done
 
