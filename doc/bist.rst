@@ -67,7 +67,7 @@ Word 0 of an entry holds the macro (0 to 3 T0 to T3, 4 and 5 M0 and M1, 6 to 13 
 Example log
 ===========
 
-The log below comes from the testbench run ``test=bist_faults`` on the final netlist of ``final.odb`` of the release run (``make signoff`` from a fresh clone at ``bd6bb5d``), in sign-off's gate simulation. The four starts (seeds 1 to 3 and all ones) printed the same eight entries, as they did on the final netlist at ``3b39874``. The run sets eleven stuck-at bits in the macro models:
+The log below comes from the testbench run ``test=bist_faults`` on the final netlist of ``final.odb`` of release 1.0 (``make signoff`` from a fresh clone at ``ec8c58f``), in sign-off's gate simulation. The four starts (seeds 1 to 3 and all ones) printed the same eight entries, as they did on the final netlists at ``3b39874`` and ``bd6bb5d``. The run sets eleven stuck-at bits in the macro models:
 
 .. list-table::
    :header-rows: 1

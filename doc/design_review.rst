@@ -116,8 +116,8 @@ The plan was read against the requirements before design work started, by reader
    * - F2
      - Global routing took the double-width rule off clock nets to relieve congestion.
      - Moderate
-     - Tile channel from 100 to 140 um; clocks may route on TopMetal1 over the macros; the channel's region adjustment is gone, since the router applies it on top of the layer adjustment. Global route at ``bd6bb5d`` took the rule off 1 net, and every later routing stage puts it back on the trunks that the tree stage listed. The tree stage now also puts flops that hang on a branch net behind a leaf buffer, so that every net above a leaf buffer carries the rule.
-     - ``runs/closure-first.rst``, ``runs/closure-second.rst``, ``runs/closure-third.rst``; ``make check-clock-ndr``
+     - Tile channel from 100 to 140 um; clocks may route on TopMetal1 over the macros; the channel's region adjustment is gone, since the router applies it on top of the layer adjustment. Global route at ``bd6bb5d`` took the rule off 1 net, and every later routing stage puts it back on the trunks that the tree stage listed. The tree stage now also puts flops that hang on a branch net behind a leaf buffer, so that every net above a leaf buffer carries the rule. At ``ec8c58f`` (release 1.0) every one of the 1,220 trunks carries the rule, and its only narrow wire is inside the detailed router's taper box at an instance pin, which the trunk check now follows.
+     - ``runs/closure-first.rst``, ``runs/closure-second.rst``, ``runs/closure-third.rst``, ``runs/closure-fourth.rst``; ``make check-clock-ndr``
    * - F3
      - The tree had no margin before routing (2.46 to 3.16 ns on its estimate), and one leaf drove MBIST registers 500 um apart.
      - Serious

@@ -232,3 +232,12 @@ Each run that decided something has a record here. The table lists every run of 
      - 0 (rule dropped on 1 net and put back)
      - 0
      - 62.9%, 105,279 placed cells
+   * - Closure, fourth pass and release 1.0 (``closure-fourth.rst``): trunk check follows the router's taper box; style pass on the flow scripts
+     - ``ec8c58f``
+     - ``make signoff`` whole from a fresh clone: SIGNOFF PASS, 29 passed; every own check passed
+     - +0.257
+     - 0.000
+     - +0.035
+     - 0 (rule dropped on 1 net and put back)
+     - 0
+     - 1,780,612 um2 of cells, 62.9%, 105,279 placed cells

@@ -41,3 +41,5 @@ Release run
 ===========
 
 ``make signoff`` from a fresh clone at ``bd6bb5d`` passed ``gatesim`` 20 of 20 on its final netlist. The four ``bist_faults`` logs printed the same eight ``BIST_LOG`` lines as above, and ``scripts/decode_bist_log.py`` on them wrote a ``doc/bist_log.rst`` identical to the one from ``3b39874``.
+
+``make signoff`` from a fresh clone at ``ec8c58f`` (release 1.0) passed ``gatesim`` 20 of 20 on its final netlist. Each of the four ``bist_faults`` logs holds eight ``BIST_LOG`` lines, and ``scripts/decode_bist_log.py --bist-ctrl 0`` on the four wrote a file identical to ``doc/bist_log.rst`` (``diff`` found no difference).

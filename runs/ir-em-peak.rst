@@ -252,3 +252,29 @@ Not checked
 - The drop at 1.25 times is scaled, not solved, and only at the typical corner that sign-off uses. The share of the chip's drop budget that the block may take is for the integration notes.
 - The worst spots come from the instance pin voltages. Grid nodes without a pin are not in the file, and the worst pin agrees with the solver's worst node to 0.1%.
 - The analyzer's ties between the shapes of a cell's supply pin make its rails stiffer than the drawn metal. The Metal1 figures are read as the check reads them, without a correction.
+
+Release run at ec8c58f
+======================
+
+``make signoff`` at ``ec8c58f`` (release 1.0, whole from a fresh clone) ran ``make report-ir-em`` after sign-off, on the ``final.odb`` that sign-off judged. Power at peak workload was 109.3 mW (clock 42.0 mW, macros 22.4 mW) over the same window (``FIGURE peak_from_ns 50920``, ``FIGURE peak_to_ns 59638``). Excerpts of ``build/reports/ir_em_peak.txt``::
+
+   net VDD: worst static drop 5.303 mV (0.442%) at peak power, 6.629 mV (0.552%) at 1.25 times, limit 24.0 mV (2%) at 1.25 times: met
+      2674.56  1088.64   5.303     6.629  core band                    clkbuf_leaf_26_u_geometry/gclk_clone_39 (sg13g2_buf_16, 5.303 mV)
+      2671.20   453.60   5.007     6.259  core band                    hold23401 (sg13g2_dlygate4sd3_1, 5.007 mV)
+   net VSS: worst static drop 4.619 mV (0.385%) at peak power, 5.774 mV (0.481%) at 1.25 times, limit 24.0 mV (2%) at 1.25 times: met
+      2621.76  1213.38   4.619     5.774  row N, east of the macros    clkload280 (sg13g2_buf_16, 4.619 mV)
+      2526.72   880.74   4.522     5.652  core band                    ANTENNA_234 (sg13g2_antennanp, 4.522 mV)
+
+   net VSS: 732971 rows, 561870 segments, 29963 vias, 59782 pin rows, 0 rows off the grid
+     layer       ratio       mA  limit mA  width um or cuts  at x, y um             region
+     Metal1      0.969    0.149     0.154             0.440  1433.82, 253.26        core band
+     Metal4      0.429    1.328     3.094             4.420  838.62, 118.82         over P1
+     Metal5      0.564    0.474     0.840             1.200  1903.10, 1728.75       tile channel
+     TopMetal1   0.115   12.030   105.000            20.000  2448.89, 6.08          south of row S
+     Via4        0.113    0.572     5.040                36  838.62, 117.14         over P1
+     over the limit: none
+
+   net VDD: 91.10 mA over the ten taps, 91.10 mA expected from the power
+     south  2382.40 to 2402.40   12.940  14.2%
+
+The worst ``VDD`` segment is Metal1 at 0.878 of the limit (1,813.50, 272.16 um) and the worst via TopVia1 at 0.290 (2,075.21, 1,757.66 um, over T1). The tile channel hotspot of ``3b39874`` is gone since the VSS TopMetal1 strap inside the east edge of row B (``closure-second.rst``); the worst VSS Metal1 segment, 0.969, is now in the core band. ``make check-em`` in the same run passed with the same worst figures (``em: PASS worst segment 0.969 (VSS Metal1), via 0.290 (VDD TopVia1)``).

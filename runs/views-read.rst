@@ -115,3 +115,53 @@ The reference registers of the port budgets were taken from ``rsm_func.sdc`` (``
      - 369
 
 ``rsm_pg.v`` was searched for the two ``assign`` lines only, and ``rsm_shift.sdc`` was not read. ``rsm_mbist.sdc`` is byte-identical to ``rsm_func.sdc`` (``cmp``). The comparison of the model with a netlist read without the ``clk`` driver was not repeated for this run. ``make views-read`` does not look for a net with two drivers, so it passed with the joined ports.
+
+Release run at ec8c58f
+======================
+
+The views that ``make views`` wrote from ``final.odb`` of ``make signoff`` at ``ec8c58f`` (release 1.0, run whole from a fresh clone) were read by ``make views-read`` inside that run. Every reader finished without an error, and no name in ``rsm_func.sdc`` matched nothing. Outline, pin edges, supply pins and obstructions are those of ``bd6bb5d``, and ``make pin-map`` on the new abstract writes the same ``doc/units/pin_map.rst``::
+
+   lef: master rsm, class BLOCK, size 2708.16 x 1942.92 um, 443 pins
+   lef: obstruction TopMetal2 none
+   gds: top rsm, bbox (0,0;2708.16,1942.92) um
+   gds: TopMetal2 134/0, 0 shapes in the top cell
+
+The two port buffers of the last flop of chain 7 are now on separate nets in the netlist views: ``port_buffer_211`` drives ``ring_out_data[0]`` and ``port_buffer_210`` drives ``port_net_210``, which ``rsm.v`` and ``rsm_pg.v`` assign to ``scan_out[7]``. The SPEF readers found no partially annotated driver::
+
+   Found 863 unannotated drivers.
+   Found 0 partially unannotated drivers.
+
+The 863 are the tree's dummy loads (``clkload*``, 863 in ``rsm.v``). In every port group the largest fast clock-to-output lies below the smallest slow one; the closest group is ``ring_out_data`` (0.812 against 1.556 ns). The reference registers of the port budgets, from ``rsm_func.sdc`` (``-reference_pin``), are ``u_gn_accum/capture_meas[13]$_SDFF_PN0_`` for ``clk`` (835 constraints) and ``u_ring_node/read_data[23]$_DFF_P_`` for ``ring_clk`` (41); their arrivals at slow with the late derate, 2.352 and 1.093 ns, come from ``report_checks -from map_valid`` and ``-from ring_in_valid`` with ``-format full_clock_expanded`` in a separate OpenSTA session on the same views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader figure
+     - bd6bb5d (fresh clone)
+     - ec8c58f (release 1.0)
+   * - Setup at slow, netlist and SPEF (ns)
+     - +0.201 (TNS 0)
+     - +0.230 (TNS 0), ``u_solver/count[0]`` to ``u_solver/issue_pick[4]``
+   * - Hold at fast (ns)
+     - +0.036
+     - +0.044, ``start_data[108]`` to ``u_start_port.u_skid/entry1[108]``
+   * - ``clk`` latency at slow without OCV, netlist (ns)
+     - 2.020 to 2.405
+     - 2.046 to 2.476
+   * - ``clk`` latency at slow, Liberty model (ns)
+     - 1.788 to 2.176
+     - 1.821 to 2.252
+   * - Model below netlist, slow and fast (ns)
+     - 0.229 to 0.232 and 0.073
+     - 0.224 to 0.225 and 0.072
+   * - ``clk`` reference register, arrival at slow with OCV
+     - ``u_sequencer/held``, 2.325 ns
+     - ``u_gn_accum/capture_meas[13]``, 2.352 ns
+   * - Unannotated drivers
+     - 863 ``clkload*`` and 2 port buffers partially
+     - 863 ``clkload*``
+   * - GDS cells
+     - 369
+     - 369
+
+``rsm_pg.v`` was searched for its ``assign`` lines only, and ``rsm_shift.sdc`` was not read. ``rsm_mbist.sdc`` is byte-identical to ``rsm_func.sdc`` (``cmp``).
