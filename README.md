@@ -67,7 +67,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) took 614 s in the last clean-clone run, at `1f827ed` with an empty `HOME`, while sign-off of the release run shared the machine: unit 91 s, bench with coverage and mutants 277 s, flow to scan stitching 185 s, early sign-off 59 s.
+CI (`make ci`) took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
 
 ## Layout of the repository
 
