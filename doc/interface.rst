@@ -289,8 +289,8 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
    * - 0x00
      - ``ID``
      - RO
-     - 0x5253_01LL
-     - 31:16 0x5253, 15:8 version 1, 7:0 ``LANES``
+     - 0x5253_02LL
+     - 31:16 0x5253, 15:8 version 2, 7:0 ``LANES``
    * - 0x01
      - ``CTRL``
      - RW
@@ -384,8 +384,8 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
    * - 0x18
      - ``BS_TABLE``
      - RW
-     - 0
-     - A write sets backscatter entry 13:8 to the weight 7:0. A read returns bits 13:0 of the last value written here. Entry i weights posts whose incidence cosine is about i/64
+     - 13:8 0
+     - A write with bit 14 clear sets backscatter entry 13:8 to the weight 7:0. A write with bit 14 set names entry 13:8 for reading and changes no entry. A read returns in 13:8 the entry named by the last write here, and in 7:0 the weight that this entry holds now. Entry i weights posts whose incidence cosine is about i/64
    * - 0x20
      - ``BIST_CTRL``
      - RW
@@ -402,7 +402,9 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - 0
      - Entry n at 0x30 + 2n and 0x31 + 2n, given below. Entries at or above the count read as zero
 
-The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
+The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. It can be read back entry by entry: a write of 0x4000 + (i << 8) to ``BS_TABLE`` names entry i, and the next read returns i in bits 13:8 and the entry's weight in bits 7:0. A read of ``BS_TABLE`` returns the table as every earlier access on the ring left it. Until entry 0 is loaded, bits 7:0 of a read after a core reset are unknown.
+
+Release 1.0 differs in two registers. Its ``ID`` gives version 1. Every write to its ``BS_TABLE`` sets an entry, whatever bit 14 holds, and a read returns bits 13:0 of the last value written. After a write with bit 14 clear, a read returns the same in both releases. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
 
 Fail log entry
 --------------
@@ -451,6 +453,8 @@ Where requests meet
      - Independent. Each buffer is one pair of macros (or one macro), and the two are never addressed together
    * - A record arriving while both buffers are full
      - The link's ready stays low until the sequencer releases a buffer
+   * - A ``BS_TABLE`` read while a prediction pass reads the table
+     - Independent. The read-back has its own entry select, and neither disturbs the other
    * - A ring access during a core reset
      - Answered with ``ERROR``, nothing started
    * - A ring access during a ring reset
