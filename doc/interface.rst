@@ -402,7 +402,7 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - 0
      - Entry n at 0x30 + 2n and 0x31 + 2n, given below. Entries at or above the count read as zero
 
-The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. It can be read back entry by entry: a write of 0x4000 + (i << 8) to ``BS_TABLE`` names entry i, and the next read returns i in bits 13:8 and the entry's weight in bits 7:0. A read of ``BS_TABLE`` returns the table as every earlier access on the ring left it. Until entry 0 is loaded, bits 7:0 of a read after a core reset are unknown.
+The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. It can be read back entry by entry: a write of 0x4000 + (i << 8) to ``BS_TABLE`` names entry i, and the next read returns i in bits 13:8 and the entry's weight in bits 7:0. Bits 31:15 of a write are ignored. The table keeps its weights through a core reset, which names entry 0 again, so until entry 0 is loaded bits 7:0 of a read after a core reset are unknown. A ring reset alone changes neither the table nor the named entry.
 
 Release 1.0 differs in two registers. Its ``ID`` gives version 1. Every write to its ``BS_TABLE`` sets an entry, whatever bit 14 holds, and a read returns bits 13:0 of the last value written. After a write with bit 14 clear, a read returns the same in both releases. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
 

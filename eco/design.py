@@ -6,5 +6,6 @@ source, copy = sys.argv[1], sys.argv[2]
 design = json.load(open(source))
 design["files"] = [f"{copy}/{path}" if path.startswith("rtl/") else path for path in design["files"]]
 design["bench"]["files"] = [f"{copy}/{path}" for path in design["bench"]["files"]]
+design["bench"]["plusargs"].append("+test=bs_table +seed=3")
 json.dump(design, sys.stdout, indent=2)
 print()

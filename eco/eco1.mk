@@ -1,17 +1,102 @@
-ECO1_BUILD := $(CURDIR)/build/eco1
 ECO1_SRC := build/eco1/src
+ECO1_FLOW := $(CURDIR)/build/eco1/flow
 ECO1_CONFIG := signoff/rsm_eco1.toml
+ECO1_SDC := eco/rsm_eco1.sdc
+ECO1_SCRIPTS := eco/scripts
+# 1.0's databases, which the ECO starts from and never writes
+START_BUILD := $(CURDIR)/build/flow
+START_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# the ECO's stages and views run in a make of their own, with its build folder
+ECO1_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FINAL_TARGET=eco1-final
 
-.PHONY: eco1-src eco1-bench
+.PHONY: eco1-src eco1-bench eco1 eco1-synth eco1-patch eco1-place eco1-route eco1-final eco1-views \
+  eco1-views-sdc eco1-signoff
 
 # patched copy of the sources
 eco1-src:
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	@cp -r rtl tb $(ECO1_SRC)/
 	@patch -p1 -s -d $(ECO1_SRC) < eco/rtl.patch
-	@if [ -s eco/tb.patch ]; then patch -p1 -s -d $(ECO1_SRC) < eco/tb.patch; fi
+	@patch -p1 -s -d $(ECO1_SRC) < eco/tb.patch
 	@python3 eco/design.py design.json $(ECO1_SRC) > build/eco1/design.json
 	@echo "eco1-src: patched copy in $(ECO1_SRC)"
 
 eco1-bench: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff-eco1-bench
+
+# 1.0's stages, then the ECO's
+eco1:
+	$(MAKE) --no-print-directory final
+	$(ECO1_MAKE) eco1-final
+
+# patched RTL with 1.0's synthesis settings
+eco1-synth: eco1-src
+	$(call flow_stage,eco1_synth,$(sort $(wildcard $(ECO1_SRC)/rtl/*.sv)) flow/config.mk,\
+	  rm -rf $(SYNTH_DIR) && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(SYNTH_DIR) \
+	    NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(sort $(abspath $(wildcard $(ECO1_SRC)/rtl/*.sv)))" synth)
+
+# the changed cones, copied into 1.0's final database
+eco1-patch: eco1-synth
+	$(call flow_stage,eco1_patch,$(FLOW_BUILD)/eco1_synth.stamp $(START_BUILD)/final.stamp \
+	  $(ECO1_SCRIPTS)/netlist_db.tcl $(ECO1_SCRIPTS)/patch.py,\
+	  test -f $(START_BUILD)/final.odb && \
+	  cp $(START_BUILD)/reports/clock_ndr_nets.txt $(FLOW_BUILD)/reports/ && \
+	  env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	    NETLIST=$(SYNTH_NETLIST) NETLIST_DB=$(FLOW_BUILD)/eco1_synth.odb \
+	    openroad -exit -no_init $(ECO1_SCRIPTS)/netlist_db.tcl && \
+	  openroad -python -exit $(ECO1_SCRIPTS)/patch.py --start $(START_BUILD)/final.odb \
+	    --new $(FLOW_BUILD)/eco1_synth.odb --liberty $(START_LIBERTY) --inserted 'scan_out*' \
+	    --out $(FLOW_BUILD)/eco1_patch.odb --report $(FLOW_BUILD)/reports/eco1_patch.rpt)
+
+# new cells placed with the start cells locked, and the nets whose pins changed
+eco1-place: eco1-patch
+	$(call flow_stage,eco1_place,$(FLOW_BUILD)/eco1_patch.stamp $(ECO1_SCRIPTS)/place.tcl \
+	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
+	  env ECO_PREFIX=eco1 $(OPENROAD_RUN) $(ECO1_SCRIPTS)/place.tcl && \
+	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(START_BUILD)/final.odb \
+	    --eco $(FLOW_BUILD)/eco1_place.odb --out $(FLOW_BUILD)/eco1_nets.txt)
+
+# those nets routed again, the other wires kept
+eco1-route: eco1-place
+	$(call flow_stage,eco1_route,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
+	  $(OPENROAD_RUN) $(ECO1_SCRIPTS)/route.tcl)
+
+# parasitics in a session of their own, and the final database if timing holds on them
+eco1-final: eco1-route
+	$(call flow_stage,final,$(FLOW_BUILD)/eco1_route.stamp $(ECO1_SCRIPTS)/extract.tcl \
+	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
+	  env ECO_INPUT=eco1_route $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl && \
+	  python3 $(ECO1_SCRIPTS)/slack_gate.py $(FLOW_BUILD)/final.log && \
+	  cp $(FLOW_BUILD)/eco1_route.odb $(FLOW_BUILD)/final.odb)
+
+# 1.0's final database as released
+START_MD5 := f208b6bf0e5d40161fe734bc20658674
+eco1-start-check:
+	@md5=$$(md5sum $(START_BUILD)/final.odb | cut -c1-32); \
+	if [ "$$md5" = "$(START_MD5)" ]; then echo "release-1.0: PASS final.odb $$md5 as released"; \
+	else echo "release-1.0: FAIL final.odb $$md5, released $(START_MD5)"; exit 1; fi
+
+# views as 1.0's, and the SDC of each mode with the ECO's exceptions
+eco1-views-sdc: views-spef-slow views-spef-fast
+	$(views_input)
+	$(call flow_stage,views/sdc,$(VIEWS_DIR)/spef_slow.stamp $(VIEWS_DIR)/spef_fast.stamp \
+	  $(ECO1_SCRIPTS)/sdc_out.tcl $(FLOW_SCRIPTS)/views.tcl constraints/rsm.sdc $(ECO1_SDC),\
+	  for mode in $(VIEWS_MODES); do \
+	    env VIEW_MODE=$$mode $(VIEWS_RUN) $(ECO1_SCRIPTS)/sdc_out.tcl || exit 1; done)
+
+eco1-check-outline:
+	env FLOORPLAN_DB=$(START_BUILD)/floorplan.odb PLACED_DB=$(ECO1_FLOW)/final.odb \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# four-state runs on the patched RTL and the ECO's netlist
+eco1-xcheck: eco1-src
+	@failed=""; \
+	sh tests/gate/xcheck.sh rtl build/eco1/gate/xcheck_rtl $(ECO1_SRC)/rtl/rsm.sv \
+	  $(ECO1_SRC)/rtl/rsm_regfile.sv $(ECO1_SRC)/rtl/rsm_geometry.sv || failed="$$failed rtl"; \
+	sh tests/gate/xcheck.sh netlist $(ECO1_FLOW)/views/rsm.v build/eco1/gate/xcheck_netlist || failed="$$failed netlist"; \
+	if [ -z "$$failed" ]; then echo "xcheck: PASS rtl and netlist"; else echo "xcheck: FAIL$$failed"; exit 1; fi
+
+# release 1.1 from the checkout; it takes hours and is not part of CI
+eco1-signoff:
+	bash eco/signoff.sh

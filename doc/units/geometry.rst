@@ -27,6 +27,10 @@ Ports
      - in
      - 1, 6, 8
      - Backscatter table write
+   * - ``bs_rd_data``
+     - out
+     - 8
+     - Entry ``bs_wr_addr`` of the backscatter table (release 1.1)
    * - ``start``
      - in
      - 1
@@ -159,7 +163,7 @@ With Hn = 1 when qn >= 2^16, cn = qn >> (2 Hn) and the seed index taken from cn 
 
 The weight is ``BS[ix]`` from the backscatter table. It is 0 when a <= 0 (the post faces away), when q = 0 (the post is at the radar), when qn = 0 (zero spacing on flat ground) or when an offset component saturated. ix approximates floor(64 cos) of the true incidence cosine. The seed alone is good to about 2^-7, so ix can be one step off near a step boundary.
 
-The table has 64 entries of 8 bits in flops without reset. A write with ``bs_wr_en`` high sets entry ``bs_wr_addr`` to ``bs_wr_data`` at the end of the cycle. The table is not readable, so the register file keeps the last written value for reads of ``BS_TABLE``.
+The table has 64 entries of 8 bits in flops without reset. A write with ``bs_wr_en`` high sets entry ``bs_wr_addr`` to ``bs_wr_data`` at the end of the cycle. From release 1.1 a multiplexer gives entry ``bs_wr_addr`` on ``bs_rd_data``, apart from the weight lookup of the walk. The address is the register file's last written entry, which changes only on a ``BS_TABLE`` write, so the register file's read of ``bs_rd_data`` is timed over two cycles. In release 1.0 the table is not readable, and the register file keeps the last written value for reads of ``BS_TABLE``.
 
 Post bus
 --------

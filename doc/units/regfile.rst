@@ -21,7 +21,7 @@ Reads return the value in the cycle in which the access is performed, except ``B
    * - Register
      - Source or effect
    * - ``ID``
-     - Constant 0x5253_01LL, with ``LANES`` in bits 7 to 0
+     - Constant 0x5253_02LL, with ``LANES`` in bits 7 to 0 (0x5253_01LL in release 1.0)
    * - ``CTRL``
      - Bit 0 drives ``cfg_quiesce``
    * - ``CMD``
@@ -41,7 +41,7 @@ Reads return the value in the cycle in which the access is performed, except ``B
    * - ``DET_FLOOR``, ``STEP_LIMIT``
      - Drive ``cfg_det_floor`` and ``cfg_step_limit``. Reset to 1 and 0x1000
    * - ``BS_TABLE``
-     - Holds bits 13 to 0 of the last write. Each write gives a one-cycle pulse on ``bs_wr_en`` one cycle after the write, with ``bs_wr_addr`` from bits 13 to 8 and ``bs_wr_data`` from bits 7 to 0
+     - Holds bits 13 to 0 of the last write. Each write with bit 14 clear gives a one-cycle pulse on ``bs_wr_en`` one cycle after the write, with ``bs_wr_addr`` from bits 13 to 8 and ``bs_wr_data`` from bits 7 to 0. A read returns bits 13 to 8 with ``bs_rd_data`` in bits 7 to 0. Release 1.0 pulses ``bs_wr_en`` on every write and returns bits 13 to 0
    * - ``BIST_CTRL``
      - Bits 1 to 0 drive ``bist_background``
    * - ``BIST_STATUS``

@@ -1,0 +1,95 @@
+set ::clock_tree_built 1
+set ::env(STAGE_INPUT) eco1_patch
+source $::env(RSM_ROOT)/flow/scripts/open.tcl
+read_sdc $::env(RSM_ROOT)/eco/rsm_eco1.sdc
+set block [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
+
+# start cells stay where they are
+remove_fillers
+set locked {}
+set added {}
+foreach inst [$block getInsts] {
+  if {[string match "${prefix}_*" [lindex [split [$inst getName] /] end]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco_place: [llength $added] new cells, [llength $locked] start cells locked"
+detailed_placement
+check_placement -verbose
+
+# buffers on the new nets
+# Only nets that reach a new cell may be buffered, and only new cells resized, so that the
+# start cells and their nets stay as routed.
+set free_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[string match "${prefix}_*" [lindex [split [[$iterm getInst] getName] /] end]]} {
+      set free 1
+      break
+    }
+  }
+  if {$free} {
+    incr free_nets
+  } else {
+    $net setDoNotTouch 1
+  }
+}
+puts "eco_place: $free_nets nets reach a new cell"
+set masters {}
+foreach inst $locked {
+  lappend masters [[$inst getMaster] getName]
+}
+# The smallest buffer and the delay cells are barred, as in 1.0's repairs, because trees of
+# them on the new selects were slow at the slow corner.
+set barred {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $barred
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 1250
+
+# resized start cells may move
+set still {}
+foreach inst $locked master $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "eco_place: start cell [$inst getName] resized from $master to [[$inst getMaster] getName]"
+    $inst setPlacementStatus PLACED
+  } else {
+    lappend still $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# setup on the new paths
+# The start cells are held do-not-touch here, so that the repair sizes and buffers only the
+# new logic; paths of the start that read short on placement estimates are left alone.
+foreach inst $still {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 75
+foreach inst $still {
+  $inst setDoNotTouch 0
+}
+unset_dont_use $barred
+detailed_placement
+check_placement -verbose
+
+# start cells as they were
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+foreach inst $still {
+  $inst setPlacementStatus PLACED
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(FLOW_BUILD)/eco1_place.odb

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Release 1.1: 1.0's stages, the ECO, its views, sign-off and the own checks on the ECO's
+# database, with one verdict each.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/signoff-eco1
+mkdir -p $out
+jobs=${SIGNOFF_JOBS:-8}
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
+verdicts=()
+eco_make=(make --no-print-directory FLOW_BUILD="$PWD/build/eco1/flow" FINAL_TARGET=eco1-final)
+
+run() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" 2>&1 | tee "$out/$name.log"; then
+    verdicts+=("$name: $(tail -n 1 "$out/$name.log")")
+  else
+    verdicts+=("$name: FAILED, see $out/$name.log")
+    return 1
+  fi
+}
+
+report() {
+  echo "== verdicts"
+  printf '%s\n' "${verdicts[@]}"
+}
+
+# 1.0's final database must rebuild as released, since the ECO starts from it
+if ! run build make --no-print-directory eco1; then
+  report
+  exit 1
+fi
+run release-1.0 make --no-print-directory eco1-start-check
+if ! run gds "${eco_make[@]}" gds; then
+  report
+  exit 1
+fi
+
+echo "== views (beside sign-off, log in $out/views.log)"
+"${eco_make[@]}" views-lef views-netlist views-lib eco1-views-sdc > $out/views.log 2>&1 &
+views_pid=$!
+run signoff signoff run signoff/rsm_eco1.toml -j "$jobs" --out build/signoff/rsm_eco1 "${signoff_args[@]}"
+if wait "$views_pid"; then
+  verdicts+=("views: built, see $out/views.log")
+else
+  verdicts+=("views: FAILED, see $out/views.log")
+fi
+run views-read "${eco_make[@]}" views-read
+run checks make --no-print-directory -k checks CHECK_DB=build/eco1/flow/final.odb CHECKS_BUILD="$PWD/build/eco1/checks" \
+  CHECK_SPEF=build/eco1/flow/views/rsm_slow.spef SIGNOFF_OUT=build/signoff/rsm_eco1
+run ir-em-report make --no-print-directory report-ir-em CHECK_DB=build/eco1/flow/final.odb \
+  SIGNOFF_OUT=build/signoff/rsm_eco1 SIGNOFF_CONFIG=signoff/rsm_eco1.toml
+run floorplan make --no-print-directory eco1-check-outline
+run scan-shift make --no-print-directory scan-shift NETLIST=build/eco1/flow/views/rsm.v GATE_BUILD="$PWD/build/eco1/gate"
+run xcheck make --no-print-directory eco1-xcheck
+
+report
