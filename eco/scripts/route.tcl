@@ -59,12 +59,28 @@ proc router_violations {report} {
   return [regexp -all -line {^\s*violation type:} [read [open $report]]]
 }
 
+# nets named by the markers of a report, supplies aside
+proc marker_nets {report} {
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read [open $report]]] {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
 # repair rounds
 # The router's markers left after the route, and antenna nets, get up to three more rounds
 # in this session: diodes where the ratio is broken, then the router's late passes around
-# the markers. A round that reads the wires back from disk would first see false spacing
-# markers on every trunk with the double-width rule.
-set violations [router_violations $reports/eco1_drt_violations.rpt]
+# the markers. From the second round on, the nets at the markers left by the round before
+# lose their wires first, because the late passes stopped on the same markers. A round that
+# read the wires back from disk would first see false spacing markers on every trunk with
+# the double-width rule.
+set last_report $reports/eco1_drt_violations.rpt
+set violations [router_violations $last_report]
 set antenna_nets [check_antennas -report_file $reports/eco1_antenna_before.rpt]
 puts "eco_route: $violations router violations and $antenna_nets antenna nets after the route"
 for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {incr round} {
@@ -76,6 +92,17 @@ for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {in
     global_connect
     check_placement -verbose
   }
+  if {$round > 1 && $violations ne "0" && [file exists $last_report]} {
+    set ripped 0
+    foreach name [marker_nets $last_report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+    puts "eco_route: round $round takes the wires of $ripped nets at the markers off"
+  }
   set drc_report $reports/eco1_round${round}_drt_violations.rpt
   file delete -force $drc_report
   detailed_route \
@@ -84,6 +111,7 @@ for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {in
     -drc_report_iter_step 2 \
     -verbose 1
   set violations [router_violations $drc_report]
+  set last_report $drc_report
   set antenna_nets [check_antennas -report_file $reports/eco1_round$round.rpt]
   puts "eco_route: round $round: $violations router violations, $antenna_nets antenna nets"
 }
