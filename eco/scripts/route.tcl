@@ -32,6 +32,20 @@ foreach name $listing {
   }
 }
 puts "eco_route: [llength $listing] changed nets, wires of $unrouted taken off"
+
+# clock port nets
+# Nets that join a port and carry the double-width rule lose their wires too, because a
+# router that reads such a wire back from disk and reroutes it drops the stub to the port
+# pin, and extraction then gives the net no pin (clk and ring_clk on the development run).
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend port_nets [$net getName]
+  }
+}
+puts "eco_route: wires of the clock port nets taken off: $port_nets"
 global_route -end_incremental -congestion_report_file $reports/eco1_grt_congestion.rpt
 restore_clock_ndr
 
