@@ -9,7 +9,8 @@ START_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 # the ECO's stages and views run in a make of their own, with its build folder
 ECO1_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FINAL_TARGET=eco1-final
 
-.PHONY: eco1-src eco1-bench eco1 eco1-synth eco1-patch eco1-place eco1-route eco1-final eco1-views \
+.PHONY: eco1-src eco1-bench eco1 eco1-synth eco1-patch eco1-place eco1-route eco1-extract eco1-repair \
+  eco1-route2 eco1-final \
   eco1-views-sdc eco1-signoff
 
 # patched copy of the sources
@@ -62,13 +63,32 @@ eco1-route: eco1-place
 	$(call flow_stage,eco1_route,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN) $(ECO1_SCRIPTS)/route.tcl)
 
-# parasitics in a session of their own, and the final database if timing holds on them
-eco1-final: eco1-route
-	$(call flow_stage,final,$(FLOW_BUILD)/eco1_route.stamp $(ECO1_SCRIPTS)/extract.tcl \
+# parasitics of the routed database, in a session of their own
+eco1-extract: eco1-route
+	$(call flow_stage,eco1_extract,$(FLOW_BUILD)/eco1_route.stamp $(ECO1_SCRIPTS)/extract.tcl \
 	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
-	  env ECO_INPUT=eco1_route $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl && \
+	  env ECO_INPUT=eco1_route $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl)
+
+# timing repair on those parasitics, with the routed cells locked
+eco1-repair: eco1-extract
+	$(call flow_stage,eco1_repair,$(FLOW_BUILD)/eco1_extract.stamp $(ECO1_SCRIPTS)/repair.tcl \
+	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
+	  $(OPENROAD_RUN) $(ECO1_SCRIPTS)/repair.tcl && \
+	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco1_route.odb \
+	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_nets2.txt)
+
+# the repaired nets routed again
+eco1-route2: eco1-repair
+	$(call flow_stage,eco1_route2,$(FLOW_BUILD)/eco1_repair.stamp $(ECO1_SCRIPTS)/route2.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
+	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO1_SCRIPTS)/route2.tcl)
+
+# parasitics again, and the final database if timing holds on them
+eco1-final: eco1-route2
+	$(call flow_stage,final,$(FLOW_BUILD)/eco1_route2.stamp $(ECO1_SCRIPTS)/extract.tcl \
+	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO1_SCRIPTS)/slack_gate.py $(ECO1_SDC) $(OPEN_INPUTS),\
+	  env ECO_INPUT=eco1_route2 $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl && \
 	  python3 $(ECO1_SCRIPTS)/slack_gate.py $(FLOW_BUILD)/final.log && \
-	  cp $(FLOW_BUILD)/eco1_route.odb $(FLOW_BUILD)/final.odb)
+	  cp $(FLOW_BUILD)/eco1_route2.odb $(FLOW_BUILD)/final.odb)
 
 # 1.0's final database as released
 START_MD5 := f208b6bf0e5d40161fe734bc20658674

@@ -1,0 +1,68 @@
+set ::clock_tree_built 1
+set ::env(STAGE_INPUT) eco1_route
+source $::env(RSM_ROOT)/flow/scripts/open.tcl
+read_sdc $::env(RSM_ROOT)/eco/rsm_eco1.sdc
+set block [ord::get_db_block]
+set output $::env(FLOW_BUILD)/eco1_repair.odb
+file delete -force $output
+
+# timing on the routed wires, from the extraction of its own session
+read_spef -corner slow $::env(FLOW_BUILD)/eco1_route.spef.slow
+read_spef -corner fast $::env(FLOW_BUILD)/eco1_route.spef.fast
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -violators }
+set electrical [regexp -all {VIOLATED} $electrical_report]
+puts "eco_repair: setup [sta::format_time $setup_slack 3] ns, hold [sta::format_time $hold_slack 3] ns, $electrical electrical misses"
+
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
+  puts "eco_repair: no repair"
+  file copy $::env(FLOW_BUILD)/eco1_route.odb $output
+  return
+}
+
+# repair with the routed cells held
+# The routed cells are locked, so that only the new buffers are placed. Hold repair only
+# adds buffers; a cell that another repair resizes is let go before the legalization.
+remove_fillers
+set held {}
+set masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+    lappend masters [[$inst getMaster] getName]
+  }
+}
+set barred {sg13g2_buf_1}
+set_dont_use $barred
+if {$electrical > 0} {
+  repair_design -max_wire_length 1250
+}
+if {$setup_slack < 0.0} {
+  repair_timing -setup -setup_margin 0.05 -max_utilization 78
+}
+unset_dont_use $barred
+# Hold gets the margin of 1.0's repairs, because rerouting the buffered nets moves them.
+if {$hold_slack < 0.0} {
+  repair_timing -hold -hold_margin 0.05 -max_utilization 78
+}
+set still {}
+foreach inst $held master $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "eco_repair: routed cell [$inst getName] resized from $master to [[$inst getMaster] getName]"
+    $inst setPlacementStatus PLACED
+  } else {
+    lappend still $inst
+  }
+}
+detailed_placement
+foreach inst $still {
+  $inst setPlacementStatus PLACED
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+write_db $output
