@@ -205,3 +205,14 @@ The project's checks on ``final.odb`` and its views (``make checks check-outline
    xcheck: PASS rtl and netlist (6 control outputs known for 1200 cycles after reset)
 
 Against ``route.odb``: the router's violations (3) and the two LVS shorts are gone, the clock skew now meets its target (0.621 to 0.516 ns) and insertion misses by 4 ps instead of 121, clock-pin slew misses at 4 pins instead of 10, setup misses at 26 endpoints instead of 134 but by more at the worst (-1.789 against -1.339 ns), hold by 0.002 ns at one endpoint, and recovery in ``shift`` is a new miss of 1.839 ns. The ECO's repair works in a timing whose changed nets have only wire-load estimates, and the full reroute that follows moves every wire, so what it repairs does not hold. The cures for the next session: the fan-out trees of the die-wide control and reset nets rebuilt before routing (at global route, with its parasitics), the ECO back to an incremental route now that the wire reordering is known (untested), and a repair round after the reroute.
+
+Correction from release 1.1
+===========================
+
+The cause named above for laying every wire again, that the router cannot continue from its own wires read back from disk, was wrong. Release 1.1's ECO (``eco1-route.rst``) read 1.0's ``final.odb`` from disk in a session with no extraction, took the wires off the changed nets only, and the router read the rest without DRT-1010 or DRT-0206::
+
+   eco_route: 1772 changed nets, wires of 852 taken off
+   eco_route: wires of the clock port nets taken off: clk ring_clk
+   eco_route: 103871 nets keep their wires
+
+and routed on them. The tries recorded here had extracted parasitics in the routing session before the router read the wires, which is consistent with extraction's reordering being the cause of their DRT-1010; that was not tried again with an extraction. Wires read back from disk do show two faults of their own, recorded in ``eco1-route.rst``: the tapers of the double-width trunks read as spacing markers until the router reroutes those trunks, and a rerouted clock port net loses its stub to the port pin. 1.0's ECO stages are left as they are, since changing them would change the released database.

@@ -65,7 +65,7 @@ In the tenth try an electrical repair resized ``hold23549``, a global-route ``sg
 
 With a hold margin of 0.03 ns one endpoint missed by 0.002 ns at fast in sign-off (ninth try, ``route-fourth.rst``), so the margin is 0.05 ns. In the ninth try nine hold buffers' nets drove over 300 fF at slow in sign-off (``hold23465/X`` 389.8 fF), because they are estimated in the ECO and grew in the reroute. The second electrical repair with margins was added for that.
 
-On ``route.odb``, with only the touched nets' wires off, the router first joined the two far ends of a truncated end and a turn into one non-orthogonal segment (DRT-1010 on 77 nets). With the wires of those 2,188 nets off as well, its first pass reported 887,710 violations (shorts and minimum areas on every layer) and its next two passes did not bring them down (``eco-first.rst``). Every signal and clock wire is therefore laid again from its guides, as the first route did.
+On ``route.odb``, with only the touched nets' wires off, the router first joined the two far ends of a truncated end and a turn into one non-orthogonal segment (DRT-1010 on 77 nets). With the wires of those 2,188 nets off as well, its first pass reported 887,710 violations (shorts and minimum areas on every layer) and its next two passes did not bring them down (``eco-first.rst``). Every signal and clock wire is therefore laid again from its guides, as the first route did. Release 1.1 found the reason given for this wrong: with no extraction in its session the router continued from 1.0's wires read back from disk (``eco-first.rst``, last section, and ``eco1-route.rst``).
 
 Extraction orders the wires again and drops the router's minimum-area patches. There were 147,254 in ``route.odb``, none in a ``final.odb`` written after extraction, and 16,383 Metal2 minimum-area misses in sign-off's routing check (``eco-first.rst``).
 

@@ -89,6 +89,7 @@ CI (`make ci`) took 502 s in the last clean-clone run, at `36a8585` with an empt
 | `scripts/` | The project's own checks (floorplan and scan targets, clock tree, current density, clock trunks, cell counts) and `make signoff` |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `eco/` | Release 1.1 as an ECO on 1.0's layout: the RTL and testbench patches, the ECO's exception SDC, its stages (`eco/scripts/`), make targets (`eco/eco1.mk`) and `eco/signoff.sh` |
 
 ## Tools
 
@@ -98,7 +99,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
+| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.1's configuration on the patched copy, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
 | `make unit` | Unit testbenches |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make bench` | The top-level testbench through `signoff` |
@@ -108,6 +109,10 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make report-ir-em` | IR drop at peak-workload power and at 1.25 times it, current density per layer and via layer, and current per tap, from sign-off's IR run, in `build/reports/ir_em_peak.txt` |
 | `make pin-map` | Regenerates the pin map of the integration notes from the abstract |
 | `make signoff` | Every stage from the checkout and its GDS, then `signoff run` with the other hand-off views built beside it, the view readers, the own checks (`checks`, `check-outline`, `scan-shift`, `xcheck`) and the IR and EM report, each with its verdict; it takes hours and is not part of CI |
+| `make eco1-src` | Release 1.1's sources: `rtl/` and `tb/` copied to `build/eco1/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
+| `make eco1-bench` | The testbench of release 1.1 through `signoff` (`signoff/rsm_eco1.toml`) |
+| `make eco1` | 1.0's stages, then the ECO's in `build/eco1/flow`: `eco1-synth eco1-patch eco1-place eco1-route eco1-extract eco1-repair eco1-route2 eco1-final` |
+| `make eco1-signoff` | Release 1.1 from the checkout: `make eco1`, a check that 1.0's `final.odb` has the released MD5, the ECO's views, `signoff run signoff/rsm_eco1.toml` and the own checks on the ECO's database, each with its verdict |
 | `make place-report picture picture-routed` | Timing of the placed design in every mode, and the placed and routed layout pictures |
 
 `build/` is a scratch folder and is never committed.
