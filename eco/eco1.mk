@@ -61,7 +61,7 @@ eco1-place: eco1-patch
 # those nets routed again, the other wires kept
 eco1-route: eco1-place
 	$(call flow_stage,eco1_route,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
-	  $(OPENROAD_RUN) $(ECO1_SCRIPTS)/route.tcl)
+	  env ECO_INPUT=eco1_place ECO_NETS=eco1_nets.txt ECO_OUTPUT=eco1_route $(OPENROAD_RUN) $(ECO1_SCRIPTS)/route.tcl)
 
 # parasitics of the routed database, in a session of their own
 eco1-extract: eco1-route
@@ -79,8 +79,9 @@ eco1-repair: eco1-extract
 
 # the repaired nets routed again
 eco1-route2: eco1-repair
-	$(call flow_stage,eco1_route2,$(FLOW_BUILD)/eco1_repair.stamp $(ECO1_SCRIPTS)/route2.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
-	  $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO1_SCRIPTS)/route2.tcl)
+	$(call flow_stage,eco1_route2,$(FLOW_BUILD)/eco1_repair.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
+	  env ECO_INPUT=eco1_repair ECO_NETS=eco1_nets2.txt ECO_OUTPUT=eco1_route2 \
+	    $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO1_SCRIPTS)/route.tcl)
 
 # parasitics again, and the final database if timing holds on them
 eco1-final: eco1-route2

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Release 1.1: 1.0's stages, the ECO, its views, sign-off and the own checks on the ECO's
-# database, with one verdict each.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff-eco1

@@ -241,3 +241,30 @@ Each run that decided something has a record here. The table lists every run of 
      - 0 (rule dropped on 1 net and put back)
      - 0
      - 1,780,612 um2 of cells, 62.9%, 105,279 placed cells
+   * - Release 1.1 ECO, development route, first try (``eco1-route.rst``): new cells at the mean place of their neighbours
+     - ``29bdd22`` scripts before the spreading
+     - Partial route of 1,751 nets, stopped in its third pass
+     - -0.782 at placement (a start path); read-back +0.36
+     -
+     - -0.065 at placement
+     - not printed by the incremental global route
+     - 15,401, 7,530, 6,606 after the first three passes; 2,883 in one box of 150 x 100 um
+     - 756 cells added, 195 removed
+   * - Release 1.1 ECO, development route, second try (``eco1-route.rst``): new cells spread below 60% of a 20 um bin
+     - ``29bdd22``
+     - Partial route of 1,772 nets: 5 router markers and 11 antenna nets, then an antenna round stopped at 10; clock port stubs lost
+     - +0.155 (extracted, clock port nets unannotated)
+     - 0.000
+     - -0.015 (70 scan-path endpoints)
+     - not printed by the incremental global route
+     - 5 after 14 passes
+     - 920 cells added, 195 removed, 0 start cells moved; sign-off ``equiv``, ``rtl``, ``frozen`` and goals passed
+   * - Release 1.1 run from a fresh clone (``eco1-route.rst``): 1.0's stages at ``6a536cd``, the ECO at ``43d83b4`` and after
+     - ``43d83b4``
+     - 1.0's ``final.odb`` rebuilt with the release MD5; partial route: 20 router markers and 11 antenna nets, repair round at 40 when the session stopped
+     - not extracted
+     -
+     -
+     - not printed by the incremental global route
+     - 20 after 14 passes, all in the table's core
+     - 920 cells added, 195 removed

@@ -48,4 +48,20 @@ Decoded, the wires of ``clk`` and ``ring_clk`` began in 1.0's ``final.odb`` with
 A rule taken off for the route (probe)
 ======================================
 
-A probe routed the 140 nets of a hold repair on that database with the double-width rule taken off every trunk for the session and put back before writing. The read-back markers did not go away: the passes gave 1,194, 1,095 and 1,094 violations, and after the second pass 790 of them were minimum-area markers on nets that the repair had not changed, 594 of those on clock nets. The second route (``route2.tcl``) therefore keeps the rule, and routes the clock port nets anew like the first.
+A probe routed the 140 nets of a hold repair on that database with the double-width rule taken off every trunk for the session and put back before writing. The read-back markers did not go away: the passes gave 1,194, 1,095 and 1,094 violations, and after the second pass 790 of them were minimum-area markers on nets that the repair had not changed, 594 of those on clock nets. The second route (``route.tcl`` again, on the repaired database) therefore keeps the rule, and routes the clock port nets anew like the first.
+
+The release run
+===============
+
+``git clone`` of ``6a536cd`` into a new folder with ``build`` linked to an empty folder, then ``make final`` from 10:52 UTC: 1.0's stages, 3 h 5 min beside the development runs of this record. Its ``final.odb`` and ``route.odb`` have the MD5 of release 1.0 (``f208b6bf0e5d40161fe734bc20658674`` and ``945a3655ef4f9145be362d2fc54f623d``). The clone was then moved forward to the ECO's commits, which change no input of 1.0's stages, and ``SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco1-signoff`` ran in it; every 1.0 stage printed ``inputs unchanged``. The ECO stages up to placement repeated the development run exactly (``eco1_place.odb`` with the same MD5, ``65836e0f``, and the same 1,772 nets). The first ECO route was stopped after a few minutes to take in the clock port nets' fix above (``43d83b4``) and started again at 14:03 UTC.
+
+The route of the 1,772 nets, with ``clk`` and ``ring_clk`` laid anew (8 threads, alone on the machine for most of it)::
+
+   eco_route: 1772 changed nets, wires of 852 taken off
+   eco_route: wires of the clock port nets taken off: clk ring_clk
+   eco_route: 103871 nets keep their wires
+   violations after each pass: 13318 4326 3989 718 235 202 185 170 160 159 98 98 44 44 20
+   [INFO DRT-0267] cpu time = 05:08:03, elapsed time = 01:19:07
+   eco_route: 20 router violations and 11 antenna nets after the route
+
+So the partial route took longer than the first full route of 1.0's stages in the same clone (``drt``, 2,196 s at 14 threads beside the development runs). Its late passes ran on one thread: each left a few workers in one box of 60 x 60 um in the core of the backscatter table (x = 200 to 260 um, y = 560 to 620 um) for minutes. All 98 markers after pass 10 lay there, between table entry nets (each of which now also feeds the read-back multiplexer), the table's clock gate outputs and the geometry unit's clock trunk.

@@ -20,7 +20,7 @@ puts "eco_repair: setup [sta::format_time $setup_slack 3] ns, hold [sta::format_
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
   puts "eco_repair: no repair"
   file copy $::env(FLOW_BUILD)/eco1_route.odb $output
-  return
+  exit
 }
 
 # repair with the routed cells held

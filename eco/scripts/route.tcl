@@ -1,11 +1,12 @@
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) eco1_place
+set ::env(STAGE_INPUT) $::env(ECO_INPUT)
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 read_sdc $::env(RSM_ROOT)/eco/rsm_eco1.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
-set output $::env(FLOW_BUILD)/eco1_route.odb
+set stage $::env(ECO_OUTPUT)
+set output $::env(FLOW_BUILD)/$stage.odb
 file delete -force $output
 
 # same resources as the first global route
@@ -18,8 +19,13 @@ set_global_routing_layer_adjustment TopMetal1 0.3
 # wires off the changed nets only
 # No parasitics are extracted in this session, because extraction reorders every wire and
 # drops the router's minimum-area patches before the router reads them back.
+set listing [split [string trim [read [open $::env(FLOW_BUILD)/$::env(ECO_NETS)]]] \n]
+if {[llength $listing] == 0} {
+  puts "eco_route: no changed net, $::env(ECO_INPUT).odb is kept"
+  file copy $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $output
+  exit
+}
 global_route -start_incremental
-set listing [split [string trim [read [open $::env(FLOW_BUILD)/eco1_nets.txt]]] \n]
 set unrouted 0
 foreach name $listing {
   set net [$block findNet $name]
@@ -46,7 +52,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco_route: wires of the clock port nets taken off: $port_nets"
-global_route -end_incremental -congestion_report_file $reports/eco1_grt_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_grt_congestion.rpt
 restore_clock_ndr
 
 set routed 0
@@ -56,13 +62,13 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: $routed nets keep their wires"
-file delete -force $reports/eco1_drt_violations.rpt
+file delete -force $reports/${stage}_drt_violations.rpt
 detailed_route \
-  -output_drc $reports/eco1_drt_violations.rpt \
+  -output_drc $reports/${stage}_drt_violations.rpt \
   -droute_end_iter 14 \
   -drc_report_iter_step 2 \
   -verbose 1
-write_db $::env(FLOW_BUILD)/eco1_droute.odb
+write_db $::env(FLOW_BUILD)/${stage}_detailed.odb
 
 # router markers
 # A missing report counts as markers left.
@@ -93,9 +99,9 @@ proc marker_nets {report} {
 # lose their wires first, because the late passes stopped on the same markers. A round that
 # read the wires back from disk would first see false spacing markers on every trunk with
 # the double-width rule.
-set last_report $reports/eco1_drt_violations.rpt
+set last_report $reports/${stage}_drt_violations.rpt
 set violations [router_violations $last_report]
-set antenna_nets [check_antennas -report_file $reports/eco1_antenna_before.rpt]
+set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_before.rpt]
 puts "eco_route: $violations router violations and $antenna_nets antenna nets after the route"
 for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {incr round} {
   if {$antenna_nets > 0} {
@@ -117,7 +123,7 @@ for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {in
     }
     puts "eco_route: round $round takes the wires of $ripped nets at the markers off"
   }
-  set drc_report $reports/eco1_round${round}_drt_violations.rpt
+  set drc_report $reports/${stage}_round${round}_drt_violations.rpt
   file delete -force $drc_report
   detailed_route \
     -output_drc $drc_report \
@@ -126,7 +132,7 @@ for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {in
     -verbose 1
   set violations [router_violations $drc_report]
   set last_report $drc_report
-  set antenna_nets [check_antennas -report_file $reports/eco1_round$round.rpt]
+  set antenna_nets [check_antennas -report_file $reports/${stage}_round$round.rpt]
   puts "eco_route: round $round: $violations router violations, $antenna_nets antenna nets"
 }
 write_db $output

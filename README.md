@@ -8,7 +8,9 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-The latest run is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed. **The design is signed off at `ec8c58f`.** This is release 1.0 (below).
+**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its flow, patches, sign-off configuration and bench are in (`eco/`, `signoff/rsm_eco1.toml`), but the ECO's partial route had not ended clean when this session stopped, so no ECO database reached sign-off (release 1.1, below).
+
+The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
 - Closed by that run:
   - setup (+0.257 ns at slow) and hold (+0.035 ns at fast) in every mode;
@@ -19,7 +21,7 @@ The latest run is `make signoff` at `ec8c58f`, whole from a fresh clone with an 
   - power, IR (0.442% at peak power, 0.552% at 1.25 times) and EM (0.969 of the limit);
   - gate simulation with both BIST runs, coverage, mutants, equivalence and crossings;
   - scan shift through all eight chains, the four-state run on the RTL and the netlist, and the outline.
-- Open, in `signoff/pending`: the ECO still lays every wire again in each round, because the router cannot continue from its own wires read back (DRT-1010). Sign-off passes on the result; the row records that the ECO is not the short incremental stage that the review asked for.
+- Open, in `signoff/pending`: 1.0's ECO stage lays every wire again in each round. Sign-off passes on the result; the row records that the stage is not the short incremental stage that the review asked for. Its stated cause was wrong: release 1.1's ECO showed that the router continues from wires read back from disk when no extraction runs in its session (`runs/eco1-route.rst`).
 - Weaknesses, written down rather than waived:
   - Inside the detailed router's taper box at each instance pin (about 2.5 um around the pin) the trunks run at the default width on Metal2: 5,294 pieces, 7.9 mm, against 219.1 mm of trunk wire at double width. The installed OpenROAD has no control to keep the rule there.
   - The trunk check's taper box (2.50 um around the pin) is a bound taken from the router's source, not read from the router; the farthest taper piece of the run lies 2.39 um from its pin.
@@ -55,7 +57,7 @@ The latest run is `make signoff` at `ec8c58f`, whole from a fresh clone with an 
 
 ## Release 1.0
 
-Release 1.0 is commit `ec8c58f`, at which `make signoff` ran whole from a fresh clone with an empty build folder (started 2026-12-25 03:18 UTC, `SIGNOFF_JOBS=13`, `SIGNOFF_ARGS=--record`). Verdict: **SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.** The own checks of the same run (`checks`, `check-outline`, `scan-shift`, `xcheck`), the view readers and the IR and EM report passed. The commits after `ec8c58f` change only the README, `doc/`, `runs/` and the trunk check's self-test cases (`make checks-selftest`, which `make signoff` does not run), so `make signoff` rebuilds and judges nothing differently for them.
+Release 1.0 is commit `ec8c58f`, at which `make signoff` ran whole from a fresh clone with an empty build folder (started 2026-12-25 03:18 UTC, `SIGNOFF_JOBS=13`, `SIGNOFF_ARGS=--record`). Verdict: **SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.** The own checks of the same run (`checks`, `check-outline`, `scan-shift`, `xcheck`), the view readers and the IR and EM report passed. The commits after `ec8c58f` change only the README, `doc/`, `runs/`, the trunk check's self-test cases (`make checks-selftest`, which `make signoff` does not run), CI and, for release 1.1, `eco/`, `signoff/rsm_eco1.toml` and one `include` line of the Makefile. No input of 1.0's stages or of `signoff/rsm.toml` changed, so `make signoff` rebuilds and judges nothing differently for them: in the release 1.1 run below, a fresh clone rebuilt 1.0's `route.odb` and `final.odb` with the release's MD5.
 
 The hand-off views (`make views`) come from that run's `final.odb` and were read by OpenROAD, KLayout and OpenSTA (`make views-read`, `runs/views-read.rst`); none is committed. `doc/integration.rst` gives the chip team the figures of this run.
 
@@ -63,11 +65,42 @@ Items in `signoff/pending` at the release:
 
 | Item | Figure | Cause |
 |---|---|---|
-| `eco` | two full reroutes in the ECO stage | the router cannot continue from its own wires read back from disk (DRT-1010; DRT-0206 when one net was rerouted in a probe), so each ECO round lays every wire again; a repair on the rerouted wires follows each round, and sign-off passes on the result |
+| `eco` | two full reroutes in the ECO stage | first written as: the router cannot continue from its own wires read back from disk (DRT-1010; DRT-0206 when one net was rerouted in a probe). Corrected after release 1.1's ECO: the router continues from wires read back when no extraction runs in its session, and 1.0's stage extracts before it routes; its stages are left as they are so that the release rebuilds unchanged |
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
 CI (`make ci`) took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
+
+## Release 1.1
+
+Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, and the ECO's own stages in `eco/`, judged by `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb`, the 195 removed cells under `except`, and goals: no start cell moved, at most 195 cells removed, 1,512 added and 3,544 nets rerouted). CI runs that configuration's `lock,design,bench` on the patched copy. **Release 1.1 is not signed off.**
+
+How the ECO is built (`runs/eco1-patch.rst`, `runs/eco1-route.rst`):
+
+- The patched RTL is synthesized with 1.0's settings. Synthesis then maps unchanged modules differently too, so `eco/scripts/patch.py` finds the changed endpoints by simulating 1.0's layout and the new netlist on 8,192 random patterns with shared register, macro and port values. 11 of 39,680 endpoints changed: the `D` pins of `bs_wr_en` and of `rdata[0]` to `rdata[9]`. Their cones are copied into 1.0's `final.odb`, reusing nets of equal values within the same unit, and the 195 cells of 1.0's read multiplexer that no longer drive anything are removed. Sign-off's `equiv` and `rtl` are the proof.
+- The read-back multiplexer sits beside the table, 1.4 mm from the register file. Its paths into the read hold register are timed over two cycles (`eco/rsm_eco1.sdc`): a read captures two cycles after its operands, and the table and its select change only on a write. The assertion `a_table_still` checks that no table write falls from the cycle before a read's capture to the capture; it was seen to fail on a copy of the RTL that writes the table during a read.
+- The new cells are placed with every start cell locked, each in the nearest 20 um bin below 60% use. Only nets that reach a new cell are repaired.
+- Only the changed nets are routed again (1,772 nets: 920 new, 852 with changed pins), with no extraction in the routing session. The router continued from 1.0's wires read back from disk, which answers release 1.0's `eco` row (above). Read back, the tapers of the double-width trunks show as about 3,000 spacing markers until the router reroutes those trunks, and a rerouted clock port net loses its stub to the port pin, so `clk` and `ring_clk` are routed anew.
+- Parasitics are then extracted in a session of their own, a hold repair with the routed cells locked runs on them, and a second partial route lays the repaired nets before the final extraction and a slack gate.
+
+Figures so far:
+
+| Figure | Value | Run |
+|---|---|---|
+| Endpoints changed | 11 of 39,680 | patch stage, release run and development run alike |
+| Cells added and removed | 756 added by the patch, 164 by repair at placement (920 in all); 195 removed | same; `cells_added=920 cells_removed=195` from sign-off's `frozen` on the development route |
+| Start cells moved | 0 | `frozen` (`cells_moved=0`) on the development route |
+| Nets routed again | 1,772 listed; 3,161 with changed wires after the development route (`nets_rerouted`) | development run |
+| Partial route | 79 min at 8 threads, 20 router markers and 11 antenna nets left, then a repair round at 40 markers when the session stopped; 1.0's first full route took 37 min at 14 threads | release run |
+| Slack before any repair | setup +0.155 ns, hold -0.015 ns (70 scan-path endpoints whose nets the router had shortened), flow mode at both corners, against +0.230 and +0.041 for 1.0's `final.odb`; the read-back paths +1.37 ns | development route, extracted in a session of its own, with `clk` and `ring_clk` unannotated (their stubs were lost on that route) |
+| Hold repair | 71 buffers, 140 nets to route again | probe on the development route |
+| Sign-off checks run | `equiv`, `rtl`, `structure`, `crossings`, `frozen` and the ECO's four goals passed on the development route; `bench`, `coverage` and `mutants` passed on the patched RTL | `signoff run signoff/rsm_eco1.toml --only ...` |
+
+Open at this point:
+
+- The partial route does not end clean in the core of the backscatter table (x = 200 to 260 um, y = 560 to 620 um), where every table entry net gains a branch to the multiplexer among start cells that fill three quarters of the area and may not move. Its late passes run on one thread for minutes each. No ECO database has reached the hold repair, the second route or sign-off, so the ECO's views and own checks have not run, and `runs/signoff.csv` has no row for `rsm_eco1`.
+- The second partial route (`eco/scripts/route.tcl` on the repaired database) has not run on a repaired ECO database; a probe of it with the double-width rule taken off was stopped. Its early exit when the repair changes nothing was tried on a probe database.
+- The route's cost: the markers that the trunks' tapers raise on reading back make even a small partial route take as long as a full one.
 
 ## Layout of the repository
 
