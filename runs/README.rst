@@ -261,7 +261,7 @@ Each run that decided something has a record here. The table lists every run of 
      - 920 cells added, 195 removed, 0 start cells moved; sign-off ``equiv``, ``rtl``, ``frozen`` and goals passed
    * - Release 1.1 run from a fresh clone (``eco1-route.rst``): 1.0's stages at ``6a536cd``, the ECO at ``43d83b4`` and after
      - ``43d83b4``
-     - 1.0's ``final.odb`` rebuilt with the release MD5; partial route: 20 router markers and 11 antenna nets, repair round at 40 when the session stopped
+     - 1.0's ``final.odb`` rebuilt with the release MD5; partial route: 20 router markers and 11 antenna nets, repair round at 27 after 13 of 30 passes when the session stopped
      - not extracted
      -
      -

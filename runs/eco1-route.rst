@@ -65,3 +65,16 @@ The route of the 1,772 nets, with ``clk`` and ``ring_clk`` laid anew (8 threads,
    eco_route: 20 router violations and 11 antenna nets after the route
 
 So the partial route took longer than the first full route of 1.0's stages in the same clone (``drt``, 2,196 s at 14 threads beside the development runs). Its late passes ran on one thread: each left a few workers in one box of 60 x 60 um in the core of the backscatter table (x = 200 to 260 um, y = 560 to 620 um) for minutes. All 98 markers after pass 10 lay there, between table entry nets (each of which now also feeds the read-back multiplexer), the table's clock gate outputs and the geometry unit's clock trunk.
+
+The round after the route, in the same session, first put in 13 diodes for the 11 antenna nets and then gave the router 30 more passes; they went 317, 70, 64, 40, 40, 38, 38, 38, 38, 27, 27, 27, 27 over 13 passes and about an hour, in the same box. The run was still in that round when the session stopped, so the hold repair, the second route, the final extraction, the views, sign-off and the own checks did not run on an ECO database, and the ``rip the nets at the markers`` step of the later rounds was never reached.
+
+A full reroute (probe)
+======================
+
+Release 1.0's ECO stage lays every wire again and ended clean (``closure-fourth.rst``). A probe started the same on the release run's ``eco1_place.odb``: all 104,725 routed nets' wires off, the guides of an incremental global route, 14 passes at 12 threads. Its first two passes ended at 46,726 and 13,538 violations (1.0's full reroute: 39,986 and 12,279), beside the release run and CI; it was still routing when the session stopped.
+
+What this leaves
+================
+
+- The router continues from wires read back from disk, but each such route first pays for the taper markers of the trunks, and the read-back multiplexer's 512 new branches leave a knot of markers in the core of the table that the late passes do not untie. The partial route took longer than a full one.
+- Next tries, in order of cost: take the wires off the nets at the markers from the first round on, rather than after a round of 30 passes; keep the new cells and their wires out of the table's core in placement (the 60% bins still let 44 new cells into the hot box of the first try); or, as the ECO may after three well-founded tries, lay every wire again as 1.0's ECO stage does (the probe above), with the goal on rerouted nets raised to match and the reason written.

@@ -69,7 +69,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
+CI (`make ci`) at `9b87f9c`, the last commit that changed code, passed 5 of 5 steps on a clean clone with an empty `HOME` in 1,119 s, beside the release 1.1 run and a routing probe: unit 187 s, bench with coverage and mutants 389 s, release 1.1's bench 76 s, flow to scan stitching 384 s, early sign-off 83 s. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
 
 ## Release 1.1
 
@@ -91,7 +91,7 @@ Figures so far:
 | Cells added and removed | 756 added by the patch, 164 by repair at placement (920 in all); 195 removed | same; `cells_added=920 cells_removed=195` from sign-off's `frozen` on the development route |
 | Start cells moved | 0 | `frozen` (`cells_moved=0`) on the development route |
 | Nets routed again | 1,772 listed; 3,161 with changed wires after the development route (`nets_rerouted`) | development run |
-| Partial route | 79 min at 8 threads, 20 router markers and 11 antenna nets left, then a repair round at 40 markers when the session stopped; 1.0's first full route took 37 min at 14 threads | release run |
+| Partial route | 79 min at 8 threads, 20 router markers and 11 antenna nets left, then a repair round in the same session at 27 markers after 13 of its 30 passes when the session stopped; 1.0's first full route took 37 min at 14 threads | release run |
 | Slack before any repair | setup +0.155 ns, hold -0.015 ns (70 scan-path endpoints whose nets the router had shortened), flow mode at both corners, against +0.230 and +0.041 for 1.0's `final.odb`; the read-back paths +1.37 ns | development route, extracted in a session of its own, with `clk` and `ring_clk` unannotated (their stubs were lost on that route) |
 | Hold repair | 71 buffers, 140 nets to route again | probe on the development route |
 | Sign-off checks run | `equiv`, `rtl`, `structure`, `crossings`, `frozen` and the ECO's four goals passed on the development route; `bench`, `coverage` and `mutants` passed on the patched RTL | `signoff run signoff/rsm_eco1.toml --only ...` |
