@@ -9,8 +9,8 @@ START_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 # the ECO's stages and views run in a make of their own, with its build folder
 ECO1_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FINAL_TARGET=eco1-final
 
-.PHONY: eco1-src eco1-bench eco1 eco1-synth eco1-patch eco1-place eco1-route eco1-extract eco1-repair \
-  eco1-route2 eco1-final \
+.PHONY: eco1-src eco1-bench eco1 eco1-synth eco1-patch eco1-place eco1-route eco1-reroute eco1-routed \
+  eco1-extract eco1-repair eco1-route2 eco1-final \
   eco1-views-sdc eco1-signoff
 
 # patched copy of the sources
@@ -51,36 +51,59 @@ eco1-patch: eco1-synth
 	    --out $(FLOW_BUILD)/eco1_patch.odb --report $(FLOW_BUILD)/reports/eco1_patch.rpt)
 
 # new cells placed with the start cells locked, and the nets whose pins changed
+# The keep-out is the box of the table core where the second release run's route knotted,
+# around the geometry unit's clock trunk (runs/eco1-knot.rst).
+ECO1_KEEPOUT := 195 555 265 625
 eco1-place: eco1-patch
 	$(call flow_stage,eco1_place,$(FLOW_BUILD)/eco1_patch.stamp $(ECO1_SCRIPTS)/place.tcl \
 	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
-	  env ECO_PREFIX=eco1 $(OPENROAD_RUN) $(ECO1_SCRIPTS)/place.tcl && \
+	  env ECO_PREFIX=eco1 ECO_KEEPOUT="$(ECO1_KEEPOUT)" $(OPENROAD_RUN) $(ECO1_SCRIPTS)/place.tcl && \
 	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(START_BUILD)/final.odb \
 	    --eco $(FLOW_BUILD)/eco1_place.odb --out $(FLOW_BUILD)/eco1_nets.txt)
 
-# those nets routed again, the other wires kept
+# The partial route and the full reroute run side by side, each on half the cores.
+ECO1_SIDE_THREADS := 7
+ECO1_SIDE_RUN := $(OPENROAD_RUN:$(FLOW_THREADS)=$(ECO1_SIDE_THREADS))
+
+# the changed nets routed again, the other wires kept
 eco1-route: eco1-place
 	$(call flow_stage,eco1_route,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
-	  env ECO_INPUT=eco1_place ECO_NETS=eco1_nets.txt ECO_OUTPUT=eco1_route $(OPENROAD_RUN) $(ECO1_SCRIPTS)/route.tcl)
+	  env ECO_INPUT=eco1_place ECO_NETS=eco1_nets.txt ECO_OUTPUT=eco1_route ECO_MARKERS_OK=1 \
+	    $(ECO1_SIDE_RUN) $(ECO1_SCRIPTS)/route.tcl)
+
+# every wire laid again on the same placement
+eco1-reroute: eco1-place
+	$(call flow_stage,eco1_reroute,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
+	  env ECO_INPUT=eco1_place ECO_NETS=all ECO_OUTPUT=eco1_reroute ECO_MARKERS_OK=1 \
+	    $(ECO1_SIDE_RUN) $(ECO1_SCRIPTS)/route.tcl)
+
+# the partial route if it ended clean, the full reroute if not
+eco1-routed: eco1-place
+	$(MAKE) --no-print-directory -j2 eco1-route eco1-reroute
+	$(call flow_stage,eco1_routed,$(FLOW_BUILD)/eco1_route.stamp $(FLOW_BUILD)/eco1_reroute.stamp \
+	  $(FLOW_BUILD)/eco1_route.result $(FLOW_BUILD)/eco1_reroute.result $(ECO1_SCRIPTS)/choose_route.py,\
+	  python3 $(ECO1_SCRIPTS)/choose_route.py $(FLOW_BUILD))
 
 # parasitics of the routed database, in a session of their own
-eco1-extract: eco1-route
-	$(call flow_stage,eco1_extract,$(FLOW_BUILD)/eco1_route.stamp $(ECO1_SCRIPTS)/extract.tcl \
+eco1-extract: eco1-routed
+	$(call flow_stage,eco1_extract,$(FLOW_BUILD)/eco1_routed.stamp $(ECO1_SCRIPTS)/extract.tcl \
 	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
-	  env ECO_INPUT=eco1_route $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl)
+	  env ECO_INPUT=eco1_routed $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl)
 
 # timing repair on those parasitics, with the routed cells locked
 eco1-repair: eco1-extract
 	$(call flow_stage,eco1_repair,$(FLOW_BUILD)/eco1_extract.stamp $(ECO1_SCRIPTS)/repair.tcl \
 	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN) $(ECO1_SCRIPTS)/repair.tcl && \
-	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco1_route.odb \
+	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco1_routed.odb \
 	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_nets2.txt)
 
-# the repaired nets routed again
+# the repaired nets routed again, or every wire if the full reroute was chosen
 eco1-route2: eco1-repair
 	$(call flow_stage,eco1_route2,$(FLOW_BUILD)/eco1_repair.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
-	  env ECO_INPUT=eco1_repair ECO_NETS=eco1_nets2.txt ECO_OUTPUT=eco1_route2 \
+	  nets=eco1_nets2.txt; \
+	  if [ -s $(FLOW_BUILD)/eco1_nets2.txt ] && grep -q '^full' $(FLOW_BUILD)/eco1_routed.txt; then nets=all; fi; \
+	  env ECO_INPUT=eco1_repair ECO_NETS=$$nets ECO_OUTPUT=eco1_route2 \
 	    $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO1_SCRIPTS)/route.tcl)
 
 # parasitics again, and the final database if timing holds on them

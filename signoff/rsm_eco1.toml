@@ -317,7 +317,10 @@ max = 195
 figure = "cells_added"
 max = 1512
 
-# the placement lists 1,772 nets whose pins changed; the router may move as many neighbours
+# The release run routes the 1,772 changed nets of the placement and, side by side, lays every
+# wire again, and takes the full reroute unless the partial route ends with no marker and no
+# antenna net. The bound is the full reroute's: the placement's 105,645 signal nets, and at
+# most 355 nets of hold buffers and antenna diodes from the repair.
 [[goal]]
 figure = "nets_rerouted"
-max = 3544
+max = 106000

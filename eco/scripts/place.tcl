@@ -18,8 +18,55 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_place: [llength $added] new cells, [llength $locked] start cells locked"
-detailed_placement
-check_placement -verbose
+
+# keep-outs for the new cells
+# ECO_KEEPOUT lists boxes (x1 y1 x2 y2 in um) where no new cell may stand. They are placement
+# blockages only while the placer legalizes, because check_placement counts the locked start
+# cells under them as cells off their rows. The release 1.1 route knotted in the table core
+# where the geometry unit's clock trunk runs (runs/eco1-knot.rst), and new cells there add
+# pins and wires to that box.
+set keepouts {}
+if {[info exists ::env(ECO_KEEPOUT)]} {
+  set keepouts [string trim $::env(ECO_KEEPOUT)]
+}
+set start_names [dict create]
+foreach inst $locked {
+  dict set start_names [$inst getName] 1
+}
+proc legalize {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set blockages {}
+  foreach {x1 y1 x2 y2} $::keepouts {
+    lappend blockages [odb::dbBlockage_create $block [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+      [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement -verbose
+}
+
+# new cells inside a keep-out
+proc cells_in_keepouts {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inside {}
+  foreach {x1 y1 x2 y2} $::keepouts {
+    foreach inst [$block getInsts] {
+      if {[dict exists $::start_names [$inst getName]] || [string match "sg13g2_fill*" [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $x1 * $units && [$box xMin] < $x2 * $units && [$box yMax] > $y1 * $units && [$box yMin] < $y2 * $units} {
+        lappend inside [$inst getName]
+      }
+    }
+  }
+  return $inside
+}
+puts "eco_place: keep-outs {$keepouts} um, [llength [cells_in_keepouts]] new cells inside before legalization"
+legalize
+
 
 # buffers on the new nets
 # Only nets that reach a new cell may be buffered, and only new cells resized, so that the
@@ -62,8 +109,7 @@ foreach inst $locked master $masters {
     lappend still $inst
   }
 }
-detailed_placement
-check_placement -verbose
+legalize
 
 # setup on the new paths
 # The start cells are held do-not-touch here, so that the repair sizes and buffers only the
@@ -77,8 +123,7 @@ foreach inst $still {
   $inst setDoNotTouch 0
 }
 unset_dont_use $barred
-detailed_placement
-check_placement -verbose
+legalize
 
 # start cells as they were
 foreach net [$block getNets] {
@@ -86,6 +131,12 @@ foreach net [$block getNets] {
 }
 foreach inst $still {
   $inst setPlacementStatus PLACED
+}
+
+# no new cell in a keep-out
+set inside [cells_in_keepouts]
+if {[llength $inside] > 0} {
+  error "eco_place: [llength $inside] new cells inside the keep-outs: [lrange $inside 0 9]"
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

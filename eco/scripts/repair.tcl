@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) eco1_route
+set ::env(STAGE_INPUT) eco1_routed
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 read_sdc $::env(RSM_ROOT)/eco/rsm_eco1.sdc
 set block [ord::get_db_block]
@@ -7,8 +7,8 @@ set output $::env(FLOW_BUILD)/eco1_repair.odb
 file delete -force $output
 
 # timing on the routed wires, from the extraction of its own session
-read_spef -corner slow $::env(FLOW_BUILD)/eco1_route.spef.slow
-read_spef -corner fast $::env(FLOW_BUILD)/eco1_route.spef.fast
+read_spef -corner slow $::env(FLOW_BUILD)/eco1_routed.spef.slow
+read_spef -corner fast $::env(FLOW_BUILD)/eco1_routed.spef.fast
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
@@ -19,7 +19,7 @@ puts "eco_repair: setup [sta::format_time $setup_slack 3] ns, hold [sta::format_
 
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
   puts "eco_repair: no repair"
-  file copy $::env(FLOW_BUILD)/eco1_route.odb $output
+  file copy $::env(FLOW_BUILD)/eco1_routed.odb $output
   exit
 }
 

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 set stage $::env(ECO_OUTPUT)
 set output $::env(FLOW_BUILD)/$stage.odb
-file delete -force $output
+file delete -force $output $::env(FLOW_BUILD)/$stage.result
 
 # same resources as the first global route
 set_global_routing_layer_adjustment Metal2 0.5
@@ -16,28 +16,43 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.3
 
-# wires off the changed nets only
+# wires off the changed nets, or off every net
+# ECO_NETS names a list of changed nets, or is "all" for the full reroute, in which every
+# signal and clock wire is taken off and laid again from the guides, as in 1.0's ECO stage.
 # No parasitics are extracted in this session, because extraction reorders every wire and
 # drops the router's minimum-area patches before the router reads them back.
-set listing [split [string trim [read [open $::env(FLOW_BUILD)/$::env(ECO_NETS)]]] \n]
-if {[llength $listing] == 0} {
-  puts "eco_route: no changed net, $::env(ECO_INPUT).odb is kept"
-  file copy $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $output
-  exit
-}
 global_route -start_incremental
 set unrouted 0
-foreach name $listing {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route: net $name of the list is not in the database"
-  }
-  if {[$net getWire] ne "NULL"} {
+if {$::env(ECO_NETS) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
+  puts "eco_route: full reroute, wires of all $unrouted routed nets taken off"
+} else {
+  set listing [split [string trim [read [open $::env(FLOW_BUILD)/$::env(ECO_NETS)]]] \n]
+  if {[llength $listing] == 0} {
+    puts "eco_route: no changed net, $::env(ECO_INPUT).odb is kept"
+    global_route -end_incremental
+    file copy $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $output
+    set result [open $::env(FLOW_BUILD)/$stage.result w]
+    puts $result "violations 0 antenna 0 rounds 0"
+    close $result
+    exit
+  }
+  foreach name $listing {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: net $name of the list is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco_route: [llength $listing] changed nets, wires of $unrouted taken off"
 }
-puts "eco_route: [llength $listing] changed nets, wires of $unrouted taken off"
 
 # clock port nets
 # Nets that join a port and carry the double-width rule lose their wires too, because a
@@ -92,18 +107,71 @@ proc marker_nets {report} {
   return $names
 }
 
+# markers' box: the union of the markers' boxes of a report, supplies aside, in database units
+proc marker_box {report margin} {
+  set box {}
+  foreach {line x1 y1 x2 y2} [regexp -all -inline -line \
+      {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read [open $report]]] {
+    if {$box eq {}} {
+      set box [list $x1 $y1 $x2 $y2]
+    } else {
+      lassign $box a b c d
+      set box [list [expr {min($a, $x1)}] [expr {min($b, $y1)}] [expr {max($c, $x2)}] [expr {max($d, $y2)}]]
+    }
+  }
+  if {$box eq {}} {
+    return {}
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $box a b c d
+  return [list [expr {round(($a - $margin) * $units)}] [expr {round(($b - $margin) * $units)}] \
+    [expr {round(($c + $margin) * $units)}] [expr {round(($d + $margin) * $units)}]]
+}
+
+# nets to route again around the markers: the nets that the markers name, and every signal or
+# clock net with a pin on a cell inside the markers' box
+proc knot_nets {report margin} {
+  set block [ord::get_db_block]
+  set names [marker_nets $report]
+  set box [marker_box $report $margin]
+  if {$box ne {}} {
+    lassign $box x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] < $x1 || [$bbox xMin] > $x2 || [$bbox yMax] < $y1 || [$bbox yMin] > $y2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {$name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  return $names
+}
+
 # repair rounds
-# The router's markers left after the route, and antenna nets, get up to three more rounds
-# in this session: diodes where the ratio is broken, then the router's late passes around
-# the markers. From the second round on, the nets at the markers left by the round before
-# lose their wires first, because the late passes stopped on the same markers. A round that
-# read the wires back from disk would first see false spacing markers on every trunk with
-# the double-width rule.
+# The router's markers left after the route, and antenna nets, get up to four more rounds in
+# this session: diodes where the ratio is broken, and, from the first round on, the wires of
+# the nets around the markers taken off (the nets that the markers name and every net with a
+# pin inside their box, widened by ECO_KNOT_MARGIN um) and laid again from new guides. Each
+# round has ECO_ROUND_PASSES passes, and the rounds stop as soon as a round ends with no fewer
+# markers than the round before, because the late passes of the second release run stayed on
+# the same 27 markers for 13 passes. A round that read the wires back from disk would first
+# see false spacing markers on every trunk with the double-width rule, so the rounds stay in
+# this session.
+set round_passes [expr {[info exists ::env(ECO_ROUND_PASSES)] ? $::env(ECO_ROUND_PASSES) : 10}]
+set knot_margin [expr {[info exists ::env(ECO_KNOT_MARGIN)] ? $::env(ECO_KNOT_MARGIN) : 5.0}]
 set last_report $reports/${stage}_drt_violations.rpt
 set violations [router_violations $last_report]
 set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_before.rpt]
+set counts [list $violations]
 puts "eco_route: $violations router violations and $antenna_nets antenna nets after the route"
-for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {incr round} {
+set rounds 0
+for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {incr round} {
+  set rounds $round
   if {$antenna_nets > 0} {
     remove_fillers
     repair_antennas sg13g2_antennanp -diode_only -ratio_margin [expr {$round == 1 ? 10 : 20}]
@@ -112,31 +180,53 @@ for {set round 1} {$round <= 3 && ($violations ne "0" || $antenna_nets > 0)} {in
     global_connect
     check_placement -verbose
   }
-  if {$round > 1 && $violations ne "0" && [file exists $last_report]} {
+  if {$violations ne "0"} {
+    if {![file exists $last_report]} {
+      error "eco_route: no marker report $last_report"
+    }
+    set knot [knot_nets $last_report $knot_margin]
+    global_route -start_incremental
     set ripped 0
-    foreach name [marker_nets $last_report] {
+    foreach name $knot {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr ripped
       }
     }
-    puts "eco_route: round $round takes the wires of $ripped nets at the markers off"
+    global_route -end_incremental
+    restore_clock_ndr
+    puts "eco_route: round $round takes the wires of $ripped nets around the markers off\
+      (box [marker_box $last_report $knot_margin] in database units)"
   }
   set drc_report $reports/${stage}_round${round}_drt_violations.rpt
   file delete -force $drc_report
   detailed_route \
     -output_drc $drc_report \
-    -droute_end_iter 30 \
+    -droute_end_iter $round_passes \
     -drc_report_iter_step 2 \
     -verbose 1
+  set before $violations
   set violations [router_violations $drc_report]
   set last_report $drc_report
+  lappend counts $violations
   set antenna_nets [check_antennas -report_file $reports/${stage}_round$round.rpt]
   puts "eco_route: round $round: $violations router violations, $antenna_nets antenna nets"
+  if {$violations ne "0" && ($violations eq "no report" || $before eq "no report" || $violations >= $before)} {
+    puts "eco_route: round $round ended with no fewer markers than the round before, no more rounds"
+    break
+  }
 }
 write_db $output
+set result [open $::env(FLOW_BUILD)/$stage.result w]
+puts $result "violations $violations antenna $antenna_nets rounds $rounds counts [join $counts ,]"
+close $result
+puts "eco_route: markers after the route and each round: [join $counts {, }]"
 if {$violations ne "0"} {
+  if {[info exists ::env(ECO_MARKERS_OK)] && $::env(ECO_MARKERS_OK) eq "1"} {
+    puts "eco_route: written [file tail $output] with $violations router violations left"
+    exit
+  }
   error "eco_route: $violations router violations left"
 }
 puts "eco_route: written [file tail $output] with $antenna_nets antenna nets"
