@@ -61,7 +61,8 @@ eco1-place: eco1-patch
 	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(START_BUILD)/final.odb \
 	    --eco $(FLOW_BUILD)/eco1_place.odb --out $(FLOW_BUILD)/eco1_nets.txt)
 
-# The partial route and the full reroute run side by side, each on half the cores.
+# The partial route and the full reroute each take half the cores, since they ran side by
+# side in the third attempt and a route repeats exactly only at the same thread count.
 ECO1_SIDE_THREADS := 7
 ECO1_SIDE_RUN := $(OPENROAD_RUN:$(FLOW_THREADS)=$(ECO1_SIDE_THREADS))
 
@@ -71,18 +72,18 @@ eco1-route: eco1-place
 	  env ECO_INPUT=eco1_place ECO_NETS=eco1_nets.txt ECO_OUTPUT=eco1_route ECO_MARKERS_OK=1 \
 	    $(ECO1_SIDE_RUN) $(ECO1_SCRIPTS)/route.tcl)
 
-# every wire laid again on the same placement
+# The fallback lays every wire again on the same placement. It is not on the release's path,
+# because the partial route ended clean (runs/eco1-route.rst).
 eco1-reroute: eco1-place
 	$(call flow_stage,eco1_reroute,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
 	  env ECO_INPUT=eco1_place ECO_NETS=all ECO_OUTPUT=eco1_reroute ECO_MARKERS_OK=1 \
 	    $(ECO1_SIDE_RUN) $(ECO1_SCRIPTS)/route.tcl)
 
-# the partial route if it ended clean, the full reroute if not
-eco1-routed: eco1-place
-	$(MAKE) --no-print-directory -j2 eco1-route eco1-reroute
-	$(call flow_stage,eco1_routed,$(FLOW_BUILD)/eco1_route.stamp $(FLOW_BUILD)/eco1_reroute.stamp \
-	  $(FLOW_BUILD)/eco1_route.result $(FLOW_BUILD)/eco1_reroute.result $(ECO1_SCRIPTS)/choose_route.py,\
-	  python3 $(ECO1_SCRIPTS)/choose_route.py $(FLOW_BUILD))
+# the partial route, if it ended with no marker and no antenna net
+eco1-routed: eco1-route
+	$(call flow_stage,eco1_routed,$(FLOW_BUILD)/eco1_route.stamp $(FLOW_BUILD)/eco1_route.result \
+	  $(ECO1_SCRIPTS)/choose_route.py,\
+	  python3 $(ECO1_SCRIPTS)/choose_route.py $(FLOW_BUILD) eco1_route)
 
 # parasitics of the routed database, in a session of their own
 eco1-extract: eco1-routed
@@ -91,18 +92,24 @@ eco1-extract: eco1-routed
 	  env ECO_INPUT=eco1_routed $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl)
 
 # timing repair on those parasitics, with the routed cells locked
+# The second route lays again every net whose pins the patch or the repair changed and every
+# net whose wire the first route laid, so that only 1.0's wires are read back from disk. The
+# router that read the first route's own wires back stopped with DRT-0206 on 318 of them,
+# mostly clock trunks (runs/eco1-route.rst).
 eco1-repair: eco1-extract
 	$(call flow_stage,eco1_repair,$(FLOW_BUILD)/eco1_extract.stamp $(ECO1_SCRIPTS)/repair.tcl \
-	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
+	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SCRIPTS)/rerouted_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
 	  $(OPENROAD_RUN) $(ECO1_SCRIPTS)/repair.tcl && \
 	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco1_routed.odb \
+	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_repaired.txt && \
+	  openroad -python -exit $(ECO1_SCRIPTS)/rerouted_nets.py --start $(START_BUILD)/final.odb \
 	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_nets2.txt)
 
-# the repaired nets routed again, or every wire if the full reroute was chosen
+# those nets routed again, or the routed database kept if the repair changed nothing
 eco1-route2: eco1-repair
 	$(call flow_stage,eco1_route2,$(FLOW_BUILD)/eco1_repair.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
 	  nets=eco1_nets2.txt; \
-	  if [ -s $(FLOW_BUILD)/eco1_nets2.txt ] && grep -q '^full' $(FLOW_BUILD)/eco1_routed.txt; then nets=all; fi; \
+	  if [ ! -s $(FLOW_BUILD)/eco1_repaired.txt ]; then nets=eco1_repaired.txt; fi; \
 	  env ECO_INPUT=eco1_repair ECO_NETS=$$nets ECO_OUTPUT=eco1_route2 \
 	    $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO1_SCRIPTS)/route.tcl)
 

@@ -317,10 +317,9 @@ max = 195
 figure = "cells_added"
 max = 1512
 
-# The release run routes the 1,772 changed nets of the placement and, side by side, lays every
-# wire again, and takes the full reroute unless the partial route ends with no marker and no
-# antenna net. The bound is the full reroute's: the placement's 105,645 signal nets, and at
-# most 355 nets of hold buffers and antenna diodes from the repair.
+# The second route lays again 3,999 nets on the development run: the 994 new ones, 926 with
+# changed pins and 2,079 whose wire the first route laid, so that only 1.0's wires are read
+# back. The router may move as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
-max = 106000
+max = 8000

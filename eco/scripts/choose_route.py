@@ -2,9 +2,10 @@ import shutil
 import sys
 from pathlib import Path
 
-# The partial route is taken if it ended with no marker and no antenna net, the full reroute
-# if it ended with no marker, and the stage fails otherwise.
+# The first of the given routes that ended with no marker and no antenna net is taken, and
+# the stage fails if none did.
 build = Path(sys.argv[1])
+stages = sys.argv[2:]
 
 
 def result(stage):
@@ -19,18 +20,15 @@ def result(stage):
     return int(values["violations"]), int(values["antenna"]), values.get("counts", "")
 
 
-partial = result("eco1_route")
-full = result("eco1_reroute")
-for name, (markers, antennas, counts) in (("partial route", partial), ("full reroute", full)):
-    print(f"choose_route: {name}: {markers} markers, {antennas} antenna nets, markers by round {counts}")
+chosen = None
+for stage in stages:
+    markers, antennas, counts = result(stage)
+    print(f"choose_route: {stage}: {markers} markers, {antennas} antenna nets, markers after the route and each round {counts}")
+    if chosen is None and markers == 0 and antennas == 0:
+        chosen = stage
+if chosen is None:
+    sys.exit("choose_route: FAIL no route ended with no marker and no antenna net")
 
-if partial[0] == 0 and partial[1] == 0:
-    chosen, stage = "partial", "eco1_route"
-elif full[0] == 0:
-    chosen, stage = "full", "eco1_reroute"
-else:
-    sys.exit("choose_route: FAIL neither route ended with no marker")
-
-shutil.copyfile(build / f"{stage}.odb", build / "eco1_routed.odb")
-(build / "eco1_routed.txt").write_text(f"{chosen} {stage}\n")
-print(f"choose_route: {chosen} ({stage}.odb) is eco1_routed.odb")
+shutil.copyfile(build / f"{chosen}.odb", build / "eco1_routed.odb")
+(build / "eco1_routed.txt").write_text(f"{chosen}\n")
+print(f"choose_route: {chosen}.odb is eco1_routed.odb")
