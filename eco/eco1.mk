@@ -92,10 +92,11 @@ eco1-extract: eco1-routed
 	  env ECO_INPUT=eco1_routed $(OPENROAD_RUN) $(ECO1_SCRIPTS)/extract.tcl)
 
 # timing repair on those parasitics, with the routed cells locked
-# The second route lays again every net whose pins the patch or the repair changed and every
-# net whose wire the first route laid, so that only 1.0's wires are read back from disk. The
-# router that read the first route's own wires back stopped with DRT-0206 on 318 of them,
-# mostly clock trunks (runs/eco1-route.rst).
+# The second route lays again the nets that the repair changed, and every net with the
+# double-width rule whose wire is not 1.0's. A router that read back the first route's own
+# wires stopped with DRT-0206 on 316 of those trunks, while it read back 1.0's trunks and the
+# first route's other wires. A second route that laid all 3,999 nets of the first route and
+# the repair again was at 179 markers in the knot box after 11 passes (runs/eco1-route.rst).
 eco1-repair: eco1-extract
 	$(call flow_stage,eco1_repair,$(FLOW_BUILD)/eco1_extract.stamp $(ECO1_SCRIPTS)/repair.tcl \
 	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SCRIPTS)/rerouted_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
@@ -103,7 +104,9 @@ eco1-repair: eco1-extract
 	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco1_routed.odb \
 	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_repaired.txt && \
 	  openroad -python -exit $(ECO1_SCRIPTS)/rerouted_nets.py --start $(START_BUILD)/final.odb \
-	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_nets2.txt)
+	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_trunks.txt --rule && \
+	  sort -u $(FLOW_BUILD)/eco1_repaired.txt $(FLOW_BUILD)/eco1_trunks.txt > $(FLOW_BUILD)/eco1_nets2.txt && \
+	  echo "eco1_repair: $$(wc -l < $(FLOW_BUILD)/eco1_nets2.txt) nets for the second route")
 
 # those nets routed again, or the routed database kept if the repair changed nothing
 eco1-route2: eco1-repair

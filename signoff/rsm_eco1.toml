@@ -317,9 +317,8 @@ max = 195
 figure = "cells_added"
 max = 1512
 
-# The second route lays again 3,999 nets on the development run: the 994 new ones, 926 with
-# changed pins and 2,079 whose wire the first route laid, so that only 1.0's wires are read
-# back. The router may move as many neighbours again.
+# The two routes lay again 3,999 nets on the development copy: 994 new, 926 with changed pins,
+# and 2,079 whose wire the first route laid. The router may move as many neighbours again.
 [[goal]]
 figure = "nets_rerouted"
 max = 8000

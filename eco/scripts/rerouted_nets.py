@@ -6,6 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True)
 parser.add_argument("--eco", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--rule", action="store_true", help="only nets with a non-default rule")
 args = parser.parse_args()
 
 
@@ -42,6 +43,8 @@ listed = []
 counts = {"new": 0, "pins": 0, "wire": 0}
 for net in eco.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    if args.rule and net.getNonDefaultRule() is None:
         continue
     before = start.findNet(net.getName())
     if before is None:
