@@ -61,23 +61,18 @@ eco1-place: eco1-patch
 	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(START_BUILD)/final.odb \
 	    --eco $(FLOW_BUILD)/eco1_place.odb --out $(FLOW_BUILD)/eco1_nets.txt)
 
-# The partial route and the full reroute each take half the cores, since they ran side by
-# side in the third attempt and a route repeats exactly only at the same thread count.
-ECO1_SIDE_THREADS := 7
-ECO1_SIDE_RUN := $(OPENROAD_RUN:$(FLOW_THREADS)=$(ECO1_SIDE_THREADS))
-
 # the changed nets routed again, the other wires kept
 eco1-route: eco1-place
 	$(call flow_stage,eco1_route,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
 	  env ECO_INPUT=eco1_place ECO_NETS=eco1_nets.txt ECO_OUTPUT=eco1_route ECO_MARKERS_OK=1 \
-	    $(ECO1_SIDE_RUN) $(ECO1_SCRIPTS)/route.tcl)
+	    $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO1_SCRIPTS)/route.tcl)
 
 # The fallback lays every wire again on the same placement. It is not on the release's path,
 # because the partial route ended clean (runs/eco1-route.rst).
 eco1-reroute: eco1-place
 	$(call flow_stage,eco1_reroute,$(FLOW_BUILD)/eco1_place.stamp $(ECO1_SCRIPTS)/route.tcl $(ECO1_SDC) $(OPEN_INPUTS),\
 	  env ECO_INPUT=eco1_place ECO_NETS=all ECO_OUTPUT=eco1_reroute ECO_MARKERS_OK=1 \
-	    $(ECO1_SIDE_RUN) $(ECO1_SCRIPTS)/route.tcl)
+	    $(OPENROAD_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO1_SCRIPTS)/route.tcl)
 
 # the partial route, if it ended with no marker and no antenna net
 eco1-routed: eco1-route

@@ -16,6 +16,22 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.3
 
+# guides for every net
+# The incremental global route plans only the nets that change inside its window, and a net
+# that an earlier session made (the patch's new nets, the repair's hold buffers) has no wire
+# and no guide, so the detailed router left such nets unrouted until sign-off's parasitics
+# check found them. A full global route first gives every net a guide. The wires that stay
+# are read as they are.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] > 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unwired
+  }
+}
+puts "eco_route: $unwired nets without a wire"
+global_route
+
 # wires off the changed nets, or off every net
 # ECO_NETS names a list of changed nets, or is "all" for the full reroute, in which every
 # signal and clock wire is taken off and laid again from the guides, as in 1.0's ECO stage.
@@ -217,7 +233,18 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
     break
   }
 }
+# nets that are still without a wire
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] > 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
 write_db $output
+if {[llength $open_nets] > 0} {
+  error "eco_route: [llength $open_nets] nets with two pins or more have no wire: [lrange $open_nets 0 9]"
+}
 set result [open $::env(FLOW_BUILD)/$stage.result w]
 puts $result "violations $violations antenna $antenna_nets rounds $rounds counts [join $counts ,]"
 close $result
