@@ -268,3 +268,30 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - 20 after 14 passes, all in the table's core
      - 920 cells added, 195 removed
+   * - Release 1.1, third attempt, fresh clone with 1.0's stage results (``eco1-route.rst``, ``eco1-knot.rst``): new cells kept out of the knot box, 7 threads
+     - ``3fbe1e7``
+     - Partial route of 1,772 nets ended with no marker (5 antenna nets mended by 7 diodes in one round), but the patch's 920 new nets had no wire; hold repair of 74 buffers; the second route stopped with DRT-0206 on trunks that the first route had laid
+     - +0.155 (extracted)
+     - 0.000
+     - -0.015
+     - not printed by the incremental global route
+     - 0 after 13 passes; round 1 at 0
+     - 920 cells added, 195 removed
+   * - Release 1.1 full reroute beside the third attempt (``eco1-route.rst``)
+     - ``3fbe1e7``
+     - Every wire laid again at 7 threads: 9 markers after 14 passes in the same knot, round 1 at 97 after 8 passes when stopped
+     - not extracted
+     -
+     -
+     - not printed by the incremental global route
+     - 46,279, 13,648 ... 57, 9
+     - 37 diodes in its round
+   * - Release 1.1 run in a fresh clone, ECO from empty at ``245033e``, moved to ``79e2ef8`` after the first route (``eco1-route.rst``)
+     - ``79e2ef8``
+     - First route as in the third attempt; second route of 1,293 nets (hold-buffer nets and the first route's trunks) with no marker; sign-off stopped after ``parasitics`` failed: 995 nets without a wire
+     - +0.231 (extracted, new nets unannotated)
+     - 0.000
+     - +0.048
+     - not printed by the incremental global route
+     - 0 after 10 passes; round 1 at 0
+     - ``frozen`` and 16 more checks passed before the stop

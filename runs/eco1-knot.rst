@@ -321,3 +321,8 @@ The third attempt
 The data points to wire crossing and moved clock wires, not to pin access among locked new cells. Only one new cell sits in the box, and every marker but the lone spacing marker at y = 616.7 um is on a pin of a start cell, on a double-width wire that the router moved, or on a VDD via stack. The knot is fed by long branches from the entry flops to a first multiplexer level that lies mostly beyond the table's top and bottom rows, and 111 of them only pass through the box. Their wire raised the vertical layers in the box to a half (Metal2) and two thirds (Metal4) of the track.
 
 After twelve more passes all 20 markers were still in place, so a rip-up of the nets at the markers should take these 13 nets together: the six entry nets above, ``g_table[60].u_gate.gclk`` and ``clknet_0_u_geometry\/gclk``, and the start nets ``net17652``, ``net17630``, ``net19987``, ``select20[37]`` and ``_13909_``. The two ``clock_double`` nets did not run over these pins in release 1.0, so laying their wires back as they were, before the others are rerouted, is the first thing to try. Whether that is enough, or whether the branches must also be kept out of the box by placing the first multiplexer level next to its flops, was not tested.
+
+What the third attempt did
+==========================
+
+The third attempt kept every new cell out of x = 195 to 265 um, y = 555 to 625 um, and gave the rounds after the route a rip-up of every net around the markers from the first round on (``eco1-route.rst``). Its route, at 7 threads, still gathered its markers in this box, and had none left after pass 13. Laying the clock wires back as they were in release 1.0 was not tried, because the route ended clean before any round needed the rip-up. The full reroute that ran beside it ended its 14 passes with 9 markers in the same place, so the knot does not come from the wires read back. Sign-off later found that none of these routes had laid the patch's 920 new nets, the multiplexer's own nets between its new cells (``eco1-route.rst``). The entry nets, whose new branches make the knot, were routed. The knot may look different once the new nets are routed too.

@@ -73,8 +73,85 @@ A full reroute (probe)
 
 Release 1.0's ECO stage lays every wire again and ended clean (``closure-fourth.rst``). A probe started the same on the release run's ``eco1_place.odb``: all 104,725 routed nets' wires off, the guides of an incremental global route, 14 passes at 12 threads. Its first two passes ended at 46,726 and 13,538 violations (1.0's full reroute: 39,986 and 12,279), beside the release run and CI; it was still routing when the session stopped.
 
+Route, third attempt
+====================
+
+The knot was read first (``eco1-knot.rst``): its markers sat on pins of start cells under two double-width clock wires that the router had moved, and on VDD via stacks, where long new branches from the entry flops to the first multiplexer level cross the box. One new cell sat inside the box. The third attempt (``3fbe1e7``) put in the fixes that this justified:
+
+- ``place.tcl`` keeps the new cells out of the box x = 195 to 265 um, y = 555 to 625 um (``ECO1_KEEPOUT``), with a placement blockage that holds only while the placer legalizes. Four new cells were inside it before legalization and none after.
+- The rounds after the route take the wires off the nets at the markers and every net with a pin inside the markers' box from the first round on, with new guides, and stop when a round ends with no fewer markers than the one before. Each round has 10 passes.
+
+It ran in a fresh clone at ``3fbe1e7`` whose ``build`` held only the results of 1.0's stages from the fresh clone of release 1.0 (``ec8c58f``). ``final.odb`` and ``route.odb`` there have the release MD5, and every 1.0 stage printed ``inputs unchanged``. The route ran at 7 threads, beside the full reroute below::
+
+   eco_route: 1772 changed nets, wires of 852 taken off
+   eco_route: wires of the clock port nets taken off: clk ring_clk
+   eco_route: 103871 nets keep their wires
+   violations after each pass: 13713 4276 3992 744 257 194 193 149 93 93 12 1 1 0
+   eco_route: 0 router violations and 5 antenna nets after the route
+   [INFO GRT-0015] Inserted 7 diodes.
+   violations after each pass of round 1: 124 22 9 3 3 0
+   eco_route: round 1: 0 router violations, 0 antenna nets
+
+The detailed route took 48 min and the stage 65 min (3,881 s). Sign-off later showed that this route, like every partial route before it, had left the patch's 920 new nets without a wire (below), so "no marker" covers only the nets that it routed. The markers still gathered in the box (280 of 3,992 after pass 2, then 238, 188, 93 and 12, all of them in the box from pass 8 on), but this time they were gone after pass 13. The second release run had 98, 44 and 20 there after passes 10, 12 and 14. The round only had to place the diodes, so the rip-up around the markers was not used. Two things differ from the second release run, the keep-out (four new cells moved) and the thread count (7 against 8), and this run cannot tell which of them untied the knot.
+
+The full reroute beside it
+==========================
+
+``make eco1-reroute`` laid every wire again on the same placement, also at 7 threads::
+
+   eco_route: full reroute, wires of all 104725 routed nets taken off
+   violations after each pass: 46279 13648 11923 1009 392 246 147 145 133 132 131 57 57 9
+   eco_route: 9 router violations and 27 antenna nets after the route
+   [INFO GRT-0015] Inserted 37 diodes.
+   eco_route: round 1 takes the wires of 86 nets around the markers off
+   violations after each pass of round 1: 1861 383 244 168 164 101 101 97
+
+Its first passes followed 1.0's full reroute (39,986 and 12,279), but its 9 markers after 14 passes (77 min) lay in the same knot (x = 213 to 241 um, y = 597 to 607 um), and its round was at 97 markers after 8 of 10 passes when it was stopped, once the partial route had ended clean. Laying every wire again therefore does not avoid the knot, which comes with the new branches rather than with the read-back wires. This reroute also left the 920 new nets of the patch without a wire (see below). The fallback stays in ``eco1.mk`` as ``make eco1-reroute``, off the release's path.
+
+The second route
+================
+
+On the third attempt's database, extraction in a session of its own gave setup +0.155 ns and hold -0.015 ns, and the hold repair added 74 buffers (73 endpoints). Three second routes followed, the first two on a development copy of that database at 7 and 8 threads.
+
+**First try.** ``route.tcl`` took the wires off the 146 nets that the repair had changed and started routing with the other wires read back from disk. After three passes (2,359, 2,234 and 2,241 markers) it stopped::
+
+   Error: clknet_1_1_0_clk_regs 9 pin not visited #guides = 67
+   Error: clknet_0_u_geometry\/g_table\[12\].u_gate.gclk 1 pin not visited #guides = 23
+   [ERROR DRT-0206] checkConnectivity error.
+
+All 316 nets that it named are clock nets with the double-width rule whose wire the first route had laid. The router reads back 1.0's trunks, and the first route's other wires, but not the trunks that it laid itself in an earlier session.
+
+**Second try.** The wires came off every net that is new, whose pins changed, or whose wire is not 1.0's (``eco/scripts/rerouted_nets.py``): 3,999 nets (994 new, 926 with changed pins, 2,079 with a wire that the first route laid), so that only 1.0's wires were read back. That is the first route again with the hold buffers in, and it knotted again in the table core::
+
+   violations after each pass: 19399 2147 1425 525 337 269 254 214 208 191 180 179 178 131
+
+190 of the 254 markers after pass 6 lay in the knot box. The run was stopped after pass 13, before its rounds.
+
+**Third try** (``79e2ef8``, in the release run's folder). The wires came off the 146 nets that the repair changed and off every double-width net whose wire is not 1.0's (1,147 trunks), 1,293 nets in all. The first route's other wires, the branches through the knot among them, were read back and kept. At 14 threads::
+
+   eco_route: 1293 changed nets, wires of 1219 taken off
+   violations after each pass: 8039 999 682 117 77 70 70 23 23 0
+   eco_route: 0 router violations and 1 antenna nets after the route
+   violations after each pass of round 1: 50 10 4 0
+   eco_route: round 1: 0 router violations, 0 antenna nets
+
+The stage took 2,798 s, and the final extraction gave setup +0.231 ns and hold +0.048 ns in the flow mode. The goal on ``nets_rerouted`` is 8,000, twice the 3,999 nets that the two routes lay again together.
+
+Nets that no route laid
+=======================
+
+Sign-off on that database (``79e2ef8``) failed ``parasitics`` at every corner::
+
+   fail slow_1p08V_125C: 995 of 105719 loaded nets have no or partial parasitics (unrouted or open?):
+     g_bank\[2\].u_update/net23729, g_lane\[0\].u_lane/net23730, g_bank\[2\].u_sram/net23731, ...
+
+``eco1_route.odb`` had 920 nets of two pins or more without a wire, all of them new nets of the patch, and ``final.odb`` had 994 (those, the 74 hold-buffer nets and a diode net). ``global_route -start_incremental`` and ``-end_incremental`` plan only the nets that change inside the window, such as those whose wires are taken off there. A net that an earlier session made has no wire and no guide, so it is not planned, and the detailed router then skips it without a message. Taking a pin off and putting it back inside the window, or creating and destroying an empty wire there, gave those nets no guide either (probe on ``eco1_place.odb``). A full ``global_route`` before the window gave all 920 a guide. ``route.tcl`` now runs one (about 20 s), and the stage fails if a net of two pins or more is left without a wire (``1eeb41e``).
+
+This holds for every ECO route of the records above, the second release run's included: their markers and pass counts are those of the changed nets, without the new nets of the multiplexer, which lie mostly outside the knot box. The run was stopped during sign-off. Up to then ``lock``, ``design``, ``size``, ``structure``, ``placement``, ``antenna``, ``bench``, ``grid``, ``electrical``, ``corners``, ``crossings``, ``slack``, ``frozen``, ``coverage``, ``equiv``, ``macros`` and ``gatesim`` had passed, on a database in which the new nets had no parasitics.
+
 What this leaves
 ================
 
-- The router continues from wires read back from disk, but each such route first pays for the taper markers of the trunks, and the read-back multiplexer's 512 new branches leave a knot of markers in the core of the table that the late passes do not untie. The partial route took longer than a full one.
-- Next tries, in order of cost: take the wires off the nets at the markers from the first round on, rather than after a round of 30 passes; keep the new cells and their wires out of the table's core in placement (the 60% bins still let 44 new cells into the hot box of the first try); or, as the ECO may after three well-founded tries, lay every wire again as 1.0's ECO stage does (the probe above), with the goal on rerouted nets raised to match and the reason written.
+- The router continues from 1.0's wires read back from disk, but it does not continue from its own wires of an earlier ECO session. Each ECO route first pays for the taper markers of the trunks.
+- The knot at the trunk root of the geometry unit comes with the read-back multiplexer's long branches, in the partial route and in the full reroute alike. The third attempt ended without markers, but which of its two changes did it is not known, and it did not route the 920 new nets.
+- The release run at ``1eeb41e`` (every ECO stage from empty in a fresh clone, with 1.0's stage results) started at 21:00 UTC. Whether the route with the new nets in it ends clean, and the hold repair, second route, views, sign-off and own checks on it, are open until that run ends.

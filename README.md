@@ -8,7 +8,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its flow, patches, sign-off configuration and bench are in (`eco/`, `signoff/rsm_eco1.toml`), but the ECO's partial route had not ended clean when this session stopped, so no ECO database reached sign-off (release 1.1, below).
+**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its flow, patches, sign-off configuration and bench are in (`eco/`, `signoff/rsm_eco1.toml`), but sign-off at `79e2ef8` found that the ECO's routes had left the patch's new nets without wires. The route was corrected at `1eeb41e`, and the release run of that commit had not ended when this was written (release 1.1, below).
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -73,34 +73,33 @@ CI (`make ci`) at `9b87f9c`, the last commit that changed code, passed 5 of 5 st
 
 ## Release 1.1
 
-Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, and the ECO's own stages in `eco/`, judged by `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb`, the 195 removed cells under `except`, and goals: no start cell moved, at most 195 cells removed, 1,512 added and 3,544 nets rerouted). CI runs that configuration's `lock,design,bench` on the patched copy. **Release 1.1 is not signed off.**
+Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, and the ECO's own stages in `eco/`, judged by `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb`, the 195 removed cells under `except`, and goals: no start cell moved, at most 195 cells removed, 1,512 added and 8,000 nets rerouted). CI runs that configuration's `lock,design,bench` on the patched copy. **Release 1.1 is not signed off.**
 
-How the ECO is built (`runs/eco1-patch.rst`, `runs/eco1-route.rst`):
+How the ECO is built (`runs/eco1-patch.rst`, `runs/eco1-route.rst`, `runs/eco1-knot.rst`):
 
 - The patched RTL is synthesized with 1.0's settings. Synthesis then maps unchanged modules differently too, so `eco/scripts/patch.py` finds the changed endpoints by simulating 1.0's layout and the new netlist on 8,192 random patterns with shared register, macro and port values. 11 of 39,680 endpoints changed: the `D` pins of `bs_wr_en` and of `rdata[0]` to `rdata[9]`. Their cones are copied into 1.0's `final.odb`, reusing nets of equal values within the same unit, and the 195 cells of 1.0's read multiplexer that no longer drive anything are removed. Sign-off's `equiv` and `rtl` are the proof.
 - The read-back multiplexer sits beside the table, 1.4 mm from the register file. Its paths into the read hold register are timed over two cycles (`eco/rsm_eco1.sdc`): a read captures two cycles after its operands, and the table and its select change only on a write. The assertion `a_table_still` checks that no table write falls from the cycle before a read's capture to the capture; it was seen to fail on a copy of the RTL that writes the table during a read.
-- The new cells are placed with every start cell locked, each in the nearest 20 um bin below 60% use. Only nets that reach a new cell are repaired.
-- Only the changed nets are routed again (1,772 nets: 920 new, 852 with changed pins), with no extraction in the routing session. The router continued from 1.0's wires read back from disk, which answers release 1.0's `eco` row (above). Read back, the tapers of the double-width trunks show as about 3,000 spacing markers until the router reroutes those trunks, and a rerouted clock port net loses its stub to the port pin, so `clk` and `ring_clk` are routed anew.
-- Parasitics are then extracted in a session of their own, a hold repair with the routed cells locked runs on them, and a second partial route lays the repaired nets before the final extraction and a slack gate.
+- The new cells are placed with every start cell locked, each in the nearest 20 um bin below 60% use, and none in the box of the table core where the route knotted (x = 195 to 265 um, y = 555 to 625 um). Only nets that reach a new cell are repaired.
+- The first route lays the 1,772 changed nets (920 new, 852 with changed pins) and `clk` and `ring_clk`, and reads 1.0's other wires back from disk. A full global route first gives every net a guide, and the stage fails if a net is left without a wire.
+- Parasitics are extracted in a session of their own, and a hold repair with the routed cells locked runs on them. The second route lays the repaired nets and every double-width trunk that the first route laid, because the router cannot read back its own trunks from an earlier session (DRT-0206). Then come the final extraction and a slack gate.
 
-Figures so far:
+What the attempts gave (`runs/eco1-route.rst`):
 
-| Figure | Value | Run |
+| Attempt | Commit | Result |
 |---|---|---|
-| Endpoints changed | 11 of 39,680 | patch stage, release run and development run alike |
-| Cells added and removed | 756 added by the patch, 164 by repair at placement (920 in all); 195 removed | same; `cells_added=920 cells_removed=195` from sign-off's `frozen` on the development route |
-| Start cells moved | 0 | `frozen` (`cells_moved=0`) on the development route |
-| Nets routed again | 1,772 listed; 3,161 with changed wires after the development route (`nets_rerouted`) | development run |
-| Partial route | 79 min at 8 threads, 20 router markers and 11 antenna nets left, then a repair round in the same session at 27 markers after 13 of its 30 passes when the session stopped; 1.0's first full route took 37 min at 14 threads | release run |
-| Slack before any repair | setup +0.155 ns, hold -0.015 ns (70 scan-path endpoints whose nets the router had shortened), flow mode at both corners, against +0.230 and +0.041 for 1.0's `final.odb`; the read-back paths +1.37 ns | development route, extracted in a session of its own, with `clk` and `ring_clk` unannotated (their stubs were lost on that route) |
-| Hold repair | 71 buffers, 140 nets to route again | probe on the development route |
-| Sign-off checks run | `equiv`, `rtl`, `structure`, `crossings`, `frozen` and the ECO's four goals passed on the development route; `bench`, `coverage` and `mutants` passed on the patched RTL | `signoff run signoff/rsm_eco1.toml --only ...` |
+| Second release run, partial route, 8 threads | `43d83b4` | 20 markers after 14 passes, round at 27 after 13 more, all in the knot box at the geometry unit's trunk root |
+| Third attempt, partial route, keep-out, 7 threads | `3fbe1e7` | no marker after 13 passes, 7 diodes in one round (65 min) |
+| Full reroute beside it, 7 threads | `3fbe1e7` | 9 markers after 14 passes (77 min) in the same knot, round at 97 when stopped |
+| Second route, the repaired nets only | `3fbe1e7`, development copy | DRT-0206 on 316 trunks that the first route had laid |
+| Second route, every net of the first route again | `245033e`, development copy | 131 markers after 14 passes, again in the knot |
+| Second route, repaired nets and the first route's trunks, 14 threads | `79e2ef8` | no marker after 10 passes, 1 diode (47 min); setup +0.231 ns, hold +0.048 ns extracted |
+| Sign-off of that database | `79e2ef8` | `parasitics` failed: 995 nets had no wire, the patch's 920 new nets and the repair's, which no ECO route had laid; stopped, 17 checks passed before it |
 
-Open at this point:
+Open:
 
-- The partial route does not end clean in the core of the backscatter table (x = 200 to 260 um, y = 560 to 620 um), where every table entry net gains a branch to the multiplexer among start cells that fill three quarters of the area and may not move. Its late passes run on one thread for minutes each. No ECO database has reached the hold repair, the second route or sign-off, so the ECO's views and own checks have not run, and `runs/signoff.csv` has no row for `rsm_eco1`.
-- The second partial route (`eco/scripts/route.tcl` on the repaired database) has not run on a repaired ECO database; a probe of it with the double-width rule taken off was stopped. Its early exit when the repair changes nothing was tried on a probe database.
-- The route's cost: the markers that the trunks' tapers raise on reading back make even a small partial route take as long as a full one.
+- The release run at `1eeb41e`, a fresh clone whose `build` held only the results of 1.0's stages from the fresh clone of release 1.0, with every ECO stage starting empty, started at 21:00 UTC on 2026-12-25. It had not reached sign-off when this was written, so the ECO's route with its new nets, hold repair, second route, views, sign-off and own checks are open, and `runs/signoff.csv` has no row for `rsm_eco1`.
+- The knot at the trunk root of the geometry unit comes with the multiplexer's long branches and returned in every route. The third attempt ended without markers, but before the new nets were routed, and which of its two changes (the keep-out, 7 threads) untied it is not known.
+- Every route first pays for the markers that the trunks' tapers raise when read back from disk.
 
 ## Layout of the repository
 
@@ -144,7 +143,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make signoff` | Every stage from the checkout and its GDS, then `signoff run` with the other hand-off views built beside it, the view readers, the own checks (`checks`, `check-outline`, `scan-shift`, `xcheck`) and the IR and EM report, each with its verdict; it takes hours and is not part of CI |
 | `make eco1-src` | Release 1.1's sources: `rtl/` and `tb/` copied to `build/eco1/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
 | `make eco1-bench` | The testbench of release 1.1 through `signoff` (`signoff/rsm_eco1.toml`) |
-| `make eco1` | 1.0's stages, then the ECO's in `build/eco1/flow`: `eco1-synth eco1-patch eco1-place eco1-route eco1-extract eco1-repair eco1-route2 eco1-final` |
+| `make eco1` | 1.0's stages, then the ECO's in `build/eco1/flow`: `eco1-synth eco1-patch eco1-place eco1-route eco1-routed eco1-extract eco1-repair eco1-route2 eco1-final` |
+| `make eco1-reroute` | The fallback of the ECO's route, every wire laid again on the ECO's placement (not on the release's path) |
 | `make eco1-signoff` | Release 1.1 from the checkout: `make eco1`, a check that 1.0's `final.odb` has the released MD5, the ECO's views, `signoff run signoff/rsm_eco1.toml` and the own checks on the ECO's database, each with its verdict |
 | `make place-report picture picture-routed` | Timing of the placed design in every mode, and the placed and routed layout pictures |
 
