@@ -69,7 +69,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `9b87f9c`, the last commit that changed code, passed 5 of 5 steps on a clean clone with an empty `HOME` in 1,119 s, beside the release 1.1 run and a routing probe: unit 187 s, bench with coverage and mutants 389 s, release 1.1's bench 76 s, flow to scan stitching 384 s, early sign-off 83 s. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
+CI (`make ci`) at `1eeb41e`, the last commit that changed code, passed 5 of 5 steps on a clean clone with an empty `HOME` in 567 s, at low priority beside the release 1.1 run: unit 77 s, bench with coverage and mutants 210 s, release 1.1's bench 54 s, flow to scan stitching 179 s, early sign-off 45 s. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
 
 ## Release 1.1
 
