@@ -154,4 +154,4 @@ What this leaves
 
 - The router continues from 1.0's wires read back from disk, but it does not continue from its own wires of an earlier ECO session. Each ECO route first pays for the taper markers of the trunks.
 - The knot at the trunk root of the geometry unit comes with the read-back multiplexer's long branches, in the partial route and in the full reroute alike. The third attempt ended without markers, but which of its two changes did it is not known, and it did not route the 920 new nets.
-- The release run at ``1eeb41e`` (every ECO stage from empty in a fresh clone, with 1.0's stage results) started at 21:00 UTC. Whether the route with the new nets in it ends clean, and the hold repair, second route, views, sign-off and own checks on it, are open until that run ends.
+- The release run at ``1eeb41e`` (every ECO stage from empty in a fresh clone, with 1.0's stage results) started at 21:00 UTC. Its first route, now with the 920 new nets, went 21,767, 8,468, 7,806, 2,865, 1,824, 1,147, 771, 621, 496, 339, 147 and 115 over passes 0 to 11 at 14 threads (87 min), about twice the markers of the third attempt at each pass. After pass 10, 137 of its 147 markers lay over the table (x = 100 to 500 um, y = 450 to 800 um), 93 of them in the knot box. The session stopped during pass 12, so whether it ends clean, and the hold repair, second route, views, sign-off and own checks, are open.

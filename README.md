@@ -97,7 +97,8 @@ What the attempts gave (`runs/eco1-route.rst`):
 
 Open:
 
-- The release run at `1eeb41e`, a fresh clone whose `build` held only the results of 1.0's stages from the fresh clone of release 1.0, with every ECO stage starting empty, started at 21:00 UTC on 2026-12-25. It had not reached sign-off when this was written, so the ECO's route with its new nets, hold repair, second route, views, sign-off and own checks are open, and `runs/signoff.csv` has no row for `rsm_eco1`.
+- The release run at `1eeb41e`, a fresh clone whose `build` held only the results of 1.0's stages from the fresh clone of release 1.0, with every ECO stage starting empty, started at 21:00 UTC on 2026-12-25. Its first route, with the 920 new nets now routed, was at 115 markers after pass 11 of 14 (87 min at 14 threads, about twice the third attempt's count at each pass, most of them over the table) when the session stopped. The route with its new nets, the hold repair, the second route, the views, sign-off and the own checks are open, and `runs/signoff.csv` has no row for `rsm_eco1`.
+- If that route does not end clean, the next fixes are the ones the knot record names: the multiplexer's first level placed beside the rows of entry flops that it reads (its cells now sit a median 233 um from their flops), and the full reroute with the new nets in it (`make eco1-reroute`).
 - The knot at the trunk root of the geometry unit comes with the multiplexer's long branches and returned in every route. The third attempt ended without markers, but before the new nets were routed, and which of its two changes (the keep-out, 7 threads) untied it is not known.
 - Every route first pays for the markers that the trunks' tapers raise when read back from disk.
 
