@@ -385,7 +385,7 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``BS_TABLE``
      - RW
      - 13:8 0
-     - A write with bit 14 clear sets backscatter entry 13:8 to the weight 7:0. A write with bit 14 set names entry 13:8 for reading and changes no entry. A read returns in 13:8 the entry named by the last write here, and in 7:0 the weight that this entry holds now. Entry i weights posts whose incidence cosine is about i/64
+     - A write with bit 14 clear sets backscatter entry 13:8 to the weight 7:0. A write with bit 14 set names entry 13:8 for reading and changes no entry. A read returns in 13:8 the entry named by the last write here. With bit 15 clear, 7:0 is the weight that this entry holds now. With bit 15 set, a prediction pass held the table lookup, 7:0 is bits 7:0 of the last value written, and the master reads again. Bit 14 reads as 0. Entry i weights posts whose incidence cosine is about i/64
    * - 0x20
      - ``BIST_CTRL``
      - RW
@@ -402,9 +402,13 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - 0
      - Entry n at 0x30 + 2n and 0x31 + 2n, given below. Entries at or above the count read as zero
 
-The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. It can be read back entry by entry: a write of 0x4000 + (i << 8) to ``BS_TABLE`` names entry i, and the next read returns i in bits 13:8 and the entry's weight in bits 7:0. Bits 31:15 of a write are ignored. The table keeps its weights through a core reset, which names entry 0 again, so until entry 0 is loaded bits 7:0 of a read after a core reset are unknown. A ring reset alone changes neither the table nor the named entry.
+The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. It can be read back entry by entry: a write of 0x4000 + (i << 8) to ``BS_TABLE`` names entry i, and a read then returns i in bits 13:8 and, when bit 15 is clear, the entry's weight in bits 7:0. Bits 31:15 of a write are ignored.
 
-Release 1.0 differs in two registers. Its ``ID`` gives version 1. Every write to its ``BS_TABLE`` sets an entry, whatever bit 14 holds, and a read returns bits 13:0 of the last value written. After a write with bit 14 clear, a read returns the same in both releases. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
+A read goes through the table lookup that the geometry unit uses to weight its posts: the registered one-hot incidence select and the tree that forms the post's weight. When the geometry unit is idle in the read's first core cycle (the pending cycle), the read takes the lookup for that cycle: the select register loads the named entry's select, and the read captures that entry's weight with bit 15 clear. While a prediction pass runs, the select register loads only from the pass, and no post's weight changes. The read then tests, at its capture, whether the select register holds the named entry's select. If it does, bits 7:0 are that entry's weight and bit 15 is clear; if it does not, bit 15 is set and bits 7:0 are bits 7:0 of the last value written, as release 1.0 returns them. So bits 13:0 after a write with bit 14 clear match release 1.0 in every case, and bit 15 clear always comes with the named entry's weight. With one lane a pass holds the lookup for about 16,400 of an iteration's 17,700 cycles, so a read during a frame mostly returns bit 15 set, and a whole-table read-back during a frame takes about 1.2 ms of retries.
+
+An idle read opens the geometry unit's datapath clock gate for one cycle, so every register behind that gate loads once: the pipeline, the tile word address and the post bus among them. The tile read enable and the post valid stay low, the next pass starts its pipeline afresh, and no other register of the block changes. The table keeps its weights through a core reset, which names entry 0 again, so until entry 0 is loaded bits 7:0 of a read after a core reset are unknown. A ring reset alone changes neither the table nor the named entry.
+
+Release 1.0 differs in two registers. Its ``ID`` gives version 1. Every write to its ``BS_TABLE`` sets an entry, whatever bit 14 holds, and a read returns bits 13:0 of the last value written, with bit 15 clear. After a write with bit 14 clear, bits 13:0 of a read are the same in both releases, during a pass or not; release 1.1 adds bit 15 and, when bit 15 is clear, the entry's weight in 7:0. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
 
 Fail log entry
 --------------
@@ -454,7 +458,9 @@ Where requests meet
    * - A record arriving while both buffers are full
      - The link's ready stays low until the sequencer releases a buffer
    * - A ``BS_TABLE`` read while a prediction pass reads the table
-     - Independent. The read-back has its own entry select, and neither disturbs the other
+     - The pass keeps the lookup and every post keeps its weight. The read returns bit 15 set and bits 7:0 of the last value written, unless the pass's select in the read's capture cycle is the named entry, in which case it returns that entry's weight with bit 15 clear. The master reads again; with one lane a pass holds the lookup for about 16,400 of an iteration's 17,700 cycles
+   * - A ``BS_TABLE`` read while the geometry unit is idle
+     - The read takes the lookup for one cycle and returns the named entry's weight with bit 15 clear. Every register behind the geometry datapath clock gate loads once, with the tile read enable and the post valid low
    * - A ring access during a core reset
      - Answered with ``ERROR``, nothing started
    * - A ring access during a ring reset
