@@ -38,9 +38,16 @@ eco1-synth: eco1-src
 	    NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(sort $(abspath $(wildcard $(ECO1_SRC)/rtl/*.sv)))" synth)
 
 # the changed cones, copied into 1.0's final database
+# The table lookup serves a read only in a BS_TABLE read's pending cycle with the geometry
+# unit idle, which 1 in 2,048 random patterns give. Half the patterns hold those registers,
+# so that every select register input and clock gate that the lookup reaches reads as changed.
+ECO1_HOLD := 'u_regfile/pending\$$_DFF_PN0_/Q=1' 'u_regfile/access_write\$$_DFF_P_/Q=0' \
+  'u_geometry/busy\$$_DFFE_PN0P_/Q=0' \
+  $(foreach bit,0 1 2 5 6 7,'u_regfile/access_addr\\\[$(bit)\\\]\$$_DFF_P_/Q=0') \
+  $(foreach bit,3 4,'u_regfile/access_addr\\\[$(bit)\\\]\$$_DFF_P_/Q=1')
 eco1-patch: eco1-synth
 	$(call flow_stage,eco1_patch,$(FLOW_BUILD)/eco1_synth.stamp $(START_BUILD)/final.stamp \
-	  $(ECO1_SCRIPTS)/netlist_db.tcl $(ECO1_SCRIPTS)/patch.py,\
+	  $(ECO1_SCRIPTS)/netlist_db.tcl $(ECO1_SCRIPTS)/patch.py eco/eco1.mk,\
 	  test -f $(START_BUILD)/final.odb && \
 	  cp $(START_BUILD)/reports/clock_ndr_nets.txt $(FLOW_BUILD)/reports/ && \
 	  env PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
@@ -48,7 +55,7 @@ eco1-patch: eco1-synth
 	    openroad -exit -no_init $(ECO1_SCRIPTS)/netlist_db.tcl && \
 	  openroad -python -exit $(ECO1_SCRIPTS)/patch.py --start $(START_BUILD)/final.odb \
 	    --new $(FLOW_BUILD)/eco1_synth.odb --liberty $(START_LIBERTY) --inserted 'scan_out*' \
-	    --out $(FLOW_BUILD)/eco1_patch.odb --report $(FLOW_BUILD)/reports/eco1_patch.rpt)
+	    --hold $(ECO1_HOLD) --out $(FLOW_BUILD)/eco1_patch.odb --report $(FLOW_BUILD)/reports/eco1_patch.rpt)
 
 # new cells placed with the start cells locked, and the nets whose pins changed
 # The keep-out is the box of the table core where the second release run's route knotted,

@@ -143,3 +143,15 @@ diff -ru a/rtl/rsm_regfile.sv b/rtl/rsm_regfile.sv
        ADDR_BIST_CTRL:     read_value = {30'd0, bist_background};
        ADDR_BIST_STATUS:   read_value = {25'd0, bist_fail, bist_busy, log_overflow, log_count};
        default: begin
+@@ -582,4 +590,11 @@
+ 
+   assign rdata = read_hold;
+ 
++  // The named entry and the table stay still from the cycle before a read's capture to the
++  // capture, because their paths into the read hold are timed over two cycles.
++  /* verilator lint_off SYNCASYNCNET */
++  a_table_still: assert property (@(posedge clk) disable iff (!rst_n)
++    !((pending || perform) && !access_write && (write_bs_table || bs_wr_en)));
++  /* verilator lint_on SYNCASYNCNET */
++
+ endmodule

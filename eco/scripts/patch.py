@@ -17,6 +17,7 @@ parser.add_argument("--patterns", type=int, default=8192)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--density", type=float, default=0.6, help="largest share of a 20 um bin that the new cells may fill up to")
 parser.add_argument("--inserted", nargs="*", default=[], help="output ports that the layout added or rewired")
+parser.add_argument("--hold", nargs="*", default=[], help="REGEX=0|1: register outputs (instance/pin) held at a value in the upper half of the patterns")
 args = parser.parse_args()
 sys.setrecursionlimit(200000)
 
@@ -27,6 +28,8 @@ ONES = (1 << WIDTH) - 1
 # A net is matched by its simulated values only when both values occur often enough,
 # because rarely switching nets (decoders, wide gates) look alike on random patterns.
 SPREAD = WIDTH // 128
+HALF = ONES ^ ((1 << (WIDTH // 2)) - 1)
+HOLDS = [(re.compile(text.rsplit("=", 1)[0]), text.rsplit("=", 1)[1] == "1") for text in args.hold]
 
 log = open(args.report, "w")
 
@@ -156,7 +159,12 @@ class Simulation:
             return ONES ^ self.leaf(inst, "Q")
         name = f"{inst}/{pin}"
         if name not in self.sources:
-            self.sources[name] = random_source.getrandbits(WIDTH)
+            value = random_source.getrandbits(WIDTH)
+            for pattern, level in HOLDS:
+                if pattern.fullmatch(name):
+                    value = value | HALF if level else value & ~HALF
+                    held.add(name)
+            self.sources[name] = value
         return self.sources[name]
 
     def value(self, net):
@@ -219,6 +227,7 @@ new_leaves = {name for in_start, name in leaf_names if not in_start}
 common = sorted(start_leaves & new_leaves)
 
 sources = {}
+held = set()
 layout = Simulation(start, sources)
 new = Simulation(new_block, sources)
 points = layout.endpoints()
@@ -326,6 +335,11 @@ if missing:
     fail(f"endpoints of the new netlist that the layout lacks: {missing[:10]}")
 changed = sorted(point for point, net in new_points.items() if new.value(net) != layout.value(points[point]))
 say(f"patterns: {WIDTH}, seed {args.seed}")
+for pattern, level in HOLDS:
+    matched = sorted(name for name in held if pattern.fullmatch(name))
+    if not matched:
+        fail(f"hold {pattern.pattern} matches no register output")
+    say(f"held at {int(level)} in half the patterns: {', '.join(matched)}")
 say(f"endpoints: {len(new_points)} in the new netlist, {len(points)} in the layout, {len(changed)} changed")
 for point in changed:
     say(f"changed {point[0]} {point[1]}")
@@ -350,6 +364,21 @@ for net in start.getNets():
         reusable.setdefault((unit(output.getInst().getName()), value), net)
 say(f"reusable nets of the layout: {len(reusable)}")
 
+# A new net that drives an unchanged endpoint, directly or through buffers, is the layout's
+# net at that endpoint. This keeps wide trees (the table lookup's weight) whose outputs are
+# nearly constant on random patterns from being copied.
+anchors = {}
+for point, net in new_points.items():
+    if point in changed or point not in points:
+        continue
+    while True:
+        anchors.setdefault(net.getName(), points[point])
+        output = driver(net)
+        if output is None or not output.getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            break
+        net = output.getInst().findITerm("A").getNet()
+say(f"nets at unchanged endpoints: {len(anchors)}")
+
 # cone copy
 created = {}
 added = []
@@ -370,6 +399,9 @@ def realize(net):
         if key in reusable:
             created[name] = reusable[key]
             return reusable[key]
+        if name in anchors:
+            created[name] = anchors[name]
+            return anchors[name]
     if output is None:
         port = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"][0]
         result = start.findBTerm(port).getNet()
@@ -401,20 +433,132 @@ def realize(net):
 
 
 released = []
+beside = {}
+
+
+def reconnect(target, net):
+    before = target.getNet()
+    name = f"{target.getInst().getName()} {target.getMTerm().getName()}"
+    if before is not None and before.getName() == net.getName():
+        fail(f"{name} changed but its cone gives back its own net")
+    if before is not None:
+        target.disconnect()
+        released.append(before)
+    target.connect(net)
+    say(f"reconnected {name}: {before.getName() if before else '-'} -> {net.getName()}")
+
+
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith("sg13g2_buf_")
+
+
+def tree_sinks(net):
+    sinks = []
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if direction(iterm) == "OUTPUT" or kind(inst.getMaster()) == "passive":
+            continue
+        if is_buffer(inst):
+            sinks += tree_sinks(inst.findITerm("X").getNet())
+        else:
+            sinks.append((inst.getName(), iterm.getMTerm().getName()))
+    return sinks
+
+
+def buffer_root(net):
+    while driver(net) is not None and is_buffer(driver(net).getInst()):
+        net = driver(net).getInst().findITerm("A").getNet()
+    return net
+
+
+# The enable of a clock gate that the flow cloned reaches the clones through a buffer tree
+# that may also feed other logic. Each branch of that tree that feeds only the gate and its
+# clones is moved whole to the new enable, so the clones keep their buffers.
+def retarget(net, group, new_net):
+    for iterm in list(net.getITerms()):
+        inst = iterm.getInst()
+        if direction(iterm) == "OUTPUT" or kind(inst.getMaster()) == "passive":
+            continue
+        if is_buffer(inst):
+            sinks = tree_sinks(inst.findITerm("X").getNet())
+            if sinks and all(sink in group for sink in sinks):
+                reconnect(iterm, new_net)
+            elif any(sink in group for sink in sinks):
+                retarget(inst.findITerm("X").getNet(), group, new_net)
+        elif (inst.getName(), iterm.getMTerm().getName()) in group:
+            reconnect(iterm, new_net)
+
+
+# A widened enable (the old enable or a new term) is formed beside each copy of the gate,
+# from the copy's own enable net, so that the new term does not pass the buffer tree that
+# brings the old enable to the clones.
+def enable_term(net, old):
+    wanted = new.value(net)
+    if old & ~wanted:
+        return None
+    best = None
+    seen = set()
+    work = [net]
+    while work:
+        candidate = work.pop(0)
+        if candidate.getName() in seen:
+            continue
+        seen.add(candidate.getName())
+        value = new.value(candidate)
+        for inverted, term in ((False, value), (True, ONES ^ value)):
+            if old | term == wanted and value not in (wanted, ONES ^ wanted):
+                ones = bin(term).count("1")
+                if best is None or ones < best[0]:
+                    best = (ones, candidate, inverted)
+        output = driver(candidate)
+        if output is not None and kind(output.getInst().getMaster()) == "gate":
+            for iterm in output.getInst().getITerms():
+                if direction(iterm) == "INPUT" and signal(iterm.getNet()):
+                    work.append(iterm.getNet())
+    return None if best is None else best[1:]
+
+
+def widen(group, term_net, inverted):
+    term = realize(term_net)
+    master = masters["sg13g2_nand2b_1" if inverted else "sg13g2_or2_1"]
+    for inst_name, pin in group:
+        target = start.findInst(inst_name).findITerm(pin)
+        before = target.getNet()
+        path = inst_name.rsplit("/", 1)
+        cell_name = f"{path[0]}/{args.prefix}_{len(added)}" if len(path) == 2 else f"{args.prefix}_{len(added)}"
+        inst = odb.dbInst_create(start, master, cell_name)
+        result = odb.dbNet_create(start, f"{args.prefix}_net{len(added)}")
+        added.append(inst)
+        inst.findITerm("A_N" if inverted else "A").connect(before)
+        inst.findITerm("B").connect(term)
+        output = inst.findITerm("Y" if inverted else "X")
+        output.connect(result)
+        beside[inst.getName()] = start.findInst(inst_name).getLocation()
+        target.disconnect()
+        target.connect(result)
+        say(f"widened {inst_name} {pin}: {before.getName()} or {'not ' if inverted else ''}{term.getName()} -> {result.getName()}")
+
+
 for point in changed:
     name, pin = point
     if name == "port":
         fail(f"output port {pin} changed; the patch takes register, clock gate and macro inputs only")
     target = start.findInst(name).findITerm(pin)
+    copies = sorted(clone for clone, twin in twins.items() if twin == name and start.findInst(clone) is not None)
+    if not copies:
+        reconnect(target, realize(new_points[point]))
+        continue
+    group = {(name, pin)} | {(clone, pin) for clone in copies}
+    term = enable_term(new_points[point], layout.value(target.getNet()))
+    if term is not None:
+        widen(sorted(group), *term)
+        continue
     net = realize(new_points[point])
-    before = target.getNet()
-    if before is not None and before.getName() == net.getName():
-        fail(f"{name} {pin} changed but its cone gives back its own net")
-    if before is not None:
-        target.disconnect()
-        released.append(before)
-    target.connect(net)
-    say(f"reconnected {name} {pin}: {before.getName() if before else '-'} -> {net.getName()}")
+    retarget(buffer_root(target.getNet()), group, net)
+    left = [member for member in sorted(group) if buffer_root(start.findInst(member[0]).findITerm(member[1]).getNet()).getName() != net.getName()]
+    if left:
+        fail(f"clones of {name} left on the old {pin} net: {left[:5]}")
+    say(f"{name} {pin}: {len(copies)} clones moved with it")
 
 
 # dead gates
@@ -452,10 +596,12 @@ while work:
     work.extend(inputs)
 
 # first places of the new cells, at the mean of their neighbours
-position = {inst.getName(): None for inst in added}
+position = {inst.getName(): beside.get(inst.getName()) for inst in added}
 added_set = set(added)
 for _ in range(40):
     for inst in added:
+        if inst.getName() in beside:
+            continue
         xs = []
         ys = []
         for iterm in inst.getITerms():

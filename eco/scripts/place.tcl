@@ -118,7 +118,7 @@ foreach inst $still {
   $inst setDoNotTouch 1
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 75
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 75 -skip_buffering
 foreach inst $still {
   $inst setDoNotTouch 0
 }
