@@ -1,0 +1,104 @@
+==================================
+Release 1.1 ECO: testbench runs
+==================================
+
+The release 1.1 testbench is ``eco/tb.patch``, applied by ``make eco1-src`` to a copy of ``tb/rsm_tb.sv``. It is written from the interface specification (``BS_TABLE`` in the register table, the paragraphs after it, and the table of where requests meet) and from the plan's release 1.1 section with findings E1 to E3 of the design review. Release 1.0's bench and RTL are unchanged. ``eco/design.py`` adds two runs to 1.0's ten, so the ECO bench has the twelve runs that the bench check allows.
+
+Tests
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``ring``
+     - ``ID`` gives version 2. ``BS_TABLE`` reads 13:8 as 0 after reset, with 7:0 left out because the table has no reset. An ordinary write reads back as in 1.0
+   * - ``bs_table +seed=3``
+     - All 64 entries loaded with distinct weights, each read back right after its write (bits 13:0 as in 1.0, bit 15 clear). Every entry named and read back twice in two orders, with weight bits and ignored bits 31:15 that must not reach the entry, and the whole table read again. Idle reads while each frame's tile and map stream in, each followed by a start whose result matches the model, and no result leaves while the reads run. ``BS_TABLE`` reads cut by a ring reset at 12 steps and by a core reset at 30 steps across the transfer, with the fetch that follows and an idle read after each. Reads aimed at every clk cycle from two before the end of a core reset to nine after it (each lands on the next ring clock edge), and a read sent in each of the first four ring cycles after a ring reset. The whole table after the resets, and a last start against the model
+   * - ``bs_sweep +seed=5``
+     - Eight starts of the workload scene, the ring clock at six clk cycles so that every sampling edge has a fixed place against ``clk``. Reads are placed at offsets -3 to +25 clk cycles from each pass's start (the accept of the start record, then every 17,648 cycles) and from each pass's end (16,408 cycles after its start), and every offset of both windows must be reached. Between them the bench reads the whole table back, naming each entry and reading again while bit 15 is set, and every eighth access is a 1.0 save and restore (an ordinary write of an entry's own weight, a read, and the read value written back, with entry 0x2A among them). Reads in the gap between two passes must give the weight. Every result matches the model, and the whole table reads as loaded at the end
+   * - the other nine runs
+     - Release 1.0's runs on the patched RTL, with the ``ID`` version as the only change
+
+Every read of ``BS_TABLE`` is checked against one rule: bits 31:16 and 14 are zero and 13:8 is the named entry; with bit 15 clear, 7:0 is that entry's weight; with bit 15 set, 7:0 is bits 7:0 of the last value written.
+
+The bench does not reach inside ``dut`` (a rule of the bench check, and gate simulation runs the same bench on netlists), so the tile read enable and the post valid of the geometry unit are not watched directly. They are tested through what they would change: a tile read in an idle read while a tile streams in, or a post that entered the predicted maps between passes, would change the next start's result, which is compared bit for bit.
+
+Runs
+====
+
+The sign-off bench check, ``signoff run signoff/rsm_eco1.toml --only lock,design,bench`` with its own output folder, 4 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Verdict
+     - Runs passed
+     - Time
+   * - Before (the withdrawn design's patch)
+     - FAIL
+     - 10 of 11
+     - 54 s
+   * - After
+     - PASS
+     - 12 of 12
+     - 57 s
+
+The old ``bs_table`` run failed on the first read during a start::
+
+   ERROR BS_TABLE reads 000080f3 during a start, expected 0000000c under mask ffffffff
+
+The new runs took 3.4 s (``bs_table``, 3 ms simulated) and 6.6 s (``bs_sweep``, 5 ms simulated), and the twelve runs 33 s together. ``bs_sweep`` prints every swept read. Reads whose status byte is sampled before the accept edge got the weight, and those at or after it bit 15; around a pass end, reads from offset +2 on got the weight::
+
+   r-1w f1h r-3w f-1h r1h f-3h r5h f7w r-2w f0h r2h f-2h r0h f2w r4h f6w ...
+   whole table read back in 1953.0 us, 1684 reads, 1597 with bit 15 set
+   4144 reads of BS_TABLE, 3943 with bit 15 set
+
+The first read-back took 1.95 ms against the plan's 1.2 ms, because this loop names the entry before every retry and shares the ring with the swept reads and the write-backs.
+
+Mutants
+=======
+
+The sign-off mutants check draws its mutants over every module, by structure, and has no setting that aims the draw at given lines, so it cannot be made to target the patch. The changed lines of ``eco/rtl.patch`` were therefore mutated by hand in copies of ``build/eco1/src/rtl`` and the runs ``bs_table``, ``bs_sweep`` and ``ring`` were simulated on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Killed by
+     - First error
+   * - ``bs_rd_hit`` stuck at 1
+     - ``bs_sweep``
+     - ``BS_TABLE reads 0000004b in a start, entry 0 holds 0c``
+   * - ``bs_rd_hit`` stuck at 0
+     - ``bs_table``, ``bs_sweep``, ``ring``
+     - ``BS_TABLE reads 00008000 after power-on with the geometry unit idle``
+   * - lookup taken during a pass (``lookup = bs_lookup``)
+     - ``bs_sweep``
+     - ``result 1 beat 0 is ...27fffacc..., expected ...77fff384...``
+   * - clock gate enable without ``bs_lookup``
+     - ``bs_table``, ``bs_sweep``, ``ring``
+     - ``BS_TABLE reads 00008000 after power-on with the geometry unit idle``
+   * - bit 15 not inverted
+     - ``bs_table``, ``bs_sweep``, ``ring``
+     - ``BS_TABLE reads 00008000 after power-on with the geometry unit idle``
+   * - ``bs_wr_en`` without the bit 14 term
+     - ``bs_table``, ``bs_sweep``
+     - ``BS_TABLE reads 00000000 after naming its entry, entry 0 holds 63``
+   * - 7:0 always from the last value written
+     - ``bs_table``, ``bs_sweep``
+     - ``BS_TABLE reads 00000000 after naming its entry, entry 0 holds 63``
+   * - ``bs_lookup`` on writes too
+     - survives
+     - none
+
+Seven of the eight are killed, each by at least one of the new runs, and the bad input is seen to fail. The survivor lets a ``BS_TABLE`` write take the lookup in its pending cycle too. While no pass runs it only loads the select register and opens the geometry clock gate for one cycle, as an idle read does, and the next read or the next pass's first posts load the register again. During a pass the lookup is held off by the busy term. No port shows the difference, so no test of the bench can catch it; it is listed here and not answered.
+
+Open points
+===========
+
+A read that follows a naming write (bit 14 set) and meets a pass returns bit 15 with the naming write's weight bits in 7:0. Written back unchanged, that value has bit 14 clear and sets the entry to those bits. The specification keeps bits 13:0 equal to 1.0 only after an ordinary write, so a save and restore is safe only with 1.0's own sequence or with values read with bit 15 clear. The specification does not say this.
+
+The reset value of bits 7:0 of ``BS_TABLE`` (the last value written) is not given, so bits 7:0 of a read with bit 15 set after a core reset and before any write are not checked.
