@@ -61,7 +61,7 @@ The first read-back took 1.95 ms against the plan's 1.2 ms, because this loop na
 Mutants
 =======
 
-The sign-off mutants check draws its mutants over every module, by structure, and has no setting that aims the draw at given lines, so it cannot be made to target the patch. The changed lines of ``eco/rtl.patch`` were therefore mutated by hand in copies of ``build/eco1/src/rtl`` and the runs ``bs_table``, ``bs_sweep`` and ``ring`` were simulated on each:
+``signoff run signoff/rsm_eco1.toml --only lock,design,bench,mutants`` passed in 6.5 minutes on 4 cores, with 50 mutants caught, one proved equivalent (``rsm_solver.sv:908``) and two set aside by rule (``rsm_sram_bank.sv:51``, ``rsm_gn_accum.sv:81``). None of its draw lies on a line of the patch. The check draws its mutants over every module, by structure, and has no setting that aims the draw at given lines, so it cannot be made to target the patch. The changed lines of ``eco/rtl.patch`` were therefore mutated by hand in copies of ``build/eco1/src/rtl`` and the runs ``bs_table``, ``bs_sweep`` and ``ring`` were simulated on each:
 
 .. list-table::
    :header-rows: 1
