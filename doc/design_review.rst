@@ -108,6 +108,21 @@ The plan was read against the requirements before design work started, by reader
      - Serious
      - The lane shares each post over two Doppler bins as well as two range bins, four updates a post, and the odd Doppler rows of map k go to the bank pair of map k + 1, so the four updates reach four banks. The specification gives the pull-in range and asks for a tile on one side of the ground track.
      - Model test ``tests/unit/pose``; bench run ``converge`` (bit for bit, and the final error against the scene's truth); ``runs/pose-refinement.rst``
+   * - E1
+     - Release 1.1: an ordinary write of 0x2A55 and a read during iteration 2's prediction pass returned bit 15 and the pass's weight where release 1.0 returns 0x2A55, so a 1.0 save and restore would corrupt entry 0x2A. The plan also gave two rules for bit 15.
+     - Serious
+     - When the capture test fails, bits 7:0 are those of the last value written, so bits 13:0 after an ordinary write match release 1.0; bit 15 is clear exactly when 7:0 carry the named entry's weight.
+     - Bench run ``bs_sweep`` (reads at every offset -3 to +25 of each pass's start and end and in mid-pass, each checked against the bit 15 rule, a whole-table read-back with retries, and 1.0 save-and-restore write-backs during passes, entry 0x2A among them); ``runs/eco1-bench.rst``
+   * - E2
+     - Release 1.1: the change was counted as a few cells and eight nets. The capture test is a 64:1 selection of the select register, each of the 64 select inputs needs a steering cell, and the named entry needs a 6-to-64 decode and buffered fanout-64 nets: about 200 cells and 16 nets across the core, one of them in the table's knot tile.
+     - Moderate
+     - The plan counts these cells, the patch places them outside the knot tile, and the ECO's goals are derived from the patch's own counts.
+     - Patch and route records with the new wire per net and in the knot tile against the withdrawn netlist (``runs/eco1-redesign.rst``)
+   * - E3
+     - Release 1.1: an idle read opens every clone of the geometry datapath clock gate, so about 2,700 flops load once, the tile address and the post bus among them.
+     - Moderate
+     - Nothing breaks, because the tile read enable and the post valid stay low and a pass starts its pipeline afresh; the interface specification says so.
+     - Bench run ``bs_table`` (idle reads while each frame's tile and map stream in, each followed by a start whose result matches the model bit for bit, with no result leaving while the reads run); ``runs/eco1-bench.rst``
    * - F1
      - The ECO stage added port buffers, trimmed and moved clock buffers and laid every wire again, so its misses came from work of earlier stages.
      - Moderate

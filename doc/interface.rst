@@ -404,7 +404,7 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
 
 The backscatter table (64 entries of 8 bits) has no reset and must be loaded before the first start. It can be read back entry by entry: a write of 0x4000 + (i << 8) to ``BS_TABLE`` names entry i, and a read then returns i in bits 13:8 and, when bit 15 is clear, the entry's weight in bits 7:0. Bits 31:15 of a write are ignored.
 
-A read goes through the table lookup that the geometry unit uses to weight its posts: the registered one-hot incidence select and the tree that forms the post's weight. When the geometry unit is idle in the read's first core cycle (the pending cycle), the read takes the lookup for that cycle: the select register loads the named entry's select, and the read captures that entry's weight with bit 15 clear. While a prediction pass runs, the select register loads only from the pass, and no post's weight changes. The read then tests, at its capture, whether the select register holds the named entry's select. If it does, bits 7:0 are that entry's weight and bit 15 is clear; if it does not, bit 15 is set and bits 7:0 are bits 7:0 of the last value written, as release 1.0 returns them. So bits 13:0 after a write with bit 14 clear match release 1.0 in every case, and bit 15 clear always comes with the named entry's weight. With one lane a pass holds the lookup for about 16,400 of an iteration's 17,700 cycles, so a read during a frame mostly returns bit 15 set, and a whole-table read-back during a frame takes about 1.2 ms of retries.
+A read goes through the table lookup that the geometry unit uses to weight its posts: the registered one-hot incidence select and the tree that forms the post's weight. When the geometry unit is idle in the read's first core cycle (the pending cycle), the read takes the lookup for that cycle: the select register loads the named entry's select, and the read captures that entry's weight with bit 15 clear. While a prediction pass runs, the select register loads only from the pass, and no post's weight changes. The read then tests, at its capture, whether the select register holds the named entry's select. If it does, bits 7:0 are that entry's weight and bit 15 is clear; if it does not, bit 15 is set and bits 7:0 are bits 7:0 of the last value written, as release 1.0 returns them. So bits 13:0 after a write with bit 14 clear match release 1.0 in every case, and bit 15 clear always comes with the named entry's weight. A read with bit 15 set after a naming write returns that write's bits 7:0, which set the entry if they are written back with bit 14 clear, so a master that saves and restores the table keeps only values read with bit 15 clear. A core reset clears the last value written, so a read with bit 15 set before the first write returns 0 in 7:0. With one lane a pass holds the lookup for about 16,400 of an iteration's 17,700 cycles, so a read during a frame mostly returns bit 15 set, and a whole-table read-back during a frame takes about 1.2 ms of retries.
 
 An idle read opens the geometry unit's datapath clock gate for one cycle, so every register behind that gate loads once: the pipeline, the tile word address and the post bus among them. The tile read enable and the post valid stay low, the next pass starts its pipeline afresh, and no other register of the block changes. The table keeps its weights through a core reset, which names entry 0 again, so until entry 0 is loaded bits 7:0 of a read after a core reset are unknown. A ring reset alone changes neither the table nor the named entry.
 
