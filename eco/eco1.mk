@@ -9,7 +9,7 @@ START_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 # the ECO's stages and views run in a make of their own, with its build folder
 ECO1_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FINAL_TARGET=eco1-final
 
-.PHONY: eco1-src eco1-bench eco1 eco1-synth eco1-patch eco1-place eco1-route eco1-reroute eco1-routed \
+.PHONY: eco1-src eco1-bench eco1-unit eco1 eco1-synth eco1-patch eco1-place eco1-route eco1-reroute eco1-routed \
   eco1-extract eco1-repair eco1-route2 eco1-final \
   eco1-views-sdc eco1-signoff
 
@@ -24,6 +24,10 @@ eco1-src:
 
 eco1-bench: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out build/signoff-eco1-bench
+
+# table lookup of the patched geometry unit, on its own ports
+eco1-unit: eco1-src
+	bash eco/tests/lookup/run.sh
 
 # 1.0's stages, then the ECO's
 eco1:

@@ -102,3 +102,94 @@ Open points
 A read that follows a naming write (bit 14 set) and meets a pass returns bit 15 with the naming write's weight bits in 7:0. Written back unchanged, that value has bit 14 clear and sets the entry to those bits. The specification keeps bits 13:0 equal to 1.0 only after an ordinary write, so a save and restore is safe only with 1.0's own sequence or with values read with bit 15 clear. The specification does not say this.
 
 The reset value of bits 7:0 of ``BS_TABLE`` (the last value written) is not given, so bits 7:0 of a read with bit 15 set after a core reset and before any write are not checked.
+
+Unit test of the table lookup
+=============================
+
+The system bench sees the geometry unit only through results, so ``make eco1-unit`` tests the patched ``rsm_geometry`` on its own ports under Verilator, with release 1.0's clock gate model and the vectors of 1.0's geometry unit test (scenes ``example``, every post weighted and distinct weights, and ``rough0``, a random table). It is written from the interface specification (``BS_TABLE`` in the register table, the paragraphs after it, and the table of where requests meet) and the plan's release 1.1 section. Each scene runs a base pass with no lookup since reset, 128 idle lookups, the same pass again, 128 more idle lookups across a reload of the table, and three passes with a lookup every third cycle from three cycles before the start to six cycles after busy falls, one phase a pass. Every second lookup during a pass names the entry whose weight the base pass put on the post bus two cycles later, so that lookups also meet the pass's own select. A pass is one lane's four walks, 16,384 posts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+   * - ``idle_lookup``
+     - In the cycle after each idle ``bs_lookup``, ``bs_rd_hit`` is 1 and ``bs_rd_weight`` is the named entry's weight, for all 64 entries in order and shuffled, at spacings of 2 to 4 cycles, with the scene's table and with a table of distinct weights
+   * - ``idle_quiet``
+     - ``rd_en``, ``post_valid`` and ``busy`` are 0 in every cycle of the idle lookups and four cycles either side (finding E3)
+   * - ``after_idle``
+     - The pass after idle lookups is the base pass cycle for cycle: ``post_valid`` always, ``post_data`` when valid, ``busy``, ``rd_en``, and ``rd_addr`` when read
+   * - ``busy_bus``
+     - The same for the three passes with lookups, including the accept cycle and the last cycles
+   * - ``pass_model``
+     - Every pass gives the model's posts, one a cycle from 27 cycles after the start, and busy falls after the last
+   * - ``busy_weight``
+     - A lookup during a pass that gives ``bs_rd_hit`` 1 gives the named entry's weight
+   * - ``idle_rule``
+     - A lookup whose cycle has ``busy`` low (the three cycles before a start, the accept cycle, and after busy falls) gives ``bs_rd_hit`` 1 and the weight
+   * - ``sweep_reach``
+     - Some pass had a lookup in each cycle from three before the start to three after busy falls
+
+A check that compares nothing counts as failed, as does a run that ends without its summary.
+
+Run
+---
+
+``make eco1-unit`` from an empty work folder, on 2 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks passed
+     - Checks failed
+     - Time
+   * - 16 (8 checks on 2 scenes)
+     - 0
+     - 13.5 s
+
+Of the 13.5 s, 11.5 s is the Verilator build, and each scene simulates about 83,000 cycles in 0.25 s. During the passes 16,410 lookups a scene met the pass, and 8,330 (``example``) and 6,937 (``rough0``) of them hit::
+
+   pass example busy_weight: 8330 compared
+   pass example idle_rule: 11 compared
+   example: lookups during a pass: 16410, 8330 hit
+   16 passed, 0 failed
+
+Mutants
+-------
+
+Each mutant was applied by hand to a scratch copy of the patched RTL, and ``eco/tests/lookup/run.sh`` was run on that copy. The last row cuts the testbench's own stimulus to show that the reach check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by (both scenes)
+     - First error
+   * - lookup ignores busy (``lookup = bs_lookup``)
+     - ``busy_bus``, ``pass_model``
+     - ``pass with lookups at phase 0 cycle 29: post_valid 1 data ...e650, base 1 ...e660``
+   * - clock gate enable without ``bs_lookup``
+     - ``idle_lookup``, ``idle_rule``
+     - ``idle lookup of entry 0: hit 0 weight 0c, entry holds 00``
+   * - lookup refused in the accept cycle (``&& !start``)
+     - ``idle_rule``
+     - ``lookup at 0 with busy low, entry 22: hit 0 weight 00, entry holds 58``
+   * - ``bs_rd_hit`` stuck at 1
+     - ``busy_weight``
+     - ``lookup at 3 during the pass, entry 21: hit with weight 00, entry holds 54``
+   * - ``bs_rd_hit`` from any set select bit
+     - ``busy_weight``
+     - ``lookup at 21 during the pass, entry 51: hit with weight e8, entry holds cc``
+   * - lookup accepted as a start
+     - ``idle_quiet``, ``idle_lookup``, ``after_idle``, ``busy_bus``, ``pass_model``
+     - ``rd_en 1 post_valid 0 busy 1 while idle``
+   * - lookup writes the named entry
+     - ``idle_lookup``, ``after_idle``, ``busy_bus``, ``busy_weight``, ``idle_rule``, ``pass_model``
+     - ``idle lookup of entry 0: hit 1 weight fc, entry holds 00``
+   * - two of the three lookup phases run
+     - ``sweep_reach``
+     - ``no lookup at cycle -1 of a pass``
+
+All seven RTL mutants are caught, and every one of the eight checks fails on at least one bad input.
+
+The test does not check that a lookup during a pass hits whenever the select register holds the named entry, because the specification does not say which post's select the register holds at a given cycle. No behaviour against the specification was found.
