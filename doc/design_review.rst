@@ -122,7 +122,7 @@ The plan was read against the requirements before design work started, by reader
      - Release 1.1: an idle read opens every clone of the geometry datapath clock gate, so about 2,700 flops load once, the tile address and the post bus among them.
      - Moderate
      - Nothing breaks, because the tile read enable and the post valid stay low and a pass starts its pipeline afresh; the interface specification says so.
-     - Bench run ``bs_table`` (idle reads while each frame's tile and map stream in, each followed by a start whose result matches the model bit for bit, with no result leaving while the reads run); ``runs/eco1-bench.rst``
+     - Unit test ``make eco1-unit`` (tile read enable, post valid and busy low around 128 idle lookups, and the pass after them equal to the pass without them cycle for cycle); bench run ``bs_table`` (idle reads while each frame's tile and map stream in, each followed by a start whose result matches the model bit for bit); ``runs/eco1-bench.rst``
    * - F1
      - The ECO stage added port buffers, trimmed and moved clock buffers and laid every wire again, so its misses came from work of earlier stages.
      - Moderate

@@ -443,7 +443,7 @@ def reconnect(target, net):
         fail(f"{name} changed but its cone gives back its own net")
     if before is not None:
         target.disconnect()
-        released.append(before)
+        released.append((before, name))
     target.connect(net)
     say(f"reconnected {name}: {before.getName() if before else '-'} -> {net.getName()}")
 
@@ -574,7 +574,7 @@ removed = []
 gone = set()
 work = list(released)
 while work:
-    net = work.pop()
+    net, origin = work.pop()
     if net.getName() in gone or loads(net) > 0:
         continue
     output = driver(net)
@@ -585,15 +585,15 @@ while work:
     if any(loads(other) > 0 for other in outputs):
         continue
     inputs = [iterm.getNet() for iterm in inst.getITerms() if direction(iterm) == "INPUT" and signal(iterm.getNet())]
-    removed.append(f"{inst.getName()} {inst.getMaster().getName()}")
+    removed.append(f"{inst.getName()} {inst.getMaster().getName()} cone of {origin}")
     odb.dbInst_destroy(inst)
     for other in outputs:
         for iterm in list(other.getITerms()):
-            removed.append(f"{iterm.getInst().getName()} {iterm.getInst().getMaster().getName()}")
+            removed.append(f"{iterm.getInst().getName()} {iterm.getInst().getMaster().getName()} cone of {origin}")
             odb.dbInst_destroy(iterm.getInst())
         gone.add(other.getName())
         odb.dbNet_destroy(other)
-    work.extend(inputs)
+    work.extend((net, origin) for net in inputs)
 
 # first places of the new cells, at the mean of their neighbours
 position = {inst.getName(): beside.get(inst.getName()) for inst in added}
