@@ -105,7 +105,9 @@ eco1-extract: eco1-routed
 # the repair again was at 179 markers in the knot box after 11 passes (runs/eco1-route.rst).
 eco1-repair: eco1-extract
 	$(call flow_stage,eco1_repair,$(FLOW_BUILD)/eco1_extract.stamp $(ECO1_SCRIPTS)/repair.tcl \
-	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SCRIPTS)/rerouted_nets.py $(ECO1_SDC) $(OPEN_INPUTS),\
+	  $(ECO1_SCRIPTS)/changed_nets.py $(ECO1_SCRIPTS)/rerouted_nets.py $(ECO1_SCRIPTS)/new_cells.py $(ECO1_SDC) $(OPEN_INPUTS),\
+	  openroad -python -exit $(ECO1_SCRIPTS)/new_cells.py --start $(START_BUILD)/final.odb \
+	    --eco $(FLOW_BUILD)/eco1_routed.odb --out $(FLOW_BUILD)/eco1_cells.txt && \
 	  $(OPENROAD_RUN) $(ECO1_SCRIPTS)/repair.tcl && \
 	  openroad -python -exit $(ECO1_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco1_routed.odb \
 	    --eco $(FLOW_BUILD)/eco1_repair.odb --out $(FLOW_BUILD)/eco1_repaired.txt && \

@@ -99,16 +99,18 @@ set_dont_use $barred
 estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 1250
 
-# resized start cells may move
-set still {}
-foreach inst $locked master $masters {
-  if {[[$inst getMaster] getName] ne $master} {
-    puts "eco_place: start cell [$inst getName] resized from $master to [[$inst getMaster] getName]"
-    $inst setPlacementStatus PLACED
-  } else {
-    lappend still $inst
-  }
+# resized start cells stay where they are
+source $::env(RSM_ROOT)/eco/scripts/settle.tcl
+set reverted [settle_resized $locked $masters]
+if {[llength $reverted] > 0} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 1250
+  set reverted [concat $reverted [settle_resized $locked $masters]]
 }
+foreach inst $reverted {
+  $inst setDoNotTouch 0
+}
+set still $locked
 legalize
 
 # setup on the new paths

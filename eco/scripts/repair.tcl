@@ -13,11 +13,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -violators }
+with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set electrical [regexp -all {VIOLATED} $electrical_report]
 puts "eco_repair: setup [sta::format_time $setup_slack 3] ns, hold [sta::format_time $hold_slack 3] ns, $electrical electrical misses"
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical == 0} {
+if {$setup_slack >= 0.3 && $hold_slack >= 0.0 && $electrical == 0} {
   puts "eco_repair: no repair"
   file copy $::env(FLOW_BUILD)/eco1_routed.odb $output
   exit
@@ -36,23 +36,71 @@ foreach inst [$block getInsts] {
     lappend masters [[$inst getMaster] getName]
   }
 }
+
+# electrical and setup repair
+# Only the ECO's nets may be buffered for slew, capacitance and fanout, setup repair only
+# resizes and swaps pins, and a start cell that a repair resizes keeps its place
+# or goes back to its size, because resized start cells moved in legalization and a fanout
+# repair of 1.0's scan enable tree cost its paths 0.4 ns. The setup margin covers the second
+# route, which took 0.3 ns from the read paths.
+set new_cells [dict create]
+set file [open $::env(FLOW_BUILD)/eco1_cells.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set new_cells $name 1
+}
+close $file
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_cells [[$iterm getInst] getName]]} {
+      set free 1
+      break
+    }
+  }
+  if {!$free} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set start_cells {}
+set start_masters {}
+foreach inst $held master $masters {
+  if {![dict exists $new_cells [$inst getName]]} {
+    lappend start_cells $inst
+    lappend start_masters $master
+  }
+}
+puts "eco_repair: [dict size $new_cells] ECO cells, [llength $held_nets] nets held"
+source $::env(RSM_ROOT)/eco/scripts/settle.tcl
 set barred {sg13g2_buf_1}
 set_dont_use $barred
 if {$electrical > 0} {
   repair_design -max_wire_length 1250
+  settle_resized $start_cells $start_masters
 }
-if {$setup_slack < 0.0} {
-  repair_timing -setup -setup_margin 0.05 -max_utilization 78
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0.3} {incr round} {
+  repair_timing -setup -setup_margin 0.3 -max_utilization 78 -skip_buffering
+  settle_resized $start_cells $start_masters
 }
 unset_dont_use $barred
 # Hold gets the margin of 1.0's repairs, because rerouting the buffered nets moves them.
 if {$hold_slack < 0.0} {
   repair_timing -hold -hold_margin 0.05 -max_utilization 78
+  settle_resized $start_cells $start_masters
 }
+foreach inst $start_cells {
+  $inst setDoNotTouch 0
+}
+# resized ECO cells may move, start cells stay
 set still {}
 foreach inst $held master $masters {
-  if {[[$inst getMaster] getName] ne $master} {
-    puts "eco_repair: routed cell [$inst getName] resized from $master to [[$inst getMaster] getName]"
+  if {[[$inst getMaster] getName] ne $master && [dict exists $new_cells [$inst getName]]} {
+    puts "eco_repair: ECO cell [$inst getName] resized from $master to [[$inst getMaster] getName]"
     $inst setPlacementStatus PLACED
   } else {
     lappend still $inst
