@@ -1,0 +1,87 @@
+========================================================
+Release 1.1 redesigned: the read-back through the lookup
+========================================================
+
+Every route of the withdrawn release 1.1 netlist knotted in the table core at the root of the geometry unit's clock trunk (``eco1-knot.rst``). Its own 64:1 read multiplexer gave each of the 512 table entry nets a branch to a first level placed a median 233 um away, and those branches crossed the fullest tile of the table. The redesign reads the table through the lookup that the geometry unit already has, the registered one-hot incidence select (``select20``) and the AND-OR tree that forms the post's weight, so that no entry net gains a branch (interface specification, ``BS_TABLE`` and the paragraphs after the register table; plan, release 1.1 read-back).
+
+The RTL change
+==============
+
+``eco/rtl.patch`` adds three nets between the register file and the geometry unit:
+
+- ``bs_lookup`` is high in the pending cycle of a ``BS_TABLE`` read. It joins the enable of the geometry datapath clock gate, and while ``busy`` is low it makes ``select20`` load the one-hot decode of the named entry (``bs_wr_addr``) in place of the pass's select.
+- ``bs_rd_weight`` is the tree's weight, and ``bs_rd_hit`` is ``select20[bs_wr_addr]``.
+- The read hold captures ``{~hit, 0, bs_value[13:8], hit ? weight : bs_value[7:0]}`` for ``BS_TABLE``. ``bs_wr_en`` ignores a write with bit 14 set, and ``ID`` gives version 2.
+
+No flip-flop is added. An idle read loads every register behind the geometry gate once (review finding E3), with the tile read enable and the post valid low.
+
+The paths from the named entry (``bs_value``) and from the table entries to the read hold keep the two-cycle exception of the withdrawn netlist, with the assertion ``a_table_still``. The named entry reaches the read hold through the decode of the capture test and through the register file's read multiplexer. On placement estimates that path missed a single cycle by 1.34 ns at the development copy's first placement, while the path from ``select20`` through the test and the tree, which changes in the pending edge, is timed as a single-cycle path and met. The named entry and the table change only on a ``BS_TABLE`` write, which the ring handshake keeps several cycles away from any read, and the assertion checks that neither ``write_bs_table`` nor ``bs_wr_en`` is high in a read's pending or perform cycle. The bench (12 runs, ``eco1-bench.rst``) passed with the assertion in.
+
+The patch
+=========
+
+``eco/scripts/patch.py`` finds changed endpoints by simulating 1.0's layout and the new netlist on 8,192 patterns. Three changes were needed for this netlist.
+
+- Held patterns. On random patterns the lookup fires only in about 1 of 2,048 patterns (a read of address 0x18 in its pending cycle with the geometry unit idle), and 4 of the 64 ``select20`` inputs read as changed. Half the patterns now hold ``pending``, ``access_write``, ``access_addr`` and ``busy`` at such a read (``ECO1_HOLD`` in ``eco/eco1.mk``), and all 64 read as changed, with 76 changed endpoints in all: the 64 select inputs, the geometry gate's enable, ``bs_wr_en`` and bits 0 to 9 and 15 of the read hold.
+- Nets at unchanged endpoints. The tree's weight is 1 on almost every random pattern, so it was not reusable by value and the patch would have copied the tree. A net of the new netlist that drives an unchanged endpoint, directly or through buffers, is now the layout's net at that endpoint, so the read multiplexer takes the weight from the inputs of the post bus register.
+- Widened clock gate enables. The flow cloned the geometry gate 41 times, and its enable reaches the clones through a ten-level buffer tree. Moving that tree to the new enable put the lookup term behind the tree (-0.62 ns at placement). The patch now finds the term of the new enable that widens the old one (``~bs_lookup`` inverted), and puts an ``sg13g2_nand2b_1`` beside each of the 42 gates that takes the gate's own old enable net and that term.
+
+Setup repair in placement strung 40 ``rebuffer`` cells on one select path (the trap that the flow notes name), so the placement repair now only resizes and swaps pins (``-skip_buffering``).
+
+Before and after
+================
+
+Withdrawn netlist: the release run at ``1eeb41e`` (its first route was stopped with the session). This netlist: the development copy at ``ff650da``, the same patch, placement and first route as the release commit except for the sizes of resized start cells (below). Half-perimeters are of the pins, from ``eco/scripts/new_wire.py`` on each placement against 1.0's ``final.odb``; the knot box is x = 195 to 265 um, y = 555 to 625 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Withdrawn netlist
+     - This netlist
+   * - Changed endpoints
+     - 11
+     - 76
+   * - Cells added by the patch
+     - 756
+     - 576 (304 in ``u_geometry``, 272 in ``u_regfile``)
+   * - Cells removed
+     - 195
+     - 294 (81 of the pass's old select decode, 213 of the old read multiplexer)
+   * - Nets of the first route
+     - 1,772 (920 new, 852 with changed pins)
+     - 1,176 (690 new, 486 with changed pins)
+   * - New half-perimeter
+     - 266,420 um, 574 nets over 200 um
+     - 157,053 um, 276 nets over 200 um
+   * - In the knot box
+     - 267 nets with 25,779 um of new half-perimeter, 0 new pins
+     - 21 nets with 1,254 um, 1 new pin
+   * - First route, markers after each pass
+     - 21,767 8,468 7,806 2,865 1,824 1,147 771 621 496 339 147 115, stopped in pass 12
+     - 10,541 5,286 5,332 583 87 7 6 6 0
+   * - First route, antenna rounds
+     - not reached
+     - 13 nets, 28 diodes; round 1 687 81 53 3 3 0 with 1 antenna net; round 2 clean
+   * - First route, run time at 14 threads
+     - 87 min to pass 11
+     - 33 min (2,002 s) to the end of round 2
+
+The 276 long nets are mostly repair buffers on the lookup net from the register file to the geometry unit (1.4 mm), the weight and test nets back, and the read multiplexer's cells, which the patch spreads into 20 um bins below 60% use.
+
+Timing and the repair on the development copy
+==============================================
+
+Extraction of the first route (``ff650da`` flow) read -0.887 ns of setup, on ``select20`` inputs through the lookup decode (``access_addr`` through 1.0's decode in the register file, the 1.4 mm net and the 64-way steering), and -0.015 ns of hold. The repair of that commit resized 15 cells, among them start cells, and added 8 fanout buffers and 80 hold buffers (setup +0.063 ns on its estimate). After the second route (1,417 nets, markers 8,696 1,066 ... 12 12 0, one antenna round, 15 min) the final extraction read -0.394 ns: the scan enable paths to ``u_gn_accum`` and ``u_mbist_log`` through a fanout buffer that the repair had put into 1.0's scan enable tree, and -0.22 ns on ``rdata[1]``. The frozen check on that database counted 778 cells added, 294 removed, 11 resized, 4 moved and 3,931 nets rerouted; the four moved cells were start cells that a repair had resized and legalization had shifted (``u_geometry/busy`` by 0.48 um in placement, three gates in the repair).
+
+Fixes at ``503f3bb``:
+
+- A start cell that a repair resizes keeps its place if the new size fits there and goes back to its size if not (``eco/scripts/settle.tcl``), in placement and in the repair.
+- The repair buffers only the ECO's nets for slew, capacitance and fanout, and repairs setup by resizing and pin swaps with a 0.3 ns margin in up to three rounds. Hold repair is unchanged.
+
+On the development copy's first route the new repair reached +0.301 ns on its estimate, and +0.209 ns in its second round after 20 of the start cells that it had resized went back for want of room.
+
+The release run
+===============
+
+To be completed with the release run of ``503f3bb``.

@@ -144,6 +144,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make signoff` | Every stage from the checkout and its GDS, then `signoff run` with the other hand-off views built beside it, the view readers, the own checks (`checks`, `check-outline`, `scan-shift`, `xcheck`) and the IR and EM report, each with its verdict; it takes hours and is not part of CI |
 | `make eco1-src` | Release 1.1's sources: `rtl/` and `tb/` copied to `build/eco1/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
 | `make eco1-bench` | The testbench of release 1.1 through `signoff` (`signoff/rsm_eco1.toml`) |
+| `make eco1-unit` | The unit test of release 1.1's table lookup in the patched geometry unit (`eco/tests/lookup`) |
 | `make eco1` | 1.0's stages, then the ECO's in `build/eco1/flow`: `eco1-synth eco1-patch eco1-place eco1-route eco1-routed eco1-extract eco1-repair eco1-route2 eco1-final` |
 | `make eco1-reroute` | The fallback of the ECO's route, every wire laid again on the ECO's placement (not on the release's path) |
 | `make eco1-signoff` | Release 1.1 from the checkout: `make eco1`, a check that 1.0's `final.odb` has the released MD5, the ECO's views, `signoff run signoff/rsm_eco1.toml` and the own checks on the ECO's database, each with its verdict |
