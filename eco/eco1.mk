@@ -59,7 +59,7 @@ eco1-patch: eco1-synth
 	    openroad -exit -no_init $(ECO1_SCRIPTS)/netlist_db.tcl && \
 	  openroad -python -exit $(ECO1_SCRIPTS)/patch.py --start $(START_BUILD)/final.odb \
 	    --new $(FLOW_BUILD)/eco1_synth.odb --liberty $(START_LIBERTY) --inserted 'scan_out*' \
-	    --hold $(ECO1_HOLD) --out $(FLOW_BUILD)/eco1_patch.odb --report $(FLOW_BUILD)/reports/eco1_patch.rpt)
+	    --hold $(ECO1_HOLD) --copy-held --out $(FLOW_BUILD)/eco1_patch.odb --report $(FLOW_BUILD)/reports/eco1_patch.rpt)
 
 # new cells placed with the start cells locked, and the nets whose pins changed
 # The keep-out is the box of the table core where the second release run's route knotted,

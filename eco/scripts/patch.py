@@ -18,6 +18,7 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--density", type=float, default=0.6, help="largest share of a 20 um bin that the new cells may fill up to")
 parser.add_argument("--inserted", nargs="*", default=[], help="output ports that the layout added or rewired")
 parser.add_argument("--hold", nargs="*", default=[], help="REGEX=0|1: register outputs (instance/pin) held at a value in the upper half of the patterns")
+parser.add_argument("--copy-held", action="store_true", help="copy every gate whose cone reaches a held register instead of reusing the layout's")
 args = parser.parse_args()
 sys.setrecursionlimit(200000)
 
@@ -384,6 +385,30 @@ created = {}
 added = []
 
 
+# A net whose cone reaches a held register is copied rather than taken from the layout with
+# --copy-held, because the layout's decoders of the register file's address are size-1 gates
+# with full loads and no room to grow, and the lookup path through them missed by 0.9 ns.
+reaches_held = {}
+
+
+def from_held(net):
+    name = net.getName()
+    if name in reaches_held:
+        return reaches_held[name]
+    reaches_held[name] = False
+    output = driver(net)
+    result = False
+    if output is not None:
+        inst = output.getInst()
+        if kind(inst.getMaster()) == "leaf":
+            result = f"{inst.getName()}/{output.getMTerm().getName()}" in held
+        elif kind(inst.getMaster()) == "gate":
+            result = any(from_held(iterm.getNet()) for iterm in inst.getITerms()
+                         if direction(iterm) == "INPUT" and signal(iterm.getNet()))
+    reaches_held[name] = result
+    return result
+
+
 def realize(net):
     name = net.getName()
     if name in created:
@@ -394,7 +419,7 @@ def realize(net):
         result = realize(output.getInst().findITerm("A").getNet())
         created[name] = result
         return result
-    if output is not None and kind(output.getInst().getMaster()) == "gate":
+    if output is not None and kind(output.getInst().getMaster()) == "gate" and not (args.copy_held and from_held(net)):
         key = (unit(output.getInst().getName()), new.value(net))
         if key in reusable:
             created[name] = reusable[key]
@@ -546,7 +571,11 @@ for point in changed:
     target = start.findInst(name).findITerm(pin)
     copies = sorted(clone for clone, twin in twins.items() if twin == name and start.findInst(clone) is not None)
     if not copies:
-        reconnect(target, realize(new_points[point]))
+        net = realize(new_points[point])
+        reconnect(target, net)
+        output = driver(net)
+        if output is not None and output.getInst().getName().rsplit("/", 1)[-1].startswith(f"{args.prefix}_"):
+            beside.setdefault(output.getInst().getName(), start.findInst(name).getLocation())
         continue
     group = {(name, pin)} | {(clone, pin) for clone in copies}
     term = enable_term(new_points[point], layout.value(target.getNet()))
@@ -660,10 +689,17 @@ def free_bin(x, y, area):
 
 
 moved = 0
+# The cell that drives an endpoint, and a widened enable, stand at their endpoint and are
+# legalized there; the other new cells go to bins with room.
 for inst in added:
     spot = position[inst.getName()]
     if spot is None:
         fail(f"{inst.getName()} has no placed neighbour")
+    if inst.getName() in beside:
+        inst.setLocation(int(spot[0]), int(spot[1]))
+        inst.setOrient("R0")
+        inst.setPlacementStatus("PLACED")
+        continue
     master = inst.getMaster()
     area = master.getWidth() * master.getHeight()
     column, row = free_bin(spot[0], spot[1], area)
