@@ -81,7 +81,55 @@ Fixes at ``503f3bb``:
 
 On the development copy's first route the new repair reached +0.301 ns on its estimate, and +0.209 ns in its second round after 20 of the start cells that it had resized went back for want of room.
 
-The release run
-===============
+The release run of 503f3bb
+==========================
 
-To be completed with the release run of ``503f3bb``.
+A fresh clone of ``503f3bb`` in a scratch folder, whose ``build`` held only the results of 1.0's stages from the fresh clone of release 1.0 (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``, the release MD5s), ran ``SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco1-signoff`` from 00:37 UTC on 2026-12-26. 1.0's stages were all "inputs unchanged", and every ECO stage started empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - Synthesis, patch, placement
+     - 89 s, 53 s, 148 s
+     - 576 cells added, 294 removed; 1,172 nets to route (691 new, 481 with changed pins); ``busy`` kept its size (no room)
+   * - First route, 14 threads
+     - 2,471 s
+     - markers 10,734 5,339 5,272 572 60 23 7 7 0; 16 antenna nets, then 1, 1 and 0 in three rounds; no marker
+   * - Extraction, repair
+     - 128 s, 131 s
+     - setup -0.891 ns and hold -0.015 ns before the repair; 2 fanout buffers, 72 hold buffers
+   * - Second route, 14 threads
+     - 1,079 s
+     - 1,521 nets; markers 9,177 1,011 677 32 15 14 14 0, one antenna round; no marker
+   * - Final extraction and slack gate
+     - about 2 min
+     - **setup -0.768 ns**, hold +0.044 ns: the gate failed and the run stopped
+
+The first route of 1.0's start plus this netlist took 41 minutes against the hour of 1.0's full route, and ended without a marker, as on the development copy. The setup repair did not hold: its first round reached +0.302 ns on its estimate, but 14 of the start cells that it had resized had no room and went back, the second round reached +0.208 ns, and the third, after 16 more went back, ended at -0.559 ns with 66 endpoints. The failing paths are the ``select20`` inputs::
+
+   u_regfile/access_addr[0]$_DFF_P_/Q (sg13g2_sdfrbpq_2)    2.974
+   fanout23437/X (sg13g2_buf_2)                             3.771
+   u_regfile/_0728_/Y (sg13g2_nor2_1)                       4.684
+   u_regfile/_0729_/Y (sg13g2_inv_1)                        5.291
+   u_regfile/_1062_/Y (sg13g2_nor3_1)                       6.160
+   u_geometry/eco1_2/Y (sg13g2_nor2_2)                      8.394   lookup and not busy
+   fanout23558/X (sg13g2_buf_16)                            9.237   64-way fanout
+   u_geometry/eco1_141/Y (sg13g2_nand3_1)                   9.901
+   u_geometry/eco1_140/Y (sg13g2_o21ai_1)                  10.712   select20[44] D, required 9.96
+
+2.4 ns of that is 1.0's decode of the read address (``_0728_``, ``_0729_``, ``_1062_``), size-1 gates with full loads that the patch reused by value and that have no room to grow, and 1.5 ns is the last two steering cells, which the patch had spread into bins away from their flops (0.061 pF on the ``D`` net).
+
+Fixes at ``fd0f9e9``:
+
+- Gates whose cone reaches one of the held registers of the read are copied rather than reused (``--copy-held``), so the lookup and the read multiplexer get their own decode of ``access_addr``. The patch then adds 601 cells and removes 295.
+- The cell that drives an endpoint stands at its endpoint and is legalized there, as the widened enables already did.
+
+At the development copy's placement the ``select20`` inputs then met on placement estimates (they had missed by 0.51 ns), and the worst new path was ``rdata[1]`` at -0.16 ns, with 1.0's scan enable paths at up to -0.78 ns on the same estimates (they pass at sign-off).
+
+The release run of fd0f9e9
+==========================
+
+To be completed.

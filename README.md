@@ -8,7 +8,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its flow, patches, sign-off configuration and bench are in (`eco/`, `signoff/rsm_eco1.toml`), but sign-off at `79e2ef8` found that the ECO's routes had left the patch's new nets without wires. The route was corrected at `1eeb41e`, and the release run of that commit had not ended when this was written (release 1.1, below).
+**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its first netlist was withdrawn after every route of it knotted in the table, the redesigned netlist reads the table through the geometry unit's own lookup, and its release run at `503f3bb` routed clean but missed setup by 0.768 ns. The release run of `fd0f9e9` had not ended when this was written (release 1.1, below).
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -73,34 +73,29 @@ CI (`make ci`) at `1eeb41e`, the last commit that changed code, passed 5 of 5 st
 
 ## Release 1.1
 
-Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, and the ECO's own stages in `eco/`, judged by `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb`, the 195 removed cells under `except`, and goals: no start cell moved, at most 195 cells removed, 1,512 added and 8,000 nets rerouted). CI runs that configuration's `lock,design,bench` on the patched copy. **Release 1.1 is not signed off.**
+Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and, with bit 15 clear, its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, the ECO's stages in `eco/`, and `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the patch's removed cells under `except`, and goals derived from the patch: no start cell moved, at most 295 cells removed, 1,000 added and 5,000 nets rerouted). CI runs that configuration's `lock,design,bench` and `make eco1-unit` on the patched copy.
 
-How the ECO is built (`runs/eco1-patch.rst`, `runs/eco1-route.rst`, `runs/eco1-knot.rst`):
+The first netlist of release 1.1 gave the read-back its own 64:1 multiplexer, and every route of it knotted in the table (`runs/eco1-knot.rst`); it is withdrawn. The read-back now goes through the geometry unit's own table lookup (`runs/eco1-redesign.rst`, design review E1 to E3):
 
-- The patched RTL is synthesized with 1.0's settings. Synthesis then maps unchanged modules differently too, so `eco/scripts/patch.py` finds the changed endpoints by simulating 1.0's layout and the new netlist on 8,192 random patterns with shared register, macro and port values. 11 of 39,680 endpoints changed: the `D` pins of `bs_wr_en` and of `rdata[0]` to `rdata[9]`. Their cones are copied into 1.0's `final.odb`, reusing nets of equal values within the same unit, and the 195 cells of 1.0's read multiplexer that no longer drive anything are removed. Sign-off's `equiv` and `rtl` are the proof.
-- The read-back multiplexer sits beside the table, 1.4 mm from the register file. Its paths into the read hold register are timed over two cycles (`eco/rsm_eco1.sdc`): a read captures two cycles after its operands, and the table and its select change only on a write. The assertion `a_table_still` checks that no table write falls from the cycle before a read's capture to the capture; it was seen to fail on a copy of the RTL that writes the table during a read.
-- The new cells are placed with every start cell locked, each in the nearest 20 um bin below 60% use, and none in the box of the table core where the route knotted (x = 195 to 265 um, y = 555 to 625 um). Only nets that reach a new cell are repaired.
-- The first route lays the 1,772 changed nets (920 new, 852 with changed pins) and `clk` and `ring_clk`, and reads 1.0's other wires back from disk. A full global route first gives every net a guide, and the stage fails if a net is left without a wire.
-- Parasitics are extracted in a session of their own, and a hold repair with the routed cells locked runs on them. The second route lays the repaired nets and every double-width trunk that the first route laid, because the router cannot read back its own trunks from an earlier session (DRT-0206). Then come the final extraction and a slack gate.
+- A `BS_TABLE` read whose pending cycle finds the geometry unit idle opens the geometry datapath clock gate for that cycle, and the registered one-hot select loads the named entry's select. The read hold captures the lookup's weight in the perform cycle. While a pass runs, the select register loads only from the pass, and the read tests whether it holds the named entry's select: if so, bits 7:0 carry the weight with bit 15 clear; if not, bit 15 is set and bits 7:0 are those of the last value written, as 1.0 returned. No flip-flop is added.
+- The patch (`eco/scripts/patch.py`) holds half of its 8,192 simulation patterns at such a read, so that all 64 select inputs read as changed (76 endpoints), takes the weight from the post bus register's inputs instead of copying the tree, forms the widened enable beside each of the 42 geometry gates, and copies its own decode of the read address. It adds 601 cells and removes 295. Against the withdrawn netlist the first route's nets fell from 1,772 to about 1,190, the new half-perimeter from 266 to about 157 mm, and the nets with new wire in the knot box from 267 to 21.
+- The paths from the named entry and the table to the read hold keep two cycles (`eco/rsm_eco1.sdc`, assertion `a_table_still`), because the named entry's path through the lookup's decode missed a single cycle; the path from the select register through the lookup is a single-cycle path.
+- Placement locks every start cell. A start cell that a repair resizes keeps its place or goes back to its size. The first route lays the changed nets after a full global route, the repair buffers only the ECO's nets, and the second route lays the repaired nets and the first route's trunks.
 
-What the attempts gave (`runs/eco1-route.rst`):
+Runs (`runs/eco1-redesign.rst`):
 
-| Attempt | Commit | Result |
+| Run | Commit | Result |
 |---|---|---|
-| Second release run, partial route, 8 threads | `43d83b4` | 20 markers after 14 passes, round at 27 after 13 more, all in the knot box at the geometry unit's trunk root |
-| Third attempt, partial route, keep-out, 7 threads | `3fbe1e7` | no marker after 13 passes, 7 diodes in one round (65 min) |
-| Full reroute beside it, 7 threads | `3fbe1e7` | 9 markers after 14 passes (77 min) in the same knot, round at 97 when stopped |
-| Second route, the repaired nets only | `3fbe1e7`, development copy | DRT-0206 on 316 trunks that the first route had laid |
-| Second route, every net of the first route again | `245033e`, development copy | 131 markers after 14 passes, again in the knot |
-| Second route, repaired nets and the first route's trunks, 14 threads | `79e2ef8` | no marker after 10 passes, 1 diode (47 min); setup +0.231 ns, hold +0.048 ns extracted |
-| Sign-off of that database | `79e2ef8` | `parasitics` failed: 995 nets had no wire, the patch's 920 new nets and the repair's, which no ECO route had laid; stopped, 17 checks passed before it |
+| Bench, 12 runs, and the lookup unit test | `fd0f9e9` | 12 of 12 in 57 s; unit test 16 of 16; 7 of 8 hand mutants of the patch killed by the bench and 7 of 7 by the unit test (`runs/eco1-bench.rst`) |
+| Withdrawn netlist, partial and full routes and two release runs | `43d83b4` to `1eeb41e` | every route knotted in the table core at the geometry unit's trunk root (`runs/eco1-route.rst`, `runs/eco1-knot.rst`) |
+| Development copy, first route | `ff650da` | no marker after 9 passes and two antenna rounds (33 min at 14 threads); the withdrawn netlist was at 115 markers after 11 passes (87 min) |
+| Release run | `503f3bb` | first route clean (41 min), second route clean (18 min); final extraction setup -0.768 ns on the select register inputs, through 1.0's size-1 address decoders: the slack gate stopped it |
+| Release run | `fd0f9e9` | running |
 
 Open:
 
-- The release run at `1eeb41e`, a fresh clone whose `build` held only the results of 1.0's stages from the fresh clone of release 1.0, with every ECO stage starting empty, started at 21:00 UTC on 2026-12-25. Its first route, with the 920 new nets now routed, was at 115 markers after pass 11 of 14 (87 min at 14 threads, about twice the third attempt's count at each pass, most of them over the table) when the session stopped. The route with its new nets, the hold repair, the second route, the views, sign-off and the own checks are open, and `runs/signoff.csv` has no row for `rsm_eco1`.
-- If that route does not end clean, the next fixes are the ones the knot record names: the multiplexer's first level placed beside the rows of entry flops that it reads (its cells now sit a median 233 um from their flops), and the full reroute with the new nets in it (`make eco1-reroute`).
-- The knot at the trunk root of the geometry unit comes with the multiplexer's long branches and returned in every route. The third attempt ended without markers, but before the new nets were routed, and which of its two changes (the keep-out, 7 threads) untied it is not known.
-- Every route first pays for the markers that the trunks' tapers raise when read back from disk.
+- The release run of `fd0f9e9` (started 01:49 UTC on 2026-12-26, a fresh clone whose `build` held only 1.0's stage results from the fresh clone of release 1.0). **Release 1.1 is not signed off** until it ends with SIGNOFF PASS.
+- The bench cannot see the geometry unit's tile read enable and post valid; the unit test `make eco1-unit` checks them directly. One hand mutant of the patch survives the bench (a write that also takes the lookup while idle, which no port shows).
 
 ## Layout of the repository
 
