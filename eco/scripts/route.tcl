@@ -173,9 +173,11 @@ proc knot_nets {report margin} {
 # this session: diodes where the ratio is broken, and, from the first round on, the wires of
 # the nets around the markers taken off (the nets that the markers name and every net with a
 # pin inside their box, widened by ECO_KNOT_MARGIN um) and laid again from new guides. Each
-# round has ECO_ROUND_PASSES passes, and the rounds stop as soon as a round ends with no fewer
-# markers than the round before, because the late passes of the second release run stayed on
-# the same 27 markers for 13 passes. A round that read the wires back from disk would first
+# round has ECO_ROUND_PASSES passes, and its box grows by the margin each round. The rounds stop
+# as soon as a round ends with more than 20 markers and no fewer than the round before, because
+# the late passes of the second release run stayed on the same 27 markers for 13 passes; a few
+# markers at one pin get every round, because the release run of fd0f9e9 went from 2 markers
+# to 4 in its first round, at the pins of two cells beside a clock trunk. A round that read the wires back from disk would first
 # see false spacing markers on every trunk with the double-width rule, so the rounds stay in
 # this session.
 set round_passes [expr {[info exists ::env(ECO_ROUND_PASSES)] ? $::env(ECO_ROUND_PASSES) : 10}]
@@ -200,7 +202,7 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
     if {![file exists $last_report]} {
       error "eco_route: no marker report $last_report"
     }
-    set knot [knot_nets $last_report $knot_margin]
+    set knot [knot_nets $last_report [expr {$knot_margin * $round}]]
     global_route -start_incremental
     set ripped 0
     foreach name $knot {
@@ -213,7 +215,7 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
     global_route -end_incremental
     restore_clock_ndr
     puts "eco_route: round $round takes the wires of $ripped nets around the markers off\
-      (box [marker_box $last_report $knot_margin] in database units)"
+      (box [marker_box $last_report [expr {$knot_margin * $round}]] in database units)"
   }
   set drc_report $reports/${stage}_round${round}_drt_violations.rpt
   file delete -force $drc_report
@@ -228,8 +230,8 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
   lappend counts $violations
   set antenna_nets [check_antennas -report_file $reports/${stage}_round$round.rpt]
   puts "eco_route: round $round: $violations router violations, $antenna_nets antenna nets"
-  if {$violations ne "0" && ($violations eq "no report" || $before eq "no report" || $violations >= $before)} {
-    puts "eco_route: round $round ended with no fewer markers than the round before, no more rounds"
+  if {$violations ne "0" && ($violations eq "no report" || $before eq "no report" || ($violations >= $before && $violations > 20))} {
+    puts "eco_route: round $round ended with more than 20 markers and no fewer than the round before, no more rounds"
     break
   }
 }
