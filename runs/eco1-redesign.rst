@@ -132,4 +132,22 @@ At the development copy's placement the ``select20`` inputs then met on placemen
 The release run of fd0f9e9
 ==========================
 
-To be completed.
+A fresh clone of ``fd0f9e9``, with a ``build`` folder again holding only 1.0's stage results at the release MD5s, ran ``make eco1-signoff`` from 01:49 UTC. Synthesis took 78 s, the patch 49 s (601 cells added, 295 removed) and placement 95 s (1,190 nets to route: 719 new, 471 with changed pins). The first route took 1,945 s and ended with markers::
+
+   passes:  11,114 5,642 5,498 772 99 93 26 25 25 9 9 2 2 2
+   round 1: 818 141 98 6 6 4 4 4 4, after taking the wires of 33 nets around the markers off
+   eco_route: round 1 ended with no fewer markers than the round before, no more rounds
+
+The markers are metal2 shorts between the clock trunk ``clknet_3_4_0_clk_regs`` and the pins of two cells at x = 1,794 um, y = 682 um in the register file: 1.0's address decode gate ``_0730_`` (net ``_0411_``) and the read multiplexer's new ``eco1_518`` (net ``net23653``). The patch's own decode of the read address and the read multiplexer's last cells now stand in the register file's decode area, so its pins are denser than in the run of ``503f3bb``, whose first route had no marker after 9 passes. ``choose_route`` refused the database and the run stopped.
+
+The repair rounds stopped after one round because the count rose from 2 to 4; that rule came from the withdrawn netlist, whose rounds sat on 27 markers. At ``1ae5d4b`` a few markers (20 or fewer) get all four rounds, with the rip box growing by 5 um each round.
+
+The release run of 1ae5d4b
+==========================
+
+Started at 02:32 UTC in a fresh clone with a ``build`` folder holding only 1.0's stage results (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``). Its stages up to the first route's main passes repeat those of ``fd0f9e9`` exactly (the patch, placement and route inputs are the same, at 14 threads), so the run tests the new round rule on the same two markers.
+
+The best routed database
+========================
+
+The database of ``503f3bb`` (both routes clean, setup -0.768 ns) is the best routed ECO database so far. Its views, sign-off and own checks were run in that run's folder on a copy of ``eco1_route2.odb`` made by hand as ``final.odb``, since the slack gate had stopped the final stage.

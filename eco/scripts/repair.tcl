@@ -80,6 +80,28 @@ if {$electrical > 0} {
   repair_design -max_wire_length 1250
   settle_resized $start_cells $start_masters
 }
+
+# 1.0's nets with a slew or capacitance miss
+# A rerouted neighbour can put one of 1.0's nets over its limit (a bank output reached 302.8 fF
+# of 300 in the run of 503f3bb). Those nets are let go for one more electrical repair; fanout
+# alone does not count, because antenna diodes raise it on 1.0's nets where sign-off does not.
+with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -violators }
+set missed {}
+foreach line [split $electrical_report "\n"] {
+  if {![regexp {^(\S+)/([A-Za-z0-9_]+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch] && $net ni $missed} {
+    $net setDoNotTouch 0
+    lappend missed $net
+  }
+}
+puts "eco_repair: [llength $missed] of 1.0's nets with a slew or capacitance miss let go"
+if {[llength $missed] > 0} {
+  repair_design -max_wire_length 1250
+  settle_resized $start_cells $start_masters
+}
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
