@@ -43,12 +43,15 @@ eco1-synth: eco1-src
 
 # the changed cones, copied into 1.0's final database
 # The table lookup serves a read only in a BS_TABLE read's pending cycle with the geometry
-# unit idle, which 1 in 2,048 random patterns give. Half the patterns hold those registers,
-# so that every select register input and clock gate that the lookup reaches reads as changed.
-ECO1_HOLD := 'u_regfile/pending\$$_DFF_PN0_/Q=1' 'u_regfile/access_write\$$_DFF_P_/Q=0' \
-  'u_geometry/busy\$$_DFFE_PN0P_/Q=0' \
-  $(foreach bit,0 1 2 5 6 7,'u_regfile/access_addr\\\[$(bit)\\\]\$$_DFF_P_/Q=0') \
-  $(foreach bit,3 4,'u_regfile/access_addr\\\[$(bit)\\\]\$$_DFF_P_/Q=1')
+# unit idle, which 1 in 2,048 random patterns give, and bs_wr_en changes only on a BS_TABLE
+# write in its perform cycle with bit 14 set, which 1 in 2,048 give. A share of the patterns
+# holds the registers of each, so that every endpoint that they reach reads as changed: the
+# run of 503f3bb, with the read's share only, missed bs_wr_en, and sign-off's equiv found it.
+ECO1_ADDRESS = $(foreach bit,0 1 2 5 6 7,'$(1):u_regfile/access_addr\\\[$(bit)\\\]\$$_DFF_P_/Q=0') \
+  $(foreach bit,3 4,'$(1):u_regfile/access_addr\\\[$(bit)\\\]\$$_DFF_P_/Q=1')
+ECO1_HOLD := '1:u_regfile/pending\$$_DFF_PN0_/Q=1' '1:u_regfile/access_write\$$_DFF_P_/Q=0' \
+  '1:u_geometry/busy\$$_DFFE_PN0P_/Q=0' $(call ECO1_ADDRESS,1) \
+  '2:u_regfile/perform\$$_DFF_PN0_/Q=1' '2:u_regfile/access_write\$$_DFF_P_/Q=1' $(call ECO1_ADDRESS,2)
 eco1-patch: eco1-synth
 	$(call flow_stage,eco1_patch,$(FLOW_BUILD)/eco1_synth.stamp $(START_BUILD)/final.stamp \
 	  $(ECO1_SCRIPTS)/netlist_db.tcl $(ECO1_SCRIPTS)/patch.py eco/eco1.mk,\

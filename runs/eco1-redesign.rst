@@ -142,10 +142,12 @@ The markers are metal2 shorts between the clock trunk ``clknet_3_4_0_clk_regs`` 
 
 The repair rounds stopped after one round because the count rose from 2 to 4; that rule came from the withdrawn netlist, whose rounds sat on 27 markers. At ``1ae5d4b`` a few markers (20 or fewer) get all four rounds, with the rip box growing by 5 um each round.
 
-The release run of 1ae5d4b
-==========================
+The release runs of 1ae5d4b and 0b37c25
+=======================================
 
-Started at 02:32 UTC in a fresh clone with a ``build`` folder holding only 1.0's stage results (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``). Its stages up to the first route's main passes repeat those of ``fd0f9e9`` exactly (the patch, placement and route inputs are the same, at 14 threads), so the run tests the new round rule on the same two markers.
+The run of ``1ae5d4b`` was started at 02:32 UTC and stopped by hand in its first route at 02:44, when the sign-off of the best routed database (below) showed a capacitance miss on one of 1.0's nets that the repair at ``1ae5d4b`` would not have let go. ``0b37c25`` lets such nets go for one more electrical repair (fanout alone aside, since OpenSTA counts antenna diodes in fanout and sign-off does not).
+
+The release run of ``0b37c25`` started at 02:44 UTC in a fresh clone whose ``build`` held only 1.0's stage results (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``). Its patch, placement and first route's main passes repeat those of ``fd0f9e9`` exactly, so the run tests the new round rule on the same two markers.
 
 The best routed database
 ========================

@@ -17,7 +17,7 @@ parser.add_argument("--patterns", type=int, default=8192)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--density", type=float, default=0.6, help="largest share of a 20 um bin that the new cells may fill up to")
 parser.add_argument("--inserted", nargs="*", default=[], help="output ports that the layout added or rewired")
-parser.add_argument("--hold", nargs="*", default=[], help="REGEX=0|1: register outputs (instance/pin) held at a value in the upper half of the patterns")
+parser.add_argument("--hold", nargs="*", default=[], help="GROUP:REGEX=0|1: register outputs (instance/pin) held at a value in the share of the patterns that belongs to GROUP (1, 2, ...); the first share stays random")
 parser.add_argument("--copy-held", action="store_true", help="copy every gate whose cone reaches a held register instead of reusing the layout's")
 args = parser.parse_args()
 sys.setrecursionlimit(200000)
@@ -29,8 +29,15 @@ ONES = (1 << WIDTH) - 1
 # A net is matched by its simulated values only when both values occur often enough,
 # because rarely switching nets (decoders, wide gates) look alike on random patterns.
 SPREAD = WIDTH // 128
-HALF = ONES ^ ((1 << (WIDTH // 2)) - 1)
-HOLDS = [(re.compile(text.rsplit("=", 1)[0]), text.rsplit("=", 1)[1] == "1") for text in args.hold]
+HOLDS = []
+for text in args.hold:
+    group, rest = text.split(":", 1)
+    HOLDS.append((int(group), re.compile(rest.rsplit("=", 1)[0]), rest.rsplit("=", 1)[1] == "1"))
+SHARE = WIDTH // (max([group for group, _, _ in HOLDS], default=0) + 1)
+
+
+def share(group):
+    return ((1 << SHARE) - 1) << (group * SHARE)
 
 log = open(args.report, "w")
 
@@ -161,9 +168,9 @@ class Simulation:
         name = f"{inst}/{pin}"
         if name not in self.sources:
             value = random_source.getrandbits(WIDTH)
-            for pattern, level in HOLDS:
+            for group, pattern, level in HOLDS:
                 if pattern.fullmatch(name):
-                    value = value | HALF if level else value & ~HALF
+                    value = value | share(group) if level else value & ~share(group)
                     held.add(name)
             self.sources[name] = value
         return self.sources[name]
@@ -336,11 +343,11 @@ if missing:
     fail(f"endpoints of the new netlist that the layout lacks: {missing[:10]}")
 changed = sorted(point for point, net in new_points.items() if new.value(net) != layout.value(points[point]))
 say(f"patterns: {WIDTH}, seed {args.seed}")
-for pattern, level in HOLDS:
+for group, pattern, level in HOLDS:
     matched = sorted(name for name in held if pattern.fullmatch(name))
     if not matched:
         fail(f"hold {pattern.pattern} matches no register output")
-    say(f"held at {int(level)} in half the patterns: {', '.join(matched)}")
+    say(f"held at {int(level)} in share {group} of the patterns: {', '.join(matched)}")
 say(f"endpoints: {len(new_points)} in the new netlist, {len(points)} in the layout, {len(changed)} changed")
 for point in changed:
     say(f"changed {point[0]} {point[1]}")

@@ -8,7 +8,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its first netlist was withdrawn after every route of it knotted in the table, the redesigned netlist reads the table through the geometry unit's own lookup, its release run at `503f3bb` routed clean but missed setup by 0.768 ns, and the run of `fd0f9e9` stopped on 4 route markers. The release run of `1ae5d4b` had not ended when this was written (release 1.1, below).
+**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its first netlist was withdrawn after every route of it knotted in the table, the redesigned netlist reads the table through the geometry unit's own lookup, its release run at `503f3bb` routed clean but missed setup by 0.768 ns, and the run of `fd0f9e9` stopped on 4 route markers. The release run of `0b37c25` had not ended when this was written (release 1.1, below).
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -91,11 +91,11 @@ Runs (`runs/eco1-redesign.rst`):
 | Development copy, first route | `ff650da` | no marker after 9 passes and two antenna rounds (33 min at 14 threads); the withdrawn netlist was at 115 markers after 11 passes (87 min) |
 | Release run | `503f3bb` | first route clean (41 min), second route clean (18 min); final extraction setup -0.768 ns on the select register inputs, through 1.0's size-1 address decoders: the slack gate stopped it |
 | Release run | `fd0f9e9` | the patch's own read decode met the select register inputs at placement; the first route ended with 2 markers after 14 passes (32 min), shorts at two pins beside a clock trunk in the register file, and its one repair round left 4 |
-| Release run | `1ae5d4b` | running: the same stages with every repair round given to a few markers |
+| Release run | `0b37c25` | running: the same stages with every repair round given to a few markers, and 1.0's nets with a capacitance miss let go in the repair |
 
 Open:
 
-- The release run of `1ae5d4b` (started 02:32 UTC on 2026-12-26, a fresh clone whose `build` held only 1.0's stage results from the fresh clone of release 1.0, at the release MD5s). **Release 1.1 is not signed off** until it ends with SIGNOFF PASS.
+- The release run of `0b37c25` (started 02:44 UTC on 2026-12-26, a fresh clone whose `build` held only 1.0's stage results from the fresh clone of release 1.0, at the release MD5s). **Release 1.1 is not signed off** until it ends with SIGNOFF PASS.
 - The views, sign-off and own checks of the best routed ECO database so far, that of `503f3bb`, are in `runs/eco1-redesign.rst`.
 - The bench cannot see the geometry unit's tile read enable and post valid; the unit test `make eco1-unit` checks them directly. One hand mutant of the patch survives the bench (a write that also takes the lookup while idle, which no port shows).
 
