@@ -142,14 +142,34 @@ The markers are metal2 shorts between the clock trunk ``clknet_3_4_0_clk_regs`` 
 
 The repair rounds stopped after one round because the count rose from 2 to 4; that rule came from the withdrawn netlist, whose rounds sat on 27 markers. At ``1ae5d4b`` a few markers (20 or fewer) get all four rounds, with the rip box growing by 5 um each round.
 
-The release runs of 1ae5d4b and 0b37c25
-=======================================
+The release runs of 1ae5d4b, 0b37c25 and ba61c2e
+================================================
 
-The run of ``1ae5d4b`` was started at 02:32 UTC and stopped by hand in its first route at 02:44, when the sign-off of the best routed database (below) showed a capacitance miss on one of 1.0's nets that the repair at ``1ae5d4b`` would not have let go. ``0b37c25`` lets such nets go for one more electrical repair (fanout alone aside, since OpenSTA counts antenna diodes in fanout and sign-off does not).
+The run of ``1ae5d4b`` was started at 02:32 UTC and stopped by hand in its first route at 02:44, when the sign-off of the best routed database (below) showed a capacitance miss on one of 1.0's nets that the repair at ``1ae5d4b`` would not have let go. ``0b37c25`` lets such nets go for one more electrical repair (fanout alone aside, since OpenSTA counts antenna diodes in fanout and sign-off does not). Its run, started at 02:44, was stopped by hand in its first route at 02:53, when the same sign-off showed that the patch had missed ``bs_wr_en``.
 
-The release run of ``0b37c25`` started at 02:44 UTC in a fresh clone whose ``build`` held only 1.0's stage results (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``). Its patch, placement and first route's main passes repeat those of ``fd0f9e9`` exactly, so the run tests the new round rule on the same two markers.
+The release run of ``ba61c2e`` started at 02:53 UTC in a fresh clone whose ``build`` held only 1.0's stage results (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``). Its patch changes 77 endpoints, adds 603 cells and removes 296.
 
 The best routed database
 ========================
 
-The database of ``503f3bb`` (both routes clean, setup -0.768 ns) is the best routed ECO database so far. Its views, sign-off and own checks were run in that run's folder on a copy of ``eco1_route2.odb`` made by hand as ``final.odb``, since the slack gate had stopped the final stage.
+The database of ``503f3bb`` (both routes clean, setup -0.768 ns on the flow's extraction) is the best routed ECO database so far. Its views, sign-off (``-j 8``, no record) and own checks were run in that run's folder on a copy of ``eco1_route2.odb`` (MD5 ``0cfe2787``) made by hand as ``final.odb``, since the slack gate had stopped the final stage; 1.0's ``final.odb`` there still had the release MD5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, antenna, placement, bench, coverage, grid, parasitics, corners, crossings, clocks, exceptions, constrained, sdc, power, macros, ir, lvs, routing, mutants
+     - pass
+   * - frozen
+     - pass, 7 of 7: no start cell moved, the 294 removed cells as listed
+   * - electrical
+     - fail: ``g_bank[5].u_sram/b_dout[8]`` drives 302.8 fF (at most 300), one of 1.0's nets that a neighbour's new wire pushed over; the repair at ``503f3bb`` held 1.0's nets
+   * - slack
+     - fail: setup -0.727 ns at slow in ``func`` and ``mbist``, ``access_addr[0]`` to ``select20[44]``, 61 endpoints
+   * - equiv, rtl
+     - fail: 1 of 12,011 registers differs, ``u_regfile.bs_wr_en``; every other register, the select register's steering, the widened gate enables and the read multiplexer among them, is proved against the new netlist and the patched RTL
+   * - gatesim
+     - fail: ``bs_table`` and ``bs_sweep`` on the final netlist (a naming write changed its entry), 22 of 24 items passed
+
+The patch's simulation had held only a read's registers, and on the other half of the patterns a ``BS_TABLE`` write with bit 14 set occurs in about 1 of 2,048, so ``bs_wr_en``'s input read as unchanged. A second share of the patterns now holds such a write (``ba61c2e``), and the patch finds 77 changed endpoints. Sign-off's ``equiv`` is the proof that random patterns are not, and here it did its work.

@@ -8,7 +8,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its first netlist was withdrawn after every route of it knotted in the table, the redesigned netlist reads the table through the geometry unit's own lookup, its release run at `503f3bb` routed clean but missed setup by 0.768 ns, and the run of `fd0f9e9` stopped on 4 route markers. The release run of `0b37c25` had not ended when this was written (release 1.1, below).
+**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its first netlist was withdrawn after every route of it knotted in the table, the redesigned netlist reads the table through the geometry unit's own lookup, its release run at `503f3bb` routed clean but missed setup by 0.768 ns, the run of `fd0f9e9` stopped on 4 route markers, and sign-off of the best routed database found that the patch had missed `bs_wr_en`. The release run of `ba61c2e` had not ended when this was written (release 1.1, below).
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -73,12 +73,12 @@ CI (`make ci`) at `1eeb41e`, the last commit that changed code, passed 5 of 5 st
 
 ## Release 1.1
 
-Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and, with bit 15 clear, its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, the ECO's stages in `eco/`, and `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the patch's removed cells under `except`, and goals derived from the patch: no start cell moved, at most 295 cells removed, 1,000 added and 5,000 nets rerouted). CI runs that configuration's `lock,design,bench` and `make eco1-unit` on the patched copy.
+Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and, with bit 15 clear, its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, the ECO's stages in `eco/`, and `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the patch's removed cells under `except`, and goals derived from the patch: no start cell moved, at most 296 cells removed, 1,000 added and 5,000 nets rerouted). CI runs that configuration's `lock,design,bench` and `make eco1-unit` on the patched copy.
 
 The first netlist of release 1.1 gave the read-back its own 64:1 multiplexer, and every route of it knotted in the table (`runs/eco1-knot.rst`); it is withdrawn. The read-back now goes through the geometry unit's own table lookup (`runs/eco1-redesign.rst`, design review E1 to E3):
 
 - A `BS_TABLE` read whose pending cycle finds the geometry unit idle opens the geometry datapath clock gate for that cycle, and the registered one-hot select loads the named entry's select. The read hold captures the lookup's weight in the perform cycle. While a pass runs, the select register loads only from the pass, and the read tests whether it holds the named entry's select: if so, bits 7:0 carry the weight with bit 15 clear; if not, bit 15 is set and bits 7:0 are those of the last value written, as 1.0 returned. No flip-flop is added.
-- The patch (`eco/scripts/patch.py`) holds half of its 8,192 simulation patterns at such a read, so that all 64 select inputs read as changed (76 endpoints), takes the weight from the post bus register's inputs instead of copying the tree, forms the widened enable beside each of the 42 geometry gates, and copies its own decode of the read address. It adds 601 cells and removes 295. Against the withdrawn netlist the first route's nets fell from 1,772 to about 1,190, the new half-perimeter from 266 to about 157 mm, and the nets with new wire in the knot box from 267 to 21.
+- The patch (`eco/scripts/patch.py`) holds a share of its 8,192 simulation patterns at such a read and another at a `BS_TABLE` write, so that all 64 select inputs and `bs_wr_en` read as changed (77 endpoints), takes the weight from the post bus register's inputs instead of copying the tree, forms the widened enable beside each of the 42 geometry gates, and copies its own decode of the read address. It adds 603 cells and removes 296. Against the withdrawn netlist (release run of `1eeb41e`) the first route's nets fell from 1,772 to 1,176, the new half-perimeter from 266 to 157 mm, and the nets with new wire in the knot box from 267 to 21 (development copy at `ff650da`, `eco/scripts/new_wire.py`).
 - The paths from the named entry and the table to the read hold keep two cycles (`eco/rsm_eco1.sdc`, assertion `a_table_still`), because the named entry's path through the lookup's decode missed a single cycle; the path from the select register through the lookup is a single-cycle path.
 - Placement locks every start cell. A start cell that a repair resizes keeps its place or goes back to its size. The first route lays the changed nets after a full global route, the repair buffers only the ECO's nets, and the second route lays the repaired nets and the first route's trunks.
 
@@ -91,11 +91,13 @@ Runs (`runs/eco1-redesign.rst`):
 | Development copy, first route | `ff650da` | no marker after 9 passes and two antenna rounds (33 min at 14 threads); the withdrawn netlist was at 115 markers after 11 passes (87 min) |
 | Release run | `503f3bb` | first route clean (41 min), second route clean (18 min); final extraction setup -0.768 ns on the select register inputs, through 1.0's size-1 address decoders: the slack gate stopped it |
 | Release run | `fd0f9e9` | the patch's own read decode met the select register inputs at placement; the first route ended with 2 markers after 14 passes (32 min), shorts at two pins beside a clock trunk in the register file, and its one repair round left 4 |
-| Release run | `0b37c25` | running: the same stages with every repair round given to a few markers, and 1.0's nets with a capacitance miss let go in the repair |
+| Sign-off of the best routed database (that of `503f3bb`, a copy of its `eco1_route2.odb`) | `503f3bb` | SIGNOFF FAIL: `slack` (setup -0.727 ns), `electrical` (one of 1.0's bank outputs at 302.8 fF of 300), `equiv` and `rtl` (`bs_wr_en` only, which the patch had missed) and `gatesim` (`bs_table`, `bs_sweep`); `frozen`, `lvs`, `routing`, `antenna`, `ir` and 17 other checks passed |
+| Release runs | `1ae5d4b`, `0b37c25` | stopped by hand in their first routes when the sign-off above found the capacitance miss and `bs_wr_en` |
+| Release run | `ba61c2e` | running: the patch finds `bs_wr_en` (77 endpoints), every repair round goes to a few markers, and 1.0's nets with a capacitance miss are let go in the repair |
 
 Open:
 
-- The release run of `0b37c25` (started 02:44 UTC on 2026-12-26, a fresh clone whose `build` held only 1.0's stage results from the fresh clone of release 1.0, at the release MD5s). **Release 1.1 is not signed off** until it ends with SIGNOFF PASS.
+- The release run of `ba61c2e` (started 02:53 UTC on 2026-12-26, a fresh clone whose `build` held only 1.0's stage results from the fresh clone of release 1.0, at the release MD5s). **Release 1.1 is not signed off** until it ends with SIGNOFF PASS.
 - The views, sign-off and own checks of the best routed ECO database so far, that of `503f3bb`, are in `runs/eco1-redesign.rst`.
 - The bench cannot see the geometry unit's tile read enable and post valid; the unit test `make eco1-unit` checks them directly. One hand mutant of the patch survives the bench (a write that also takes the lookup while idle, which no port shows).
 
