@@ -295,3 +295,39 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - 0 after 10 passes; round 1 at 0
      - ``frozen`` and 16 more checks passed before the stop
+   * - Release 1.1 redesigned, development copy (``eco1-redesign.rst``): the read-back through the table lookup
+     - ``ff650da``
+     - First route, repair and second route; final extraction
+     - -0.394 (extracted)
+     - -3.358
+     - +0.045
+     - not printed by the incremental global route
+     - first route 10,541 ... 6, 0 after 9 passes; second route 0
+     - 4 start cells moved by the repairs (frozen check on a hand copy)
+   * - Release 1.1 redesigned, release run (``eco1-redesign.rst``)
+     - ``503f3bb``
+     - Both routes; slack gate failed at the final extraction
+     - -0.768 (extracted)
+     -
+     - +0.044
+     - not printed by the incremental global route
+     - first route 0 after 9 passes and 3 antenna rounds; second route 0
+     - sign-off of a hand copy of its routed database: 25 passed; slack, electrical, equiv, rtl, gatesim and record failed
+   * - Release 1.1 redesigned, release run (``eco1-redesign.rst``)
+     - ``fd0f9e9``
+     - First route with 4 markers left; stopped
+     - not extracted
+     -
+     -
+     - not printed by the incremental global route
+     - 11,114 ... 2 after 14 passes; round 1 at 4
+     -
+   * - Release 1.1 redesigned, release run (``eco1-redesign.rst``)
+     - ``ba61c2e``
+     - Both routes; slack gate failed at the final extraction
+     - -0.095 (extracted, eight new paths)
+     -
+     - +0.050
+     - not printed by the incremental global route
+     - first route 0 after 9 passes and 1 antenna round; second route 0
+     - 603 cells added and 296 removed by the patch

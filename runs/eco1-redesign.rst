@@ -147,7 +147,42 @@ The release runs of 1ae5d4b, 0b37c25 and ba61c2e
 
 The run of ``1ae5d4b`` was started at 02:32 UTC and stopped by hand in its first route at 02:44, when the sign-off of the best routed database (below) showed a capacitance miss on one of 1.0's nets that the repair at ``1ae5d4b`` would not have let go. ``0b37c25`` lets such nets go for one more electrical repair (fanout alone aside, since OpenSTA counts antenna diodes in fanout and sign-off does not). Its run, started at 02:44, was stopped by hand in its first route at 02:53, when the same sign-off showed that the patch had missed ``bs_wr_en``.
 
-The release run of ``ba61c2e`` started at 02:53 UTC in a fresh clone whose ``build`` held only 1.0's stage results (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``). Its patch changes 77 endpoints, adds 603 cells and removes 296.
+The release run of ``ba61c2e`` started at 02:53 UTC in a fresh clone whose ``build`` held only 1.0's stage results (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``, the release MD5s); 1.0's stages were "inputs unchanged" and every ECO stage started empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - Synthesis, patch, placement
+     - 89 s, 47 s, 82 s
+     - 77 changed endpoints, 603 cells added, 296 removed; 1,203 nets to route (724 new, 479 with changed pins)
+   * - First route, 14 threads
+     - 2,014 s (34 min, against the hour of 1.0's full route)
+     - markers 11,316 5,624 5,594 690 78 37 23 23 0; 12 antenna nets, cleared in one round (461 40 12 1 1 0); no marker
+   * - Extraction, repair
+     - 124 s, 114 s
+     - setup -0.933 ns and hold -0.014 ns before the repair; 2 fanout buffers on the ECO's nets, one of 1.0's nets with a capacitance miss let go and repaired, setup +0.246, +0.287 and +0.300 ns on the repair's estimate in three rounds, 77 hold buffers
+   * - Second route, 14 threads
+     - 1,638 s
+     - 1,436 nets; markers 8,842 1,106 755 111 41 15 15 0; two antenna rounds; no marker
+   * - Final extraction and slack gate
+     - about 2 min
+     - **setup -0.095 ns**, hold +0.050 ns: the gate failed and the run stopped
+
+Both routes ended without a marker, so the new round rule was not needed here (the patch's two more cells changed the placement, and the first route's main passes ended clean). Eight endpoints miss on the final extraction, all of them new paths::
+
+   u_regfile/rdata[1]$_DFF_P_/D          -0.09
+   u_geometry/select20[49]$_DFF_P_/D     -0.08
+   u_geometry/select20[51]$_DFF_P_/D     -0.07
+   u_geometry/select20[48]$_DFF_P_/D     -0.07
+   u_geometry/select20[18]$_DFF_P_/D     -0.05
+   u_geometry/select20[17]$_DFF_P_/D     -0.05
+   u_geometry/select20[34]$_DFF_P_/D     -0.01
+   u_geometry/select20[37]$_DFF_P_/D     -0.01
+
+The repair's 0.3 ns margin was not enough for the second route, which moved these paths by about 0.4 ns. The next step is a scripted fix stage on the routed database: setup repair on the final extraction (resizing and pin swaps, start cells settled in place), a third route of the nets it changes, and the final extraction again. The run's folder keeps every stage up to the second route, so that stage can start from ``eco1_route2.odb``.
 
 The best routed database
 ========================
@@ -159,8 +194,8 @@ The database of ``503f3bb`` (both routes clean, setup -0.768 ns on the flow's ex
 
    * - Check
      - Result
-   * - lock, design, size, structure, antenna, placement, bench, coverage, grid, parasitics, corners, crossings, clocks, exceptions, constrained, sdc, power, macros, ir, lvs, routing, mutants
-     - pass
+   * - lock, design, size, structure, antenna, placement, bench, coverage, grid, parasitics, corners, crossings, clocks, exceptions, constrained, sdc, power, macros, ir, lvs, routing, mutants, drc, goals
+     - pass (25 checks; ``drc`` 3 of 3 in 68 minutes, ``goals`` 7 of 7)
    * - frozen
      - pass, 7 of 7: no start cell moved, the 294 removed cells as listed
    * - electrical
@@ -171,5 +206,60 @@ The database of ``503f3bb`` (both routes clean, setup -0.768 ns on the flow's ex
      - fail: 1 of 12,011 registers differs, ``u_regfile.bs_wr_en``; every other register, the select register's steering, the widened gate enables and the read multiplexer among them, is proved against the new netlist and the patched RTL
    * - gatesim
      - fail: ``bs_table`` and ``bs_sweep`` on the final netlist (a naming write changed its entry), 22 of 24 items passed
+
+Verdict: ``SIGNOFF FAIL rsm_eco1 (not signed off): 25 passed; failed: gatesim, equiv, rtl, slack, electrical, record; not applicable: rebuilt, levels, faults`` (``record`` because ``runs/signoff.csv`` has no ``rsm_eco1`` row, as this run was not recorded). Its figures: 765 cells added, 294 removed, 22 resized, 0 moved, 3,912 nets rerouted; setup -0.727 ns at slow, +2.387 at typical, +3.137 at fast; hold +0.029 ns at fast, +0.099 at typical, +0.173 at slow; IR drop 0.442% at peak power; 105,784 placed cells, 63.1% utilization.
+
+The release 1.1 paths on the views' SPEF of that database (``make eco1-new-paths``, one corner a session, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+   * - Whole design
+     - -0.768
+     - +0.040
+   * - Select register through the lookup to the read hold (single cycle)
+     - -0.071 (``rdata[0]``)
+     - +1.171
+   * - Into the select register (the lookup's steering)
+     - -0.768 (``select20[44]``)
+     - +0.445
+   * - Geometry gate enables
+     - +0.410
+     - +0.784
+   * - Named entry to the read hold (two cycles)
+     - +6.268 (``rdata[1]``), which is -2.242 against one cycle
+     - +0.676
+   * - Table entries to the read hold (two cycles)
+     - +8.970
+     - +1.087
+
+Release 1.0's margins were +0.257 ns of setup at slow and +0.035 ns of hold at fast (sign-off). On this database sign-off read setup -0.727 ns at slow, all of it on the new paths. The named entry's path needs its two cycles: against one cycle it would miss by 2.2 ns.
+
+The own checks on the same database (the targets of ``eco/signoff.sh``, run by hand against that folder's views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Clock tree (``make check-clock-tree``, views' slow SPEF)
+     - pass: ``clk`` insertion 2.160 to 2.616 ns, skew 0.455 ns; ``ring_clk`` 0.992 to 1.101 ns, skew 0.109 ns (1.0: 2.600 ns and 0.453 ns)
+   * - Clock trunks (``make check-clock-ndr``)
+     - **fail**: 1 segment of 17,314 under double width outside the taper box, ``mixed_leaf_9_net`` on Metal2, 0.200 um wide and 2.94 um long at (2,285.18, 135.14) um, a trunk that the ECO routes laid again
+   * - Electromigration (``make check-em``)
+     - pass: worst segment 0.969 of the limit (VSS Metal1), via 0.290 (VDD TopVia1), as 1.0
+   * - IR at 1.25 times peak power (``make report-ir-em``)
+     - not run: it reads sign-off's report, which that run had not written when these notes were made; sign-off's ``ir`` passed
+   * - Scan shift through all eight chains
+     - pass, 11,997 of 11,997 scan flops
+   * - Four-state run (``make eco1-xcheck``)
+     - pass on the patched RTL and the netlist: 6 control outputs known for 1,200 cycles after reset
+   * - Outline (``make eco1-check-outline``)
+     - pass, 0 failed
+   * - View readers (``make views-read``)
+     - ended without an error
 
 The patch's simulation had held only a read's registers, and on the other half of the patterns a ``BS_TABLE`` write with bit 14 set occurs in about 1 of 2,048, so ``bs_wr_en``'s input read as unchanged. A second share of the patterns now holds such a write (``ba61c2e``), and the patch finds 77 changed endpoints. Sign-off's ``equiv`` is the proof that random patterns are not, and here it did its work.

@@ -8,7 +8,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its first netlist was withdrawn after every route of it knotted in the table, the redesigned netlist reads the table through the geometry unit's own lookup, its release run at `503f3bb` routed clean but missed setup by 0.768 ns, the run of `fd0f9e9` stopped on 4 route markers, and sign-off of the best routed database found that the patch had missed `bs_wr_en`. The release run of `ba61c2e` had not ended when this was written (release 1.1, below).
+**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**: its first netlist was withdrawn after every route of it knotted in the table, the redesigned netlist reads the table through the geometry unit's own lookup, its release run at `503f3bb` routed clean but missed setup by 0.768 ns, the run of `fd0f9e9` stopped on 4 route markers, and sign-off of the best routed database found that the patch had missed `bs_wr_en`. The release run of `ba61c2e` routed clean and stopped at the final slack gate at -0.095 ns (release 1.1, below).
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -91,14 +91,14 @@ Runs (`runs/eco1-redesign.rst`):
 | Development copy, first route | `ff650da` | no marker after 9 passes and two antenna rounds (33 min at 14 threads); the withdrawn netlist was at 115 markers after 11 passes (87 min) |
 | Release run | `503f3bb` | first route clean (41 min), second route clean (18 min); final extraction setup -0.768 ns on the select register inputs, through 1.0's size-1 address decoders: the slack gate stopped it |
 | Release run | `fd0f9e9` | the patch's own read decode met the select register inputs at placement; the first route ended with 2 markers after 14 passes (32 min), shorts at two pins beside a clock trunk in the register file, and its one repair round left 4 |
-| Sign-off of the best routed database (that of `503f3bb`, a copy of its `eco1_route2.odb`) | `503f3bb` | SIGNOFF FAIL: `slack` (setup -0.727 ns), `electrical` (one of 1.0's bank outputs at 302.8 fF of 300), `equiv` and `rtl` (`bs_wr_en` only, which the patch had missed) and `gatesim` (`bs_table`, `bs_sweep`); `frozen`, `lvs`, `routing`, `antenna`, `ir` and 17 other checks passed |
+| Sign-off of the best routed database with all its checks (that of `503f3bb`, a copy of its `eco1_route2.odb`) | `503f3bb` | SIGNOFF FAIL, 25 passed: `slack` (setup -0.727 ns at slow, hold +0.029 ns at fast, against 1.0's +0.257 and +0.035), `electrical` (one of 1.0's bank outputs at 302.8 fF of 300), `equiv` and `rtl` (`bs_wr_en` only, which the patch had missed), `gatesim` (`bs_table`, `bs_sweep`) and `record` failed; `frozen` (765 cells added, 294 removed, 0 moved, 3,912 nets rerouted), `goals`, `drc`, `lvs`, `routing`, `antenna`, `ir` (0.442%) and the rest passed. Own checks: clock tree (insertion 2.616 ns, skew 0.455 ns), EM (0.969), scan shift, four-state run and outline pass; one trunk segment under double width fails |
 | Release runs | `1ae5d4b`, `0b37c25` | stopped by hand in their first routes when the sign-off above found the capacitance miss and `bs_wr_en` |
-| Release run | `ba61c2e` | running: the patch finds `bs_wr_en` (77 endpoints), every repair round goes to a few markers, and 1.0's nets with a capacitance miss are let go in the repair |
+| Release run | `ba61c2e` | 77 endpoints, 603 cells added and 296 removed; first route clean (34 min, against the hour of 1.0's full route), second route clean (27 min); final extraction setup **-0.095 ns** on eight new paths (`rdata[1]` and seven select register inputs), hold +0.050 ns: the slack gate stopped it before the views and sign-off |
 
 Open:
 
-- The release run of `ba61c2e` (started 02:53 UTC on 2026-12-26, a fresh clone whose `build` held only 1.0's stage results from the fresh clone of release 1.0, at the release MD5s). **Release 1.1 is not signed off** until it ends with SIGNOFF PASS.
-- The views, sign-off and own checks of the best routed ECO database so far, that of `503f3bb`, are in `runs/eco1-redesign.rst`.
+- **Release 1.1 is not signed off.** The release run of `ba61c2e` (a fresh clone whose `build` held only 1.0's stage results, at the release MD5s) stopped at the final slack gate at -0.095 ns of setup, with both routes clean. The next step is a scripted fix stage on its routed database, then the views, sign-off and own checks; `runs/signoff.csv` has no `rsm_eco1` row yet.
+- On the best routed database so far (that of `503f3bb`) one clock trunk segment runs under double width outside the router's taper box, and the IR report script did not accept that run's report ("report.json names no single database"); neither is judged yet on a database of the current netlist.
 - The bench cannot see the geometry unit's tile read enable and post valid; the unit test `make eco1-unit` checks them directly. One hand mutant of the patch survives the bench (a write that also takes the lookup while idle, which no port shows).
 
 ## Layout of the repository
