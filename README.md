@@ -69,7 +69,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `1eeb41e`, the last commit that changed code, passed 5 of 5 steps on a clean clone with an empty `HOME` in 567 s, at low priority beside the release 1.1 run: unit 77 s, bench with coverage and mutants 210 s, release 1.1's bench 54 s, flow to scan stitching 179 s, early sign-off 45 s. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
+CI (`make ci`) at `744ad5c`, the last commit that changed code, passed 6 of 6 steps on a clean clone with an empty `HOME` in 543 s, beside a release 1.1 run: unit 81 s, bench with coverage and mutants 196 s, release 1.1's bench 56 s, release 1.1's lookup unit test 12 s, flow to scan stitching 154 s, early sign-off 44 s. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
 
 ## Release 1.1
 
@@ -131,7 +131,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.1's configuration on the patched copy, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
+| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.1's configuration on the patched copy, release 1.1's lookup unit test, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
 | `make unit` | Unit testbenches |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make bench` | The top-level testbench through `signoff` |
