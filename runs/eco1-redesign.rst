@@ -182,7 +182,7 @@ Both routes ended without a marker, so the new round rule was not needed here (t
    u_geometry/select20[34]$_DFF_P_/D     -0.01
    u_geometry/select20[37]$_DFF_P_/D     -0.01
 
-The repair's 0.3 ns margin was not enough for the second route, which moved these paths by about 0.4 ns. A probe ran ``eco/scripts/repair.tcl`` by hand on a copy of that run's ``eco1_route2.odb`` and its final parasitics (outside the run's folder): its electrical repair found nothing to do, and OpenROAD crashed (signal 11) at the first iteration of the setup repair, on 63 endpoints below the 0.3 ns margin. The crash was not looked into. The next step is a scripted fix stage on the routed database: setup repair on the final extraction (resizing and pin swaps, start cells settled in place), a third route of the nets it changes, and the final extraction again. The run's folder keeps every stage up to the second route, so that stage can start from ``eco1_route2.odb``.
+The repair's 0.3 ns margin was not enough for the second route, which moved these paths by about 0.4 ns. A probe ran ``eco/scripts/repair.tcl`` by hand on a copy of that run's ``eco1_route2.odb`` and its final parasitics (outside the run's folder): its electrical repair found nothing to do, and OpenROAD crashed (signal 11) at the first iteration of the setup repair, on 63 endpoints below the 0.3 ns margin, and again with pin swaps off. Its stack runs from ``rsz::SizeUpMove::doMove`` through ``odb::dbInst::swapMaster`` to ``grt::GlobalRouter::addDirtyNet``, so the global router's database callback is live in that session while the router holds no routing of its own; the repair of the first route's database, in the same script, did not crash. This was not looked into further. The next step is a scripted fix stage on the routed database: setup repair on the final extraction (resizing and pin swaps, start cells settled in place), a third route of the nets it changes, and the final extraction again. The run's folder keeps every stage up to the second route, so that stage can start from ``eco1_route2.odb``.
 
 The best routed database
 ========================
