@@ -80,7 +80,7 @@ The first netlist of release 1.1 gave the read-back its own 64:1 multiplexer, an
 - A `BS_TABLE` read whose pending cycle finds the geometry unit idle opens the geometry datapath clock gate for that cycle, and the registered one-hot select loads the named entry's select. The read hold captures the lookup's weight in the perform cycle. While a pass runs, the select register loads only from the pass, and the read tests whether it holds the named entry's select: if so, bits 7:0 carry the weight with bit 15 clear; if not, bit 15 is set and bits 7:0 are those of the last value written, as 1.0 returned. No flip-flop is added.
 - The patch (`eco/scripts/patch.py`) holds a share of its 8,192 simulation patterns at such a read and another at a `BS_TABLE` write, so that all 64 select inputs and `bs_wr_en` read as changed (77 endpoints), takes the weight from the post bus register's inputs instead of copying the tree, forms the widened enable beside each of the 42 geometry gates, and copies its own decode of the read address. It adds 603 cells and removes 296. Against the withdrawn netlist (release run of `1eeb41e`) the first route's nets fell from 1,772 to 1,176, the new half-perimeter from 266 to 157 mm, and the nets with new wire in the knot box from 267 to 21 (development copy at `ff650da`, `eco/scripts/new_wire.py`).
 - The paths from the named entry and the table to the read hold keep two cycles (`eco/rsm_eco1.sdc`, assertion `a_table_still`), because the named entry's path through the lookup's decode missed a single cycle; the path from the select register through the lookup is a single-cycle path.
-- Placement locks every start cell. A start cell that a repair resizes keeps its place or goes back to its size. The first route lays the changed nets after a full global route, the repair buffers only the ECO's nets, and the second route lays the repaired nets and the first route's trunks.
+- Placement locks every start cell. A start cell that a repair resizes keeps its place or goes back to its size. The first route lays the changed nets after a full global route, the repair buffers only the ECO's nets and those of 1.0's nets that the routes pushed over a slew or capacitance limit, and the second route lays the repaired nets and the first route's trunks.
 
 Runs (`runs/eco1-redesign.rst`):
 
