@@ -13,6 +13,12 @@ if {[info exists ::env(CLOCK_PORTS)]} {
 # the pin's box grown by five Metal2 pitches (three, one for the snap, one for the last grid
 # step) and half the default width for the wire end. A narrow piece wholly inside it is
 # counted as taper and listed apart; any other narrow piece fails.
+# A piece between two pins of the net is narrow along its whole length when the taper boxes
+# of its ends touch: the router writes a path piece by piece (routeNet_postAstarWritePath),
+# narrows it up to one grid step past the first box (splitPathSeg), and narrows the rest as
+# well if that point lies in the second box. A piece that the union of the net's taper boxes
+# on its layer covers from end to end is therefore taper too, and is counted apart; a piece
+# with a gap between the boxes fails.
 set taper_pitches 5
 set taper_grid_layer Metal2
 
@@ -148,6 +154,37 @@ set wide_count 0
 set wide_length 0
 set access_count 0
 set access_length 0
+set between_count 0
+set between_length 0
+
+# whether the union of the taper boxes on the piece's layer covers it from end to end: along
+# its long side, the boxes that hold its whole short side give intervals, which must join
+proc covered_by_boxes {piece pins} {
+  lassign $piece layer_name x0 y0 x1 y1 width length
+  set vertical [expr {($y1 - $y0) > ($x1 - $x0)}]
+  set intervals {}
+  foreach pin $pins {
+    lassign $pin layers a0 b0 a1 b1
+    if {$layer_name ni $layers} continue
+    if {$vertical} {
+      if {$x0 < $a0 || $x1 > $a1 || $b1 < $y0 || $b0 > $y1} continue
+      lappend intervals [list [expr {max($b0, $y0)}] [expr {min($b1, $y1)}]]
+    } else {
+      if {$y0 < $b0 || $y1 > $b1 || $a1 < $x0 || $a0 > $x1} continue
+      lappend intervals [list [expr {max($a0, $x0)}] [expr {min($a1, $x1)}]]
+    }
+  }
+  set reach [expr {$vertical ? $y0 : $x0}]
+  set end [expr {$vertical ? $y1 : $x1}]
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval from to
+    if {$from > $reach} {
+      return 0
+    }
+    set reach [expr {max($reach, $to)}]
+  }
+  return [expr {$reach >= $end}]
+}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net $trunks {
@@ -200,7 +237,8 @@ foreach net $trunks {
     }
   }
   $iterator -delete
-  # taper: a piece wholly inside a taper box of one of the net's instance pins, on its layers
+  # taper: a piece wholly inside a taper box of one of the net's instance pins, on its layers,
+  # or covered from end to end by the union of such boxes
   set kinds {}
   foreach piece $pieces {
     lassign $piece layer_name x0 y0 x1 y1 width length
@@ -212,6 +250,9 @@ foreach net $trunks {
         break
       }
     }
+    if {$kind eq "narrow" && [covered_by_boxes $piece $pins]} {
+      set kind between
+    }
     lappend kinds $kind
   }
   foreach piece $pieces kind $kinds {
@@ -219,6 +260,11 @@ foreach net $trunks {
     if {$kind eq "access"} {
       incr access_count
       incr access_length $length
+      continue
+    }
+    if {$kind eq "between"} {
+      incr between_count
+      incr between_length $length
       continue
     }
     lappend narrow [format "%s %s %.3f um wide, %.2f um long at (%.2f, %.2f)" [$net getName] $layer_name \
@@ -237,6 +283,7 @@ foreach net [$block getNets] {
 puts "  nets with $rule_name that are not trunks: $extra"
 puts "trunk segments on [join $rule_layers {, }]: $segments, of which $wide_count ([format %.1f [expr {double($wide_length) / $dbu}]] um) at double width"
 puts "  taper at pins at default width (inside a pin's box grown by [format %.2f [expr {double($taper_reach) / $dbu}]] um, on its layer or Metal2 above Metal1): $access_count segments, [format %.1f [expr {double($access_length) / $dbu}]] um"
+puts "  taper between two pins at default width (covered by the union of their boxes): $between_count segments, [format %.1f [expr {double($between_length) / $dbu}]] um"
 set failed {}
 if {[llength $without_rule] > 0} {
   puts "  without $rule_name: [lrange $without_rule 0 9]"
@@ -255,4 +302,4 @@ if {[llength $narrow] > 0} {
 if {[llength $failed] > 0} {
   fail "[join $failed {, }]"
 }
-puts "clock trunks: PASS [llength $trunks] trunks with $rule_name, $wide_count segments at double width, $access_count taper at pins"
+puts "clock trunks: PASS [llength $trunks] trunks with $rule_name, $wide_count segments at double width, $access_count taper at pins, $between_count taper between pins"

@@ -313,10 +313,15 @@ def main():
     out = []
     try:
         report = json.loads(read_text(os.path.join(args.signoff, "report.json")))
-        hashes = [value for key, value in report.get("inputs", {}).items() if key.endswith(".odb")]
-        if len(hashes) != 1:
-            raise CheckError("report.json names no single database")
-        if sha256(args.db) != hashes[0]:
+        # the layout that the configuration names under [files]; an ECO's configuration
+        # also names its start database, under [frozen]
+        layout = tomllib.loads(read_text(args.config)).get("files", {}).get("odb")
+        if not layout:
+            raise CheckError(f"{args.config}: no odb under [files]")
+        inputs = report.get("inputs", {})
+        if layout not in inputs:
+            raise CheckError(f"report.json does not name {layout} among its inputs")
+        if sha256(args.db) != inputs[layout]:
             raise CheckError(f"{args.db} is not the database that sign-off judged")
         power_mw, power_text = power_summary(report)
         run, window, counted = peak_window(args, report)
@@ -347,7 +352,7 @@ def main():
 
         out.append("IR and EM at peak workload")
         out.append("")
-        out.append(f"database {args.db} (sha256 {hashes[0][:16]}), sign-off output {args.signoff}")
+        out.append(f"database {args.db} (sha256 {inputs[layout][:16]}), sign-off output {args.signoff}")
         out.append(f"power: {power_text}")
         out.append(f"window: [power] workload = {run}, from_ns = {window[0][1]} and to_ns = {window[1][1]}, "
                    f"which the run prints as FIGURE {window[0][1]} {window[0][2]:g} and FIGURE {window[1][1]} {window[1][2]:g}")

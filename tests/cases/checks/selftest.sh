@@ -74,14 +74,18 @@ for variant in good narrow; do
 done
 
 # clock trunks: one default-width piece at a pin of the good design, inside the pin's
-# taper box on Metal2 (taper), leaving it on Metal2, and inside it on Metal3
-for variant in Metal2:1.0:inside:PASS Metal2:8.0:leaving:narrow Metal3:1.0:metal3:narrow; do
-  IFS=: read -r layer length name verdict <<< "$variant"
+# taper box on Metal2 (taper), leaving it on Metal2, and inside it on Metal3; and a piece
+# from pin to pin of the same trunk, with the two boxes meeting (taper) and apart (narrow)
+for variant in Metal2:1.0:inside:PASS:- Metal2:8.0:leaving:narrow:- Metal3:1.0:metal3:narrow:- \
+    Metal2:4.0:two_pins:PASS:4.0 Metal2:9.0:two_pins_apart:narrow:9.0; do
+  IFS=: read -r layer length name verdict partner <<< "$variant"
   wanted=PASS
   [ "$verdict" = narrow ] && wanted="1 trunk segments under double width"
+  partner_env=""
+  [ "$partner" != - ] && partner_env="TAPER_PARTNER_DY=$partner"
   if [ -f "$out/ndr_tiny_good.odb" ] && prepare ndr_taper_$name bash -c \
       "env INPUT_DB=$out/ndr_tiny_good.odb OUTPUT_DEF=$out/ndr_taper_$name.def TAPER_LAYER=$layer \
-         TAPER_LENGTH=$length ${tcl[*]} $cases/ndr_taper_piece.tcl && \
+         TAPER_LENGTH=$length $partner_env ${tcl[*]} $cases/ndr_taper_piece.tcl && \
        env INPUT_DEF=$out/ndr_taper_$name.def OUTPUT_DB=$out/ndr_taper_$name.odb ${tcl[*]} $cases/def_to_db.tcl"; then
     expect ndr_taper_$name "$wanted" env CHECK_DB="$out/ndr_taper_$name.odb" CLOCK_PORTS=clk \
       "${tcl[@]}" "$RSM_ROOT/scripts/check_clock_ndr.tcl"
