@@ -315,9 +315,14 @@ def main():
         report = json.loads(read_text(os.path.join(args.signoff, "report.json")))
         # the layout that the configuration names under [files]; an ECO's configuration
         # also names its start database, under [frozen]
-        layout = tomllib.loads(read_text(args.config)).get("files", {}).get("odb")
+        config = tomllib.loads(read_text(args.config))
+        layout = config.get("files", {}).get("odb")
         if not layout:
             raise CheckError(f"{args.config}: no odb under [files]")
+        for name, value in config.get("vars", {}).items():
+            layout = layout.replace("${" + name + "}", str(value)).replace("$" + name, str(value))
+        if "$" in layout:
+            raise CheckError(f"{args.config}: [files] odb {layout} names a variable that [vars] does not set")
         inputs = report.get("inputs", {})
         if layout not in inputs:
             raise CheckError(f"report.json does not name {layout} among its inputs")
