@@ -7,6 +7,10 @@ set output $::env(FLOW_BUILD)/eco1_repair.odb
 file delete -force $output
 
 # timing on the routed wires, from the extraction of its own session
+# No estimate source is set, so a cell that a repair resizes keeps its nets' extracted
+# parasitics, which stay right because resizing moves no wire. A placement source would
+# replace the SPEF of every net that the repair looks at by a Steiner estimate: on the first
+# route of ba61c2e such a repair read +0.311 ns and left -0.396 ns on its own wires.
 read_spef -corner slow $::env(FLOW_BUILD)/eco1_routed.spef.slow
 read_spef -corner fast $::env(FLOW_BUILD)/eco1_routed.spef.fast
 report_worst_slack -max -digits 3
@@ -80,6 +84,8 @@ if {$electrical > 0} {
   repair_design -max_wire_length 1250
   settle_resized $start_cells $start_masters
 }
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # 1.0's nets with a slew or capacitance miss
 # A rerouted neighbour can put one of 1.0's nets over its limit (a bank output reached 302.8 fF
@@ -105,16 +111,28 @@ if {[llength $missed] > 0} {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+# Setup repair resizes only, so that every net keeps its extracted parasitics. A swapped pin
+# is not where its net's SPEF puts it, and the repair reads that net without its wire: with
+# pin swaps, the run of ba61c2e read +0.300 ns after this repair, and -0.083 ns on its first
+# route's own wires. A buffer that splits a net leaves the driver with the whole SPEF wire,
+# so the repair sees no gain in it and inserted none when allowed to (probe on that run's
+# first route); resizing alone reached +0.027 ns there, read again on the routed wires.
 for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0.3} {incr round} {
-  repair_timing -setup -setup_margin 0.3 -max_utilization 78 -skip_buffering
+  repair_timing -setup -setup_margin 0.3 -max_utilization 78 -skip_buffering -skip_pin_swap \
+    -skip_gate_cloning
   settle_resized $start_cells $start_masters
 }
+report_worst_slack -max -digits 3
 unset_dont_use $barred
-# Hold gets the margin of 1.0's repairs, because rerouting the buffered nets moves them.
+# Hold gets the margin of 1.0's repairs, because rerouting the buffered nets moves them. Its
+# buffers may not take setup below 0.2 ns, so that they leave the setup repair's margin to
+# the second route where it is there.
 if {$hold_slack < 0.0} {
-  repair_timing -hold -hold_margin 0.05 -max_utilization 78
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_utilization 78
   settle_resized $start_cells $start_masters
 }
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 foreach inst $start_cells {
   $inst setDoNotTouch 0
 }
