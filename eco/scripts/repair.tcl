@@ -43,10 +43,9 @@ foreach inst [$block getInsts] {
 
 # electrical and setup repair
 # Only the ECO's nets may be buffered for slew, capacitance and fanout, setup repair only
-# resizes and swaps pins, and a start cell that a repair resizes keeps its place
-# or goes back to its size, because resized start cells moved in legalization and a fanout
-# repair of 1.0's scan enable tree cost its paths 0.4 ns. The setup margin covers the second
-# route, which took 0.3 ns from the read paths.
+# resizes, and a start cell that a repair resizes keeps its place or goes back to its size,
+# because resized start cells moved in legalization and a fanout repair of 1.0's scan enable
+# tree cost its paths 0.4 ns.
 set new_cells [dict create]
 set file [open $::env(FLOW_BUILD)/eco1_cells.txt]
 foreach name [split [string trim [read $file]] "\n"] {
@@ -80,10 +79,18 @@ puts "eco_repair: [dict size $new_cells] ECO cells, [llength $held_nets] nets he
 source $::env(RSM_ROOT)/eco/scripts/settle.tcl
 set barred {sg13g2_buf_1}
 set_dont_use $barred
-if {$electrical > 0} {
-  repair_design -max_wire_length 1250
-  settle_resized $start_cells $start_masters
+# The ECO's nets are buffered at half the slew limit and 30% of the capacitance limit. Its
+# read paths run through cells that have no larger size (nand3_1, nand4_1) driving 80 to
+# 160 fF of routed wire, and setup repair cannot buffer them: a buffer that splits a net
+# leaves the driver with the whole SPEF wire, so the repair sees no gain in it. On the first
+# route of ba61c2e, resizing alone reached +0.027 ns; with these margins the repair buffered
+# 114 of the ECO's nets.
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
 }
+repair_design -max_wire_length 1250 -slew_margin 50 -cap_margin 70
+settle_resized $start_cells $start_masters
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -111,12 +118,11 @@ if {[llength $missed] > 0} {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-# Setup repair resizes only, so that every net keeps its extracted parasitics. A swapped pin
-# is not where its net's SPEF puts it, and the repair reads that net without its wire: with
-# pin swaps, the run of ba61c2e read +0.300 ns after this repair, and -0.083 ns on its first
-# route's own wires. A buffer that splits a net leaves the driver with the whole SPEF wire,
-# so the repair sees no gain in it and inserted none when allowed to (probe on that run's
-# first route); resizing alone reached +0.027 ns there, read again on the routed wires.
+# Setup repair resizes only, so that every net that it touches keeps its extracted
+# parasitics. A swapped pin is not where its net's SPEF puts it, and the repair reads that
+# net without its wire: with pin swaps, the run of ba61c2e read +0.300 ns after this repair,
+# and -0.083 ns on its first route's own wires. The nets that the electrical repair split keep
+# their whole wire in this view, which is pessimistic.
 for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0.3} {incr round} {
   repair_timing -setup -setup_margin 0.3 -max_utilization 78 -skip_buffering -skip_pin_swap \
     -skip_gate_cloning
@@ -133,6 +139,26 @@ if {$hold_slack < 0.0} {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# the repaired design on the first route's wires, with each net of a new cell estimated from
+# its placement, for the record: the routed wire of a split net lies between the two views
+read_spef -corner slow $::env(FLOW_BUILD)/eco1_routed.spef.slow
+read_spef -corner fast $::env(FLOW_BUILD)/eco1_routed.spef.fast
+set estimated {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $estimated [$net getName]]} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco_repair: net [$net getName] of a new cell is not in the timer"
+    }
+    est::estimate_parasitic_net $sta_net
+    dict set estimated [$net getName] 1
+  }
+}
+puts "eco_repair: setup [sta::format_time [sta::worst_slack_cmd max] 3] ns and hold\
+  [sta::format_time [sta::worst_slack_cmd min] 3] ns on the first route's SPEF, [dict size $estimated] nets of new cells estimated"
 foreach inst $start_cells {
   $inst setDoNotTouch 0
 }
