@@ -96,8 +96,11 @@ report_worst_slack -min -digits 3
 
 # 1.0's nets with a slew or capacitance miss
 # A rerouted neighbour can put one of 1.0's nets over its limit (a bank output reached 302.8 fF
-# of 300 in the run of 503f3bb). Those nets are let go for one more electrical repair; fanout
-# alone does not count, because antenna diodes raise it on 1.0's nets where sign-off does not.
+# of 300 in the run of 503f3bb). Those nets are let go for one more electrical repair, alone,
+# with repeaters every 150 um: that net is a scan branch of 484 um whose routed wire carries
+# about 0.6 fF per um, and repair_design, which judges capacitance on its own wire model,
+# left it as it was in the run of 46a6fa6 (300.4 fF at sign-off). Fanout alone does not
+# count, because antenna diodes raise it on 1.0's nets where sign-off does not.
 with_output_to_variable electrical_report { report_check_types -max_slew -max_capacitance -violators }
 set missed {}
 foreach line [split $electrical_report "\n"] {
@@ -112,8 +115,19 @@ foreach line [split $electrical_report "\n"] {
 }
 puts "eco_repair: [llength $missed] of 1.0's nets with a slew or capacitance miss let go"
 if {[llength $missed] > 0} {
-  repair_design -max_wire_length 1250
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || $net in $missed} continue
+    $net setDoNotTouch 1
+    lappend others $net
+  }
+  set count [llength [$block getInsts]]
+  repair_design -max_wire_length 150
   settle_resized $start_cells $start_masters
+  foreach net $others {
+    $net setDoNotTouch 0
+  }
+  puts "eco_repair: [expr {[llength [$block getInsts]] - $count}] cells added on 1.0's nets with a miss"
 }
 foreach net $held_nets {
   $net setDoNotTouch 0
