@@ -331,3 +331,30 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - first route 0 after 9 passes and 1 antenna round; second route 0
      - 603 cells added and 296 removed by the patch
+   * - Release 1.1 repair probes on the first route of ``ba61c2e`` (``eco1-redesign.rst``): the repair's view against its own wires
+     - ``b8158d7`` to ``42d6cb0``
+     - Repair stage by hand, each repaired database read on the first route's SPEF; one second route
+     - -0.083 with pin swaps (read +0.300); -0.396 with a placement source (read +0.311; -0.412 after its second route); +0.027 resizing only; +0.263 with the ECO's nets buffered
+     -
+     - +0.050
+     - not printed by the incremental global route
+     - second route of the placement-source probe 0
+     - ``repair_timing`` on a second route's database crashes OpenROAD (signal 11)
+   * - Release 1.1 redesigned, release run (``eco1-redesign.rst``)
+     - ``46a6fa6``
+     - Both routes (33 and 19 min); slack gate passed; sign-off stopped by hand after ``electrical`` failed
+     - +0.282 (extracted)
+     -
+     - +0.046
+     - not printed by the incremental global route
+     - first route 0 after 9 passes and 1 antenna round; second route 0 and 1 antenna round
+     - sign-off: ``slack`` 60 of 60, ``frozen``, ``lvs``, ``gatesim`` passed; ``electrical`` failed on one of 1.0's nets (300.4 fF of 300)
+   * - Release 1.1 redesigned, release run (``eco1-redesign.rst``): fresh clone with 1.0's stage results, every ECO stage from empty
+     - ``42d6cb0``
+     - Both routes, slack gate, views, sign-off and own checks: SIGNOFF FAIL, 29 passed, ``rtl`` failed in its default draw (7 of 7 with ``--seed 7``); every own check passed
+     - +0.311 (sign-off, slow)
+     - 0.000
+     - +0.039 (sign-off, fast)
+     - not printed by the incremental global route
+     - first route 0 after 9 passes and 1 antenna round; second route 0 and 1 antenna round; DRC 0
+     - 1,789,240 um2 of cells, 63.1%, 105,931 placed cells; 913 cells added, 296 removed, 0 moved

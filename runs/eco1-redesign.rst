@@ -263,3 +263,111 @@ The own checks on the same database (the targets of ``eco/signoff.sh``, run by h
      - ended without an error
 
 The patch's simulation had held only a read's registers, and on the other half of the patterns a ``BS_TABLE`` write with bit 14 set occurs in about 1 of 2,048, so ``bs_wr_en``'s input read as unchanged. A second share of the patterns now holds such a write (``ba61c2e``), and the patch finds 77 changed endpoints. Sign-off's ``equiv`` is the proof that random patterns are not, and here it did its work.
+
+The repair's view of the routed wires
+=====================================
+
+The repair of ``ba61c2e`` read +0.300 ns after its setup repair, and the final extraction gave -0.095 ns. Probes on 2026-12-26 ran the repair stage by hand on a copy of that run's first route (``eco1_routed.odb`` with its own SPEF, in a folder of their own) and then read each repaired database on that same SPEF (``report_checks`` after ``read_spef``), which is what the repair should have seen. Resizing moves no wire, so a resized cell's nets keep their extracted parasitics; the question was which moves leave the repair's view and the wires apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - The repair's own reading
+     - The repaired database on the first route's SPEF
+     - After a second route and extraction
+   * - As run at ``ba61c2e``: resizing and pin swaps, no estimate source
+     - +0.300 ns
+     - -0.083 ns
+     - -0.095 ns (the release run)
+   * - Placement estimates as the source for changed nets (``est::set_parasitics_src placement``)
+     - +0.311 ns
+     - -0.396 ns (``access_addr[4]`` to ``rdata[7]``)
+     - -0.412 ns (second route of the probe, no marker, 28 min)
+   * - Resizing only, no pin swaps
+     - +0.027 ns
+     - +0.027 ns
+     - not routed
+   * - Resizing only, after the ECO's nets are buffered at half the slew limit and 30% of the capacitance limit (``46a6fa6``)
+     - -0.033 ns, with each net that a buffer split still carrying its whole SPEF wire
+     - +0.263 ns with each net of a new cell estimated from its placement
+     - the release run below
+
+What the probes show:
+
+- A swapped pin is not where its net's SPEF puts it, so the repair read those nets without their wire; resizing alone keeps the repair's reading equal to the wires' (+0.027 ns both ways).
+- With a placement source, the resizer replaced the SPEF of each net that it looked at by a Steiner estimate. The ECO's nets are routed round 1.0's wires and carry far more than their estimate (107 fF on ``eco1_264``'s output), so that repair saw slack that was not there.
+- The second route moved the worst path by -0.012 ns (``ba61c2e``) and -0.016 ns (the placement-source probe) against the first route's SPEF, although it lays the trunks again and shifts the clock arrival at both ends of the read path by 0.2 to 0.3 ns.
+- Resizing stops at +0.027 ns because the read paths run through cells that have no larger size in the library (``nand3_1``, ``nand4_1``) driving 80 to 160 fF. The setup repair, allowed to buffer, inserted none, since a buffer leaves the driver with the whole SPEF wire in its view. ``repair_design`` places its buffers on its own wire model, so the ECO's nets are now buffered for slew and capacitance with margins (109 buffers on 114 nets, 13 cells resized, in the probe); the cell goal is derived again from those counts.
+- On a database from a second route (``ba61c2e``), ``repair_timing`` crashed OpenROAD (signal 11, ``grt::GlobalRouter::addDirtyNet`` under ``odb::dbITerm::disconnect``) at its first move, also in a script of only ``read_db``, ``read_spef`` and ``repair_timing``, and also with every net's guides cleared first; it does not crash on a first route's database. It was not looked into further, so there is no repair stage after the second route.
+
+Two own checks changed in the same session:
+
+- The trunk check failed on the one Metal2 piece of ``mixed_leaf_9_net`` at (2,285.18, 135.14) um, 2.94 um long, in ``503f3bb``'s and ``ba61c2e``'s routed databases. The piece runs from the access point of ``mixed_leaf_9``'s output to that of the clock gate ``g_lane[0].u_lane/u_gate.u_cell_clone_12`` in the row above, and lies in neither pin's taper box alone but in their union. The detailed router writes a path piece by piece (``routeNet_postAstarWritePath``): ``splitPathSeg`` narrows a piece up to one grid step past the first box, and narrows the rest as well when that point lies in the second box. The check now counts a narrow piece that the union of its net's taper boxes covers from end to end as taper between pins, listed apart; a piece with a gap between the boxes still fails. Two self-test cases were added (a piece from pin to pin with the boxes meeting passes, 4 um; with a gap it fails, 9 um), and the check before this change fails the first of them. On ``ba61c2e``'s second route the check now passes with 5,293 taper pieces at pins and 1 between pins.
+- ``make report-ir-em`` stopped on an ECO's ``report.json``, which names the start database under ``[frozen]`` as well as the layout. It now takes the hash of the configuration's ``[files]`` odb, with ``[vars]`` substituted. On the sign-off output of ``503f3bb`` it gives 0.442% at peak and 0.552% at 1.25 times for ``VDD``; with a configuration whose odb sign-off did not judge, it fails. ``make checks-selftest`` passes 18 of 18 cases on 1.0's release database and sign-off output.
+
+Release run of ``46a6fa6``
+==========================
+
+The release run of ``46a6fa6`` (the repair above) started at 05:28 UTC in a fresh clone whose ``build`` held only 1.0's stage results at the release MD5s; 1.0's stages were "inputs unchanged" and every ECO stage started empty. Synthesis, the patch, placement and the first route gave the same results as the run of ``ba61c2e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - Synthesis, patch, placement
+     - 109 s, 52 s, 103 s
+     - as ``ba61c2e``: 77 endpoints, 603 cells added, 296 removed, 1,203 nets to route
+   * - First route, 14 threads
+     - 1,951 s (33 min, against the hour of 1.0's full route)
+     - markers 11,316 5,624 5,594 690 78 37 23 23 0; 12 antenna nets, cleared in one round; no marker
+   * - Extraction, repair
+     - 133 s, 162 s
+     - setup -0.933 ns and hold -0.014 ns before the repair; 109 buffers on 114 of the ECO's nets and 13 cells resized for slew and capacitance, 2 fanout buffers, one of 1.0's nets with a capacitance miss let go and left as it was, three rounds of resizing, 77 hold buffers; setup +0.263 ns on the first route's SPEF with the new cells' nets estimated (-0.033 ns with the split nets' whole wire)
+   * - Second route, 14 threads
+     - 1,132 s (19 min)
+     - 1,666 nets; no marker after the route, 4 antenna nets cleared in one round
+   * - Final extraction and slack gate
+     - 138 s
+     - **setup +0.282 ns**, hold +0.046 ns: the gate passed
+   * - Sign-off (``-j 12``, ``--record``), stopped by hand at 07:10
+     - 35 min
+     - ``slack`` 60 of 60, ``frozen`` 7 of 7, ``lvs`` 12 of 12, ``gatesim`` 24 of 24, ``ir``, ``routing``, ``mutants`` and 14 more passed; ``electrical`` failed, 25 of 28: ``g_bank[5].u_sram/b_dout[8]`` drives 300.4 fF of 300 at slow in each mode; ``rtl`` failed 4 of 6 after its first RTL read gave way to a second one, while a probe and the next release run shared the machine (its report was not written, so the items were not read); ``drc``, ``equiv``, ``goals`` and ``record`` did not finish
+
+The bank output is one of 1.0's nets: its flop drives a local gate and, through a scan branch of 484 um, the ``SCD`` pin of ``g_tile[2].u_sram/dout[6]``. The flow's extraction of the first route read it at 0.31 pF, the repair let it go, and ``repair_design`` left it as it was, since on its own wire model the net is within its limit. ``42d6cb0`` repairs such nets alone with repeaters every 150 um (3 on this net in a probe on the same first route, with slack unchanged). The run of ``46a6fa6`` was stopped and a new release run started at ``42d6cb0``.
+
+Release run of ``42d6cb0``
+==========================
+
+A fresh clone of ``42d6cb0`` whose ``build`` held only the results of 1.0's stages from a fresh clone of release 1.0 (the folder of the 1.0 release run, views left out), started at 06:45 UTC with ``SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco1-signoff``. ``route.odb`` ``945a3655`` and ``final.odb`` ``f208b6bf`` had the release MD5s before the ECO, 1.0's stages were "inputs unchanged", every ECO stage started empty, and ``release-1.0: PASS`` read ``final.odb`` again after the ECO. The run of ``46a6fa6`` (above) had been stopped by hand before this one started. Four runs of ``signoff run --only rtl`` (niced) shared the machine with this run's DRC, after every other check of its sign-off had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - Synthesis, patch, placement
+     - 108 s, 54 s, 94 s
+     - as ``ba61c2e``: 77 endpoints, 603 cells added, 296 removed, 1,203 nets to route
+   * - First route, 14 threads
+     - 2,154 s (36 min, against the hour of 1.0's full route)
+     - markers 11,316 5,624 5,594 690 78 37 23 23 0; 12 antenna nets, cleared in one round; no marker
+   * - Extraction, repair
+     - 148 s, 198 s
+     - setup -0.933 ns and hold -0.014 ns before the repair; 109 buffers on 114 of the ECO's nets, 2 for fanout, 3 repeaters on ``g_bank[5].u_sram/b_dout[8]``, resizing in three rounds, 77 hold buffers; setup +0.263 ns and hold +0.050 ns on the first route's SPEF with the new cells' 361 nets estimated
+   * - Second route, 14 threads
+     - 1,215 s (20 min)
+     - 1,670 nets; no marker after the route, 4 antenna nets cleared in one round
+   * - Final extraction and slack gate
+     - 140 s
+     - setup +0.282 ns, hold +0.047 ns: the gate passed
+   * - Sign-off, ``-j 12``, ``--record``
+     - 70 min (``drc`` 68 min of it)
+     - ``SIGNOFF FAIL rsm_eco1 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record``
+
+Sign-off's figures: setup +0.311 ns at slow, +2.784 at typical and +3.267 at fast in ``func`` and ``mbist`` (shift +1.093 at slow); hold +0.039 ns at fast, +0.099 at typical, +0.173 at slow (shift +0.039 at fast); 913 cells added, 296 removed, 28 resized, 0 moved, 4,291 nets rerouted; 0 router violations, DRC 0; power 109.5 mW at peak workload; IR drop 0.442% at peak; 105,931 placed cells, 63.1% utilization. Against release 1.0 (sign-off of ``ec8c58f``: +0.257 ns setup at slow, +0.035 ns hold at fast), setup gained 0.054 ns and hold 0.004 ns; the worst paths at slow are 1.0's again.
+
+The ``rtl`` check failed 4 of 6 items: ``registers`` (2,002 of 12,166 registers' next states reported as differing, through 133 registers of the RTL and 51 of the final netlist that it paired with nothing, such as ``u_solver.sum_held[48]``, ``g_bank[0].u_update.sw_rd``, ``meas_rd_addr[7:4]`` and ``u_geometry.dead[0][0]``) and ``macros`` (78 of 2,920 macro inputs, the addresses of ``g_meas[1]`` among them); the note said every difference comes through those registers, and there was no counterexample. The same failure came in the sign-off of ``46a6fa6`` and in a run of ``--only rtl`` on this database. With ``--seed 7`` the check passed 7 of 7 on this database: 11,693 of 12,280 registers proved equal to the RTL, the other 587 over 64 random runs of 20,000 cycles with no difference, all 2,920 macro inputs proved, 142 of 142 outputs. Checks made on the inputs: the patched RTL and ``build/eco1/design.json`` are identical to those of the run of ``503f3bb``, the synthesized netlist has the same MD5 (``66040f08``), and the final netlist has the same register instances as that run's (sizes aside), yet that run's default draw paired every register (``--only rtl`` again there today: 5 of 6, ``bs_wr_en`` only, which that patch had missed). Release 1.0's ``rtl`` passes today as it did. ``equiv`` proved this database's final netlist equal to the synthesized one in every register's next state, clock and reset (6 of 6), and ``gatesim`` passed 24 of 24 on both netlists. The row is ``tool:`` in ``signoff/pending``; the check's pairing was not looked into, since the project does not audit sign-off's checks.

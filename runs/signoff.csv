@@ -19,3 +19,24 @@ rsm,setup_slack_ns,0.256597
 rsm,synth_cells,86827
 rsm,timed_endpoints,79990
 rsm,wire_length_um,6.1538e+06
+rsm_eco1,bench_iteration_cycles,17648
+rsm_eco1,bench_lanes,1
+rsm_eco1,bench_peak_from_ns,50920
+rsm_eco1,bench_peak_to_ns,59638
+rsm_eco1,bench_start_cycles,70600
+rsm_eco1,cell_area_um2,1.78924e+06
+rsm_eco1,core_area_um2,5.16161e+06
+rsm_eco1,die_area_um2,5.26174e+06
+rsm_eco1,excepted_endpoints,3042
+rsm_eco1,exceptions,14
+rsm_eco1,frame_ms,9.6129
+rsm_eco1,hold_slack_ns,0.038657
+rsm_eco1,iteration_budget_ratio,0.997062
+rsm_eco1,max_delays_ns,8.51
+rsm_eco1,multicycles,3
+rsm_eco1,period_ns,8.51
+rsm_eco1,power_mw,109.476
+rsm_eco1,setup_slack_ns,0.310806
+rsm_eco1,synth_cells,87436
+rsm_eco1,timed_endpoints,79990
+rsm_eco1,wire_length_um,6.3008e+06
