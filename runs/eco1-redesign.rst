@@ -67,6 +67,8 @@ Withdrawn netlist: the release run at ``1eeb41e`` (its first route was stopped w
      - 87 min to pass 11
      - 33 min (2,002 s) to the end of round 2
 
+The netlist of the release run at ``42d6cb0`` (the patch of ``ba61c2e``, which also holds a ``BS_TABLE`` write so that ``bs_wr_en`` is replaced): 77 changed endpoints, 603 cells added by the patch and 296 removed, 1,203 nets in the first route (724 new, 479 with changed pins), markers 11,316 5,624 5,594 690 78 37 23 23 0 and one antenna round (12 nets), 36 min (2,154 s) at 14 threads; after the repair and the second route, 913 cells added and 4,291 nets rerouted in all (sign-off's ``frozen`` figures).
+
 The 276 long nets are mostly repair buffers on the lookup net from the register file to the geometry unit (1.4 mm), the weight and test nets back, and the read multiplexer's cells, which the patch spreads into 20 um bins below 60% use.
 
 Timing and the repair on the development copy

@@ -69,7 +69,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `744ad5c`, the last commit that changed code, passed 6 of 6 steps on a clean clone with an empty `HOME` in 543 s, beside a release 1.1 run: unit 81 s, bench with coverage and mutants 196 s, release 1.1's bench 56 s, release 1.1's lookup unit test 12 s, flow to scan stitching 154 s, early sign-off 44 s. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
+CI (`make ci`) at `b787a8b`, after the last change to the ECO's scripts and the own checks, passed 6 of 6 steps on a clean clone with an empty `HOME` in 584 s with the machine to itself: unit 88 s, bench with coverage and mutants 208 s, release 1.1's bench 63 s, release 1.1's lookup unit test 13 s, flow to scan stitching 166 s, early sign-off 46 s. At `46a6fa6`, run at the lowest priority beside a release 1.1 route, it passed 6 of 6 in 793 s; at `744ad5c`, 6 of 6 in 543 s beside a release 1.1 run. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
 
 ## Release 1.1
 
@@ -110,6 +110,7 @@ Verdict: **`SIGNOFF FAIL rsm_eco1 (not signed off): 29 passed; failed: rtl; not 
 | Setup, slow | +0.257 ns | +0.311 ns (`func` and `mbist`); shift +1.093 ns |
 | Hold, fast | +0.035 ns | +0.039 ns |
 | Typical | setup +2.781 ns, hold +0.099 ns | setup +2.784 ns, hold +0.099 ns |
+| Setup at fast, hold at slow | +3.265 ns, +0.162 ns | +3.267 ns, +0.173 ns |
 | Clock insertion and skew at slow (`make check-clock-tree`, views' SPEF) | `clk` up to 2.600 ns, skew 0.453 ns; `ring_clk` 1.122 ns, 0.118 ns | `clk` 2.157 to 2.614 ns, skew 0.457 ns; `ring_clk` 0.998 to 1.130 ns, skew 0.131 ns |
 | Power at peak workload | 109.3 mW | 109.5 mW |
 | IR at peak and at 1.25 times (`make report-ir-em`) | 0.442%, 0.552% (`VDD`) | 0.442%, 0.552% (`VDD`); `VSS` 0.385%, 0.481% |
