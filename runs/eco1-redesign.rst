@@ -336,7 +336,7 @@ The release run of ``46a6fa6`` (the repair above) started at 05:28 UTC in a fres
      - **setup +0.282 ns**, hold +0.046 ns: the gate passed
    * - Sign-off (``-j 12``, ``--record``), stopped by hand at 07:10
      - 35 min
-     - ``slack`` 60 of 60, ``frozen`` 7 of 7, ``lvs`` 12 of 12, ``gatesim`` 24 of 24, ``ir``, ``routing``, ``mutants`` and 14 more passed; ``electrical`` failed, 25 of 28: ``g_bank[5].u_sram/b_dout[8]`` drives 300.4 fF of 300 at slow in each mode; ``rtl`` failed 4 of 6 after its first RTL read gave way to a second one, while a probe and the next release run shared the machine (its report was not written, so the items were not read); ``drc``, ``equiv``, ``goals`` and ``record`` did not finish
+     - ``slack`` 60 of 60, ``frozen`` 7 of 7, ``lvs`` 12 of 12, ``gatesim`` 24 of 24, ``ir``, ``routing``, ``mutants`` and 14 more passed; ``electrical`` failed, 25 of 28: ``g_bank[5].u_sram/b_dout[8]`` drives 300.4 fF of 300 at slow in each mode; ``rtl`` failed 4 of 6, as it did again in the release run of ``42d6cb0`` with the machine to itself (below), so the load of a probe and the next run's first route beside it was not the cause; ``drc``, ``equiv``, ``goals`` and ``record`` did not finish
 
 The bank output is one of 1.0's nets: its flop drives a local gate and, through a scan branch of 484 um, the ``SCD`` pin of ``g_tile[2].u_sram/dout[6]``. The flow's extraction of the first route read it at 0.31 pF, the repair let it go, and ``repair_design`` left it as it was, since on its own wire model the net is within its limit. ``42d6cb0`` repairs such nets alone with repeaters every 150 um (3 on this net in a probe on the same first route, with slack unchanged). The run of ``46a6fa6`` was stopped and a new release run started at ``42d6cb0``.
 
