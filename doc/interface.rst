@@ -154,7 +154,7 @@ Port timing is budgeted from the mean clock arrival at the registers: 3.4 ns eac
 Links
 =====
 
-A link transfers a beat in a cycle where valid and ready are both high. Valid never depends on ready, and data is held while valid waits. Each input link ends in a two-entry skid buffer, so every ready is a register output. While ``rst_n`` is low or its reset is being released every ready and valid of the block is low.
+A link transfers a beat in a cycle where valid and ready are both high. Valid never depends on ready, and data is held while valid waits. Each input link ends in a two-entry skid buffer, so every ready is a register output. Every ready and valid of the block is low from the fourth ``clk`` edge after ``rst_n`` falls to the fourth edge after it rises.
 
 Tile link
 ---------
@@ -169,7 +169,7 @@ A map is 256 beats, with ``map_last`` on beat 255. Beat b carries bins 4b to 4b 
 Record errors
 -------------
 
-A record whose last beat comes early (before beat 1,023 of a tile or 255 of a map) is dropped at that beat. A record that reaches its final beat count without the last flag is dropped there, and the store then discards beats up to and including the next last beat. Either sets ``TILE_ERR`` or ``MAP_ERR`` in ``STATUS``. A dropped record's writes stay inside its own buffer, which stays empty. After a core reset each store discards beats up to and including the next last beat, and takes the next record from its first beat.
+A record whose last beat comes early (before beat 1,023 of a tile or 255 of a map) is dropped at that beat. A record that reaches its final beat count without the last flag is dropped there, and the store then discards beats up to and including the next last beat. Either sets ``TILE_ERR`` or ``MAP_ERR`` in ``STATUS``. A dropped record's writes stay inside its own buffer, which stays empty. After a core reset each store discards beats up to and including the next last beat, and takes the next record from its first beat. Beats discarded after a core reset set no error bit.
 
 Start record
 ------------
@@ -320,7 +320,7 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``CYCLES``
      - RO
      - 0
-     - 31:0 ``clk`` cycles since the core reset, wrapping
+     - 31:0 ``clk`` cycles since the core reset, counted from 0 at the third ``clk`` edge after ``rst_n`` rises, wrapping
    * - 0x08
      - ``TILE_X0``
      - RW
@@ -345,7 +345,7 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``RANGE_SCALE``
      - RW
      - 0
-     - 15:12 shift ER, 10:0 mantissa fraction (bit 11 ignored). With the mantissa MR = 2,048 + bits 10:0, a range bin is 2^(ER+12)/MR m wide (55 m is 0x514F)
+     - 15:12 shift ER, 10:0 mantissa fraction (bit 11 reads back as written and is not used). With the mantissa MR = 2,048 + bits 10:0, a range bin is 2^(ER+12)/MR m wide (55 m is 0x514F)
    * - 0x0D
      - ``DOPPLER_MIN``
      - RW
@@ -355,7 +355,7 @@ Registers are 32 bits, at word addresses. Unlisted addresses read as zero and ig
      - ``DOPPLER_SCALE``
      - RW
      - 0
-     - 15:12 shift ED, 10:0 mantissa fraction (bit 11 ignored). With MD = 2,048 + bits 10:0, a Doppler bin is 2^(ED+9)/MD m/s wide (1.9 m/s is 0x306C)
+     - 15:12 shift ED, 10:0 mantissa fraction (bit 11 reads back as written and is not used). With MD = 2,048 + bits 10:0, a Doppler bin is 2^(ED+9)/MD m/s wide (1.9 m/s is 0x306C)
    * - 0x10, 0x11
      - ``STEP1_XY``, ``STEP1_Z``
      - RW
@@ -469,12 +469,12 @@ Where requests meet
      - May or may not take effect. A command bit acts at most once
    * - A read cut short by either reset
      - No side effect. The next fetch returns ``ERROR`` or the completed value
-   * - BIST start while the sequencer is busy, a link ready is high or a record is in flight
+   * - BIST start while the sequencer is busy or clearing the banks, a link ready is high or a record is in flight
      - Rejected: ``BIST_REJECT`` is set and nothing starts. ``QUIESCE`` lowers the readies at record boundaries so that a start can be accepted
    * - BIST start while BIST runs
      - Rejected, and the run carries on
    * - ``LOG_CLEAR`` while BIST runs
-     - The log is emptied, and later fails are logged from entry 0 again
+     - The log is emptied, and later fails are logged from entry 0 again. A fail logged in the cycle of the clear is emptied with it
    * - BIST end
      - Both tile and both map buffers are marked empty, the banks are cleared, and ``QUIESCE`` stays as written
    * - ``BIST_EN`` changes

@@ -157,9 +157,9 @@ A start record names its frame (3 bits). The sequencer compares it with the fram
      - Buffer is released unused, and the next one is compared
    * - 5 to 7
      - Buffer is newer
-     - The start's frame is lost. The start is taken and answered at once with a result whose status has ``FRAME_LOST`` set, with the start pose and all sums zero
+     - The start's frame is lost. The start is taken and answered as soon as the result port is free with a result whose status has ``FRAME_LOST`` set, with the start pose and all sums zero
 
-Older full buffers are released first (a tile and a map can go in the same cycle), and the comparison repeats one cycle later. A start is lost if either full buffer is newer, even when the other is missing, and it runs when both match. Otherwise it waits and is not taken. No start is taken while BIST runs. The pose and velocity are loaded when a start is taken, a lost one too, and the pose again at each ``solve_done``. The buffers stay in use for the following starts of the same frame, and are released after the result of the start that carries the last-start flag has been loaded into the result port, or when a start of a newer frame releases them as older.
+Older full buffers are released first (a tile and a map can go in the same cycle), and the comparison repeats one cycle later. A start is lost if either full buffer is newer, even when the other is missing, and it runs when both match. Otherwise it waits and is not taken. No start is taken while BIST runs. The pose and velocity are loaded when a start is taken, a lost one too, and the pose again at each ``solve_done``. The buffers stay in use for the following starts of the same frame, and are released after the result of the start that carries the last-start flag has been loaded into the result port, or when a start of a newer frame releases them as older. A lost start releases no buffer, even with the last-start flag. A full buffer must be met by a start of its frame, or of a frame at most four later.
 
 Iteration
 ---------
@@ -243,7 +243,7 @@ Clocks and resets
      - 50 ns (20 MHz), asynchronous to ``clk``
      - Ring node
 
-The only crossings are the ring handshake (``req`` into ``clk``, ``ack`` and the core reset state into ``ring_clk``) through two-stage synchronizers (``rsm_sync``), and the operands beside them, which are held stable by the handshake.
+The only crossings are the ring handshake (``req`` into ``clk``, ``ack`` and the core reset state into ``ring_clk``) through two-stage synchronizers (``rsm_sync``), and the operands beside them, which are held stable by the handshake. ``ring_clk`` may stop while no ring access is in progress and neither reset is low.
 
 Resets
 ------

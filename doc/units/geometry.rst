@@ -110,7 +110,7 @@ The seed s0 = SEED[ix] (10 bits, about 2^10 / sqrt(c/2^16)) is refined by one se
    root  = r0 + (((r0 >> 8) * corr) >> 10)     about 2^18 sqrt(c/2^16)
    y     = ((s0 << 8) + (((s0 >> 3) * (corr >> 5)) >> 2)) >> 5    about 2^13 / sqrt(c/2^16)
 
-root is within 2^-16.3 of its true value over the whole mantissa range and y within 2^-11.4. The 64 seed values are 10-bit constants, SEED[ix] = round(2,048 / (sqrt(a) + sqrt(b))) for the mantissa interval [a, b) of the index (a = 1 + f/32 for ix < 32 and a = 2 + f/16 otherwise, with f = ix mod 32, and b the start of the next interval):
+root is within 2^-16.28 of its true value over the whole mantissa range and y within 2^-11.36. The 64 seed values are 10-bit constants, SEED[ix] = round(2,048 / (sqrt(a) + sqrt(b))) for the mantissa interval [a, b) of the index (a = 1 + f/32 for ix < 32 and a = 2 + f/16 otherwise, with f = ix mod 32, and b the start of the next interval):
 
 .. code-block:: text
 

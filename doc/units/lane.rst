@@ -115,7 +115,7 @@ The split in Doppler is what keeps the predicted map continuous in the pose. Wit
 Range and Doppler registers
 ---------------------------
 
-``RANGE_MIN`` is unsigned in 1/32 m and ``DOPPLER_MIN`` signed in 1/64 m/s, as before. Each scale register holds a shift in bits 15:12 and the fraction of a mantissa in bits 10:0, and bit 11 is ignored. The mantissa is 2,048 plus bits 10:0.
+``RANGE_MIN`` is unsigned in 1/32 m and ``DOPPLER_MIN`` signed in 1/64 m/s, as before. Each scale register holds a shift in bits 15:12 and the fraction of a mantissa in bits 10:0, and bit 11 reads back as written and is not used. The mantissa is 2,048 plus bits 10:0.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ Reads return the value in the cycle in which the access is performed, except ``B
    * - ``CMD``
      - Holds the written bits. A write that changes bit 0 from 0 to 1 gives a one-cycle pulse on ``bist_start``, and bit 1 likewise on ``log_clear``, one cycle after the write. A bit that stays 1 does not pulse again until it has been written 0
    * - ``STATUS``
-     - Bits 0 to 2 are ``seq_idle``, ``seq_clearing`` and ``bist_busy`` as they are in the read cycle. Bits 3 to 10 are set by a high level on ``bist_done``, ``bist_fail``, ``bist_reject``, ``tile_rec_err``, ``map_rec_err``, ``seq_frame_lost``, ``seq_sat`` and ``seq_singular``, and are cleared by writing 1
+     - Bits 0 to 2 are ``seq_idle``, ``seq_clearing`` and ``bist_busy`` as they are in the read cycle. Bits 3 to 10 are set by a high level on ``bist_done``, ``bist_reject``, ``tile_rec_err``, ``map_rec_err``, ``seq_frame_lost``, ``seq_sat`` and ``seq_singular``, and by the rise of ``bist_fail``, and are cleared by writing 1
    * - ``ITER_LAST``
      - Takes ``iter_cycles`` in every cycle with ``iter_done`` high
    * - ``ITER_MAX``

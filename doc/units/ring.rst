@@ -21,15 +21,15 @@ The decision is taken when byte 6 is received, so a frame cut short anywhere bef
    :header-rows: 1
 
    * - Operation
-     - Condition at byte 6
+     - Condition
      - Status
      - Action
    * - Write or read
-     - Core in reset
+     - Core in reset at byte 6
      - ``ERROR`` (0x02)
      - None
    * - Write or read
-     - Handshake not idle
+     - Handshake not idle at byte 6
      - ``BUSY`` (0x04)
      - None
    * - Write or read
@@ -37,13 +37,13 @@ The decision is taken when byte 6 is received, so a frame cut short anywhere bef
      - ``ACCEPTED`` (0x01)
      - Hold registers loaded, request raised. A read also discards any result not yet fetched
    * - Fetch
-     - A read result is held
+     - A read result is held at byte 2
      - ``DATA`` (0x08)
-     - Result in bytes 2 to 5, and the result is discarded
+     - Result in bytes 2 to 5, and the result is discarded at byte 6
    * - Fetch
-     - No result held, or core in reset
+     - No result held at byte 2, or core in reset
      - ``ERROR`` (0x02)
-     - Bytes 2 to 5 are zero
+     - Bytes 2 to 5 are zero. Nothing is discarded, so a read that completes after byte 2 is kept for the next fetch
 
 Exactly one status bit is set. ``ACCEPTED`` means that the access has been started, not that it has completed. The node runs one handshake at a time, so the accesses to one node complete in the order in which they were accepted, and a read accepted after a write to the same register returns the written value. Whether a fetch returns data is decided when its byte 2 arrives, and the result is discarded when its byte 6 arrives.
 
