@@ -267,7 +267,7 @@ Ring access details
 - An access starts when its status byte (byte 6) arrives, so a frame cut before its status byte starts nothing. ``ACCEPTED`` means started, not completed.
 - Exactly one status bit is set, decided in this order: ``ERROR`` (core in reset), ``BUSY``, ``ACCEPTED``.
 - Accesses to one node complete in the order they were accepted, so a read after a write returns the written value.
-- The stored read result is cleared when a new read is accepted and by either reset. A fetch decides at byte 2 whether it has data and discards the result at byte 6. A fetch during a core reset returns ``ERROR`` with zero data.
+- The stored read result is cleared when a new read is accepted, by the fetch that returns it and by either reset. Writes, and reads answered ``BUSY``, leave it. A fetch decides at byte 2 whether it has data and discards the result at byte 6. A fetch whose byte 2 arrives during a core reset returns ``ERROR`` with zero data.
 - A byte that follows a valid byte is never a header. Bytes after byte 6 are forwarded without being read, and header bits 1 to 0 are forwarded as received.
 - At the functional clocks two accesses to one node at the minimum gap are never ``BUSY``, and a fetch at the minimum gap after its read returns ``DATA``. At other clock ratios the master repeats a frame answered ``BUSY``, or a fetch answered ``ERROR`` while its read is still running.
 - Narrow fields read back with zeros above them, signed fields too. ``STATUS`` and ``BIST_STATUS`` are sampled in the ``clk`` cycle in which the access executes.
@@ -408,7 +408,7 @@ A read goes through the table lookup that the geometry unit uses to weight its p
 
 An idle read opens the geometry unit's datapath clock gate for one cycle, so every register behind that gate loads once: the pipeline, the tile word address and the post bus among them. The tile read enable and the post valid stay low, the next pass starts its pipeline afresh, and no other register of the block changes. The table keeps its weights through a core reset, which names entry 0 again, so until entry 0 is loaded bits 7:0 of a read after a core reset are unknown. A ring reset alone changes neither the table nor the named entry.
 
-Release 1.0 differs in two registers. Its ``ID`` gives version 1. Every write to its ``BS_TABLE`` sets an entry, whatever bit 14 holds, and a read returns bits 13:0 of the last value written, with bit 15 clear. After a write with bit 14 clear, bits 13:0 of a read are the same in both releases, during a pass or not; release 1.1 adds bit 15 and, when bit 15 is clear, the entry's weight in 7:0. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
+Release 1.0 differs in two registers and in the ring node. Its ``ID`` gives version 1. Every write to its ``BS_TABLE`` sets an entry, whatever bit 14 holds, and a read returns bits 13:0 of the last value written, with bit 15 clear. After a write with bit 14 clear, bits 13:0 of a read are the same in both releases, during a pass or not; release 1.1 adds bit 15 and, when bit 15 is clear, the entry's weight in 7:0. Release 1.0's ring node also discards a held read result at byte 6 of any write, or of a read answered ``BUSY``, that arrives between the read and its fetch, so a master for release 1.0 fetches a result before it sends another access. The arithmetic behind these registers, with a worked example of register values for one scene, is given in the specification's geometry, lane and solver sections. The table index approximates floor(64 cos) of the incidence angle and can be one step off near a step boundary. A post that faces away from the radar, lies at zero range or is offset more than 8,192 m on an axis gets weight 0.
 
 Fail log entry
 --------------

@@ -1,11 +1,14 @@
 import json
+import os
 import sys
 
-# design description of the patched copy: RTL and bench from the copy, the rest as in 1.0
-source, copy = sys.argv[1], sys.argv[2]
+# design description of the patched copy: RTL, bench and constraints from the copy, the ECO's
+# own bench runs added, the rest as in 1.0
+source, copy, runs = sys.argv[1], sys.argv[2], sys.argv[3:]
 design = json.load(open(source))
 design["files"] = [f"{copy}/{path}" if path.startswith("rtl/") else path for path in design["files"]]
 design["bench"]["files"] = [f"{copy}/{path}" for path in design["bench"]["files"]]
-design["bench"]["plusargs"] += ["+test=bs_table +seed=3", "+test=bs_sweep +seed=5"]
+design["bench"]["plusargs"] += runs
+design["flow"]["sdc"] = [f"{copy}/{path}" if os.path.exists(f"{copy}/{path}") else path for path in design["flow"]["sdc"]]
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/signoff-eco1
+eco=${1:?name the ECO, such as eco2}
+out=build/signoff-$eco
 mkdir -p $out
 jobs=${SIGNOFF_JOBS:-8}
 read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 verdicts=()
-eco_make=(make --no-print-directory FLOW_BUILD="$PWD/build/eco1/flow" FINAL_TARGET=eco1-final)
+eco_make=(make --no-print-directory FLOW_BUILD="$PWD/build/$eco/flow" FINAL_TARGET=$eco-final)
 
 run() {
   local name=$1
@@ -26,32 +27,32 @@ report() {
 }
 
 # 1.0's final database must rebuild as released, since the ECO starts from it
-if ! run build make --no-print-directory eco1; then
+if ! run build make --no-print-directory $eco-flow; then
   report
   exit 1
 fi
-run release-1.0 make --no-print-directory eco1-start-check
+run release-1.0 make --no-print-directory $eco-start-check
 if ! run gds "${eco_make[@]}" gds; then
   report
   exit 1
 fi
 
 echo "== views (beside sign-off, log in $out/views.log)"
-"${eco_make[@]}" views-lef views-netlist views-lib eco1-views-sdc > $out/views.log 2>&1 &
+"${eco_make[@]}" views-lef views-netlist views-lib $eco-views-sdc > $out/views.log 2>&1 &
 views_pid=$!
-run signoff signoff run signoff/rsm_eco1.toml -j "$jobs" --out build/signoff/rsm_eco1 "${signoff_args[@]}"
+run signoff signoff run signoff/rsm_$eco.toml -j "$jobs" --out build/signoff/rsm_$eco "${signoff_args[@]}"
 if wait "$views_pid"; then
   verdicts+=("views: built, see $out/views.log")
 else
   verdicts+=("views: FAILED, see $out/views.log")
 fi
 run views-read "${eco_make[@]}" views-read
-run checks make --no-print-directory -k checks CHECK_DB=build/eco1/flow/final.odb CHECKS_BUILD="$PWD/build/eco1/checks" \
-  CHECK_SPEF=build/eco1/flow/views/rsm_slow.spef SIGNOFF_OUT=build/signoff/rsm_eco1
-run ir-em-report make --no-print-directory report-ir-em CHECK_DB=build/eco1/flow/final.odb \
-  SIGNOFF_OUT=build/signoff/rsm_eco1 SIGNOFF_CONFIG=signoff/rsm_eco1.toml
-run floorplan make --no-print-directory eco1-check-outline
-run scan-shift make --no-print-directory scan-shift NETLIST=build/eco1/flow/views/rsm.v GATE_BUILD="$PWD/build/eco1/gate"
-run xcheck make --no-print-directory eco1-xcheck
+run checks make --no-print-directory -k checks CHECK_DB=build/$eco/flow/final.odb CHECKS_BUILD="$PWD/build/$eco/checks" \
+  CHECK_SPEF=build/$eco/flow/views/rsm_slow.spef SIGNOFF_OUT=build/signoff/rsm_$eco
+run ir-em-report make --no-print-directory report-ir-em CHECK_DB=build/$eco/flow/final.odb \
+  SIGNOFF_OUT=build/signoff/rsm_$eco SIGNOFF_CONFIG=signoff/rsm_$eco.toml
+run floorplan make --no-print-directory $eco-check-outline
+run scan-shift make --no-print-directory scan-shift NETLIST=build/$eco/flow/views/rsm.v GATE_BUILD="$PWD/build/$eco/gate"
+run xcheck make --no-print-directory $eco-xcheck
 
 report

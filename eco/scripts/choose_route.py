@@ -1,3 +1,4 @@
+import os
 import shutil
 import sys
 from pathlib import Path
@@ -29,6 +30,7 @@ for stage in stages:
 if chosen is None:
     sys.exit("choose_route: FAIL no route ended with no marker and no antenna net")
 
-shutil.copyfile(build / f"{chosen}.odb", build / "eco1_routed.odb")
-(build / "eco1_routed.txt").write_text(f"{chosen}\n")
-print(f"choose_route: {chosen}.odb is eco1_routed.odb")
+routed = f"{os.environ['ECO']}_routed"
+shutil.copyfile(build / f"{chosen}.odb", build / f"{routed}.odb")
+(build / f"{routed}.txt").write_text(f"{chosen}\n")
+print(f"choose_route: {chosen}.odb is {routed}.odb")

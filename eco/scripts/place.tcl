@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) eco1_patch
+set eco $::env(ECO)
+set ::env(STAGE_INPUT) ${eco}_patch
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 read_sdc $::env(RSM_ROOT)/eco/rsm_eco1.sdc
 set block [ord::get_db_block]
@@ -145,4 +146,4 @@ global_connect
 check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_db $::env(FLOW_BUILD)/eco1_place.odb
+write_db $::env(FLOW_BUILD)/${eco}_place.odb

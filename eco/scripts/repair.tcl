@@ -1,9 +1,10 @@
 set ::clock_tree_built 1
-set ::env(STAGE_INPUT) eco1_routed
+set eco $::env(ECO)
+set ::env(STAGE_INPUT) ${eco}_routed
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
 read_sdc $::env(RSM_ROOT)/eco/rsm_eco1.sdc
 set block [ord::get_db_block]
-set output $::env(FLOW_BUILD)/eco1_repair.odb
+set output $::env(FLOW_BUILD)/${eco}_repair.odb
 file delete -force $output
 
 # timing on the routed wires, from the extraction of its own session
@@ -11,8 +12,8 @@ file delete -force $output
 # parasitics, which stay right because resizing moves no wire. A placement source would
 # replace the SPEF of every net that the repair looks at by a Steiner estimate: on the first
 # route of ba61c2e such a repair read +0.311 ns and left -0.396 ns on its own wires.
-read_spef -corner slow $::env(FLOW_BUILD)/eco1_routed.spef.slow
-read_spef -corner fast $::env(FLOW_BUILD)/eco1_routed.spef.fast
+read_spef -corner slow $::env(FLOW_BUILD)/${eco}_routed.spef.slow
+read_spef -corner fast $::env(FLOW_BUILD)/${eco}_routed.spef.fast
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set setup_slack [sta::worst_slack_cmd max]
@@ -23,7 +24,7 @@ puts "eco_repair: setup [sta::format_time $setup_slack 3] ns, hold [sta::format_
 
 if {$setup_slack >= 0.3 && $hold_slack >= 0.0 && $electrical == 0} {
   puts "eco_repair: no repair"
-  file copy $::env(FLOW_BUILD)/eco1_routed.odb $output
+  file copy $::env(FLOW_BUILD)/${eco}_routed.odb $output
   exit
 }
 
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
 # because resized start cells moved in legalization and a fanout repair of 1.0's scan enable
 # tree cost its paths 0.4 ns.
 set new_cells [dict create]
-set file [open $::env(FLOW_BUILD)/eco1_cells.txt]
+set file [open $::env(FLOW_BUILD)/${eco}_cells.txt]
 foreach name [split [string trim [read $file]] "\n"] {
   dict set new_cells $name 1
 }
@@ -155,8 +156,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 # the repaired design on the first route's wires, with each net of a new cell estimated from
 # its placement, for the record: the routed wire of a split net lies between the two views
-read_spef -corner slow $::env(FLOW_BUILD)/eco1_routed.spef.slow
-read_spef -corner fast $::env(FLOW_BUILD)/eco1_routed.spef.fast
+read_spef -corner slow $::env(FLOW_BUILD)/${eco}_routed.spef.slow
+read_spef -corner fast $::env(FLOW_BUILD)/${eco}_routed.spef.fast
 set estimated {}
 foreach inst [$block getInsts] {
   if {[dict exists $before_repair [$inst getName]]} continue
