@@ -1,15 +1,17 @@
 --- a/constraints/rsm.sdc
 +++ b/constraints/rsm.sdc
-@@ -120,19 +120,38 @@
+@@ -120,19 +120,40 @@
  set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[7]}]
  
  # asynchronous resets
 -set_input_delay {*}$core_arrival 0.0 [get_ports rst_n]
 -set_input_delay {*}$ring_arrival 0.0 [get_ports ring_rst_n]
 +# In shift the reset pins follow rst_n and ring_rst_n, and the tester drives each like a scan
-+# input on the clock of its domain, so recovery and removal are timed at every reset pin. The
-+# flow mode times them the same way, so that removal gets hold repair.
-+if {$mode in {shift flow}} {
++# input on the clock of its domain, so recovery and removal are timed at every reset pin.
++# Elsewhere each port arrives at the edge of its clock, and the one-period bound below limits
++# its path. The flow mode times hold from the ports as well, so that removal and the
++# synchronizers get hold repair.
++if {$mode eq "shift"} {
 +  set_input_delay {*}$core_arrival -max [expr {0.25 * $clk_period}] [get_ports rst_n]
 +  set_input_delay {*}$core_arrival -min 0.0 [get_ports rst_n]
 +  set_input_delay {*}$ring_arrival -max [expr {0.25 * $ring_period}] [get_ports ring_rst_n]
