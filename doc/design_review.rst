@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was read against the requirements before design work started, by readers who had no part in it, each working concrete cases through it. Every fault they could show is listed below with its fix and the test or run that covers it. A second reading of the plan added the cases R1 to R5. Later changes to the architecture get the same treatment and are added here.
+The plan was read against the requirements before design work started, by readers who had no part in it, each working concrete cases through it. Every fault they could show is listed below with its fix and the test or run that covers it. A second reading of the plan added the cases R1 to R5. Later changes to the architecture get the same treatment and are added here. Cases G1 and G2 are faults of the released design, reported as issues after release 1.0 and mended in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,17 @@ The plan was read against the requirements before design work started, by reader
      - Release 1.1: an idle read opens every clone of the geometry datapath clock gate, so about 2,700 flops load once, the tile address and the post bus among them.
      - Moderate
      - Nothing breaks, because the tile read enable and the post valid stay low and a pass starts its pipeline afresh; the interface specification says so.
-     - Unit test ``make eco1-unit`` (tile read enable, post valid and busy low around 128 idle lookups, and the pass after them equal to the pass without them cycle for cycle); bench run ``bs_table`` (idle reads while each frame's tile and map stream in, each followed by a start whose result matches the model bit for bit); ``runs/eco1-bench.rst``
+     - Unit test of the table lookup (tile read enable, post valid and busy low around 128 idle lookups, and the pass after them equal to the pass without them cycle for cycle), run on release 1.2's patched copy by ``make eco2-unit`` (on 1.1's by ``make eco1-unit`` at ``d9f41cf``); bench run ``bs_table`` (idle reads while each frame's tile and map stream in, each followed by a start whose result matches the model bit for bit); ``runs/eco1-bench.rst``
+   * - G1
+     - Release 1.0: a write, or a read answered ``BUSY``, between a read and its fetch discards the read result, because the node took its fetch flag at byte 2 of every frame addressed to it. A master that repeats a fetch answered ``ERROR`` then repeats it for ever.
+     - Serious
+     - Release 1.2: the fetch flag is taken only by a fetch, so only a fetch's status byte discards the result.
+     - Bench run ``ring`` with ``test_fetch_hold`` (the reported sequence at the functional clocks; reads and writes answered ``BUSY`` with a result held, at a ``ring_clk`` of 1 ns); it fails on release 1.1's RTL and passes on 1.2's (``runs/eco2-fetch.rst``)
+   * - G2
+     - Release 1.0: removal from ``rst_n`` and ``ring_rst_n`` is cut in every mode, while in ``shift`` the ports drive the reset pins of every register directly on the tester's clock, so nothing times when a tester may change them.
+     - Moderate
+     - Release 1.2: in ``shift`` the reset ports get the tester's input delay on the clock of their domain, so recovery and removal are timed at every reset pin; the hold cut stays in ``func`` and ``mbist``. The integration notes state the tester's window.
+     - Sign-off ``slack`` in ``shift`` at both corners and ``make eco2-reset-paths`` on release 1.2's database, not yet run because 1.2 has no final database; so far a probe on 1.0's clock-tree database with placement parasitics (``runs/eco2-fetch.rst``)
    * - F1
      - The ECO stage added port buffers, trimmed and moved clock buffers and laid every wire again, so its misses came from work of earlier stages.
      - Moderate

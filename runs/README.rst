@@ -358,3 +358,30 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - first route 0 after 9 passes and 1 antenna round; second route 0 and 1 antenna round; DRC 0
      - 1,789,240 um2 of cells, 63.1%, 105,931 placed cells; 913 cells added, 296 removed, 0 moved
+   * - Release 1.1 rebuilt for the retry of ``rtl`` with signoff 1.6d (``eco1-redesign.rst``): fresh clone, 1.0's stage results at the release MD5s, lowest priority beside release 1.2's runs
+     - ``d9f41cf``
+     - Both routes and the slack gate; GDS; ``signoff --only lock,design,rtl``: ``rtl`` open, 4 of 6, as at ``42d6cb0``
+     - +0.282 (slack gate)
+     -
+     - +0.047 (slack gate)
+     - not printed by the incremental global route
+     - first route 11,316 ... 23 23 0 after 9 passes and 1 antenna round; second route 0
+     - ``final.odb`` MD5 ``853ab7cd``
+   * - Release 1.2, first release run (``eco2-fetch.rst``): fresh clone, empty ``build``
+     - ``6c6a665``
+     - 1.0's stages at the release MD5s; ECO first route, extraction and repair; stopped by hand in the second route
+     - -7.186 (extracted, ``u_ring_node/mine``, a flow-mode constraint that no path meets); -1.051 on the ECO's logic
+     -
+     - -0.014 (extracted); +0.050 after the repair
+     - not printed by the incremental global route
+     - first route 11,483 ... 1 1 0 after 14 passes and 1 antenna round
+     - 636 cells added and 299 removed by the patch; 1,243 nets routed
+   * - Release 1.2, release run (``eco2-fetch.rst``): the same clone, from placement
+     - ``82bad0a``
+     - First route; ``choose_route`` failed on one marker left after four rounds; no sign-off
+     - -0.782 (placement estimates)
+     -
+     - -0.065 (placement estimates)
+     - not printed by the incremental global route
+     - 11,608 ... 1 1 1 after 14 passes; 1 after each of four rounds (Metal4 short of a moved 1.0 clock trunk with a ``VDD`` via stack)
+     - 4,249 s for the route

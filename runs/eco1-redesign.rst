@@ -373,3 +373,10 @@ A fresh clone of ``42d6cb0`` whose ``build`` held only the results of 1.0's stag
 Sign-off's figures: setup +0.311 ns at slow, +2.784 at typical and +3.267 at fast in ``func`` and ``mbist`` (shift +1.093 at slow); hold +0.039 ns at fast, +0.099 at typical, +0.173 at slow (shift +0.039 at fast); 913 cells added, 296 removed, 28 resized, 0 moved, 4,291 nets rerouted; 0 router violations, DRC 0; power 109.5 mW at peak workload; IR drop 0.442% at peak; 105,931 placed cells, 63.1% utilization. Against release 1.0 (sign-off of ``ec8c58f``: +0.257 ns setup at slow, +0.035 ns hold at fast), setup gained 0.054 ns and hold 0.004 ns; the worst paths at slow are 1.0's again.
 
 The ``rtl`` check failed 4 of 6 items: ``registers`` (2,002 of 12,166 registers' next states reported as differing, through 133 registers of the RTL and 51 of the final netlist that it paired with nothing, such as ``u_solver.sum_held[48]``, ``g_bank[0].u_update.sw_rd``, ``meas_rd_addr[7:4]`` and ``u_geometry.dead[0][0]``) and ``macros`` (78 of 2,920 macro inputs, the addresses of ``g_meas[1]`` among them); the note said every difference comes through those registers, and there was no counterexample. The same failure came in the sign-off of ``46a6fa6`` and in a run of ``--only rtl`` on this database. With ``--seed 7`` the check passed 7 of 7 on this database: 11,693 of 12,280 registers proved equal to the RTL, the other 587 over 64 random runs of 20,000 cycles with no difference, all 2,920 macro inputs proved, 142 of 142 outputs. Checks made on the inputs: the patched RTL and ``build/eco1/design.json`` are identical to those of the run of ``503f3bb``, the synthesized netlist has the same MD5 (``66040f08``), and the final netlist has the same register instances as that run's (sizes aside), yet that run's default draw paired every register (``--only rtl`` again there today: 5 of 6, ``bs_wr_en`` only, which that patch had missed). Release 1.0's ``rtl`` passes today as it did. ``equiv`` proved this database's final netlist equal to the synthesized one in every register's next state, clock and reset (6 of 6), and ``gatesim`` passed 24 of 24 on both netlists. The row is ``tool:`` in ``signoff/pending``; the check's pairing was not looked into, since the project does not audit sign-off's checks.
+
+Retry of the rtl check with signoff 1.6d
+=========================================
+
+Release 1.1's database was lost with the machine after the run of ``42d6cb0``, and the installed ``signoff`` is now version 1.6d. A fresh clone of ``d9f41cf`` (build inputs identical to ``42d6cb0``'s) whose ``build`` held 1.0's stage results from the first release 1.2 run (``route.odb`` ``945a3655``, ``final.odb`` ``f208b6bf``) ran ``make eco1`` from 21:12 UTC on 2026-12-26 at the lowest priority beside that run, then the ECO's GDS and ``signoff run signoff/rsm_eco1.toml --only lock,design,rtl``. The ECO reproduced the run of ``42d6cb0``: first route markers 11,316 5,624 5,594 690 78 37 23 23 0 and one antenna round, the slack gate at +0.282 ns and +0.047 ns. Its ``final.odb`` has MD5 ``853ab7cd``; the MD5 of ``42d6cb0``'s was not recorded.
+
+``rtl`` in its default draw gave the same result as before: 4 of 6 items, 133 registers of the RTL and 51 of the final netlist without a partner, 2,002 of 12,166 registers' next states and 78 of 2,920 macro inputs reported as differing through them, in 206 s (``SIGNOFF PARTIAL rsm_eco1``, ``rtl`` open on the pending rows). The ``--seed 7`` run was not repeated. The rows stay open as ``tool:`` rows.

@@ -1,0 +1,111 @@
+==========================================================
+Release 1.2: the held read result, and the resets in shift
+==========================================================
+
+Release 1.2 mends two faults of the laid-out design in one ECO on release 1.0's layout, on top of release 1.1's change (the ``BS_TABLE`` read-back), which 1.2 carries and supersedes.
+
+The held read result
+====================
+
+Rule: interface specification, configuration ring. A fetch returns the result of the last completed read, or ``ERROR`` with zero data when no read has completed since the last fetch; the stored result is cleared when a new read is accepted and by either reset; in the ring node's execution table only an accepted read discards a result not yet fetched.
+
+Fault: ``rsm_ring_node`` loaded ``fetch_hit`` at byte 2 of every frame addressed to it, whatever its operation, and cleared ``read_valid`` at byte 6 of any such frame while ``fetch_hit`` was set. A write, accepted or answered ``BUSY``, or a read answered ``BUSY``, that arrived while a result was held therefore discarded it, and the next fetch returned ``ERROR``. That clear is the only path to the discard, and ``fetch_hit`` feeds nothing else.
+
+Mend (``eco/eco2/rtl.patch``): ``fetch_hit`` is loaded with ``fetch_now & (operation == OP_FETCH)``, so only a fetch's status byte discards the held result.
+
+Tests
+-----
+
+``eco/eco2/tb.patch`` adds ``test_fetch_hold`` to the top-level testbench, run after ``test_ring`` in the bench run ``+test=ring`` (sign-off's bench takes at most 12 runs, and release 1.1's configuration already has 12):
+
+- at the functional clocks (``clk`` 8.51 ns, ``ring_clk`` 50 ns, hop count 0, one idle cycle between frames): write ``SPACING`` = 0x1234, read ``SPACING``, 20 idle ring cycles, write ``STEP_LIMIT`` = 0x55, fetch. The fetch must return ``DATA`` with 0x00001234, and a second fetch ``ERROR`` with zero data. The same again with the write at the minimum gap after the read;
+- with ``ring_clk`` at 1 ns, so that the end of a read's four-phase handshake outlasts a frame: the smallest gap at which a fetch after a read finds it completed, then reads and writes sent at growing gaps after a completed read. Those answered ``BUSY`` must leave the held result for the next fetch, an accepted write must leave it, and an accepted read must replace it.
+
+Runs (``signoff run signoff/rsm_eco2.toml --only lock,design,bench``, 12 bench runs, development checkout before ``ac4cdfe``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - Release 1.1 (fault in)
+     - ``run/test=ring`` failed with 22 errors: the sequence's fetch returned ``ERROR`` with zero data (``0C 0A 00 00 00 00 02``), and at 1 ns the fetch after each read or write answered ``BUSY`` returned ``ERROR`` (10 reads and 9 writes answered ``BUSY``)
+   * - Release 1.2 (mended)
+     - 16 of 16 passed; the run ``+test=ring`` took 45 s. At 1 ns a fetch finds the read completed from a gap of 36 ring cycles, and frames at gaps 38 to 56 are answered ``BUSY`` while the result is held
+
+The ring unit test (``tests/unit/ring``) expected ``ERROR`` from a fetch after a read into which a core reset alone had cut. A core reset does not cut the frame: such a read runs once the core is up, and only the discard by the follow-up write (the fault) had hidden its result. ``eco/eco2/unit.patch`` also accepts ``DATA`` with the register's value after the reset there, the specification's "ERROR or the completed value". ``make eco2-unit`` runs that test on the mended ring node with 1.0's register file: 88 of 88 (before the unit patch, "fetch after a cut read gave 08 00000000" in two ratio runs), and the lookup unit test of release 1.1, 16 of 16.
+
+The resets in shift
+===================
+
+Rule: the requirements ask for setup and hold in every mode at the slow and fast corners, and a written reason for every timing exception. Specification, clocks and resets: with ``test_mode`` high the reset pins follow the port directly, so scan tests control them.
+
+Fault: ``constraints/rsm.sdc`` cut hold from ``rst_n`` and ``ring_rst_n`` in every mode. In ``shift``, ``rsm_reset_sync`` passes each port straight to the asynchronous reset of every register of its domain, and the tester sets that edge on the scan clock, so removal was untimed there and the integration notes gave the reset pins setup arcs only.
+
+Mend (``eco/eco2/sdc.patch``, applied to a copy by ``make eco2-src``):
+
+- In ``shift`` and in the flow mode each reset port has the tester's input delay on the clock of its domain, like the scan inputs: at most 25% of the period after the edge (10 ns in shift), at least 0. Recovery and removal are then timed at every reset pin. The flow mode times them so, so that removal gets hold repair.
+- The one-period bound (``set_max_delay 8.51``) stays outside ``shift``, and the hold false path in ``func`` and ``mbist`` only, where each port is sampled as data by the two-stage synchronizer of its domain.
+- In ``shift``, ``rst_n`` also reaches the ring node's synchronizer of the core reset state through the bypass of the core's reset synchronizer. That crossing keeps one core period from the tester's latest edge (``set_max_delay`` of 0.25 x period + 8.51 ns to ``ring_clk``); without it the crossing read -4.085 ns against the 8.51 ns bound counted from the port's 10 ns delay.
+
+Probe before the ECO (release 1.0's clock-tree database, placement parasitics, the patched constraints in ``shift``): removal +1.083 ns (``rst_n``) and +0.433 ns (``ring_rst_n``) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns; the crossing into the ring node's synchronizer +5.915 ns; hold to the synchronizers' ``D`` +0.359 ns (``clk``) and +0.242 ns (``ring_clk``). No repair was needed for these paths there.
+
+The ECO
+=======
+
+``make eco2-flow`` runs 1.0's stages, which must rebuild 1.0's ``final.odb`` with the release MD5, and then release 1.1's ECO stages with ``ECO=eco2`` on the patched copy: synthesis of the patched RTL with 1.0's settings, the patch of 1.0's ``final.odb`` (``eco/scripts/patch.py``), placement of the new cells with the start cells locked, a route of the changed nets, extraction, repair, a second route of the repaired nets and the final extraction with its slack gate. The patch holds a third share of its patterns at byte 2 of a frame other than a fetch, with a result held (``ECO2_HOLD`` group 3 in ``eco/eco2.mk``), so that the fetch flag's input reads as changed.
+
+The patch of 1.0's ``final.odb`` (every release run, the same): 78 changed endpoints (release 1.1's 77 and ``u_ring_node/fetch_hit``), 636 cells added (10 of them in the ring node) and 299 removed (release 1.1's 296 and the fetch flag's old input of 3); 1,243 nets to route (748 new, 495 with changed pins).
+
+The first release run, at 6c6a665
+---------------------------------
+
+A fresh clone of ``6c6a665`` with an empty ``build`` (2026-12-26 from 18:57 UTC, ``SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco2-signoff``). 1.0's stages rebuilt ``route.odb`` ``945a3655`` and ``final.odb`` ``f208b6bf``, the release MD5s (grt 1,489 s, drt 1,432 s, eco 1,913 s, eco2 2,372 s, final 116 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - Synthesis, patch, placement
+     - 82 s, 50 s, 123 s
+     - as above; worst setup -7.456 ns on placement estimates
+   * - First route, 14 threads
+     - 2,142 s
+     - markers 11,483 5,710 5,522 686 87 30 29 29 6 6 6 1 1 0; 14 antenna nets, cleared in one round (853 92 77 4 4 0); no marker
+   * - Extraction, repair
+     - 122 s, 314 s
+     - setup **-7.186 ns** at ``u_ring_node/mine`` and ``read_valid``, hold -0.014 ns; the repair added 101 buffers for slew and capacitance, resized 95, 41 and 39 cells in three setup rounds and added 77 hold buffers, and ended at -6.918 ns; 1,716 nets for the second route
+   * - Second route
+     - stopped by hand in its fourth pass (markers 10,838 1,440 1,035)
+     -
+
+Cause: the patched constraints gave the reset ports the tester's input delay in the flow mode as well as in ``shift``, and the flow mode also keeps the one-period bound (``set_max_delay 8.51`` from the port). For ``ring_rst_n`` the input delay is 25% of the 50 ns ring period, 12.5 ns, so no path from it can meet the bound; through the reset bypass, which the flow mode leaves free, it reaches the ring node's data inputs. The probe before the ECO had read these constraints in ``shift`` only, where the bound does not apply. The repair spent its rounds on those endpoints, and the slack gate of the final stage would have failed on them, so the run was stopped. On the same extraction the worst path of the ECO's own logic was -1.051 ns (``select20[7]`` to ``rdata[4]``), as in release 1.1's runs before their repair.
+
+Fix at ``82bad0a``: the tester's input delay applies in ``shift`` only. The flow mode keeps the functional arrival at the clock edge with the bound, and times hold from the ports, so that removal still gets hold repair. ``func``, ``shift`` and ``mbist`` read the same constraints as before. The run was started again from the changed stage, placement; placement then read -0.782 ns of setup, on the ECO's logic.
+
+The second release run, at 82bad0a
+----------------------------------
+
+The clone of the first run, pulled to ``82bad0a`` and started again at 22:09 UTC with the same command. 1.0's stages, synthesis and the patch were "inputs unchanged"; every stage from placement ran anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - Placement
+     - 135 s
+     - worst setup -0.782 ns, hold -0.065 ns on placement estimates (the ECO's logic)
+   * - First route, 14 threads
+     - 4,249 s (71 min) with four rounds
+     - markers 11,608 5,666 5,443 744 149 37 6 2 2 2 2 1 1 1; 14 antenna nets, cleared in round 1; **one marker left after each of the four rounds** (1, 1, 1, 1, 1), with the wires of 31, 57, 116 and 169 nets around it taken off and laid again
+   * - Choice of the route
+     - 
+     - ``choose_route: FAIL no route ended with no marker and no antenna net``; the run stopped there, so there was no repair, second route, final database, sign-off or own check
+
+The marker is a Metal4 short between ``VDD`` and the clock trunk ``clknet_0_u_regfile/g_step[1].u_z_gate.gclk`` at (1,967.8 to 1,968.2, 672.695 to 672.985) um. The trunk is one of 1.0's nets, not among the 1,243 changed nets, and carries the double-width rule. The supply there is the via stack from the Metal1 rail at y = 672.84 um up to a TopMetal1 strap, whose Metal2 to Metal4 pads span x = 1,966.51 to 1,972.13 um. In 1.0's ``final.odb`` the trunk runs from its buffer's pin at (1,971.36, 674.94) on Metal3 west to x = 1,965.6 um and then south, clear of the stack. The ECO's router, which also lays again wires of nets beside changed ones, took it south at x = 1,968.0 um, straight through the stack's Metal4 pad (read from ``eco2_route_detailed.odb`` with ``odb.dbWireDecoder``), and laid it there again in every round. The first run's route, whose placement differed only by the sizes that its placement repair chose, had ended with no marker.
+
+Not done in this session: a fix. The route stage has no means to keep an unchanged net's start wire once the router has moved it; the next step is to put 1.0's wire back on such a net in the routing session (the marker's net is unchanged, so its start wire is clean against everything of 1.0) before the rounds take the others off, and to run the release again from the route.

@@ -8,7 +8,9 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below). Release 1.1, the `BS_TABLE` read-back and `ID` version 2 as a functional ECO on 1.0's layout, is **not signed off**. Its release run at `42d6cb0`, from a fresh clone with 1.0's stage results at the release MD5s, routed clean, met setup (+0.311 ns at slow, against 1.0's +0.257) and hold (+0.039 ns at fast) in sign-off, and passed every own check; sign-off gave `SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl`. That check's default draw found no partner for some registers on a database that passes it 7 of 7 with `--seed 7`, and it stays open as a `tool:` row (release 1.1, below).
+**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests, but its release run at `82bad0a` stopped after the first route with one router marker left, so it has no final database and no sign-off (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
+
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665` and `82bad0a`, and CI at `82bad0a`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -57,7 +59,7 @@ The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fre
 
 ## Release 1.0
 
-Release 1.0 is commit `ec8c58f`, at which `make signoff` ran whole from a fresh clone with an empty build folder (started 2026-12-25 03:18 UTC, `SIGNOFF_JOBS=13`, `SIGNOFF_ARGS=--record`). Verdict: **SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.** The own checks of the same run (`checks`, `check-outline`, `scan-shift`, `xcheck`), the view readers and the IR and EM report passed. The commits after `ec8c58f` change only the README, `doc/`, `runs/`, the own checks' self-test cases (`make checks-selftest`, which `make signoff` does not run), CI, two own checks and, for release 1.1, `eco/`, `signoff/rsm_eco1.toml`, `signoff/pending` and one `include` line of the Makefile. The trunk check, since `ec1edd1`, also takes a default-width piece between two pins of its net that their taper boxes cover end to end as taper; on 1.0's release database it finds no such piece and passes with the figures of the release (5,294 taper pieces at pins). The IR and EM report finds the layout's hash under the configuration's `[files]` odb (`make checks-selftest` 18 of 18 on 1.0's release database). No input of 1.0's stages or of `signoff/rsm.toml` changed, so `make signoff` rebuilds and judges nothing differently for them: in the release 1.1 runs below, fresh clones rebuilt 1.0's `route.odb` and `final.odb` with the release MD5, and at `42d6cb0` sign-off's `rtl` check of `signoff/rsm.toml` still passed on 1.0's database.
+Release 1.0 is commit `ec8c58f`, at which `make signoff` ran whole from a fresh clone with an empty build folder (started 2026-12-25 03:18 UTC, `SIGNOFF_JOBS=13`, `SIGNOFF_ARGS=--record`). Verdict: **SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.** The own checks of the same run (`checks`, `check-outline`, `scan-shift`, `xcheck`), the view readers and the IR and EM report passed. The commits after `ec8c58f` change only the README, `doc/`, `runs/`, the own checks' self-test cases (`make checks-selftest`, which `make signoff` does not run), CI, two own checks and, for releases 1.1 and 1.2, `eco/`, `signoff/rsm_eco1.toml`, `signoff/rsm_eco2.toml`, `signoff/pending` and two `include` lines of the Makefile (`eco/eco2.mk` and `eco/reports.mk`). The trunk check, since `ec1edd1`, also takes a default-width piece between two pins of its net that their taper boxes cover end to end as taper; on 1.0's release database it finds no such piece and passes with the figures of the release (5,294 taper pieces at pins). The IR and EM report finds the layout's hash under the configuration's `[files]` odb (`make checks-selftest` 18 of 18 on 1.0's release database). No input of 1.0's stages or of `signoff/rsm.toml` changed, so `make signoff` rebuilds and judges nothing differently for them: in the release 1.1 and 1.2 runs below, fresh clones rebuilt 1.0's `route.odb` and `final.odb` with the release MD5, and at `42d6cb0` sign-off's `rtl` check of `signoff/rsm.toml` still passed on 1.0's database.
 
 The hand-off views (`make views`) come from that run's `final.odb` and were read by OpenROAD, KLayout and OpenSTA (`make views-read`, `runs/views-read.rst`); none is committed. `doc/integration.rst` gives the chip team the figures of this run.
 
@@ -69,77 +71,44 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `b787a8b`, after the last change to the ECO's scripts and the own checks, passed 6 of 6 steps on a clean clone with an empty `HOME` in 584 s with the machine to itself: unit 88 s, bench with coverage and mutants 208 s, release 1.1's bench 63 s, release 1.1's lookup unit test 13 s, flow to scan stitching 166 s, early sign-off 46 s. At `46a6fa6`, run at the lowest priority beside a release 1.1 route, it passed 6 of 6 in 793 s; at `744ad5c`, 6 of 6 in 543 s beside a release 1.1 run. Before release 1.1, CI took 502 s in the last clean-clone run, at `36a8585` with an empty `HOME` and the machine to itself: unit 84 s, bench with coverage and mutants 214 s, flow to scan stitching 162 s, early sign-off 40 s. At `1f827ed`, with sign-off of the release run beside it, it took 614 s.
+CI (`make ci`) at `82bad0a`, the last change to anything that CI or the builds read, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route and release 1.1's retry: unit 144 s, bench with coverage and mutants 645 s, release 1.2's bench 106 s, `make eco2-unit` 112 s, flow to scan stitching 667 s, early sign-off 57 s (1,731 s in all). At `6c6a665`, beside 1.0's stages of a release run, it passed 6 of 6 in 621 s of steps (unit 84 s, bench 207 s, release 1.2's bench 59 s, `make eco2-unit` 73 s, flow 154 s, early sign-off 44 s). The commits after `82bad0a` change only the README, `doc/`, `runs/` and `signoff/pending`. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
-Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and, with bit 15 clear, its weight). It is built as a functional ECO on release 1.0's layout. `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. The change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco1-src` applies to a copy, the ECO's stages in `eco/`, and `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the patch's removed cells under `except`, and goals derived from the patch and its repair: no start cell moved, at most 296 cells removed, 1,150 added and 5,000 nets rerouted). CI runs that configuration's `lock,design,bench` and `make eco1-unit` on the patched copy.
+Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and, with bit 15 clear, its weight). It was built as a functional ECO on release 1.0's layout: `eco/rtl.patch` and `eco/tb.patch` applied to a copy, the exception SDC `eco/rsm_eco1.sdc`, the ECO's stages in `eco/scripts/`, and `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table on 1.0's `final.odb`, and goals derived from the patch). The read-back goes through the geometry unit's own table lookup; a first netlist with its own read multiplexer knotted in every route and was withdrawn (`runs/eco1-knot.rst`, `runs/eco1-redesign.rst`, design review E1 to E3).
 
-The first netlist of release 1.1 gave the read-back its own 64:1 multiplexer, and every route of it knotted in the table (`runs/eco1-knot.rst`); it is withdrawn. The read-back now goes through the geometry unit's own table lookup (`runs/eco1-redesign.rst`, design review E1 to E3):
+Its release run at `42d6cb0` (a fresh clone with 1.0's stage results at the release MD5s) routed clean in both routes, met setup (+0.311 ns at slow) and hold (+0.039 ns at fast) in sign-off and passed every own check, and gave **`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl`**: the default draw of `rtl` found no partner for 133 registers of the RTL and 51 of the final netlist, on a database that passes the check 7 of 7 with `--seed 7` (`signoff/pending`, rows `rsm_eco1:rtl:*`, reason `tool:`). The figures of that run, its layout picture (`doc/img/eco1_routed.png`) and every earlier run are in `runs/eco1-redesign.rst`.
 
-- A `BS_TABLE` read whose pending cycle finds the geometry unit idle opens the geometry datapath clock gate for that cycle, and the registered one-hot select loads the named entry's select. The read hold captures the lookup's weight in the perform cycle. While a pass runs, the select register loads only from the pass, and the read tests whether it holds the named entry's select: if so, bits 7:0 carry the weight with bit 15 clear; if not, bit 15 is set and bits 7:0 are those of the last value written, as 1.0 returned. No flip-flop is added.
-- The patch (`eco/scripts/patch.py`) holds a share of its 8,192 simulation patterns at such a read and another at a `BS_TABLE` write, so that all 64 select inputs and `bs_wr_en` read as changed (77 endpoints), takes the weight from the post bus register's inputs instead of copying the tree, forms the widened enable beside each of the 42 geometry gates, and copies its own decode of the read address. It adds 603 cells and removes 296. Against the withdrawn netlist (release run of `1eeb41e`) the first route's nets fell from 1,772 to 1,176, the new half-perimeter from 266 to 157 mm, and the nets with new wire in the knot box from 267 to 21 (development copy at `ff650da`, `eco/scripts/new_wire.py`).
-- The paths from the named entry and the table to the read hold keep two cycles (`eco/rsm_eco1.sdc`, assertion `a_table_still`), because the named entry's path through the lookup's decode missed a single cycle; the path from the select register through the lookup is a single-cycle path.
-- Placement locks every start cell. A start cell that a repair resizes keeps its place or goes back to its size. The first route lays the changed nets after a full global route. The repair reads the first route's extracted parasitics: it buffers the ECO's nets at half the slew limit and 30% of the capacitance limit, gives any of 1.0's nets that the route pushed over a limit repeaters every 150 um, mends setup by resizing only (so that every net it touches keeps its extracted wire, which pin swaps and a placement estimate source did not), and adds hold buffers that keep 0.2 ns of setup. The second route lays the repaired nets and the first route's trunks.
+**Release 1.1 is not signed off, and release 1.2, which carries its change, supersedes it.** From release 1.2 on, `eco/eco1.mk` and `signoff/rsm_eco1.toml` are outside the build and CI; they stay in the tree, and their targets (`make eco1-src eco1-bench eco1-unit eco1 eco1-signoff eco1-new-paths eco1-picture`) run at `d9f41cf`, whose build inputs are those of the release run's commit `42d6cb0`. Release 1.1's patches, exception SDC and stages are the first part of release 1.2's.
 
-Runs (`runs/eco1-redesign.rst`):
+Retry of the `tool:` rows with signoff 1.6d (`runs/eco1-redesign.rst`): a fresh clone of `d9f41cf` rebuilt release 1.1's ECO from 1.0's stage results at the lowest priority beside release 1.2's runs, with the same route and slack figures as the run of `42d6cb0` (first route markers 11,316 ... 0, slack gate +0.282 and +0.047 ns). `signoff run signoff/rsm_eco1.toml --only lock,design,rtl` gave the same result in the default draw: 133 and 51 registers without a partner, 2,002 registers and 78 macro inputs reported as differing. The rows stay open.
+
+## Release 1.2
+
+Release 1.2 mends two faults of the laid-out design, on top of release 1.1's change, as one functional ECO on release 1.0's layout (`runs/eco2-fetch.rst`; design review G1 and G2):
+
+- **Held read result.** 1.0's ring node took its fetch flag at byte 2 of every frame addressed to it, so a write, or a read answered `BUSY`, between a read and its fetch discarded the read result, and the fetch returned `ERROR`. The flag is now taken only by a fetch (`eco/eco2/rtl.patch`), so only a fetch's status byte discards the result (interface specification, configuration ring). Bench run `ring` adds `test_fetch_hold` (`eco/eco2/tb.patch`): the reported sequence at the functional clocks, and reads and writes answered `BUSY` with a result held at a `ring_clk` of 1 ns. It fails on release 1.1's RTL (22 errors; the sequence's fetch returned `0C 0A 00 00 00 00 02`) and passes on 1.2's.
+- **Resets in shift.** 1.0's constraints cut hold from `rst_n` and `ring_rst_n` in every mode. In `shift` the ports drive the reset pins of every register directly, so the ports now get the tester's input delay on the clock of their domain (0 to 25% of the period, like the scan inputs) and recovery and removal are timed at every reset pin; the hold cut stays in `func` and `mbist`, where each port is sampled by its synchronizer (`eco/eco2/sdc.patch`). The integration notes state the tester's window.
+
+`rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. `make eco2-src` applies release 1.1's patches and then 1.2's to a copy, and the ECO's stages read the patched constraints through a root of their own. `signoff/rsm_eco2.toml` has the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the 299 cells that the patch removes under `except` (1.1's 296 and the fetch flag's old input of 3), and goals derived from the patch: no start cell moved, at most 299 cells removed, 1,150 added and 5,000 nets rerouted. The ring unit test expected `ERROR` from a fetch after a read that only a core reset had cut; that read runs once the core is up and only the fault hid its result, so `eco/eco2/unit.patch` also accepts the completed value there. CI runs the configuration's `lock,design,bench` and `make eco2-unit` on the patched copy.
+
+Release 1.2 is **not signed off and not laid out** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). Both release runs were fresh clones with an empty `build` (`SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco2-signoff`, 2026-12-26), and in both 1.0's stages rebuilt `route.odb` and `final.odb` with the release MD5s (`945a3655`, `f208b6bf`). The patch is the same in both: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route.
 
 | Run | Commit | Result |
 |---|---|---|
-| Bench, 12 runs, and the lookup unit test | `fd0f9e9` | 12 of 12 in 57 s; unit test 16 of 16; 7 of 8 hand mutants of the patch killed by the bench and 7 of 7 by the unit test (`runs/eco1-bench.rst`) |
-| Withdrawn netlist, partial and full routes and two release runs | `43d83b4` to `1eeb41e` | every route knotted in the table core at the geometry unit's trunk root (`runs/eco1-route.rst`, `runs/eco1-knot.rst`) |
-| Development copy, first route | `ff650da` | no marker after 9 passes and two antenna rounds (33 min at 14 threads); the withdrawn netlist was at 115 markers after 11 passes (87 min) |
-| Release runs | `503f3bb`, `fd0f9e9`, `1ae5d4b`, `0b37c25` | `503f3bb`: both routes clean, setup -0.768 ns at the final extraction; `fd0f9e9`: 4 markers left in the first route; the other two stopped by hand. Sign-off of `503f3bb`'s routed database: 25 passed; `slack`, `electrical` (one of 1.0's nets), `equiv` and `rtl` (`bs_wr_en`, which that patch missed) and `gatesim` failed |
-| Release run | `ba61c2e` | both routes clean (34 and 27 min); final extraction setup -0.095 ns: the slack gate stopped it. Its repair read +0.300 ns; on the first route's own wires the repaired design had -0.083 ns |
-| Repair probes on that run's first route | `b8158d7` to `42d6cb0` | pin swaps hid the wire of the swapped nets; a placement estimate source hid the ECO's routed wire (read +0.311 ns, -0.396 ns on the wires, -0.412 ns after a second route); resizing alone read what the wires gave, +0.027 ns; with the ECO's nets buffered, +0.263 ns with the new nets estimated |
-| Release run | `46a6fa6` | both routes clean (33 and 19 min), final extraction setup +0.282 ns, hold +0.046 ns; sign-off stopped by hand after `electrical` failed on one of 1.0's nets, a scan branch of a bank output at 300.4 fF of 300 |
-| **Release run** | **`42d6cb0`** | **SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl** (below) |
+| Bench, 12 runs, on release 1.1's RTL and on 1.2's | development checkout before `ac4cdfe` | 1.1: `run/test=ring` failed with 22 errors; 1.2: 16 of 16 passed |
+| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe` | 88 of 88 and 16 of 16 |
+| Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns; no repair needed there |
+| First release run | `6c6a665` | first route clean (14 passes, one antenna round); the extraction read -7.186 ns at the ring node, on a flow-mode constraint that no path can meet (`ring_rst_n`'s 12.5 ns tester delay under the 8.51 ns bound); stopped by hand in its second route |
+| Release run | `82bad0a` (constraints fixed in the flow mode only) | first route ended with **one marker after four rounds**: a Metal4 short between a `VDD` via stack and 1.0's unchanged clock trunk `clknet_0_u_regfile/g_step[1].u_z_gate.gclk`, which the router had moved onto the stack; `choose_route` refused it, and there was no repair, second route, sign-off or own check |
 
-### The release run of `42d6cb0`
+Open for release 1.2:
 
-A fresh clone of `42d6cb0` whose `build` held only the results of 1.0's stages from a fresh clone of release 1.0 (started 2026-12-26 06:45 UTC, `SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco1-signoff`). Before the ECO, `route.odb` and `final.odb` had the release MD5s (`945a3655`, `f208b6bf`); 1.0's stages were "inputs unchanged", every ECO stage started empty, and `release-1.0: PASS` checked `final.odb` again after the ECO.
+- **No final database and no sign-off.** The next step is a route stage that puts 1.0's wire back on an unchanged net that the router has moved into a marker (its start wire is clean against everything of 1.0) before the rounds take the others off, then the release run again from the route. The removal and recovery figures above come from a probe before the ECO, not from a laid-out 1.2.
+- The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
+- With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test (seen while the test was written; not looked into). The default runs do not use that option.
+- Before this test, no test sent a write or a read answered `BUSY` between a read and its fetch: the bench's register reads fetch right after each read, and `test_ring`'s burst accepts `DATA` from either fetch. The ring unit test had encoded the fault (above).
 
-Verdict: **`SIGNOFF FAIL rsm_eco1 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record`**. `frozen` (7 of 7), `goals` (7 of 7), `slack` (60 of 60), `electrical` (28 of 28), `equiv` (6 of 6), `gatesim` (24 of 24), `drc` (3 of 3), `lvs` (12 of 12) and the rest passed. `rtl` failed 4 of 6: its default draw found no partner for 133 registers of the RTL and 51 of the final netlist, and reported 2,002 registers and 78 macro inputs as differing through them, with no counterexample. The same check on the same database with `--seed 7` passed 7 of 7 (11,693 of 12,280 registers proved, the rest over 64 random runs of 20,000 cycles with no difference). The RTL, `design.json` and the synthesized netlist are byte for byte those of the run of `503f3bb`, whose default draw paired every register. This is listed in `signoff/pending` as a `tool:` row; `equiv` (the final netlist proved equal to the synthesized one, every register's next state, clock and reset) and the `--seed 7` run stand in. Release 1.1 is therefore **not signed off**: only SIGNOFF PASS is.
-
-| Figure | Release 1.0 | Release 1.1, run of `42d6cb0` |
-|---|---|---|
-| ECO run time | | synthesis 108 s, patch 54 s, placement 94 s, first route 2,154 s (36 min, against the hour of 1.0's full route), extraction 148 s, repair 198 s, second route 1,215 s, final extraction 140 s; sign-off 70 min |
-| Cells added, removed, resized, moved | | 913, 296, 28, 0 (goals at most 1,150, 296 and 0) |
-| Nets rerouted | | 4,291 (goal at most 5,000) |
-| Routes | | first route: 1,203 nets, markers 11,316 ... 23, 0 after 9 passes, 12 antenna nets cleared in one round; second route: 1,670 nets, no marker, 4 antenna nets cleared in one round |
-| Setup, slow | +0.257 ns | +0.311 ns (`func` and `mbist`); shift +1.093 ns |
-| Hold, fast | +0.035 ns | +0.039 ns |
-| Typical | setup +2.781 ns, hold +0.099 ns | setup +2.784 ns, hold +0.099 ns |
-| Setup at fast, hold at slow | +3.265 ns, +0.162 ns | +3.267 ns, +0.173 ns |
-| Clock insertion and skew at slow (`make check-clock-tree`, views' SPEF) | `clk` up to 2.600 ns, skew 0.453 ns; `ring_clk` 1.122 ns, 0.118 ns | `clk` 2.157 to 2.614 ns, skew 0.457 ns; `ring_clk` 0.998 to 1.130 ns, skew 0.131 ns |
-| Power at peak workload | 109.3 mW | 109.5 mW |
-| IR at peak and at 1.25 times (`make report-ir-em`) | 0.442%, 0.552% (`VDD`) | 0.442%, 0.552% (`VDD`); `VSS` 0.385%, 0.481% |
-| EM, worst segment and via (`make check-em`) | 0.969, 0.290 | 0.969 (`VSS` Metal1), 0.290 (`VDD` TopVia1) |
-| DRC, LVS | clean | clean (0 violations; 12 of 12) |
-| Placed cells, utilization | 105,279, 62.9% | 105,931, 63.1% |
-
-Own checks on the ECO's database, in the same run (`eco/signoff.sh` after sign-off), all passed: clock tree (above); clock trunks (1,220 trunks with the rule, 17,426 segments at double width, 5,320 taper pieces at pins and 1 between two pins, see below); EM and IR (above); the outline (0 failed, 11,997 of 11,997 scan flops in 8 chains); scan shift through all eight chains; the four-state run on the patched RTL and the netlist (6 control outputs known for 1,200 cycles after reset); the view readers. The views (GDS, LEF, Liberty and SPEF at slow and fast, netlist, SDC of each mode with the ECO's exception) were built from the run's `final.odb` beside sign-off.
-
-The release 1.1 paths on the views' SPEF (`make eco1-new-paths` on that run's database, one corner a session, `func`); the whole design reads +0.300 ns at slow and +0.049 ns at fast there, on 1.0's paths:
-
-| Paths | Setup at slow | Hold at fast |
-|---|---|---|
-| Select register through the lookup to the read hold (single cycle) | +0.374 ns (`rdata[4]`) | +1.247 ns |
-| Into the select register (the lookup's steering) | +0.744 ns (`select20[49]`) | +0.370 ns |
-| Geometry gate enables | +1.338 ns | +0.887 ns |
-| Named entry to the read hold (two cycles) | +7.413 ns, which is -1.097 ns against one cycle | +0.556 ns |
-| Table entries to the read hold (two cycles) | +9.403 ns | +1.078 ns |
-
-<img src="doc/img/eco1_routed.png" alt="routed layout of release 1.1" width="560">
-
-Routed design of release 1.1 (`make eco1-picture` on the GDS of the run of `42d6cb0`), colours as above.
-
-Open:
-
-- **Release 1.1 is not signed off**: sign-off's `rtl` fails in its default draw on a database that passes it with another draw (`signoff/pending`, `rsm_eco1:rtl:registers` and `rsm_eco1:rtl:macros`, reason `tool:`). The cause in the check was not looked into; the project does not audit sign-off's checks.
-- The bench cannot see the geometry unit's tile read enable and post valid; the unit test `make eco1-unit` checks them directly. One hand mutant of the patch survives the bench (a write that also takes the lookup while idle, which no port shows).
-- The trunk check now counts a default-width piece that runs between two pins of its net, covered end to end by their two taper boxes, as taper between pins (one such piece, 2.9 um, on the ECO's database, which the check before `ec1edd1` failed); this follows the router's source (`splitPathSeg`), not a control of the router, and two self-test cases cover it (`make checks-selftest`, 18 of 18).
-- `repair_timing` on a second route's database crashed OpenROAD (signal 11, `grt::GlobalRouter::addDirtyNet`), so the ECO has no repair stage after the second route; the repair before it left enough margin in this run.
 
 ## Layout of the repository
 
@@ -161,7 +130,7 @@ Open:
 | `scripts/` | The project's own checks (floorplan and scan targets, clock tree, current density, clock trunks, cell counts) and `make signoff` |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `eco/` | Release 1.1 as an ECO on 1.0's layout: the RTL and testbench patches, the ECO's exception SDC, its stages (`eco/scripts/`), make targets (`eco/eco1.mk`) and `eco/signoff.sh` |
+| `eco/` | Releases 1.1 and 1.2 as ECOs on 1.0's layout: release 1.1's RTL and testbench patches and exception SDC, release 1.2's patches (`eco/eco2/`), the stages (`eco/scripts/`, run with `ECO` naming the release), make targets (`eco/eco2.mk`, `eco/reports.mk`; `eco/eco1.mk` runs at `d9f41cf`), the lookup unit test and `eco/signoff.sh` |
 
 ## Tools
 
@@ -171,7 +140,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.1's configuration on the patched copy, release 1.1's lookup unit test, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
+| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.2's configuration on the patched copy, `make eco2-unit`, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
 | `make unit` | Unit testbenches |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make bench` | The top-level testbench through `signoff` |
@@ -181,14 +150,14 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make report-ir-em` | IR drop at peak-workload power and at 1.25 times it, current density per layer and via layer, and current per tap, from sign-off's IR run, in `build/reports/ir_em_peak.txt` |
 | `make pin-map` | Regenerates the pin map of the integration notes from the abstract |
 | `make signoff` | Every stage from the checkout and its GDS, then `signoff run` with the other hand-off views built beside it, the view readers, the own checks (`checks`, `check-outline`, `scan-shift`, `xcheck`) and the IR and EM report, each with its verdict; it takes hours and is not part of CI |
-| `make eco1-src` | Release 1.1's sources: `rtl/` and `tb/` copied to `build/eco1/src` with `eco/rtl.patch` and `eco/tb.patch` applied |
-| `make eco1-bench` | The testbench of release 1.1 through `signoff` (`signoff/rsm_eco1.toml`) |
-| `make eco1-unit` | The unit test of release 1.1's table lookup in the patched geometry unit (`eco/tests/lookup`) |
-| `make eco1` | 1.0's stages, then the ECO's in `build/eco1/flow`: `eco1-synth eco1-patch eco1-place eco1-route eco1-routed eco1-extract eco1-repair eco1-route2 eco1-final` |
-| `make eco1-reroute` | The fallback of the ECO's route, every wire laid again on the ECO's placement (not on the release's path) |
-| `make eco1-signoff` | Release 1.1 from the checkout: `make eco1`, a check that 1.0's `final.odb` has the released MD5, the ECO's views, `signoff run signoff/rsm_eco1.toml` and the own checks on the ECO's database, each with its verdict |
-| `make eco1-new-paths` | Slack of release 1.1's new paths (the lookup's read and steering, the gate enables, the two-cycle paths) on the ECO views' SPEF, one corner a session, into `build/eco1/flow/reports/` |
-| `make eco1-picture` | The routed layout picture of release 1.1 (`doc/img/eco1_routed.png`) from the ECO's GDS |
+| `make eco2-src` | Release 1.2's sources: `rtl/`, `tb/` and `constraints/` copied to `build/eco2/src` with release 1.1's patches and then `eco/eco2/rtl.patch`, `eco/eco2/tb.patch` and `eco/eco2/sdc.patch` applied, and a root (`build/eco2/root`) whose `constraints/` is the patched copy |
+| `make eco2-bench` | The testbench of release 1.2 through `signoff` (`signoff/rsm_eco2.toml`) |
+| `make eco2-unit` | Release 1.1's table lookup unit test on the patched geometry unit, and the ring unit test on the patched ring node (with `eco/eco2/unit.patch`) |
+| `make eco2-flow` | 1.0's stages, then the ECO's in `build/eco2/flow`: `eco2-synth eco2-patch eco2-place eco2-route eco2-routed eco2-extract eco2-repair eco2-route2 eco2-final` |
+| `make eco2-signoff` | Release 1.2 from the checkout: `make eco2-flow`, a check that 1.0's `final.odb` has the released MD5, the ECO's GDS and views, `signoff run signoff/rsm_eco2.toml` and the own checks on the ECO's database, each with its verdict |
+| `make eco2-new-paths` | Slack of the table read-back paths on the ECO views' SPEF, one corner a session, into `build/eco2/flow/reports/` |
+| `make eco2-reset-paths` | Recovery and removal from `rst_n` and `ring_rst_n` in `shift` on the ECO views' SPEF, one corner a session |
+| `make eco2-picture` | The routed layout picture of release 1.2 (`doc/img/eco2_routed.png`) from the ECO's GDS |
 | `make place-report picture picture-routed` | Timing of the placed design in every mode, and the placed and routed layout pictures |
 
 `build/` is a scratch folder and is never committed.
