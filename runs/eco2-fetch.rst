@@ -108,4 +108,4 @@ The clone of the first run, pulled to ``82bad0a`` and started again at 22:09 UTC
 
 The marker is a Metal4 short between ``VDD`` and the clock trunk ``clknet_0_u_regfile/g_step[1].u_z_gate.gclk`` at (1,967.8 to 1,968.2, 672.695 to 672.985) um. The trunk is one of 1.0's nets, not among the 1,243 changed nets, and carries the double-width rule. The supply there is the via stack from the Metal1 rail at y = 672.84 um up to a TopMetal1 strap, whose Metal2 to Metal4 pads span x = 1,966.51 to 1,972.13 um. In 1.0's ``final.odb`` the trunk runs from its buffer's pin at (1,971.36, 674.94) on Metal3 west to x = 1,965.6 um and then south, clear of the stack. The ECO's router, which also lays again wires of nets beside changed ones, took it south at x = 1,968.0 um, straight through the stack's Metal4 pad (read from ``eco2_route_detailed.odb`` with ``odb.dbWireDecoder``), and laid it there again in every round. The first run's route, whose placement differed only by the sizes that its placement repair chose, had ended with no marker.
 
-Not done in this session: a fix. The route stage has no means to keep an unchanged net's start wire once the router has moved it; the next step is to put 1.0's wire back on such a net in the routing session (the marker's net is unchanged, so its start wire is clean against everything of 1.0) before the rounds take the others off, and to run the release again from the route.
+Not done: a fix. The route stage has no means to keep an unchanged net's start wire once the router has moved it; the next step is to put 1.0's wire back on such a net in the routing session (the marker's net is unchanged, so its start wire is clean against everything of 1.0) before the rounds take the others off, and to run the release again from the route. One probe of the means, outside the run's stages: in an ``openroad -python`` session holding both ``eco2_route.odb`` and 1.0's ``final.odb``, the net's instance terminals have the same ids in both, and ``dbWire.destroy`` of the ECO's wire, ``dbWire.create`` and ``append`` of 1.0's wire gave a wire of the start wire's length. Whether that wire is clean against the ECO's new wires was not checked: no router or DRC ran on the probe's database.
