@@ -97,7 +97,7 @@ eco2-place: eco2-patch
 # the changed nets routed again, the other wires kept
 eco2-route: eco2-place
 	$(call flow_stage,eco2_route,$(FLOW_BUILD)/eco2_place.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_INPUTS),\
-	  env ECO_INPUT=eco2_place ECO_NETS=eco2_nets.txt ECO_OUTPUT=eco2_route ECO_MARKERS_OK=1 ECO_START=$(START_BUILD)/final.odb \
+	  env ECO_INPUT=eco2_place ECO_NETS=eco2_nets.txt ECO_OUTPUT=eco2_route ECO_MARKERS_OK=1 \
 	    $(ECO2_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # the partial route, if it ended with no marker and no antenna net
@@ -134,7 +134,7 @@ eco2-route2: eco2-repair
 	$(call flow_stage,eco2_route2,$(FLOW_BUILD)/eco2_repair.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_INPUTS),\
 	  nets=eco2_nets2.txt; \
 	  if [ ! -s $(FLOW_BUILD)/eco2_repaired.txt ]; then nets=eco2_repaired.txt; fi; \
-	  env ECO_INPUT=eco2_repair ECO_NETS=$$nets ECO_OUTPUT=eco2_route2 ECO_START=$(START_BUILD)/final.odb \
+	  env ECO_INPUT=eco2_repair ECO_NETS=$$nets ECO_OUTPUT=eco2_route2 \
 	    $(ECO2_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # parasitics again, and the final database if timing holds on them

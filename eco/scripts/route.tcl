@@ -168,50 +168,6 @@ proc knot_nets {report margin} {
   return $names
 }
 
-# start wires put back
-# The router also lays again wires of nets beside the changed ones, and in the release run of
-# 82bad0a it moved one of 1.0's clock trunks onto a VDD via stack and left that short through
-# every round. A net that a marker names, that is not on the list of changed nets, and whose
-# instance terminals are those of ECO_START (1.0's final database, from which this one is made,
-# so the ids agree) gets its start wire back before the rounds, since that wire was clean
-# against everything of 1.0; the rounds then leave it and route the nets around it.
-set restored {}
-proc restore_start_wires {report changed} {
-  global restored start_block
-  set block [ord::get_db_block]
-  foreach name [marker_nets $report] {
-    if {$name in $changed || $name in $restored} continue
-    set net [$block findNet $name]
-    set start_net [$start_block findNet $name]
-    if {$net eq "NULL" || $start_net eq "NULL" || [$start_net getWire] eq "NULL"} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$iterm getId]]
-    }
-    set start_terms {}
-    foreach iterm [$start_net getITerms] {
-      lappend start_terms [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$iterm getId]]
-    }
-    if {[lsort $terms] ne [lsort $start_terms] || [llength [$net getBTerms]] > 0} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append [$start_net getWire]
-    lappend restored $name
-    puts "eco_route: start wire of $name put back"
-  }
-}
-set changed_nets {}
-if {$::env(ECO_NETS) ne "all"} {
-  set changed_nets [concat $listing $port_nets]
-}
-if {[info exists ::env(ECO_START)]} {
-  set start_db [odb::dbDatabase_create]
-  odb::read_db $start_db $::env(ECO_START)
-  set start_block [[$start_db getChip] getBlock]
-}
-
 # repair rounds
 # The router's markers left after the route, and antenna nets, get up to four more rounds in
 # this session: diodes where the ratio is broken, and, from the first round on, the wires of
@@ -246,15 +202,7 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
     if {![file exists $last_report]} {
       error "eco_route: no marker report $last_report"
     }
-    if {[info exists start_block]} {
-      restore_start_wires $last_report $changed_nets
-    }
-    set knot {}
-    foreach name [knot_nets $last_report [expr {$knot_margin * $round}]] {
-      if {$name ni $restored} {
-        lappend knot $name
-      }
-    }
+    set knot [knot_nets $last_report [expr {$knot_margin * $round}]]
     global_route -start_incremental
     set ripped 0
     foreach name $knot {
