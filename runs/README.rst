@@ -385,3 +385,12 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - 11,608 ... 1 1 1 after 14 passes; 1 after each of four rounds (Metal4 short of a moved 1.0 clock trunk with a ``VDD`` via stack)
      - 4,249 s for the route
+   * - Release 1.2, route stage with 1.0's wire put back on the moved trunk (``eco2-fetch.rst``)
+     - ``2a941db`` (reverted at ``06b1980``)
+     - First route; stopped in its second round
+     - not extracted
+     -
+     -
+     - not printed by the incremental global route
+     - 11,608 ... 1 1 1 after 14 passes; round 1: 899 115 85 7 2 2 1 1 1 1, the same short
+     - the start wire was put back before round 1

@@ -108,4 +108,9 @@ The clone of the first run, pulled to ``82bad0a`` and started again at 22:09 UTC
 
 The marker is a Metal4 short between ``VDD`` and the clock trunk ``clknet_0_u_regfile/g_step[1].u_z_gate.gclk`` at (1,967.8 to 1,968.2, 672.695 to 672.985) um. The trunk is one of 1.0's nets, not among the 1,243 changed nets, and carries the double-width rule. The supply there is the via stack from the Metal1 rail at y = 672.84 um up to a TopMetal1 strap, whose Metal2 to Metal4 pads span x = 1,966.51 to 1,972.13 um. In 1.0's ``final.odb`` the trunk runs from its buffer's pin at (1,971.36, 674.94) on Metal3 west to x = 1,965.6 um and then south, clear of the stack. The ECO's router, which also lays again wires of nets beside changed ones, took it south at x = 1,968.0 um, straight through the stack's Metal4 pad (read from ``eco2_route_detailed.odb`` with ``odb.dbWireDecoder``), and laid it there again in every round. The first run's route, whose placement differed only by the sizes that its placement repair chose, had ended with no marker.
 
-Not done: a fix. The route stage has no means to keep an unchanged net's start wire once the router has moved it; the next step is to put 1.0's wire back on such a net in the routing session (the marker's net is unchanged, so its start wire is clean against everything of 1.0) before the rounds take the others off, and to run the release again from the route. One probe of the means, outside the run's stages: in an ``openroad -python`` session holding both ``eco2_route.odb`` and 1.0's ``final.odb``, the net's instance terminals have the same ids in both, and ``dbWire.destroy`` of the ECO's wire, ``dbWire.create`` and ``append`` of 1.0's wire gave a wire of the start wire's length. Whether that wire is clean against the ECO's new wires was not checked: no router or DRC ran on the probe's database.
+A try at ``2a941db``
+--------------------
+
+``eco/scripts/route.tcl`` read 1.0's ``final.odb`` into the routing session and, before each round, put the start wire back on every net that a marker names, that is not a changed or clock port net and whose instance terminals (names and ids) are those of the start, and kept such nets out of the round's rip list. In a session of its own on ``eco2_route.odb`` of the run of ``82bad0a`` it put the trunk's start wire back (241 wire entries, as in 1.0).
+
+The run (the same clone, ``make eco2-routed``, from 23:33 UTC; the patch and placement ran again because ``eco/eco2.mk`` had changed, with the same results) ended its main passes as before (11,608 ... 1 1 1), put the trunk's start wire back, took the wires of 30 nets around the marker off, and ended round 1 with the same marker at the same place (899 115 85 7 2 2 1 1 1 1). The router therefore laid the trunk on the via stack again; why it does so, and why its own passes do not clear a short that it reports, was not found. The run was stopped in round 2 and the change reverted at ``06b1980``. Release 1.2 stays without a layout. Left to try: route the trunk with the detailed router's guides taken from 1.0's wire, or cut the trunk's double-width rule to the router's default width for that one net and write the exception down, or avoid the move by routing the changed nets with 1.0's trunks held as special wires (the flow notes' method for holding wires).

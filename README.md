@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `82bad0a`, the last change to anything that CI or the builds read, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route and release 1.1's retry: unit 144 s, bench with coverage and mutants 645 s, release 1.2's bench 106 s, `make eco2-unit` 112 s, flow to scan stitching 667 s, early sign-off 57 s (1,731 s in all). At `6c6a665`, beside 1.0's stages of a release run, it passed 6 of 6 in 621 s of steps (unit 84 s, bench 207 s, release 1.2's bench 59 s, `make eco2-unit` 73 s, flow 154 s, early sign-off 44 s). The commits after `82bad0a` change only the README, `doc/`, `runs/` and `signoff/pending`. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `82bad0a`, the last change to anything that CI or the builds read, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route and release 1.1's retry: unit 144 s, bench with coverage and mutants 645 s, release 1.2's bench 106 s, `make eco2-unit` 112 s, flow to scan stitching 667 s, early sign-off 57 s (1,731 s in all). At `6c6a665`, beside 1.0's stages of a release run, it passed 6 of 6 in 621 s of steps (unit 84 s, bench 207 s, release 1.2's bench 59 s, `make eco2-unit` 73 s, flow 154 s, early sign-off 44 s). The commits after `82bad0a` change only the README, `doc/`, `runs/` and `signoff/pending`, apart from a route-stage change at `2a941db` that `06b1980` reverts. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
@@ -101,10 +101,11 @@ Release 1.2 is **not signed off and not laid out** (`runs/eco2-fetch.rst`, `sign
 | Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns; no repair needed there |
 | First release run | `6c6a665` | first route clean (14 passes, one antenna round); the extraction read -7.186 ns at the ring node, on a flow-mode constraint that no path can meet (`ring_rst_n`'s 12.5 ns tester delay under the 8.51 ns bound); stopped by hand in its second route |
 | Release run | `82bad0a` (constraints fixed in the flow mode only) | first route ended with **one marker after four rounds**: a Metal4 short between a `VDD` via stack and 1.0's unchanged clock trunk `clknet_0_u_regfile/g_step[1].u_z_gate.gclk`, which the router had moved onto the stack; `choose_route` refused it, and there was no repair, second route, sign-off or own check |
+| Route stage with 1.0's wire put back on the moved trunk | `2a941db` (reverted at `06b1980`) | round 1 ended with the same marker; stopped in round 2 |
 
 Open for release 1.2:
 
-- **No final database and no sign-off.** The next step is a route stage that puts 1.0's wire back on an unchanged net that the router has moved into a marker (its start wire is clean against everything of 1.0) before the rounds take the others off, then the release run again from the route. The removal and recovery figures above come from a probe before the ECO, not from a laid-out 1.2.
+- **No final database and no sign-off.** Putting 1.0's wire back on the moved trunk before the rounds did not clear the marker (a try at `2a941db`, reverted at `06b1980`: round 1 ended with the same short), so the route stage needs another way to keep 1.0's trunk off the via stack before the release run can go on (`runs/eco2-fetch.rst`, last section). The removal and recovery figures above come from a probe before the ECO, not from a laid-out 1.2.
 - The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
 - With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test (seen while the test was written; not looked into). The default runs do not use that option.
 - Before this test, no test sent a write or a read answered `BUSY` between a read and its fetch: the bench's register reads fetch right after each read, and `test_ring`'s burst accepts `DATA` from either fetch. The ring unit test had encoded the fault (above).
