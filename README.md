@@ -10,7 +10,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 **Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests, but its release run at `82bad0a` stopped after the first route with one router marker left, so it has no final database and no sign-off (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665` and `82bad0a`, and CI at `82bad0a`, each named where it is used.
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665` and `82bad0a`, and CI at `1658148` and `82bad0a`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `82bad0a`, the last change to anything that CI or the builds read, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route and release 1.1's retry: unit 144 s, bench with coverage and mutants 645 s, release 1.2's bench 106 s, `make eco2-unit` 112 s, flow to scan stitching 667 s, early sign-off 57 s (1,731 s in all). At `6c6a665`, beside 1.0's stages of a release run, it passed 6 of 6 in 621 s of steps (unit 84 s, bench 207 s, release 1.2's bench 59 s, `make eco2-unit` 73 s, flow 154 s, early sign-off 44 s). The commits after `82bad0a` change only the README, `doc/`, `runs/` and `signoff/pending`, apart from a route-stage change at `2a941db` that `06b1980` reverts. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `1658148`, the last commit but this README's own, passed 6 of 6 steps on a clean clone with an empty `HOME` with the machine to itself in 722 s: unit 115 s, bench with coverage and mutants 232 s, release 1.2's bench 59 s, `make eco2-unit` 83 s, flow to scan stitching 175 s, early sign-off 58 s. At `82bad0a`, the last change to anything that CI or the builds read, it passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route and release 1.1's retry: unit 144 s, bench with coverage and mutants 645 s, release 1.2's bench 106 s, `make eco2-unit` 112 s, flow to scan stitching 667 s, early sign-off 57 s (1,731 s in all). At `6c6a665`, beside 1.0's stages of a release run, it passed 6 of 6 in 621 s of steps (unit 84 s, bench 207 s, release 1.2's bench 59 s, `make eco2-unit` 73 s, flow 154 s, early sign-off 44 s). The commits after `82bad0a` change only the README, `doc/`, `runs/` and `signoff/pending`, apart from a route-stage change at `2a941db` that `06b1980` reverts. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
