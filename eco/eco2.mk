@@ -95,10 +95,17 @@ eco2-place: eco2-patch
 	    --eco $(FLOW_BUILD)/eco2_place.odb --out $(FLOW_BUILD)/eco2_nets.txt)
 
 # the changed nets routed again, the other wires kept
+# 1.0's trunks that keep their wires are held as special wires at their true width, with
+# obstructions for the rule's spacing, while the router works (hold_trunks.tcl), since the
+# router reads a kept trunk at the default width, marks it and moved one onto a VDD via stack
+# in the release run of 82bad0a. The routes run on a fixed thread count of their own.
+ECO2_HOLD := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=1
+ECO2_ROUTE_THREADS := 10
 eco2-route: eco2-place
-	$(call flow_stage,eco2_route,$(FLOW_BUILD)/eco2_place.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_INPUTS),\
-	  env ECO_INPUT=eco2_place ECO_NETS=eco2_nets.txt ECO_OUTPUT=eco2_route ECO_MARKERS_OK=1 \
-	    $(ECO2_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
+	$(call flow_stage,eco2_route,$(FLOW_BUILD)/eco2_place.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \
+	  $(ECO2_INPUTS),\
+	  env ECO_INPUT=eco2_place ECO_NETS=eco2_nets.txt ECO_OUTPUT=eco2_route ECO_MARKERS_OK=1 $(ECO2_HOLD) \
+	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # the partial route, if it ended with no marker and no antenna net
 eco2-routed: eco2-route
@@ -131,11 +138,12 @@ eco2-repair: eco2-extract
 
 # those nets routed again, or the routed database kept if the repair changed nothing
 eco2-route2: eco2-repair
-	$(call flow_stage,eco2_route2,$(FLOW_BUILD)/eco2_repair.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_INPUTS),\
+	$(call flow_stage,eco2_route2,$(FLOW_BUILD)/eco2_repair.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \
+	  $(ECO2_INPUTS),\
 	  nets=eco2_nets2.txt; \
 	  if [ ! -s $(FLOW_BUILD)/eco2_repaired.txt ]; then nets=eco2_repaired.txt; fi; \
-	  env ECO_INPUT=eco2_repair ECO_NETS=$$nets ECO_OUTPUT=eco2_route2 \
-	    $(ECO2_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
+	  env ECO_INPUT=eco2_repair ECO_NETS=$$nets ECO_OUTPUT=eco2_route2 $(ECO2_HOLD) \
+	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # parasitics again, and the final database if timing holds on them
 eco2-final: eco2-route2

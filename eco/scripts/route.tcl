@@ -86,6 +86,14 @@ puts "eco_route: wires of the clock port nets taken off: $port_nets"
 global_route -end_incremental -congestion_report_file $reports/${stage}_grt_congestion.rpt
 restore_clock_ndr
 
+# 1.0's trunks held (hold_trunks.tcl)
+set held {}
+if {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $::env(ECO_NETS) ne "all"} {
+  source $::env(RSM_ROOT)/eco/scripts/hold_trunks.tcl
+  set held [hold_trunks $block [concat $listing $port_nets] $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb \
+    [expr {[info exists ::env(ECO_HOLD_SPACING)] ? $::env(ECO_HOLD_SPACING) : 1}]]
+}
+
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -234,6 +242,12 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
     puts "eco_route: round $round ended with more than 20 markers and no fewer than the round before, no more rounds"
     break
   }
+}
+# held trunks given back, and the antenna count taken again with them
+if {[llength $held] > 0} {
+  give_back_trunks $held
+  set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_after.rpt]
+  puts "eco_route: $antenna_nets antenna nets with the held trunks back"
 }
 # nets that are still without a wire
 set open_nets {}

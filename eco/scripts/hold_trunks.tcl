@@ -1,0 +1,133 @@
+# 1.0's clock trunks held while the detailed router works on an ECO
+#
+# The detailed router reads a wire back from the database at its layer's default width: the
+# wire's non-default rule gives no width to the shapes that it reads (OpenROAD detailed router,
+# io Parser, updateNetRouting). Every trunk that keeps its wire is then half as wide in the
+# router's model as on the layout. The router marks such a wire against itself (1,289 spacing
+# markers that name one trunk net each at the second pass of release 1.2's release run at
+# 82bad0a) and lays pieces of it again, and that is how it moved the unchanged trunk
+# clknet_0_u_regfile/g_step[1].u_z_gate.gclk onto a VDD via stack and left the short.
+#
+# hold_trunks holds every net with the double-width rule that keeps its wire and is not in
+# the list `keep` (the changed nets and the clock port nets) as a special net, whose special
+# wire is its own shapes at their true width. The router neither reads its wire nor routes
+# it, and routes the other nets against its true shapes. Each of its segments at double width
+# is also covered on its layer by an obstruction wider on every side by the rule's spacing less
+# the layer's, so that a new wire keeps the rule's spacing from it (spacing 0 leaves these
+# out). give_back_trunks removes the
+# special wires and obstructions and gives each held net back its wire of the input database,
+# opcode for opcode, since the router drops the wires of all nets when it writes its result.
+
+proc hold_trunks {block keep input_odb {spacing 1}} {
+  global held_obstructions held_input_block
+  set keeping [dict create]
+  foreach name $keep {
+    dict set keeping $name 1
+  }
+  set tech [ord::get_db_tech]
+  set rule [$block findNonDefaultRule clock_double]
+  if {$rule eq "NULL"} {
+    error "hold_trunks: no clock_double rule"
+  }
+  set spacing_extra [dict create]
+  set wide_width [dict create]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    dict set spacing_extra [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    dict set wide_width [$layer getName] [$layer_rule getWidth]
+  }
+  set held {}
+  set held_obstructions {}
+  set shapes 0
+  set vias 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[dict exists $keeping [$net getName]]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {$via eq "NULL"} {
+            error "hold_trunks: a via of [$net getName] has no definition"
+          }
+          set box [odb::dbSBox_create $swire $via [$point getX] [$point getY] COREWIRE]
+          if {[$box xMin] != [$shape xMin] || [$box yMin] != [$shape yMin] || \
+              [$box xMax] != [$shape xMax] || [$box yMax] != [$shape yMax]} {
+            error "hold_trunks: a via of [$net getName] at ([$point getX], [$point getY]) is not where its wire has it"
+          }
+          incr vias
+          continue
+        }
+        set layer [$shape getTechLayer]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        # the router reads a special box as a path of the width of an even side, and stops
+        # with an error on a box odd both ways, which therefore grows by one database unit
+        if {($x2 - $x1) % 2 == 1 && ($y2 - $y1) % 2 == 1} {
+          incr x2
+        }
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
+        incr shapes
+        set name [$layer getName]
+        if {$spacing && [dict exists $spacing_extra $name] && [dict get $spacing_extra $name] > 0 && \
+            min($x2 - $x1, $y2 - $y1) >= [dict get $wide_width $name]} {
+          set extra [dict get $spacing_extra $name]
+          lappend held_obstructions [odb::dbObstruction_create $block $layer \
+            [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+        }
+      }
+    }
+    $iterator -delete
+    $net setSpecial
+    lappend held $net
+  }
+  puts "hold_trunks: [llength $held] trunks held as special wires ($shapes shapes, $vias vias),\
+    [llength $held_obstructions] obstructions for the rule's spacing"
+  set input_db [odb::dbDatabase_create]
+  odb::read_db $input_db $input_odb
+  set held_input_block [[$input_db getChip] getBlock]
+  return $held
+}
+
+proc give_back_trunks {held} {
+  global held_obstructions held_input_block
+  foreach obstruction $held_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set held_obstructions {}
+  foreach net $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set input_net [$held_input_block findNet [$net getName]]
+    if {$input_net eq "NULL" || [$input_net getWire] eq "NULL"} {
+      error "give_back_trunks: [$net getName] has no wire in the input database"
+    }
+    set input_wire [$input_net getWire]
+    set wire [odb::dbWire_create $net]
+    $wire append $input_wire
+    if {[$wire length] != [$input_wire length] || [$wire count] != [$input_wire count]} {
+      error "give_back_trunks: [$net getName] got a wire of [$wire count] entries and length [$wire length] back,\
+        not [$input_wire count] and [$input_wire length]"
+    }
+  }
+  puts "give_back_trunks: [llength $held] held trunks have their input wires back"
+}
