@@ -99,12 +99,12 @@ eco2-place: eco2-patch
 # obstructions for the rule's spacing, while the router works (hold_trunks.tcl), since the
 # router reads a kept trunk at the default width, marks it and moved one onto a VDD via stack
 # in the release run of 82bad0a. The routes run on a fixed thread count of their own.
-ECO2_HOLD := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=1
+ECO2_TRUNKS := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=1
 ECO2_ROUTE_THREADS := 10
 eco2-route: eco2-place
 	$(call flow_stage,eco2_route,$(FLOW_BUILD)/eco2_place.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \
 	  $(ECO2_INPUTS),\
-	  env ECO_INPUT=eco2_place ECO_NETS=eco2_nets.txt ECO_OUTPUT=eco2_route ECO_MARKERS_OK=1 $(ECO2_HOLD) \
+	  env ECO_INPUT=eco2_place ECO_NETS=eco2_nets.txt ECO_OUTPUT=eco2_route ECO_MARKERS_OK=1 $(ECO2_TRUNKS) \
 	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # the partial route, if it ended with no marker and no antenna net
@@ -142,7 +142,7 @@ eco2-route2: eco2-repair
 	  $(ECO2_INPUTS),\
 	  nets=eco2_nets2.txt; \
 	  if [ ! -s $(FLOW_BUILD)/eco2_repaired.txt ]; then nets=eco2_repaired.txt; fi; \
-	  env ECO_INPUT=eco2_repair ECO_NETS=$$nets ECO_OUTPUT=eco2_route2 $(ECO2_HOLD) \
+	  env ECO_INPUT=eco2_repair ECO_NETS=$$nets ECO_OUTPUT=eco2_route2 $(ECO2_TRUNKS) \
 	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # parasitics again, and the final database if timing holds on them
