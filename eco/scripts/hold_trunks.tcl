@@ -17,6 +17,9 @@
 # out). give_back_trunks removes the
 # special wires and obstructions and gives each held net back its wire of the input database,
 # opcode for opcode, since the router drops the wires of all nets when it writes its result.
+# A held net loses its global-route guides, for the router stops with DRT-0218 ("Guide is not
+# connected to design") on a special net that has guides; clear_held_guides clears them again
+# before each later detailed route.
 
 proc hold_trunks {block keep input_odb {spacing 1}} {
   global held_obstructions held_input_block
@@ -93,6 +96,7 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
     }
     $iterator -delete
     $net setSpecial
+    $net clearGuides
     lappend held $net
   }
   puts "hold_trunks: [llength $held] trunks held as special wires ($shapes shapes, $vias vias),\
@@ -101,6 +105,12 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
   odb::read_db $input_db $input_odb
   set held_input_block [[$input_db getChip] getBlock]
   return $held
+}
+
+proc clear_held_guides {held} {
+  foreach net $held {
+    $net clearGuides
+  }
 }
 
 proc give_back_trunks {held} {

@@ -227,6 +227,9 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
   }
   set drc_report $reports/${stage}_round${round}_drt_violations.rpt
   file delete -force $drc_report
+  if {[llength $held] > 0} {
+    clear_held_guides $held
+  }
   detailed_route \
     -output_drc $drc_report \
     -droute_end_iter $round_passes \
