@@ -17,3 +17,8 @@ eco2-reset-paths:
 	  env VIEW_CORNER=$$corner FINAL_DB=$(ECO2_FLOW)/final.odb VIEWS_DIR=$(ECO2_FLOW)/views \
 	    $(ECO2_RUN) $(ECO2_SCRIPTS)/reset_paths.tcl > $(ECO2_FLOW)/reports/eco2_reset_paths_$$corner.rpt || exit 1; \
 	  grep -A8 "^reset_paths" $(ECO2_FLOW)/reports/eco2_reset_paths_$$corner.rpt | grep -v "^-*$$"; done
+
+# spacing between 1.0's trunks that the ECO kept and the wires that it laid
+.PHONY: eco2-trunk-spacing
+eco2-trunk-spacing:
+	openroad -python -exit $(ECO2_SCRIPTS)/trunk_spacing.py --start $(START_BUILD)/final.odb --eco $(ECO2_FLOW)/final.odb

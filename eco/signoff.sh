@@ -52,6 +52,9 @@ run checks make --no-print-directory -k checks CHECK_DB=build/$eco/flow/final.od
 run ir-em-report make --no-print-directory report-ir-em CHECK_DB=build/$eco/flow/final.odb \
   SIGNOFF_OUT=build/signoff/rsm_$eco SIGNOFF_CONFIG=signoff/rsm_$eco.toml
 run floorplan make --no-print-directory $eco-check-outline
+if [ "$eco" = eco2 ]; then
+  run trunk-spacing make --no-print-directory eco2-trunk-spacing
+fi
 run scan-shift make --no-print-directory scan-shift NETLIST=build/$eco/flow/views/rsm.v GATE_BUILD="$PWD/build/$eco/gate"
 run xcheck make --no-print-directory $eco-xcheck
 

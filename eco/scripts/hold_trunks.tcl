@@ -8,18 +8,119 @@
 # 82bad0a) and lays pieces of it again, and that is how it moved the unchanged trunk
 # clknet_0_u_regfile/g_step[1].u_z_gate.gclk onto a VDD via stack and left the short.
 #
+# trunks_near_pins names the trunks that a changed net's pins need room from: those with a
+# Metal2 shape, or a via down to Metal1 or Metal2, within `margin` of an instance pin of a
+# changed net. A held trunk cannot give way, and in the first try the cells that the ECO placed
+# under held Metal2 trunks kept about 90 shorts and spacing markers against them through the
+# router's passes. route.tcl takes the wires of these trunks off, so that the router lays them
+# again from their guides with the rule, as it lays the changed nets.
+#
 # hold_trunks holds every net with the double-width rule that keeps its wire and is not in
-# the list `keep` (the changed nets and the clock port nets) as a special net, whose special
-# wire is its own shapes at their true width. The router neither reads its wire nor routes
+# the list `keep` (the changed nets, the clock port nets and the trunks that trunks_near_pins
+# names) as a special net, whose special wire is its own shapes at their true width. The router neither reads its wire nor routes
 # it, and routes the other nets against its true shapes. Each of its segments at double width
 # is also covered on its layer by an obstruction wider on every side by the rule's spacing less
 # the layer's, so that a new wire keeps the rule's spacing from it (spacing 0 leaves these
-# out). give_back_trunks removes the
+# out). On Metal2 the obstruction stays 0.1 um clear of other nets' instance pins: a vertical
+# segment's obstruction is cut over each such pin, and a horizontal one gets none, since a pin
+# cannot move and a pin's access via inside an obstruction is a marker that no pass can clear
+# (such markers stayed at pins of unchanged nets in the first try). give_back_trunks removes the
 # special wires and obstructions and gives each held net back its wire of the input database,
 # opcode for opcode, since the router drops the wires of all nets when it writes its result.
 # A held net loses its global-route guides, for the router stops with DRT-0218 ("Guide is not
 # connected to design") on a special net that has guides; clear_held_guides clears them again
 # before each later detailed route.
+
+# instance pins in buckets of 5 um: a list of {x0 y0 x1 y1 net} for each bucket
+proc pin_buckets {block nets} {
+  set buckets [dict create]
+  set size 5000
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+      for {set bx [expr {[$box xMin] / $size}]} {$bx <= [$box xMax] / $size} {incr bx} {
+        for {set by [expr {[$box yMin] / $size}]} {$by <= [$box yMax] / $size} {incr by} {
+          dict lappend buckets $bx,$by $entry
+        }
+      }
+    }
+  }
+  return $buckets
+}
+
+# the pins of the buckets that a box touches, those of net `own` aside
+proc pins_in {buckets x0 y0 x1 y1 own} {
+  set size 5000
+  set found {}
+  for {set bx [expr {$x0 / $size}]} {$bx <= $x1 / $size} {incr bx} {
+    for {set by [expr {$y0 / $size}]} {$by <= $y1 / $size} {incr by} {
+      if {![dict exists $buckets $bx,$by]} continue
+      foreach entry [dict get $buckets $bx,$by] {
+        lassign $entry a0 b0 a1 b1 name
+        if {$name ne $own && $a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0 && $entry ni $found} {
+          lappend found $entry
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc near_pin {buckets x0 y0 x1 y1 own} {
+  return [expr {[llength [pins_in $buckets $x0 $y0 $x1 $y1 $own]] > 0}]
+}
+
+proc trunks_near_pins {block changed margin} {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {round($margin * $units)}]
+  set nets {}
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  set buckets [pin_buckets $block $nets]
+  set keeping [dict create]
+  foreach name $changed {
+    dict set keeping $name 1
+  }
+  set near {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    if {[dict exists $keeping [$net getName]]} continue
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {[[$via getBottomLayer] getName] ni {Metal1 Metal2}} continue
+        } elseif {[[$shape getTechLayer] getName] ne "Metal2"} {
+          continue
+        }
+        if {[near_pin $buckets [expr {[$shape xMin] - $reach}] [expr {[$shape yMin] - $reach}] \
+            [expr {[$shape xMax] + $reach}] [expr {[$shape yMax] + $reach}] [$net getName]]} {
+          set hit 1
+          break
+        }
+      }
+    }
+    $iterator -delete
+    if {$hit} {
+      lappend near [$net getName]
+    }
+  }
+  return $near
+}
 
 proc hold_trunks {block keep input_odb {spacing 1}} {
   global held_obstructions held_input_block
@@ -41,6 +142,17 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
     dict set spacing_extra [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
     dict set wide_width [$layer getName] [$layer_rule getWidth]
   }
+  # pins of every signal net, for the obstructions on Metal2
+  set pin_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend pin_nets $net
+    }
+  }
+  set all_pins [pin_buckets $block $pin_nets]
+  set pin_gap [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+  set skipped 0
+  set cut_segments 0
   set held {}
   set held_obstructions {}
   set shapes 0
@@ -89,8 +201,39 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
         if {$spacing && [dict exists $spacing_extra $name] && [dict get $spacing_extra $name] > 0 && \
             min($x2 - $x1, $y2 - $y1) >= [dict get $wide_width $name]} {
           set extra [dict get $spacing_extra $name]
-          lappend held_obstructions [odb::dbObstruction_create $block $layer \
-            [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+          set reach [expr {$extra + $pin_gap}]
+          set pins {}
+          if {$name eq "Metal2"} {
+            set pins [pins_in $all_pins [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+              [expr {$x2 + $reach}] [expr {$y2 + $reach}] [$net getName]]
+          }
+          if {[llength $pins] == 0} {
+            lappend held_obstructions [odb::dbObstruction_create $block $layer \
+              [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+          } elseif {$y2 - $y1 > $x2 - $x1} {
+            # a vertical segment: the obstruction is cut where a pin lies beside it
+            set cuts {}
+            foreach pin $pins {
+              lassign $pin a0 b0 a1 b1
+              lappend cuts [list [expr {$b0 - $pin_gap}] [expr {$b1 + $pin_gap}]]
+            }
+            set from [expr {$y1 - $extra}]
+            foreach cut [lsort -integer -index 0 $cuts] {
+              lassign $cut c0 c1
+              if {$c0 > $from} {
+                lappend held_obstructions [odb::dbObstruction_create $block $layer \
+                  [expr {$x1 - $extra}] $from [expr {$x2 + $extra}] $c0]
+              }
+              set from [expr {max($from, $c1)}]
+            }
+            if {$from < $y2 + $extra} {
+              lappend held_obstructions [odb::dbObstruction_create $block $layer \
+                [expr {$x1 - $extra}] $from [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+            }
+            incr cut_segments
+          } else {
+            incr skipped
+          }
         }
       }
     }
@@ -100,7 +243,8 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
     lappend held $net
   }
   puts "hold_trunks: [llength $held] trunks held as special wires ($shapes shapes, $vias vias),\
-    [llength $held_obstructions] obstructions for the rule's spacing"
+    [llength $held_obstructions] obstructions for the rule's spacing;\
+    beside another net's pin, $cut_segments vertical Metal2 segments have theirs cut there and $skipped others have none"
   set input_db [odb::dbDatabase_create]
   odb::read_db $input_db $input_odb
   set held_input_block [[$input_db getChip] getBlock]

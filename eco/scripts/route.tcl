@@ -83,14 +83,23 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco_route: wires of the clock port nets taken off: $port_nets"
+# trunks beside the changed nets' pins, laid again (hold_trunks.tcl)
+set near_trunks {}
+if {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $::env(ECO_NETS) ne "all"} {
+  source $::env(RSM_ROOT)/eco/scripts/hold_trunks.tcl
+  set near_trunks [trunks_near_pins $block [concat $listing $port_nets] 0.6]
+  foreach name $near_trunks {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  puts "eco_route: wires of [llength $near_trunks] trunks beside the changed nets' pins taken off"
+}
 global_route -end_incremental -congestion_report_file $reports/${stage}_grt_congestion.rpt
 restore_clock_ndr
 
 # 1.0's trunks held (hold_trunks.tcl)
 set held {}
 if {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $::env(ECO_NETS) ne "all"} {
-  source $::env(RSM_ROOT)/eco/scripts/hold_trunks.tcl
-  set held [hold_trunks $block [concat $listing $port_nets] $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb \
+  set held [hold_trunks $block [concat $listing $port_nets $near_trunks] $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb \
     [expr {[info exists ::env(ECO_HOLD_SPACING)] ? $::env(ECO_HOLD_SPACING) : 1}]]
 }
 
