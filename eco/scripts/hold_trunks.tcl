@@ -28,8 +28,8 @@
 # special wires and obstructions and gives each held net back its wire of the input database,
 # opcode for opcode, since the router drops the wires of all nets when it writes its result.
 # A held net loses its global-route guides, for the router stops with DRT-0218 ("Guide is not
-# connected to design") on a special net that has guides; clear_held_guides clears them again
-# before each later detailed route.
+# connected to design") on a special net that has guides. route.tcl gives the trunks back
+# before each round's edits and holds them again before its detailed route.
 
 # instance pins in buckets of 5 um: a list of {x0 y0 x1 y1 net} for each bucket
 proc pin_buckets {block nets} {
@@ -245,16 +245,12 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
   puts "hold_trunks: [llength $held] trunks held as special wires ($shapes shapes, $vias vias),\
     [llength $held_obstructions] obstructions for the rule's spacing;\
     beside another net's pin, $cut_segments vertical Metal2 segments have theirs cut there and $skipped others have none"
-  set input_db [odb::dbDatabase_create]
-  odb::read_db $input_db $input_odb
-  set held_input_block [[$input_db getChip] getBlock]
-  return $held
-}
-
-proc clear_held_guides {held} {
-  foreach net $held {
-    $net clearGuides
+  if {![info exists held_input_block]} {
+    set input_db [odb::dbDatabase_create]
+    odb::read_db $input_db $input_odb
+    set held_input_block [[$input_db getChip] getBlock]
   }
+  return $held
 }
 
 proc give_back_trunks {held} {

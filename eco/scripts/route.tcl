@@ -97,10 +97,14 @@ global_route -end_incremental -congestion_report_file $reports/${stage}_grt_cong
 restore_clock_ndr
 
 # 1.0's trunks held (hold_trunks.tcl)
+# hold_keep lists the nets that are not held: the changed nets, the clock port nets, the
+# trunks beside the changed nets' pins and, from the rounds, the nets around the markers.
 set held {}
-if {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $::env(ECO_NETS) ne "all"} {
-  set held [hold_trunks $block [concat $listing $port_nets $near_trunks] $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb \
-    [expr {[info exists ::env(ECO_HOLD_SPACING)] ? $::env(ECO_HOLD_SPACING) : 1}]]
+set hold_on [expr {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $::env(ECO_NETS) ne "all"}]
+if {$hold_on} {
+  set hold_keep [concat $listing $port_nets $near_trunks]
+  set hold_spacing [expr {[info exists ::env(ECO_HOLD_SPACING)] ? $::env(ECO_HOLD_SPACING) : 1}]
+  set held [hold_trunks $block $hold_keep $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $hold_spacing]
 }
 
 set routed 0
@@ -207,6 +211,13 @@ puts "eco_route: $violations router violations and $antenna_nets antenna nets af
 set rounds 0
 for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {incr round} {
   set rounds $round
+  # The held trunks get their wires back for the round's edits: the placement check of the
+  # antenna repair counts every cell under a special wire as blocked (DPL-0010, 10,337 cells
+  # in the first try), and a trunk that a marker names is laid again like its neighbours.
+  if {[llength $held] > 0} {
+    give_back_trunks $held
+    set held {}
+  }
   if {$antenna_nets > 0} {
     remove_fillers
     repair_antennas sg13g2_antennanp -diode_only -ratio_margin [expr {$round == 1 ? 10 : 20}]
@@ -233,11 +244,14 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
     restore_clock_ndr
     puts "eco_route: round $round takes the wires of $ripped nets around the markers off\
       (box [marker_box $last_report [expr {$knot_margin * $round}]] in database units)"
+    if {$hold_on} {
+      set hold_keep [concat $hold_keep $knot]
+    }
   }
   set drc_report $reports/${stage}_round${round}_drt_violations.rpt
   file delete -force $drc_report
-  if {[llength $held] > 0} {
-    clear_held_guides $held
+  if {$hold_on} {
+    set held [hold_trunks $block $hold_keep $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $hold_spacing]
   }
   detailed_route \
     -output_drc $drc_report \
