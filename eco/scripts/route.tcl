@@ -165,8 +165,11 @@ proc marker_box {report margin} {
     [expr {round(($c + $margin) * $units)}] [expr {round(($d + $margin) * $units)}]]
 }
 
-# nets to route again around the markers: the nets that the markers name, and every signal or
-# clock net with a pin on a cell inside the markers' box
+# nets to route again around the markers: the nets that the markers name, every signal or
+# clock net with a pin on a cell inside the markers' box and, where trunks are held
+# (hold_trunks.tcl), every trunk with a wire shape in the box, since a held trunk and its
+# obstructions can leave a marker that no pass of its neighbours clears (a short between VDD
+# and net23637 through round 1 of the route of b33d82e)
 proc knot_nets {report margin} {
   set block [ord::get_db_block]
   set names [marker_nets $report]
@@ -182,6 +185,30 @@ proc knot_nets {report margin} {
         set name [$net getName]
         if {$name ni $names} {
           lappend names $name
+        }
+      }
+    }
+    if {$::hold_on} {
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        if {[$net getName] in $names} continue
+        set iterator [odb::dbWirePathItr]
+        $iterator begin [$net getWire]
+        set hit 0
+        while {!$hit && [$iterator getNextPath $path]} {
+          while {[$iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+              set hit 1
+              break
+            }
+          }
+        }
+        $iterator -delete
+        if {$hit} {
+          lappend names [$net getName]
         }
       }
     }
