@@ -95,11 +95,13 @@ eco2-place: eco2-patch
 	    --eco $(FLOW_BUILD)/eco2_place.odb --out $(FLOW_BUILD)/eco2_nets.txt)
 
 # the changed nets routed again, the other wires kept
-# 1.0's trunks that keep their wires are held as special wires at their true width, with
-# obstructions for the rule's spacing, while the router works (hold_trunks.tcl), since the
-# router reads a kept trunk at the default width, marks it and moved one onto a VDD via stack
-# in the release run of 82bad0a. The routes run on a fixed thread count of their own.
-ECO2_TRUNKS := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=1
+# 1.0's trunks that keep their wires are held as special wires at their true width while the
+# router works (hold_trunks.tcl), since the router reads a kept trunk at the default width,
+# marks it and moved one onto a VDD via stack in the release run of 82bad0a. The obstructions
+# for the rule's spacing (ECO_HOLD_SPACING=1) are off: with them the route kept shorts between
+# VDD and net23637 through its rounds (runs/eco2-fetch.rst), and eco2-trunk-spacing measures
+# the spacing instead. The routes run on a fixed thread count of their own.
+ECO2_TRUNKS := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=0
 ECO2_ROUTE_THREADS := 10
 eco2-route: eco2-place
 	$(call flow_stage,eco2_route,$(FLOW_BUILD)/eco2_place.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \

@@ -114,3 +114,51 @@ A try at ``2a941db``
 ``eco/scripts/route.tcl`` read 1.0's ``final.odb`` into the routing session and, before each round, put the start wire back on every net that a marker names, that is not a changed or clock port net and whose instance terminals (names and ids) are those of the start, and kept such nets out of the round's rip list. In a session of its own on ``eco2_route.odb`` of the run of ``82bad0a`` it put the trunk's start wire back (241 wire entries, as in 1.0).
 
 The run (the same clone, ``make eco2-routed``, from 23:33 UTC; the patch and placement ran again because ``eco/eco2.mk`` had changed, with the same results) ended its main passes as before (11,608 ... 1 1 1), put the trunk's start wire back, took the wires of 30 nets around the marker off, and ended round 1 with the same marker at the same place (899 115 85 7 2 2 1 1 1 1). The router therefore laid the trunk on the via stack again; why it does so, and why its own passes do not clear a short that it reports, was not found. The run was stopped in round 2 and the change reverted at ``06b1980``. Release 1.2 stays without a layout. Left to try: route the trunk with the detailed router's guides taken from 1.0's wire, or cut the trunk's double-width rule to the router's default width for that one net and write the exception down, or avoid the move by routing the changed nets with 1.0's trunks held as special wires (the flow notes' method for holding wires).
+
+Why the router moved 1.0's trunks
+---------------------------------
+
+The ECO's route keeps the wires of every net that it does not change, and the detailed router reads them back from the database. It reads each wire segment at its layer's default width: the wire's non-default rule gives no width to the shapes that it reads (OpenROAD detailed router, ``io::Parser::updateNetRouting``, read for this; the wire's ``RULE`` entries are skipped, and a segment without an explicit width gets the layer's). Every trunk that keeps its wire is therefore half as wide in the router's model as on the layout. The router marks such a wire against itself and lays pieces of it again:
+
+- at the second pass of the run of ``82bad0a``, 1,289 Metal2, 137 Metal3 and 30 Metal4 spacing markers named one trunk net each, and 437 more a trunk and an unchanged net (``reports/eco2_route_drt_violations.rpt-2.rpt``, counted by kind of net);
+- in the routed database of the run of ``6c6a665``, 78 of the 1,220 trunks still had 1.0's wire; the router had laid the others again, in part or whole.
+
+``clknet_0_u_regfile/g_step[1].u_z_gate.gclk`` was one of those trunks, and the piece that the router laid again ran through the via stack.
+
+The mend: 1.0's trunks held
+---------------------------
+
+``eco/scripts/hold_trunks.tcl``, which ``eco/scripts/route.tcl`` runs when ``ECO_HOLD_TRUNKS=1`` (``eco/eco2.mk`` sets it for both routes; release 1.1's stages do not):
+
+- Trunks beside the changed nets' pins are laid again: the wires of every trunk with a Metal2 shape, or a via down to Metal1 or Metal2, within 0.6 um of a pin of a changed net are taken off inside the incremental global route, so that the router lays them from new guides with the rule, like the changed nets (93 trunks on ``eco2_place.odb``).
+- Every other trunk that keeps its wire is held for the detailed route as a special net whose special wire is its own shapes at their true width (1,125 trunks, 18,830 shapes, 12,332 vias). The router neither reads its wire nor routes it, and routes the other nets against its true shapes. Held nets lose their global-route guides, since the router stops with DRT-0218 on a special net with guides.
+- With ``ECO_HOLD_SPACING=1`` each double-width segment of a held trunk is also covered on its layer by an obstruction wider on every side by the rule's spacing less the layer's (0.21 um on Metal2), so that a new wire keeps the rule's spacing from it. On Metal2 the obstruction stays 0.1 um clear of other nets' instance pins: a vertical segment's obstruction is cut over each such pin, and a horizontal one beside a pin gets none (13,827 obstructions; 2,791 segments cut, 1,331 without one).
+- Each repair round first gives the held trunks back (wires from the input database, opcode for opcode, and their guides), does its antenna repair and takes the wires off the nets around the markers, including every trunk with a wire shape in the markers' box, and holds the rest again before its detailed route. After the last round every held trunk gets its input wire back, and the stage checks that its entries and length equal the input's.
+- ``make eco2-trunk-spacing`` (``eco/scripts/trunk_spacing.py``) measures, on every layer of the rule, the distance from each double-width segment of a trunk whose wire is 1.0's to each shape of a net whose wire is not 1.0's, and fails below the rule's spacing. On the routed database of the run of ``6c6a665`` it failed: ``2 shapes of laid nets closer to a kept trunk than the rule's spacing`` (0.321 um against 0.420 um, ``u_geometry/gclk_clone_14`` beside ``clknet_0_u_geometry/g_table[2].u_gate.gclk``), with 78 trunks kept.
+
+A probe of holding and giving back on ``eco2_place.odb`` without a route: 1,220 trunks held and given back in under 10 s, after which all 104,621 wires were equal to the input's, opcode for opcode.
+
+Routes of the held trunks
+-------------------------
+
+Each of these routes ran in the clone of the earlier runs, pulled to the commit named, from the route stage; synthesis, the patch and placement were "inputs unchanged", or ran again with the same results where ``eco/eco2.mk`` had changed. Two settings ran side by side: with the spacing obstructions on 10 threads (the checkout's setting), and without them on 5 threads (a local change of ``eco/eco2.mk`` in a second clone of the same commit, whose build folder is a copy of the first's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - With obstructions (10 threads)
+     - Without obstructions (5 threads)
+     - What it showed
+   * - ``c287933``, every trunk held
+     - 8,123 3,052 2,942 796 439 411 394, stopped
+     - 7,681 2,482 2,312 627 221 185 174 167, stopped
+     - No marker named a trunk alone (0 of 2,942 at the second pass). Cells that the ECO placed under held Metal2 trunks kept shorts and spacing markers against them (94 with obstructions and 91 without at the sixth pass), and 135 shorts joined changed nets to obstructions. The try before, at ``3604067``, had stopped at once with DRT-0218 on a held trunk that kept its guides.
+   * - ``6318e4b``, trunks beside the changed pins laid again
+     - 9,296 2,627 2,480 293 108 52 17 16 16 2 2 1 1 1; 16 antenna nets
+     - 8,955 2,429 2,261 345 58 16 16 2 0; 14 antenna nets
+     - Both stopped in round 1 with DPL-0033: the placement check after the antenna repair counted 10,337 cells under held special wires as blocked (DPL-0010)
+   * - ``b33d82e``, trunks given back for each round's edits
+     - the same passes; round 1: 1,067 167 156 46 4 4 4 4 (four shorts between ``VDD`` and ``net23637`` in the geometry unit), stopped in round 2
+     - the same passes; round 1: 507 32 19 0 and no antenna net; then ``8 nets with two pins or more have no wire``
+     - Eight trunks came out of the antenna repair without a wire and, their guides cleared, were not routed

@@ -28,10 +28,11 @@
 # special wires and obstructions and gives each held net back its wire of the input database,
 # opcode for opcode, since the router drops the wires of all nets when it writes its result.
 # A held net loses its global-route guides, for the router stops with DRT-0218 ("Guide is not
-# connected to design") on a special net that has guides; give_back_trunks puts them back, since
-# a trunk that loses its wire in a round's antenna repair is then laid again from them (eight
-# trunks without guides were left without a wire in the route of b33d82e). route.tcl gives the
-# trunks back before each round's edits and holds them again before its detailed route.
+# connected to design") on a special net that has guides. route.tcl gives the trunks back
+# before each round's edits and holds them again before its detailed route. A given-back trunk
+# whose wire a round's antenna repair took off (eight in the route of b33d82e, whose pins had
+# not moved) gets its input wire again from rewire_from_input; guides put back for such trunks
+# made the router stop with DRT-0053 at 233ba36.
 
 # instance pins in buckets of 5 um: a list of {x0 y0 x1 y1 net} for each bucket
 proc pin_buckets {block nets} {
@@ -125,7 +126,7 @@ proc trunks_near_pins {block changed margin} {
 }
 
 proc hold_trunks {block keep input_odb {spacing 1}} {
-  global held_obstructions held_input_block held_guides
+  global held_obstructions held_input_block
   set keeping [dict create]
   foreach name $keep {
     dict set keeping $name 1
@@ -157,7 +158,6 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
   set cut_segments 0
   set held {}
   set held_obstructions {}
-  set held_guides [dict create]
   set shapes 0
   set vias 0
   set path [odb::dbWirePath]
@@ -242,13 +242,6 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
     }
     $iterator -delete
     $net setSpecial
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    dict set held_guides [$net getName] $guides
     $net clearGuides
     lappend held $net
   }
@@ -264,7 +257,7 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
 }
 
 proc give_back_trunks {held} {
-  global held_obstructions held_input_block held_guides
+  global held_obstructions held_input_block
   foreach obstruction $held_obstructions {
     odb::dbObstruction_destroy $obstruction
   }
@@ -281,12 +274,6 @@ proc give_back_trunks {held} {
     if {$input_net eq "NULL" || [$input_net getWire] eq "NULL"} {
       error "give_back_trunks: [$net getName] has no wire in the input database"
     }
-    foreach guide [dict get $held_guides [$net getName]] {
-      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-      $restored setIsJumper $jumper
-      $restored setIsConnectedToTerm $to_term
-    }
     set input_wire [$input_net getWire]
     set wire [odb::dbWire_create $net]
     $wire append $input_wire
@@ -296,4 +283,23 @@ proc give_back_trunks {held} {
     }
   }
   puts "give_back_trunks: [llength $held] held trunks have their input wires back"
+}
+
+# the input wire put back on each named net that has none
+proc rewire_from_input {block names} {
+  global held_input_block
+  set rewired {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
+    set input_net [$held_input_block findNet $name]
+    if {$input_net eq "NULL" || [$input_net getWire] eq "NULL"} {
+      error "rewire_from_input: $name has no wire in the input database"
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [$input_net getWire]
+    lappend rewired $name
+  }
+  puts "rewire_from_input: input wires put back on [llength $rewired] trunks: $rewired"
+  return $rewired
 }

@@ -241,8 +241,12 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
   # The held trunks get their wires back for the round's edits: the placement check of the
   # antenna repair counts every cell under a special wire as blocked (DPL-0010, 10,337 cells
   # in the first try), and a trunk that a marker names is laid again like its neighbours.
+  set given_back {}
   if {[llength $held] > 0} {
     give_back_trunks $held
+    foreach net $held {
+      lappend given_back [$net getName]
+    }
     set held {}
   }
   if {$antenna_nets > 0} {
@@ -278,6 +282,13 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
   set drc_report $reports/${stage}_round${round}_drt_violations.rpt
   file delete -force $drc_report
   if {$hold_on} {
+    set rewire {}
+    foreach name $given_back {
+      if {$name ni $hold_keep} {
+        lappend rewire $name
+      }
+    }
+    rewire_from_input $block $rewire
     set held [hold_trunks $block $hold_keep $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $hold_spacing]
   }
   detailed_route \
