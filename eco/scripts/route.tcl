@@ -30,6 +30,26 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: $unwired nets without a wire"
+# trunks beside the changed nets' pins, laid again (hold_trunks.tcl)
+# Their wires come off before the full global route, which gives them guides. Taken off inside
+# the incremental global route, as at 436bf54, 73 such trunks of the second route got no
+# guide and were never laid.
+set near_trunks {}
+if {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $::env(ECO_NETS) ne "all"} {
+  source $::env(RSM_ROOT)/eco/scripts/hold_trunks.tcl
+  set changed [split [string trim [read [open $::env(FLOW_BUILD)/$::env(ECO_NETS)]]] \n]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      lappend changed [$net getName]
+    }
+  }
+  set near_trunks [trunks_near_pins $block $changed 0.6]
+  foreach name $near_trunks {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  puts "eco_route: wires of [llength $near_trunks] trunks beside the changed nets' pins taken off"
+}
 global_route
 
 # wires off the changed nets, or off every net
@@ -83,16 +103,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco_route: wires of the clock port nets taken off: $port_nets"
-# trunks beside the changed nets' pins, laid again (hold_trunks.tcl)
-set near_trunks {}
-if {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $::env(ECO_NETS) ne "all"} {
-  source $::env(RSM_ROOT)/eco/scripts/hold_trunks.tcl
-  set near_trunks [trunks_near_pins $block [concat $listing $port_nets] 0.6]
-  foreach name $near_trunks {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  puts "eco_route: wires of [llength $near_trunks] trunks beside the changed nets' pins taken off"
-}
 global_route -end_incremental -congestion_report_file $reports/${stage}_grt_congestion.rpt
 restore_clock_ndr
 
