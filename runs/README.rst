@@ -394,3 +394,30 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - 11,608 ... 1 1 1 after 14 passes; round 1: 899 115 85 7 2 2 1 1 1 1, the same short
      - the start wire was put back before round 1
+   * - Release 1.2, route stages holding 1.0's trunks, tries (``eco2-fetch.rst``): the clone of the release runs, from the route stage, two settings side by side
+     - ``3604067`` to ``233ba36``
+     - First route; each stopped (DRT-0218; 394 and 167 markers after seven and eight passes; DPL-0033 in round 1; four shorts with ``VDD``, or eight trunks without a wire, in round 1; DRT-0053)
+     - not extracted
+     -
+     -
+     - not printed by the incremental global route
+     - best: 8,955 2,429 2,261 345 58 16 16 2 0, then round 1 without a wire on eight trunks
+     - no marker named a trunk alone once the trunks were held
+   * - Release 1.2, route stages holding 1.0's trunks (``eco2-fetch.rst``): the same clone, from the route stage
+     - ``436bf54``
+     - First route, extraction, repair; the second route ended with 73 trunks without a wire; no final database, no sign-off
+     - -1.077 (extracted first route, ``select20[7]`` to ``rdata[4]``); -0.369 after the repair on its record view
+     -
+     - +0.045 (extracted first route)
+     - not printed by the incremental global route
+     - first route 8,955 ... 2 0 after 9 passes, round 1 501 32 19 0 (antenna); second route 3,528 ... 1 0, round 1 82 1 1 0
+     - 1,131 of 1,220 trunks on 1.0's wire; 23 laid shapes at 0.216 um from kept trunks (rule 0.420 um)
+   * - Release 1.2, probe of the second route with the trunks beside the repair's pins taken off before the full global route (``eco2-fetch.rst``): on the repair database of the run of ``436bf54``, outside its folder
+     - ``7b8d5e0``
+     - Second route and the final extraction by hand; the slack gate failed
+     - -0.561 (extracted, ``select20[7]`` to ``rdata[4]``), TNS -0.905
+     -
+     - +0.037 (extracted)
+     - not printed by the incremental global route
+     - 4,666 811 470 65 8 6 6 0 after 8 passes; round 1 ... 15 0 (antenna), round 2 0
+     - every net wired; 23 laid shapes at 0.216 um from kept trunks (rule 0.420 um)

@@ -132,23 +132,23 @@ The mend: 1.0's trunks held
 
 - Trunks beside the changed nets' pins are laid again: the wires of every trunk with a Metal2 shape, or a via down to Metal1 or Metal2, within 0.6 um of a pin of a changed net are taken off inside the incremental global route, so that the router lays them from new guides with the rule, like the changed nets (93 trunks on ``eco2_place.odb``).
 - Every other trunk that keeps its wire is held for the detailed route as a special net whose special wire is its own shapes at their true width (1,125 trunks, 18,830 shapes, 12,332 vias). The router neither reads its wire nor routes it, and routes the other nets against its true shapes. Held nets lose their global-route guides, since the router stops with DRT-0218 on a special net with guides.
-- With ``ECO_HOLD_SPACING=1`` each double-width segment of a held trunk is also covered on its layer by an obstruction wider on every side by the rule's spacing less the layer's (0.21 um on Metal2), so that a new wire keeps the rule's spacing from it. On Metal2 the obstruction stays 0.1 um clear of other nets' instance pins: a vertical segment's obstruction is cut over each such pin, and a horizontal one beside a pin gets none (13,827 obstructions; 2,791 segments cut, 1,331 without one).
-- Each repair round first gives the held trunks back (wires from the input database, opcode for opcode, and their guides), does its antenna repair and takes the wires off the nets around the markers, including every trunk with a wire shape in the markers' box, and holds the rest again before its detailed route. After the last round every held trunk gets its input wire back, and the stage checks that its entries and length equal the input's.
-- ``make eco2-trunk-spacing`` (``eco/scripts/trunk_spacing.py``) measures, on every layer of the rule, the distance from each double-width segment of a trunk whose wire is 1.0's to each shape of a net whose wire is not 1.0's, and fails below the rule's spacing. On the routed database of the run of ``6c6a665`` it failed: ``2 shapes of laid nets closer to a kept trunk than the rule's spacing`` (0.321 um against 0.420 um, ``u_geometry/gclk_clone_14`` beside ``clknet_0_u_geometry/g_table[2].u_gate.gclk``), with 78 trunks kept.
+- Each repair round first gives the held trunks back (the wire of the input database, opcode for opcode), does its antenna repair, and takes the wires off the nets around the markers, including every trunk with a wire shape in the markers' box. A trunk that it gave back and whose wire the antenna repair took off, with its pins unmoved, gets its input wire again. The rest are held again before the round's detailed route. After the last round every held trunk gets its input wire back, and the stage checks that its entries and length equal the input's.
+- ``ECO_HOLD_SPACING=1`` also covers each double-width segment of a held trunk on its layer with an obstruction wider on every side by the rule's spacing less the layer's (0.21 um on Metal2), so that a new wire keeps the rule's spacing from it; on Metal2 the obstruction stays 0.1 um clear of other nets' instance pins (13,827 obstructions; 2,791 vertical segments cut over a pin, 1,331 horizontal ones without one). It is off in ``eco/eco2.mk``: with it, the routes below kept shorts between ``VDD`` and ``net23637`` through their rounds.
+- ``make eco2-trunk-spacing`` (``eco/scripts/trunk_spacing.py``, also run by ``eco/signoff.sh`` for release 1.2) measures, on every layer of the rule, the distance from each double-width segment of a trunk whose wire is 1.0's to each shape of a net whose wire is not 1.0's, and fails below the rule's spacing. On the routed database of the run of ``6c6a665`` it failed: ``2 shapes of laid nets closer to a kept trunk than the rule's spacing`` (0.321 um against 0.420 um, ``u_geometry/gclk_clone_14`` beside ``clknet_0_u_geometry/g_table[2].u_gate.gclk``), with 78 trunks kept.
 
 A probe of holding and giving back on ``eco2_place.odb`` without a route: 1,220 trunks held and given back in under 10 s, after which all 104,621 wires were equal to the input's, opcode for opcode.
 
 Routes of the held trunks
 -------------------------
 
-Each of these routes ran in the clone of the earlier runs, pulled to the commit named, from the route stage; synthesis, the patch and placement were "inputs unchanged", or ran again with the same results where ``eco/eco2.mk`` had changed. Two settings ran side by side: with the spacing obstructions on 10 threads (the checkout's setting), and without them on 5 threads (a local change of ``eco/eco2.mk`` in a second clone of the same commit, whose build folder is a copy of the first's).
+Each of these routes ran in the clone of the earlier runs, pulled to the commit named, from the route stage; synthesis, the patch and placement were "inputs unchanged", or ran again with the same results where ``eco/eco2.mk`` had changed. Up to ``233ba36`` two settings ran side by side: the checkout's, with the spacing obstructions, on 10 threads, and without them on 5 threads, in a second clone of the same commit with a local change of ``eco/eco2.mk`` and a copy of the first clone's build folder. ``436bf54`` turns the obstructions off; both clones then ran the checkout's setting, on 10 and on 5 threads, their passes agreed marker for marker as far as both ran (8,955 2,429 2,261 345 58 16), and the 5-thread run was stopped.
 
 .. list-table::
    :header-rows: 1
 
    * - Commit
-     - With obstructions (10 threads)
-     - Without obstructions (5 threads)
+     - With obstructions
+     - Without obstructions
      - What it showed
    * - ``c287933``, every trunk held
      - 8,123 3,052 2,942 796 439 411 394, stopped
@@ -162,3 +162,62 @@ Each of these routes ran in the clone of the earlier runs, pulled to the commit 
      - the same passes; round 1: 1,067 167 156 46 4 4 4 4 (four shorts between ``VDD`` and ``net23637`` in the geometry unit), stopped in round 2
      - the same passes; round 1: 507 32 19 0 and no antenna net; then ``8 nets with two pins or more have no wire``
      - Eight trunks came out of the antenna repair without a wire and, their guides cleared, were not routed
+   * - ``233ba36``, guides put back on given-back trunks, and a round's knot takes every trunk in its box
+     - the same passes; round 1 stopped at once with DRT-0053 (``updateGCWorker cannot find frNet in DRWorker``)
+     - the same passes; the same stop in round 1
+     - Guides put back on given-back trunks stop the router; ``436bf54`` gives such a trunk its input wire instead
+   * - ``436bf54``, the checkout's setting: no obstructions
+     -
+     - 8,955 2,429 2,261 345 58 16 16 2 0 and 14 antenna nets; round 1: the eight trunks' input wires put back, 501 32 19 0, no antenna net; 1,931 s on 10 threads
+     - **The first route ended with no marker.** 1,131 of the 1,220 trunks keep 1.0's wire. ``make eco2-trunk-spacing``'s script on ``eco2_routed.odb``: ``FAIL 23 shapes of laid nets closer to a kept trunk than the rule's spacing``, each at 0.216 um against 0.420 um (on Metal2 and Metal3, for example ``net23554`` beside ``clknet_0_u_geometry/g_table[21].u_gate.gclk`` at (274.46, 663.92))
+
+The run of ``436bf54`` after its first route
+--------------------------------------------
+
+The same run went on through the ECO's stages (``make eco2-flow`` in the clone, from 04:05 UTC on 2026-12-27; the patch 70 s and placement 160 s ran again because ``eco/eco2.mk`` had changed, with the same patch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - First route, 10 threads
+     - 1,931 s
+     - no marker and no antenna net (above); 1,131 trunks keep 1.0's wire
+   * - Extraction
+     - 155 s
+     - setup **-1.077 ns** (``u_geometry/select20[7]`` to ``u_regfile/rdata[4]``, the table read-back path of release 1.1, as in the runs before), hold +0.045 ns
+   * - Repair
+     - 325 s
+     - 95 buffers in 111 of the ECO's nets and 3 on one of 1.0's nets for slew and capacitance; setup resizing in three rounds (92 endpoints at first; 42, 34 and 6 cells sized up; start cells went back to their size for want of room 43 times and were resized in place 65 times) ended at -1.018 ns in the repair's own view and **-0.369 ns** on the first route's parasitics with the 188 nets of new cells estimated; hold +0.045 ns, so no hold buffer; 432 nets for the second route (343 changed, 89 trunks not on 1.0's wire)
+   * - Second route, 10 threads
+     - 21 min
+     - markers 3,528 481 307 16 1 1 0 and one antenna net; round 1: 82 1 1 0; then ``eco_route: 73 nets with two pins or more have no wire``, and the stage failed
+   * - Final extraction, sign-off, own checks
+     -
+     - not run
+
+The 73 nets without a wire are the trunks that the second route took off beside the pins of the repair's nets (``eco_route: wires of 73 trunks beside the changed nets' pins taken off``). In its database after the main passes (``eco2_route2_detailed.odb``) none of them has a wire or a global-route guide, so the router never laid them: the incremental global route gave no guide to these nets, whose wires were taken off inside it. In the first route the same step laid all 93 such trunks; why the two differ was not found. The stage's own comment already says that the incremental global route plans only the nets that change inside its window, which is why it runs a full global route first.
+
+Fix at ``7b8d5e0``: those trunks lose their wires before the full global route. A probe ran the second route with that ``route.tcl`` on the run's ``eco2_repair.odb`` (a copy outside the run's folder, 14 threads, the same environment as ``make eco2-route2``), then the final stage's extraction and slack gate by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Second route
+     - 73 trunks taken off before the full global route, 1,058 held; markers 4,666 811 470 65 8 6 6 0 and 6 antenna nets; round 1 ended with no marker and 1 antenna net, round 2 with neither; every net wired; 30 min
+   * - Extraction and slack gate
+     - setup **-0.561 ns** (``u_geometry/select20[7]`` to ``u_regfile/rdata[4]``), TNS -0.905 ns; hold +0.037 ns; ``slack_gate: FAIL negative slack on the extracted wires``
+   * - ``trunk_spacing.py`` on that database
+     - ``FAIL 23 shapes of laid nets closer to a kept trunk than the rule's spacing`` (0.216 um against 0.420 um, the same places as after the first route)
+
+What is left for release 1.2
+----------------------------
+
+- Both routes end clean with 1.0's trunks held (the first in the run of ``436bf54``, the second in the probe above with ``7b8d5e0``). A run of ``make eco2-flow`` at ``7b8d5e0`` or later has not yet been made: the change also moves the first route's 93 trunks to the full global route, so its first route may differ from the run of ``436bf54``.
+- Setup: the final extraction of the probe reads -0.561 ns on the table read-back path (``select20`` to ``rdata``), which the repair of the first route's parasitics did not clear (-0.369 ns on its record view, -1.018 ns in its own view). These are the paths that needed several release runs in release 1.1 (``eco1-redesign.rst``). The next step is the scripted fix stage on the routed database that ``eco1-redesign.rst`` names: setup repair on the final extraction, a third route of the nets that it changes, and the extraction again.
+- Spacing: without the obstructions, 23 shapes of laid nets lie 0.216 um from a kept trunk's double-width segment, against the rule's 0.420 um, after both routes (``make eco2-trunk-spacing``'s script). With the obstructions the routes kept shorts between ``VDD`` and ``net23637`` through round 1. A round that lays those nets again with obstructions around their trunks only is not yet written.
+- No sign-off, view or own check has run on a release 1.2 database.

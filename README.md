@@ -8,9 +8,9 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests, but its release run at `82bad0a` stopped after the first route with one router marker left, so it has no final database and no sign-off (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
+**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its route stages now hold 1.0's clock trunks while the router works, and both routes end clean with them (the first in the run at `436bf54`, the second in a probe at `7b8d5e0`), but setup misses by 0.561 ns on the table read-back path after the second route and 23 laid shapes sit closer to kept trunks than the rule's spacing, so there is no final database and no sign-off ran (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665` and `82bad0a`, and CI at `1658148` and `82bad0a`, each named where it is used.
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a` and `436bf54` and the probe at `7b8d5e0`, and CI at `436bf54`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `1658148`, the last commit but this README's own, passed 6 of 6 steps on a clean clone with an empty `HOME` with the machine to itself in 722 s: unit 115 s, bench with coverage and mutants 232 s, release 1.2's bench 59 s, `make eco2-unit` 83 s, flow to scan stitching 175 s, early sign-off 58 s. At `82bad0a`, the last change to anything that CI or the builds read, it passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route and release 1.1's retry: unit 144 s, bench with coverage and mutants 645 s, release 1.2's bench 106 s, `make eco2-unit` 112 s, flow to scan stitching 667 s, early sign-off 57 s (1,731 s in all). At `6c6a665`, beside 1.0's stages of a release run, it passed 6 of 6 in 621 s of steps (unit 84 s, bench 207 s, release 1.2's bench 59 s, `make eco2-unit` 73 s, flow 154 s, early sign-off 44 s). The commits after `82bad0a` change only the README, `doc/`, `runs/` and `signoff/pending`, apart from a route-stage change at `2a941db` that `06b1980` reverts. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `436bf54`, the last change to anything that CI reads, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route, in 891 s: unit 135 s, bench with coverage and mutants 310 s, release 1.2's bench 72 s, `make eco2-unit` 100 s, flow to scan stitching 213 s, early sign-off 58 s. The commits after `436bf54` change only the README, `doc/`, `runs/`, `signoff/pending` and, at `7b8d5e0`, release 1.2's route stage (`eco/scripts/route.tcl`), which CI does not run. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
@@ -92,24 +92,27 @@ Release 1.2 mends two faults of the laid-out design, on top of release 1.1's cha
 
 `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. `make eco2-src` applies release 1.1's patches and then 1.2's to a copy, and the ECO's stages read the patched constraints through a root of their own. `signoff/rsm_eco2.toml` has the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the 299 cells that the patch removes under `except` (1.1's 296 and the fetch flag's old input of 3), and goals derived from the patch: no start cell moved, at most 299 cells removed, 1,150 added and 5,000 nets rerouted. The ring unit test expected `ERROR` from a fetch after a read that only a core reset had cut; that read runs once the core is up and only the fault hid its result, so `eco/eco2/unit.patch` also accepts the completed value there. CI runs the configuration's `lock,design,bench` and `make eco2-unit` on the patched copy.
 
-Release 1.2 is **not signed off and not laid out** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). Both release runs were fresh clones with an empty `build` (`SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco2-signoff`, 2026-12-26), and in both 1.0's stages rebuilt `route.odb` and `final.odb` with the release MD5s (`945a3655`, `f208b6bf`). The patch is the same in both: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route.
+Release 1.2 is **not signed off and has no final database** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route. In the first release run (`6c6a665`, a fresh clone with an empty `build`) 1.0's stages rebuilt `route.odb` and `final.odb` with the release MD5s (`945a3655`, `f208b6bf`); the later runs went on in that clone from the ECO's stages, and their `eco2-flow` found 1.0's stages "inputs unchanged".
+
+The route stages hold 1.0's clock trunks (`eco/scripts/hold_trunks.tcl`, turned on by `eco/eco2.mk`). The detailed router reads a wire kept from the database at its layer's default width, whatever the net's double-width rule, so it marked every kept trunk against itself and laid pieces of them again; that is how, in the release run at `82bad0a`, it moved the unchanged trunk `clknet_0_u_regfile/g_step[1].u_z_gate.gclk` onto a `VDD` via stack and left a short that no round cleared. Now each trunk that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width; trunks within 0.6 um of a changed net's pin are laid again with the rule; each repair round gives the trunks back for its edits; and after the last round every held trunk gets its wire back, entry for entry.
 
 | Run | Commit | Result |
 |---|---|---|
 | Bench, 12 runs, on release 1.1's RTL and on 1.2's | development checkout before `ac4cdfe` | 1.1: `run/test=ring` failed with 22 errors; 1.2: 16 of 16 passed |
-| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe` | 88 of 88 and 16 of 16 |
+| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `436bf54` | 88 of 88 and 16 of 16 |
 | Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns; no repair needed there |
-| First release run | `6c6a665` | first route clean (14 passes, one antenna round); the extraction read -7.186 ns at the ring node, on a flow-mode constraint that no path can meet (`ring_rst_n`'s 12.5 ns tester delay under the 8.51 ns bound); stopped by hand in its second route |
-| Release run | `82bad0a` (constraints fixed in the flow mode only) | first route ended with **one marker after four rounds**: a Metal4 short between a `VDD` via stack and 1.0's unchanged clock trunk `clknet_0_u_regfile/g_step[1].u_z_gate.gclk`, which the router had moved onto the stack; `choose_route` refused it, and there was no repair, second route, sign-off or own check |
-| Route stage with 1.0's wire put back on the moved trunk | `2a941db` (reverted at `06b1980`) | round 1 ended with the same marker; stopped in round 2 |
+| Release run | `82bad0a` | first route ended with one marker after four rounds, the short of the moved trunk; no sign-off |
+| Route stages holding 1.0's trunks | `436bf54` | first route with no marker and no antenna net (1,931 s on 10 threads), 1,131 of the 1,220 trunks on 1.0's wire; extraction setup -1.077 ns (the table read-back path), hold +0.045 ns; after the repair -0.369 ns on its record view; the second route ended with 73 trunks beside the repair's pins without a wire; no final extraction, sign-off or own check |
+| Second route probe with the trunks beside the repair's pins taken off before the full global route, on the run's repair database | `7b8d5e0` | every net wired, no marker, no antenna net (30 min on 14 threads); extraction setup **-0.561 ns** (`select20[7]` to `rdata[4]`), hold +0.037 ns: the final slack gate fails; 23 laid shapes at 0.216 um from kept trunks |
 
 Open for release 1.2:
 
-- **No final database and no sign-off.** Putting 1.0's wire back on the moved trunk before the rounds did not clear the marker (a try at `2a941db`, reverted at `06b1980`: round 1 ended with the same short), so the route stage needs another way to keep 1.0's trunk off the via stack before the release run can go on (`runs/eco2-fetch.rst`, last section). The removal and recovery figures above come from a probe before the ECO, not from a laid-out 1.2.
+- **No final database and no sign-off.** Both routes now end clean with 1.0's trunks held: the first in the run of `436bf54`, the second in a probe at `7b8d5e0`, which takes the wires off the trunks beside the changed nets' pins before the stage's full global route (at `436bf54` the incremental global route gave 73 such trunks no guide, and the router never laid them). No run of `make eco2-flow` at `7b8d5e0` has been made. No sign-off, view or own check has run on a release 1.2 database, and the removal and recovery figures above come from a probe before the ECO, not from a laid-out 1.2.
+- **Setup.** The probe's final extraction reads -0.561 ns on the table read-back path (`select20` to `rdata`), which the repair of the first route's parasitics did not clear; the final slack gate fails there. The next step is a scripted setup fix on the routed database (`runs/eco2-fetch.rst`).
+- **Trunk spacing.** After both routes 23 shapes of nets that the ECO laid lie 0.216 um from a kept trunk's double-width segment, against the rule's 0.420 um (`make eco2-trunk-spacing`'s script). Obstructions at the rule's spacing around the held trunks (`ECO_HOLD_SPACING=1`) left shorts between `VDD` and `net23637` through the rounds and are off.
 - The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
 - With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test (seen while the test was written; not looked into). The default runs do not use that option.
 - Before this test, no test sent a write or a read answered `BUSY` between a read and its fetch: the bench's register reads fetch right after each read, and `test_ring`'s burst accepts `DATA` from either fetch. The ring unit test had encoded the fault (above).
-
 
 ## Layout of the repository
 
@@ -155,9 +158,10 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make eco2-bench` | The testbench of release 1.2 through `signoff` (`signoff/rsm_eco2.toml`) |
 | `make eco2-unit` | Release 1.1's table lookup unit test on the patched geometry unit, and the ring unit test on the patched ring node (with `eco/eco2/unit.patch`) |
 | `make eco2-flow` | 1.0's stages, then the ECO's in `build/eco2/flow`: `eco2-synth eco2-patch eco2-place eco2-route eco2-routed eco2-extract eco2-repair eco2-route2 eco2-final` |
-| `make eco2-signoff` | Release 1.2 from the checkout: `make eco2-flow`, a check that 1.0's `final.odb` has the released MD5, the ECO's GDS and views, `signoff run signoff/rsm_eco2.toml` and the own checks on the ECO's database, each with its verdict |
+| `make eco2-signoff` | Release 1.2 from the checkout: `make eco2-flow`, a check that 1.0's `final.odb` has the released MD5, the ECO's GDS and views, `signoff run signoff/rsm_eco2.toml` and the own checks on the ECO's database (with `eco2-trunk-spacing`), each with its verdict |
 | `make eco2-new-paths` | Slack of the table read-back paths on the ECO views' SPEF, one corner a session, into `build/eco2/flow/reports/` |
 | `make eco2-reset-paths` | Recovery and removal from `rst_n` and `ring_rst_n` in `shift` on the ECO views' SPEF, one corner a session |
+| `make eco2-trunk-spacing` | Distance from each double-width segment of a clock trunk that keeps 1.0's wire to each shape of a net that the ECO laid, against the rule's spacing, on the ECO's `final.odb` (`eco/scripts/trunk_spacing.py`) |
 | `make eco2-picture` | The routed layout picture of release 1.2 (`doc/img/eco2_routed.png`) from the ECO's GDS |
 | `make place-report picture picture-routed` | Timing of the placed design in every mode, and the placed and routed layout pictures |
 
