@@ -218,6 +218,6 @@ What is left for release 1.2
 ----------------------------
 
 - Both routes end clean with 1.0's trunks held (the first in the run of ``436bf54``, the second in the probe above with ``7b8d5e0``). A run of ``make eco2-flow`` at ``7b8d5e0`` or later has not yet been made: the change also moves the first route's 93 trunks to the full global route, so its first route may differ from the run of ``436bf54``.
-- Setup: the final extraction of the probe reads -0.561 ns on the table read-back path (``select20`` to ``rdata``), which the repair of the first route's parasitics did not clear (-0.369 ns on its record view, -1.018 ns in its own view). These are the paths that needed several release runs in release 1.1 (``eco1-redesign.rst``). The next step is the scripted fix stage on the routed database that ``eco1-redesign.rst`` names: setup repair on the final extraction, a third route of the nets that it changes, and the extraction again.
+- Setup: the final extraction of the probe reads -0.561 ns on the table read-back path (``select20`` to ``rdata``), which the repair of the first route's parasitics did not clear (-0.369 ns on its record view, -1.018 ns in its own view). These are the paths that needed several release runs in release 1.1 (``eco1-redesign.rst``). On the probe's worst path the launch clock at ``select20[7]`` arrives 2.483 ns after the edge and the capture clock at ``rdata[4]`` 2.074 ns, which costs 0.41 ns, and five gates drive slews of 0.73 to 1.00 ns: 1.0's ``u_geometry/_45805_`` (``sg13g2_nor4_2``) and ``_45869_`` (``sg13g2_nand4_1``) and the patch's ``u_regfile/eco2_522`` (``sg13g2_a21oi_2``), ``eco2_521`` (``sg13g2_a221oi_1``) and ``eco2_518`` (``sg13g2_nand4_1``) (``report_checks`` of the final extraction). The next step is the scripted fix stage on the routed database that ``eco1-redesign.rst`` names: setup repair on the final extraction, a third route of the nets that it changes, and the extraction again.
 - Spacing: without the obstructions, 23 shapes of laid nets lie 0.216 um from a kept trunk's double-width segment, against the rule's 0.420 um, after both routes (``make eco2-trunk-spacing``'s script). With the obstructions the routes kept shorts between ``VDD`` and ``net23637`` through round 1. A round that lays those nets again with obstructions around their trunks only is not yet written.
 - No sign-off, view or own check has run on a release 1.2 database.
