@@ -10,7 +10,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 **Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its route stages now hold 1.0's clock trunks while the router works, and both routes end clean with them (the first in the run at `436bf54`, the second in a probe at `7b8d5e0`), but setup misses by 0.561 ns on the table read-back path after the second route and 23 laid shapes sit closer to kept trunks than the rule's spacing, so there is no final database and no sign-off ran (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a` and `436bf54` and the probe at `7b8d5e0`, and CI at `436bf54`, each named where it is used.
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a` and `436bf54` and the probe at `7b8d5e0`, and CI at `436bf54` and `ec0b4b2`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `436bf54`, the last change to anything that CI reads, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route, in 891 s: unit 135 s, bench with coverage and mutants 310 s, release 1.2's bench 72 s, `make eco2-unit` 100 s, flow to scan stitching 213 s, early sign-off 58 s. The commits after `436bf54` change only the README, `doc/`, `runs/`, `signoff/pending` and, at `7b8d5e0`, release 1.2's route stage (`eco/scripts/route.tcl`), which CI does not run. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `436bf54`, the last change to anything that CI reads, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route, in 891 s: unit 135 s, bench with coverage and mutants 310 s, release 1.2's bench 72 s, `make eco2-unit` 100 s, flow to scan stitching 213 s, early sign-off 58 s. At `ec0b4b2` it passed 6 of 6 again on a clean clone with an empty `HOME`, with the machine to itself, in 852 s: unit 108 s, bench 279 s, release 1.2's bench 71 s, `make eco2-unit` 111 s, flow 223 s, early sign-off 59 s. The commits after `436bf54` change only the README, `doc/`, `runs/`, `signoff/pending` and, at `7b8d5e0`, release 1.2's route stage (`eco/scripts/route.tcl`), which CI does not run. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
