@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `436bf54`, the last change to anything that CI reads, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route, in 891 s: unit 135 s, bench with coverage and mutants 310 s, release 1.2's bench 72 s, `make eco2-unit` 100 s, flow to scan stitching 213 s, early sign-off 58 s. At `ec0b4b2` it passed 6 of 6 again on a clean clone with an empty `HOME`, with the machine to itself, in 852 s: unit 108 s, bench 279 s, release 1.2's bench 71 s, `make eco2-unit` 111 s, flow 223 s, early sign-off 59 s. The commits after `436bf54` change only the README, `doc/`, `runs/`, `signoff/pending` and, at `7b8d5e0`, release 1.2's route stage (`eco/scripts/route.tcl`), which CI does not run. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `436bf54`, the last change to anything that CI reads, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route, in 891 s: unit 135 s, bench with coverage and mutants 310 s, release 1.2's bench 72 s, `make eco2-unit` 100 s, flow to scan stitching 213 s, early sign-off 58 s. At `ec0b4b2` it passed 6 of 6 again on a clean clone with an empty `HOME`, with the machine to itself, in 853 s: unit 108 s, bench 279 s, release 1.2's bench 71 s, `make eco2-unit` 111 s, flow 223 s, early sign-off 59 s. The commits after `436bf54` change only the README, `doc/`, `runs/`, `signoff/pending` and, at `7b8d5e0`, release 1.2's route stage (`eco/scripts/route.tcl`), which CI does not run. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
