@@ -18,7 +18,7 @@ ECO2_INPUTS = $(OPEN_INPUTS) $(ECO2_SRC)/constraints/rsm.sdc $(ECO2_SDC)
 ECO2_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO2_FLOW) FINAL_TARGET=eco2-final
 
 .PHONY: eco2-src eco2-bench eco2-unit eco2-flow eco2-synth eco2-patch eco2-place eco2-route eco2-routed \
-  eco2-extract eco2-repair eco2-route2 eco2-final eco2-start-check eco2-views-sdc eco2-check-outline \
+  eco2-extract eco2-repair eco2-route2 eco2-check2 eco2-fix eco2-route3 eco2-final eco2-start-check eco2-views-sdc eco2-check-outline \
   eco2-xcheck eco2-signoff
 
 # patched copy of the sources: release 1.1's patches, then this release's
@@ -97,11 +97,11 @@ eco2-place: eco2-patch
 # the changed nets routed again, the other wires kept
 # 1.0's trunks that keep their wires are held as special wires at their true width while the
 # router works (hold_trunks.tcl), since the router reads a kept trunk at the default width,
-# marks it and moved one onto a VDD via stack in the release run of 82bad0a. The obstructions
-# for the rule's spacing (ECO_HOLD_SPACING=1) are off: with them the route kept shorts between
-# VDD and net23637 through its rounds (runs/eco2-fetch.rst), and eco2-trunk-spacing measures
-# the spacing instead. The routes run on a fixed thread count of their own.
-ECO2_TRUNKS := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=0
+# marks it and moved one onto a VDD via stack in the release run of 82bad0a. Obstructions
+# around the held trunks keep new wires the rule's spacing from them (ECO_HOLD_SPACING=1), and
+# a trunk and net that still come closer are laid again in a round; eco2-trunk-spacing
+# measures the result. The routes run on a fixed thread count of their own.
+ECO2_TRUNKS := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=1 ECO_START=$(START_BUILD)/final.odb
 ECO2_ROUTE_THREADS := 10
 eco2-route: eco2-place
 	$(call flow_stage,eco2_route,$(FLOW_BUILD)/eco2_place.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \
@@ -147,13 +147,36 @@ eco2-route2: eco2-repair
 	  env ECO_INPUT=eco2_repair ECO_NETS=$$nets ECO_OUTPUT=eco2_route2 $(ECO2_TRUNKS) \
 	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
+# parasitics of the second route, in a session of their own
+eco2-check2: eco2-route2
+	$(call flow_stage,eco2_check2,$(FLOW_BUILD)/eco2_route2.stamp $(ECO2_SCRIPTS)/extract.tcl \
+	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO2_INPUTS),\
+	  env ECO_INPUT=eco2_route2 $(ECO2_RUN) $(ECO2_SCRIPTS)/extract.tcl)
+
+# setup fix on those parasitics: a buffer after each driver with a slew above 0.45 ns on the
+# paths within 0.15 ns (eco/scripts/fix.tcl), and the nets whose pins it changed
+eco2-fix: eco2-check2
+	$(call flow_stage,eco2_fix,$(FLOW_BUILD)/eco2_check2.stamp $(ECO2_SCRIPTS)/fix.tcl \
+	  $(ECO2_SCRIPTS)/changed_nets.py $(ECO2_INPUTS),\
+	  env ECO_INPUT=eco2_route2 ECO_OUTPUT=eco2_fix $(ECO2_RUN) $(ECO2_SCRIPTS)/fix.tcl && \
+	  openroad -python -exit $(ECO2_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco2_route2.odb \
+	    --eco $(FLOW_BUILD)/eco2_fix.odb --out $(FLOW_BUILD)/eco2_nets3.txt && \
+	  echo "eco2_fix: $$(wc -l < $(FLOW_BUILD)/eco2_nets3.txt) nets for the third route")
+
+# those nets routed again, or the second route kept if the fix changed nothing
+eco2-route3: eco2-fix
+	$(call flow_stage,eco2_route3,$(FLOW_BUILD)/eco2_fix.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \
+	  $(ECO2_INPUTS),\
+	  env ECO_INPUT=eco2_fix ECO_NETS=eco2_nets3.txt ECO_OUTPUT=eco2_route3 $(ECO2_TRUNKS) \
+	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
+
 # parasitics again, and the final database if timing holds on them
-eco2-final: eco2-route2
-	$(call flow_stage,final,$(FLOW_BUILD)/eco2_route2.stamp $(ECO2_SCRIPTS)/extract.tcl \
+eco2-final: eco2-route3
+	$(call flow_stage,final,$(FLOW_BUILD)/eco2_route3.stamp $(ECO2_SCRIPTS)/extract.tcl \
 	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO2_SCRIPTS)/slack_gate.py $(ECO2_INPUTS),\
-	  env ECO_INPUT=eco2_route2 $(ECO2_RUN) $(ECO2_SCRIPTS)/extract.tcl && \
+	  env ECO_INPUT=eco2_route3 $(ECO2_RUN) $(ECO2_SCRIPTS)/extract.tcl && \
 	  python3 $(ECO2_SCRIPTS)/slack_gate.py $(FLOW_BUILD)/final.log && \
-	  cp $(FLOW_BUILD)/eco2_route2.odb $(FLOW_BUILD)/final.odb)
+	  cp $(FLOW_BUILD)/eco2_route3.odb $(FLOW_BUILD)/final.odb)
 
 # 1.0's final database as released
 eco2-start-check:

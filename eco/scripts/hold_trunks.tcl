@@ -17,16 +17,23 @@
 #
 # hold_trunks holds every net with the double-width rule that keeps its wire and is not in
 # the list `keep` (the changed nets, the clock port nets and the trunks that trunks_near_pins
-# names) as a special net, whose special wire is its own shapes at their true width. The router neither reads its wire nor routes
-# it, and routes the other nets against its true shapes. Each of its segments at double width
-# is also covered on its layer by an obstruction wider on every side by the rule's spacing less
-# the layer's, so that a new wire keeps the rule's spacing from it (spacing 0 leaves these
-# out). On Metal2 the obstruction stays 0.1 um clear of other nets' instance pins: a vertical
-# segment's obstruction is cut over each such pin, and a horizontal one gets none, since a pin
-# cannot move and a pin's access via inside an obstruction is a marker that no pass can clear
-# (such markers stayed at pins of unchanged nets in the first try). give_back_trunks removes the
-# special wires and obstructions and gives each held net back its wire of the input database,
-# opcode for opcode, since the router drops the wires of all nets when it writes its result.
+# names) as a special net, whose special wire is its own shapes at their true width. The router
+# neither reads its wire nor routes it, and routes the other nets against its true shapes.
+# The router keeps a net's double spacing only from shapes that it lays itself (OpenROAD
+# detailed router, FlexGC checkMetalSpacing_prl: the rule's spacing is taken only for a shape
+# that is not fixed), and a special wire is fixed, so a new wire could come to the layer's
+# spacing of a held trunk (23 shapes at 0.216 um against the rule's 0.420 um after the routes
+# of 436bf54 and the probe of 7b8d5e0). Each held segment at double width is therefore also
+# covered on its layer by an obstruction wider on every side by the rule's spacing less the
+# layer's, from which the router keeps the layer's spacing (spacing 0 leaves these out). On
+# Metal2 the obstruction stays 0.1 um clear of other nets' instance pins: it is cut along the
+# segment where such a pin lies beside it, since a pin cannot move and a pin's access via
+# inside an obstruction is a marker that no pass can clear (such markers stayed at pins of
+# unchanged nets in the first try). spacing_misses names the trunk and net pairs that still
+# come closer than the rule's spacing (at those cuts), and route.tcl lays both again in a
+# round, the trunk with its rule. give_back_trunks removes the special wires and obstructions
+# and gives each held net back its wire of the input database, opcode for opcode, since the
+# router drops the wires of all nets when it writes its result.
 # A held net loses its global-route guides, for the router stops with DRT-0218 ("Guide is not
 # connected to design") on a special net that has guides. route.tcl gives the trunks back
 # before each round's edits and holds them again before its detailed route. A given-back trunk
@@ -126,7 +133,7 @@ proc trunks_near_pins {block changed margin} {
 }
 
 proc hold_trunks {block keep input_odb {spacing 1}} {
-  global held_obstructions held_input_block
+  global held_obstructions held_input_block held_segments held_rule_spacing
   set keeping [dict create]
   foreach name $keep {
     dict set keeping $name 1
@@ -144,7 +151,9 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
     if {$layer_rule eq "NULL"} continue
     dict set spacing_extra [$layer getName] [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
     dict set wide_width [$layer getName] [$layer_rule getWidth]
+    dict set held_rule_spacing [$layer getName] [$layer_rule getSpacing]
   }
+  set held_segments {}
   # pins of every signal net, for the obstructions on Metal2
   set pin_nets {}
   foreach net [$block getNets] {
@@ -154,7 +163,6 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
   }
   set all_pins [pin_buckets $block $pin_nets]
   set pin_gap [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-  set skipped 0
   set cut_segments 0
   set held {}
   set held_obstructions {}
@@ -201,6 +209,9 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
         incr shapes
         set name [$layer getName]
+        if {[dict exists $wide_width $name] && min($x2 - $x1, $y2 - $y1) >= [dict get $wide_width $name]} {
+          lappend held_segments [list $name $x1 $y1 $x2 $y2 [$net getName]]
+        }
         if {$spacing && [dict exists $spacing_extra $name] && [dict get $spacing_extra $name] > 0 && \
             min($x2 - $x1, $y2 - $y1) >= [dict get $wide_width $name]} {
           set extra [dict get $spacing_extra $name]
@@ -213,29 +224,42 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
           if {[llength $pins] == 0} {
             lappend held_obstructions [odb::dbObstruction_create $block $layer \
               [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
-          } elseif {$y2 - $y1 > $x2 - $x1} {
-            # a vertical segment: the obstruction is cut where a pin lies beside it
+          } else {
+            # the obstruction is cut along the segment where a pin lies beside it
+            set upright [expr {$y2 - $y1 > $x2 - $x1}]
             set cuts {}
             foreach pin $pins {
               lassign $pin a0 b0 a1 b1
-              lappend cuts [list [expr {$b0 - $pin_gap}] [expr {$b1 + $pin_gap}]]
+              if {$upright} {
+                lappend cuts [list [expr {$b0 - $pin_gap}] [expr {$b1 + $pin_gap}]]
+              } else {
+                lappend cuts [list [expr {$a0 - $pin_gap}] [expr {$a1 + $pin_gap}]]
+              }
             }
-            set from [expr {$y1 - $extra}]
+            set from [expr {($upright ? $y1 : $x1) - $extra}]
+            set to [expr {($upright ? $y2 : $x2) + $extra}]
+            set pieces {}
             foreach cut [lsort -integer -index 0 $cuts] {
               lassign $cut c0 c1
               if {$c0 > $from} {
-                lappend held_obstructions [odb::dbObstruction_create $block $layer \
-                  [expr {$x1 - $extra}] $from [expr {$x2 + $extra}] $c0]
+                lappend pieces [list $from [expr {min($c0, $to)}]]
               }
               set from [expr {max($from, $c1)}]
             }
-            if {$from < $y2 + $extra} {
-              lappend held_obstructions [odb::dbObstruction_create $block $layer \
-                [expr {$x1 - $extra}] $from [expr {$x2 + $extra}] [expr {$y2 + $extra}]]
+            if {$from < $to} {
+              lappend pieces [list $from $to]
+            }
+            foreach piece $pieces {
+              lassign $piece p0 p1
+              if {$upright} {
+                lappend held_obstructions [odb::dbObstruction_create $block $layer \
+                  [expr {$x1 - $extra}] $p0 [expr {$x2 + $extra}] $p1]
+              } else {
+                lappend held_obstructions [odb::dbObstruction_create $block $layer \
+                  $p0 [expr {$y1 - $extra}] $p1 [expr {$y2 + $extra}]]
+              }
             }
             incr cut_segments
-          } else {
-            incr skipped
           }
         }
       }
@@ -247,13 +271,79 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
   }
   puts "hold_trunks: [llength $held] trunks held as special wires ($shapes shapes, $vias vias),\
     [llength $held_obstructions] obstructions for the rule's spacing;\
-    beside another net's pin, $cut_segments vertical Metal2 segments have theirs cut there and $skipped others have none"
+    beside another net's pin, $cut_segments Metal2 segments have theirs cut there"
   if {![info exists held_input_block]} {
     set input_db [odb::dbDatabase_create]
     odb::read_db $input_db $input_odb
     set held_input_block [[$input_db getChip] getBlock]
   }
   return $held
+}
+
+# trunk and net pairs where a wire shape of a named net (the nets that the route laid) lies
+# closer than the rule's spacing to a double-width segment of a held trunk
+proc spacing_misses {block names} {
+  global held_segments held_rule_spacing
+  set size 5000
+  set grid [dict create]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set boxes {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set point [$path_shape cget -point]
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+            lappend boxes [list [$layer getName] [expr {[$box xMin] + [$point getX]}] [expr {[$box yMin] + [$point getY]}] \
+              [expr {[$box xMax] + [$point getX]}] [expr {[$box yMax] + [$point getY]}]]
+          }
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        foreach entry $boxes {
+          lassign $entry layer x0 y0 x1 y1
+          if {![dict exists $held_rule_spacing $layer]} continue
+          for {set bx [expr {$x0 / $size}]} {$bx <= $x1 / $size} {incr bx} {
+            for {set by [expr {$y0 / $size}]} {$by <= $y1 / $size} {incr by} {
+              dict lappend grid $layer,$bx,$by [list $x0 $y0 $x1 $y1 $name]
+            }
+          }
+        }
+      }
+    }
+    $iterator -delete
+  }
+  set pairs [dict create]
+  foreach segment $held_segments {
+    lassign $segment layer x0 y0 x1 y1 trunk
+    set need [dict get $held_rule_spacing $layer]
+    for {set bx [expr {($x0 - $need) / $size}]} {$bx <= ($x1 + $need) / $size} {incr bx} {
+      for {set by [expr {($y0 - $need) / $size}]} {$by <= ($y1 + $need) / $size} {incr by} {
+        if {![dict exists $grid $layer,$bx,$by]} continue
+        foreach entry [dict get $grid $layer,$bx,$by] {
+          lassign $entry a0 b0 a1 b1 other
+          set gap_x [expr {max($a0 - $x1, $x0 - $a1, 0)}]
+          set gap_y [expr {max($b0 - $y1, $y0 - $b1, 0)}]
+          if {$gap_x * $gap_x + $gap_y * $gap_y < $need * $need} {
+            dict set pairs [list $trunk $other] 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $pairs]
 }
 
 proc give_back_trunks {held} {

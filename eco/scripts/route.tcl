@@ -245,8 +245,56 @@ set violations [router_violations $last_report]
 set antenna_nets [check_antennas -report_file $reports/${stage}_antenna_before.rpt]
 set counts [list $violations]
 puts "eco_route: $violations router violations and $antenna_nets antenna nets after the route"
+# laid nets closer than the rule's spacing to a held trunk (hold_trunks.tcl)
+# The obstructions keep new wires the rule's spacing from the held trunks, except where one is
+# cut beside another net's pin. A trunk and a net that come closer than that are both laid
+# again in the next round, the trunk with its rule, which the router keeps from every other
+# shape.
+proc held_spacing {block held keep} {
+  if {[llength $held] == 0} {
+    return {}
+  }
+  set misses [spacing_misses $block $keep]
+  puts "eco_route: [llength $misses] trunk and net pairs closer than the rule's spacing: [lrange $misses 0 9]"
+  return $misses
+}
+# The nets that an earlier route of the ECO laid count too: those whose wire in this route's
+# input is not the wire of 1.0's database (ECO_START), entry for entry.
+set laid_before {}
+if {$hold_on && [info exists ::env(ECO_START)]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(ECO_START)
+  set start_block [[$start_db getChip] getBlock]
+  set input_db [odb::dbDatabase_create]
+  odb::read_db $input_db $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb
+  foreach net [[[$input_db getChip] getBlock] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set start_net [$start_block findNet [$net getName]]
+    set same 0
+    if {$start_net ne "NULL" && [$start_net getWire] ne "NULL"} {
+      set start_wire [$start_net getWire]
+      set count [$wire count]
+      set same [expr {$count == [$start_wire count] && [$wire length] == [$start_wire length]}]
+      for {set index 0} {$same && $index < $count} {incr index} {
+        if {[$wire getData $index] != [$start_wire getData $index] || \
+            [$wire getOpcode $index] != [$start_wire getOpcode $index]} {
+          set same 0
+        }
+      }
+    }
+    if {!$same} {
+      lappend laid_before [$net getName]
+    }
+  }
+  odb::dbDatabase_destroy $start_db
+  odb::dbDatabase_destroy $input_db
+  puts "eco_route: [llength $laid_before] nets of the input have a wire that is not 1.0's"
+}
+set misses [held_spacing $block $held [expr {$hold_on ? [concat $hold_keep $laid_before] : {}}]]
+set spacing_counts [list [llength $misses]]
 set rounds 0
-for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {incr round} {
+for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0 || [llength $misses] > 0)} {incr round} {
   set rounds $round
   # The held trunks get their wires back for the round's edits: the placement check of the
   # antenna repair counts every cell under a special wire as blocked (DPL-0010, 10,337 cells
@@ -267,12 +315,37 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
     global_connect
     check_placement -verbose
   }
+  set knot {}
   if {$violations ne "0"} {
     if {![file exists $last_report]} {
       error "eco_route: no marker report $last_report"
     }
     set knot [knot_nets $last_report [expr {$knot_margin * $round}]]
-    global_route -start_incremental
+    puts "eco_route: round $round: [llength $knot] nets around the markers\
+      (box [marker_box $last_report [expr {$knot_margin * $round}]] in database units)"
+  }
+  foreach pair $misses {
+    foreach name $pair {
+      if {$name ni $knot} {
+        lappend knot $name
+      }
+    }
+  }
+  # A trunk whose wire comes off inside the incremental global route gets no guide and is
+  # never laid (18 trunks of the spacing pairs of the second route in the development run
+  # of this change, like the 73 trunks of 436bf54), so a round that lays a trunk again takes
+  # the wires off first and then runs the full global route, which gives them guides.
+  set trunk_in_knot 0
+  foreach name $knot {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      set trunk_in_knot 1
+    }
+  }
+  if {[llength $knot] > 0} {
+    if {!$trunk_in_knot} {
+      global_route -start_incremental
+    }
     set ripped 0
     foreach name $knot {
       set net [$block findNet $name]
@@ -281,10 +354,14 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
         incr ripped
       }
     }
-    global_route -end_incremental
+    if {$trunk_in_knot} {
+      global_route
+    } else {
+      global_route -end_incremental
+    }
     restore_clock_ndr
-    puts "eco_route: round $round takes the wires of $ripped nets around the markers off\
-      (box [marker_box $last_report [expr {$knot_margin * $round}]] in database units)"
+    puts "eco_route: round $round takes the wires of $ripped nets off ([llength $misses] spacing pairs,\
+      [expr {$trunk_in_knot ? "full" : "incremental"}] global route)"
     if {$hold_on} {
       set hold_keep [concat $hold_keep $knot]
     }
@@ -311,7 +388,10 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {in
   set last_report $drc_report
   lappend counts $violations
   set antenna_nets [check_antennas -report_file $reports/${stage}_round$round.rpt]
-  puts "eco_route: round $round: $violations router violations, $antenna_nets antenna nets"
+  set misses [held_spacing $block $held [expr {$hold_on ? [concat $hold_keep $laid_before] : {}}]]
+  lappend spacing_counts [llength $misses]
+  puts "eco_route: round $round: $violations router violations, $antenna_nets antenna nets,\
+    [llength $misses] spacing pairs"
   if {$violations ne "0" && ($violations eq "no report" || $before eq "no report" || ($violations >= $before && $violations > 20))} {
     puts "eco_route: round $round ended with more than 20 markers and no fewer than the round before, no more rounds"
     break
@@ -336,9 +416,10 @@ if {[llength $open_nets] > 0} {
   error "eco_route: [llength $open_nets] nets with two pins or more have no wire: [lrange $open_nets 0 9]"
 }
 set result [open $::env(FLOW_BUILD)/$stage.result w]
-puts $result "violations $violations antenna $antenna_nets rounds $rounds counts [join $counts ,]"
+puts $result "violations $violations antenna $antenna_nets rounds $rounds counts [join $counts ,] spacing [join $spacing_counts ,]"
 close $result
-puts "eco_route: markers after the route and each round: [join $counts {, }]"
+puts "eco_route: markers after the route and each round: [join $counts {, }];\
+  trunk and net pairs under the rule's spacing: [join $spacing_counts {, }]"
 if {$violations ne "0"} {
   if {[info exists ::env(ECO_MARKERS_OK)] && $::env(ECO_MARKERS_OK) eq "1"} {
     puts "eco_route: written [file tail $output] with $violations router violations left"

@@ -1,11 +1,13 @@
-"""Spacing between the clock trunks that an ECO kept and the wires that it laid.
+"""Spacing between the clock trunks of an ECO's layout and the wires that the ECO laid.
 
 The requirements put every clock net above the leaf buffers at double width and spacing. An
-ECO's route keeps 1.0's trunks and lays the changed nets; this check reads the ECO's routed
-database and 1.0's final database and, on every layer of the rule, measures the distance from
-each double-width segment of a trunk whose wire is 1.0's to each shape of a net whose wire is
-not 1.0's (new, or laid again). A distance of at least the rule's spacing passes; a shape
-closer than that fails. The trunk check (scripts/check_clock_ndr.tcl) covers the widths.
+ECO's route keeps most of 1.0's trunks, lays some trunks again and lays the changed nets. This
+check reads the ECO's routed database and 1.0's final database and, on every layer of the
+rule, measures the distance from each double-width segment of a trunk to each shape of
+another net: for a trunk whose wire is 1.0's, the shapes of nets whose wire is not 1.0's (new,
+or laid again); for a trunk that the ECO laid again, the shapes of every other net. A distance
+of at least the rule's spacing passes; a shape closer than that fails. The trunk check
+(scripts/check_clock_ndr.tcl) covers the widths.
 """
 import argparse
 import sys
@@ -100,7 +102,9 @@ if not spacing:
     fail(f"{args.rule} has no layer entries")
 
 kept = []
+laid_trunks = []
 laid = []
+others = []
 for net in eco.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
         continue
@@ -108,53 +112,64 @@ for net in eco.getNets():
         continue
     before = start.findNet(net.getName())
     same = before is not None and wire_data(before) == wire_data(net)
-    if net.getNonDefaultRule() is not None and same:
-        kept.append(net)
-    elif not same:
+    if net.getNonDefaultRule() is not None:
+        (kept if same else laid_trunks).append(net)
+    others.append((net, not same))
+    if not same:
         laid.append(net)
-if not kept:
-    fail("no trunk keeps 1.0's wire, nothing to measure")
+if not kept and not laid_trunks:
+    fail("no trunk with a wire, nothing to measure")
 
-# buckets of the laid shapes on each layer
-bucket = 20000
-grid = {}
+# buckets of the shapes on each layer: every shape, and the laid ones apart
+bucket = 5000
+grid_all = {}
+grid_laid = {}
 laid_shapes = 0
-for net in laid:
+for net, is_laid in others:
+    name = net.getName()
     for layer, x0, y0, x1, y1 in shapes(net):
         if layer not in spacing:
             continue
-        laid_shapes += 1
-        for bx in range((x0 - 1000) // bucket, (x1 + 1000) // bucket + 1):
-            for by in range((y0 - 1000) // bucket, (y1 + 1000) // bucket + 1):
-                grid.setdefault((layer, bx, by), []).append((x0, y0, x1, y1, net.getName()))
+        laid_shapes += is_laid
+        entry = (x0, y0, x1, y1, name)
+        for bx in range(x0 // bucket, x1 // bucket + 1):
+            for by in range(y0 // bucket, y1 // bucket + 1):
+                grid_all.setdefault((layer, bx, by), []).append(entry)
+                if is_laid:
+                    grid_laid.setdefault((layer, bx, by), []).append(entry)
 
 units = eco.getDbUnitsPerMicron()
 segments = 0
 close = []
 seen = set()
-for net in kept:
-    for layer, x0, y0, x1, y1 in shapes(net):
-        if layer not in spacing or min(x1 - x0, y1 - y0) < wide[layer]:
-            continue
-        segments += 1
-        need = spacing[layer]
-        for bx in range((x0 - need) // bucket, (x1 + need) // bucket + 1):
-            for by in range((y0 - need) // bucket, (y1 + need) // bucket + 1):
-                for a0, b0, a1, b1, other in grid.get((layer, bx, by), []):
-                    gap_x = max(a0 - x1, x0 - a1, 0)
-                    gap_y = max(b0 - y1, y0 - b1, 0)
-                    gap = (gap_x ** 2 + gap_y ** 2) ** 0.5
-                    if gap < need:
-                        key = (net.getName(), other, layer, a0, b0, a1, b1)
-                        if key in seen:
+for trunks, grid, kind in ((kept, grid_laid, "kept"), (laid_trunks, grid_all, "laid again")):
+    for net in trunks:
+        own = net.getName()
+        for layer, x0, y0, x1, y1 in shapes(net):
+            if layer not in spacing or min(x1 - x0, y1 - y0) < wide[layer]:
+                continue
+            segments += 1
+            need = spacing[layer]
+            for bx in range((x0 - need) // bucket, (x1 + need) // bucket + 1):
+                for by in range((y0 - need) // bucket, (y1 + need) // bucket + 1):
+                    for a0, b0, a1, b1, other in grid.get((layer, bx, by), []):
+                        if other == own:
                             continue
-                        seen.add(key)
-                        close.append((gap / units, need / units, layer, net.getName(), other, a0 / units, b0 / units))
+                        gap_x = max(a0 - x1, x0 - a1, 0)
+                        gap_y = max(b0 - y1, y0 - b1, 0)
+                        gap = (gap_x ** 2 + gap_y ** 2) ** 0.5
+                        if gap < need:
+                            key = (own, other, layer, a0, b0, a1, b1)
+                            if key in seen:
+                                continue
+                            seen.add(key)
+                            close.append((gap / units, need / units, layer, own, kind, other, a0 / units, b0 / units))
 
-print(f"trunks that keep 1.0's wire: {len(kept)}, double-width segments: {segments}; "
-      f"nets laid by the ECO: {len(laid)}, shapes on the rule's layers: {laid_shapes}")
+print(f"trunks that keep 1.0's wire: {len(kept)}, trunks laid again: {len(laid_trunks)}, "
+      f"double-width segments: {segments}; nets laid by the ECO: {len(laid)}, "
+      f"their shapes on the rule's layers: {laid_shapes}")
 if close:
-    for gap, need, layer, trunk, other, x, y in sorted(close)[:args.show]:
-        print(f"  {trunk} to {other} on {layer}: {gap:.3f} um, rule {need:.3f} um, at ({x:.2f}, {y:.2f})")
-    fail(f"{len(close)} shapes of laid nets closer to a kept trunk than the rule's spacing")
-print(f"trunk spacing: PASS no shape of a laid net within the rule's spacing of a kept trunk's double-width segment")
+    for gap, need, layer, trunk, kind, other, x, y in sorted(close)[:args.show]:
+        print(f"  {trunk} ({kind}) to {other} on {layer}: {gap:.3f} um, rule {need:.3f} um, at ({x:.2f}, {y:.2f})")
+    fail(f"{len(close)} shapes closer to a trunk's double-width segment than the rule's spacing")
+print("trunk spacing: PASS no laid shape within the rule's spacing of a trunk's double-width segment")

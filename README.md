@@ -157,11 +157,11 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make eco2-src` | Release 1.2's sources: `rtl/`, `tb/` and `constraints/` copied to `build/eco2/src` with release 1.1's patches and then `eco/eco2/rtl.patch`, `eco/eco2/tb.patch` and `eco/eco2/sdc.patch` applied, and a root (`build/eco2/root`) whose `constraints/` is the patched copy |
 | `make eco2-bench` | The testbench of release 1.2 through `signoff` (`signoff/rsm_eco2.toml`) |
 | `make eco2-unit` | Release 1.1's table lookup unit test on the patched geometry unit, and the ring unit test on the patched ring node (with `eco/eco2/unit.patch`) |
-| `make eco2-flow` | 1.0's stages, then the ECO's in `build/eco2/flow`: `eco2-synth eco2-patch eco2-place eco2-route eco2-routed eco2-extract eco2-repair eco2-route2 eco2-final` |
+| `make eco2-flow` | 1.0's stages, then the ECO's in `build/eco2/flow`: `eco2-synth eco2-patch eco2-place eco2-route eco2-routed eco2-extract eco2-repair eco2-route2 eco2-check2 eco2-fix eco2-route3 eco2-final` |
 | `make eco2-signoff` | Release 1.2 from the checkout: `make eco2-flow`, a check that 1.0's `final.odb` has the released MD5, the ECO's GDS and views, `signoff run signoff/rsm_eco2.toml` and the own checks on the ECO's database (with `eco2-trunk-spacing`), each with its verdict |
 | `make eco2-new-paths` | Slack of the table read-back paths on the ECO views' SPEF, one corner a session, into `build/eco2/flow/reports/` |
 | `make eco2-reset-paths` | Recovery and removal from `rst_n` and `ring_rst_n` in `shift` on the ECO views' SPEF, one corner a session |
-| `make eco2-trunk-spacing` | Distance from each double-width segment of a clock trunk that keeps 1.0's wire to each shape of a net that the ECO laid, against the rule's spacing, on the ECO's `final.odb` (`eco/scripts/trunk_spacing.py`) |
+| `make eco2-trunk-spacing` | Distance from each double-width segment of a clock trunk to each shape that the ECO laid (for a trunk that keeps 1.0's wire) or to each shape of another net (for a trunk that the ECO laid again), against the rule's spacing, on the ECO's `final.odb` (`eco/scripts/trunk_spacing.py`) |
 | `make eco2-picture` | The routed layout picture of release 1.2 (`doc/img/eco2_routed.png`) from the ECO's GDS |
 | `make place-report picture picture-routed` | Timing of the placed design in every mode, and the placed and routed layout pictures |
 
