@@ -98,11 +98,12 @@ eco2-place: eco2-patch
 # 1.0's trunks that keep their wires are held as special wires at their true width while the
 # router works (hold_trunks.tcl), since the router reads a kept trunk at the default width,
 # marks it and moved one onto a VDD via stack in the release run of 82bad0a. Obstructions
-# around the held trunks keep new wires the rule's spacing from them (ECO_HOLD_SPACING=1), and
-# a trunk and net that still come closer are laid again in a round; eco2-trunk-spacing
-# measures the result. The routes run on a fixed thread count of their own.
+# around the held trunks keep new wires the rule's spacing from them (ECO_HOLD_SPACING=1),
+# except where one is cut beside another net's pin; the route stage counts the pairs that come
+# closer (ECO_START names 1.0's database for that), and eco2-trunk-spacing judges the result.
+# The routes run on a fixed thread count of their own.
 ECO2_TRUNKS := ECO_HOLD_TRUNKS=1 ECO_HOLD_SPACING=1 ECO_START=$(START_BUILD)/final.odb
-ECO2_ROUTE_THREADS := 10
+ECO2_ROUTE_THREADS := 14
 eco2-route: eco2-place
 	$(call flow_stage,eco2_route,$(FLOW_BUILD)/eco2_place.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \
 	  $(ECO2_INPUTS),\

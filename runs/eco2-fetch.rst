@@ -214,10 +214,47 @@ Fix at ``7b8d5e0``: those trunks lose their wires before the full global route. 
    * - ``trunk_spacing.py`` on that database
      - ``FAIL 23 shapes of laid nets closer to a kept trunk than the rule's spacing`` (0.216 um against 0.420 um, the same places as after the first route)
 
-What is left for release 1.2
+The spacing to the held trunks
+------------------------------
+
+Cause: the detailed router keeps a net's double spacing only from the shapes that it lays itself. In its spacing check a net's non-default spacing counts only for a shape that is not fixed (OpenROAD detailed router, ``FlexGC``, ``checkMetalSpacing_prl``, read for this), and a held trunk is a special wire, whose shapes are fixed. Without obstructions a new wire could therefore come to the layer's spacing of a held trunk, 0.21 um on Metal2 and Metal3, which is what the 23 shapes at 0.216 um are.
+
+Mend at ``96473b5`` (``eco/scripts/hold_trunks.tcl``, ``eco/scripts/route.tcl``, ``ECO_HOLD_SPACING=1`` in ``eco/eco2.mk``):
+
+- The obstructions are on again. Each held segment at double width is covered on its layer by an obstruction wider on every side by the rule's spacing less the layer's, from which the router keeps the layer's spacing. Beside another net's Metal2 pin the obstruction is cut along the segment, now in both orientations (the try of ``b33d82e`` left horizontal segments beside a pin without one).
+- After the route and after each round, ``spacing_misses`` names the trunk and net pairs that still come closer than the rule's spacing, for the nets that the route lays and for those whose wire in the route's input is not 1.0's (compared entry for entry with 1.0's ``final.odb``, ``ECO_START``). The next round lays both again, the trunk with its rule, which the router keeps from every other shape because the trunk's shapes are then its own.
+- A round that lays a trunk again takes the wires off and then runs the full global route. Inside the incremental global route a trunk whose wire comes off gets no guide and is never laid (the development run below, and the 73 trunks of ``436bf54``).
+- ``eco/scripts/trunk_spacing.py`` also measures every trunk that the ECO laid again, against the shapes of every other net, and names each trunk in its list as kept or laid again. On the probe database of ``7b8d5e0`` it still fails with the same 23 shapes (1,065 trunks kept, 155 laid again).
+
+The setup fix stage
+-------------------
+
+Cause: the paths that miss after the second route are chains of cells with no larger size in the library (``nand4_1``, ``a221oi_1``) or one size up (``nor4_2``, ``a21oi_2``) driving 30 to 170 fF of routed wire, with output slews of 0.57 to 1.20 ns at the slow corner. The repair stage resizes for setup and cannot shorten them. Its buffering judges a split net with the whole extracted wire still on the driver, and its view is the first route's, so the second route's extraction read 0.19 ns worse than its record view.
+
+Mend at ``96473b5``: three stages after the second route (``eco/eco2.mk``):
+
+- ``eco2-check2``: the second route's extraction, in a session of its own.
+- ``eco2-fix`` (``eco/scripts/fix.tcl``): on those parasitics, every driver on a path within 0.15 ns whose output slew is above 0.45 ns gets a buffer beside it (``sg13g2_buf_4``, or ``sg13g2_buf_8`` above 80 fF), which takes over the whole load, in up to three passes. The two nets of each split are estimated from their placement, and the other nets keep their extracted parasitics. The new buffers are legalized with every other cell locked. The stage does not resize: ``repair_timing`` on the second route's database stopped with signal 11 in the global router's callback (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``), with the guides cleared and without.
+- ``eco2-route3``: the nets whose pins the fix changed are routed with the same route stage. The final stage extracts that route and applies the slack gate.
+
+On the probe's second-route database (``7b8d5e0``, a copy outside the run), the fix found 3 paths within the margin and 16 drivers above the slew limit. It added 12 ``sg13g2_buf_4`` and 4 ``sg13g2_buf_8`` in one pass, with a largest legalization move of 14.5 um, and took the worst setup from -0.561 ns to **+0.264 ns** in its own view (hold +0.037 ns). It changed 32 nets (16 new, 16 with a new driver). A third route of that probe database was started and stopped: that database was laid without the obstructions, and its main passes ended with 214 markers, 202 of them between obstructions and wires that the earlier routes had laid without them, so it shows nothing about the pipeline.
+
+Development runs of the mend
 ----------------------------
 
-- Both routes end clean with 1.0's trunks held (the first in the run of ``436bf54``, the second in the probe above with ``7b8d5e0``). A run of ``make eco2-flow`` at ``7b8d5e0`` or later has not yet been made: the change also moves the first route's 93 trunks to the full global route, so its first route may differ from the run of ``436bf54``.
-- Setup: the final extraction of the probe reads -0.561 ns on the table read-back path (``select20`` to ``rdata``), which the repair of the first route's parasitics did not clear (-0.369 ns on its record view, -1.018 ns in its own view). These are the paths that needed several release runs in release 1.1 (``eco1-redesign.rst``). On the probe's worst path the launch clock at ``select20[7]`` arrives 2.483 ns after the edge and the capture clock at ``rdata[4]`` 2.074 ns, which costs 0.41 ns, and five gates drive slews of 0.73 to 1.00 ns: 1.0's ``u_geometry/_45805_`` (``sg13g2_nor4_2``) and ``_45869_`` (``sg13g2_nand4_1``) and the patch's ``u_regfile/eco2_522`` (``sg13g2_a21oi_2``), ``eco2_521`` (``sg13g2_a221oi_1``) and ``eco2_518`` (``sg13g2_nand4_1``) (``report_checks`` of the final extraction). The next step is the scripted fix stage on the routed database that ``eco1-redesign.rst`` names: setup repair on the final extraction, a third route of the nets that it changes, and the extraction again.
-- Spacing: without the obstructions, 23 shapes of laid nets lie 0.216 um from a kept trunk's double-width segment, against the rule's 0.420 um, after both routes (``make eco2-trunk-spacing``'s script). With the obstructions the routes kept shorts between ``VDD`` and ``net23637`` through round 1. A round that lays those nets again with obstructions around their trunks only is not yet written.
-- No sign-off, view or own check has run on a release 1.2 database.
+These ran in the clone of the earlier runs, whose build folder holds 1.0's stages and the ECO's stages of ``436bf54``, on cores of their own beside the release run below (10 threads on 7 cores, so their times are long).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - First route with the obstructions cut in both orientations, before the spacing rounds (uncommitted state before ``96473b5``)
+     - markers 8,900 2,570 2,345 202 36 10 10 0 and 13 antenna nets; rounds 654 59 48 0 (1 antenna net, ``bs_wr_addr[2]``), 82 14 4 0 (1 antenna net, ``bs_wr_addr[3]``) and 118 13 3 0 (none); no short; 5,530 s. ``trunk_spacing.py``: FAIL 24 shapes, all beside trunks that keep 1.0's wire: 7 at 0.216 to 0.337 um, 17 at 0.415 um, where the rule asks for 0.420 um. 1,129 trunks keep 1.0's wire and 91 were laid again
+   * - Extraction and repair on that route
+     - setup -1.006 ns, hold +0.035 ns; 465 nets for the second route
+   * - Second route with the spacing rounds, the rounds' incremental global route
+     - markers 4,768 588 477 63 5 5 ... 0 and 7 antenna nets; 2,154 nets of the input laid by the first route; 18 trunk and net pairs under the rule's spacing; round 1 took the wires of 36 nets off and ended with no marker, no antenna net and no pair, but ``eco_route: 18 nets with two pins or more have no wire``: the 18 trunks, which the incremental global route gave no guide
+   * - Second route with the full global route in a round that lays a trunk (``96473b5``)
+     - RESULT_ROUTE2
+

@@ -30,8 +30,7 @@
 # segment where such a pin lies beside it, since a pin cannot move and a pin's access via
 # inside an obstruction is a marker that no pass can clear (such markers stayed at pins of
 # unchanged nets in the first try). spacing_misses names the trunk and net pairs that still
-# come closer than the rule's spacing (at those cuts), and route.tcl lays both again in a
-# round, the trunk with its rule. give_back_trunks removes the special wires and obstructions
+# come closer than the rule's spacing (at those cuts); route.tcl counts them. give_back_trunks removes the special wires and obstructions
 # and gives each held net back its wire of the input database, opcode for opcode, since the
 # router drops the wires of all nets when it writes its result.
 # A held net loses its global-route guides, for the router stops with DRT-0218 ("Guide is not

@@ -49,6 +49,16 @@ if {[info exists ::env(ECO_HOLD_TRUNKS)] && $::env(ECO_HOLD_TRUNKS) eq "1" && $:
     odb::dbWire_destroy [[$block findNet $name] getWire]
   }
   puts "eco_route: wires of [llength $near_trunks] trunks beside the changed nets' pins taken off"
+  # trunks of the list lose their wires here too, for the same reason
+  set listed_trunks 0
+  foreach name [split [string trim [read [open $::env(FLOW_BUILD)/$::env(ECO_NETS)]]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr listed_trunks
+    }
+  }
+  puts "eco_route: wires of $listed_trunks trunks of the list taken off"
 }
 global_route
 
@@ -179,7 +189,8 @@ proc marker_box {report margin} {
 # clock net with a pin on a cell inside the markers' box and, where trunks are held
 # (hold_trunks.tcl), every trunk with a wire shape in the box, since a held trunk and its
 # obstructions can leave a marker that no pass of its neighbours clears (a short between VDD
-# and net23637 through round 1 of the route of b33d82e)
+# and net23637 through round 1 of the route of b33d82e). The rounds lay the nets again and
+# leave the trunks (DRT-0053 below).
 proc knot_nets {report margin} {
   set block [ord::get_db_block]
   set names [marker_nets $report]
@@ -247,9 +258,13 @@ set counts [list $violations]
 puts "eco_route: $violations router violations and $antenna_nets antenna nets after the route"
 # laid nets closer than the rule's spacing to a held trunk (hold_trunks.tcl)
 # The obstructions keep new wires the rule's spacing from the held trunks, except where one is
-# cut beside another net's pin. A trunk and a net that come closer than that are both laid
-# again in the next round, the trunk with its rule, which the router keeps from every other
-# shape.
+# cut beside another net's pin. The stage counts the trunk and net pairs that come closer than
+# that, after the route and after each round, and eco2-trunk-spacing judges the result. They
+# are not laid again here: the detailed router stops with DRT-0053 ("updateGCWorker cannot find
+# frNet in DRWorker") when it lays a net in a later call of the same session that was a held
+# special net in an earlier one (at 233ba36, and in the development runs of 96473b5), and a
+# session of its own on the route's database stopped with signal 11 as the router wrote its
+# access points (odb::dbITerm::setAccessPoint), in the development run of this change.
 proc held_spacing {block held keep} {
   if {[llength $held] == 0} {
     return {}
@@ -294,7 +309,8 @@ if {$hold_on && [info exists ::env(ECO_START)]} {
 set misses [held_spacing $block $held [expr {$hold_on ? [concat $hold_keep $laid_before] : {}}]]
 set spacing_counts [list [llength $misses]]
 set rounds 0
-for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0 || [llength $misses] > 0)} {incr round} {
+set relay_trunks {}
+for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0)} {incr round} {
   set rounds $round
   # The held trunks get their wires back for the round's edits: the placement check of the
   # antenna repair counts every cell under a special wire as blocked (DPL-0010, 10,337 cells
@@ -324,28 +340,23 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0 || [l
     puts "eco_route: round $round: [llength $knot] nets around the markers\
       (box [marker_box $last_report [expr {$knot_margin * $round}]] in database units)"
   }
-  foreach pair $misses {
-    foreach name $pair {
-      if {$name ni $knot} {
-        lappend knot $name
+  # a trunk around the markers is not laid again in this session (DRT-0053 above)
+  if {$hold_on} {
+    set nets_only {}
+    foreach name $knot {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        if {$name ni $relay_trunks} {
+          lappend relay_trunks $name
+        }
+      } else {
+        lappend nets_only $name
       }
     }
-  }
-  # A trunk whose wire comes off inside the incremental global route gets no guide and is
-  # never laid (18 trunks of the spacing pairs of the second route in the development run
-  # of this change, like the 73 trunks of 436bf54), so a round that lays a trunk again takes
-  # the wires off first and then runs the full global route, which gives them guides.
-  set trunk_in_knot 0
-  foreach name $knot {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
-      set trunk_in_knot 1
-    }
+    set knot $nets_only
   }
   if {[llength $knot] > 0} {
-    if {!$trunk_in_knot} {
-      global_route -start_incremental
-    }
+    global_route -start_incremental
     set ripped 0
     foreach name $knot {
       set net [$block findNet $name]
@@ -354,14 +365,9 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0 || [l
         incr ripped
       }
     }
-    if {$trunk_in_knot} {
-      global_route
-    } else {
-      global_route -end_incremental
-    }
+    global_route -end_incremental
     restore_clock_ndr
-    puts "eco_route: round $round takes the wires of $ripped nets off ([llength $misses] spacing pairs,\
-      [expr {$trunk_in_knot ? "full" : "incremental"}] global route)"
+    puts "eco_route: round $round takes the wires of $ripped nets around the markers off"
     if {$hold_on} {
       set hold_keep [concat $hold_keep $knot]
     }
@@ -396,6 +402,9 @@ for {set round 1} {$round <= 4 && ($violations ne "0" || $antenna_nets > 0 || [l
     puts "eco_route: round $round ended with more than 20 markers and no fewer than the round before, no more rounds"
     break
   }
+}
+if {[llength $relay_trunks] > 0} {
+  puts "eco_route: [llength $relay_trunks] trunks around markers were not laid again in this session: $relay_trunks"
 }
 # held trunks given back, and the antenna count taken again with them
 if {[llength $held] > 0} {
