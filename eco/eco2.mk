@@ -172,11 +172,16 @@ eco2-route3: eco2-fix
 	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # parasitics again, and the final database if timing holds on them
+# ECO2_GATE=report keeps the route as the final database when the slack gate fails, so that
+# sign-off, the views and the own checks judge the best routed database (its log keeps the
+# gate's FAIL); by default the stage stops there. The mode is one of the stage's inputs.
+ECO2_GATE := stop
 eco2-final: eco2-route3
-	$(call flow_stage,final,$(FLOW_BUILD)/eco2_route3.stamp $(ECO2_SCRIPTS)/extract.tcl \
+	@mkdir -p $(FLOW_BUILD) && echo "$(ECO2_GATE)" > $(FLOW_BUILD)/eco2_gate.txt
+	$(call flow_stage,final,$(FLOW_BUILD)/eco2_route3.stamp $(FLOW_BUILD)/eco2_gate.txt $(ECO2_SCRIPTS)/extract.tcl \
 	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO2_SCRIPTS)/slack_gate.py $(ECO2_INPUTS),\
 	  env ECO_INPUT=eco2_route3 $(ECO2_RUN) $(ECO2_SCRIPTS)/extract.tcl && \
-	  python3 $(ECO2_SCRIPTS)/slack_gate.py $(FLOW_BUILD)/final.log && \
+	  { python3 $(ECO2_SCRIPTS)/slack_gate.py $(FLOW_BUILD)/final.log || [ "$(ECO2_GATE)" = report ]; } && \
 	  cp $(FLOW_BUILD)/eco2_route3.odb $(FLOW_BUILD)/final.odb)
 
 # 1.0's final database as released
