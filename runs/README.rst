@@ -421,3 +421,21 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - 4,666 811 470 65 8 6 6 0 after 8 passes; round 1 ... 15 0 (antenna), round 2 0
      - every net wired; 23 laid shapes at 0.216 um from kept trunks (rule 0.420 um)
+   * - Release 1.2, development runs of the spacing obstructions and the fix stage (``eco2-fetch.rst``): the clone of the earlier runs, on cores of their own beside the release run
+     - before ``96473b5``, ``96473b5``
+     - First route, extraction, repair; second route stopped twice (18 trunks without a wire, then ``DRT-0053``); a session of its own on the first route stopped with signal 11
+     - -1.006 (extracted first route); the fix stage on the probe database of ``7b8d5e0``: -0.561 to +0.264 in its own view
+     -
+     - +0.035 (extracted first route)
+     - not printed by the incremental global route
+     - first route 8,900 2,570 2,345 202 36 10 10 0, rounds to 0 (antenna)
+     - 24 laid shapes under the rule's spacing beside kept trunks (0.216 to 0.415 um, rule 0.420 um)
+   * - Release 1.2, release run (``eco2-fetch.rst``): fresh clone of ``91ae1c2`` for 1.0's stages, pulled to ``3b156b2`` for the ECO's
+     - ``3b156b2``
+     - First route, extraction, repair, second route, extraction, fix; third route running when recorded
+     - -1.006 (extracted first route); -0.501 (extracted second route); +0.162 in the fix stage's own view
+     - -0.608 (extracted second route)
+     - +0.030 (extracted second route)
+     - not printed by the incremental global route
+     - first route 8,900 ... 0 and rounds to 0; second route 4,822 688 515 73 20 20 0 and 4 antenna nets, round 1 423 27 13 0
+     - 24 laid shapes under the rule's spacing after the first route; the second route's own count 17 pairs

@@ -256,5 +256,39 @@ These ran in the clone of the earlier runs, whose build folder holds 1.0's stage
    * - Second route with the spacing rounds, the rounds' incremental global route
      - markers 4,768 588 477 63 5 5 ... 0 and 7 antenna nets; 2,154 nets of the input laid by the first route; 18 trunk and net pairs under the rule's spacing; round 1 took the wires of 36 nets off and ended with no marker, no antenna net and no pair, but ``eco_route: 18 nets with two pins or more have no wire``: the 18 trunks, which the incremental global route gave no guide
    * - Second route with the full global route in a round that lays a trunk (``96473b5``)
-     - RESULT_ROUTE2
+     - the same main passes, pairs and antenna nets; round 1 took the wires of the 36 nets off before a full global route, and its detailed route stopped at once with ``DRT-0053`` (``updateGCWorker cannot find frNet in DRWorker``), as at ``233ba36``. Both stops name a net that the router had held as a special net in the session's first call and was to lay in a later one
+   * - A session of its own on the first route's database (``eco2_routed.odb``) with the 20 trunks and 20 nets of its 24 spacing misses as the list, the trunks' wires taken off before the full global route
+     - markers 707 188 116 10 4 4 0, then the router stopped with signal 11 while it wrote its result (``odb::dbITerm::setAccessPoint`` from ``drt::io::Writer::updateDbAccessPoints``); no database
 
+``a02fbf4`` therefore leaves the trunks of the spacing pairs and of the markers' boxes alone: the route stage counts the pairs after the route and after each round and writes them to its result, and ``make eco2-trunk-spacing`` judges the final database. It also takes the wires of the trunks in a route's list off before the full global route, and runs the routes on 14 threads. ``3b156b2`` adds ``ECO2_GATE=report`` to the final stage (the best routed database becomes ``final.odb`` when the slack gate fails, and the log keeps the gate's FAIL), for the case that the issue names.
+
+
+The release run at ``3b156b2``
+------------------------------
+
+A fresh clone of ``91ae1c2`` with an empty ``build`` built 1.0's stages (``make final``, from 07:25 UTC on 2026-12-27, beside the development runs above); they rebuilt ``route.odb`` ``945a3655`` and ``final.odb`` ``f208b6bf``, the release MD5s (grt 1,858 s, drt 3,144 s, eco 4,528 s, eco2 4,283 s, final 162 s, on 8 cores and later 15 shared with the development runs). No input of 1.0's stages changed after ``91ae1c2``. The clone was then pulled to ``3b156b2`` and ``SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco2-signoff`` started at 11:29 UTC; its ``eco2-flow`` found 1.0's stages "inputs unchanged".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run time
+     - Result
+   * - Synthesis, patch, placement
+     - 122 s, 62 s, 160 s
+     - the same patch as every run (636 cells added, 299 removed, 1,243 nets); worst setup -0.782 ns, hold -0.065 ns on placement estimates
+   * - First route, 14 threads
+     - 2,673 s
+     - markers 8,900 2,570 2,345 202 36 10 10 0 and 13 antenna nets; rounds 654 59 48 0 (1 antenna net), 82 14 4 0 (1 antenna net), 118 13 3 0 (none): no marker, no antenna net, the same passes as the development run. The stage's own count of spacing pairs read 0, since in the first route it covers only the nets of its list, and the router had laid 1.0's neighbours again as well; ``trunk_spacing.py`` on ``eco2_routed.odb``: FAIL 24 shapes, as in the development run
+   * - Extraction, repair
+     - 154 s, 381 s
+     - setup -1.006 ns, hold +0.035 ns; the repair added 92 buffers in 111 of the ECO's nets and 3 on one of 1.0's nets for slew and capacitance, resized 113 of the ECO's cells for setup, and read -0.326 ns on the first route's parasitics (181 nets of new cells estimated); 465 nets for the second route
+   * - Second route, 14 threads
+     - 2,045 s
+     - 465 nets, 91 of them trunks laid again in the first route, whose wires came off before the full global route; 1,053 trunks held; markers 4,822 688 515 73 20 20 0 and 4 antenna nets; round 1 423 27 13 0 and no antenna net. The stage's count, which now takes the 2,154 nets that the first route laid: 17 trunk and net pairs under the rule's spacing after the route and after round 1
+   * - Extraction of the second route (``eco2-check2``)
+     - 174 s
+     - setup **-0.501 ns**, TNS -0.608 ns, hold +0.030 ns
+   * - Setup fix (``eco2-fix``)
+     - 80 s
+     - 2 paths within 0.15 ns; 12 buffers (10 ``sg13g2_buf_4``, 2 ``sg13g2_buf_8``) after drivers with slews of 0.47 to 1.17 ns, 6 of them on 1.0's nets in the geometry unit (``_45799_``, ``_45805_``, ``_45869_``, ``_46002_``, ``_46013_``, ``_46035_``) and 6 on the patch's read-back nets in the register file; +0.162 ns in the stage's own view, hold +0.030 ns; 24 nets for the third route

@@ -8,9 +8,9 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its route stages now hold 1.0's clock trunks while the router works, and both routes end clean with them (the first in the run at `436bf54`, the second in a probe at `7b8d5e0`), but setup misses by 0.561 ns on the table read-back path after the second route and 23 laid shapes sit closer to kept trunks than the rule's spacing, so there is no final database and no sign-off ran (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
+**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database yet**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its release run at `3b156b2` (a fresh clone, 1.0's stages rebuilt at the release MD5s) has routed twice with no marker and no antenna net, holding 1.0's clock trunks with obstructions at the rule's spacing, and its setup fix stage has run; its third route, final extraction, sign-off and own checks were not finished when this was written. The trunk spacing is still missed: 24 shapes that the ECO laid sit closer to kept trunks than the rule's spacing after the first route (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a` and `436bf54` and the probe at `7b8d5e0`, and CI at `436bf54` and `ec0b4b2`, each named where it is used.
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probe at `7b8d5e0` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `436bf54`, the last change to anything that CI reads, passed 6 of 6 steps on a clean clone with an empty `HOME`, run at the lowest priority beside release 1.2's route, in 891 s: unit 135 s, bench with coverage and mutants 310 s, release 1.2's bench 72 s, `make eco2-unit` 100 s, flow to scan stitching 213 s, early sign-off 58 s. At `ec0b4b2` it passed 6 of 6 again on a clean clone with an empty `HOME`, with the machine to itself, in 853 s: unit 108 s, bench 279 s, release 1.2's bench 71 s, `make eco2-unit` 111 s, flow 223 s, early sign-off 59 s. The commits after `436bf54` change only the README, `doc/`, `runs/`, `signoff/pending` and, at `7b8d5e0`, release 1.2's route stage (`eco/scripts/route.tcl`), which CI does not run. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `a02fbf4` passed 6 of 6 steps on a clean clone with an empty `HOME`, at the lowest priority beside release 1.2's release run, in about 910 s: unit 143 s, bench with coverage and mutants 319 s, release 1.2's bench 73 s, `make eco2-unit` 110 s, flow to scan stitching 204 s, early sign-off 63 s. The commits after `a02fbf4` change only `eco/eco2.mk`'s final stage (`ECO2_GATE`), which CI does not run, the README, `runs/`, `doc/` and `signoff/pending`. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
@@ -92,24 +92,26 @@ Release 1.2 mends two faults of the laid-out design, on top of release 1.1's cha
 
 `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. `make eco2-src` applies release 1.1's patches and then 1.2's to a copy, and the ECO's stages read the patched constraints through a root of their own. `signoff/rsm_eco2.toml` has the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the 299 cells that the patch removes under `except` (1.1's 296 and the fetch flag's old input of 3), and goals derived from the patch: no start cell moved, at most 299 cells removed, 1,150 added and 5,000 nets rerouted. The ring unit test expected `ERROR` from a fetch after a read that only a core reset had cut; that read runs once the core is up and only the fault hid its result, so `eco/eco2/unit.patch` also accepts the completed value there. CI runs the configuration's `lock,design,bench` and `make eco2-unit` on the patched copy.
 
-Release 1.2 is **not signed off and has no final database** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route. In the first release run (`6c6a665`, a fresh clone with an empty `build`) 1.0's stages rebuilt `route.odb` and `final.odb` with the release MD5s (`945a3655`, `f208b6bf`); the later runs went on in that clone from the ECO's stages, and their `eco2-flow` found 1.0's stages "inputs unchanged".
+Release 1.2 is **not signed off and has no final database yet** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route.
 
-The route stages hold 1.0's clock trunks (`eco/scripts/hold_trunks.tcl`, turned on by `eco/eco2.mk`). The detailed router reads a wire kept from the database at its layer's default width, whatever the net's double-width rule, so it marked every kept trunk against itself and laid pieces of them again; that is how, in the release run at `82bad0a`, it moved the unchanged trunk `clknet_0_u_regfile/g_step[1].u_z_gate.gclk` onto a `VDD` via stack and left a short that no round cleared. Now each trunk that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width; trunks within 0.6 um of a changed net's pin are laid again with the rule; each repair round gives the trunks back for its edits; and after the last round every held trunk gets its wire back, entry for entry.
+How the ECO's stages work now (`make eco2-flow`):
+
+- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule, and keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`), and each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's, cut along the segment beside another net's Metal2 pin. Trunks within 0.6 um of a changed net's pin are laid again with the rule. Each repair round gives the trunks back for its edits, and after the last round every held trunk gets its wire back, entry for entry. The route stage counts the trunk and net pairs under the rule's spacing; `make eco2-trunk-spacing` judges the final database.
+- **Setup fix.** After the second route, `eco2-check2` extracts it, `eco2-fix` (`eco/scripts/fix.tcl`) puts a buffer after each driver with a slew above 0.45 ns on the paths within 0.15 ns of setup, and `eco2-route3` routes the nets that it changed; `eco2-final` extracts that route and applies the slack gate (`ECO2_GATE=report` keeps the route as `final.odb` when the gate fails, so that sign-off judges the best routed database).
 
 | Run | Commit | Result |
 |---|---|---|
 | Bench, 12 runs, on release 1.1's RTL and on 1.2's | development checkout before `ac4cdfe` | 1.1: `run/test=ring` failed with 22 errors; 1.2: 16 of 16 passed |
-| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `436bf54` | 88 of 88 and 16 of 16 |
-| Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns; no repair needed there |
-| Release run | `82bad0a` | first route ended with one marker after four rounds, the short of the moved trunk; no sign-off |
-| Route stages holding 1.0's trunks | `436bf54` | first route with no marker and no antenna net (1,931 s on 10 threads), 1,131 of the 1,220 trunks on 1.0's wire; extraction setup -1.077 ns (the table read-back path), hold +0.045 ns; after the repair -0.369 ns on its record view; the second route ended with 73 trunks beside the repair's pins without a wire; no final extraction, sign-off or own check |
-| Second route probe with the trunks beside the repair's pins taken off before the full global route, on the run's repair database | `7b8d5e0` | every net wired, no marker, no antenna net (30 min on 14 threads); extraction setup **-0.561 ns** (`select20[7]` to `rdata[4]`), hold +0.037 ns: the final slack gate fails; 23 laid shapes at 0.216 um from kept trunks |
+| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `a02fbf4` | 88 of 88 and 16 of 16 |
+| Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns |
+| Release run, 1.0's stages | fresh clone of `91ae1c2` | `route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s |
+| Release run, the ECO's stages | `3b156b2`, the same clone | first route: no marker, no antenna net (2,673 s on 14 threads); extraction setup -1.006 ns, hold +0.035 ns; repair -0.326 ns on its record view; second route: no marker, no antenna net (2,045 s); its extraction setup **-0.501 ns**, hold +0.030 ns; the fix stage's 12 buffers read +0.162 ns in its own view; third route, final extraction, sign-off and own checks not finished when this was written |
+| `trunk_spacing.py` on the release run's first route | `3b156b2` | FAIL 24 shapes: 7 at 0.216 to 0.337 um and 17 at 0.415 um, where the rule asks for 0.420 um, all beside trunks that keep 1.0's wire; the second route's own count: 17 trunk and net pairs |
 
 Open for release 1.2:
 
-- **No final database and no sign-off.** Both routes now end clean with 1.0's trunks held: the first in the run of `436bf54`, the second in a probe at `7b8d5e0`, which takes the wires off the trunks beside the changed nets' pins before the stage's full global route (at `436bf54` the incremental global route gave 73 such trunks no guide, and the router never laid them). No run of `make eco2-flow` at `7b8d5e0` has been made. No sign-off, view or own check has run on a release 1.2 database, and the removal and recovery figures above come from a probe before the ECO, not from a laid-out 1.2.
-- **Setup.** The probe's final extraction reads -0.561 ns on the table read-back path (`select20` to `rdata`), which the repair of the first route's parasitics did not clear; the final slack gate fails there. The next step is a scripted setup fix on the routed database (`runs/eco2-fetch.rst`).
-- **Trunk spacing.** After both routes 23 shapes of nets that the ECO laid lie 0.216 um from a kept trunk's double-width segment, against the rule's 0.420 um (`make eco2-trunk-spacing`'s script). Obstructions at the rule's spacing around the held trunks (`ECO_HOLD_SPACING=1`) left shorts between `VDD` and `net23637` through the rounds and are off.
+- **No final database and no sign-off yet.** The release run at `3b156b2` was in its third route when this was written.
+- **Trunk spacing.** After the first route 24 laid shapes lie closer to a kept trunk's double-width segment than the rule's 0.420 um. The two looked at are access vias of nets that the router laid again, on instance pins beside the trunk, where the obstruction is cut; 1.0's access vias on those pins sit at 0.420 and 0.527 um, the new ones at 0.415 and 0.337 um (`runs/eco2-fetch.rst`). Laying the trunk of each pair again with its rule failed in both ways tried: in the same session the router stopped with `DRT-0053`, and in a session of its own with signal 11 as it wrote its result. A probe without the cut where a pin has room for a via at the rule's spacing (3 segments cut instead of 4,122) routed its main passes with no marker (`runs/eco2-fetch.rst`).
 - The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
 - With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test (seen while the test was written; not looked into). The default runs do not use that option.
 - Before this test, no test sent a write or a read answered `BUSY` between a read and its fetch: the bench's register reads fetch right after each read, and `test_ring`'s burst accepts `DATA` from either fetch. The ring unit test had encoded the fault (above).
