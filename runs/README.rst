@@ -432,10 +432,19 @@ Each run that decided something has a record here. The table lists every run of 
      - 24 laid shapes under the rule's spacing beside kept trunks (0.216 to 0.415 um, rule 0.420 um)
    * - Release 1.2, release run (``eco2-fetch.rst``): fresh clone of ``91ae1c2`` for 1.0's stages, pulled to ``3b156b2`` for the ECO's
      - ``3b156b2``
-     - First route, extraction, repair, second route, extraction, fix; third route running when recorded
+     - First route, extraction, repair, second route, extraction, fix; the third route stopped with ``DRT-0300`` (13 markers); no final database, no sign-off
      - -1.006 (extracted first route); -0.501 (extracted second route); +0.162 in the fix stage's own view
      - -0.608 (extracted second route)
      - +0.030 (extracted second route)
      - not printed by the incremental global route
      - first route 8,900 ... 0 and rounds to 0; second route 4,822 688 515 73 20 20 0 and 4 antenna nets, round 1 423 27 13 0
      - 24 laid shapes under the rule's spacing after the first route; the second route's own count 17 pairs
+   * - Release 1.2, probes after the release run (``eco2-fetch.rst``): the first route with the obstructions cut only beside pins without room, on the run's placement; the third route with the pin access cleared, on the run's fix database
+     - after ``3b156b2``
+     - one route each
+     -
+     -
+     -
+     - not printed by the incremental global route
+     - first route 9,020 2,656 2,399 255 45 3 2 2 0, rounds to 0 (antenna); third route 40 18 16 16 13 ... 13, rounds at 13
+     - first route: trunk spacing PASS

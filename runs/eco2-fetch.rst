@@ -260,6 +260,10 @@ These ran in the clone of the earlier runs, whose build folder holds 1.0's stage
    * - A session of its own on the first route's database (``eco2_routed.odb``) with the 20 trunks and 20 nets of its 24 spacing misses as the list, the trunks' wires taken off before the full global route
      - markers 707 188 116 10 4 4 0, then the router stopped with signal 11 while it wrote its result (``odb::dbITerm::setAccessPoint`` from ``drt::io::Writer::updateDbAccessPoints``); no database
 
+Where the 24 misses of the first route lie, read from ``eco2_routed.odb`` and 1.0's ``final.odb`` for two of them: each is an access via of a net that the router laid again as a neighbour of the changed nets (not one of the 1,243), on an instance pin beside a kept trunk's Metal2 segment, where the obstruction was cut for that pin. ``g_lane[0].u_lane/inverse[0][29]``, on the ``D`` pin beside ``clknet_0_g_lane[0].u_lane/gclk_clone_9``: 1.0 has a ``Via1_YY`` there at 0.420 um from the segment; the ECO's route put a ``Via2_YX`` on the same place, whose Metal2 pad is 5 nm wider on that side, at 0.415 um. ``g_lane[0].u_lane/hyp[3][1]``, on the ``SCD`` pin beside ``split_102352_0_net22120``: 1.0's via lies 0.527 um from the trunk, the ECO's 0.21 um higher at 0.337 um, with a Metal2 piece at 0.216 um. The cut was made for every pin within 0.31 um of a segment (4,122 segments), also where the pin leaves room for a via at the rule's spacing, as both of these do.
+
+A probe without those cuts (``hold_trunks.tcl`` changed in a copy of the scripts, not committed: a pin keeps the obstruction when a via fits on it at the rule's spacing, so 3 segments are cut), first route from the same ``eco2_place.odb`` at the lowest priority beside the release run: 14,055 obstructions; markers 9,020 2,656 2,399 255 45 3 2 2 0 and 13 antenna nets; round 1 677 98 58 1 1 0 with 1 antenna net; round 2 84 4 1 0 with 1 antenna net; round 3 123 7 3 0 with none: no marker and no antenna net. ``trunk_spacing.py`` on its ``eco2_route.odb``: **PASS**, no laid shape within the rule's spacing of a trunk's double-width segment (1,129 trunks keep 1.0's wire, 91 laid again, 21,364 double-width segments; 2,205 nets laid). The rule is in ``eco/scripts/hold_trunks.tcl`` from the commit after the release run's (below); no second route, sign-off or full run has used it yet.
+
 ``a02fbf4`` therefore leaves the trunks of the spacing pairs and of the markers' boxes alone: the route stage counts the pairs after the route and after each round and writes them to its result, and ``make eco2-trunk-spacing`` judges the final database. It also takes the wires of the trunks in a route's list off before the full global route, and runs the routes on 14 threads. ``3b156b2`` adds ``ECO2_GATE=report`` to the final stage (the best routed database becomes ``final.odb`` when the slack gate fails, and the log keeps the gate's FAIL), for the case that the issue names.
 
 
@@ -292,3 +296,24 @@ A fresh clone of ``91ae1c2`` with an empty ``build`` built 1.0's stages (``make 
    * - Setup fix (``eco2-fix``)
      - 80 s
      - 2 paths within 0.15 ns; 12 buffers (10 ``sg13g2_buf_4``, 2 ``sg13g2_buf_8``) after drivers with slews of 0.47 to 1.17 ns, 6 of them on 1.0's nets in the geometry unit (``_45799_``, ``_45805_``, ``_45869_``, ``_46002_``, ``_46013_``, ``_46035_``) and 6 on the patch's read-back nets in the register file; +0.162 ns in the stage's own view, hold +0.030 ns; 24 nets for the third route
+   * - Third route, 14 threads
+     - 
+     - 24 nets; markers 40 18 16 16 13 13 13 13 13 and, as the router wrote its result, ``[ERROR DRT-0300] Preferred access point is not found``; the stage failed at 13:17 UTC, and with it ``eco2-flow`` and the sign-off target (``build: FAILED``). No final extraction, GDS, view, sign-off or own check ran
+
+Cause of the stop, as far as found: the router's writer found an instance pin whose chosen access point had no stored counterpart (OpenROAD detailed router, ``io::Writer::updateDbAccessPoints``, read for this). This route, like the session of its own on the first route's database that stopped with signal 11 at the same place (``dbITerm::setAccessPoint``), started from a database on which an earlier route session had stored pin access for its cells; the route stages that worked started from the patch's database or from the repair's. Why the stored access breaks the writer was not found.
+
+Mends after the release run
+---------------------------
+
+Both are in ``eco/scripts/hold_trunks.tcl`` and ``eco/scripts/route.tcl`` from the commit after ``a8f503f``; each has had one probe of one route, and no run of ``make eco2-signoff`` has used them.
+
+- The obstruction beside another net's Metal2 pin is cut only where the pin has no room for a via at the rule's spacing from the segment (the pin reaches less than the rule's spacing plus the layer's width from it). The probe above (first route from the release run's placement): 3 segments cut instead of 4,122, no marker and no antenna net after three rounds, and ``trunk_spacing.py`` passes.
+- Each route clears the pin access that earlier sessions stored (``dbMaster::clearPinAccess`` for every index in use, ``dbITerm::clearPrefAccessPoints`` on every instance pin) before its detailed route. A probe of the third route on the release run's ``eco2_fix.odb`` (a folder of its own, ``hold_trunks.tcl`` of ``3b156b2``, 14 threads): pin access cleared on 57 masters; markers 40 18 16 16 13 13 ... 13 over the 14 passes, and the router wrote its result. 13 markers stayed after round 1: 9 between obstructions and nets (``u_mbist_log/_0497_``, ``u_solver/net20983``, ``u_gn_accum/_00184_``, ``net20963`` and the leaf net ``clknet_3_4__leaf_u_mbist_log/g_entry[2].entry_clk``) and 4 between the nets of two of the fix stage's buffers (``eco2_fix3``, ``eco2_fix12``) and their neighbours. Round 2's box took 523 nets off. PROBE3_END
+
+What is left for release 1.2
+----------------------------
+
+- A run of the ECO's stages with both mends, from the route stage, and then the release run through ``make eco2-signoff``.
+- Whether the fix stage's +0.162 ns holds on an extraction: its buffers have not been through a finished route.
+- Why a route on a database with stored pin access from an earlier route stops the writer (``DRT-0300``, signal 11) was not found; clearing the stored access is a workaround, and every route now computes the access of every cell again.
+- The 13 markers of the probed third route: whether the narrower cut removes the 9 against obstructions was not tried.

@@ -26,11 +26,15 @@
 # of 436bf54 and the probe of 7b8d5e0). Each held segment at double width is therefore also
 # covered on its layer by an obstruction wider on every side by the rule's spacing less the
 # layer's, from which the router keeps the layer's spacing (spacing 0 leaves these out). On
-# Metal2 the obstruction stays 0.1 um clear of other nets' instance pins: it is cut along the
-# segment where such a pin lies beside it, since a pin cannot move and a pin's access via
-# inside an obstruction is a marker that no pass can clear (such markers stayed at pins of
-# unchanged nets in the first try). spacing_misses names the trunk and net pairs that still
-# come closer than the rule's spacing (at those cuts); route.tcl counts them. give_back_trunks removes the special wires and obstructions
+# Metal2 the obstruction is cut along the segment, 0.1 um clear, beside another net's instance
+# pin that has no room for a via at the rule's spacing from the segment, since a pin cannot
+# move and a pin's access via inside an obstruction is a marker that no pass can clear (such
+# markers stayed at pins of unchanged nets in the first try). A pin with room keeps the
+# obstruction: cut there too (4,122 segments), the router put new access vias of nets that it
+# laid again on such pins at 0.216 to 0.415 um from the trunk in the release run of 3b156b2,
+# where 1.0's sat at the rule's spacing; with this rule 3 segments are cut. spacing_misses
+# names the trunk and net pairs that still come closer than the rule's spacing; route.tcl
+# counts them. give_back_trunks removes the special wires and obstructions
 # and gives each held net back its wire of the input database, opcode for opcode, since the
 # router drops the wires of all nets when it writes its result.
 # A held net loses its global-route guides, for the router stops with DRT-0218 ("Guide is not
@@ -217,8 +221,17 @@ proc hold_trunks {block keep input_odb {spacing 1}} {
           set reach [expr {$extra + $pin_gap}]
           set pins {}
           if {$name eq "Metal2"} {
-            set pins [pins_in $all_pins [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
-              [expr {$x2 + $reach}] [expr {$y2 + $reach}] [$net getName]]
+            set room [expr {[dict get $held_rule_spacing $name] + [$layer getWidth]}]
+            foreach pin [pins_in $all_pins [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+              [expr {$x2 + $reach}] [expr {$y2 + $reach}] [$net getName]] {
+              lassign $pin a0 b0 a1 b1
+              set far_x [expr {max($a1 - $x2, $x1 - $a0, 0)}]
+              set far_y [expr {max($b1 - $y2, $y1 - $b0, 0)}]
+              # a pin with room for a via at the rule's spacing keeps the obstruction
+              if {max($far_x, $far_y) < $room} {
+                lappend pins $pin
+              }
+            }
           }
           if {[llength $pins] == 0} {
             lappend held_obstructions [odb::dbObstruction_create $block $layer \

@@ -8,9 +8,9 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database yet**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its release run at `3b156b2` (a fresh clone, 1.0's stages rebuilt at the release MD5s) has routed twice with no marker and no antenna net, holding 1.0's clock trunks with obstructions at the rule's spacing, and its setup fix stage has run; its third route, final extraction, sign-off and own checks were not finished when this was written. The trunk spacing is still missed: 24 shapes that the ECO laid sit closer to kept trunks than the rule's spacing after the first route (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
+**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its release run at `3b156b2` (a fresh clone, 1.0's stages rebuilt at the release MD5s) routed twice with no marker and no antenna net and ran its new setup fix stage, but its third route stopped as the router wrote its result (`DRT-0300`), so no sign-off, view or own check ran. Its first route left 24 laid shapes closer to kept trunks than the rule's spacing. Two mends came after the run and have not had a full run: obstructions cut only beside pins without room for a via at the rule's spacing (a probe of the first route: no marker and the trunk spacing check passes) and pin access computed afresh in each route (a probe of the third route: the router writes its result, but 13 markers stay) (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probe at `7b8d5e0` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4`, each named where it is used.
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probes at `7b8d5e0` and after `3b156b2` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -92,12 +92,12 @@ Release 1.2 mends two faults of the laid-out design, on top of release 1.1's cha
 
 `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. `make eco2-src` applies release 1.1's patches and then 1.2's to a copy, and the ECO's stages read the patched constraints through a root of their own. `signoff/rsm_eco2.toml` has the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the 299 cells that the patch removes under `except` (1.1's 296 and the fetch flag's old input of 3), and goals derived from the patch: no start cell moved, at most 299 cells removed, 1,150 added and 5,000 nets rerouted. The ring unit test expected `ERROR` from a fetch after a read that only a core reset had cut; that read runs once the core is up and only the fault hid its result, so `eco/eco2/unit.patch` also accepts the completed value there. CI runs the configuration's `lock,design,bench` and `make eco2-unit` on the patched copy.
 
-Release 1.2 is **not signed off and has no final database yet** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route.
+Release 1.2 is **not signed off and has no final database** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route.
 
-How the ECO's stages work now (`make eco2-flow`):
+How the ECO's stages work (`make eco2-flow`):
 
-- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule, and keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`), and each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's, cut along the segment beside another net's Metal2 pin. Trunks within 0.6 um of a changed net's pin are laid again with the rule. Each repair round gives the trunks back for its edits, and after the last round every held trunk gets its wire back, entry for entry. The route stage counts the trunk and net pairs under the rule's spacing; `make eco2-trunk-spacing` judges the final database.
-- **Setup fix.** After the second route, `eco2-check2` extracts it, `eco2-fix` (`eco/scripts/fix.tcl`) puts a buffer after each driver with a slew above 0.45 ns on the paths within 0.15 ns of setup, and `eco2-route3` routes the nets that it changed; `eco2-final` extracts that route and applies the slack gate (`ECO2_GATE=report` keeps the route as `final.odb` when the gate fails, so that sign-off judges the best routed database).
+- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule, and keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`), and each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's. The obstruction is cut along a Metal2 segment beside another net's pin only where that pin has no room for a via at the rule's spacing. Trunks within 0.6 um of a changed net's pin, and trunks in a route's list, are laid again with the rule. Each repair round gives the trunks back for its edits, and after the last round every held trunk gets its wire back, entry for entry. Each route clears the pin access that earlier sessions stored, so that the router computes it anew. The route stage counts the trunk and net pairs under the rule's spacing, and `make eco2-trunk-spacing` judges the final database.
+- **Setup fix.** After the second route, `eco2-check2` extracts it, `eco2-fix` (`eco/scripts/fix.tcl`) puts a buffer after each driver with a slew above 0.45 ns on the paths within 0.15 ns of setup, and `eco2-route3` routes the nets that it changed. `eco2-final` extracts that route and applies the slack gate. `ECO2_GATE=report` keeps the route as `final.odb` when the gate fails, so that sign-off judges the best routed database.
 
 | Run | Commit | Result |
 |---|---|---|
@@ -105,13 +105,16 @@ How the ECO's stages work now (`make eco2-flow`):
 | Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `a02fbf4` | 88 of 88 and 16 of 16 |
 | Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns |
 | Release run, 1.0's stages | fresh clone of `91ae1c2` | `route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s |
-| Release run, the ECO's stages | `3b156b2`, the same clone | first route: no marker, no antenna net (2,673 s on 14 threads); extraction setup -1.006 ns, hold +0.035 ns; repair -0.326 ns on its record view; second route: no marker, no antenna net (2,045 s); its extraction setup **-0.501 ns**, hold +0.030 ns; the fix stage's 12 buffers read +0.162 ns in its own view; third route, final extraction, sign-off and own checks not finished when this was written |
-| `trunk_spacing.py` on the release run's first route | `3b156b2` | FAIL 24 shapes: 7 at 0.216 to 0.337 um and 17 at 0.415 um, where the rule asks for 0.420 um, all beside trunks that keep 1.0's wire; the second route's own count: 17 trunk and net pairs |
+| Release run, the ECO's stages | `3b156b2`, the same clone | first route: no marker, no antenna net (2,673 s on 14 threads); extraction setup -1.006 ns, hold +0.035 ns; repair -0.326 ns on its record view; second route: no marker, no antenna net (2,045 s); its extraction setup **-0.501 ns**, hold +0.030 ns; the fix stage's 12 buffers read +0.162 ns in its own view; the third route stopped with `DRT-0300` as the router wrote its result, with 13 markers; no final extraction, sign-off, view or own check |
+| `trunk_spacing.py` on the release run's first route | `3b156b2` | FAIL 24 shapes: 7 at 0.216 to 0.337 um and 17 at 0.415 um, where the rule asks for 0.420 um, all beside trunks that keep 1.0's wire |
+| First route with the obstructions cut only beside pins without room (3 segments cut instead of 4,122), on the same placement | probe after `3b156b2` | no marker, no antenna net after three rounds; `trunk_spacing.py`: **PASS** |
+| Third route with the pin access cleared, on the release run's fix database | probe after `3b156b2` | the router writes its result; 13 markers after the main passes and round 1: 9 between obstructions and nets, 4 between the nets of two new buffers and their neighbours (`runs/eco2-fetch.rst`) |
 
 Open for release 1.2:
 
-- **No final database and no sign-off yet.** The release run at `3b156b2` was in its third route when this was written.
-- **Trunk spacing.** After the first route 24 laid shapes lie closer to a kept trunk's double-width segment than the rule's 0.420 um. The two looked at are access vias of nets that the router laid again, on instance pins beside the trunk, where the obstruction is cut; 1.0's access vias on those pins sit at 0.420 and 0.527 um, the new ones at 0.415 and 0.337 um (`runs/eco2-fetch.rst`). Laying the trunk of each pair again with its rule failed in both ways tried: in the same session the router stopped with `DRT-0053`, and in a session of its own with signal 11 as it wrote its result. A probe without the cut where a pin has room for a via at the rule's spacing (3 segments cut instead of 4,122) routed its main passes with no marker (`runs/eco2-fetch.rst`).
+- **No final database and no sign-off.** The release run at `3b156b2` stopped in its third route. The two mends after it (the narrower cut and the pin access cleared) have had probes of one route each, not a run of `make eco2-signoff`.
+- **Setup.** The second route's extraction reads -0.501 ns on the table read-back path. The fix stage's buffers read +0.162 ns in its own view, with the split nets estimated from their placement; no extraction of a route with them exists yet.
+- **Trunk spacing.** The release run's first route left 24 laid shapes under the rule's spacing from kept trunks: access vias of nets that the router laid again, on pins beside the trunk, where the obstruction was cut. With the narrower cut a first route passes the check. Laying the trunks of such pairs again with their rule failed in both ways tried (in the same session `DRT-0053`, in a session of its own signal 11).
 - The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
 - With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test (seen while the test was written; not looked into). The default runs do not use that option.
 - Before this test, no test sent a write or a read answered `BUSY` between a read and its fetch: the bench's register reads fetch right after each read, and `test_ring`'s burst accepts `DATA` from either fetch. The ring unit test had encoded the fault (above).
