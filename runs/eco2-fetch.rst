@@ -262,7 +262,7 @@ These ran in the clone of the earlier runs, whose build folder holds 1.0's stage
 
 Where the 24 misses of the first route lie, read from ``eco2_routed.odb`` and 1.0's ``final.odb`` for two of them: each is an access via of a net that the router laid again as a neighbour of the changed nets (not one of the 1,243), on an instance pin beside a kept trunk's Metal2 segment, where the obstruction was cut for that pin. ``g_lane[0].u_lane/inverse[0][29]``, on the ``D`` pin beside ``clknet_0_g_lane[0].u_lane/gclk_clone_9``: 1.0 has a ``Via1_YY`` there at 0.420 um from the segment; the ECO's route put a ``Via2_YX`` on the same place, whose Metal2 pad is 5 nm wider on that side, at 0.415 um. ``g_lane[0].u_lane/hyp[3][1]``, on the ``SCD`` pin beside ``split_102352_0_net22120``: 1.0's via lies 0.527 um from the trunk, the ECO's 0.21 um higher at 0.337 um, with a Metal2 piece at 0.216 um. The cut was made for every pin within 0.31 um of a segment (4,122 segments), also where the pin leaves room for a via at the rule's spacing, as both of these do.
 
-A probe without those cuts (``hold_trunks.tcl`` changed in a copy of the scripts, not committed: a pin keeps the obstruction when a via fits on it at the rule's spacing, so 3 segments are cut), first route from the same ``eco2_place.odb`` at the lowest priority beside the release run: 14,055 obstructions; markers 9,020 2,656 2,399 255 45 3 2 2 0 and 13 antenna nets; round 1 677 98 58 1 1 0 with 1 antenna net; round 2 84 4 1 0 with 1 antenna net; round 3 123 7 3 0 with none: no marker and no antenna net. ``trunk_spacing.py`` on its ``eco2_route.odb``: **PASS**, no laid shape within the rule's spacing of a trunk's double-width segment (1,129 trunks keep 1.0's wire, 91 laid again, 21,364 double-width segments; 2,205 nets laid). The rule is in ``eco/scripts/hold_trunks.tcl`` from the commit after the release run's (below); no second route, sign-off or full run has used it yet.
+A probe without those cuts (``hold_trunks.tcl`` changed in a copy of the scripts, not committed: a pin keeps the obstruction when a via fits on it at the rule's spacing, so 3 segments are cut), first route from the same ``eco2_place.odb`` at the lowest priority beside the release run: 14,055 obstructions; markers 9,020 2,656 2,399 255 45 3 2 2 0 and 13 antenna nets; round 1 677 98 58 1 1 0 with 1 antenna net; round 2 84 4 1 0 with 1 antenna net; round 3 123 7 3 0 with none: no marker and no antenna net. ``trunk_spacing.py`` on its ``eco2_route.odb``: **PASS**, no laid shape within the rule's spacing of a trunk's double-width segment (1,129 trunks keep 1.0's wire, 91 laid again, 21,364 double-width segments; 2,205 nets laid). The rule is in ``eco/scripts/hold_trunks.tcl`` from ``3bcb27f`` (below); no second route, sign-off or full run has used it yet.
 
 ``a02fbf4`` therefore leaves the trunks of the spacing pairs and of the markers' boxes alone: the route stage counts the pairs after the route and after each round and writes them to its result, and ``make eco2-trunk-spacing`` judges the final database. It also takes the wires of the trunks in a route's list off before the full global route, and runs the routes on 14 threads. ``3b156b2`` adds ``ECO2_GATE=report`` to the final stage (the best routed database becomes ``final.odb`` when the slack gate fails, and the log keeps the gate's FAIL), for the case that the issue names.
 
@@ -305,7 +305,7 @@ Cause of the stop, as far as found: the router's writer found an instance pin wh
 Mends after the release run
 ---------------------------
 
-Both are in ``eco/scripts/hold_trunks.tcl`` and ``eco/scripts/route.tcl`` from the commit after ``a8f503f``; each has had one probe of one route, and no run of ``make eco2-signoff`` has used them.
+Both are in ``eco/scripts/hold_trunks.tcl`` and ``eco/scripts/route.tcl`` from ``3bcb27f``; each has had one probe of one route, and no run of ``make eco2-signoff`` has used them.
 
 - The obstruction beside another net's Metal2 pin is cut only where the pin has no room for a via at the rule's spacing from the segment (the pin reaches less than the rule's spacing plus the layer's width from it). The probe above (first route from the release run's placement): 3 segments cut instead of 4,122, no marker and no antenna net after three rounds, and ``trunk_spacing.py`` passes.
 - Each route clears the pin access that earlier sessions stored (``dbMaster::clearPinAccess`` for every index in use, ``dbITerm::clearPrefAccessPoints`` on every instance pin) before its detailed route. A probe of the third route on the release run's ``eco2_fix.odb`` (a folder of its own, ``hold_trunks.tcl`` of ``3b156b2``, 14 threads): pin access cleared on 57 masters; markers 40 18 16 16 13 13 ... 13 over the 14 passes, and the router wrote its result. 13 markers stayed after round 1: 9 between obstructions and nets (``u_mbist_log/_0497_``, ``u_solver/net20983``, ``u_gn_accum/_00184_``, ``net20963`` and the leaf net ``clknet_3_4__leaf_u_mbist_log/g_entry[2].entry_clk``) and 4 between the nets of two of the fix stage's buffers (``eco2_fix3``, ``eco2_fix12``) and their neighbours. Round 2's box took 523 nets off. PROBE3_END
