@@ -316,4 +316,4 @@ What is left for release 1.2
 - A run of the ECO's stages with both mends, from the route stage, and then the release run through ``make eco2-signoff``.
 - Whether the fix stage's +0.162 ns holds on an extraction: its buffers have not been through a finished route.
 - Why a route on a database with stored pin access from an earlier route stops the writer (``DRT-0300``, signal 11) was not found; clearing the stored access is a workaround, and every route now computes the access of every cell again.
-- The 13 markers of the probed third route: whether the narrower cut removes the 9 against obstructions was not tried.
+- The 13 markers of the probed third route: whether the narrower cut removes the 9 against obstructions was not tried. The third route, unlike the second, holds the trunks that the earlier routes laid again (the second route's list takes every trunk not on 1.0's wire); giving the third route the same list is the other step not yet tried.

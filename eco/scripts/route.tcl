@@ -127,32 +127,6 @@ if {$hold_on} {
   set held [hold_trunks $block $hold_keep $::env(FLOW_BUILD)/$::env(ECO_INPUT).odb $hold_spacing]
 }
 
-# pin access computed afresh
-# The third route of the release run of 3b156b2, on the fix stage's database (the second
-# route's result with 12 buffers added), stopped with DRT-0300 ("Preferred access point is not
-# found") as the router wrote its result, and a route on the first route's own database
-# stopped with signal 11 at the same place (dbITerm::setAccessPoint). Both read pin access that
-# an earlier route session had stored. Every master's stored pin access and every instance
-# pin's preferred access point are cleared, so that the router computes and stores them anew.
-set cleared_masters [dict create]
-foreach inst [$block getInsts] {
-  set index [$inst getPinAccessIdx]
-  set name [[$inst getMaster] getName]
-  if {$index >= 0 && (![dict exists $cleared_masters $name] || [dict get $cleared_masters $name] < $index)} {
-    dict set cleared_masters $name $index
-  }
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-dict for {name last} $cleared_masters {
-  set master [[ord::get_db] findMaster $name]
-  for {set index 0} {$index <= $last} {incr index} {
-    $master clearPinAccess $index
-  }
-}
-puts "eco_route: stored pin access cleared on [dict size $cleared_masters] masters"
-
 set routed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
