@@ -446,5 +446,5 @@ Each run that decided something has a record here. The table lists every run of 
      -
      -
      - not printed by the incremental global route
-     - first route 9,020 2,656 2,399 255 45 3 2 2 0, rounds to 0 (antenna); third route 40 18 16 16 13 ... 13, rounds at 13
+     - first route 9,020 2,656 2,399 255 45 3 2 2 0, rounds to 0 (antenna); third route 40 18 16 16 13 ... 13, four rounds at 13, and 37,106 nets left without a wire by the later calls
      - first route: trunk spacing PASS

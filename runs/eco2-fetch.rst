@@ -305,15 +305,16 @@ Cause of the stop, as far as found: the router's writer found an instance pin wh
 Mends after the release run
 ---------------------------
 
-Both are in ``eco/scripts/hold_trunks.tcl`` and ``eco/scripts/route.tcl`` from ``3bcb27f``; each has had one probe of one route, and no run of ``make eco2-signoff`` has used them.
+Both went into ``eco/scripts/hold_trunks.tcl`` and ``eco/scripts/route.tcl`` at ``3bcb27f``, each after a probe of one route; the second was withdrawn at ``e374924``. No run of ``make eco2-signoff`` has used the first.
 
 - The obstruction beside another net's Metal2 pin is cut only where the pin has no room for a via at the rule's spacing from the segment (the pin reaches less than the rule's spacing plus the layer's width from it). The probe above (first route from the release run's placement): 3 segments cut instead of 4,122, no marker and no antenna net after three rounds, and ``trunk_spacing.py`` passes.
-- Each route clears the pin access that earlier sessions stored (``dbMaster::clearPinAccess`` for every index in use, ``dbITerm::clearPrefAccessPoints`` on every instance pin) before its detailed route. A probe of the third route on the release run's ``eco2_fix.odb`` (a folder of its own, ``hold_trunks.tcl`` of ``3b156b2``, 14 threads): pin access cleared on 57 masters; markers 40 18 16 16 13 13 ... 13 over the 14 passes, and the router wrote its result. 13 markers stayed after round 1: 9 between obstructions and nets (``u_mbist_log/_0497_``, ``u_solver/net20983``, ``u_gn_accum/_00184_``, ``net20963`` and the leaf net ``clknet_3_4__leaf_u_mbist_log/g_entry[2].entry_clk``) and 4 between the nets of two of the fix stage's buffers (``eco2_fix3``, ``eco2_fix12``) and their neighbours. Round 2's box took 523 nets off. PROBE3_END
+- The route cleared the pin access that earlier sessions stored (``dbMaster::clearPinAccess`` for every index in use, ``dbITerm::clearPrefAccessPoints`` on every instance pin) before its detailed route. A probe of the third route on the release run's ``eco2_fix.odb`` (a folder of its own, ``hold_trunks.tcl`` of ``3b156b2``, 14 threads): pin access cleared on 57 masters; markers 40 18 16 16 13 13 ... 13 over the 14 passes, and the router wrote its result. 13 markers stayed after round 1: 9 between obstructions and nets (``u_mbist_log/_0497_``, ``u_solver/net20983``, ``u_gn_accum/_00184_``, ``net20963`` and the leaf net ``clknet_3_4__leaf_u_mbist_log/g_entry[2].entry_clk``) and 4 between the nets of two of the fix stage's buffers (``eco2_fix3``, ``eco2_fix12``) and their neighbours. The same 13 stayed after rounds 2, 3 and 4. But the later calls of the session dropped wires: round 2 found only 523 of the 36,283 nets around its markers with a wire, and the stage ended with ``eco_route: 37106 nets with two pins or more have no wire``. The release run's routes, whose rounds ran without the clearing, kept every wire. The clearing was withdrawn at ``e374924``; the route stage is again that of ``3b156b2`` apart from the narrower cut.
 
 What is left for release 1.2
 ----------------------------
 
-- A run of the ECO's stages with both mends, from the route stage, and then the release run through ``make eco2-signoff``.
+- A run of the ECO's stages with the narrower cut, from the route stage, a way past the third route's stop, and then the release run through ``make eco2-signoff``.
 - Whether the fix stage's +0.162 ns holds on an extraction: its buffers have not been through a finished route.
-- Why a route on a database with stored pin access from an earlier route stops the writer (``DRT-0300``, signal 11) was not found; clearing the stored access is a workaround, and every route now computes the access of every cell again.
+- The run of the ECO's stages with the narrower cut was started in the release run's clone at ``e374924`` from the route stage, after this record was written.
+- Why a route on a database with stored pin access from an earlier route stops the writer (``DRT-0300``, signal 11) was not found, and the one workaround tried broke the session's later calls. Until it is found, the third route cannot run on the fix stage's database.
 - The 13 markers of the probed third route: whether the narrower cut removes the 9 against obstructions was not tried. The third route, unlike the second, holds the trunks that the earlier routes laid again (the second route's list takes every trunk not on 1.0's wire); giving the third route the same list is the other step not yet tried.

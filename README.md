@@ -8,9 +8,9 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its release run at `3b156b2` (a fresh clone, 1.0's stages rebuilt at the release MD5s) routed twice with no marker and no antenna net and ran its new setup fix stage, but its third route stopped as the router wrote its result (`DRT-0300`), so no sign-off, view or own check ran. Its first route left 24 laid shapes closer to kept trunks than the rule's spacing. Two mends came after the run and have not had a full run: obstructions cut only beside pins without room for a via at the rule's spacing (a probe of the first route: no marker and the trunk spacing check passes) and pin access computed afresh in each route (a probe of the third route: the router writes its result, but 13 markers stay) (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
+**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its release run at `3b156b2` (a fresh clone, 1.0's stages rebuilt at the release MD5s) routed twice with no marker and no antenna net and ran its new setup fix stage, but its third route stopped as the router wrote its result (`DRT-0300`), so no sign-off, view or own check ran. Its first route left 24 laid shapes closer to kept trunks than the rule's spacing. One mend came after the run and has not had a full run: obstructions cut only beside pins without room for a via at the rule's spacing (a probe of the first route: no marker, and the trunk spacing check passes). Clearing the stored pin access before the third route let the router write its result, but the later calls of that session dropped most wires, so it was withdrawn and the third route's stop stays open (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probes at `7b8d5e0` and after `3b156b2` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4`, each named where it is used.
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probes at `7b8d5e0` and after `3b156b2` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4` and `bb1133a`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `a02fbf4` passed 6 of 6 steps on a clean clone with an empty `HOME`, at the lowest priority beside release 1.2's release run, in about 910 s: unit 143 s, bench with coverage and mutants 319 s, release 1.2's bench 73 s, `make eco2-unit` 110 s, flow to scan stitching 204 s, early sign-off 63 s. The commits after `a02fbf4` change only `eco/eco2.mk`'s final stage (`ECO2_GATE`), which CI does not run, the README, `runs/`, `doc/` and `signoff/pending`. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `bb1133a` passed 6 of 6 steps on a clean clone with an empty `HOME`, beside release 1.2's runs, in about 1,030 s: unit 110 s, bench with coverage and mutants 425 s, release 1.2's bench 78 s, `make eco2-unit` 103 s, flow to scan stitching 253 s, early sign-off 58 s. At `a02fbf4` it had passed 6 of 6 in about 910 s. The commits after `bb1133a` change only `eco/scripts/route.tcl`, which CI does not run, the README, `runs/` and `signoff/pending`. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
@@ -96,23 +96,23 @@ Release 1.2 is **not signed off and has no final database** (`runs/eco2-fetch.rs
 
 How the ECO's stages work (`make eco2-flow`):
 
-- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule, and keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`), and each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's. The obstruction is cut along a Metal2 segment beside another net's pin only where that pin has no room for a via at the rule's spacing. Trunks within 0.6 um of a changed net's pin, and trunks in a route's list, are laid again with the rule. Each repair round gives the trunks back for its edits, and after the last round every held trunk gets its wire back, entry for entry. Each route clears the pin access that earlier sessions stored, so that the router computes it anew. The route stage counts the trunk and net pairs under the rule's spacing, and `make eco2-trunk-spacing` judges the final database.
+- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule, and keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`), and each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's. The obstruction is cut along a Metal2 segment beside another net's pin only where that pin has no room for a via at the rule's spacing. Trunks within 0.6 um of a changed net's pin, and trunks in a route's list, are laid again with the rule. Each repair round gives the trunks back for its edits, and after the last round every held trunk gets its wire back, entry for entry. The route stage counts the trunk and net pairs under the rule's spacing, and `make eco2-trunk-spacing` judges the final database.
 - **Setup fix.** After the second route, `eco2-check2` extracts it, `eco2-fix` (`eco/scripts/fix.tcl`) puts a buffer after each driver with a slew above 0.45 ns on the paths within 0.15 ns of setup, and `eco2-route3` routes the nets that it changed. `eco2-final` extracts that route and applies the slack gate. `ECO2_GATE=report` keeps the route as `final.odb` when the gate fails, so that sign-off judges the best routed database.
 
 | Run | Commit | Result |
 |---|---|---|
 | Bench, 12 runs, on release 1.1's RTL and on 1.2's | development checkout before `ac4cdfe` | 1.1: `run/test=ring` failed with 22 errors; 1.2: 16 of 16 passed |
-| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `a02fbf4` | 88 of 88 and 16 of 16 |
+| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `bb1133a` | 88 of 88 and 16 of 16 |
 | Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns |
 | Release run, 1.0's stages | fresh clone of `91ae1c2` | `route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s |
 | Release run, the ECO's stages | `3b156b2`, the same clone | first route: no marker, no antenna net (2,673 s on 14 threads); extraction setup -1.006 ns, hold +0.035 ns; repair -0.326 ns on its record view; second route: no marker, no antenna net (2,045 s); its extraction setup **-0.501 ns**, hold +0.030 ns; the fix stage's 12 buffers read +0.162 ns in its own view; the third route stopped with `DRT-0300` as the router wrote its result, with 13 markers; no final extraction, sign-off, view or own check |
 | `trunk_spacing.py` on the release run's first route | `3b156b2` | FAIL 24 shapes: 7 at 0.216 to 0.337 um and 17 at 0.415 um, where the rule asks for 0.420 um, all beside trunks that keep 1.0's wire |
-| First route with the obstructions cut only beside pins without room (3 segments cut instead of 4,122), on the same placement | probe after `3b156b2` | no marker, no antenna net after three rounds; `trunk_spacing.py`: **PASS** |
-| Third route with the pin access cleared, on the release run's fix database | probe after `3b156b2` | the router writes its result; 13 markers after the main passes and round 1: 9 between obstructions and nets, 4 between the nets of two new buffers and their neighbours (`runs/eco2-fetch.rst`) |
+| First route with the obstructions cut only beside pins without room (3 segments cut instead of 4,122), on the same placement | probe of the rule of `3bcb27f` | no marker, no antenna net after three rounds; `trunk_spacing.py`: **PASS** |
+| Third route with the stored pin access cleared, on the release run's fix database | `3bcb27f` | the router wrote its result; 13 markers after the main passes and after each of four rounds (9 between obstructions and nets, 4 between the nets of two new buffers and their neighbours); the later calls dropped most wires (37,106 nets without one at the end), and the clearing was withdrawn at `e374924` |
 
 Open for release 1.2:
 
-- **No final database and no sign-off.** The release run at `3b156b2` stopped in its third route. The two mends after it (the narrower cut and the pin access cleared) have had probes of one route each, not a run of `make eco2-signoff`.
+- **No final database and no sign-off.** The release run at `3b156b2` stopped in its third route with `DRT-0300` in the router's writer; its cause was not found. The narrower cut after it has had a probe of the first route, not a run of `make eco2-signoff`.
 - **Setup.** The second route's extraction reads -0.501 ns on the table read-back path. The fix stage's buffers read +0.162 ns in its own view, with the split nets estimated from their placement; no extraction of a route with them exists yet.
 - **Trunk spacing.** The release run's first route left 24 laid shapes under the rule's spacing from kept trunks: access vias of nets that the router laid again, on pins beside the trunk, where the obstruction was cut. With the narrower cut a first route passes the check. Laying the trunks of such pairs again with their rule failed in both ways tried (in the same session `DRT-0053`, in a session of its own signal 11).
 - The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
