@@ -315,6 +315,6 @@ What is left for release 1.2
 
 - A run of the ECO's stages with the narrower cut, from the route stage, a way past the third route's stop, and then the release run through ``make eco2-signoff``.
 - Whether the fix stage's +0.162 ns holds on an extraction: its buffers have not been through a finished route.
-- The run of the ECO's stages with the narrower cut was started in the release run's clone at ``e374924`` from the route stage, after this record was written.
+- A run of the ECO's stages with the narrower cut was started in the release run's clone at ``e374924`` from the route stage and stopped in its first pass, to leave the machine to a last probe: the fix stage again on the release run's second route without clearing the guides (the same 12 buffers, +0.162 ns), then the third route of ``e374924`` with ``hold_trunks.tcl`` of ``3b156b2``. Its main passes ended with no marker (163 21 18 0), and the router stopped again with ``DRT-0300`` as it wrote its result. The guides are therefore not the cause of the stop.
 - Why a route on a database with stored pin access from an earlier route stops the writer (``DRT-0300``, signal 11) was not found, and the one workaround tried broke the session's later calls. Until it is found, the third route cannot run on the fix stage's database.
 - The 13 markers of the probed third route: whether the narrower cut removes the 9 against obstructions was not tried. The third route, unlike the second, holds the trunks that the earlier routes laid again (the second route's list takes every trunk not on 1.0's wire); giving the third route the same list is the other step not yet tried.

@@ -112,7 +112,7 @@ How the ECO's stages work (`make eco2-flow`):
 
 Open for release 1.2:
 
-- **No final database and no sign-off.** The release run at `3b156b2` stopped in its third route with `DRT-0300` in the router's writer; its cause was not found. The narrower cut after it has had a probe of the first route, not a run of `make eco2-signoff`.
+- **No final database and no sign-off.** The release run at `3b156b2` stopped in its third route with `DRT-0300` in the router's writer; its cause was not found. A last probe of that route, on a fix database that keeps its guides, reached no marker in its main passes and stopped the same way. The narrower cut after it has had a probe of the first route, not a run of `make eco2-signoff`.
 - **Setup.** The second route's extraction reads -0.501 ns on the table read-back path. The fix stage's buffers read +0.162 ns in its own view, with the split nets estimated from their placement; no extraction of a route with them exists yet.
 - **Trunk spacing.** The release run's first route left 24 laid shapes under the rule's spacing from kept trunks; the two looked at are access vias of nets that the router laid again, on pins beside the trunk, where the obstruction was cut. With the narrower cut a first route passes the check. Laying the trunks of such pairs again with their rule failed in both ways tried (in the same session `DRT-0053`, in a session of its own signal 11).
 - The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
