@@ -297,7 +297,7 @@ A fresh clone of ``91ae1c2`` with an empty ``build`` built 1.0's stages (``make 
      - 80 s
      - 2 paths within 0.15 ns; 12 buffers (10 ``sg13g2_buf_4``, 2 ``sg13g2_buf_8``) after drivers with slews of 0.47 to 1.17 ns, 6 of them on 1.0's nets in the geometry unit (``_45799_``, ``_45805_``, ``_45869_``, ``_46002_``, ``_46013_``, ``_46035_``) and 6 on the patch's read-back nets in the register file; +0.162 ns in the stage's own view, hold +0.030 ns; 24 nets for the third route
    * - Third route, 14 threads
-     - 
+     - about 11 min, to the stop
      - 24 nets; markers 40 18 16 16 13 13 13 13 13 and, as the router wrote its result, ``[ERROR DRT-0300] Preferred access point is not found``; the stage failed at 13:17 UTC, and with it ``eco2-flow`` and the sign-off target (``build: FAILED``). No final extraction, GDS, view, sign-off or own check ran
 
 Cause of the stop, as far as found: the router's writer found an instance pin whose chosen access point had no stored counterpart (OpenROAD detailed router, ``io::Writer::updateDbAccessPoints``, read for this). This route, like the session of its own on the first route's database that stopped with signal 11 at the same place (``dbITerm::setAccessPoint``), started from a database on which an earlier route session had stored pin access for its cells; the route stages that worked started from the patch's database or from the repair's. Why the stored access breaks the writer was not found.
@@ -317,4 +317,4 @@ What is left for release 1.2
 - Whether the fix stage's +0.162 ns holds on an extraction: its buffers have not been through a finished route.
 - A run of the ECO's stages with the narrower cut was started in the release run's clone at ``e374924`` from the route stage and stopped in its first pass, to leave the machine to a last probe: the fix stage again on the release run's second route without clearing the guides (the same 12 buffers, +0.162 ns), then the third route of ``e374924`` with ``hold_trunks.tcl`` of ``3b156b2``. Its main passes ended with no marker (163 21 18 0), and the router stopped again with ``DRT-0300`` as it wrote its result. The guides are therefore not the cause of the stop.
 - Why a route on a database with stored pin access from an earlier route stops the writer (``DRT-0300``, signal 11) was not found, and the one workaround tried broke the session's later calls. Until it is found, the third route cannot run on the fix stage's database.
-- The 13 markers of the probed third route: whether the narrower cut removes the 9 against obstructions was not tried. The third route, unlike the second, holds the trunks that the earlier routes laid again (the second route's list takes every trunk not on 1.0's wire); giving the third route the same list is the other step not yet tried.
+- The 13 markers of the third route with the pin access cleared (the last probe, which kept the guides, had none): whether the narrower cut removes the 9 against obstructions was not tried. The third route, unlike the second, holds the trunks that the earlier routes laid again (the second route's list takes every trunk not on 1.0's wire); giving the third route the same list is the other step not yet tried.
