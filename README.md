@@ -10,7 +10,7 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 **Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its release run at `3b156b2` (a fresh clone, 1.0's stages rebuilt at the release MD5s) routed twice with no marker and no antenna net and ran its new setup fix stage, but its third route stopped as the router wrote its result (`DRT-0300`), so no sign-off, view or own check ran. Its first route left 24 laid shapes closer to kept trunks than the rule's spacing. One mend came after the run and has not had a full run: obstructions cut only beside pins without room for a via at the rule's spacing (a probe of the first route: no marker, and the trunk spacing check passes). Clearing the stored pin access before the third route let the router write its result, but the later calls of that session dropped most wires, so it was withdrawn and the third route's stop stays open (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probes at `7b8d5e0` and after `3b156b2` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4` and `bb1133a`, each named where it is used.
+The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probes at `7b8d5e0` and after `3b156b2` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4`, `bb1133a` and `9b546ad`, each named where it is used.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -71,7 +71,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `bb1133a` passed 6 of 6 steps on a clean clone with an empty `HOME`, beside release 1.2's runs, in about 1,030 s: unit 110 s, bench with coverage and mutants 425 s, release 1.2's bench 78 s, `make eco2-unit` 103 s, flow to scan stitching 253 s, early sign-off 58 s. At `a02fbf4` it had passed 6 of 6 in about 910 s. The commits after `bb1133a` change only `eco/scripts/route.tcl`, which CI does not run, the README, `runs/` and `signoff/pending`. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`) at `9b546ad` passed 6 of 6 steps on a clean clone with an empty `HOME`, with the machine to itself, in about 720 s: unit 104 s, bench with coverage and mutants 232 s, release 1.2's bench 64 s, `make eco2-unit` 93 s, flow to scan stitching 173 s, early sign-off 51 s. At `a02fbf4` and `bb1133a` it had passed 6 of 6 beside release 1.2's runs, in about 910 and 1,030 s. The commits after `9b546ad` change only `runs/` and the README. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
 
 ## Release 1.1
 
@@ -102,7 +102,7 @@ How the ECO's stages work (`make eco2-flow`):
 | Run | Commit | Result |
 |---|---|---|
 | Bench, 12 runs, on release 1.1's RTL and on 1.2's | development checkout before `ac4cdfe` | 1.1: `run/test=ring` failed with 22 errors; 1.2: 16 of 16 passed |
-| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `bb1133a` | 88 of 88 and 16 of 16 |
+| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `9b546ad` | 88 of 88 and 16 of 16 |
 | Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns |
 | Release run, 1.0's stages | fresh clone of `91ae1c2` | `route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s |
 | Release run, the ECO's stages | `3b156b2`, the same clone | first route: no marker, no antenna net (2,673 s on 14 threads); extraction setup -1.006 ns, hold +0.035 ns; repair -0.326 ns on its record view; second route: no marker, no antenna net (2,045 s); its extraction setup **-0.501 ns**, hold +0.030 ns; the fix stage's 12 buffers read +0.162 ns in its own view; the third route stopped with `DRT-0300` as the router wrote its result, with 13 markers; no final extraction, sign-off, view or own check |
