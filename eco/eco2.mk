@@ -156,19 +156,27 @@ eco2-check2: eco2-route2
 
 # setup fix on those parasitics: a buffer after each driver with a slew above 0.45 ns on the
 # paths within 0.15 ns (eco/scripts/fix.tcl), and the nets whose pins it changed
+# The third route, like the second, lays again every net with the double-width rule whose
+# wire is not 1.0's: held as special wires from an earlier ECO route, such trunks stopped the
+# router's writer with DRT-0300 (runs/eco2-fetch.rst).
 eco2-fix: eco2-check2
 	$(call flow_stage,eco2_fix,$(FLOW_BUILD)/eco2_check2.stamp $(ECO2_SCRIPTS)/fix.tcl \
-	  $(ECO2_SCRIPTS)/changed_nets.py $(ECO2_INPUTS),\
+	  $(ECO2_SCRIPTS)/changed_nets.py $(ECO2_SCRIPTS)/rerouted_nets.py $(ECO2_INPUTS),\
 	  env ECO_INPUT=eco2_route2 ECO_OUTPUT=eco2_fix $(ECO2_RUN) $(ECO2_SCRIPTS)/fix.tcl && \
 	  openroad -python -exit $(ECO2_SCRIPTS)/changed_nets.py --start $(FLOW_BUILD)/eco2_route2.odb \
-	    --eco $(FLOW_BUILD)/eco2_fix.odb --out $(FLOW_BUILD)/eco2_nets3.txt && \
-	  echo "eco2_fix: $$(wc -l < $(FLOW_BUILD)/eco2_nets3.txt) nets for the third route")
+	    --eco $(FLOW_BUILD)/eco2_fix.odb --out $(FLOW_BUILD)/eco2_fixed.txt && \
+	  openroad -python -exit $(ECO2_SCRIPTS)/rerouted_nets.py --start $(START_BUILD)/final.odb \
+	    --eco $(FLOW_BUILD)/eco2_fix.odb --out $(FLOW_BUILD)/eco2_trunks3.txt --rule && \
+	  sort -u $(FLOW_BUILD)/eco2_fixed.txt $(FLOW_BUILD)/eco2_trunks3.txt > $(FLOW_BUILD)/eco2_nets3.txt && \
+	  echo "eco2_fix: $$(wc -l < $(FLOW_BUILD)/eco2_fixed.txt) changed nets and $$(wc -l < $(FLOW_BUILD)/eco2_trunks3.txt) trunks, $$(wc -l < $(FLOW_BUILD)/eco2_nets3.txt) nets for the third route")
 
-# those nets routed again, or the second route kept if the fix changed nothing
+# those nets routed again, or the second route's wires kept if the fix changed nothing
 eco2-route3: eco2-fix
 	$(call flow_stage,eco2_route3,$(FLOW_BUILD)/eco2_fix.stamp $(ECO2_SCRIPTS)/route.tcl $(ECO2_SCRIPTS)/hold_trunks.tcl \
 	  $(ECO2_INPUTS),\
-	  env ECO_INPUT=eco2_fix ECO_NETS=eco2_nets3.txt ECO_OUTPUT=eco2_route3 $(ECO2_TRUNKS) \
+	  nets=eco2_nets3.txt; \
+	  if [ ! -s $(FLOW_BUILD)/eco2_fixed.txt ]; then nets=eco2_fixed.txt; fi; \
+	  env ECO_INPUT=eco2_fix ECO_NETS=$$nets ECO_OUTPUT=eco2_route3 $(ECO2_TRUNKS) \
 	    $(ECO2_RUN:$(FLOW_THREADS)=$(ECO2_ROUTE_THREADS)) $(ECO2_SCRIPTS)/route.tcl)
 
 # parasitics again, and the final database if timing holds on them
