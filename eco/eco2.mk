@@ -168,7 +168,7 @@ eco2-fix: eco2-check2
 	  openroad -python -exit $(ECO2_SCRIPTS)/rerouted_nets.py --start $(START_BUILD)/final.odb \
 	    --eco $(FLOW_BUILD)/eco2_fix.odb --out $(FLOW_BUILD)/eco2_trunks3.txt --rule && \
 	  sort -u $(FLOW_BUILD)/eco2_fixed.txt $(FLOW_BUILD)/eco2_trunks3.txt > $(FLOW_BUILD)/eco2_nets3.txt && \
-	  echo "eco2_fix: $$(wc -l < $(FLOW_BUILD)/eco2_fixed.txt) changed nets and $$(wc -l < $(FLOW_BUILD)/eco2_trunks3.txt) trunks, $$(wc -l < $(FLOW_BUILD)/eco2_nets3.txt) nets for the third route")
+	  echo "eco2_fix: $$(wc -l < $(FLOW_BUILD)/eco2_fixed.txt) changed nets and $$(wc -l < $(FLOW_BUILD)/eco2_trunks3.txt) trunks: $$(wc -l < $(FLOW_BUILD)/eco2_nets3.txt) nets for the third route")
 
 # those nets routed again, or the second route's wires kept if the fix changed nothing
 eco2-route3: eco2-fix
