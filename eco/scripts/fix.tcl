@@ -72,10 +72,9 @@ proc path_drivers {margin} {
   return [list $paths $drivers]
 }
 
-# The global-route guides come off, since the next route plans every net again.
-foreach net [$block getNets] {
-  $net clearGuides
-}
+# The global-route guides stay: the route's full global route plans only the nets without a
+# wire, so a kept net without its guide cannot be laid again when the detailed router or a
+# repair round takes its wire off (runs/eco2-fetch.rst).
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
