@@ -448,3 +448,12 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - first route 9,020 2,656 2,399 255 45 3 2 2 0, rounds to 0 (antenna); third route 40 18 16 16 13 ... 13, four rounds at 13, and 37,106 nets left without a wire by the later calls
      - first route: trunk spacing PASS
+   * - Release 1.2, release run (``eco2-fetch.rst``): a fresh clone, 1.0's stages at the release MD5s, then ``make eco2-signoff ECO2_GATE=report``
+     - ``cc55a54`` up to the second route's extraction, ``2d44e7b`` from the fix stage
+     - Final database, GDS, views and sign-off: ``SIGNOFF FAIL rsm_eco2: 25 passed; failed: routing, drc, electrical, sdc``
+     - +0.172 (final extraction); +0.217 in sign-off
+     - 0
+     - +0.041 (final extraction); +0.020 in sign-off
+     - not printed by the incremental global route
+     - first route 9,020 ... 0, rounds to 0; second 4,821 ... 0, round 1 to 0; third 2,590 360 226 63 40 40 0. Sign-off: 10 spacing places at clock trunks (``routing``, ``drc`` M2.b and M4.b)
+     - trunk spacing PASS; the third route at ``c6e1285`` stopped (24 markers, and its round left 11,517 nets without a wire, with the guides cleared)

@@ -40,3 +40,24 @@ rsm_eco1,setup_slack_ns,0.310806
 rsm_eco1,synth_cells,87436
 rsm_eco1,timed_endpoints,79990
 rsm_eco1,wire_length_um,6.3008e+06
+rsm_eco2,bench_iteration_cycles,17648
+rsm_eco2,bench_lanes,1
+rsm_eco2,bench_peak_from_ns,50920
+rsm_eco2,bench_peak_to_ns,59638
+rsm_eco2,bench_start_cycles,70600
+rsm_eco2,cell_area_um2,1.78821e+06
+rsm_eco2,core_area_um2,5.16161e+06
+rsm_eco2,die_area_um2,5.26174e+06
+rsm_eco2,excepted_endpoints,571
+rsm_eco2,exceptions,15
+rsm_eco2,frame_ms,9.6129
+rsm_eco2,hold_slack_ns,0.019724
+rsm_eco2,iteration_budget_ratio,0.997062
+rsm_eco2,max_delays_ns,27.02
+rsm_eco2,multicycles,3
+rsm_eco2,period_ns,8.51
+rsm_eco2,power_mw,109.433
+rsm_eco2,setup_slack_ns,0.217167
+rsm_eco2,synth_cells,87261
+rsm_eco2,timed_endpoints,79977
+rsm_eco2,wire_length_um,6.30731e+06

@@ -8,9 +8,13 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
-**Release 1.0 is signed off at `ec8c58f`** (below) and is the release for chip integration. **Release 1.2 is not signed off and has no final database**: it mends two faults of 1.0 (a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result; removal from the reset pins was not timed in `shift`) on top of release 1.1's table read-back, as an ECO on 1.0's layout. Its RTL, testbench and constraint changes are in and pass the bench and unit tests. Its release run at `3b156b2` (a fresh clone, 1.0's stages rebuilt at the release MD5s) routed twice with no marker and no antenna net and ran its new setup fix stage, but its third route stopped as the router wrote its result (`DRT-0300`), so no sign-off, view or own check ran. Its first route left 24 laid shapes closer to kept trunks than the rule's spacing. One mend came after the run and has not had a full run: obstructions cut only beside pins without room for a via at the rule's spacing (a probe of the first route: no marker, and the trunk spacing check passes). Clearing the stored pin access before the third route let the router write its result, but the later calls of that session dropped most wires, so it was withdrawn and the third route's stop stays open (release 1.2, below). Release 1.1 is not signed off (`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, a `tool:` row, retried with signoff 1.6d with the same result) and is superseded by 1.2.
+**Release 1.0 is signed off at `ec8c58f`** (below). It is the release for chip integration until release 1.2 is signed off. **Release 1.2** mends two faults of 1.0 as an ECO on 1.0's layout: a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result, and removal from the reset pins was not timed in `shift`. It carries release 1.1's table read-back. Its release run at `2d44e7b` (a fresh clone, 1.0's stages rebuilt at the release MD5s) gave `SIGNOFF FAIL rsm_eco2: 25 passed; failed: routing, drc, electrical, sdc`, so **release 1.2 is not signed off** (release 1.2, below). Release 1.1 is not signed off and is superseded by 1.2. Its sign-off, `SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, fails on a `tool:` row; a retry with signoff 1.6d gave the same result.
 
-The figures of this README come from `make signoff` at `ec8c58f` (release 1.0), the runs of release 1.1 at `42d6cb0` and `d9f41cf`, the runs of release 1.2 at `6c6a665`, `82bad0a`, `436bf54` and `3b156b2`, the probes at `7b8d5e0` and after `3b156b2` and the development runs of `96473b5` (`runs/eco2-fetch.rst`), and CI at `a02fbf4`, `bb1133a` and `9b546ad`, each named where it is used.
+The figures of this README come from these runs, each named where it is used:
+- `make signoff` at `ec8c58f` (release 1.0);
+- the runs of release 1.1 at `42d6cb0` and `d9f41cf`;
+- the release run of release 1.2 at `2d44e7b` (`runs/eco2-fetch.rst`, which also records the earlier runs of 1.2);
+- CI at `cc55a54` and `9b546ad`.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -23,7 +27,7 @@ The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fre
   - power, IR (0.442% at peak power, 0.552% at 1.25 times) and EM (0.969 of the limit);
   - gate simulation with both BIST runs, coverage, mutants, equivalence and crossings;
   - scan shift through all eight chains, the four-state run on the RTL and the netlist, and the outline.
-- Open, in `signoff/pending`: 1.0's ECO stage lays every wire again in each round. Sign-off passes on the result; the row records that the stage is not the short incremental stage that the review asked for. Its stated cause was wrong: release 1.1's ECO showed that the router continues from wires read back from disk when no extraction runs in its session (`runs/eco1-route.rst`).
+- Open, in `signoff/pending`: 1.0's ECO stage lays every wire again in each round. Sign-off passes on the result. The row records that the stage is not the short incremental stage that the review asked for. The router does continue from wires read back from disk when no extraction runs in its session (`runs/eco1-route.rst`); 1.0's stage extracts before it routes.
 - Weaknesses, written down rather than waived:
   - Inside the detailed router's taper box at each instance pin (about 2.5 um around the pin) the trunks run at the default width on Metal2: 5,294 pieces, 7.9 mm, against 219.1 mm of trunk wire at double width. The installed OpenROAD has no control to keep the rule there.
   - The trunk check's taper box (2.50 um around the pin) is a bound taken from the router's source, not read from the router; the farthest taper piece of the run lies 2.39 um from its pin.
@@ -71,7 +75,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`) at `9b546ad` passed 6 of 6 steps on a clean clone with an empty `HOME`, with the machine to itself, in about 720 s: unit 104 s, bench with coverage and mutants 232 s, release 1.2's bench 64 s, `make eco2-unit` 93 s, flow to scan stitching 173 s, early sign-off 51 s. At `a02fbf4` and `bb1133a` it had passed 6 of 6 beside release 1.2's runs, in about 910 and 1,030 s. The commits after `9b546ad` change only `runs/` and the README. Before release 1.2, at `b787a8b`, CI passed 6 of 6 in 584 s with the machine to itself.
+CI (`make ci`, the test command `bash .ci/run`) at `cc55a54` passed 6 of 6 steps on a clean clone with an empty `HOME` in 1,074 s, at the lowest priority beside the release run of release 1.2: unit 119 s, bench with coverage and mutants 462 s, release 1.2's bench 102 s, `make eco2-unit` 129 s, flow to scan stitching 204 s, early sign-off 53 s. CI at `2d44e7b` passed 6 of 6 the same way in 910 s; the commits after it change only the README, `doc/` and `runs/`. With the machine to itself, CI at `9b546ad` took about 720 s.
 
 ## Release 1.1
 
@@ -92,32 +96,50 @@ Release 1.2 mends two faults of the laid-out design, on top of release 1.1's cha
 
 `rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. `make eco2-src` applies release 1.1's patches and then 1.2's to a copy, and the ECO's stages read the patched constraints through a root of their own. `signoff/rsm_eco2.toml` has the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the 299 cells that the patch removes under `except` (1.1's 296 and the fetch flag's old input of 3), and goals derived from the patch: no start cell moved, at most 299 cells removed, 1,150 added and 5,000 nets rerouted. The ring unit test expected `ERROR` from a fetch after a read that only a core reset had cut; that read runs once the core is up and only the fault hid its result, so `eco/eco2/unit.patch` also accepts the completed value there. CI runs the configuration's `lock,design,bench` and `make eco2-unit` on the patched copy.
 
-Release 1.2 is **not signed off and has no final database** (`runs/eco2-fetch.rst`, `signoff/pending` row `eco2`). The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route.
+<img src="doc/img/eco2_routed.png" alt="routed layout of release 1.2" width="560">
+
+Routed design of release 1.2 (`make eco2-picture` on the ECO's GDS of the release run at `2d44e7b`), in the colours of the picture above.
 
 How the ECO's stages work (`make eco2-flow`):
 
-- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule, and keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`), and each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's. The obstruction is cut along a Metal2 segment beside another net's pin only where that pin has no room for a via at the rule's spacing. Trunks within 0.6 um of a changed net's pin, and trunks in a route's list, are laid again with the rule. Each repair round gives the trunks back for its edits, and after the last round every held trunk gets its wire back, entry for entry. The route stage counts the trunk and net pairs under the rule's spacing, and `make eco2-trunk-spacing` judges the final database.
-- **Setup fix.** After the second route, `eco2-check2` extracts it, `eco2-fix` (`eco/scripts/fix.tcl`) puts a buffer after each driver with a slew above 0.45 ns on the paths within 0.15 ns of setup, and `eco2-route3` routes the nets that it changed. `eco2-final` extracts that route and applies the slack gate. `ECO2_GATE=report` keeps the route as `final.odb` when the gate fails, so that sign-off judges the best routed database.
+- **Patch.** The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route. The new cells are placed with the start cells locked.
+- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule. It also keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is held as a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`). Each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's. The obstruction is cut along a Metal2 segment beside another net's pin only where that pin has no room for a via at the rule's spacing. Some trunks are laid again with the rule: those within 0.6 um of a changed net's pin, and every trunk whose wire is no longer 1.0's, which the second and third routes list. Each repair round gives the trunks back for its edits. After the last round every held trunk gets its wire back, entry for entry. The route stage counts the trunk and net pairs under the rule's spacing, and `make eco2-trunk-spacing` judges the final database.
+- **Routes and repair.** The first route lays the changed nets. `eco2-extract` and `eco2-repair` extract it and repair slew, capacitance and setup with the routed cells locked. The second route lays the repaired nets.
+- **Setup fix.** `eco2-check2` extracts the second route. `eco2-fix` (`eco/scripts/fix.tcl`) puts a buffer after each driver with a slew above 0.45 ns on the paths within 0.15 ns of setup, and keeps every net's global-route guides. `eco2-route3` routes the nets that it changed, together with the trunks listed as above.
+- **Final stage.** `eco2-final` extracts the third route and applies the slack gate. `ECO2_GATE=report` keeps the route as `final.odb` when the gate fails, so that sign-off judges the best routed database.
 
-| Run | Commit | Result |
-|---|---|---|
-| Bench, 12 runs, on release 1.1's RTL and on 1.2's | development checkout before `ac4cdfe` | 1.1: `run/test=ring` failed with 22 errors; 1.2: 16 of 16 passed |
-| Ring unit test and lookup unit test (`make eco2-unit`) | `ac4cdfe`; CI at `9b546ad` | 88 of 88 and 16 of 16 |
-| Reset paths in `shift`, probe on 1.0's clock-tree database with placement parasitics | `ac4cdfe` | removal +1.083 ns (`rst_n`) and +0.433 ns (`ring_rst_n`) at fast, +2.539 and +1.071 ns at slow; recovery about +27 ns |
-| Release run, 1.0's stages | fresh clone of `91ae1c2` | `route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s |
-| Release run, the ECO's stages | `3b156b2`, the same clone | first route: no marker, no antenna net (2,673 s on 14 threads); extraction setup -1.006 ns, hold +0.035 ns; repair -0.326 ns on its record view; second route: no marker, no antenna net (2,045 s); its extraction setup **-0.501 ns**, hold +0.030 ns; the fix stage's 12 buffers read +0.162 ns in its own view; the third route stopped with `DRT-0300` as the router wrote its result, with 13 markers; no final extraction, sign-off, view or own check |
-| `trunk_spacing.py` on the release run's first route | `3b156b2` | FAIL 24 shapes: 7 at 0.216 to 0.337 um and 17 at 0.415 um, where the rule asks for 0.420 um, all beside trunks that keep 1.0's wire |
-| First route with the obstructions cut only beside pins without room (3 segments cut instead of 4,122), on the same placement | probe of the rule of `3bcb27f` | no marker, no antenna net after three rounds; `trunk_spacing.py`: **PASS** |
-| Third route with the stored pin access cleared, on the release run's fix database | `3bcb27f` | the router wrote its result; 13 markers after the main passes and after each of four rounds (9 between obstructions and nets, 4 between the nets of two new buffers and their neighbours); the later calls dropped most wires (37,106 nets without one at the end), and the clearing was withdrawn at `e374924` |
+The release run at `2d44e7b` was a fresh clone with an empty build folder, 2026-12-27 22:27 UTC to 2026-12-28 04:25 UTC (`runs/eco2-fetch.rst`). It ran `make final`, then `SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco2-signoff ECO2_GATE=report`. The clone was pulled forward between stages: the stages up to the second route's extraction ran at `cc55a54`, the fix stage and after at `2d44e7b`.
 
-Open for release 1.2:
+| Item | Result |
+|---|---|
+| 1.0's stages | `route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s (`release-1.0: PASS`) |
+| First route | no marker, no antenna net (2,613 s on 14 threads) |
+| Extraction, then repair | extraction: setup -0.969 ns, hold +0.035 ns; repair: -0.325 ns in its view |
+| Second route | no marker, no antenna net (1,225 s) |
+| Extraction of the second route | setup -0.525 ns, hold +0.019 ns |
+| Setup fix | 12 buffers, +0.205 ns in its own view |
+| Third route | 180 nets (24 changed, 156 trunks), no marker, no antenna net (752 s) |
+| Final extraction and slack gate | setup **+0.172 ns** (`u_geometry/select20[62]` to `u_regfile/rdata[7]`), hold **+0.041 ns**, `slack_gate: PASS`; `final.odb` MD5 `1c1184a6` |
+| Trunk spacing (`make eco2-trunk-spacing`) | **PASS**: no laid shape within the rule's spacing of a double-width segment (1,040 trunks keep 1.0's wire, 180 laid again, 2,701 nets laid by the ECO) |
+| Sign-off, `signoff/rsm_eco2.toml` | **`SIGNOFF FAIL rsm_eco2 (not signed off): 25 passed; failed: routing, drc, electrical, sdc; not applicable: lock, rebuilt, levels, faults, record`** (`lock` is not applicable in a clone without the lock folder beside it; `signoff lock` at `2d44e7b` in the development checkout: `LOCK PASS`) |
+| Sign-off, passed | setup +0.217 ns and hold +0.020 ns (`slack` 63 of 63, every mode and corner), `frozen` 7 of 7, `goals` 7 of 7, `lvs` 12 of 12, `antenna`, `rtl` 7 of 7, `equiv`, `gatesim` 24 of 24, `bench` 16 of 16, `coverage`, `mutants`, `crossings`, `clocks`, `power` (109.4 mW), `ir` and the rest |
+| Sign-off, `routing` and `drc` | the same 10 places: 9 Metal2 and 1 Metal4 spacings between a clock trunk and another net, or between two trunks, with gaps of about 0.125 um where the layer asks for 0.21 um (`M2.b`, `M4.b`), for example `clknet_0_u_geometry/g_table[39].u_gate.gclk` and `u_geometry/g_table[39].u_gate.en` at (270.72, 565.53) um |
+| Sign-off, `electrical` | `port_buffers`: the port `ring_in_valid` meets logic with no buffer between |
+| Sign-off, `sdc` | `input_delay/shift`: the locked limits give the `ring_*` ports an input window of 0 to 20 ns in every mode, and the patched constraints give `ring_rst_n` 0 to 10 ns in `shift` (25% of the shift period); `rst_n` has no `[[timing.port]]` entry that gives its window |
+| Recovery and removal in `shift`, on the views' SPEF (`make eco2-reset-paths`) | removal +0.600 ns (`rst_n`) and +0.317 ns (`ring_rst_n`) at fast, +1.793 and +0.968 ns at slow; recovery at least +24.346 ns |
+| Table read-back paths on the views' SPEF (`make eco2-new-paths`) | setup +0.172 ns at slow (select to read hold); hold +0.349 ns at fast (to the select register); the views' worst hold at fast +0.037 ns |
+| Own checks of the same database | `trunk_spacing.py` on `final.odb` passed (above). The view readers, `checks`, the IR and EM report, the outline, `scan-shift` and `xcheck` of `make eco2-signoff` were still running when this README was written, and are not reported here |
+| Bench and unit tests | bench 16 of 16 in sign-off; `make eco2-unit` 88 of 88 and 16 of 16 (CI at `cc55a54`); `+test=ring` fails on release 1.1's RTL with 22 errors (`runs/eco2-fetch.rst`) |
 
-- **No final database and no sign-off.** The release run at `3b156b2` stopped in its third route with `DRT-0300` in the router's writer; its cause was not found. A last probe of that route, on a fix database that keeps its guides, reached no marker in its main passes and stopped the same way. The narrower cut after it has had a probe of the first route, not a run of `make eco2-signoff`.
-- **Setup.** The second route's extraction reads -0.501 ns on the table read-back path. The fix stage's buffers read +0.162 ns in its own view, with the split nets estimated from their placement; no extraction of a route with them exists yet.
-- **Trunk spacing.** The release run's first route left 24 laid shapes under the rule's spacing from kept trunks; the two looked at are access vias of nets that the router laid again, on pins beside the trunk, where the obstruction was cut. With the narrower cut a first route passes the check. Laying the trunks of such pairs again with their rule failed in both ways tried (in the same session `DRT-0053`, in a session of its own signal 11).
-- The bench run `+test=ring` takes 45 s with `test_fetch_hold`, over the 40 s aimed at for one run; sign-off allows 12 runs, and 1.1's configuration already had 12.
-- With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test (seen while the test was written; not looked into). The default runs do not use that option.
-- Before this test, no test sent a write or a read answered `BUSY` between a read and its fetch: the bench's register reads fetch right after each read, and `test_ring`'s burst accepts `DATA` from either fetch. The ring unit test had encoded the fault (above).
+Open for release 1.2 (`signoff/pending` row `eco2`):
+
+- **Not signed off.** The release run at `2d44e7b` has a final database that meets setup and hold in sign-off in every mode and corner. Sign-off fails on four checks:
+  - **Spacing at clock trunks (`routing`, `drc`).** There are 10 places, each at a clock trunk: against another trunk in 4 and against a signal net in 6. Both trunks that the ECO kept (held as special wires while the router worked) and trunks that it laid again are among them. Why the router left them was not found. `trunk_spacing.py` measures only against the trunks' double-width segments, and passes.
+  - **`electrical` (`port_buffers`).** The patched ring node's logic meets the port `ring_in_valid` with no buffer between.
+  - **`sdc` (`input_delay/shift`).** The patched constraints give `ring_rst_n` an input window in `shift` of 0 to 10 ns, but the locked limits give the `ring_*` ports 0 to 20 ns. `rst_n` has no port entry in the configuration.
+- The bench run `+test=ring` takes 45 s with `test_fetch_hold`; sign-off notes that the runs took 50 s in all, over the 40 s that keeps `gatesim` and `mutants` fast. Sign-off allows 12 runs, and 1.1's configuration already had 12.
+- With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test. This was seen while the test was written and not looked into. The default runs do not use that option.
+- Before this test, no test sent a write, or a read answered `BUSY`, between a read and its fetch. The ring unit test had encoded the fault.
 
 ## Layout of the repository
 
