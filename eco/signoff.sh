@@ -55,6 +55,9 @@ run floorplan make --no-print-directory $eco-check-outline
 if [ "$eco" = eco2 ]; then
   run trunk-spacing make --no-print-directory eco2-trunk-spacing
 fi
+if [ "$eco" = ant ]; then
+  run antenna-gds make --no-print-directory ant-antenna-gds
+fi
 run scan-shift make --no-print-directory scan-shift NETLIST=build/$eco/flow/views/rsm.v GATE_BUILD="$PWD/build/$eco/gate"
 run xcheck make --no-print-directory $eco-xcheck
 

@@ -457,3 +457,12 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - first route 9,020 ... 0, rounds to 0; second 4,821 ... 0, round 1 to 0; third 2,590 360 226 63 40 40 0. Sign-off: 10 spacing places at clock trunks (``routing``, ``drc`` M2.b and M4.b)
      - trunk spacing PASS; the third route at ``c6e1285`` stopped (24 markers, and its round left 11,517 nets without a wire, with the guides cleared)
+   * - Release 1.0.1 (``ant-diodes.rst``): a fresh clone of ``ad74b30``, 1.0's stages at the release MD5s, then the diode and route stage and 1.0's first ECO round from the working tree of the record's commit
+     - the commit that adds ``ant-diodes.rst``
+     - Route stage with 3,496 diodes; 1.0's first ECO round laying every wire again at the session's end; no final database, no sign-off
+     - +0.275 (extraction of the route stage)
+     -
+     - +0.037 (same)
+     - not printed by the incremental global route
+     - route stage: 0 at the end, ``check_antennas`` 18, 1, 0 over two rounds with no marker; first ECO round's reroute 41,083 ... 1 after 14 passes, 15 antenna nets, rounds running
+     - strict antenna deck on 1.0's GDS: FAIL, 259.4 on Metal3 inside ``g_meas[1]``'s SRAM

@@ -8,10 +8,13 @@ Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-
 
 ## Status
 
+**Release 1.0's GDS breaks the kit's antenna rule inside an SRAM.** Measured with the metal and gates inside the macros (`make antenna-gds`, `runs/ant-diodes.rst`), a gate inside `g_meas[1]`'s SRAM, behind its input `A_BIST_ADDR[7]` (net `net23014`), reads 259.4 on Metal3 against the kit's 200. A second, inside `g_tile[0]`'s SRAM, reads 215.2 (up to 220 may stand). Sign-off's `antenna` and `routing` checks work from the router's model, which holds no metal or gate inside a macro, and passed 1.0 (`signoff/pending` row `rsm:antenna:gds`, reason `tool:`). **Release 1.0.1**, 1.0 with a diode at every macro input and at every cell input that a macro output drives, is being built and is **not signed off** (release 1.0.1, below).
+
 **Release 1.0 is signed off at `ec8c58f`** (below). It is the release for chip integration until release 1.2 is signed off. **Release 1.2** mends two faults of 1.0 as an ECO on 1.0's layout: a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result, and removal from the reset pins was not timed in `shift`. It carries release 1.1's table read-back. Its release run at `2d44e7b` (a fresh clone, 1.0's stages rebuilt at the release MD5s) gave `SIGNOFF FAIL rsm_eco2: 25 passed; failed: routing, drc, electrical, sdc`, so **release 1.2 is not signed off** (release 1.2, below). Release 1.1 is not signed off and is superseded by 1.2. Its sign-off, `SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, fails on a `tool:` row; a retry with signoff 1.6d gave the same result.
 
 The figures of this README come from these runs, each named where it is used:
 - `make signoff` at `ec8c58f` (release 1.0);
+- the run of release 1.0.1 in this session's clone, with 1.0's stages rebuilt from `ad74b30` at the release MD5s (`runs/ant-diodes.rst`);
 - the runs of release 1.1 at `42d6cb0` and `d9f41cf`;
 - the release run of release 1.2 at `2d44e7b` (`runs/eco2-fetch.rst`, which also records the earlier runs of 1.2);
 - CI at `cc55a54` and `9b546ad`.
@@ -21,7 +24,7 @@ The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fre
 - Closed by that run:
   - setup (+0.257 ns at slow) and hold (+0.035 ns at fast) in every mode;
   - slew and capacitance;
-  - structure, antenna (0 nets), routing, DRC and LVS;
+  - structure, antenna (0 nets in sign-off's check), routing, DRC and LVS; the GDS measured with the macros' metal and gates is not clean (above);
   - clock insertion and skew (`clk` up to 2.600 ns, skew 0.453 ns) and clock-pin slew;
   - clock trunks: every trunk carries the double-width rule and is wide between its pins (the trunk check follows the router's taper at pins since `4014f59`, see below);
   - power, IR (0.442% at peak power, 0.552% at 1.25 times) and EM (0.969 of the limit);
@@ -43,7 +46,7 @@ The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fre
 | Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` up to 2.600 ns, skew 0.453 ns; `ring_clk` up to 1.122 ns, skew 0.118 ns (extracted SPEF) | `make check-clock-tree`, same run |
 | Clock-pin slew at typical | at most 150 ps | no pin over (sign-off `clocks` passed, 24 of 24 items) | sign-off, same run |
 | Clock trunks at double width and spacing | every clock net above the leaf buffers | 1,220 trunks, all with the rule; 16,353 segments (219.1 mm) at double width; 5,294 Metal2 pieces (7.9 mm) at default width, all inside the router's taper box at an instance pin of their own net | `make check-clock-ndr`, same run |
-| Routing and antennas | no violation | 0 router violations, routing check passed; 0 antenna nets (antenna check passed) | same run |
+| Routing and antennas | no violation | 0 router violations, routing check passed; 0 antenna nets (antenna check passed). **Miss:** on the GDS with the macros' metal and gates, one gate inside `g_meas[1]`'s SRAM at 259.4 on Metal3 against 200 | same run; `make antenna-gds` on this session's rebuild of 1.0 |
 | Power at peak workload | | 109.3 mW (clock 42.0 mW, macros 22.4 mW), power check passed | same run |
 | Static IR drop | 2% per rail at 1.25 x peak power | `VDD` 0.552% and `VSS` 0.481% at 1.25 x peak power (0.442% and 0.385% at peak power; sign-off `ir` passed) | `make report-ir-em`, same run |
 | Electromigration | every segment and via under 70% of half the LEF DC limits | worst segment 0.969 of that limit (VSS Metal1), worst via 0.290 (VDD TopVia1) | `make check-em`, same run |
@@ -76,6 +79,25 @@ Items in `signoff/pending` at the release:
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
 CI (`make ci`, the test command `bash .ci/run`) at `cc55a54` passed 6 of 6 steps on a clean clone with an empty `HOME` in 1,074 s, at the lowest priority beside the release run of release 1.2: unit 119 s, bench with coverage and mutants 462 s, release 1.2's bench 102 s, `make eco2-unit` 129 s, flow to scan stitching 204 s, early sign-off 53 s. CI at `2d44e7b` passed 6 of 6 the same way in 910 s; the commits after it change only the README, `doc/` and `runs/`. With the machine to itself, CI at `9b546ad` took about 720 s.
+
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with antenna diodes at the SRAM macros, and no other change. It is built on 1.0's `final.odb` and leaves 1.0's RTL, constraints, stages and scripts as they are, so `make signoff` still rebuilds 1.0.
+
+- **The fault.** `make antenna-gds` runs the kit's KLayout antenna deck, made stricter at run time (`scripts/antenna_gds.sh`): a diode or driver counts for a layer only where that layer's metal joins it, and the metal and gates inside the macros count. On 1.0's GDS (this session's rebuild at the release MD5s) it fails: `antenna_gds: FAIL 2 gates over 220 (worst 259.4 up to Metal3)`. That is one gate, drawn as two polygons, inside `g_meas[1]`'s SRAM, the fault that was reported as 261 on Metal3 at `A_BIST_ADDR[7]`. One more gate, inside `g_tile[0]`'s SRAM, reads 215.2; a ratio up to 220 may stand. The reader's own cases (`tests/cases/antenna/run.sh`) give 4 of 4 as expected.
+- **The mend** (`eco/ant/`, `eco/ant.mk`). Each of the 2,920 connected macro inputs gets an `sg13g2_antennanp` beside it, and so does each of the 576 cell inputs that a macro output drives: 3,496 diodes. They are legalised with every other cell locked, on average 22 um from their pins (the macro halo is 10 um). Every wire is then laid again, with the clock trunks' double-width rule. Up to three antenna rounds follow, and then 1.0's own ECO rounds and final stage, unchanged, in `build/ant/flow` (`make ant-flow`).
+- **Its sign-off** (`signoff/rsm_ant.toml`, `make ant-signoff`): the same locked limits and a `[frozen]` table on 1.0's `final.odb` that keeps ports, pins, pin order, outline, clock tree, placement and logic. Its own goals are no cell moved or removed and at most 4,000 added. `make ant-signoff` also runs `make ant-antenna-gds` on the release's GDS.
+
+Where the run stood when this README was written (`runs/ant-diodes.rst`):
+
+| Item | Result |
+|---|---|
+| 1.0's stages | `route.odb` `945a3655`, `final.odb` `f208b6bf`, the release MD5s |
+| Diodes and route (`ant_route`) | 3,496 diodes; the route ended with no marker; `check_antennas` 18 nets, then 1 after the first round and 0 after the second, both rounds with no marker (2,087 s on 14 threads) |
+| 1.0's first ECO round on it | extraction setup +0.275 ns, hold +0.037 ns; it repaired slew or capacitance and was laying every wire again |
+| Second ECO round, final stage, views, sign-off, strict deck on the release's GDS | not reached |
+
+**Release 1.0.1 is not signed off** (`signoff/pending` row `ant`). Release 1.0 stays the release to integrate, with the antenna fault above. Release 1.2 is built on 1.0's layout and carries no diode at the macros either.
 
 ## Release 1.1
 
@@ -158,10 +180,10 @@ Open for release 1.2 (`signoff/pending` row `eco2`):
 | `tests/cases/` | Test inputs written by the project (`model/gen_vectors.py`, bad inputs of the own checks) |
 | `constraints/` | SDC for the modes `func`, `shift` and `mbist`, and the flow mode |
 | `flow/` | ORFS synthesis settings, the OpenROAD stages and the hand-off views |
-| `scripts/` | The project's own checks (floorplan and scan targets, clock tree, current density, clock trunks, cell counts) and `make signoff` |
+| `scripts/` | The project's own checks (floorplan and scan targets, clock tree, current density, clock trunks, cell counts, antennas on the GDS) and `make signoff` |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `eco/` | Releases 1.1 and 1.2 as ECOs on 1.0's layout: release 1.1's RTL and testbench patches and exception SDC, release 1.2's patches (`eco/eco2/`), the stages (`eco/scripts/`, run with `ECO` naming the release), make targets (`eco/eco2.mk`, `eco/reports.mk`; `eco/eco1.mk` runs at `d9f41cf`), the lookup unit test and `eco/signoff.sh` |
+| `eco/` | Release 1.0.1's diode stage (`eco/ant/`, `eco/ant.mk`), and releases 1.1 and 1.2 as ECOs on 1.0's layout: release 1.1's RTL and testbench patches and exception SDC, release 1.2's patches (`eco/eco2/`), the stages (`eco/scripts/`, run with `ECO` naming the release), make targets (`eco/eco2.mk`, `eco/reports.mk`; `eco/eco1.mk` runs at `d9f41cf`), the lookup unit test and `eco/signoff.sh` |
 
 ## Tools
 
@@ -173,6 +195,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 |---|---|
 | `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.2's configuration on the patched copy, `make eco2-unit`, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
 | `make unit` | Unit testbenches |
+| `make antenna-gds`, `make ant-antenna-gds` | The strict antenna deck on release 1.0's GDS or release 1.0.1's (over half an hour; `ANTENNA_THREADS`, default 4) |
+| `make ant-flow`, `make ant-signoff` | Release 1.0.1's stages from 1.0's `final.odb`, and its sign-off with the own checks |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make bench` | The top-level testbench through `signoff` |
 | `make synth floorplan pdn place_global scan place cts post_cts grt drt eco eco2 final` | Flow stages, each saving a database under `build/flow/` and run again only when the content of its inputs changes |
