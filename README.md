@@ -193,7 +193,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.2's configuration on the patched copy, `make eco2-unit`, the flow through scan stitching after global placement with the floorplan and scan check, and `signoff run --early` on that database |
+| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.2's configuration on the patched copy, `make eco2-unit`, the flow through scan stitching after global placement with the floorplan and scan check, `signoff run --early` on that database, and the antenna report reader's cases (`tests/cases/antenna/run.sh`) with `signoff validate signoff/rsm_ant.toml` |
 | `make unit` | Unit testbenches |
 | `make antenna-gds`, `make ant-antenna-gds` | The strict antenna deck on release 1.0's GDS or release 1.0.1's (over half an hour; `ANTENNA_THREADS`, default 4) |
 | `make ant-flow`, `make ant-signoff` | Release 1.0.1's stages from 1.0's `final.odb`, and its sign-off with the own checks |
