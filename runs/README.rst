@@ -459,10 +459,10 @@ Each run that decided something has a record here. The table lists every run of 
      - trunk spacing PASS; the third route at ``c6e1285`` stopped (24 markers, and its round left 11,517 nets without a wire, with the guides cleared)
    * - Release 1.0.1 (``ant-diodes.rst``): a fresh clone of ``ad74b30``, 1.0's stages at the release MD5s, then the diode and route stage and 1.0's first ECO round from the working tree of the record's commit
      - the commit that adds ``ant-diodes.rst``
-     - Route stage with 3,496 diodes; 1.0's first ECO round laying every wire again at the session's end; no final database, no sign-off
+     - Route stage with 3,496 diodes; 1.0's first ECO round; the second running at the session's end; no final database, no sign-off
      - +0.275 (extraction of the route stage)
      -
      - +0.037 (same)
      - not printed by the incremental global route
-     - route stage: 0 at the end, ``check_antennas`` 18, 1, 0 over two rounds with no marker; first ECO round's reroute 41,083 ... 1 after 14 passes, 15 antenna nets, rounds running
+     - route stage: 0 at the end, ``check_antennas`` 18, 1, 0 over two rounds with no marker; first ECO round's reroute 41,083 ... 1 after 14 passes, 15 antenna nets, its antenna round not kept (1 marker); setup -0.665 on its extraction
      - strict antenna deck on 1.0's GDS: FAIL, 259.4 on Metal3 inside ``g_meas[1]``'s SRAM

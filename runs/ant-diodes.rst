@@ -90,10 +90,22 @@ The working tree of the commit that adds this record, in the clone above, from 1
        (its SPEF lists the pins of every net). 2,087 s on 14 threads.
    * - ``eco`` (1.0's ECO round on that database)
      - extraction: setup +0.275 ns, hold +0.037 ns; the round repaired because of slew or
-       capacitance misses: 3,204 nets touched, every wire laid again, 15 antenna nets after
-       the reroute, antenna rounds running when this record was written
-   * - ``eco2``, ``final``, views, sign-off
+       capacitance misses (3,204 nets touched) and laid every wire again: 41,083 ... 13 13 1 1
+       1 1 1 1 markers over 14 passes, 15 antenna nets. Its first antenna round ended with 1
+       marker and 2 antenna nets and was not kept, so ``eco_route.odb`` is the reroute with 1
+       marker and 15 antenna nets. 1,784 s.
+   * - ``eco2`` (the second round)
+     - extraction of ``eco_route.odb``: setup -0.665 ns, hold +0.043 ns; repairing and laying
+       every wire again when this record was written
+   * - ``final``, views, sign-off
      - not reached in this session
+
+1.0's ECO stage does not look at the markers of its main reroute, and keeps that reroute when
+an antenna round leaves a marker; its final stage runs no antenna round. On 1.0's own layout
+both rounds ended clean. On the diode layout the first round did not, and its setup fell from
++0.275 to -0.665 ns. Why was not looked into in this session. The release's stages after the
+route stage are 1.0's, unchanged, so nothing in them stops on a marker or an antenna net; the
+sign-off's ``routing`` and ``antenna`` checks would.
 
 Probes of the strict deck on the route stage
 --------------------------------------------
@@ -105,4 +117,18 @@ scratch folders, and ``scripts/antenna_gds.sh`` ran on the GDS.
   them over 220 (worst 432.5 up to Metal5), all in pairs 1.6 to 2.0 um apart. The same route
   had 18 nets over the ratio in ``check_antennas``, which the rounds then mended; which of the
   gates are those nets was not looked up.
-- After the antenna rounds (``ant_route.odb`` MD5 ``669b3e29``): see below.
+- After the antenna rounds (the route stage's result, ``ant_route.odb`` MD5 ``669b3e29``;
+  deck 1,744 s on 4 threads):
+
+  .. code-block:: text
+
+     Ant.b_Metal3     2     (Metal4, Metal5, TopMetal1, TopMetal2: the same 2 polygons)
+     gate at (555.690, 807.700) um: 201.8 up to Metal3, first over 200 on Metal3: stands (200 to 220)
+     gate at (554.805, 806.100) um: 201.8 up to Metal3, first over 200 on Metal3: stands (200 to 220)
+     antenna_gds: PASS no gate over 220, 2 gates between 200 and 220, in .../rsm.gds
+
+  No gate inside a macro is over 200 any more. The one gate left over 200 is the ``D`` input
+  of ``g_lane[0].u_lane/doppler_position10[21]`` (``sg13g2_sdfrbpq_1``, net
+  ``g_lane[0].u_lane/_00320_``), found by the same look-up; ``check_antennas`` passed it.
+  This is the route stage only: the ECO rounds after it lay every wire again, so the release's
+  GDS must be measured again.

@@ -17,7 +17,7 @@ The figures of this README come from these runs, each named where it is used:
 - the run of release 1.0.1 in this session's clone, with 1.0's stages rebuilt from `ad74b30` at the release MD5s (`runs/ant-diodes.rst`);
 - the runs of release 1.1 at `42d6cb0` and `d9f41cf`;
 - the release run of release 1.2 at `2d44e7b` (`runs/eco2-fetch.rst`, which also records the earlier runs of 1.2);
-- CI at `cc55a54` and `9b546ad`.
+- CI at `4d4008b`, `cc55a54` and `9b546ad`.
 
 The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
 
@@ -78,7 +78,7 @@ Items in `signoff/pending` at the release:
 
 An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
 
-CI (`make ci`, the test command `bash .ci/run`) at `cc55a54` passed 6 of 6 steps on a clean clone with an empty `HOME` in 1,074 s, at the lowest priority beside the release run of release 1.2: unit 119 s, bench with coverage and mutants 462 s, release 1.2's bench 102 s, `make eco2-unit` 129 s, flow to scan stitching 204 s, early sign-off 53 s. CI at `2d44e7b` passed 6 of 6 the same way in 910 s; the commits after it change only the README, `doc/` and `runs/`. With the machine to itself, CI at `9b546ad` took about 720 s.
+CI (`make ci`, the test command `bash .ci/run`) at `4d4008b` passed 7 of 7 steps on a clean clone with an empty `HOME`, at low priority beside release 1.0.1's run: unit 169 s, bench with coverage and mutants 237 s, release 1.2's bench 66 s, `make eco2-unit` 118 s, flow to scan stitching 368 s, early sign-off 109 s, antenna report reader and configuration 0 s; the commits after it change only the README, `doc/`, `runs/` and `signoff/pending`. Earlier, CI at `cc55a54` passed 6 of 6 steps on a clean clone with an empty `HOME` in 1,074 s, at the lowest priority beside the release run of release 1.2: unit 119 s, bench with coverage and mutants 462 s, release 1.2's bench 102 s, `make eco2-unit` 129 s, flow to scan stitching 204 s, early sign-off 53 s. CI at `2d44e7b` passed 6 of 6 the same way in 910 s; the commits after it change only the README, `doc/` and `runs/`. With the machine to itself, CI at `9b546ad` took about 720 s.
 
 ## Release 1.0.1
 
@@ -94,8 +94,10 @@ Where the run stood when this README was written (`runs/ant-diodes.rst`):
 |---|---|
 | 1.0's stages | `route.odb` `945a3655`, `final.odb` `f208b6bf`, the release MD5s |
 | Diodes and route (`ant_route`) | 3,496 diodes; the route ended with no marker; `check_antennas` 18 nets, then 1 after the first round and 0 after the second, both rounds with no marker (2,087 s on 14 threads) |
-| 1.0's first ECO round on it | extraction setup +0.275 ns, hold +0.037 ns; it repaired slew or capacitance and was laying every wire again |
-| Second ECO round, final stage, views, sign-off, strict deck on the release's GDS | not reached |
+| Strict deck on the route stage's database (a probe GDS streamed from it) | `antenna_gds: PASS no gate over 220, 2 gates between 200 and 220`: nothing inside a macro over 200; one flop input in `g_lane[0]` at 201.8, which stands. The ECO rounds lay every wire again, so this is not the release's figure |
+| 1.0's first ECO round on it | extraction setup +0.275 ns, hold +0.037 ns; it repaired slew or capacitance and laid every wire again, ending with 1 marker and 15 antenna nets; its antenna round left 1 marker and was not kept (1,784 s) |
+| 1.0's second ECO round | extraction setup **-0.665 ns**, hold +0.043 ns; repairing when this README was written |
+| Final stage, views, sign-off, strict deck on the release's GDS | not reached |
 
 **Release 1.0.1 is not signed off** (`signoff/pending` row `ant`). Release 1.0 stays the release to integrate, with the antenna fault above. Release 1.2 is built on 1.0's layout and carries no diode at the macros either.
 
