@@ -28,6 +28,7 @@ include flow/flow.mk
 include flow/views.mk
 include eco/eco2.mk
 include eco/ant.mk
+include eco/eco3.mk
 include eco/reports.mk
 include scripts/checks.mk
 include tests/gate/gate.mk

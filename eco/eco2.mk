@@ -26,7 +26,7 @@ eco2-src:
 	@rm -rf $(ECO2_SRC) $(ECO2_ROOT) && mkdir -p $(ECO2_SRC) $(ECO2_ROOT)
 	@cp -r rtl tb constraints $(ECO2_SRC)/
 	@for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	@python3 eco/design.py design.json $(ECO2_SRC) $(ECO2_RUNS) > build/eco2/design.json
+	@python3 eco/design.py design.json $(ECO2_SRC) $(ECO2_RUNS) > $(dir $(ECO2_SRC))design.json
 	@for folder in eco flow scripts tests; do ln -s $(CURDIR)/$$folder $(ECO2_ROOT)/$$folder; done
 	@ln -s $(CURDIR)/$(ECO2_SRC)/constraints $(ECO2_ROOT)/constraints
 	@echo "eco2-src: patched copy in $(ECO2_SRC)"

@@ -37,6 +37,15 @@ if ! run gds "${eco_make[@]}" gds; then
   exit 1
 fi
 
+# the strict antenna deck on the GDS, beside sign-off, for the releases with diodes at the
+# SRAMs (it stands in for sign-off's antenna check under the pending row rsm:antenna:gds)
+antenna_pid=
+if [ "$eco" = ant ] || [ "$eco" = eco3 ]; then
+  echo "== antenna-gds (beside sign-off, log in $out/antenna-gds.log)"
+  make --no-print-directory $eco-antenna-gds > $out/antenna-gds.log 2>&1 &
+  antenna_pid=$!
+fi
+
 echo "== views (beside sign-off, log in $out/views.log)"
 "${eco_make[@]}" views-lef views-netlist views-lib $eco-views-sdc > $out/views.log 2>&1 &
 views_pid=$!
@@ -55,8 +64,16 @@ run floorplan make --no-print-directory $eco-check-outline
 if [ "$eco" = eco2 ]; then
   run trunk-spacing make --no-print-directory eco2-trunk-spacing
 fi
-if [ "$eco" = ant ]; then
-  run antenna-gds make --no-print-directory ant-antenna-gds
+if [ "$eco" = eco3 ]; then
+  run reset-paths make --no-print-directory eco3-reset-paths
+  run new-paths make --no-print-directory eco3-new-paths
+fi
+if [ -n "$antenna_pid" ]; then
+  if wait "$antenna_pid"; then
+    verdicts+=("antenna-gds: $(tail -n 1 "$out/antenna-gds.log")")
+  else
+    verdicts+=("antenna-gds: FAILED, see $out/antenna-gds.log: $(tail -n 1 "$out/antenna-gds.log")")
+  fi
 fi
 run scan-shift make --no-print-directory scan-shift NETLIST=build/$eco/flow/views/rsm.v GATE_BUILD="$PWD/build/$eco/gate"
 run xcheck make --no-print-directory $eco-xcheck

@@ -65,6 +65,11 @@ input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 
 [[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["func", "mbist", "shift"]
 driver = "sg13g2_buf_4"
