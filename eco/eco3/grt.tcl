@@ -56,6 +56,8 @@ foreach bterm [$block getBTerms] {
     set others {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
+      # antenna diodes that 1.0's routes put on a port's net stay there
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![dict exists $eco_cells [$inst getName]]} {
         lappend buffers $inst
       } else {
