@@ -18,7 +18,7 @@ ECO3_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO3_FLOW) FINAL_TARGET=e
 ECO3_RUN = $(subst RSM_ROOT=$(CURDIR) ,ECO=eco3 RSM_ROOT=$(ECO3_ROOT) ,$(OPENROAD_RUN))
 ECO3_INPUTS = $(OPEN_INPUTS) $(ECO3_SRC)/constraints/rsm.sdc $(ECO2_SDC)
 
-.PHONY: eco3-src eco3-bench eco3-flow eco3-place eco3-grt eco3-route eco3-final eco3-start-check eco3-views-sdc \
+.PHONY: eco3-src eco3-bench eco3-unit eco3-flow eco3-place eco3-grt eco3-route eco3-final eco3-start-check eco3-views-sdc \
   eco3-check-outline eco3-xcheck eco3-reset-paths eco3-new-paths eco3-antenna-gds eco3-picture eco3-signoff
 
 eco3-src:
@@ -27,6 +27,16 @@ eco3-src:
 # release 1.2's bench runs on this release's patched copy
 eco3-bench: eco3-src
 	signoff run $(ECO3_CONFIG) --only lock,design,bench --out build/signoff-eco3-bench
+
+# table lookup of the patched geometry unit, and the patched ring node with 1.0's register
+# file, whose ports the ring unit test wires (release 1.2's unit runs, eco/eco2.mk)
+ECO3_UNIT := build/eco3/unit/ring
+eco3-unit: eco3-src
+	bash eco/tests/lookup/run.sh $(CURDIR)/$(ECO3_SRC)/rtl $(CURDIR)/build/eco3/unit/lookup
+	@rm -rf $(ECO3_UNIT) && mkdir -p $(ECO3_UNIT)/tests/unit && cp -r rtl $(ECO3_UNIT)/ && \
+	  cp -r tests/models $(ECO3_UNIT)/tests/ && cp -r tests/unit/ring $(ECO3_UNIT)/tests/unit/ && \
+	  patch -p1 -s -d $(ECO3_UNIT) < eco/eco2/rtl.patch && patch -p1 -s -d $(ECO3_UNIT) < eco/eco2/unit.patch
+	bash $(ECO3_UNIT)/tests/unit/ring/run.sh
 
 # 1.0's stages, then this release's
 eco3-flow:
