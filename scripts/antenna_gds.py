@@ -3,7 +3,7 @@
 Each item of the report is one gate (its polygon) with the ratios of the metal joined to it.
 The script prints the item count of every category, and each gate over the kit's ratio of 200
 on any layer, with its worst cumulative metal ratio, the layer and the gate's place. A gate up
-to a ratio of 220 may stand, as the issue that asked for this check allows; one over 220 fails.
+to a ratio of 220 stands, as the customer's report of the fault allows; one over 220 fails.
 The last line is "antenna_gds: PASS ..." or "antenna_gds: FAIL ...". A report that cannot be
 parsed, has no categories, or holds an item without its ratio, fails.
 """

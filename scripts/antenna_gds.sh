@@ -9,8 +9,10 @@
 # written into the output folder and is not part of the repository.
 #
 # Usage: antenna_gds.sh GDS OUTDIR [THREADS]
-# Last line: "antenna_gds: PASS ..." or "antenna_gds: FAIL ...". Any item over the kit's ratio
-# (Ant.b, 200) fails; a missing tool, deck, GDS or report, or a report that cannot be read,
+# Last line: "antenna_gds: PASS ..." or "antenna_gds: FAIL ..." (scripts/antenna_gds.py). A gate
+# whose cumulative ratio is over 220 fails; one over the kit's ratio of 200 (Ant.b) and up to
+# 220 is listed and stands, as the customer's report of the fault allows. An item of any
+# other rule fails. A missing tool, deck, GDS or report, or a report that cannot be read,
 # fails too.
 set -uo pipefail
 gds=${1:?GDS}
