@@ -38,6 +38,15 @@ foreach inst [$block getInsts] {
 }
 set count 0
 
+# an instance by the name that the timing reports print, whose brackets the database escapes
+proc find_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
 # the diode of each macro input (eco/ant/diodes.tcl's report)
 set diode_of [dict create]
 set file [open $reports/eco3_diodes.rpt]
@@ -52,7 +61,7 @@ with_output_to_variable slew_report { report_check_types -max_slew -violators -d
 set split_nets {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)/([A-Za-z0-9_\[\]]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name term_name]} continue
-  set inst [$block findInst $inst_name]
+  set inst [find_inst $block $inst_name]
   if {$inst eq "NULL"} {
     error "eco3_fix: no instance $inst_name in the slew report"
   }
@@ -61,16 +70,24 @@ foreach line [split $slew_report "\n"] {
   }
   set iterm [$inst findITerm $term_name]
   set net [$iterm getNet]
-  set loads [list "$inst_name/$term_name"]
-  set pin_name [$inst getName]/$term_name
-  if {[dict exists $diode_of $pin_name]} {
-    set diode [$block findInst [dict get $diode_of $pin_name]]
-    if {[[$diode findITerm A] getNet] ne $net} {
-      error "eco3_fix: the diode of $pin_name is not on its net"
-    }
-    lappend loads "[$diode getName]/A"
-  } else {
+  set pin_name [string map {\\ {}} [$inst getName]/$term_name]
+  if {![dict exists $diode_of $pin_name]} {
     error "eco3_fix: $pin_name has no diode in $reports/eco3_diodes.rpt"
+  }
+  set diode [$block findInst [dict get $diode_of $pin_name]]
+  if {[[$diode findITerm A] getNet] ne $net} {
+    error "eco3_fix: the diode of $pin_name is not on its net"
+  }
+  # the timing pins of the macro input and its diode, matched by name without escapes
+  set wanted [list $pin_name [string map {\\ {}} [$diode getName]/A]]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[string map {\\ {}} [get_full_name $pin]] in $wanted} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] != 2} {
+    error "eco3_fix: found [llength $loads] of the pins $wanted on [$net getName]"
   }
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
@@ -78,9 +95,9 @@ foreach line [split $slew_report "\n"] {
   incr count
   set name ${prefix}_$count
   insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net -load_pins [get_pins $loads]
+    -buffer_name $name -net_name ${name}_net -load_pins $loads
   lappend split_nets $net [$iterm getNet]
-  puts "eco3_fix: sg13g2_buf_4 $name in front of $loads, on [$net getName]"
+  puts "eco3_fix: sg13g2_buf_4 $name in front of $wanted, on [$net getName]"
 }
 foreach net $split_nets {
   est::estimate_parasitic_net [sta::find_net [$net getName]]
@@ -136,7 +153,7 @@ for {set pass 1} {$pass <= 3 && [sta::worst_slack_cmd max] < $margin} {incr pass
     if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
       error "eco3_fix: cannot read the pin $pin"
     }
-    set inst [$block findInst $inst_name]
+    set inst [find_inst $block $inst_name]
     if {$inst eq "NULL"} {
       error "eco3_fix: no instance $inst_name"
     }
