@@ -12,12 +12,14 @@
 # every wire and filler off and runs its own full global route first, with 1.0's layer
 # adjustments (flow/scripts/grt.tcl), so that the fix's new nets get guides.
 set ::clock_tree_built 1
-set name $::env(ECO3_ROUTE_OUTPUT)
 set ::env(STAGE_INPUT) $::env(ECO3_ROUTE_INPUT)
 source $::env(RSM_ROOT)/flow/scripts/open.tcl
+# set after open.tcl, whose procedures leave global variables of their own (a first run of
+# this stage found "name" set to a layer)
+set route_name $::env(ECO3_ROUTE_OUTPUT)
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set reports $::env(FLOW_BUILD)/reports
-set output $::env(FLOW_BUILD)/$name.odb
+set output $::env(FLOW_BUILD)/$route_name.odb
 file delete -force $output
 set block [ord::get_db_block]
 
@@ -29,7 +31,7 @@ if {[info exists ::env(ECO3_ROUTE_GLOBAL)] && $::env(ECO3_ROUTE_GLOBAL) eq "1"} 
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
-  puts "$name: wires of all $unrouted routed nets taken off"
+  puts "$route_name: wires of all $unrouted routed nets taken off"
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal4 0.1
@@ -37,16 +39,16 @@ if {[info exists ::env(ECO3_ROUTE_GLOBAL)] && $::env(ECO3_ROUTE_GLOBAL) eq "1"} 
   set_global_routing_layer_adjustment TopMetal1 0.3
   tee -variable route_output [list global_route \
     -congestion_iterations 20 \
-    -congestion_report_file $reports/${name}_grt_congestion.rpt \
+    -congestion_report_file $reports/${route_name}_grt_congestion.rpt \
     -verbose]
   set dropped [lsort -unique [lmap {match net} [regexp -all -inline {Disabled NDR[^\n]*net: (\S+)} $route_output] {set net}]]
-  puts "$name: the global router took the double-width rule off [llength $dropped] clock nets: $dropped"
+  puts "$route_name: the global router took the double-width rule off [llength $dropped] clock nets: $dropped"
 }
 
 # no net may have a wire here
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    error "$name: [$net getName] has a wire before the route"
+    error "$route_name: [$net getName] has a wire before the route"
   }
 }
 restore_clock_ndr
@@ -54,27 +56,27 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 detailed_route \
-  -output_drc $reports/${name}_drt_violations.rpt \
+  -output_drc $reports/${route_name}_drt_violations.rpt \
   -droute_end_iter 14 \
   -drc_report_iter_step 2 \
   -verbose 1
 # written before any extraction, which reorders the wires and drops the router's patches
 write_db $output
 # a missing report or a marker stops the stage
-set drc_report $reports/${name}_drt_violations.rpt
+set drc_report $reports/${route_name}_drt_violations.rpt
 if {![file exists $drc_report]} {
-  error "$name: the router wrote no $drc_report"
+  error "$route_name: the router wrote no $drc_report"
 }
 set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
-puts "$name: $violations router violations after the route"
+puts "$route_name: $violations router violations after the route"
 if {$violations != 0} {
-  file rename -force $output $::env(FLOW_BUILD)/${name}_markers.odb
-  error "$name: $violations router violations, database kept as ${name}_markers.odb"
+  file rename -force $output $::env(FLOW_BUILD)/${route_name}_markers.odb
+  error "$route_name: $violations router violations, database kept as ${route_name}_markers.odb"
 }
 
 # antenna rounds, as in 1.0's ECO stage; a round is kept only if its router ends clean
-set antenna_nets [check_antennas -report_file $reports/${name}_antenna_before.rpt]
-puts "$name: $antenna_nets antenna nets after the route"
+set antenna_nets [check_antennas -report_file $reports/${route_name}_antenna_before.rpt]
+puts "$route_name: $antenna_nets antenna nets after the route"
 set kept 0
 for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   remove_fillers
@@ -83,7 +85,7 @@ for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  set drc_report $reports/${name}_antenna${round}_drt_violations.rpt
+  set drc_report $reports/${route_name}_antenna${round}_drt_violations.rpt
   file delete -force $drc_report
   detailed_route \
     -output_drc $drc_report \
@@ -95,34 +97,34 @@ for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
   if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
   }
-  set antenna_after [check_antennas -report_file $reports/${name}_antenna${round}.rpt]
-  puts "$name: antenna round $round: $violations router violations, $antenna_after antenna nets"
+  set antenna_after [check_antennas -report_file $reports/${route_name}_antenna${round}.rpt]
+  puts "$route_name: antenna round $round: $violations router violations, $antenna_after antenna nets"
   if {$violations ne "0"} {
-    puts "$name: WARNING antenna round $round not kept ($violations router violations)"
+    puts "$route_name: WARNING antenna round $round not kept ($violations router violations)"
     break
   }
   set kept $round
-  write_db $::env(FLOW_BUILD)/${name}_antenna$round.odb
+  write_db $::env(FLOW_BUILD)/${route_name}_antenna$round.odb
   set antenna_nets $antenna_after
 }
 if {$kept > 0} {
   # The SPEF of the kept round must list the pins of every net, since a round once rewrote
   # the clock ports' nets so that they could not be extracted (flow/scripts/eco_antenna.tcl).
   source $::env(RSM_ROOT)/flow/scripts/eco_extract.tcl
-  extract $::env(FLOW_BUILD)/${name}_antenna.spef
+  extract $::env(FLOW_BUILD)/${route_name}_antenna.spef
   set empty {}
   foreach corner {slow fast} {
-    foreach net [spef_nets_without_pins $::env(FLOW_BUILD)/${name}_antenna.spef.$corner] {
+    foreach net [spef_nets_without_pins $::env(FLOW_BUILD)/${route_name}_antenna.spef.$corner] {
       lappend empty "$corner:$net"
     }
   }
   if {[llength $empty] == 0} {
-    file copy -force $::env(FLOW_BUILD)/${name}_antenna$kept.odb $output
-    puts "$name: antenna round $kept kept, its SPEF lists the pins of every net"
+    file copy -force $::env(FLOW_BUILD)/${route_name}_antenna$kept.odb $output
+    puts "$route_name: antenna round $kept kept, its SPEF lists the pins of every net"
   } else {
-    puts "$name: WARNING antenna rounds not kept: [llength $empty] SPEF nets without pins ([lrange $empty 0 9])"
+    puts "$route_name: WARNING antenna rounds not kept: [llength $empty] SPEF nets without pins ([lrange $empty 0 9])"
   }
 }
 if {![file exists $output]} {
-  error "$name: $output was not written"
+  error "$route_name: $output was not written"
 }
