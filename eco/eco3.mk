@@ -18,7 +18,7 @@ ECO3_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO3_FLOW) FINAL_TARGET=e
 ECO3_RUN = $(subst RSM_ROOT=$(CURDIR) ,ECO=eco3 RSM_ROOT=$(ECO3_ROOT) ,$(OPENROAD_RUN))
 ECO3_INPUTS = $(OPEN_INPUTS) $(ECO3_SRC)/constraints/rsm.sdc $(ECO2_SDC)
 
-.PHONY: eco3-src eco3-bench eco3-unit eco3-flow eco3-place eco3-grt eco3-route eco3-extract eco3-fix eco3-route2 eco3-final eco3-start-check eco3-views-sdc \
+.PHONY: eco3-src eco3-bench eco3-unit eco3-flow eco3-place eco3-grt eco3-route eco3-extract eco3-fix eco3-route2 eco3-extract2 eco3-fix2 eco3-route3 eco3-final eco3-start-check eco3-views-sdc \
   eco3-check-outline eco3-xcheck eco3-reset-paths eco3-new-paths eco3-antenna-gds eco3-picture eco3-signoff
 
 eco3-src:
@@ -84,16 +84,36 @@ eco3-route2: eco3-fix
 	  env ECO3_ROUTE_INPUT=eco3_fix ECO3_ROUTE_OUTPUT=eco3_route2 ECO3_ROUTE_GLOBAL=1 \
 	    $(ECO3_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO3_SCRIPTS)/route2.tcl)
 
+# parasitics of the second route, in a session of their own
+eco3-extract2: eco3-route2
+	$(call flow_stage,eco3_extract2,$(FLOW_BUILD)/eco3_route2.stamp $(ECO2_SCRIPTS)/extract.tcl \
+	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO3_INPUTS),\
+	  env ECO_INPUT=eco3_route2 $(ECO3_RUN) $(ECO2_SCRIPTS)/extract.tcl)
+
+# electrical fix with margins on those parasitics (eco/eco3/fix2.tcl): every pin within 15% of
+# its slew or capacitance limit
+eco3-fix2: eco3-extract2
+	$(call flow_stage,eco3_fix2,$(FLOW_BUILD)/eco3_extract2.stamp $(ECO3_SCRIPTS)/fix2.tcl $(ECO3_INPUTS),\
+	  env ECO3_FIX_INPUT=eco3_route2 ECO3_FIX_OUTPUT=eco3_fix2 ECO3_FIX2_SLEW=0.15 ECO3_FIX2_CAP=0.15 \
+	    $(ECO3_RUN) $(ECO3_SCRIPTS)/fix2.tcl)
+
+# every wire laid again once more (eco/eco3/route2.tcl)
+eco3-route3: eco3-fix2
+	$(call flow_stage,eco3_route3,$(FLOW_BUILD)/eco3_fix2.stamp $(ECO3_SCRIPTS)/route2.tcl \
+	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO3_INPUTS),\
+	  env ECO3_ROUTE_INPUT=eco3_fix2 ECO3_ROUTE_OUTPUT=eco3_route3 ECO3_ROUTE_GLOBAL=1 \
+	    $(ECO3_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO3_SCRIPTS)/route2.tcl)
+
 # parasitics of the last route in a session of their own, and the final database if timing
 # holds on them (release 1.2's extraction and slack gate)
 ECO3_GATE := stop
-eco3-final: eco3-route2
+eco3-final: eco3-route3
 	@mkdir -p $(FLOW_BUILD) && echo "$(ECO3_GATE)" > $(FLOW_BUILD)/eco3_gate.txt
-	$(call flow_stage,final,$(FLOW_BUILD)/eco3_route2.stamp $(FLOW_BUILD)/eco3_gate.txt $(ECO2_SCRIPTS)/extract.tcl \
+	$(call flow_stage,final,$(FLOW_BUILD)/eco3_route3.stamp $(FLOW_BUILD)/eco3_gate.txt $(ECO2_SCRIPTS)/extract.tcl \
 	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO2_SCRIPTS)/slack_gate.py $(ECO3_INPUTS),\
-	  env ECO_INPUT=eco3_route2 $(ECO3_RUN) $(ECO2_SCRIPTS)/extract.tcl && \
+	  env ECO_INPUT=eco3_route3 $(ECO3_RUN) $(ECO2_SCRIPTS)/extract.tcl && \
 	  { python3 $(ECO2_SCRIPTS)/slack_gate.py $(FLOW_BUILD)/final.log || [ "$(ECO3_GATE)" = report ]; } && \
-	  cp $(FLOW_BUILD)/eco3_route2.odb $(FLOW_BUILD)/final.odb)
+	  cp $(FLOW_BUILD)/eco3_route3.odb $(FLOW_BUILD)/final.odb)
 
 eco3-start-check: eco2-start-check
 

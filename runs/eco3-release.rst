@@ -1,0 +1,106 @@
+=====================================================================
+Release 1.3: the held read result's mend and diodes at the SRAMs
+=====================================================================
+
+Why
+===
+
+Two faults were open in every laid-out release. A write, or a read answered ``BUSY``, between
+a ring read and its fetch discarded the read result (interface specification, configuration
+ring; mended in release 1.2's RTL, ``runs/eco2-fetch.rst``), and release 1.0's GDS breaks the
+kit's antenna rule at a gate inside ``g_meas[1]``'s SRAM (259.4 on Metal3 against 200,
+``runs/ant-diodes.rst``). Release 1.2 carries the first mend on a layout that failed sign-off,
+and release 1.0.1 the second on a layout without a final database. Release 1.3 puts both into
+one layout on release 1.0's final database and signs it off.
+
+What the release is
+===================
+
+- RTL and bench: release 1.1's and 1.2's patches (``eco/rtl.patch``, ``eco/tb.patch``,
+  ``eco/eco2/rtl.patch``, ``eco/eco2/tb.patch``), unchanged. ``test_fetch_hold`` of the bench run
+  ``ring`` fails on release 1.1's RTL and passes on 1.2's (``runs/eco2-fetch.rst``).
+- Constraints: release 1.2's ``eco/eco2/sdc.patch`` and, on top, ``eco/eco3/sdc.patch``:
+  ``ring_rst_n`` gets the ring ports' budget in ``shift``, 0 to 20 ns, in place of 25% of the
+  shift period (10 ns). The locked limits now give ``rst_n`` a window in ``shift`` of 0 to 25%
+  of the period, which release 1.2's constraints already had. ``signoff run
+  signoff/rsm_eco3.toml --early build/flow/scan.odb`` passed ``sdc`` 30 of 30 (and ``lock``,
+  ``exceptions``, ``constrained``) in the run's clone.
+- Layout (``eco/eco3.mk``, ``make eco3-flow``): release 1.2's synthesis, patch and placement of
+  the new cells run in this release's folder ``build/eco3/flow`` on its own patched copy
+  ``build/eco3/src``; the stages after them are the release's own:
+
+  #. ``eco3-grt`` (``eco/eco3/grt.tcl``): every wire taken off; each cell input that the patch
+     joined to an input port's own net moved behind the port's buffer; the diodes of release
+     1.0.1 (``eco/ant/diodes.tcl``); a full global route with 1.0's layer adjustments; on its
+     parasitics, electrical repair of the ECO's nets, setup repair (no buffer removed) and hold
+     repair; the repair's cells legalised with every cell of 1.0 and every diode locked, and a
+     cell of 1.0 that a repair resized kept in place or set back to its size
+     (``eco/scripts/settle.tcl``).
+  #. ``eco3-route`` (``eco/eco3/route.tcl``): the detailed route of every net with the clock
+     trunks' double-width rule; the stage stops on any marker; up to three antenna rounds,
+     each kept only with no marker and with a SPEF that lists every net's pins.
+  #. ``eco3-extract``, ``eco3-fix`` (``eco/eco3/fix.tcl``): on that route's extraction, a
+     buffer after each driver with an output slew above 0.45 ns on a path within 0.3 ns of
+     zero, and one in front of each macro input over its slew limit, driving that pin and its
+     diode.
+  #. ``eco3-route2`` (``eco/eco3/route2.tcl``): every wire taken off again, a full global route,
+     and the detailed route and antenna rounds of ``eco3-route``.
+  #. ``eco3-final``: extraction and release 1.2's slack gate; ``final.odb`` is the second
+     route's database.
+
+- Sign-off configuration ``signoff/rsm_eco3.toml``: the locked limits, the patched constraints,
+  a ``[frozen]`` table on 1.0's ``final.odb`` (ports, pins, pin order, outline, clock tree,
+  placement; the 299 cells that the patch removes are listed), and the release's goals: no
+  cell moved, at most 299 removed, at most 5,000 added.
+- Release 1.2's route, repair and fix stages (``eco2-route`` to ``eco2-final``) and release
+  1.0.1's stages (``eco/ant.mk``) are not used.
+
+The run
+=======
+
+A clone of ``main`` at ``758588a`` and its later commits (pulled into the same clone; each
+stage's stamp is the hash of its inputs' contents, so a stage ran again only where an input
+changed), with 1.0's stage results copied from the clone of the release-1.0.1 run, whose
+``route.odb`` and ``final.odb`` have the release MD5s ``945a3655`` and ``f208b6bf``. Routes on
+14 threads, other stages on 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis, patch, placement of the new cells (release 1.2's)
+     - 74 s, 47 s, 111 s
+     - 636 cells added and 299 removed, as in every run of release 1.2; setup -0.782 ns and hold
+       -0.065 ns on placement estimates (the ECO's logic), as in release 1.2's runs
+   * - ``eco3-grt``
+     - 571 s
+     - 748 cells of the ECO (the patch's and placement's); ``u_ring_node/eco2_635/B`` moved from
+       the port ``ring_in_valid`` to ``port_net_209`` behind ``port_buffer_209``, the only such
+       pin; 3,496 diodes, on average 21.98 um and at most 97.45 um from their pins. Global
+       route: no overflow at the end. Before the repair setup -0.275 ns
+       (``u_regfile/cfg_range_scale[7]`` to ``g_lane[0].u_lane/position7[25]``), hold -0.004 ns.
+       Repair: 58 buffers in 63 of the ECO's nets; setup 70 buffers, 151 cells sized up and 80
+       pin swaps in its own view (+0.208 ns), then 86 of 1.0's resized cells set back to their
+       size for want of room; 54 hold buffers. After: setup -0.044 ns, hold +0.036 ns on the
+       global routes; the router kept the double-width rule on every clock net
+   * - ``eco3-route``
+     - 2,146 s
+     - markers 38,656 ... 10 10 0 after 8 passes; 104 antenna nets; round 1: no marker, 2 antenna
+       nets; round 2: no marker, 0 antenna nets, kept
+   * - Extraction of that route
+     - 110 s
+     - setup **-0.461 ns** (``u_regfile/rdata[4]``), TNS -1.965 ns, hold +0.017 ns. All 14
+       endpoints below zero are the ECO's table read-back (``u_regfile/rdata``,
+       ``u_geometry/select20``). Slew: ``A_BIST_ADDR[6]`` of ``g_tile[1]``'s and
+       ``g_tile[3]``'s SRAMs at 0.65 ns against 0.60 (both on ``net16000``, one of 1.0's
+       nets, lengthened by the diodes' branches). Fanout: 62 of 1.0's nets over 8, each only
+       by the diodes at its macro inputs, which OpenSTA counts and sign-off does not
+       (``runs/eco1-redesign.rst``)
+   * - ``eco3-fix``
+     - 56 s
+     - 2 buffers in front of the two ``A_BIST_ADDR[6]`` pins and their diodes; 32 buffers after
+       drivers with slews of 0.45 to 1.57 ns on 62 paths within 0.3 ns (``nand4_1``,
+       ``a221oi_1``, ``nand3_1`` and others of the ECO and of 1.0's geometry unit); setup
+       +0.262 ns and hold +0.017 ns in its own view, the split nets estimated
