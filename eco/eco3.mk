@@ -97,12 +97,12 @@ eco3-fix2: eco3-extract2
 	  env ECO3_FIX_INPUT=eco3_route2 ECO3_FIX_OUTPUT=eco3_fix2 ECO3_FIX2_SLEW=0.15 ECO3_FIX2_CAP=0.15 \
 	    $(ECO3_RUN) $(ECO3_SCRIPTS)/fix2.tcl)
 
-# every wire laid again once more (eco/eco3/route2.tcl)
+# every wire laid again once more, with marker rounds (eco/eco3/route3.tcl)
 eco3-route3: eco3-fix2
-	$(call flow_stage,eco3_route3,$(FLOW_BUILD)/eco3_fix2.stamp $(ECO3_SCRIPTS)/route2.tcl \
+	$(call flow_stage,eco3_route3,$(FLOW_BUILD)/eco3_fix2.stamp $(ECO3_SCRIPTS)/route3.tcl \
 	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO3_INPUTS),\
 	  env ECO3_ROUTE_INPUT=eco3_fix2 ECO3_ROUTE_OUTPUT=eco3_route3 ECO3_ROUTE_GLOBAL=1 \
-	    $(ECO3_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO3_SCRIPTS)/route2.tcl)
+	    $(ECO3_RUN:$(FLOW_THREADS)=$(ROUTE_THREADS)) $(ECO3_SCRIPTS)/route3.tcl)
 
 # parasitics of the last route in a session of their own, and the final database if timing
 # holds on them (release 1.2's extraction and slack gate)
