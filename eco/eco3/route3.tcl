@@ -1,9 +1,8 @@
 # Release 1.3: the route after the electrical fix (eco/eco3/fix2.tcl). It is eco/eco3/route2.tcl
 # with up to three marker rounds after the detailed route: the route of eco3_fix2.odb with
 # route2.tcl ended its 14 passes with one short between VDD and net23637 on Metal3, unchanged
-# over its last four passes. A marker round takes the wires of the signal nets that the
-# markers name off and lets the router of the same session lay them again, as the antenna
-# rounds do. route2.tcl keeps its own script so that the second route's stage keeps its
+# over its last four passes. A marker round takes wires off around the markers and lets the
+# router of the same session lay them again, as the antenna rounds do. route2.tcl keeps its own script so that the second route's stage keeps its
 # inputs. Every wire is laid again, as release 1.0.1 lays them (eco/ant/route.tcl): a
 # detailed route with the clock trunks' double-width rule, a stop on any marker, then up to
 # three antenna rounds, each kept only if its router ends with no marker and its extraction
@@ -72,12 +71,36 @@ if {![file exists $drc_report]} {
 }
 set violations [regexp -all -line {^\s*violation type:} [read [open $drc_report]]]
 puts "$route_name: $violations router violations after the route"
+# Round N takes off the wires of the nets that the markers name and of every signal net with a
+# pin on a cell within a box around each marker, 10, 25 and 50 um on each side in rounds 1
+# to 3, so that the router may lay the neighbourhood again rather than the named net alone,
+# which it laid onto the same short (a first form of this stage, runs/eco3-release.rst).
+set reach {10 25 50}
 for {set round 1} {$round <= 3 && $violations != 0} {incr round} {
   set text [read [open $drc_report]]
   set names {}
   foreach {match net_name} [regexp -all -inline {net:(\S+)} $text] {
     if {$net_name in {VDD VSS} || $net_name in $names} continue
     lappend names $net_name
+  }
+  set units [$block getDbUnitsPerMicron]
+  set margin [expr {[lindex $reach [expr {$round - 1}]] * $units}]
+  foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set bx1 [expr {round($x1 * $units) - $margin}]
+    set by1 [expr {round($y1 * $units) - $margin}]
+    set bx2 [expr {round($x2 * $units) + $margin}]
+    set by2 [expr {round($y2 * $units) + $margin}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $bx1 || [$box xMin] > $bx2 || [$box yMax] < $by1 || [$box yMin] > $by2} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getName] ni $names} {
+          lappend names [$net getName]
+        }
+      }
+    }
   }
   set taken {}
   foreach net_name $names {
@@ -93,7 +116,7 @@ for {set round 1} {$round <= 3 && $violations != 0} {incr round} {
       lappend taken $net_name
     }
   }
-  puts "$route_name: marker round $round: wires of [llength $taken] nets taken off: $taken"
+  puts "$route_name: marker round $round: wires of [llength $taken] nets taken off within [lindex $reach [expr {$round - 1}]] um of the markers: [lrange $taken 0 19]"
   if {[llength $taken] == 0} break
   set drc_report $reports/${route_name}_marker${round}_drt_violations.rpt
   file delete -force $drc_report
