@@ -106,14 +106,19 @@ eco3-route3: eco3-fix2
 
 # parasitics of the last route in a session of their own, and the final database if timing
 # holds on them (release 1.2's extraction and slack gate)
+# ECO3_LAST names the route that becomes the final database: the third route by default, or
+# eco3_route2 to judge the second route, the best routed database when the third does not
+# end clean (runs/eco3-release.rst). It may come from the environment, so that the sub-makes
+# of eco/signoff.sh see it, and the stage runs again when it changes.
+ECO3_LAST ?= eco3_route3
 ECO3_GATE := stop
-eco3-final: eco3-route3
-	@mkdir -p $(FLOW_BUILD) && echo "$(ECO3_GATE)" > $(FLOW_BUILD)/eco3_gate.txt
-	$(call flow_stage,final,$(FLOW_BUILD)/eco3_route3.stamp $(FLOW_BUILD)/eco3_gate.txt $(ECO2_SCRIPTS)/extract.tcl \
+eco3-final: $(if $(filter eco3_route2,$(ECO3_LAST)),eco3-route2,eco3-route3)
+	@mkdir -p $(FLOW_BUILD) && echo "$(ECO3_GATE) $(ECO3_LAST)" > $(FLOW_BUILD)/eco3_gate.txt
+	$(call flow_stage,final,$(FLOW_BUILD)/$(ECO3_LAST).stamp $(FLOW_BUILD)/eco3_gate.txt $(ECO2_SCRIPTS)/extract.tcl \
 	  $(FLOW_SCRIPTS)/eco_extract.tcl $(ECO2_SCRIPTS)/slack_gate.py $(ECO3_INPUTS),\
-	  env ECO_INPUT=eco3_route3 $(ECO3_RUN) $(ECO2_SCRIPTS)/extract.tcl && \
+	  env ECO_INPUT=$(ECO3_LAST) $(ECO3_RUN) $(ECO2_SCRIPTS)/extract.tcl && \
 	  { python3 $(ECO2_SCRIPTS)/slack_gate.py $(FLOW_BUILD)/final.log || [ "$(ECO3_GATE)" = report ]; } && \
-	  cp $(FLOW_BUILD)/eco3_route3.odb $(FLOW_BUILD)/final.odb)
+	  cp $(FLOW_BUILD)/$(ECO3_LAST).odb $(FLOW_BUILD)/final.odb)
 
 eco3-start-check: eco2-start-check
 

@@ -104,3 +104,42 @@ changed), with 1.0's stage results copied from the clone of the release-1.0.1 ru
        drivers with slews of 0.45 to 1.57 ns on 62 paths within 0.3 ns (``nand4_1``,
        ``a221oi_1``, ``nand3_1`` and others of the ECO and of 1.0's geometry unit); setup
        +0.262 ns and hold +0.017 ns in its own view, the split nets estimated
+   * - ``eco3-route2``
+     - 2,327 s
+     - the stage's own full global route (no overflow; the router dropped the double-width rule
+       on ``clknet_4_7__leaf_clk`` for its own planning, and the database kept it); markers
+       39,060 ... 1 1 0 after 12 passes; 64 antenna nets; round 1: no marker, 1 antenna net;
+       round 2: no marker, none, kept. A first start of this stage was stopped in its global
+       route: the output's name was set before ``flow/scripts/open.tcl``, whose own global
+       ``name`` replaced it, so the stage would have written ``Metal5.odb``
+   * - Extraction and slack gate of the second route
+     - 116 s
+     - setup **+0.252 ns**, hold **+0.029 ns**, ``slack_gate: PASS``. Slew: ``A_BIST_WEN`` of
+       ``g_tile[1]``'s SRAM at 0.845 ns against 0.595, the inputs of ``wire15125`` and
+       ``wire15070`` at 2.58 and 2.57 ns against 2.51. Capacitance: ``hold22604/X`` 0.393 pF,
+       ``hold23150/X`` 0.373 pF and ``u_mbist/bank_fail[2]`` 0.364 pF against 0.300; many
+       SRAM outputs within 0.01 pF of their 0.064 pF (``g_tile[2]``'s ``A_DOUT[56]`` at 0.0636).
+       All on 1.0's memory-BIST and SRAM nets. ``signoff run signoff/rsm_eco3.toml --only
+       electrical`` on this database: failed on the same pins (slew and capacitance in every
+       mode and corner); ``port_buffers`` passed; its note: "antenna diodes count as
+       capacitance, and not as fanout"
+   * - ``eco3-extract2``, ``eco3-fix2``
+     - 57 s (fix)
+     - 21 pins within 15% of their slew limit and 18 drivers within 15% of their capacitance
+       limit: 8 ``sg13g2_buf_8`` after drivers (the three over their limits, the weak drivers
+       of ``g_meas[1]``'s address inputs and of a BIST enable, and one of 1.0's flops), 13
+       ``sg13g2_buf_4`` after SRAM outputs near their limit, each with a diode at its input,
+       and 5 ``sg13g2_buf_4`` in front of BIST inputs of ``g_tile[1]`` and ``g_tile[3]``
+       whose drivers are already ``sg13g2_buf_8``: 28 buffers, 13 diodes; setup +0.252 ns and
+       hold +0.029 ns in the stage's view
+   * - ``eco3-route3``, first form (``route2.tcl``)
+     - about 1,700 s
+     - markers 38,882 ... 17 17 1 1 1 1 after 14 passes: one short between ``VDD`` and
+       ``net23637`` on Metal3 at (358.94, 619.82) um, at a supply via stack over the row
+       boundary beside the ECO's ``u_geometry/eco2_318``. The stage stopped on it. The same net
+       kept a short against ``VDD`` through release 1.2's routes with obstructions
+       (``runs/eco2-fetch.rst``); ``eco3-route`` and ``eco3-route2`` laid it clean
+   * - ``eco3-route3`` with marker rounds that take off the marker's own net
+     - stopped
+     - the main passes as above; round 1 took ``net23637``'s wire off and the router laid it
+       onto the same short (16 6 4 1 ... 1); round 2 the same; stopped in round 3
