@@ -466,3 +466,13 @@ Each run that decided something has a record here. The table lists every run of 
      - not printed by the incremental global route
      - route stage: 0 at the end, ``check_antennas`` 18, 1, 0 over two rounds with no marker; first ECO round's reroute 41,083 ... 1 after 14 passes, 15 antenna nets, its antenna round not kept (1 marker); setup -0.665 on its extraction
      - strict antenna deck on 1.0's GDS: FAIL, 259.4 on Metal3 inside ``g_meas[1]``'s SRAM
+   * - Release 1.3 (``eco3-release.rst``): one clone, 1.0's stages at the release MD5s, release 1.3's stages pulled forward from ``758588a`` to ``bd7a0f6``, then ``make eco3-signoff`` with ``ECO3_LAST=eco3_route2``
+     - ``bd7a0f6``
+     - Three full routes; final database the second; GDS, views, sign-off: SIGNOFF FAIL rsm_eco3 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+     - -0.461 (first route), +0.252 (second, final extraction)
+     - -1.965, then 0
+     - +0.017, then +0.029
+     - none at the end of the global routes
+     - first route 38,656 ... 0, antenna rounds to 0; second 39,060 ... 0, rounds to 0; third 38,882 ... 1, the short stayed through two marker rounds
+     - strict antenna deck PASS on the release GDS; electrical misses at five pins of 1.0's nets at the SRAMs
+

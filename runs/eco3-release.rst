@@ -119,7 +119,7 @@ changed), with 1.0's stage results copied from the clone of the release-1.0.1 ru
        ``wire15070`` at 2.58 and 2.57 ns against 2.51. Capacitance: ``hold22604/X`` 0.393 pF,
        ``hold23150/X`` 0.373 pF and ``u_mbist/bank_fail[2]`` 0.364 pF against 0.300; many
        SRAM outputs within 0.01 pF of their 0.064 pF (``g_tile[2]``'s ``A_DOUT[56]`` at 0.0636).
-       All on 1.0's memory-BIST and SRAM nets. ``signoff run signoff/rsm_eco3.toml --only
+       All on 1.0's nets at the SRAMs (BIST controls, tile write data behind hold buffers, a BIST fail flag). ``signoff run signoff/rsm_eco3.toml --only
        electrical`` on this database: failed on the same pins (slew and capacitance in every
        mode and corner); ``port_buffers`` passed; its note: "antenna diodes count as
        capacitance, and not as fanout"
@@ -143,3 +143,66 @@ changed), with 1.0's stage results copied from the clone of the release-1.0.1 ru
      - stopped
      - the main passes as above; round 1 took ``net23637``'s wire off and the router laid it
        onto the same short (16 6 4 1 ... 1); round 2 the same; stopped in round 3
+   * - ``eco3-route3`` with marker rounds over boxes of 10, 25 and 50 um (``bd7a0f6``'s
+       ``route3.tcl``)
+     - about 2,400 s, stopped
+     - the main passes as above (the same input, so the same route); round 1 took the wires of
+       84 nets within 10 um of the marker off (303 47 28 1 ... 1), round 2 those of 243 nets
+       within 25 um (523 57 53 1 ... 1): the same short at the same place each time. Stopped in
+       round 3 (615 nets within 50 um), to leave the time for the release run of the best
+       routed database. Why the router lays this net onto the via stack after the electrical
+       fix, and not before it, was not found
+
+The best routed database
+========================
+
+The three attempts at a route that meets every target (the first route, the second after the
+setup and slew fix, the third after the electrical fix with margins) each left a miss. The
+second route is the best routed database: no marker, no antenna net, setup and hold met on its
+extraction; its misses are slews and loads over their limits on 1.0's nets at the SRAMs. The
+third route's database meets those limits in the fix stage's view but has a short between a
+signal net and ``VDD``. The release run therefore judges the second route
+(``ECO3_LAST=eco3_route2``, ``eco/eco3.mk``); the fix2 and third-route stages stay in the
+release's stages, and ``make eco3-flow`` without ``ECO3_LAST`` runs them.
+
+The release run
+===============
+
+``ECO3_LAST=eco3_route2 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record ANTENNA_THREADS=4 make
+eco3-signoff`` in the same clone at ``bd7a0f6``, from 20:49 UTC. The clone was cloned at
+``e1a39f8`` with 1.0's stage results copied in and pulled forward to each commit named above;
+no stage ran from inputs other than those of ``bd7a0f6`` (each stamp is the hash of the
+inputs' contents). The final stage extracted the second route again (112 s) and its slack gate
+passed; ``final.odb`` is ``eco3_route2.odb`` (MD5 ``a89e2511``).
+
+- ``release-1.0: PASS final.odb f208b6bf0e5d40161fe734bc20658674 as released``.
+- GDS (19 s) and the strict antenna deck on it: ``antenna_gds: PASS no gate over 220, 0
+  gates between 200 and 220`` (1,118 s on 4 threads); every rule of the deck has 0 items.
+- Sign-off (``build/signoff/rsm_eco3``): SIGNOFF FAIL rsm_eco3 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record.
+  ``electrical`` failed 18 of 28 items, slew and capacitance in every mode at every corner, at
+  the pins listed above (``A_BIST_WEN`` of ``g_tile[1]``'s SRAM 0.737 ns against 0.595 at slow,
+  0.634 against 0.476 at typical, 0.541 against 0.38 at fast; ``wire15125/A`` 2.531 ns against
+  2.507; ``hold22604/X`` 389.3 fF, ``hold23150/X`` 369.2 fF and ``u_mbist/bank_fail[2]`` over
+  300 fF); fanout and ``port_buffers`` passed. ``slack`` 63 of 63, ``sdc`` 30 of 30,
+  ``frozen`` 7 of 7, ``routing`` 6 of 6, ``antenna``, ``lvs`` 12 of 12, ``rtl`` 7 of 7,
+  ``equiv`` 6 of 6, ``gatesim`` 24 of 24, ``bench`` 16 of 16, ``coverage`` 9 of 9,
+  ``mutants`` 2 of 2, ``crossings`` 8 of 8, ``clocks`` 24 of 24, ``power`` 4 of 4, ``ir`` 2 of
+  2 passed.
+- Own checks on the same database, run by hand with the commands of ``eco/signoff.sh`` while
+  sign-off's ``drc`` ran (logs in the clone's ``build/own``): ``clock tree: PASS clk insertion
+  2.670 skew 0.450, ring_clk insertion 1.128 skew 0.117 ns``; ``em: PASS worst segment 0.968
+  (VSS Metal1), via 0.290 (VDD TopVia1)``; ``clock trunks: PASS 1220 trunks with
+  clock_double, 17433 segments at double width, 5311 taper at pins, 0 taper between pins``;
+  ``check_floorplan: 0 failed``; ``scan-shift: PASS 8 chains``; ``xcheck: PASS rtl and
+  netlist``; the view readers ran to their end with no error. The IR and EM report, run by
+  ``make eco3-signoff`` after sign-off: ``VDD`` 5.308 mV (0.442%) at peak power and 0.553% at
+  1.25 times, ``VSS`` 0.385% and 0.481%, both met. ``make eco3-signoff`` runs the same own
+  checks again after sign-off; their verdicts there were not all in when this record was
+  written.
+- Recovery and removal from the reset pins in ``shift`` on the views' SPEF (``make
+  eco3-reset-paths``): removal +0.563 ns (``rst_n``, ``g_bank[3].u_update/sat``) and +0.320 ns
+  (``ring_rst_n``, ``u_ring_node/u_core_sync.stage1``) at fast, +1.645 and +0.965 ns at slow;
+  recovery +24.490 and +17.677 ns at slow, +27.808 and +18.959 ns at fast.
+- Table read-back paths (``make eco3-new-paths``): setup +0.601 ns at slow (select to read
+  hold), worst of the views +0.252 ns; hold at fast at least +0.362 ns (to the select
+  register), worst of the views +0.038 ns.

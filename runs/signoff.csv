@@ -61,3 +61,24 @@ rsm_eco2,setup_slack_ns,0.217167
 rsm_eco2,synth_cells,87261
 rsm_eco2,timed_endpoints,79977
 rsm_eco2,wire_length_um,6.30731e+06
+rsm_eco3,bench_iteration_cycles,17648
+rsm_eco3,bench_lanes,1
+rsm_eco3,bench_peak_from_ns,50920
+rsm_eco3,bench_peak_to_ns,59638
+rsm_eco3,bench_start_cycles,70600
+rsm_eco3,cell_area_um2,1.81079e+06
+rsm_eco3,core_area_um2,5.16161e+06
+rsm_eco3,die_area_um2,5.26174e+06
+rsm_eco3,excepted_endpoints,571
+rsm_eco3,exceptions,15
+rsm_eco3,frame_ms,9.6129
+rsm_eco3,hold_slack_ns,0.025755
+rsm_eco3,iteration_budget_ratio,0.997062
+rsm_eco3,max_delays_ns,27.02
+rsm_eco3,multicycles,3
+rsm_eco3,period_ns,8.51
+rsm_eco3,power_mw,109.515
+rsm_eco3,setup_slack_ns,0.262625
+rsm_eco3,synth_cells,87261
+rsm_eco3,timed_endpoints,79977
+rsm_eco3,wire_length_um,6.35583e+06

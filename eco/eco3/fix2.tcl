@@ -1,7 +1,7 @@
 # Release 1.3: electrical fix with margins on the second route, from the parasitics of its own
 # extraction (ECO3_FIX_INPUT's SPEF)
 #
-# Each full route lays 1.0's long memory-BIST nets around the SRAMs a little differently, and
+# Each full route lays 1.0's long nets at the SRAMs a little differently, and
 # the diodes' branches lengthen the nets at the macro inputs, so slews and loads near their
 # limits move over them from one route to the next: the first route left two BIST address
 # inputs over the slew limit, the second a BIST write enable, two buffer inputs and three

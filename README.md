@@ -2,24 +2,103 @@
 
 `rsm` is the Doppler-radar terrain scene matcher of a lander navigation processor. It predicts the range-Doppler map that the radar should see from a 64 x 64-post elevation tile, compares it with the measured 32 x 32 map, and refines the lander pose by four Gauss-Newton iterations for each of up to 16 starting poses per radar frame. It is one flat block in IHP SG13G2 at 117.5 MHz (8.51 ns) with 14 SRAM macros, full scan, clock gating and a March C- memory BIST with an on-chip fail log.
 
-<img src="doc/img/routed.png" alt="routed layout" width="560">
+<img src="doc/img/eco3_routed.png" alt="routed layout of release 1.3" width="560">
 
-Routed design of release 1.0 (`make signoff` at `ec8c58f`, below; `make picture-routed` on the GDS streamed from `final.odb`): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The supply straps cover most of the view.
+Routed design of release 1.3 (`make eco3-picture` on the GDS of its release run, below): Metal2 blue, Metal3 red, Metal4 green, Metal5 orange, TopMetal1 purple. The supply straps cover most of the view. Release 1.0's picture, from `make signoff` at `ec8c58f`, is `doc/img/routed.png`.
 
 ## Status
 
-**Release 1.0's GDS breaks the kit's antenna rule inside an SRAM.** Measured with the metal and gates inside the macros (`make antenna-gds`, `runs/ant-diodes.rst`), a gate inside `g_meas[1]`'s SRAM, behind its input `A_BIST_ADDR[7]` (net `net23014`), reads 259.4 on Metal3 against the kit's 200. A second, inside `g_tile[0]`'s SRAM, reads 215.2 (up to 220 may stand). Sign-off's `antenna` and `routing` checks work from the router's model, which holds no metal or gate inside a macro, and passed 1.0 (`signoff/pending` row `rsm:antenna:gds`, reason `tool:`). **Release 1.0.1**, 1.0 with a diode at every macro input and at every cell input that a macro output drives, is being built and is **not signed off** (release 1.0.1, below).
+**Release 1.3 is not signed off** (release 1.3, below; `runs/eco3-release.rst`). It carries release 1.2's mend of the held read result (a write, or a read answered `BUSY`, between a ring read and its fetch no longer discards the read result), release 1.1's table read-back, recovery and removal timed from the reset pins in `shift`, and an antenna diode beside every SRAM input and every cell input that an SRAM output drives, laid out once on release 1.0's final database. Its release run judged the best routed database of three routes and gave `SIGNOFF FAIL rsm_eco3 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record`. The failed check, `electrical`, is slews and loads over their limits at five pins of 1.0's nets at the SRAMs; setup and hold are met over them. The strict antenna deck passes its GDS with no gate over 200 (`signoff/pending` rows `rsm_eco3:electrical`, `eco3`). It is the layout that the chip should plan on, with that miss written down (`doc/integration.rst`); release 1.0 stays the only signed-off release.
 
-**Release 1.0 is signed off at `ec8c58f`** (below). It is the release for chip integration until release 1.2 is signed off. **Release 1.2** mends two faults of 1.0 as an ECO on 1.0's layout: a write, or a read answered `BUSY`, between a ring read and its fetch discarded the read result, and removal from the reset pins was not timed in `shift`. It carries release 1.1's table read-back. Its release run at `2d44e7b` (a fresh clone, 1.0's stages rebuilt at the release MD5s) gave `SIGNOFF FAIL rsm_eco2: 25 passed; failed: routing, drc, electrical, sdc`, so **release 1.2 is not signed off** (release 1.2, below). Release 1.1 is not signed off and is superseded by 1.2. Its sign-off, `SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` at `42d6cb0`, fails on a `tool:` row; a retry with signoff 1.6d gave the same result.
+**Release 1.0 is signed off at `ec8c58f`** (release 1.0, below), and `make signoff` still rebuilds it as it was. Its GDS breaks the kit's antenna rule inside an SRAM: measured with the metal and gates inside the macros (`make antenna-gds`, `runs/ant-diodes.rst`), a gate inside `g_meas[1]`'s SRAM, behind its input `A_BIST_ADDR[7]`, reads 259.4 on Metal3 against the kit's 200. Sign-off's `antenna` and `routing` checks work from the router's model, which holds no metal or gate inside a macro, and passed it (`signoff/pending` row `rsm:antenna:gds`, reason `tool:`; the strict deck stands in).
+
+Releases 1.0.1 (1.0 with the diodes), 1.1 (the table read-back) and 1.2 (1.1 with the held read result's mend) are not signed off and are superseded by release 1.3 (below, and `signoff/pending` rows `ant`, `eco1`, `eco2`). Their stages stay in the tree, outside the build and CI: release 1.1's run at `d9f41cf`, release 1.0.1's and 1.2's at `e1a39f8`.
 
 The figures of this README come from these runs, each named where it is used:
+- the release run of release 1.3 (`make eco3-signoff`) at `bd7a0f6` (`runs/eco3-release.rst`);
 - `make signoff` at `ec8c58f` (release 1.0);
-- the run of release 1.0.1 in this session's clone, with 1.0's stages rebuilt from `ad74b30` at the release MD5s (`runs/ant-diodes.rst`);
-- the runs of release 1.1 at `42d6cb0` and `d9f41cf`;
-- the release run of release 1.2 at `2d44e7b` (`runs/eco2-fetch.rst`, which also records the earlier runs of 1.2);
-- CI at `4d4008b`, `cc55a54` and `9b546ad`.
+- the run of release 1.0.1 with 1.0's stages rebuilt at the release MD5s (`runs/ant-diodes.rst`);
+- the runs of release 1.1 at `42d6cb0` and `d9f41cf`, and of release 1.2 at `2d44e7b` (`runs/eco1-redesign.rst`, `runs/eco2-fetch.rst`);
+- CI at `bd7a0f6`, and earlier at `79dfe8e` and `4d4008b`.
 
-The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fresh clone with an empty build folder (`runs/closure-fourth.rst`). Its verdict is `SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check of the same run passed.
+Release 1.3, closed and open:
+
+- Closed by that run: setup and hold in every mode at every corner (sign-off `slack` 63 of 63); the held read result (bench 16 of 16 with `test_fetch_hold`); the reset windows in `shift` (`sdc` 30 of 30) with recovery and removal met at slow and fast; `port_buffers`; `frozen` 7 of 7 on 1.0's `final.odb` and the release's goals; routing with no marker and no antenna net, sign-off's `routing` 6 of 6 and `antenna`, `lvs` 12 of 12, `drc` 3 of 3; the strict antenna deck on the GDS; the own checks (clock tree, EM, clock trunks, outline, scan shift through all eight chains, four-state runs) and the view readers.
+- Open: `electrical` (above; `signoff/pending` row `rsm_eco3:electrical`); the third route's one short between `VDD` and `net23637`, which marker rounds did not clear (`runs/eco3-release.rst`); the `tool:` row `rsm:antenna:gds` (sign-off's own antenna check still cannot see the macros' metal and gates, so the strict deck stands in).
+- Weaknesses, written down rather than waived:
+  - Every full route moves slews and loads on 1.0's long nets at the SRAMs; the fix stages mend the pins of the route before, and the next route can put others over.
+  - The release run's clone was not fresh: it was cloned at `e1a39f8` with 1.0's stage results copied in and pulled forward commit by commit; every stage's stamp is the hash of its inputs' contents, so a stage ran again only where an input changed (`runs/eco3-release.rst`).
+  - The bench run `+test=ring` takes about 45 s with `test_fetch_hold`, over the 40 s that keeps `gatesim` and `mutants` fast; with `+verilator+rand+reset+1` the assertion `a_geo_idle` fires before reset in every test (not looked into; the default runs do not use that option).
+  - Hold at the fast corner has +0.026 ns of margin in sign-off.
+
+| Target | Specification | Release 1.3 | Run |
+|---|---|---|---|
+| Setup, every mode | 0 at every corner | +0.263 ns at slow in sign-off (+2.733 typical, +3.278 fast; `shift` +4.071 at slow); +0.252 ns on the final extraction | release run |
+| Hold, every mode | 0 at every corner | +0.026 ns at fast in sign-off (+0.074 typical, +0.158 slow); +0.029 ns on the final extraction | release run |
+| Recovery and removal from the reset pins in `shift` | 0 at slow and fast | removal +0.563 ns (`rst_n`) and +0.320 ns (`ring_rst_n`) at fast, +1.645 and +0.965 ns at slow; recovery at least +17.677 ns | `make eco3-reset-paths` on the views' SPEF |
+| Table read-back paths | 0 | setup +0.601 ns (select to read hold) at slow, hold +0.362 ns at fast | `make eco3-new-paths` |
+| Slew, capacitance, fanout | Liberty and SDC limits | **miss**: `A_BIST_WEN` of `g_tile[1]`'s SRAM 0.737 ns against 0.595 at slow, `wire15125/A` 2.531 against 2.507 ns, loads of `hold22604/X` 389.3, `hold23150/X` 369.2 fF and `u_mbist/bank_fail[2]` over 300 fF; fanout passes (sign-off counts no diode) | sign-off `electrical` 10 of 28 |
+| Ports behind buffers | every digital port | pass (`port_buffers`) | sign-off |
+| Routing and antennas | no violation | no marker and no antenna net after two rounds; sign-off `routing` 6 of 6 and `antenna` pass | release run |
+| Antennas with the macros' metal and gates | ratio at most 200 (a gate up to 220 may stand) | `antenna_gds: PASS no gate over 220, 0 gates between 200 and 220` (release 1.0: 259.4 on Metal3) | `make eco3-antenna-gds`, 1,118 s on 4 threads |
+| DRC and LVS | clean | `drc` 3 of 3 (density not checked; the kit's SRAMs are black boxes); `lvs` 12 of 12 | sign-off |
+| Frozen layout and goals | 1.0's ports, pins, pin order, outline, clock tree and placement; no cell moved, at most 299 removed and 5,000 added | `frozen` 7 of 7; `goals` 6 of 6: 0 cells moved, 299 removed, 964 added (sign-off does not count the diodes), 59 resized | sign-off |
+| Insertion delay and skew at slow | at most 3.0 ns and 0.6 ns | `clk` up to 2.670 ns, skew 0.450 ns; `ring_clk` up to 1.128 ns, skew 0.117 ns | `make check-clock-tree` on the views' SPEF |
+| Clock trunks | every clock net above the leaf buffers at double width and spacing | 1,220 trunks with the rule, 17,433 segments at double width, 5,311 taper pieces at pins, none between pins | `make check-clock-ndr` |
+| Electromigration | under 70% of half the LEF DC limits | worst segment 0.968 (VSS Metal1), via 0.290 (VDD TopVia1) | `make check-em` |
+| Power and IR | | sign-off `power` 4 of 4 and `ir` 2 of 2 pass; 109.5 mW at peak workload (clock 42.0 mW, macros 22.4 mW); static IR drop at peak power 0.442% (`VDD`, 5.308 mV) and 0.385% (`VSS`), at 1.25 times 0.553% and 0.481% (`make report-ir-em`) | sign-off |
+| Bench, coverage, mutants, gate simulation, equivalence, RTL against netlist, crossings | pass | `bench` 16 of 16, `coverage` 9 of 9, `mutants` 2 of 2, `gatesim` 24 of 24, `equiv` 6 of 6, `rtl` 7 of 7, `crossings` 8 of 8 | sign-off |
+| Scan and four-state run | every flop in 8 chains; no unknown control output after reset | `scan-shift: PASS 8 chains`; `xcheck: PASS rtl and netlist` | `make scan-shift`, `make eco3-xcheck` |
+| Outline | 1.0's frozen outline | `check_floorplan: 0 failed` | `make eco3-check-outline` |
+
+## Release 1.3
+
+Release 1.3 puts the two mends that were open into one layout on release 1.0's final database (`runs/eco3-release.rst`):
+
+- **Held read result.** Release 1.2's RTL, bench and unit patches, unchanged: the ring node takes its fetch flag only on a fetch, so a write, or a read answered `BUSY`, between a read and its fetch no longer discards the read result (interface specification, configuration ring). `test_fetch_hold` in the bench run `ring` fails on release 1.1's RTL (22 errors) and passes on this RTL. The release also carries release 1.1's table read-back and version 2 in `ID`.
+- **Resets in shift.** Release 1.2's constraint patch and `eco/eco3/sdc.patch`: in `shift` the tester drives `rst_n` on `clk` within 0 to 25% of the period and `ring_rst_n` on `ring_clk` within the ring ports' budget of 0 to 20 ns, and recovery and removal are timed at every reset pin. The locked limits give `rst_n` its window in `shift`.
+- **Diodes at the SRAMs.** An `sg13g2_antennanp` beside each of the 2,920 connected macro inputs and each of the 576 cell inputs that a macro output drives (`eco/ant/diodes.tcl`).
+- **Port buffers.** The patch had joined one new cell input to the port `ring_in_valid` in front of its buffer; it now sits behind the buffer, like every other input (`eco/eco3/grt.tcl`).
+
+1.0's RTL, constraints, stages and scripts are unchanged, so `make signoff` still rebuilds release 1.0. Release 1.3's stages (`eco/eco3.mk`, `make eco3-flow`) run release 1.2's synthesis, patch and placement of the new cells in `build/eco3/flow` on their own patched copy, then their own: a global route with repair after the diodes (`eco3-grt`), a full route with antenna rounds (`eco3-route`), a setup and slew fix on its extraction (`eco3-fix`), a second full route (`eco3-route2`), an electrical fix of every pin within 15% of its slew or capacitance limit (`eco3-fix2`), a third full route with marker rounds (`eco3-route3`) and the final extraction with release 1.2's slack gate (`eco3-final`). The third route did not end clean (below), so the release run took the second route as the final database (`ECO3_LAST=eco3_route2`). Every route lays every wire again, with the clock trunks' double-width rule, and stops on any marker; an antenna round is kept only if it ends with no marker. No cell of 1.0 moves: new cells are legalised with the others locked, and a cell of 1.0 that a repair resized keeps its place or its old size.
+
+`signoff/rsm_eco3.toml` has the locked limits, the patched constraints, a `[frozen]` table on 1.0's `final.odb` (ports, pins, pin order, outline, clock tree, placement; the 299 cells that the patch removes listed) and the release's goals (no cell moved, at most 299 removed, at most 5,000 added). `make eco3-signoff` runs the stages, a check that 1.0's `final.odb` has its release MD5, the GDS, sign-off, the views and their readers, the own checks, recovery and removal from the reset pins in `shift` and the table read-back paths at slow and fast on the views' SPEF, and the strict antenna deck on the release's GDS (`make eco3-antenna-gds`), each with its verdict.
+
+<img src="doc/img/eco3_routed.png" alt="routed layout of release 1.3" width="560">
+
+Routed design of release 1.3 (`make eco3-picture` on its GDS from the release run), in the colours of the picture above.
+
+The release run (`runs/eco3-release.rst`), in one clone of `main` pulled forward from `e1a39f8` to `bd7a0f6`, with 1.0's stage results copied from the clone of release 1.0.1's run (`route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s; `release-1.0: PASS`):
+
+| Stage | Result |
+|---|---|
+| Release 1.2's synthesis, patch and placement | 636 cells added, 299 removed; setup -0.782 ns and hold -0.065 ns on placement estimates, as in release 1.2's runs |
+| `eco3-grt` (571 s) | the pin on `ring_in_valid` moved behind `port_buffer_209`; 3,496 diodes, on average 22 um and at most 97 um from their pins; no overflow; repair of the ECO's nets, setup (70 buffers, 151 cells sized up, 86 of them set back for want of room) and hold (54 buffers); setup -0.044 ns and hold +0.036 ns on the global routes |
+| `eco3-route` (2,146 s, 14 threads) | no marker after 8 passes; 104 antenna nets, then 2, then 0 |
+| its extraction | setup **-0.461 ns**, all 14 misses on the ECO's table read-back; two BIST address inputs over their slew limit |
+| `eco3-fix` | 34 buffers (32 after slow drivers on paths within 0.3 ns, 2 in front of the two inputs); +0.262 ns in its view |
+| `eco3-route2` (2,327 s) | no marker after 12 passes; 64 antenna nets, then 1, then 0 |
+| its extraction and slack gate | setup **+0.252 ns**, hold **+0.029 ns**, `slack_gate: PASS`; slews and loads over their limits at five pins of 1.0's nets at the SRAMs |
+| `eco3-fix2` | 28 buffers and 13 diodes at every pin within 15% of its slew or capacitance limit; +0.252 ns in its view |
+| `eco3-route3` | one short between `VDD` and `net23637` on Metal3 after 14 passes, and after marker rounds over 10 and 25 um around it; stopped |
+| Final database | the second route (`ECO3_LAST=eco3_route2`), MD5 `a89e2511`; GDS, views, sign-off, strict deck and own checks on it |
+| Sign-off, `signoff/rsm_eco3.toml` | SIGNOFF FAIL rsm_eco3 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record |
+
+## Release 1.0
+
+Release 1.0 is commit `ec8c58f`, at which `make signoff` ran whole from a fresh clone with an empty build folder (started 2026-12-25 03:18 UTC, `SIGNOFF_JOBS=13`, `SIGNOFF_ARGS=--record`). Verdict: **SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.** The own checks of the same run (`checks`, `check-outline`, `scan-shift`, `xcheck`), the view readers and the IR and EM report passed. The commits after `ec8c58f` change only the README, `doc/`, `runs/`, the own checks' self-test cases (`make checks-selftest`, which `make signoff` does not run), CI, two own checks and, for releases 1.1 and 1.2, `eco/`, `signoff/rsm_eco1.toml`, `signoff/rsm_eco2.toml`, `signoff/pending` and the `include` lines of the Makefile for `eco/`, and the locked limits (above). The trunk check, since `ec1edd1`, also takes a default-width piece between two pins of its net that their taper boxes cover end to end as taper; on 1.0's release database it finds no such piece and passes with the figures of the release (5,294 taper pieces at pins). The IR and EM report finds the layout's hash under the configuration's `[files]` odb (`make checks-selftest` 18 of 18 on 1.0's release database). No input of 1.0's stages changed. The locked limits that `signoff/rsm.toml` includes gained, with release 1.3, a window for `rst_n` in `shift` (0 to 25% of the period); 1.0's constraints give it that window, and `signoff run signoff/rsm.toml --early` on the flow's scan-stitched database passes `sdc` with it (CI's early step). Otherwise `make signoff` rebuilds and judges nothing differently for 1.0: in the release 1.1 and 1.2 runs below, fresh clones rebuilt 1.0's `route.odb` and `final.odb` with the release MD5, and at `42d6cb0` sign-off's `rtl` check of `signoff/rsm.toml` still passed on 1.0's database.
+
+The hand-off views (`make views`) come from that run's `final.odb` and were read by OpenROAD, KLayout and OpenSTA (`make views-read`, `runs/views-read.rst`); none is committed. `doc/integration.rst` gives the chip team the figures of this run.
+
+Items in `signoff/pending` at the release:
+
+| Item | Figure | Cause |
+|---|---|---|
+| `eco` | two full reroutes in the ECO stage | first written as: the router cannot continue from its own wires read back from disk (DRT-1010; DRT-0206 when one net was rerouted in a probe). Corrected after release 1.1's ECO: the router continues from wires read back when no extraction runs in its session, and 1.0's stage extracts before it routes; its stages are left as they are so that the release rebuilds unchanged |
+
+An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
+
+Figures of that run:
 
 - Closed by that run:
   - setup (+0.257 ns at slow) and hold (+0.035 ns at fast) in every mode;
@@ -64,106 +143,17 @@ The sign-off run of release 1.0 is `make signoff` at `ec8c58f`, whole from a fre
 | Outline and utilization | the frozen outline, die at most 5,270,000 um2 | core 2,688 x 1,920.24 um, die 5,261,738 um2, 62.9% placed | same run |
 | DRC and LVS | clean | both clean (sign-off `drc` 3 of 3, `lvs` 12 of 12) | same run |
 
-## Release 1.0
+## Releases 1.0.1, 1.1 and 1.2 (not signed off, superseded by 1.3)
 
-Release 1.0 is commit `ec8c58f`, at which `make signoff` ran whole from a fresh clone with an empty build folder (started 2026-12-25 03:18 UTC, `SIGNOFF_JOBS=13`, `SIGNOFF_ARGS=--record`). Verdict: **SIGNOFF PASS rsm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.** The own checks of the same run (`checks`, `check-outline`, `scan-shift`, `xcheck`), the view readers and the IR and EM report passed. The commits after `ec8c58f` change only the README, `doc/`, `runs/`, the own checks' self-test cases (`make checks-selftest`, which `make signoff` does not run), CI, two own checks and, for releases 1.1 and 1.2, `eco/`, `signoff/rsm_eco1.toml`, `signoff/rsm_eco2.toml`, `signoff/pending` and two `include` lines of the Makefile (`eco/eco2.mk` and `eco/reports.mk`). The trunk check, since `ec1edd1`, also takes a default-width piece between two pins of its net that their taper boxes cover end to end as taper; on 1.0's release database it finds no such piece and passes with the figures of the release (5,294 taper pieces at pins). The IR and EM report finds the layout's hash under the configuration's `[files]` odb (`make checks-selftest` 18 of 18 on 1.0's release database). No input of 1.0's stages or of `signoff/rsm.toml` changed, so `make signoff` rebuilds and judges nothing differently for them: in the release 1.1 and 1.2 runs below, fresh clones rebuilt 1.0's `route.odb` and `final.odb` with the release MD5, and at `42d6cb0` sign-off's `rtl` check of `signoff/rsm.toml` still passed on 1.0's database.
+- **Release 1.0.1** (`eco/ant/`, `eco/ant.mk`, `signoff/rsm_ant.toml`, `runs/ant-diodes.rst`): release 1.0 with the same 3,496 diodes as release 1.3. Its route stage ended with no marker and no antenna net, and the strict deck passed a probe GDS of it. 1.0's own ECO rounds, which it ran next, ended with 1 marker, 15 antenna nets and setup -0.665 ns, and it has no final database. Its stages run at `e1a39f8`.
+- **Release 1.1** (`eco/rtl.patch`, `eco/tb.patch`, `eco/rsm_eco1.sdc`, `eco/eco1.mk`, `signoff/rsm_eco1.toml`, `runs/eco1-redesign.rst`): the table read-back. Its release run at `42d6cb0` gave `SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl` on a `tool:` row (`signoff/pending`, rows `rsm_eco1:rtl:*`; retried with signoff 1.6d, the same). Its stages run at `d9f41cf`.
+- **Release 1.2** (`eco/eco2/`, `eco/eco2.mk`, `signoff/rsm_eco2.toml`, `runs/eco2-fetch.rst`): 1.1 with the held read result's mend and the reset windows in `shift`, laid with partial routes that held 1.0's trunks. Its release run at `2d44e7b` gave `SIGNOFF FAIL rsm_eco2: 25 passed; failed: routing, drc, electrical, sdc`: 10 spacings of about 0.125 um at clock trunks against 0.21 um, the port `ring_in_valid` without a buffer in front of the patched logic, and the reset windows in `shift` against the locked port budgets. Release 1.3 mends the last two and lays every wire again instead of holding trunks. Its route, repair and fix stages run at `e1a39f8`; release 1.3 runs its synthesis, patch and placement stages.
 
-The hand-off views (`make views`) come from that run's `final.odb` and were read by OpenROAD, KLayout and OpenSTA (`make views-read`, `runs/views-read.rst`); none is committed. `doc/integration.rst` gives the chip team the figures of this run.
+Weaknesses of the RTL and bench carried into release 1.3 are listed under Status.
 
-Items in `signoff/pending` at the release:
+## CI
 
-| Item | Figure | Cause |
-|---|---|---|
-| `eco` | two full reroutes in the ECO stage | first written as: the router cannot continue from its own wires read back from disk (DRT-1010; DRT-0206 when one net was rerouted in a probe). Corrected after release 1.1's ECO: the router continues from wires read back when no extraction runs in its session, and 1.0's stage extracts before it routes; its stages are left as they are so that the release rebuilds unchanged |
-
-An earlier candidate, `bd6bb5d` (2026-12-24), also ran whole from a fresh clone and gave SIGNOFF FAIL with 24 checks passed (`runs/closure-second.rst`); it is superseded.
-
-CI (`make ci`, the test command `bash .ci/run`) at `4d4008b` passed 7 of 7 steps on a clean clone with an empty `HOME`, at low priority beside release 1.0.1's run: unit 169 s, bench with coverage and mutants 237 s, release 1.2's bench 66 s, `make eco2-unit` 118 s, flow to scan stitching 368 s, early sign-off 109 s, antenna report reader and configuration 0 s; the commits after it change only the README, `doc/`, `runs/` and `signoff/pending`. Earlier, CI at `cc55a54` passed 6 of 6 steps on a clean clone with an empty `HOME` in 1,074 s, at the lowest priority beside the release run of release 1.2: unit 119 s, bench with coverage and mutants 462 s, release 1.2's bench 102 s, `make eco2-unit` 129 s, flow to scan stitching 204 s, early sign-off 53 s. CI at `2d44e7b` passed 6 of 6 the same way in 910 s; the commits after it change only the README, `doc/` and `runs/`. With the machine to itself, CI at `9b546ad` took about 720 s.
-
-## Release 1.0.1
-
-Release 1.0.1 is release 1.0 with antenna diodes at the SRAM macros, and no other change. It is built on 1.0's `final.odb` and leaves 1.0's RTL, constraints, stages and scripts as they are, so `make signoff` still rebuilds 1.0.
-
-- **The fault.** `make antenna-gds` runs the kit's KLayout antenna deck, made stricter at run time (`scripts/antenna_gds.sh`): a diode or driver counts for a layer only where that layer's metal joins it, and the metal and gates inside the macros count. On 1.0's GDS (this session's rebuild at the release MD5s) it fails: `antenna_gds: FAIL 2 gates over 220 (worst 259.4 up to Metal3)`. That is one gate, drawn as two polygons, inside `g_meas[1]`'s SRAM, the fault that was reported as 261 on Metal3 at `A_BIST_ADDR[7]`. One more gate, inside `g_tile[0]`'s SRAM, reads 215.2; a ratio up to 220 may stand. The reader's own cases (`tests/cases/antenna/run.sh`) give 4 of 4 as expected.
-- **The mend** (`eco/ant/`, `eco/ant.mk`). Each of the 2,920 connected macro inputs gets an `sg13g2_antennanp` beside it, and so does each of the 576 cell inputs that a macro output drives: 3,496 diodes. They are legalised with every other cell locked, on average 22 um from their pins (the macro halo is 10 um). Every wire is then laid again, with the clock trunks' double-width rule. Up to three antenna rounds follow, and then 1.0's own ECO rounds and final stage, unchanged, in `build/ant/flow` (`make ant-flow`).
-- **Its sign-off** (`signoff/rsm_ant.toml`, `make ant-signoff`): the same locked limits and a `[frozen]` table on 1.0's `final.odb` that keeps ports, pins, pin order, outline, clock tree, placement and logic. Its own goals are no cell moved or removed and at most 4,000 added. `make ant-signoff` also runs `make ant-antenna-gds` on the release's GDS.
-
-Where the run stood when this README was written (`runs/ant-diodes.rst`):
-
-| Item | Result |
-|---|---|
-| 1.0's stages | `route.odb` `945a3655`, `final.odb` `f208b6bf`, the release MD5s |
-| Diodes and route (`ant_route`) | 3,496 diodes; the route ended with no marker; `check_antennas` 18 nets, then 1 after the first round and 0 after the second, both rounds with no marker (2,087 s on 14 threads) |
-| Strict deck on the route stage's database (a probe GDS streamed from it) | `antenna_gds: PASS no gate over 220, 2 gates between 200 and 220`: nothing inside a macro over 200; one flop input in `g_lane[0]` at 201.8, which stands. The ECO rounds lay every wire again, so this is not the release's figure |
-| 1.0's first ECO round on it | extraction setup +0.275 ns, hold +0.037 ns; it repaired slew or capacitance and laid every wire again, ending with 1 marker and 15 antenna nets; its antenna round left 1 marker and was not kept (1,784 s) |
-| 1.0's second ECO round | extraction setup **-0.665 ns**, hold +0.043 ns; repairing when this README was written |
-| Final stage, views, sign-off, strict deck on the release's GDS | not reached |
-
-**Release 1.0.1 is not signed off** (`signoff/pending` row `ant`). Release 1.0 stays the release to integrate, with the antenna fault above. Release 1.2 is built on 1.0's layout and carries no diode at the macros either.
-
-## Release 1.1
-
-Release 1.1 makes the backscatter table readable and gives version 2 in `ID` (interface specification, registers: a `BS_TABLE` write with bit 14 set names an entry without changing it, and a read returns the named entry and, with bit 15 clear, its weight). It was built as a functional ECO on release 1.0's layout: `eco/rtl.patch` and `eco/tb.patch` applied to a copy, the exception SDC `eco/rsm_eco1.sdc`, the ECO's stages in `eco/scripts/`, and `signoff/rsm_eco1.toml` (the same locked limits, a `[frozen]` table on 1.0's `final.odb`, and goals derived from the patch). The read-back goes through the geometry unit's own table lookup; a first netlist with its own read multiplexer knotted in every route and was withdrawn (`runs/eco1-knot.rst`, `runs/eco1-redesign.rst`, design review E1 to E3).
-
-Its release run at `42d6cb0` (a fresh clone with 1.0's stage results at the release MD5s) routed clean in both routes, met setup (+0.311 ns at slow) and hold (+0.039 ns at fast) in sign-off and passed every own check, and gave **`SIGNOFF FAIL rsm_eco1: 29 passed; failed: rtl`**: the default draw of `rtl` found no partner for 133 registers of the RTL and 51 of the final netlist, on a database that passes the check 7 of 7 with `--seed 7` (`signoff/pending`, rows `rsm_eco1:rtl:*`, reason `tool:`). The figures of that run, its layout picture (`doc/img/eco1_routed.png`) and every earlier run are in `runs/eco1-redesign.rst`.
-
-**Release 1.1 is not signed off, and release 1.2, which carries its change, supersedes it.** From release 1.2 on, `eco/eco1.mk` and `signoff/rsm_eco1.toml` are outside the build and CI; they stay in the tree, and their targets (`make eco1-src eco1-bench eco1-unit eco1 eco1-signoff eco1-new-paths eco1-picture`) run at `d9f41cf`, whose build inputs are those of the release run's commit `42d6cb0`. Release 1.1's patches, exception SDC and stages are the first part of release 1.2's.
-
-Retry of the `tool:` rows with signoff 1.6d (`runs/eco1-redesign.rst`): a fresh clone of `d9f41cf` rebuilt release 1.1's ECO from 1.0's stage results at the lowest priority beside release 1.2's runs, with the same route and slack figures as the run of `42d6cb0` (first route markers 11,316 ... 0, slack gate +0.282 and +0.047 ns). `signoff run signoff/rsm_eco1.toml --only lock,design,rtl` gave the same result in the default draw: 133 and 51 registers without a partner, 2,002 registers and 78 macro inputs reported as differing. The rows stay open.
-
-## Release 1.2
-
-Release 1.2 mends two faults of the laid-out design, on top of release 1.1's change, as one functional ECO on release 1.0's layout (`runs/eco2-fetch.rst`; design review G1 and G2):
-
-- **Held read result.** 1.0's ring node took its fetch flag at byte 2 of every frame addressed to it, so a write, or a read answered `BUSY`, between a read and its fetch discarded the read result, and the fetch returned `ERROR`. The flag is now taken only by a fetch (`eco/eco2/rtl.patch`), so only a fetch's status byte discards the result (interface specification, configuration ring). Bench run `ring` adds `test_fetch_hold` (`eco/eco2/tb.patch`): the reported sequence at the functional clocks, and reads and writes answered `BUSY` with a result held at a `ring_clk` of 1 ns. It fails on release 1.1's RTL (22 errors; the sequence's fetch returned `0C 0A 00 00 00 00 02`) and passes on 1.2's.
-- **Resets in shift.** 1.0's constraints cut hold from `rst_n` and `ring_rst_n` in every mode. In `shift` the ports drive the reset pins of every register directly, so the ports now get the tester's input delay on the clock of their domain (0 to 25% of the period, like the scan inputs) and recovery and removal are timed at every reset pin; the hold cut stays in `func` and `mbist`, where each port is sampled by its synchronizer (`eco/eco2/sdc.patch`). The integration notes state the tester's window.
-
-`rtl/`, `tb/`, `constraints/`, `flow/` and `scripts/` stay as they were, so `make signoff` still rebuilds 1.0. `make eco2-src` applies release 1.1's patches and then 1.2's to a copy, and the ECO's stages read the patched constraints through a root of their own. `signoff/rsm_eco2.toml` has the same locked limits, a `[frozen]` table whose start is 1.0's `final.odb` with the 299 cells that the patch removes under `except` (1.1's 296 and the fetch flag's old input of 3), and goals derived from the patch: no start cell moved, at most 299 cells removed, 1,150 added and 5,000 nets rerouted. The ring unit test expected `ERROR` from a fetch after a read that only a core reset had cut; that read runs once the core is up and only the fault hid its result, so `eco/eco2/unit.patch` also accepts the completed value there. CI runs the configuration's `lock,design,bench` and `make eco2-unit` on the patched copy.
-
-<img src="doc/img/eco2_routed.png" alt="routed layout of release 1.2" width="560">
-
-Routed design of release 1.2 (`make eco2-picture` on the ECO's GDS of the release run at `2d44e7b`), in the colours of the picture above.
-
-How the ECO's stages work (`make eco2-flow`):
-
-- **Patch.** The patch of 1.0's `final.odb` is the same in every run: 78 changed endpoints (release 1.1's 77 and the fetch flag), 636 cells added and 299 removed, 1,243 nets to route. The new cells are placed with the start cells locked.
-- **Held trunks.** The detailed router reads a kept wire at its layer's default width, whatever the net's double-width rule. It also keeps a net's double spacing only from shapes that it lays itself. So each of 1.0's trunks that keeps its wire is held as a special net for the router, whose special wire is its own shapes at their true width (`eco/scripts/hold_trunks.tcl`). Each of its double-width segments is covered by an obstruction wider by the rule's spacing less the layer's. The obstruction is cut along a Metal2 segment beside another net's pin only where that pin has no room for a via at the rule's spacing. Some trunks are laid again with the rule: those within 0.6 um of a changed net's pin, and every trunk whose wire is no longer 1.0's, which the second and third routes list. Each repair round gives the trunks back for its edits. After the last round every held trunk gets its wire back, entry for entry. The route stage counts the trunk and net pairs under the rule's spacing, and `make eco2-trunk-spacing` judges the final database.
-- **Routes and repair.** The first route lays the changed nets. `eco2-extract` and `eco2-repair` extract it and repair slew, capacitance and setup with the routed cells locked. The second route lays the repaired nets.
-- **Setup fix.** `eco2-check2` extracts the second route. `eco2-fix` (`eco/scripts/fix.tcl`) puts a buffer after each driver with a slew above 0.45 ns on the paths within 0.15 ns of setup, and keeps every net's global-route guides. `eco2-route3` routes the nets that it changed, together with the trunks listed as above.
-- **Final stage.** `eco2-final` extracts the third route and applies the slack gate. `ECO2_GATE=report` keeps the route as `final.odb` when the gate fails, so that sign-off judges the best routed database.
-
-The release run at `2d44e7b` was a fresh clone with an empty build folder, 2026-12-27 22:27 UTC to 2026-12-28 04:25 UTC (`runs/eco2-fetch.rst`). It ran `make final`, then `SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record make eco2-signoff ECO2_GATE=report`. The clone was pulled forward between stages: the stages up to the second route's extraction ran at `cc55a54`, the fix stage and after at `2d44e7b`.
-
-| Item | Result |
-|---|---|
-| 1.0's stages | `route.odb` `945a3655` and `final.odb` `f208b6bf`, the release MD5s (`release-1.0: PASS`) |
-| First route | no marker, no antenna net (2,613 s on 14 threads) |
-| Extraction, then repair | extraction: setup -0.969 ns, hold +0.035 ns; repair: -0.325 ns in its view |
-| Second route | no marker, no antenna net (1,225 s) |
-| Extraction of the second route | setup -0.525 ns, hold +0.019 ns |
-| Setup fix | 12 buffers, +0.205 ns in its own view |
-| Third route | 180 nets (24 changed, 156 trunks), no marker, no antenna net (752 s) |
-| Final extraction and slack gate | setup **+0.172 ns** (`u_geometry/select20[62]` to `u_regfile/rdata[7]`), hold **+0.041 ns**, `slack_gate: PASS`; `final.odb` MD5 `1c1184a6` |
-| Trunk spacing (`make eco2-trunk-spacing`) | **PASS**: no laid shape within the rule's spacing of a double-width segment (1,040 trunks keep 1.0's wire, 180 laid again, 2,701 nets laid by the ECO) |
-| Sign-off, `signoff/rsm_eco2.toml` | **`SIGNOFF FAIL rsm_eco2 (not signed off): 25 passed; failed: routing, drc, electrical, sdc; not applicable: lock, rebuilt, levels, faults, record`** (`lock` is not applicable in a clone without the lock folder beside it; `signoff lock` at `2d44e7b` in the development checkout: `LOCK PASS`) |
-| Sign-off, passed | setup +0.217 ns and hold +0.020 ns (`slack` 63 of 63, every mode and corner), `frozen` 7 of 7, `goals` 7 of 7, `lvs` 12 of 12, `antenna`, `rtl` 7 of 7, `equiv`, `gatesim` 24 of 24, `bench` 16 of 16, `coverage`, `mutants`, `crossings`, `clocks`, `power` (109.4 mW), `ir` and the rest |
-| Sign-off, `routing` and `drc` | the same 10 places: 9 Metal2 and 1 Metal4 spacings between a clock trunk and another net, or between two trunks, with gaps of about 0.125 um where the layer asks for 0.21 um (`M2.b`, `M4.b`), for example `clknet_0_u_geometry/g_table[39].u_gate.gclk` and `u_geometry/g_table[39].u_gate.en` at (270.72, 565.53) um |
-| Sign-off, `electrical` | `port_buffers`: the port `ring_in_valid` meets logic with no buffer between |
-| Sign-off, `sdc` | `input_delay/shift`: the locked limits give the `ring_*` ports an input window of 0 to 20 ns in every mode, and the patched constraints give `ring_rst_n` 0 to 10 ns in `shift` (25% of the shift period); `rst_n` has no `[[timing.port]]` entry that gives its window |
-| Recovery and removal in `shift`, on the views' SPEF (`make eco2-reset-paths`) | removal +0.600 ns (`rst_n`) and +0.317 ns (`ring_rst_n`) at fast, +1.793 and +0.968 ns at slow; recovery at least +24.346 ns |
-| Table read-back paths on the views' SPEF (`make eco2-new-paths`) | setup +0.172 ns at slow (select to read hold); hold +0.349 ns at fast (to the select register); the views' worst hold at fast +0.037 ns |
-| Own checks of the same database | `trunk_spacing.py` on `final.odb` passed (above). The view readers, `checks`, the IR and EM report, the outline, `scan-shift` and `xcheck` of `make eco2-signoff` were still running when this README was written, and are not reported here |
-| Bench and unit tests | bench 16 of 16 in sign-off; `make eco2-unit` 88 of 88 and 16 of 16 (CI at `cc55a54`); `+test=ring` fails on release 1.1's RTL with 22 errors (`runs/eco2-fetch.rst`) |
-
-Open for release 1.2 (`signoff/pending` row `eco2`):
-
-- **Not signed off.** The release run at `2d44e7b` has a final database that meets setup and hold in sign-off in every mode and corner. Sign-off fails on four checks:
-  - **Spacing at clock trunks (`routing`, `drc`).** There are 10 places, each at a clock trunk: against another trunk in 4 and against a signal net in 6. Both trunks that the ECO kept (held as special wires while the router worked) and trunks that it laid again are among them. Why the router left them was not found. `trunk_spacing.py` measures only against the trunks' double-width segments, and passes.
-  - **`electrical` (`port_buffers`).** The patched ring node's logic meets the port `ring_in_valid` with no buffer between.
-  - **`sdc` (`input_delay/shift`).** The patched constraints give `ring_rst_n` an input window in `shift` of 0 to 10 ns, but the locked limits give the `ring_*` ports 0 to 20 ns. `rst_n` has no port entry in the configuration.
-- The bench run `+test=ring` takes 45 s with `test_fetch_hold`; sign-off notes that the runs took 50 s in all, over the 40 s that keeps `gatesim` and `mutants` fast. Sign-off allows 12 runs, and 1.1's configuration already had 12.
-- With `+verilator+rand+reset+1` the assertion `a_geo_idle` of `rsm_sequencer` fires at 4 ns, before reset, in every test. This was seen while the test was written and not looked into. The default runs do not use that option.
-- Before this test, no test sent a write, or a read answered `BUSY`, between a read and its fetch. The ring unit test had encoded the fault.
+CI (`make ci`, the test command `bash .ci/run`) at `bd7a0f6` passed 8 of 8 steps on a clean clone with an empty `HOME`, at the lowest priority beside release 1.3's sign-off: unit 76 s, bench with coverage and mutants 392 s, release 1.3's bench 62 s, `make eco3-unit` 74 s, flow to scan stitching 294 s, early sign-off of release 1.0's configuration 47 s and of release 1.3's 45 s (`sdc` 30 of 30 each), antenna report reader 0 s. The commits after it change only the README, `doc/`, `runs/`, `signoff/pending` and the layout picture. CI at `79dfe8e` passed 8 of 8 the same way. Release 1.0's CI figures are in `runs/`.
 
 ## Layout of the repository
 
@@ -185,7 +175,7 @@ Open for release 1.2 (`signoff/pending` row `eco2`):
 | `scripts/` | The project's own checks (floorplan and scan targets, clock tree, current density, clock trunks, cell counts, antennas on the GDS) and `make signoff` |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `eco/` | Release 1.0.1's diode stage (`eco/ant/`, `eco/ant.mk`), and releases 1.1 and 1.2 as ECOs on 1.0's layout: release 1.1's RTL and testbench patches and exception SDC, release 1.2's patches (`eco/eco2/`), the stages (`eco/scripts/`, run with `ECO` naming the release), make targets (`eco/eco2.mk`, `eco/reports.mk`; `eco/eco1.mk` runs at `d9f41cf`), the lookup unit test and `eco/signoff.sh` |
+| `eco/` | Releases after 1.0, each on 1.0's layout: release 1.3's patch, stages and make targets (`eco/eco3/`, `eco/eco3.mk`), release 1.2's and 1.1's RTL, testbench and constraint patches (`eco/rtl.patch`, `eco/tb.patch`, `eco/eco2/`) and exception SDC, whose synthesis, patch and placement stages release 1.3 runs (`eco/eco2.mk`, `eco/scripts/`), release 1.0.1's diode stage (`eco/ant/`, `eco/ant.mk`), the lookup unit test and `eco/signoff.sh`. Release 1.2's route, repair and fix stages and release 1.0.1's stages run at `e1a39f8`, release 1.1's (`eco/eco1.mk`) at `d9f41cf` |
 
 ## Tools
 
@@ -195,10 +185,9 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.2's configuration on the patched copy, `make eco2-unit`, the flow through scan stitching after global placement with the floorplan and scan check, `signoff run --early` on that database, and the antenna report reader's cases (`tests/cases/antenna/run.sh`) with `signoff validate signoff/rsm_ant.toml` |
+| `make ci` | The test command (`bash .ci/run`): unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the same with `lock,design,bench` for release 1.3's configuration on its patched copy, `make eco3-unit`, the flow through scan stitching after global placement with the floorplan and scan check, `signoff run --early` on that database for release 1.0's configuration and for release 1.3's, and the antenna report reader's cases (`tests/cases/antenna/run.sh`) |
 | `make unit` | Unit testbenches |
-| `make antenna-gds`, `make ant-antenna-gds` | The strict antenna deck on release 1.0's GDS or release 1.0.1's (over half an hour; `ANTENNA_THREADS`, default 4) |
-| `make ant-flow`, `make ant-signoff` | Release 1.0.1's stages from 1.0's `final.odb`, and its sign-off with the own checks |
+| `make antenna-gds`, `make eco3-antenna-gds` | The strict antenna deck on release 1.0's GDS or release 1.3's (about half an hour; `ANTENNA_THREADS`, default 4) |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make bench` | The top-level testbench through `signoff` |
 | `make synth floorplan pdn place_global scan place cts post_cts grt drt eco eco2 final` | Flow stages, each saving a database under `build/flow/` and run again only when the content of its inputs changes |
@@ -207,15 +196,12 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make report-ir-em` | IR drop at peak-workload power and at 1.25 times it, current density per layer and via layer, and current per tap, from sign-off's IR run, in `build/reports/ir_em_peak.txt` |
 | `make pin-map` | Regenerates the pin map of the integration notes from the abstract |
 | `make signoff` | Every stage from the checkout and its GDS, then `signoff run` with the other hand-off views built beside it, the view readers, the own checks (`checks`, `check-outline`, `scan-shift`, `xcheck`) and the IR and EM report, each with its verdict; it takes hours and is not part of CI |
-| `make eco2-src` | Release 1.2's sources: `rtl/`, `tb/` and `constraints/` copied to `build/eco2/src` with release 1.1's patches and then `eco/eco2/rtl.patch`, `eco/eco2/tb.patch` and `eco/eco2/sdc.patch` applied, and a root (`build/eco2/root`) whose `constraints/` is the patched copy |
-| `make eco2-bench` | The testbench of release 1.2 through `signoff` (`signoff/rsm_eco2.toml`) |
-| `make eco2-unit` | Release 1.1's table lookup unit test on the patched geometry unit, and the ring unit test on the patched ring node (with `eco/eco2/unit.patch`) |
-| `make eco2-flow` | 1.0's stages, then the ECO's in `build/eco2/flow`: `eco2-synth eco2-patch eco2-place eco2-route eco2-routed eco2-extract eco2-repair eco2-route2 eco2-check2 eco2-fix eco2-route3 eco2-final` |
-| `make eco2-signoff` | Release 1.2 from the checkout: `make eco2-flow`, a check that 1.0's `final.odb` has the released MD5, the ECO's GDS and views, `signoff run signoff/rsm_eco2.toml` and the own checks on the ECO's database (with `eco2-trunk-spacing`), each with its verdict |
-| `make eco2-new-paths` | Slack of the table read-back paths on the ECO views' SPEF, one corner a session, into `build/eco2/flow/reports/` |
-| `make eco2-reset-paths` | Recovery and removal from `rst_n` and `ring_rst_n` in `shift` on the ECO views' SPEF, one corner a session |
-| `make eco2-trunk-spacing` | Distance from each double-width segment of a clock trunk to each shape that the ECO laid (for a trunk that keeps 1.0's wire) or to each shape of another net (for a trunk that the ECO laid again), against the rule's spacing, on the ECO's `final.odb` (`eco/scripts/trunk_spacing.py`) |
-| `make eco2-picture` | The routed layout picture of release 1.2 (`doc/img/eco2_routed.png`) from the ECO's GDS |
+| `make eco3-src` | Release 1.3's sources: `rtl/`, `tb/` and `constraints/` copied to `build/eco3/src` with release 1.1's and 1.2's patches and `eco/eco3/sdc.patch` applied, and a root (`build/eco3/root`) whose `constraints/` is the patched copy |
+| `make eco3-bench`, `make eco3-unit` | Release 1.3's testbench through `signoff` (`signoff/rsm_eco3.toml`), and the table lookup and ring unit tests on its patched copy |
+| `make eco3-flow` | 1.0's stages, then release 1.3's in `build/eco3/flow`: release 1.2's `eco2-synth eco2-patch eco2-place`, then `eco3-grt eco3-route eco3-extract eco3-fix eco3-route2 eco3-extract2 eco3-fix2 eco3-route3 eco3-final` |
+| `make eco3-signoff` | Release 1.3 from the checkout: `make eco3-flow`, a check that 1.0's `final.odb` has the released MD5, the GDS, the strict antenna deck and the views beside `signoff run signoff/rsm_eco3.toml`, the view readers, the own checks, `eco3-reset-paths` and `eco3-new-paths`, each with its verdict |
+| `make eco3-reset-paths`, `make eco3-new-paths` | Recovery and removal from `rst_n` and `ring_rst_n` in `shift`, and the table read-back paths, on release 1.3's views' SPEF, one corner a session |
+| `make eco3-picture` | The routed layout picture of release 1.3 (`doc/img/eco3_routed.png`) from its GDS |
 | `make place-report picture picture-routed` | Timing of the placed design in every mode, and the placed and routed layout pictures |
 
 `build/` is a scratch folder and is never committed.
