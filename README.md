@@ -153,7 +153,7 @@ Weaknesses of the RTL and bench carried into release 1.3 are listed under Status
 
 ## CI
 
-CI (`make ci`, the test command `bash .ci/run`) at `bd7a0f6` passed 8 of 8 steps on a clean clone with an empty `HOME`, at the lowest priority beside release 1.3's sign-off: unit 76 s, bench with coverage and mutants 392 s, release 1.3's bench 62 s, `make eco3-unit` 74 s, flow to scan stitching 294 s, early sign-off of release 1.0's configuration 47 s and of release 1.3's 45 s (`sdc` 30 of 30 each), antenna report reader 0 s. The commits after it change only the README, `doc/`, `runs/`, `signoff/pending` and the layout picture. CI at `79dfe8e` passed 8 of 8 the same way. Release 1.0's CI figures are in `runs/`.
+CI (`make ci`, the test command `bash .ci/run`) at `bd7a0f6` passed 8 of 8 steps on a clean clone with an empty `HOME`, at the lowest priority beside release 1.3's sign-off: unit 76 s, bench with coverage and mutants 392 s, release 1.3's bench 62 s, `make eco3-unit` 74 s, flow to scan stitching 294 s, early sign-off of release 1.0's configuration 47 s and of release 1.3's 45 s (`sdc` 30 of 30 each), antenna report reader 0 s. The commits after it change only the README, `doc/`, `runs/`, `signoff/pending`, the layout picture and a comment in `eco/eco3/fix2.tcl`. CI at `79dfe8e` passed 8 of 8 the same way. Release 1.0's CI figures are in `runs/`.
 
 ## Layout of the repository
 
